@@ -1,0 +1,145 @@
+=============================================================================
+Faille-TDEC Design Review
+=============================================================================
+
+1. Findings
+===========
+
+The plan of the block was reviewed before design work, by working concrete
+cases through it and recomputing its budgets. A second review followed the
+changes. Each finding below gives the failing case, its severity, the fix now
+in the specification, and the testbench run or physical run that covers it.
+Rows R1 to R6 are faults of the plan, N1 to N3 are notes that need a test but
+are not faults, and S1 to S3 are faults found by the second review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Blocks were delimited by beat count only. With 8 beats of block n + 1
+       queued, ``rst_n`` alone clears them while the demapper goes on with
+       beat 9, so the next load takes beats from two blocks, computes tail
+       metrics from data, and every later block stays shifted. The same
+       follows from ``rst_n`` in mid-load, ``llr_rst_n`` alone, a K that
+       differs from the demapper's, or a load before any configuration.
+     - High
+     - ``llr_tlast`` travels through the FIFO (49-bit entries) and must
+       arrive on beat K/2 + 2. Otherwise the block is dropped, beats are
+       discarded through the next ``llr_tlast``, and one error beat is sent.
+       A load without a valid configuration is answered the same way.
+     - ``test=resets`` (``rst_n`` at 70 ns during block 1's decode with beats
+       of block 2 queued, then blocks 3 and 4 against the model, and
+       ``llr_rst_n`` alone in mid-load). ``test=framing`` (early and late
+       ``llr_tlast``, mismatched K, load before configuration).
+   * - R2
+     - ``rst_n`` falling 0.3 ns before a rising ``llr_clk`` edge cleared the
+       FIFO write side at once, but the fall of ``llr_tready`` reached the pin
+       0.5 to 1 ns later, so the demapper retired a beat that was never stored
+       (about 5% of assertions). The same race existed on ``op_ready`` and
+       ``hd_tvalid``.
+     - Medium
+     - Each domain is reset from its own two-flop synchronizer, asserted and
+       released on its own clock edge. The cross-domain FIFO reset passes the
+       destination's synchronizer, and the root clock gate is open during
+       reset.
+     - ``test=reset_phase`` (each reset alone in every cycle phase of an LLR
+       and an operation transfer, beats accepted against beats consumed).
+       Four-state reset simulation (Icarus).
+   * - R3
+     - At W = 11 a bank word holding extrinsic plus systematic LLR needs the
+       systematic LLR in the window word, which gives 134 bits against 128.
+     - Medium
+     - The banks store the extrinsic alone and the branch-metric unit adds
+       the systematic LLR on read. The window word is 12W - 14 bits (118 at
+       W = 11), held within 128 by an elaboration-time assertion.
+     - Elaboration at W = 9, 10 and 11 with the assertion. ``test=workload``
+       and ``test=small`` at the chosen W.
+   * - R4
+     - With decap in all free rows, covering every instance within 120 µm
+       of a spare-cell group needs at least 83 groups, about 99 µm² each at
+       1.5% of 0.55 mm². A decap cell at the top of a bank channel is
+       381 µm from the logic band.
+     - Medium
+     - The distance rule applies to logic cells. Decap, fill and antenna
+       cells have no function and are not counted. Logic is placed near 60%
+       density, with groups of 150 to 250 µm² on a grid of at most 170 µm.
+     - Spare-cell script on the first placed database with decap, reporting
+       the worst distance for logic cells (and for decap, for information),
+       recorded in ``runs/``.
+   * - R5
+     - With a fixed 480 µm west stripe and 40 µm gaps, a bank row needed
+       2,616.5 µm of a 2,618 µm core. A cell area of 0.52 mm² gives a
+       2,604 µm core, and the six banks cannot be placed.
+     - Medium
+     - The rows are flush with the east edge with 30 µm gaps (2,116.5 µm),
+       and the west stripe takes the rest, never less than 300 µm.
+     - Floorplan script at the trial synthesis's cell area. CI floorplan
+       check on row legality and utilization.
+   * - R6
+     - The plan called 62,000 cells the ceiling of the size check, which in
+       fact allows 1.5 times the planned size. A 50,000-cell netlist would
+       pass while far off the estimate of 31,000.
+     - Medium
+     - The limits keep a planned size of 62,000, so the check allows 93,000.
+       The block's size figure is held to 31,000 without ABC's buffers,
+       and ``STATE_METRIC_WIDTH`` is set to come nearest to it.
+     - Trial synthesis cell count at W = 9, 10 and 11, recorded in
+       ``runs/``.
+   * - N1
+     - The window-buffer ping-pong has no slack, so a bubble must stall the
+       forward and backward sides together.
+     - Note
+     - None needed, a test only.
+     - ``test=workload``, final half-iteration (one bubble per window)
+       against the model.
+   * - N2
+     - In the first iteration the backward recursion must start from uniform
+       metrics and not read the boundary memories, which hold the previous
+       block's data.
+     - Note
+     - None needed, a test only.
+     - ``test=small`` (back-to-back blocks of different K against the
+       model).
+   * - N3
+     - The load is K/2 + 2 beats (3,074 at K = 6,144), because the tail is
+       carried in two beats. The throughput count starts after the last of
+       them.
+     - Note
+     - None needed. The specification counts from the last tail beat.
+     - ``test=workload`` (``FIGURE decode_cycles``).
+   * - S1
+     - Hard decisions live in the first decoder's half of the boundary
+       memories. With ``hd_tready`` low for a long time, the next block's
+       load and first half-iteration would write boundary metrics over
+       unsent words, and its configuration could change the length of the
+       first block's output.
+     - High
+     - No CONFIG, BUNDLE or LOAD is accepted until the block's ``hd_tlast``
+       has transferred (``op_ready`` low while a block is in flight).
+       Throughput is unaffected, because load, decode and output run in
+       series.
+     - ``test=hd_stall`` (stall longer than the next block's load, with the
+       next CONFIG and LOAD offered during the stall). ``test=flow_control``
+       (random gaps on all three streams).
+   * - S2
+     - ``llr_rst_n`` during idle left the two FIFO sides out of step, because
+       the root gate was closed and the read pointer and its synchronizers
+       were not cleared.
+     - High
+     - The root gate opens while the core-side copy of ``llr_rst_n`` is
+       asserted and for 8 cycles after its release.
+     - ``test=resets`` (``llr_rst_n`` alone while idle, then a block against
+       the model). ``test=reset_phase``.
+   * - S3
+     - Memory BIST and decoding could use the macros at the same time.
+     - Medium
+     - BIST starts only when no block is in flight, and a LOAD is held while
+       BIST is pending or running.
+     - ``test=bist`` (BIST requested during a block, LOAD offered during
+       BIST, and both in the same cycle).

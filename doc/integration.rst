@@ -1,0 +1,242 @@
+=============================================================================
+Faille-TDEC Integration Notes
+=============================================================================
+
+1. Block
+========
+
+``tdec`` is a hardened flat block in IHP SG13G2 with 13 SRAM macros and about
+31,000 cell instances (an estimate). Its core is planned at 2.62 mm × 2.01 mm,
+and its outline is fixed at RTL freeze. It runs on ``clk`` (100 MHz) and
+``llr_clk`` (61.44 MHz), which are asynchronous to each other. The operation
+and LLR streams, clocks and resets enter on the west edge, the hard decisions
+leave on the east edge, and the test and BIST pins lie on the south edge.
+Signal routing inside the block uses Metal1 to Metal5, and the block grid uses
+Metal5 and TopMetal1. TopMetal2 over the block is free for the chip grid.
+
+The block is not yet signed off. Figures below that are not yet measured are
+marked as such or given as planned.
+
+
+2. Hand-off views
+=================
+
+``make handoff`` builds every view from the final routed and filled database
+and places them in ``build/handoff/``. The views are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 46
+
+   * - View
+     - File
+     - Content
+   * - GDS
+     - ``tdec.gds``
+     - Final layout with metal fill, as checked by DRC and LVS
+   * - LEF
+     - ``tdec.lef``
+     - Abstract with pins, supply taps on TopMetal1 and obstructions on
+       Metal1 to TopMetal1
+   * - Liberty
+     - ``tdec_slow_1p08V_125C.lib``, ``tdec_typ_1p20V_25C.lib``,
+       ``tdec_fast_1p32V_m40C.lib``
+     - Timing models of the routed block, one for each corner
+   * - Netlist
+     - ``tdec.v``
+     - Final netlist, including physical cells, as used for LVS
+   * - SPEF
+     - ``tdec.spef``
+     - Parasitics extracted from the final layout
+   * - SDC
+     - ``tdec_func.sdc``, ``tdec_shift.sdc``
+     - Constraints of the two modes (Section 3)
+   * - Spare-cell map
+     - Named by the flow (Section 10)
+     - Spare-cell groups with their positions and cells
+
+The IR-drop figures and the checklist results are taken from the sign-off
+report of the final run (``build/signoff/tdec/report.json``).
+
+
+3. Constraint modes
+===================
+
+The block is constrained in two modes. Their settings are listed below.
+
+======== ============= =========== ============== ============== =============
+Mode     ``test_mode`` ``scan_en`` ``clk``        ``llr_clk``    Port budgets
+======== ============= =========== ============== ============== =============
+func     0             0           10.000 ns      16.276 ns      Section 4
+shift    1             1           40 ns          40 ns          10 ns in/out
+======== ============= =========== ============== ============== =============
+
+``test_mode`` and ``scan_en`` are fixed by case analysis in both modes. Setup
+uncertainty is 0.3 ns and hold uncertainty 0.05 ns. Timing is signed off at
+``slow_1p08V_125C`` for setup and hold with 5% OCV, and at
+``fast_1p32V_m40C`` for hold. The clock-domain crossings are bounded by a
+maximum delay of at most 10 ns that ignores clock latency, with the hold check
+removed. The two clocks are not placed in clock groups, because a clock group
+would remove these bounds. The chip-level SDC should keep them in the same
+form.
+
+
+4. Port budgets and loads
+=========================
+
+The functional budgets are listed below. The input and output delays are the
+time taken outside the block, measured from the mean clock arrival at the port
+registers. The minimum external delay is 0 ns for every port.
+
+=========================== =========== ============ ============ ========
+Ports                       Clock       Input delay  Output delay Load
+=========================== =========== ============ ============ ========
+``op_*``                    ``clk``     4.0 ns       4.5 ns       10 fF
+``llr_*``                   ``llr_clk`` 7.0 ns       7.5 ns       10 fF
+``hd_*``                    ``clk``     5.0 ns       5.5 ns       20 fF
+Test, BIST and reset pins   ``clk``     4.0 ns       4.5 ns       10 fF
+=========================== =========== ============ ============ ========
+
+The driver is ``sg13g2_buf_4``. The east edge carries 20 fF because its route
+crosses the die to the CRC and HARQ block. In shift mode every port has 10 ns
+of input and output delay and a 10 fF load. Every output is driven from a
+register, and every input of a handshake lands in a register next to its pin,
+so the chip top sees one register-to-pin path on each port. The asynchronous
+inputs are covered in Section 6.
+
+
+5. Supply taps
+==============
+
+The supply enters at ten block pins on TopMetal1, five for each rail, along
+the north and south edges. The chip's TopMetal2 grid connects to them from
+above. The positions are listed below as fractions of the block width from
+its west edge. At the planned width of about 2.62 mm the taps lie about
+436 µm apart. The exact coordinates are given in the LEF view, once the
+outline is fixed.
+
+====== ====== ============= =====================
+Rail   Edge   Position      Planned x (µm)
+====== ====== ============= =====================
+VDD    north  1/6, 3/6, 5/6 436, 1,309, 2,182
+VDD    south  2/6, 4/6      873, 1,746
+VSS    south  1/6, 3/6, 5/6 436, 1,309, 2,182
+VSS    north  2/6, 4/6      873, 1,746
+====== ====== ============= =====================
+
+The macros' ``VDD!`` and ``VDDARRAY!`` pins are connected to VDD and their
+``VSS!`` pins to VSS inside the block. The block's static IR drop is held to
+1.6% per rail at the power of the sustained decode workload, which is 2% at
+1.25 times that power. The drop of the chip grid up to the taps adds to it and
+must be budgeted at chip level. The block's drop and power are not yet
+measured.
+
+
+6. Asynchronous inputs
+======================
+
+The inputs that are asynchronous to their clock are listed below with their
+synchronizers. Each synchronizer is two flops on the ungated clock of its
+domain.
+
+================ ========================== ===================================================
+Input            Synchronized on            Note
+================ ========================== ===================================================
+``rst_n``        ``clk`` and ``llr_clk``    Bypassed in test mode
+``llr_rst_n``    ``clk`` and ``llr_clk``    Bypassed in test mode
+``bist_start``   ``clk``                    Rising edge requests BIST
+``llr_*``        ``llr_clk`` (synchronous)  Crosses to ``clk`` inside the block through the FIFO
+================ ========================== ===================================================
+
+``test_mode`` and ``scan_en`` are static in each mode and are not
+synchronized. They must not change while the block is in functional
+operation.
+
+
+7. Reset sequencing
+===================
+
+Both clocks must run while a reset is asserted, because each reset is taken
+on clock edges. At power-up, both resets are held low for at least 70 ns after
+both clocks run, and may then be released in either order. Each reset may
+also be asserted alone at any time for at least 70 ns. ``rst_n`` clears the
+whole block, and ``llr_rst_n`` clears only the LLR path and aborts a load in
+progress. The outcome at the ports, including a block in flight, is given in
+the Faille-TDEC Interface Specification, Section 7.
+
+The following points concern the chip top:
+
+* After ``rst_n`` the configuration is invalid, so the sequencer must send a
+  CONFIG word before the first LOAD.
+* A LOAD whose block is aborted by ``rst_n`` receives no output at all, while
+  one aborted by ``llr_rst_n`` receives one error beat.
+* After ``llr_rst_n`` the demapper must restart at the beginning of a code
+  block.
+* ``op_ready`` rises within four ``clk`` edges after the release of
+  ``rst_n``, and ``llr_tready`` within four ``llr_clk`` edges after the LLR
+  side's release.
+
+
+8. Scan
+=======
+
+Full scan uses 8 chains, inserted by the flow. Chain n runs from
+``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 6 hold the ``clk`` flops and
+are balanced in length, and chain 7 holds the ``llr_clk`` flops. No chain
+crosses a clock domain. In the RTL ``scan_in`` is unused and ``scan_out`` is
+tied low. The chain lengths are not yet measured.
+
+For shift, ``test_mode`` and ``scan_en`` are held at 1 and both clocks run at
+up to 25 MHz. ``test_mode`` opens the root clock gate and bypasses the reset
+synchronizers, so that the reset pins act on the flops directly. ``scan_en``
+opens the register clock gates. The SRAM macros are not on the chains and are
+tested by BIST.
+
+
+9. Memory BIST
+==============
+
+BIST is run from the chip top as follows.
+
+1. Raise ``bist_start`` for at least 20 ns, then lower it.
+2. Wait for ``bist_done`` to rise. A run takes about 10,240 ``clk`` cycles
+   (planned) after any block in flight has completed.
+3. Read ``bist_fail``, which is 1 when any macro failed.
+
+``op_ready`` is low while BIST is pending or running, so the sequencer cannot
+start a block meanwhile. BIST overwrites the macros but not the configuration,
+and the next block decodes normally without a new CONFIG.
+
+
+10. Spare cells
+===============
+
+The flow places spare-cell groups of about 150 to 250 µm² on a grid of at
+most 170 µm over the placed logic, about 1.5% of the cell area in all, with
+their inputs tied. Every logic cell lies within 120 µm of a group. The flow
+writes a spare-cell map, listing each group with its position and cells, into
+the hand-off folder, and gives it its file name there. The map and the worst
+distance are not yet measured.
+
+
+11. Known limits
+================
+
+The limits known at this stage are listed below.
+
+* The block is not yet signed off, and its timing, power, IR drop, area and
+  chain lengths are not yet measured.
+* Load, decode and output run in series. The planned rate is 14.2 Mbit/s for
+  6,144-bit blocks at six iterations, including the load.
+* The hardware does not check that f1 and f2 form a QPP permutation. Invalid
+  coefficients give undefined hard decisions with correct framing.
+* ``bist_fail`` covers all 13 macros together and does not name the failing
+  macro.
+* The two-port macros are tested through port A. Their port B is exercised
+  only in functional use.
+* Only shift is constrained as a test mode. Capture cycles are not
+  constrained as a mode of their own and should be applied at the shift
+  frequency.
+* The ``llr_clk`` domain (the FIFO write side) is not behind the root clock
+  gate, so it draws power while ``llr_clk`` runs. The idle-power target is
+  judged at the typical corner only.

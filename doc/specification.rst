@@ -1,0 +1,895 @@
+=============================================================================
+Faille-TDEC Specification
+=============================================================================
+
+:Block:  ``tdec``
+:Kit:    IHP SG13G2
+:Clocks: ``clk`` 100 MHz, ``llr_clk`` 61.44 MHz
+
+Figures in this document are planned unless they are marked as measured.
+Measured figures are added when the trial synthesis and the first layout
+exist.
+
+
+1. Design overview
+==================
+
+Faille-TDEC is a radix-4 max-log-MAP turbo decoder for LTE Cat-1, built as one
+flat block named ``tdec``. It loads one code block of up to 6,144 bits from the
+demapper through an asynchronous LLR stream, runs up to 8 iterations in place
+on 13 SRAM macros, and returns hard decisions on an AXI4-Stream output towards
+the CRC and HARQ block. The decode datapath completes one radix-4 trellis step
+(a step pair, two trellis positions) per core cycle at 100 MHz.
+
+The baseband sequencer controls the block through a 64-bit operation stream.
+Configuration words set the block size, the QPP interleaver coefficients, the
+iteration count, the window count and the extrinsic scaling. Bundle words set
+the operations of each phase of a half-iteration, which a loop buffer replays
+for every window. A LOAD word starts one block. The block then takes its LLRs,
+decodes them and sends its hard decisions, and only after the last hard
+decision has been transferred does it accept the next word. Ports and word
+formats are specified in the Faille-TDEC Interface Specification.
+
+The block is about 31,000 cell instances (an estimate) and 13 macros. It is
+hardened flat, so one database holds the whole design and there is no
+partition or abstract below it.
+
+The main planned figures are listed below.
+
+=============================== ==========================================
+Item                            Planned figure
+=============================== ==========================================
+Block size K                    40 to 6,144, multiple of 8
+Iterations                      1 to 8
+Decode time, K = 6,144, 6 it.   38,120 cycles (limit 38,400)
+Block rate, K = 6,144, 6 it.    14.2 Mbit/s including the load
+State-metric width W            10 (accepted 9 to 11)
+Cell instances                  31,000 (estimate)
+Macros                          13, 2.19 mm²
+Core                            2.62 mm × 2.01 mm, 52% utilization
+=============================== ==========================================
+
+
+2. Units and pipeline
+=====================
+
+2.1 Units
+---------
+
+The units are listed below in data-flow order. Each unit is one or more
+SystemVerilog modules, one module per file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Unit
+     - Function
+   * - Operation decode
+     - Takes ``op_data`` words through a skid register, checks them, and holds
+       the configuration (K, f1, f2, iterations, window count, scale).
+   * - Loop buffer
+     - Holds the six bundles (prologue, steady and epilogue for each
+       constituent decoder) and replays the steady bundle for each window.
+   * - Window sequencer
+     - Counts step pairs, windows and half-iterations, and issues the replayed
+       bundle each cycle.
+   * - LLR FIFO
+     - Eight entries of 49 bits (beat and ``llr_tlast``). The write side runs
+       on ``llr_clk``, the read side on the gated core clock, and the pointers
+       cross in Gray code.
+   * - LLR load
+     - Checks the framing, writes systematic and first-parity LLRs into the
+       extrinsic banks, packs second-parity LLRs eight to a word, and computes
+       the tail metrics.
+   * - QPP address generators (2)
+     - One for the read stream in forward order and one for the write-back
+       stream in reverse order. Each produces one even and one odd position
+       per cycle with a one-cycle update loop.
+   * - Bank swap and read path
+     - Steers each position to the bank of its parity, selects among the three
+       1024-word strips, and returns the data to the branch-metric unit in
+       4 cycles.
+   * - Branch-metric units (2)
+     - Radix-4 branch metrics for the forward and for the backward side.
+   * - State register file
+     - 16 entries of eight W-bit metrics. They hold the running forward
+       metrics, window-boundary metrics, tail metrics and start vectors.
+   * - Forward ACS
+     - Eight radix-4 add-compare-select circuits with modulo normalization,
+       one step pair per cycle.
+   * - Backward ACS
+     - The same, started at each window from its start vector
+       (Section 3.4).
+   * - Extrinsic unit
+     - Radix-4 a-posteriori and extrinsic LLRs for both positions of a step
+       pair, scaling, saturation and hard decisions, in three stages.
+   * - Write-back
+     - Writes extrinsic values in place, and in the final half-iteration
+       writes hard decisions into the boundary memories.
+   * - Hard-decision output
+     - Reads the packed hard decisions and streams them east.
+   * - Memory BIST
+     - Runs March C- on all 13 macros through their BIST ports.
+
+2.2 Block sequence
+------------------
+
+A block passes through three phases in series.
+
+1. The load reads K/2 + 2 beats from the LLR FIFO, one beat per cycle when
+   the FIFO holds data. It stores the LLRs and computes the tail metrics of
+   both constituent decoders from the two tail beats.
+2. The decoder runs 2I half-iterations (I iterations). Even half-iterations
+   belong to the first constituent decoder (natural order) and odd ones to the
+   second (interleaved order). The next half-iteration starts only after the
+   last extrinsic value of the previous one has been written, because the
+   extrinsic values are updated in place.
+3. The hard-decision output reads the decisions of the final half-iteration
+   and sends ceil(K/32) beats.
+
+2.3 Window pipeline
+-------------------
+
+A half-iteration runs sliding windows of L = 64 step pairs. The forward ACS
+computes window w while the backward ACS and the extrinsic unit process window
+w - 1. The forward metrics and branch inputs of each step pair go to the ping
+window buffer, while the backward side reads the pong buffer in reverse order.
+The two buffers change roles after each window. A half-iteration of nw windows
+therefore takes nw + 1 window periods: a prologue (forward pass of window 0),
+nw - 1 steady periods and an epilogue (backward pass of the last window).
+
+The forward side is a pipeline of read address, address register at the bank
+pins, SRAM access, capture register at the bank pins, strip select and swap,
+branch-metric unit and forward ACS. The backward side reads the window buffer,
+recomputes the branch metrics from the stored inputs, runs the backward ACS
+and the extrinsic unit, and writes the extrinsic values back to the positions
+that they were read from.
+
+The backward pass of a window must begin in the cycle after the forward pass
+wrote that window's last word, so the buffers have no slack. Any bubble
+therefore stalls the forward and the backward side together.
+
+The a-priori read path is fixed at 4 cycles from the QPP address register to
+the branch-metric unit's input register. Its stages are listed below.
+
+===== ==================================================== =====================================
+Cycle Logic                                                Register at the end of the cycle
+===== ==================================================== =====================================
+1     Bank swap by parity, route to the bank pins          Wrapper input register
+2     Macro input setup                                    Macro clock edge (access starts)
+3     Macro clock to data (7.3 to 7.5 ns)                  Capture register at the bank pins
+4     Strip select across the row, lane swap               Branch-metric unit input register
+===== ==================================================== =====================================
+
+A valid QPP permutation keeps the parity of the index (f1 odd, f2 even, K
+even), so lane 0 of a step pair always uses the even banks and lane 1 the odd
+banks. The write-back in reverse order uses the same lanes.
+
+
+3. Decoding algorithm
+=====================
+
+The decoder computes the algorithm of this section, which the
+reference model implements bit for bit. The hard decisions and extrinsic
+values of the RTL must equal the model's.
+
+3.1 Widths
+----------
+
+All widths follow from the state-metric width W, which is one package
+parameter (``STATE_METRIC_WIDTH``). W is planned at 10 and may be set to 9,
+10 or 11 after the trial synthesis. The throughput does not depend on it.
+
+The derived widths are listed below for the three accepted values.
+
+============================================= ============ ======= ======= =======
+Quantity                                      Formula      W = 9   W = 10  W = 11
+============================================= ============ ======= ======= =======
+Systematic plus a-priori, A                   W - 3        6       7       8
+Parity, P                                     W - 4        5       6       7
+Start offset and branch-metric spread, D      3·2^(W-5)    48      96      192
+Metric spread bound                           3D           144     288     576
+Candidate spread bound                        5D           240     480     960
+Wrap limit                                    2^(W-1)      256     512     1024
+Extrinsic-unit arithmetic                     W + 3        12      13      14
+Window-buffer word                            12W - 14     94      106     118
+Boundary entry (metrics)                      8W           72      80      88
+State register file                           16 · 8W      1,152   1,280   1,408
+============================================= ============ ======= ======= =======
+
+LLRs at the port and extrinsic values in memory are 8 bits, two's complement.
+The saturation function is
+
+.. code-block:: text
+
+   sat(x, n) = min(max(x, -2^(n-1)), 2^(n-1) - 1)
+
+3.2 Trellis and branch metrics
+------------------------------
+
+The constituent code is the LTE code with feedback polynomial 13 (octal) and
+parity polynomial 15 (octal). A state is s = 4·r1 + 2·r2 + r3. For an input
+bit u
+
+.. code-block:: text
+
+   a          = u ^ r2 ^ r3
+   z          = a ^ r1 ^ r3
+   next(s, u) = 4·a + (s >> 1)
+
+A termination step uses u = r2 ^ r3, so that a = 0, with z = r1 ^ r3 and
+next = s >> 1.
+
+An LLR greater than zero means that bit 0 is more likely. The radix-2 branch
+metric of a bit u with parity z is
+
+.. code-block:: text
+
+   g2 = (u ? 0 : As) + (z ? 0 : Ps)
+
+Step pair j covers positions k0 = 2j and k1 = 2j + 1. From state s with the
+input pair (u0, u1) the branch passes z0 = parity(s, u0), s1 = next(s, u0),
+z1 = parity(s1, u1) and ends in s2 = next(s1, u1). Its metric is
+
+.. code-block:: text
+
+   gamma = (u0 ? 0 : A_k0) + (z0 ? 0 : P_k0) + (u1 ? 0 : A_k1) + (z1 ? 0 : P_k1)
+
+The branch-metric unit produces the 16 values gamma[{u0, z0, u1, z1}] (index
+bit 3 is u0, bit 0 is z1), and each ACS picks its values by the branch's z0
+and z1.
+
+3.3 Load and tail metrics
+-------------------------
+
+The load sets ext[p] = 0 for all positions p, stores sys[p] and p1[p] for
+each position in natural order, and stores p2[k] for each interleaved index k.
+The tail metrics T_d of decoder d are computed from its six tail LLRs (x_t,
+z_t for t = 0, 1, 2) by three termination steps.
+
+.. code-block:: text
+
+   b3 = [0, -D, -D, -D, -D, -D, -D, -D]
+   for t = 2, 1, 0:
+       xs = sat(x_t, A)
+       zs = sat(z_t, P)
+       b_t[s] = b_(t+1)[s >> 1] + (u ? 0 : xs) + (z ? 0 : zs)   (termination u, z of s)
+   T_d = b_0
+
+These are exact integers. All three termination steps end in state 0, so the
+spread of T_d is at most 3D.
+
+3.4 Half-iteration
+------------------
+
+Half-iteration h runs from 0 to 2I - 1. It belongs to decoder d = h mod 2 and
+iteration it = h / 2, and it is the final one when h = 2I - 1. Positions are
+addressed by
+
+.. code-block:: text
+
+   pos(k) = k                            for d = 0
+   pos(k) = pi(k) = (f1·k + f2·k²) mod K  for d = 1
+
+The inputs of position k are
+
+.. code-block:: text
+
+   La(k) = ext[pos(k)]   as it stands at the start of the half-iteration
+   A_k   = sat(sys[pos(k)] + La(k), A)
+   P_k   = sat(p1[pos(k)], P)   for d = 0
+   P_k   = sat(p2[k], P)        for d = 1
+
+The forward recursion starts from alpha_0 = [0, -D, ..., -D], and
+alpha_(j+1)[s2] is the maximum of alpha_j[s] + gamma over the four branches
+(s, u0, u1) that end in s2.
+
+The Np = K/2 step pairs form nw = ceil(Np / 64) windows. Window w holds step
+pairs 64w up to, but not including, min(64w + 64, Np). The backward pass of
+window w runs under the steady bundle when w < nw - 1 and under the epilogue
+bundle when w = nw - 1.
+
+For window w with first step pair b and end e (exclusive), the backward pass
+is
+
+.. code-block:: text
+
+   beta_e = T_d                    if w = nw - 1
+          = [0, 0, ..., 0]         else if it = 0
+          = boundary[d][w + 1]     otherwise
+   for j = e - 1 down to b:
+       Lam[s, u0, u1] = alpha_j[s] + gamma(s, u0, u1) + beta_(j+1)[s2]
+       M[u0 u1]       = max over s of Lam[s, u0, u1]
+       L0             = max(M00, M01) - max(M10, M11)
+       L1             = max(M00, M10) - max(M01, M11)
+       beta_j[s]      = max over (u0, u1) of beta_(j+1)[s2] + gamma(s, u0, u1)
+       if EXT of the bundle:
+           ext[pos(2j)]     = sat(floor((L0 - A_2j)     · scale / 16), 8)
+           ext[pos(2j + 1)] = sat(floor((L1 - A_(2j+1)) · scale / 16), 8)
+       if final:
+           hd[pos(2j)]      = (L0 < 0)
+           hd[pos(2j + 1)]  = (L1 < 0)
+   if not final:
+       boundary[d][w] = beta_b
+
+The floor rounds towards minus infinity (an arithmetic shift right by four).
+In the first iteration the backward recursion starts from uniform metrics and
+does not read the boundary memories, which still hold the previous block's
+data. Ties in a maximum do not matter, because only the values are used.
+
+3.5 Modulo normalization
+------------------------
+
+State metrics are W-bit two's complement numbers that wrap. There is no
+subtraction step. A metric a is taken as at least b when the wrapped W-bit
+difference a - b is non-negative as a signed number. The extrinsic unit first
+re-bases each metric set to its state 0,
+
+.. code-block:: text
+
+   alpha_hat[s] = signed_W(alpha[s] - alpha[0])
+   beta_hat[s]  = signed_W(beta[s]  - beta[0])
+
+and then computes Lam, M, L0 and L1 in exact (W + 3)-bit arithmetic. L0 and L1
+are differences, so the re-basing leaves them unchanged. The wrapped hardware
+and the exact-integer model agree as long as each metric set and each set of
+compared candidates spans less than 2^(W-1).
+
+The bound is derived as follows.
+
+* A radix-2 branch metric is a sum of 0 or As and 0 or Ps. Across the branches
+  of one trellis step it therefore spans at most 2^(A-1) + 2^(P-1) =
+  2^(W-4) + 2^(W-5) = 3·2^(W-5) = D. D is also the offset given to the states
+  that cannot start the trellis.
+* The code has memory 3, so any state can be reached from any state in
+  three radix-2 steps. Three steps after any start vector, each metric lies
+  between the largest metric of three steps earlier plus the three smallest
+  branch metrics and the same plus the three largest. The spread is then at
+  most 3D.
+* The start vectors stay within the same bound. alpha_0 spans D and reaches at
+  most 3D after one step pair. The uniform vector spans 0. T_d spans at most
+  3D (Section 3.3), and boundary metrics are recursion results themselves.
+* The four candidates of an ACS differ by the spread of the metrics plus the
+  spread of a radix-4 branch metric (2D), at most 5D = 15·2^(W-5), which is
+  less than 2^(W-1) = 16·2^(W-5) for any W.
+* In the extrinsic unit each re-based metric lies within ±3D and gamma within
+  ±2D, so Lam lies within ±8D = ±0.75·2^W and L0 and L1 within ±16D =
+  ±1.5·2^W. Both fit in W + 3 bits.
+
+At W = 10 the candidates span at most 480 against a wrap limit of 512. The
+reference model asserts the spread of alpha, of beta and of the four
+candidates of each state at each step, and stops with an error where one of
+them reaches 2^(W-1).
+
+
+4. Memories
+===========
+
+4.1 Macros
+----------
+
+All 13 macros are SG13G2 kit macros with bit masks and BIST ports. Each one
+sits behind a wrapper that registers its inputs and captures its outputs next
+to its pins. A read request presented in cycle t returns its data during
+cycle t + 3 and holds it until the next read is captured. A write presented in
+cycle t is written at the clock edge that ends cycle t + 1.
+
+The macros and their uses are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 14 48
+
+   * - Macro
+     - Count
+     - Instances
+     - Use and accesses
+   * - ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
+     - 6
+     - E0 to E2, O0 to O2
+     - Extrinsic banks for even (E) and odd (O) positions, one 1024-word strip
+       of 2,048 positions per pair. Port A reads, port B writes back.
+   * - ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+     - 1
+     - P
+     - Second-parity LLRs, eight per word. One read every four cycles in the
+       second decoder's half-iterations.
+   * - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 4
+     - W0, W1 (ping), W2, W3 (pong)
+     - Window buffers of 128 bits by 64 step pairs. One write to the ping
+       pair and one read from the pong pair per cycle.
+   * - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - 2
+     - B0, B1
+     - Window-boundary backward metrics, one read and one write per window.
+       Hard decisions in the final half-iteration.
+
+The extrinsic banks store the extrinsic value alone rather than the sum of
+extrinsic and systematic LLR. The sum would need the systematic LLR in the
+window word, which does not fit within 128 bits at W = 11. The branch-metric
+unit adds the systematic LLR on read instead.
+
+4.2 Word layouts
+----------------
+
+The layouts of the extrinsic banks and the second-parity memory do not depend
+on W. They are listed below.
+
+=================== ==========================================================
+Memory              Word layout
+=================== ==========================================================
+E0 to E2, O0 to O2  [7:0] sys, [15:8] p1, [23:16] ext, [31:24] zero
+P                   p2[k] in word k / 8, bits [8·(k mod 8) +: 8]
+=================== ==========================================================
+
+The second-parity memory uses 768 words at K = 6,144. The write-back writes
+the ext byte only (bit mask 0x00FF0000) through port B, and the load writes
+whole words through port B.
+
+A window-buffer word is the 128-bit pair {W1, W0} (ping) or {W3, W2} (pong) at
+address j mod 64. It holds the forward metrics of step pair j, with state s at
+bits [W·s +: W], followed by A_2j, P_2j, A_(2j+1) and P_(2j+1). A boundary
+entry is the 96-bit pair {B1, B0} and holds eight backward metrics in the same
+order. The bit fields for each accepted W are listed below. Bits above the
+last field are written as zero and are not read.
+
+==================== ============ ============ ============
+Field                W = 9        W = 10       W = 11
+==================== ============ ============ ============
+**Window word**
+alpha_j (8 × W)      [71:0]       [79:0]       [87:0]
+A_2j                 [77:72]      [86:80]      [95:88]
+P_2j                 [82:78]      [92:87]      [102:96]
+A_(2j+1)             [88:83]      [99:93]      [110:103]
+P_(2j+1)             [93:89]      [105:100]    [117:111]
+Used / spare         94 / 34      106 / 22     118 / 10
+**Boundary entry**
+beta (8 × W)         [71:0]       [79:0]       [87:0]
+Used / spare         72 / 24      80 / 16      88 / 8
+==================== ============ ============ ============
+
+An elaboration-time assertion holds the window word (12W - 14 bits) within
+128 bits and the boundary entry (8W bits) within 96 bits.
+
+Boundary entries 0 to 127 belong to decoder 0 and entries 128 to 255 to
+decoder 1, indexed by window. At most 48 windows are used. In the final
+half-iteration, which always belongs to decoder 1, the first decoder's half is
+free and holds the hard decisions. Even positions p go to B0 word p / 64, bit
+(p / 2) mod 32, and odd positions to B1 at the same word and bit, written by
+bit mask. Words 0 to 95 are used at K = 6,144. The output reads 96 words from
+each macro and sends 192 beats, one beat per cycle. A boundary-metric read and
+a hard-decision write meet once per window, which costs one bubble per window
+in the final half-iteration.
+
+4.3 Bank addressing
+-------------------
+
+Position p lies in the even banks when p is even and in the odd banks when it
+is odd. Its strip is p >> 11 (0 to 2) and its address (p mod 2048) >> 1.
+
+
+5. Clocks
+=========
+
+The block has two clocks, which are asynchronous to each other. Their periods
+in the two modes are listed below.
+
+============= ============= ============================ ==================
+Clock         Port          Functional mode (``func``)   Shift mode
+============= ============= ============================ ==================
+``clk``       ``clk``       10.000 ns (100 MHz)          40 ns (25 MHz)
+``llr_clk``   ``llr_clk``   16.276 ns (61.44 MHz)        40 ns (25 MHz)
+============= ============= ============================ ==================
+
+Setup uncertainty is 0.3 ns and hold uncertainty 0.05 ns in both modes.
+
+The only clock-domain crossings are the Gray-coded FIFO pointers (two-flop
+synchronizers), the FIFO storage read by the core side under the synchronized
+pointers, the cross-domain resets and ``bist_start``. Each is bounded by a
+maximum delay of at most 10 ns that ignores clock latency, with the hold check
+removed. Clock groups are not used.
+
+
+6. Resets
+=========
+
+6.1 Synchronization
+-------------------
+
+Each reset pin passes a two-flop synchronizer on its own domain's ungated
+clock. The synchronizer flops have no reset of their own, so the raw pin is
+their data input and a reset is asserted and released on a clock edge of the
+domain that it resets, two edges after the pin (three when the first stage
+goes metastable). All other flops of the domain
+are reset asynchronously from the synchronizer's output. A handshake output
+and the logic behind it therefore enter and leave reset on the same edge, and
+no port accepts a transfer that the logic behind it drops. In test mode the
+synchronizer is bypassed and the pin drives the flops directly.
+
+The synchronized resets are listed below.
+
+==================== ================================ =============================================
+Reset                Source                           Clears
+==================== ================================ =============================================
+``core_rst_n``       ``rst_n`` on ``clk``             All core-domain flops
+``core_llr_rst_n``   ``llr_rst_n`` on ``clk``         FIFO read side, load in progress
+``llr_side_rst_n``   ``rst_n`` and ``llr_rst_n`` on   FIFO write side and all ``llr_clk`` flops
+                     ``llr_clk``
+==================== ================================ =============================================
+
+The FIFO read side is reset by ``core_rst_n`` and ``core_llr_rst_n`` together,
+so either pin clears both sides of the FIFO.
+
+6.2 Minimum length
+------------------
+
+Both reset pins must be held low for at least 70 ns. The length is set by
+``llr_clk``, the slower of the two clocks that must see each reset. After the
+pin falls, the ``llr_clk`` synchronizer asserts its output within three
+periods: one until the next edge, one edge that a metastable first stage may
+lose, and one through the second flop. The pin must stay low at least one
+period longer, so that the resets of the two FIFO sides overlap and neither
+side runs while the other is still being cleared. Four ``llr_clk`` periods
+are 65.1 ns, and the remaining 4.9 ns cover setup and hold at the two
+synchronizers and the skew between them. On ``clk`` the same 70 ns give at
+least six cycles of synchronized reset.
+
+Both clocks must run while a reset is asserted, because the synchronizers
+take the reset on clock edges.
+
+6.3 Reset of one domain alone
+-----------------------------
+
+``rst_n`` alone clears all core state and both sides of the FIFO. The
+configuration becomes invalid, the loop buffer returns to the standard
+program, a block in flight is aborted without output, and a running or pending
+BIST stops with ``bist_done`` and ``bist_fail`` low. ``op_ready`` and
+``hd_tvalid`` are low while the core is in reset, and ``llr_tready`` is low
+while the LLR side is in reset.
+
+``llr_rst_n`` alone clears both sides of the FIFO. A load in progress is
+aborted, and the block is answered with one error beat, which is sent after
+the core-side copy of ``llr_rst_n`` has been released. The configuration, the
+bundles, a decode in progress and an output in progress are not affected.
+
+Blocks are framed by ``llr_tlast``, so a reset of either domain alone costs at
+most the block in flight and does not shift the blocks that follow.
+
+
+7. Clock gating
+===============
+
+7.1 Root clock gate
+-------------------
+
+The core clock passes one root clock gate (a latch-based ``sg13g2_slgcp_1``
+behind a wrapper). Everything behind it stops while the block is idle. This
+includes the decoder, the load, the hard-decision output, the BIST controller,
+the FIFO read side and all SRAM clock pins. The operation front end (skid
+register, decode, configuration registers and loop buffer), the wake-up and
+in-flight logic and the reset and BIST synchronizers stay on the ungated
+clock.
+
+The gate is enabled when any of the following holds:
+
+* a block is in flight, from the cycle its LOAD is accepted until its last
+  output beat transfers
+* BIST is pending or running
+* ``core_rst_n`` is asserted, or was released less than 8 cycles ago
+* ``core_llr_rst_n`` is asserted, or was released less than 8 cycles ago
+* ``test_mode`` is 1 (test enable of the gate)
+
+The root gate serves the idle-power target, since the modem spends most of
+its DRX cycle idle with this clock running. It is held open during reset so
+that the gated logic is clocked while it is cleared. The two FIFO sides leave
+reset on their own clocks, up to about three ``llr_clk`` periods (about five
+``clk`` cycles) apart. The eight further cycles after a release let the read
+side and its pointer synchronizers sample the write side after both sides are
+out of reset, so the two sides agree before the clock stops. Without them, a
+``llr_rst_n`` during idle could leave the read side with a stale pointer until
+the next block.
+
+7.2 Register clock gates
+------------------------
+
+Below the root gate, and on the ungated clock, register groups with a common
+enable that are written rarely are gated through the same wrapper with
+``scan_en`` on the test input. These are the configuration registers, the
+loop buffer, the FIFO entries and the entries of the state register file.
+
+
+8. Modes
+========
+
+The block has two modes, functional and scan shift. Their settings are
+listed below.
+
+========== ============= =========== ================================================
+Mode       ``test_mode`` ``scan_en`` Clocks
+========== ============= =========== ================================================
+``func``   0             0           ``clk`` 10 ns, ``llr_clk`` 16.276 ns
+``shift``  1             1           Both 40 ns (25 MHz)
+========== ============= =========== ================================================
+
+In ``shift`` the root gate and all register clock gates are open and the
+reset synchronizers are bypassed. Timing is signed off in both modes at
+``slow_1p08V_125C`` for setup and hold with 5% OCV, and at
+``fast_1p32V_m40C`` for hold.
+
+
+9. Throughput
+=============
+
+A 6,144-bit block at six iterations must decode in at most 38,400 core cycles
+after its load. The testbench counts from the first ``clk`` edge after the
+last LLR beat is accepted to the edge that transfers ``hd_tlast``, with
+``hd_tready`` held high, and prints ``FIGURE decode_cycles N``. The load is
+K/2 + 2 = 3,074 beats, because the tail is carried in two beats, and the count
+starts after the last of them.
+
+The planned budget is listed below.
+
+=========================================================== ==========
+Item                                                        Cycles
+=========================================================== ==========
+12 half-iterations of (48 + 1) window periods of 64 cycles  37,632
+Pipeline fill and write-back drain, 20 per half-iteration   240
+Bubbles for boundary reads in the final half-iteration      48
+Hard-decision output, 192 beats and latency                 200
+**Total (planned)**                                         **38,120**
+=========================================================== ==========
+
+The margin is 280 cycles (0.7%), so the fill and drain per half-iteration must
+stay at 20 cycles or fewer.
+
+Load, decode and output run in series, because the next LOAD is accepted only
+after ``hd_tlast`` has been transferred. The load takes 3,074 ``llr_clk``
+cycles, 50.0 µs when the demapper sends one beat per cycle. With the planned
+381.2 µs of decode and output, a block takes 431.2 µs, which is 14.2 Mbit/s.
+At the limit of 38,400 cycles it is still 14.2 Mbit/s, above the Cat-1 peak of
+10.3 Mbit/s. While a block decodes, the FIFO already accepts up to eight beats
+of the next block.
+
+
+10. Timing budgets
+==================
+
+Every budget below applies at the slow corner with 5% OCV and 0.3 ns setup
+uncertainty, with scan flops and clock gates included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Path
+     - Budget
+   * - SRAM read to capture register
+     - The 1024-word macros take 7.3 to 7.5 ns from clock to data (64x64 and
+       256x48 about 5.2 ns), which leaves about 1.5 ns. The capture register
+       sits at the macro pins, and the macro clock arrives no later than the
+       capture register's clock.
+   * - A-priori read
+     - 4 cycles from the QPP address register to the branch-metric unit's
+       input register (Section 2.3). The strip select spans a bank row of
+       about 2,100 µm and has a cycle of its own.
+   * - ACS loop
+     - Add, compare-select and modulo normalization in one cycle. The
+       four-way maximum is formed by six parallel comparisons. The target is
+       7.5 ns of logic.
+   * - QPP update
+     - One cycle, a 13-bit modular addition for each of the two positions.
+   * - Ports
+     - The budgets of the Faille-TDEC Integration Notes, Section 4, measured
+       from the mean clock arrival at the port registers.
+
+Placed timing at the slow corner must be within 0.5 ns of the period before
+routing starts.
+
+
+11. Floorplan
+=============
+
+11.1 Core size
+--------------
+
+The macro area is listed below.
+
+==================================== ======= ==================== ===========
+Macro                                Count   Size (µm)            Area (mm²)
+==================================== ======= ==================== ===========
+``RM_IHPSG13_2P_1024x32_c2_bm_bist`` 6       685.49 × 385.37      1.585
+``RM_IHPSG13_1P_1024x64_c2_bm_bist`` 1       784.48 × 336.46      0.264
+``RM_IHPSG13_1P_64x64_c2_bm_bist``   4       784.48 × 64.36       0.202
+``RM_IHPSG13_1P_256x48_c2_bm_bist``  2       596.48 × 118.78      0.142
+**Total**                            13                           **2.193**
+==================================== ======= ==================== ===========
+
+Utilization is counted as the floorplan tool and sign-off count it, cells and
+macros over the core area. At 52% with about 0.55 mm² of cells the core is
+(2.19 + 0.55) / 0.52 = 5.27 mm², which is 2.62 mm × 2.01 mm at 1.3:1. The
+outline is fixed at RTL freeze from the trial synthesis's cell area.
+
+11.2 Placement
+--------------
+
+The macro placement is sketched below.
+
+.. code-block:: text
+
+    north  +-------+--------------------------------------------------------+
+           |       |  E0 (R0)           E1 (R0)           E2 (R0)           |  pins face south
+           |       |--------------------------------------------------------|
+           | op_*  |  P                                              B0     |
+     west  | llr_* |  W0     read path, BMU, ACS, state RF,          B1     |  east: hd_*
+           | FIFO  |  W1     extrinsic, write-back, QPP          HD output  |
+           | load  |  W2                                                    |
+           |       |  W3                                                    |
+           |       |--------------------------------------------------------|
+           |       |  O0 (MX)           O1 (MX)           O2 (MX)           |  pins face north
+    south  +-------+--------------------------------------------------------+
+                      scan_*, bist_*, test_mode
+
+The even banks form the north row and the odd banks the south row. Both rows
+are flush with the north or south edge and with the east edge of the core, and
+their pins face the central band. The macros are not rotated, because their
+power pins run upright on Metal4 and their signal pins lie on one long edge.
+The banks of a row are 30 µm apart, since their side edges carry no pins. A
+row is therefore 3 × 685.49 + 2 × 30 = 2,116.5 µm long.
+
+The west stripe takes the width that remains and holds the operation front
+end, the LLR FIFO and the load. It is about 500 µm at the planned area and
+must not be narrower than 300 µm. The rows and the stripe need a core width of
+2,417 µm, which is reached at any cell area above about 0.15 mm². A cell area
+of 0.52 mm² (as expected at W = 9) gives a 2,604 µm core and a 488 µm stripe.
+
+The second-parity memory and the window buffers sit at the west end of the
+central band beside the datapath, and the boundary memories at its east end
+beside the hard-decision output. Each group is stacked in one column. Keep-outs
+of at least 40 µm separate the rows from the band's macros, and the macro
+channels carry soft placement blockages. At the planned outline the band is
+about 1,240 µm high, or 1,160 µm inside the keep-outs. The west column (P and
+W0 to W3) is 784.48 µm wide and 594 µm high, and the east column (B0 and B1)
+596.48 µm wide and 238 µm high, which leaves about 650 µm of the band's
+width between the columns for the datapath. Logic is placed at a target density near 60% around the data flow
+instead of being spread over all free rows, which keeps the spare-cell grid
+small. Pins are placed by script on the edges given in the Faille-TDEC
+Interface Specification, Section 2.
+
+11.3 Clock structure
+--------------------
+
+``clk`` enters on the west edge. The ungated front end is placed in the west
+stripe beside the operation pins, and the root gate sits between the front
+end and the datapath, so that the gated tree fans out from one point to the
+bank rows, the band's macros and the datapath. Every SRAM clock pin lies
+behind the root gate. Capture registers are placed at the macro pins, and the
+tree is built so that a macro's clock arrives no later than its capture
+register's clock. ``llr_clk`` also enters on the west edge and drives only the
+FIFO write side and its synchronizers in the west stripe.
+
+
+12. Power grid and IR drop
+==========================
+
+The block grid uses Metal1 followpins, Metal5 straps and TopMetal1 straps,
+with a ring on Metal5 and TopMetal1. Metal5 straps cross each macro to reach
+its Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``). TopMetal2 is
+left to the chip grid.
+
+The supply enters at five taps per rail from the chip's TopMetal2, on block
+pins on TopMetal1 along the north and south edges. The taps lie at one sixth,
+two sixths, three sixths, four sixths and five sixths of the width. Each rail
+has three taps on one edge and two on the other, interleaved with the other
+rail. ``VDD`` has its three taps on the north edge (at 1/6, 3/6 and 5/6) and
+``VSS`` its three on the south edge. Sign-off feeds the grid only at these ten
+points.
+
+Static IR drop must not exceed 2% per rail at 1.25 times the power of the
+sustained back-to-back decode workload. Drop scales with current, so the limit
+at the workload's power is 2% / 1.25 = 1.6%, and this is the figure that
+sign-off checks. The workload is the testbench's back-to-back decode run, and
+the power window is its busy phase. The drop of the chip grid up to the taps
+adds to the block's drop and is budgeted at chip level.
+
+
+13. Test
+========
+
+Full scan uses 8 chains. Chains 0 to 6 hold the core-domain flops, balanced in
+length and stitched in placement order. Chain 7 holds the ``llr_clk`` flops.
+No chain crosses a clock domain or ends on the first stage of a synchronizer.
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The scan ports are
+present in the RTL, with ``scan_out`` tied low until the chains are inserted
+by the flow. A shift simulation through all chains runs on the final
+netlist.
+
+
+14. Memory BIST
+===============
+
+The BIST controller runs March C- on all 13 macros in parallel through their
+BIST ports. One command stream is broadcast to all wrappers, with all-zero
+and all-one backgrounds. The elements are
+
+.. code-block:: text
+
+   up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
+
+where up counts addresses 0 to 1023 and down counts 1023 to 0. A wrapper makes
+no access and no comparison for an address at or above its depth. The
+two-port macros are tested through port A. Each wrapper compares its captured
+read data with the background and reports a mismatch, and the controller
+collects the 13 results into ``bist_fail``. A run is 10 × 1024 accesses, one
+per cycle, about 10,240 cycles or 102 µs (planned).
+
+``bist_start`` is synchronized by two flops on the ungated clock, and its
+rising edge sets BIST pending. BIST starts when it is pending and no block is
+in flight, and a LOAD is held while BIST is pending or running. The port
+behaviour is given in the Faille-TDEC Interface Specification, Sections 6 and
+9. BIST overwrites all macros. This does not affect later blocks, because each
+block is loaded in full and the first iteration does not read the boundary
+memories. A BIST run of the testbench is simulated on the final netlist.
+
+
+15. Targets
+===========
+
+The targets are listed below with the means of measurement. None of them has
+been measured yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - Target
+     - Requirement
+     - Measured by
+   * - Decode time
+     - At most 38,400 cycles for K = 6,144 at six iterations (38,120
+       planned)
+     - Testbench, ``test=workload``
+   * - Size
+     - Near the estimate of 31,000 cells, counted without the buffers added
+       by ABC. The sign-off size check allows 1.5 times the planned 62,000
+       cells.
+     - Trial synthesis, then each synthesis
+   * - Utilization
+     - 52% at the floorplan
+     - Floorplan database
+   * - Static IR drop
+     - At most 1.6% per rail at the workload's power
+     - Sign-off
+   * - Idle power
+     - Standard-cell power in the idle window at most 15% of that in the
+       busy window, at the typical corner
+     - OpenSTA on the final netlist with parasitics and the workload's
+       activity
+   * - Spare cells
+     - Groups totalling about 1.5% of cell area, inputs tied, every logic cell
+       within 120 µm of a group. Decap, fill and antenna cells have no
+       function and are not counted. Groups of about 150 to 250 µm² sit on a
+       grid of at most 170 µm over the placed logic.
+     - Final database, worst distance reported
+   * - Decap
+     - Decap cells in all row space free after spare cells, fill cells only
+       in gaps narrower than ``sg13g2_decap_4``
+     - Final database
+   * - Scan
+     - 8 chains shift through on the final netlist
+     - Shift simulation
+   * - Reset
+     - No control output unknown after reset
+     - Four-state Icarus simulation
+   * - Antenna, fill, DRC, LVS
+     - No antenna violation, SG13G2 density rules met on every layer, DRC
+       and LVS clean on the final filled GDS
+     - Sign-off, with fill added by a tiled KLayout script
+   * - Timing
+     - Setup and hold met in both modes at both corners with extracted
+       parasitics and 5% OCV
+     - Sign-off
+   * - Memory BIST
+     - Passes on all 13 macros in simulation of the final netlist
+     - Sign-off, ``test=bist``
