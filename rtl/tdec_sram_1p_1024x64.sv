@@ -1,0 +1,155 @@
+// ============================================================================
+// tdec_sram_1p_1024x64.sv
+// Single-port 1024x64 memory with BIST compare
+// ============================================================================
+
+module tdec_sram_1p_1024x64 (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        req,
+  input  logic        we,
+  input  logic [9:0]  addr,
+  input  logic [63:0] wdata,
+  input  logic [63:0] wmask,
+  output logic [63:0] rdata,
+
+  input  logic        bist_en,
+  input  logic        bist_req,
+  input  logic        bist_we,
+  input  logic [9:0]  bist_addr,
+  input  logic        bist_data,
+  output logic        bist_error
+);
+
+  localparam int ADDRESS_WIDTH = 10;
+  localparam int DATA_WIDTH    = 64;
+
+  // --------------------------------------------------------------------------
+  // Input registers
+  // --------------------------------------------------------------------------
+
+  logic                     request;
+  logic                     write_enable;
+  logic [ADDRESS_WIDTH-1:0] address;
+  logic [DATA_WIDTH-1:0]    write_data;
+  logic [DATA_WIDTH-1:0]    write_mask;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request      <= 1'b0;
+      write_enable <= 1'b0;
+    end else begin
+      request      <= req;
+      write_enable <= we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    address    <= addr;
+    write_data <= wdata;
+    write_mask <= wmask;
+  end
+
+  // BIST inputs
+  logic                     bist_enable;
+  logic                     bist_request;
+  logic                     bist_write;
+  logic [ADDRESS_WIDTH-1:0] bist_address;
+  logic                     bist_background;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_enable     <= 1'b0;
+      bist_request    <= 1'b0;
+      bist_write      <= 1'b0;
+      bist_address    <= '0;
+      bist_background <= 1'b0;
+    end else begin
+      bist_enable     <= bist_en;
+      bist_request    <= bist_req;
+      bist_write      <= bist_we;
+      bist_address    <= bist_addr[ADDRESS_WIDTH-1:0];
+      bist_background <= bist_data;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Macro
+  // --------------------------------------------------------------------------
+
+  logic [DATA_WIDTH-1:0] macro_read_data;
+
+  RM_IHPSG13_1P_1024x64_c2_bm_bist memory (
+    .A_CLK       (clk),
+    .A_MEN       (request),
+    .A_WEN       (request & write_enable),
+    .A_REN       (request & ~write_enable),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_read_data),
+    .A_BM        (write_mask),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_enable),
+    .A_BIST_MEN  (bist_request),
+    .A_BIST_WEN  (bist_request & bist_write),
+    .A_BIST_REN  (bist_request & ~bist_write),
+    .A_BIST_ADDR (bist_address),
+    .A_BIST_DIN  ({DATA_WIDTH{bist_background}}),
+    .A_BIST_BM   ({DATA_WIDTH{1'b1}})
+  );
+
+  // --------------------------------------------------------------------------
+  // Output capture
+  // --------------------------------------------------------------------------
+
+  logic macro_read;
+  logic bist_read;
+  logic capture_pending;
+  logic bist_capture_pending;
+  logic expected_pending;
+
+  assign bist_read  = bist_request & ~bist_write;
+  assign macro_read = bist_enable ? bist_read : request & ~write_enable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_pending      <= 1'b0;
+      bist_capture_pending <= 1'b0;
+      expected_pending     <= 1'b0;
+    end else begin
+      capture_pending      <= macro_read;
+      bist_capture_pending <= bist_enable & bist_read;
+      expected_pending     <= bist_background;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata <= '0;
+    end else if (capture_pending) begin
+      rdata <= macro_read_data;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // BIST compare
+  // --------------------------------------------------------------------------
+
+  logic compare_pending;
+  logic expected_bit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compare_pending <= 1'b0;
+      expected_bit    <= 1'b0;
+      bist_error      <= 1'b0;
+    end else begin
+      compare_pending <= bist_capture_pending;
+      expected_bit    <= expected_pending;
+      bist_error      <= compare_pending & (rdata != {DATA_WIDTH{expected_bit}});
+    end
+  end
+
+endmodule
