@@ -27,6 +27,16 @@ from model.tdec_model import DEFAULT_WIDTH, BlockConfig, TurboDecoder, Widths, o
 ES_N0_DB       = -4.2
 STEPS_PER_UNIT = 8
 
+# Two-iteration blocks at a lower Es/N0 with a coarser quantization keep many
+# residual errors and saturate the sys+a-priori sums and the parity values
+# often (k6144_sat also 4% of its 8-bit LLRs). Their seeds were picked so that
+# a change of two in one tail metric still moves some hard decisions.
+#   name          Es/N0  steps per unit
+CHANNELS = {
+    "k6144_sat":  (-5.0, 32),
+    "k6144_i2":   (-5.0, 16),
+}
+
 # ----------------------------------------------------------------------------
 # Blocks
 # ----------------------------------------------------------------------------
@@ -41,24 +51,26 @@ BLOCKS = [
     ("k512_i4",   512,  31,  64,  4,   11,   405, 0x36),
     ("k512_ext0", 512,  31,  64,  4,   11,   405, 0x34),
     ("k1008_i2",  1008, 55,  84,  2,   12,   310, 0x36),
+    ("k6144_sat", 6144, 263, 480, 2,   11,   11,  0x36),
+    ("k6144_i2",  6144, 263, 480, 2,   11,   4,   0x36),
 ]
 
 # Blocks whose output may legitimately differ from the information bits
 EXT_SUPPRESSED = {"k512_ext0"}
 
 # Too few iterations to converge, so residual errors expose arithmetic faults
-RESIDUAL_ERRORS = {"k1008_i2"}
+RESIDUAL_ERRORS = {"k1008_i2", "k6144_sat", "k6144_i2"}
 
 
-def channel_block(block_size, f1, f2, seed):
+def channel_block(block_size, f1, f2, seed, es_n0_db=ES_N0_DB, steps_per_unit=STEPS_PER_UNIT):
     generator = lte.new_generator(seed)
     info = lte.random_bits(block_size, generator)
     code = lte.turbo_encode(info, lte.qpp_interleaver(block_size, f1, f2))
     llrs = {}
     channel_errors = {}
     for stream in ("systematic", "parity1", "parity2", "tail1", "tail2"):
-        soft = lte.bpsk_awgn_llrs(code[stream], ES_N0_DB, generator)
-        llrs[stream] = lte.quantize_llrs(soft, STEPS_PER_UNIT)
+        soft = lte.bpsk_awgn_llrs(code[stream], es_n0_db, generator)
+        llrs[stream] = lte.quantize_llrs(soft, steps_per_unit)
         channel_errors[stream] = sum(int(value < 0) != bit for value, bit in zip(llrs[stream], code[stream]))
     return info, llrs, channel_errors
 
@@ -74,7 +86,7 @@ def build_case(widths, name, block_size, f1, f2, iterations, scale, seed, ext_ma
         ext_mask=ext_mask,
     )
     assert config.valid(), f"{name}: configuration is not valid"
-    info, llrs, channel_errors = channel_block(block_size, f1, f2, seed)
+    info, llrs, channel_errors = channel_block(block_size, f1, f2, seed, *CHANNELS.get(name, ()))
     beats = vectors.llr_beats(llrs["systematic"], llrs["parity1"], llrs["parity2"], llrs["tail1"], llrs["tail2"])
     decoder = TurboDecoder(config, widths)
     hard = decoder.decode(llrs["systematic"], llrs["parity1"], llrs["parity2"], llrs["tail1"], llrs["tail2"])
@@ -162,6 +174,8 @@ def main():
     cases = build_all(arguments.width)
 
     print(f"W={arguments.width}, Es/N0 {ES_N0_DB} dB, quantized LLR = round({STEPS_PER_UNIT} * 2y/sigma^2) saturated to 8 bits")
+    for name, (es_n0_db, steps_per_unit) in CHANNELS.items():
+        print(f"{name}: Es/N0 {es_n0_db} dB, quantized LLR = round({steps_per_unit} * 2y/sigma^2)")
     print(f"{'block':<10} {'K':>5} {'iter':>4} {'scale':>5} {'mask':>4} {'sys err':>7} {'coded err':>9} "
           f"{'decoded err':>11} {'one less':>8} {'alpha':>5} {'beta':>5} {'cand':>5}")
     failures = []

@@ -412,14 +412,14 @@ module tdec_tb;
   endtask
 
   task automatic test_blocks();
-    int order[5] = '{K40_I1, K40_I8, K1008_I8, K512_I4, K1008_I2};
+    int order[7] = '{K40_I1, K40_I8, K1008_I8, K512_I4, K1008_I2, K6144_SAT, K6144_I2};
     u_sequencer.push(nop_word());
     foreach (order[i]) begin
       u_sequencer.push_block(order[i]);
       u_demapper.push_block(order[i]);
       expect_block(order[i]);
     end
-    wait_quiet(400_000.0);
+    wait_quiet(1_000_000.0);
   endtask
 
   task automatic test_flow();
@@ -627,6 +627,26 @@ module tdec_tb;
       wait_bist_runs(4 + i);
       wait_quiet(100_000.0);
     end
+
+    // rst_n after a completed run clears both outputs, and the next run passes
+    wait_cycles(100);
+    if (bist_done !== 1'b1 || bist_fail !== 1'b0)
+      report_error("bist_done did not stay high with bist_fail low after the run");
+
+    // No CONFIG is offered here: an idle core would accept it in the two edges
+    // before the synchronized reset acts, and then lose it.
+    rst_n = 1'b0;
+    #(RESET_LENGTH);
+    rst_n = 1'b1;
+    wait_cycles(100);
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+      report_error("bist_done or bist_fail is not 0 after rst_n");
+    request_bist();
+    wait_bist_runs(6);
+    u_sequencer.push_block(K40_I1);
+    u_demapper.push_block(K40_I1);
+    expect_block(K40_I1);
+    wait_quiet(100_000.0);
   endtask
 
   task automatic test_resets();
@@ -946,7 +966,7 @@ module tdec_tb;
 
     case (name)
       "workload":    begin watchdog_ns = 2_000_000.0; test_workload();    end
-      "blocks":      test_blocks();
+      "blocks":      begin watchdog_ns = 2_000_000.0; test_blocks();      end
       "flow":        test_flow();
       "framing":     test_framing();
       "resets":      test_resets();

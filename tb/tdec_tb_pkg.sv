@@ -9,7 +9,7 @@ package tdec_tb_pkg;
   // --------------------------------------------------------------------------
   // Test blocks
   // --------------------------------------------------------------------------
-  localparam int BLOCKS        = 8;
+  localparam int BLOCKS        = 10;
   localparam int MAX_LLR_BEATS = 3074;
   localparam int MAX_HD_BEATS  = 192;
 
@@ -21,6 +21,8 @@ package tdec_tb_pkg;
   localparam int K512_I4   = 5;
   localparam int K512_EXT0 = 6;
   localparam int K1008_I2  = 7;
+  localparam int K6144_SAT = 8;
+  localparam int K6144_I2  = 9;
 
   // Fields of a NAME_cfg.hex file, one per line
   localparam int CFG_K          = 0;
@@ -37,7 +39,7 @@ package tdec_tb_pkg;
   localparam logic [5:0] STANDARD_EXT_MASK = 6'h36;
 
   string block_names [BLOCKS] = '{"wl_a", "wl_b", "k40_i1", "k40_i8", "k1008_i8", "k512_i4",
-                                  "k512_ext0", "k1008_i2"};
+                                  "k512_ext0", "k1008_i2", "k6144_sat", "k6144_i2"};
 
   int unsigned block_cfg   [BLOCKS][CFG_FIELDS];
   bit          block_loaded[BLOCKS];

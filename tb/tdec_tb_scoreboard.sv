@@ -36,6 +36,10 @@ module tdec_tb_scoreboard
   localparam int BIST_BLOCK_EDGES  = 5;
   localparam int BIST_MIN_EDGES    = 10240;
 
+  // March C- is 10,240 accesses at one per cycle. A run may take 1% longer for
+  // the request synchronizer and the compare pipeline, no more.
+  localparam int BIST_MAX_EDGES    = 10342;
+
   // --------------------------------------------------------------------------
   // State seen from the ports
   // --------------------------------------------------------------------------
@@ -95,6 +99,8 @@ module tdec_tb_scoreboard
   bit          bist_requested   = 0;
   bit          bist_blocking    = 0;
   longint      bist_request     = 0;
+  longint      bist_begin       = 0;
+  bit          bist_cleared     = 0;
   logic        bist_done_before = 1'b0;
   int          bist_runs        = 0;
 
@@ -321,6 +327,7 @@ module tdec_tb_scoreboard
     ext_mask       = STANDARD_EXT_MASK;
     bist_requested = 0;
     bist_blocking  = 0;
+    bist_cleared   = 1;
   endfunction
 
   function automatic void llr_abort();
@@ -384,8 +391,17 @@ module tdec_tb_scoreboard
         if (bist_start === 1'b1 && bist_pin_before === 1'b0) begin
           bist_requested = 1;
           bist_blocking  = 0;
+          bist_cleared   = 0;
           bist_request   = clk_edges;
+          bist_begin     = clk_edges;
         end
+
+        // A pending run starts once no block is in flight
+        if (bist_requested && in_flight)
+          bist_begin = clk_edges;
+        if (bist_cleared && (bist_done !== 1'b0 || bist_fail !== 1'b0))
+          report_error("bist_done or bist_fail is high after rst_n with no BIST request since");
+
         if (bist_requested && !bist_blocking && clk_edges >= bist_request + BIST_BLOCK_EDGES) begin
           bist_blocking = 1;
           if (bist_done !== 1'b0)
@@ -394,8 +410,11 @@ module tdec_tb_scoreboard
           bist_runs++;
           bist_requested = 0;
           bist_blocking  = 0;
-          note($sformatf("BIST done after %0d cycles, bist_fail %b", clk_edges - bist_request,
-                         bist_fail));
+          note($sformatf("BIST done after %0d cycles (%0d after it could start), bist_fail %b",
+                         clk_edges - bist_request, clk_edges - bist_begin, bist_fail));
+          if (clk_edges - bist_begin > BIST_MAX_EDGES)
+            report_error($sformatf("BIST done %0d cycles after it could start, March C- takes %0d",
+                                   clk_edges - bist_begin, BIST_MIN_EDGES));
           if (clk_edges - bist_request < BIST_MIN_EDGES)
             report_error($sformatf("BIST done after %0d cycles, March C- needs at least %0d",
                                    clk_edges - bist_request, BIST_MIN_EDGES));
