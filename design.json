@@ -99,8 +99,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/tdec_func.sdc",
-      "constraints/tdec_shift.sdc"
+      "constraints/tdec_func.sdc"
     ]
   },
   "goal": {

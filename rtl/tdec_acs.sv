@@ -9,9 +9,10 @@ module tdec_acs import tdec_pkg::*; #(
   input  logic           clk,
   input  logic           rst_n,
   input  logic           enable,
-  input  logic           load,
+  input  logic           start,
   input  metric_t [7:0]  init_metrics,
   input  metric_t [15:0] gamma,
+  output metric_t [7:0]  source_metrics,
   output metric_t [7:0]  metrics
 );
 
@@ -45,6 +46,15 @@ module tdec_acs import tdec_pkg::*; #(
   endfunction
 
   // --------------------------------------------------------------------------
+  // Source of the step
+  // --------------------------------------------------------------------------
+
+  // The start metrics enter ahead of the adders rather than through the
+  // register, so the last step of one window and the first step of the
+  // next run in consecutive cycles.
+  assign source_metrics = start ? init_metrics : metrics;
+
+  // --------------------------------------------------------------------------
   // Add, compare, select
   // --------------------------------------------------------------------------
 
@@ -59,7 +69,7 @@ module tdec_acs import tdec_pkg::*; #(
       localparam int         SOURCE = BACKWARD ? int'(branch_end(BRANCH)) : int'(BRANCH[4:2]);
       localparam int         INDEX  = int'(branch_gamma(BRANCH));
 
-      assign candidate[b] = metrics[SOURCE] + gamma[INDEX];
+      assign candidate[b] = source_metrics[SOURCE] + gamma[INDEX];
     end
 
     // Pairwise order by the sign of the wrapped difference
@@ -98,8 +108,6 @@ module tdec_acs import tdec_pkg::*; #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       metrics <= '0;
-    end else if (load) begin
-      metrics <= init_metrics;
     end else if (enable) begin
       metrics <= next_metrics;
     end

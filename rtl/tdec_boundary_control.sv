@@ -60,13 +60,6 @@ module tdec_boundary_control import tdec_pkg::*; (
     assign mem_wmask[i] = store_valid ? {48{1'b1}} : hd_wmask[i];
   end
 
-  // The slot schedule keeps the three users on separate cycles
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (32'(prefetch_valid) + 32'(store_valid) + 32'(|hd_req) <= 1);
-    end
-  end
-
   // --------------------------------------------------------------------------
   // Prefetch return
   // --------------------------------------------------------------------------

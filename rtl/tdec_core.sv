@@ -25,6 +25,27 @@ module tdec_core import tdec_pkg::*; (
 );
 
   // --------------------------------------------------------------------------
+  // Block configuration
+  // --------------------------------------------------------------------------
+
+  // The configuration registers sit in the operation front end at the west
+  // edge. A copy is taken at the load so that no core path starts there. The
+  // copy is first read in the cycle after the load is accepted, and only
+  // cfg_valid is sampled in the load cycle itself.
+  config_t       block_cfg;
+  bundle_t [5:0] block_bundles;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_cfg     <= '0;
+      block_bundles <= '0;
+    end else if (start) begin
+      block_cfg     <= cfg;
+      block_bundles <= bundles;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Block sequence: load, decode, output
   // --------------------------------------------------------------------------
 
@@ -48,7 +69,7 @@ module tdec_core import tdec_pkg::*; (
     .clk          (clk),
     .rst_n        (rst_n),
     .llr_abort_n  (llr_abort_n),
-    .cfg          (cfg),
+    .cfg          (block_cfg),
     .cfg_valid    (cfg_valid),
     .start        (start),
     .done         (load_done),
@@ -94,8 +115,8 @@ module tdec_core import tdec_pkg::*; (
   tdec_decoder decode (
     .clk            (clk),
     .rst_n          (rst_n),
-    .cfg            (cfg),
-    .bundles        (bundles),
+    .cfg            (block_cfg),
+    .bundles        (block_bundles),
     .start          (load_done),
     .done           (decode_done),
     .tail_metrics   (tail_metrics),
@@ -129,7 +150,7 @@ module tdec_core import tdec_pkg::*; (
   tdec_hd_output hd_output (
     .clk        (clk),
     .rst_n      (rst_n),
-    .block_size (cfg.block_size),
+    .block_size (block_cfg.block_size),
     .start      (decode_done),
     .send_error (load_error),
     .done       (block_done),

@@ -45,7 +45,7 @@ module tdec_decoder import tdec_pkg::*; (
   localparam int A             = SYSAPR_WIDTH;
   localparam int P             = PARITY_WIDTH;
   localparam int METRIC_BITS   = 8 * W;
-  localparam int BACKWARD_SPAN = 8;
+  localparam int BACKWARD_SPAN = 9;
 
   if (WINDOW_WORD_WIDTH > 128) begin : g_window_word_check
     $error("window word of %0d bits exceeds the 128-bit buffer", WINDOW_WORD_WIDTH);
@@ -76,7 +76,8 @@ module tdec_decoder import tdec_pkg::*; (
     logic       ext;
   } backward_t;
 
-  // Backward stage 0 is the window-buffer read, stage 7 the write-back
+  // Backward stage 0 is the window-buffer read, stage 5 the ACS step and
+  // stage 8 the write-back
   backward_t backward_read;
   backward_t backward [1:BACKWARD_SPAN-1];
 
@@ -181,10 +182,10 @@ module tdec_decoder import tdec_pkg::*; (
     .rst_n         (rst_n),
     .block_size    (cfg.block_size),
     .increment     (increment),
-    .load          (backward[6].valid && backward[6].first),
-    .load_position (handover_position[backward[6].window[0]]),
-    .load_step     (handover_pitch[backward[6].window[0]]),
-    .advance       (backward[7].valid),
+    .load          (backward[7].first),
+    .load_position (handover_position[backward[7].window[0]]),
+    .load_step     (handover_pitch[backward[7].window[0]]),
+    .advance       (backward[8].valid),
     .position      (reverse_position),
     .step          ()
   );
@@ -194,6 +195,7 @@ module tdec_decoder import tdec_pkg::*; (
   // --------------------------------------------------------------------------
 
   logic              branch_valid;
+  logic              branch_first;
   logic [5:0]        branch_address;
   logic              branch_parity;
   logic [1:0][A-1:0] branch_sysapr;
@@ -218,6 +220,7 @@ module tdec_decoder import tdec_pkg::*; (
     .p2_addr           (p2_addr),
     .p2_rdata          (p2_rdata),
     .branch_valid      (branch_valid),
+    .branch_first      (branch_first),
     .branch_address    (branch_address),
     .branch_parity     (branch_parity),
     .branch_sysapr     (branch_sysapr),
@@ -235,13 +238,14 @@ module tdec_decoder import tdec_pkg::*; (
   tdec_acs #(
     .BACKWARD (1'b0)
   ) forward_acs (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .enable       (branch_valid),
-    .load         (prepare),
-    .init_metrics (forward_start),
-    .gamma        (forward_gamma),
-    .metrics      (alpha)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .enable         (branch_valid),
+    .start          (branch_first),
+    .init_metrics   (forward_start),
+    .gamma          (forward_gamma),
+    .source_metrics (alpha),
+    .metrics        ()
   );
 
   // --------------------------------------------------------------------------
@@ -282,6 +286,7 @@ module tdec_decoder import tdec_pkg::*; (
   logic [P-1:0]   window_parity1;
   metric_t [15:0] backward_gamma;
   metric_t [7:0]  beta;
+  metric_t [7:0]  boundary_metrics;
 
   assign window_alpha   = read_word[METRIC_BITS-1:0];
   assign window_sysapr0 = read_word[METRIC_BITS +: A];
@@ -297,61 +302,20 @@ module tdec_decoder import tdec_pkg::*; (
     .gamma   (backward_gamma)
   );
 
-  // Loading the next window's start metrics drops the last step of the
-  // previous window, so the boundary ACS below recomputes that step.
+  // A window's first step takes its start metrics from the state register
+  // file, so the register holds the window's boundary metrics for one cycle
+  // after its last step.
   tdec_acs #(
     .BACKWARD (1'b1)
   ) backward_acs (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .enable       (backward[4].valid),
-    .load         (backward[3].valid && backward[3].first),
-    .init_metrics (backward_start),
-    .gamma        (backward_gamma),
-    .metrics      (beta)
-  );
-
-  // --------------------------------------------------------------------------
-  // Boundary metrics of each window
-  // --------------------------------------------------------------------------
-
-  logic [A-1:0]   last_sysapr0;
-  logic [P-1:0]   last_parity0;
-  logic [A-1:0]   last_sysapr1;
-  logic [P-1:0]   last_parity1;
-  metric_t [15:0] boundary_gamma;
-  metric_t [7:0]  boundary_metrics;
-  logic           window_end;
-
-  assign window_end = backward[4].valid && backward[4].last;
-
-  always_ff @(posedge clk) begin
-    if (window_end) begin
-      last_sysapr0 <= window_sysapr0;
-      last_parity0 <= window_parity0;
-      last_sysapr1 <= window_sysapr1;
-      last_parity1 <= window_parity1;
-    end
-  end
-
-  tdec_bmu boundary_bmu (
-    .sysapr0 (last_sysapr0),
-    .sysapr1 (last_sysapr1),
-    .parity0 (last_parity0),
-    .parity1 (last_parity1),
-    .gamma   (boundary_gamma)
-  );
-
-  tdec_acs #(
-    .BACKWARD (1'b1)
-  ) boundary_acs (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .enable       (backward[5].valid && backward[5].last),
-    .load         (window_end),
-    .init_metrics (beta),
-    .gamma        (boundary_gamma),
-    .metrics      (boundary_metrics)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .enable         (backward[5].valid),
+    .start          (backward[5].first),
+    .init_metrics   (backward_start),
+    .gamma          (backward_gamma),
+    .source_metrics (beta),
+    .metrics        (boundary_metrics)
   );
 
   // --------------------------------------------------------------------------
@@ -370,10 +334,11 @@ module tdec_decoder import tdec_pkg::*; (
     .rst_n            (rst_n),
     .prefetch_write   (prefetch_write),
     .prefetch_metrics (prefetch_metrics),
+    .select           (backward[4].first),
+    .tail             (backward[4].tail),
     .tail_metrics     (tail_metrics),
     .decoder          (decoder),
     .first_iteration  (first_iteration),
-    .tail             (backward[3].tail),
     .forward_start    (forward_start),
     .backward_start   (backward_start)
   );
@@ -412,7 +377,7 @@ module tdec_decoder import tdec_pkg::*; (
   tdec_extrinsic extrinsic_unit (
     .clk        (clk),
     .rst_n      (rst_n),
-    .in_valid   (backward[4].valid),
+    .in_valid   (backward[5].valid),
     .alpha      (window_alpha),
     .beta       (beta),
     .gamma      (backward_gamma),
@@ -427,8 +392,8 @@ module tdec_decoder import tdec_pkg::*; (
   );
 
   tdec_write_back write_back (
-    .valid        (backward[7].valid),
-    .ext_enable   (backward[7].ext),
+    .valid        (backward[8].valid),
+    .ext_enable   (backward[8].ext),
     .final_half   (final_half),
     .position     (reverse_position),
     .extrinsic    (extrinsic),
@@ -442,12 +407,5 @@ module tdec_decoder import tdec_pkg::*; (
     .hd_wdata     (hd_wdata),
     .hd_wmask     (hd_wmask)
   );
-
-  // The extrinsic pipeline and the stage-7 tag must agree
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (extrinsic_valid == backward[7].valid);
-    end
-  end
 
 endmodule

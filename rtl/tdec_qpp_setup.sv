@@ -28,7 +28,7 @@ module tdec_qpp_setup import tdec_pkg::*; (
   // --------------------------------------------------------------------------
 
   // The configuration is stable for the whole block, so these settle within
-  // three cycles of a LOAD, long before the first half-iteration.
+  // four cycles of a LOAD, long before the first half-iteration.
   logic [N-1:0] modulus;
   logic [N-1:0] two_f1;
   logic [N-1:0] two_f2;
@@ -67,6 +67,17 @@ module tdec_qpp_setup import tdec_pkg::*; (
   assign start_position[1] = decoder ? f1_plus_f2 : N'(1);
   assign start_step[0]     = decoder ? even_step : N'(2);
   assign start_step[1]     = decoder ? odd_step : N'(2);
-  assign increment         = decoder ? eight_f2 : '0;
+
+  // The increment enters the one-cycle update loop of both generators, so it
+  // leaves a register rather than the wide fan-out of the decoder select. It
+  // follows the decoder one cycle late, which is inside the PREPARE cycle,
+  // before the first advance.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      increment <= '0;
+    end else begin
+      increment <= decoder ? eight_f2 : '0;
+    end
+  end
 
 endmodule

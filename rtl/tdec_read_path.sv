@@ -26,6 +26,7 @@ module tdec_read_path import tdec_pkg::*; (
 
   // BMU input register
   output logic                               branch_valid,
+  output logic                               branch_first,
   output logic [5:0]                         branch_address,
   output logic                               branch_parity,
   output logic [1:0][SYSAPR_WIDTH-1:0]       branch_sysapr,
@@ -61,6 +62,7 @@ module tdec_read_path import tdec_pkg::*; (
 
   typedef struct packed {
     logic       valid;
+    logic       first;
     logic [5:0] address;
     logic       parity;
     logic [1:0] pair;
@@ -72,6 +74,7 @@ module tdec_read_path import tdec_pkg::*; (
   tag_t tag [MEMORY_LATENCY];
 
   assign issue_tag.valid      = issue_valid;
+  assign issue_tag.first      = issue_valid && (issue_step == '0);
   assign issue_tag.address    = issue_step[5:0];
   assign issue_tag.parity     = issue_parity;
   assign issue_tag.pair       = issue_step[1:0];
@@ -121,10 +124,12 @@ module tdec_read_path import tdec_pkg::*; (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       branch_valid   <= 1'b0;
+      branch_first   <= 1'b0;
       branch_address <= '0;
       branch_parity  <= 1'b0;
     end else begin
       branch_valid   <= data_tag.valid;
+      branch_first   <= data_tag.first;
       branch_address <= data_tag.address;
       branch_parity  <= data_tag.parity;
     end

@@ -11,10 +11,12 @@ module tdec_state_rf import tdec_pkg::*; (
   input  logic               prefetch_write,
   input  metric_t [7:0]      prefetch_metrics,
 
+  // Window whose first backward step follows in the next cycle
+  input  logic               select,
+  input  logic               tail,
   input  metric_t [1:0][7:0] tail_metrics,
   input  logic               decoder,
   input  logic               first_iteration,
-  input  logic               tail,
 
   output metric_t [7:0]      forward_start,
   output metric_t [7:0]      backward_start
@@ -34,16 +36,24 @@ module tdec_state_rf import tdec_pkg::*; (
   end
 
   // --------------------------------------------------------------------------
-  // Prefetched boundary entry
+  // Backward start entry
   // --------------------------------------------------------------------------
 
-  metric_t [7:0] boundary;
+  // One register holds the prefetched boundary metrics and, in the cycle
+  // before a window's first step, takes the tail or uniform metrics in their
+  // place. The backward ACS then reads a register with no selection in front.
+  // The prefetch for the next window is written only after that step.
+  metric_t [7:0] start_entry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      boundary <= '0;
+      start_entry <= '0;
+    end else if (select && tail) begin
+      start_entry <= tail_metrics[decoder];
+    end else if (select && first_iteration) begin
+      start_entry <= uniform;
     end else if (prefetch_write) begin
-      boundary <= prefetch_metrics;
+      start_entry <= prefetch_metrics;
     end
   end
 
@@ -52,6 +62,6 @@ module tdec_state_rf import tdec_pkg::*; (
   // --------------------------------------------------------------------------
 
   assign forward_start  = known_state;
-  assign backward_start = tail ? tail_metrics[decoder] : first_iteration ? uniform : boundary;
+  assign backward_start = start_entry;
 
 endmodule

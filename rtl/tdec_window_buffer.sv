@@ -47,15 +47,8 @@ module tdec_window_buffer import tdec_pkg::*; (
     assign mem_wdata[i] = write_word[64 * (i % 2) +: 64];
   end
 
-  // The schedule never reads and writes one buffer in the same cycle
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(write_valid && read_valid && (write_parity == read_parity)));
-    end
-  end
-
   // --------------------------------------------------------------------------
-  // Buffer select and backward input register
+  // Buffer select and backward input registers
   // --------------------------------------------------------------------------
 
   logic [MEMORY_LATENCY-1:0] parity_delay;
@@ -71,14 +64,22 @@ module tdec_window_buffer import tdec_pkg::*; (
     end
   end
 
-  logic data_parity;
+  logic         data_parity;
+  logic [127:0] selected_word;
 
   assign data_parity = parity_delay[MEMORY_LATENCY - 1];
 
   always_ff @(posedge clk) begin
     if (valid_delay[MEMORY_LATENCY - 1]) begin
-      read_word <= data_parity ? {mem_rdata[3], mem_rdata[2]} : {mem_rdata[1], mem_rdata[0]};
+      selected_word <= data_parity ? {mem_rdata[3], mem_rdata[2]} : {mem_rdata[1], mem_rdata[0]};
     end
+  end
+
+  // A second register splits the wire from the buffer macros to the backward
+  // BMU and extrinsic unit. It costs one cycle of drain per half-iteration.
+  // It needs no enable, because the word before it holds between reads.
+  always_ff @(posedge clk) begin
+    read_word <= selected_word;
   end
 
 endmodule

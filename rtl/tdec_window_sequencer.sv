@@ -41,13 +41,13 @@ module tdec_window_sequencer import tdec_pkg::*; (
   // buffer, so a window is read back from the cycle after its last write.
   localparam int BACKWARD_DELAY = 4;
 
-  // The last write-back is presented 11 cycles after the last backward issue,
+  // The last write-back is presented 12 cycles after the last backward issue,
   // and the next half-iteration may read the banks only after it is written.
-  localparam int DRAIN_CYCLES   = 10;
+  localparam int DRAIN_CYCLES   = 11;
 
   // Boundary stores fall on slot cycle 9 and the hard-decision writes leave
-  // cycle 10 free behind a bubble, so the prefetch read takes cycle 10.
-  localparam int PREFETCH_CYCLE = 10;
+  // cycle 11 free behind a bubble, so the prefetch read takes cycle 11.
+  localparam int PREFETCH_CYCLE = 11;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -67,43 +67,79 @@ module tdec_window_sequencer import tdec_pkg::*; (
   // Window geometry
   // --------------------------------------------------------------------------
 
+  // Registered from the block's configuration, which is stable from the
+  // load onwards, to keep the subtraction out of the slot control.
   logic [5:0]  window_count;
   logic [5:0]  last_window;
+  logic [6:0]  last_length;
+  logic [4:0]  final_index;
   logic [11:0] last_start;
   logic [11:0] last_difference;
-  logic [6:0]  last_length;
 
-  assign window_count    = cfg.window_count[5:0];
-  assign last_window     = window_count - 6'd1;
-  assign last_start      = {last_window, 6'd0};
+  assign last_start      = {cfg.window_count[5:0] - 6'd1, 6'd0};
   assign last_difference = cfg.block_size[12:1] - last_start;
-  assign last_length     = last_difference[6:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_count <= '0;
+      last_window  <= '0;
+      last_length  <= '0;
+      final_index  <= '0;
+    end else begin
+      window_count <= cfg.window_count[5:0];
+      last_window  <= cfg.window_count[5:0] - 6'd1;
+      last_length  <= last_difference[6:0];
+      final_index  <= {cfg.iterations, 1'b0} - 5'd1;
+    end
+  end
+
+  // The lengths of the next slot are prepared while the current one runs and
+  // take effect when it ends, so the stream valids compare the cycle count
+  // with registers only.
+  logic [5:0] upcoming_slot;
+  logic [6:0] upcoming_forward;
+  logic [6:0] upcoming_backward;
+  logic [6:0] upcoming_longest;
+  logic       upcoming_bubble;
+  logic       slot_change;
+
+  assign upcoming_slot     = (state == PREPARE) ? 6'd0 : slot + 6'd1;
+  assign upcoming_forward  = (upcoming_slot > last_window) ? 7'd0 : (upcoming_slot == last_window) ? last_length : 7'd64;
+  assign upcoming_backward = (upcoming_slot == 6'd0) ? 7'd0 : (upcoming_slot == window_count) ? last_length : 7'd64;
+  assign upcoming_longest  = (upcoming_forward > upcoming_backward) ? upcoming_forward : upcoming_backward;
+
+  // One idle cycle per slot of the final half-iteration makes room for the prefetch
+  assign upcoming_bubble   = final_half && !first_iteration && ({1'b0, upcoming_slot} + 7'd3 <= {1'b0, window_count});
 
   logic [6:0] forward_length;
   logic [6:0] backward_length;
-  logic [6:0] longest;
-  logic       bubble;
-  logic [6:0] slot_length;
+  logic [6:0] slot_last_cycle;
+  logic       last_slot;
   logic       slot_end;
   logic       half_end;
 
-  assign forward_length  = (slot > last_window) ? 7'd0 : (slot == last_window) ? last_length : 7'd64;
-  assign backward_length = (slot == 6'd0) ? 7'd0 : (slot == window_count) ? last_length : 7'd64;
-  assign longest         = (forward_length > backward_length) ? forward_length : backward_length;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      forward_length  <= '0;
+      backward_length <= '0;
+      slot_last_cycle <= '0;
+      last_slot       <= 1'b0;
+    end else if (slot_change) begin
+      forward_length  <= upcoming_forward;
+      backward_length <= upcoming_backward;
+      slot_last_cycle <= upcoming_longest + 7'(upcoming_bubble) - 7'd1;
+      last_slot       <= (upcoming_slot == window_count);
+    end
+  end
 
-  // One idle cycle per slot of the final half-iteration makes room for the prefetch
-  assign bubble          = final_half && !first_iteration && ({1'b0, slot} + 7'd3 <= {1'b0, window_count});
-  assign slot_length     = longest + 7'(bubble);
-  assign slot_end        = (cycle == slot_length - 7'd1);
-  assign half_end        = slot_end && (slot == window_count);
+  assign slot_change = (state == PREPARE) || ((state == RUN) && slot_end && !half_end);
+  assign slot_end    = (cycle == slot_last_cycle);
+  assign half_end    = slot_end && last_slot;
 
   // --------------------------------------------------------------------------
   // Half-iteration
   // --------------------------------------------------------------------------
 
-  logic [4:0] final_index;
-
-  assign final_index     = {cfg.iterations, 1'b0} - 5'd1;
   assign decoder         = half[0];
   assign first_iteration = (half[3:1] == 3'd0);
   assign final_half      = ({1'b0, half} == final_index);
@@ -216,7 +252,7 @@ module tdec_window_sequencer import tdec_pkg::*; (
   assign backward_issue.valid   = running && (cycle < backward_length);
   assign backward_issue.address = reverse_offset[5:0];
   assign backward_issue.window  = slot - 6'd1;
-  assign backward_issue.first   = (cycle == 7'd0);
+  assign backward_issue.first   = backward_issue.valid && (cycle == 7'd0);
   assign backward_issue.last    = (cycle == backward_length - 7'd1);
   assign backward_issue.tail    = bundle.tail;
   assign backward_issue.ext     = bundle.ext;

@@ -10,11 +10,13 @@ module tb_acs;
   logic           clk = 1'b0;
   logic           rst_n = 1'b0;
   logic           enable = 1'b0;
-  logic           load = 1'b0;
+  logic           start = 1'b0;
   metric_t [7:0]  init_metrics = '0;
   metric_t [15:0] gamma;
   metric_t [7:0]  forward_metrics;
   metric_t [7:0]  backward_metrics;
+  metric_t [7:0]  forward_source;
+  metric_t [7:0]  backward_source;
 
   logic signed [SYSAPR_WIDTH-1:0] sysapr0;
   logic signed [SYSAPR_WIDTH-1:0] sysapr1;
@@ -32,23 +34,25 @@ module tb_acs;
   );
 
   tdec_acs #(.BACKWARD(1'b0)) forward_acs (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .enable       (enable),
-    .load         (load),
-    .init_metrics (init_metrics),
-    .gamma        (gamma),
-    .metrics      (forward_metrics)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .enable         (enable),
+    .start          (start),
+    .init_metrics   (init_metrics),
+    .gamma          (gamma),
+    .source_metrics (forward_source),
+    .metrics        (forward_metrics)
   );
 
   tdec_acs #(.BACKWARD(1'b1)) backward_acs (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .enable       (enable),
-    .load         (load),
-    .init_metrics (init_metrics),
-    .gamma        (gamma),
-    .metrics      (backward_metrics)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .enable         (enable),
+    .start          (start),
+    .init_metrics   (init_metrics),
+    .gamma          (gamma),
+    .source_metrics (backward_source),
+    .metrics        (backward_metrics)
   );
 
   // Exact reference metrics
@@ -116,21 +120,19 @@ module tb_acs;
     repeat (2) @(posedge clk);
     #1 rst_n = 1'b1;
 
+    // Blocks run back to back: the first step of each takes the start metrics
+    // in place of the register, in the cycle after the previous block's last step
     for (int block = 0; block < 400; block++) begin
-      // Load both from the same start (backward then differs by a constant)
       start_block(int'($urandom % 4096) - 2048);
       for (int s = 0; s < 8; s++) backward_exact[s] = forward_exact[s];
-      load = 1'b1;
-      enable = ($urandom % 2 == 1);
-      random_inputs(0);
-      @(posedge clk);
-      #1 load = 1'b0;
-      compare("forward load", forward_metrics, forward_exact);
-      compare("backward load", backward_metrics, backward_exact);
 
       for (int step = 0; step < 200; step++) begin
         random_inputs(block % 3 == 0 ? 1 : 0);
-        enable = ($urandom % 8 != 0);
+        start  = (step == 0);
+        enable = (step == 0) || ($urandom % 8 != 0);
+        #1;
+        compare("forward source", forward_source, forward_exact);
+        compare("backward source", backward_source, backward_exact);
         for (int s2 = 0; s2 < 8; s2++) forward_next[s2] = -1000000000;
         for (int s = 0; s < 8; s++) begin
           backward_next[s] = -1000000000;
@@ -156,16 +158,19 @@ module tb_acs;
       end
     end
 
-    // Load has priority over enable
+    // Start without enable steers the source only, the register holds
+    forward_next  = forward_exact;
+    backward_next = backward_exact;
     start_block(77);
-    load = 1'b1;
-    enable = 1'b1;
-    @(posedge clk);
-    #1 load = 1'b0;
+    start  = 1'b1;
     enable = 1'b0;
-    for (int s = 0; s < 8; s++) backward_exact[s] = forward_exact[s];
-    compare("load priority forward", forward_metrics, forward_exact);
-    compare("load priority backward", backward_metrics, backward_exact);
+    #1;
+    compare("idle start forward source", forward_source, forward_exact);
+    compare("idle start backward source", backward_source, forward_exact);
+    @(posedge clk);
+    #1 start = 1'b0;
+    compare("idle start forward", forward_metrics, forward_next);
+    compare("idle start backward", backward_metrics, backward_next);
 
     if (errors == 0 && checks > 0) $display("PASS tb_acs: %0d checks, largest metric spread %0d", checks, largest_spread);
     else $fatal(1, "FAIL tb_acs: %0d mismatches in %0d checks", errors, checks);

@@ -35,30 +35,32 @@ module tb_model_vectors;
   );
 
   logic           acs_enable = 1'b0;
-  logic           acs_load = 1'b0;
+  logic           acs_start = 1'b0;
   metric_t [7:0]  acs_init = '0;
   metric_t [15:0] acs_gamma = '0;
   metric_t [7:0]  forward_metrics;
   metric_t [7:0]  backward_metrics;
 
   tdec_acs #(.BACKWARD(1'b0)) forward_acs (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .enable       (acs_enable),
-    .load         (acs_load),
-    .init_metrics (acs_init),
-    .gamma        (acs_gamma),
-    .metrics      (forward_metrics)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .enable         (acs_enable),
+    .start          (acs_start),
+    .init_metrics   (acs_init),
+    .gamma          (acs_gamma),
+    .source_metrics (),
+    .metrics        (forward_metrics)
   );
 
   tdec_acs #(.BACKWARD(1'b1)) backward_acs (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .enable       (acs_enable),
-    .load         (acs_load),
-    .init_metrics (acs_init),
-    .gamma        (acs_gamma),
-    .metrics      (backward_metrics)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .enable         (acs_enable),
+    .start          (acs_start),
+    .init_metrics   (acs_init),
+    .gamma          (acs_gamma),
+    .source_metrics (),
+    .metrics        (backward_metrics)
   );
 
   logic                           ext_in_valid = 1'b0;
@@ -183,18 +185,17 @@ module tb_model_vectors;
       for (int i = 0; i < 16; i++) check("bmu", n, 16'(bmu_gamma[i]), field(vector, 4 + i));
     end
 
-    // One ACS step from loaded metrics
+    // One ACS step from start metrics
     for (int n = 1; n <= count(forward_vectors[0], "acs_forward"); n++) begin
       for (int direction = 0; direction < 2; direction++) begin
         vector = (direction == 0) ? forward_vectors[n] : backward_vectors[n];
         for (int s = 0; s < 8; s++) acs_init[s] = field(vector, s)[W-1:0];
         for (int i = 0; i < 16; i++) acs_gamma[i] = field(vector, 8 + i)[W-1:0];
-        acs_load = 1'b1;
+        acs_start = 1'b1;
         acs_enable = 1'b1;
         @(posedge clk);
-        #1 acs_load = 1'b0;
-        @(posedge clk);
-        #1 acs_enable = 1'b0;
+        #1 acs_start = 1'b0;
+        acs_enable = 1'b0;
         for (int s = 0; s < 8; s++) begin
           if (direction == 0) check("acs_forward", n, 16'(forward_metrics[s]), field(vector, 24 + s));
           else check("acs_backward", n, 16'(backward_metrics[s]), field(vector, 24 + s));

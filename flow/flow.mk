@@ -1,0 +1,129 @@
+# ============================================================================
+# flow.mk
+# Synthesis and physical stages with content stamps
+# ============================================================================
+
+FLOW_PREVIOUS_GOAL := $(.DEFAULT_GOAL)
+
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+FLOW_BUILD  ?= $(PROJECT_DIR)/build/flow/tdec
+ifndef RTL_FILES
+RTL_FILES   := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
+endif
+FUNC_SDC    ?= $(PROJECT_DIR)/constraints/tdec_func.sdc
+NUM_CORES   ?= 4
+
+ORFS_HOME   := $(FLOW_BUILD)/orfs
+ORFS_ARGS   := DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(ORFS_HOME) NUM_CORES=$(NUM_CORES) \
+               VERILOG_FILES="$(RTL_FILES)" SDC_FILE=$(FUNC_SDC)
+SYNTH_ODB   := $(ORFS_HOME)/results/ihp-sg13g2/tdec/base/1_synth.odb
+SYNTH_V     := $(ORFS_HOME)/results/ihp-sg13g2/tdec/base/1_2_yosys.v
+
+STAMPS      := $(FLOW_BUILD)/stamps
+LOGS        := $(FLOW_BUILD)/logs
+STAGE_ENV   := FLOW_BUILD=$(FLOW_BUILD) SYNTH_ODB=$(SYNTH_ODB) FUNC_SDC=$(FUNC_SDC)
+OPENROAD    := openroad -exit -no_init -threads $(NUM_CORES)
+
+STAGE_TCL   := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/checks.tcl
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stamp holds the hash of its stage's inputs and is rewritten only when the
+# hash changes, so a stage reruns on new content and never on a new date.
+define content_stamp
+	@mkdir -p $(STAMPS)
+	@{ echo '$(2)'; sha256sum $(1) | cut -d' ' -f1; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+# A stage writes its log, and its database only when every command passed
+define run_stage
+	@mkdir -p $(LOGS)
+	@rm -f $@
+	@echo "flow: $(1)"
+	@$(STAGE_ENV) $(OPENROAD) $(FLOW_DIR)/$(1).tcl > $(LOGS)/$(1).log 2>&1 \
+	  || { tail -n 25 $(LOGS)/$(1).log; echo "flow: $(1) failed, see $(LOGS)/$(1).log"; exit 1; }
+endef
+
+.PHONY: flow_force
+flow_force:
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+$(STAMPS)/synth.hash: flow_force
+	$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) $(FLOW_DIR)/config.mk,$(notdir $(RTL_FILES)) $(SYNTH_ARGS))
+
+$(SYNTH_ODB): $(STAMPS)/synth.hash
+	@mkdir -p $(LOGS)
+	@echo "flow: synth"
+	@$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_ARGS) clean_synth > $(LOGS)/synth.log 2>&1
+	@$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_ARGS) synth >> $(LOGS)/synth.log 2>&1 \
+	  || { tail -n 25 $(LOGS)/synth.log; echo "flow: synth failed, see $(LOGS)/synth.log"; exit 1; }
+	@cp $(SYNTH_V) $(FLOW_BUILD)/1_synth.v
+	@grep -E "cells$$|Chip area" $(ORFS_HOME)/reports/ihp-sg13g2/tdec/base/synth_stat.txt
+
+# ============================================================================
+# Physical stages
+# ============================================================================
+
+$(STAMPS)/floorplan.hash: $(SYNTH_ODB) flow_force
+	$(call content_stamp,$(SYNTH_V) $(FUNC_SDC) $(FLOW_DIR)/floorplan.tcl $(STAGE_TCL))
+
+$(FLOW_BUILD)/floorplan.odb: $(STAMPS)/floorplan.hash
+	$(call run_stage,floorplan)
+
+$(STAMPS)/pdn.hash: $(FLOW_BUILD)/floorplan.odb flow_force
+	$(call content_stamp,$(STAMPS)/floorplan.hash $(FLOW_DIR)/pdn.tcl $(STAGE_TCL))
+
+$(FLOW_BUILD)/pdn.odb: $(STAMPS)/pdn.hash
+	$(call run_stage,pdn)
+
+$(STAMPS)/place.hash: $(FLOW_BUILD)/pdn.odb flow_force
+	$(call content_stamp,$(STAMPS)/pdn.hash $(FUNC_SDC) $(FLOW_DIR)/place.tcl $(STAGE_TCL))
+
+$(FLOW_BUILD)/place.odb: $(STAMPS)/place.hash
+	$(call run_stage,place)
+	@cat $(FLOW_BUILD)/reports/place_summary.rpt
+
+flow_empty  :=
+flow_space  := $(flow_empty) $(flow_empty)
+SRAM_VIEWS  := $(foreach m,2P_1024x32 1P_1024x64 1P_64x64 1P_256x48,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/VIEW/RM_IHPSG13_$(m)_c2_bm_bist.VIEW)
+IMAGE_LEFS  := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+               $(subst VIEW,lef,$(SRAM_VIEWS))
+IMAGE_GDS   := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $(subst VIEW,gds,$(SRAM_VIEWS))
+
+$(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb $(FLOW_DIR)/layout_image.py
+	@echo "flow: image"
+	@klayout -zz -rd def_file=$(FLOW_BUILD)/place.def -rd image_file=$@ \
+	  -rd layer_properties=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	  -rd lefs=$(subst $(flow_space),:,$(strip $(IMAGE_LEFS))) \
+	  -rd cell_layouts=$(subst $(flow_space),:,$(strip $(IMAGE_GDS))) -r $(FLOW_DIR)/layout_image.py > $(LOGS)/image.log 2>&1 \
+	  || { tail -n 25 $(LOGS)/image.log; exit 1; }
+	@test -s $@
+	@echo "flow: $@"
+
+# ============================================================================
+# Targets
+# ============================================================================
+
+.PHONY: synth floorplan pdn place layout_image floorplan-check early
+
+synth:         $(SYNTH_ODB)
+floorplan:     $(FLOW_BUILD)/floorplan.odb
+pdn:           $(FLOW_BUILD)/pdn.odb
+place:         $(FLOW_BUILD)/place.odb
+layout_image:  $(FLOW_BUILD)/place.png
+
+floorplan-check: $(FLOW_BUILD)/place.odb
+	@FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD) $(PROJECT_DIR)/scripts/check_floorplan.tcl
+
+early: $(FLOW_BUILD)/place.odb
+	cd $(PROJECT_DIR) && signoff run signoff/tdec.toml --early $(FLOW_BUILD)/place.odb --out $(FLOW_BUILD)/early -j $(NUM_CORES)
+
+.DEFAULT_GOAL := $(FLOW_PREVIOUS_GOAL)

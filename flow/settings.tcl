@@ -1,0 +1,102 @@
+# ============================================================================
+# settings.tcl
+# Physical settings of the tdec flow by stage
+# ============================================================================
+
+# ============================================================================
+# Libraries
+# ============================================================================
+
+set kit_dir      $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_masters {
+  RM_IHPSG13_2P_1024x32_c2_bm_bist
+  RM_IHPSG13_1P_1024x64_c2_bm_bist
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+  RM_IHPSG13_1P_256x48_c2_bm_bist
+}
+
+set slow_libraries [list $kit_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach master $sram_masters {
+  lappend slow_libraries $sram_dir/lib/${master}_slow_1p08V_125C.lib
+}
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set core_utilization      0.52
+set utilization_tolerance 0.005
+set core_aspect           1.3
+set core_margin           24.0
+set macro_keepout         40.0
+set bank_gap              30.0
+set west_stripe_min       300.0
+
+# Role, master pattern, instance pattern and orientation of each macro. The
+# even banks face south and the odd banks north, towards the central band.
+# In the band the macros face each other in pairs, so one pin channel serves
+# two of them and the pinless backs share a keep-out.
+set macro_roles {
+  E0 RM_IHPSG13_2P_1024x32* *E0[./]*  R0
+  E1 RM_IHPSG13_2P_1024x32* *E1[./]*  R0
+  E2 RM_IHPSG13_2P_1024x32* *E2[./]*  R0
+  O0 RM_IHPSG13_2P_1024x32* *O0[./]*  MX
+  O1 RM_IHPSG13_2P_1024x32* *O1[./]*  MX
+  O2 RM_IHPSG13_2P_1024x32* *O2[./]*  MX
+  P  RM_IHPSG13_1P_1024x64* *P[./]*   MX
+  W0 RM_IHPSG13_1P_64x64*   *W0[./]*  R0
+  W1 RM_IHPSG13_1P_64x64*   *W1[./]*  MX
+  W2 RM_IHPSG13_1P_64x64*   *W2[./]*  R0
+  W3 RM_IHPSG13_1P_64x64*   *W3[./]*  MX
+  B0 RM_IHPSG13_1P_256x48*  *B0[./]*  R0
+  B1 RM_IHPSG13_1P_256x48*  *B1[./]*  MX
+}
+
+set north_row    {E0 E1 E2}
+set south_row    {O0 O1 O2}
+set west_column  {P W0 W1 W2 W3}
+set east_column  {B0 B1}
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+set pin_layer_horizontal Metal3
+set pin_layer_vertical   Metal2
+
+set west_pins  {clk llr_clk rst_n llr_rst_n op_valid op_ready op_data[*] llr_tvalid llr_tready llr_tdata[*] llr_tlast}
+set east_pins  {hd_tvalid hd_tready hd_tdata[*] hd_tlast hd_tuser}
+set south_pins {test_mode scan_en scan_in[*] scan_out[*] bist_start bist_done bist_fail}
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set followpin_width    0.44
+set metal5_width       2.0
+set macro_metal5_pitch 10.0
+set topmetal1_width    3.2
+set topmetal1_per_tap  6
+set ring_width         5.0
+set ring_spacing       2.0
+set tap_width          10.0
+
+# Five taps per rail at sixths of the width, alternating between the rails
+# along each edge. VDD takes three on the north edge and VSS three on the south.
+set supply_taps {
+  VDD north 1  VSS south 1
+  VSS north 2  VDD south 2
+  VDD north 3  VSS south 3
+  VSS north 4  VDD south 4
+  VDD north 5  VSS south 5
+}
+
+# ============================================================================
+# Placement and routing
+# ============================================================================
+
+set place_density    0.60
+set signal_layer_min Metal2
+set signal_layer_max Metal5
+set supply_layer_max TopMetal1
