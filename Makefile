@@ -8,9 +8,9 @@ PYTHON       ?= python3
 CONFIG       := signoff/tdec.toml
 NUM_CORES    ?= 8
 
-.PHONY: all cases test ci bench mutants early floorplan-check signoff views clean
+.PHONY: all cases model-test unit bench mutants coverage ci test signoff views clean
 
-all: views
+all: place
 
 # ----------------------------------------------------------------------------
 # Reference model and test vectors
@@ -19,27 +19,54 @@ all: views
 cases:
 	$(PYTHON) model/gen_cases.py
 
+model-test:
+	$(PYTHON) -m model.selftest
+
+# ----------------------------------------------------------------------------
+# Unit benches
+# ----------------------------------------------------------------------------
+
+unit:
+	UNIT_OUT=$(CURDIR)/build/unit bash tests/unit/run_unit.sh
+	bash tests/unit/run_core.sh
+
 # ----------------------------------------------------------------------------
 # Functional sign-off groups
 # ----------------------------------------------------------------------------
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff-bench
+	signoff run $(CONFIG) --only lock,design,bench -j $(NUM_CORES) --out build/signoff-bench
 
 mutants:
-	signoff run $(CONFIG) --only mutants --out build/signoff-mutants
+	signoff run $(CONFIG) --only mutants -j $(NUM_CORES) --out build/signoff-mutants
+
+coverage:
+	signoff run $(CONFIG) --only coverage -j $(NUM_CORES) --out build/signoff-coverage
 
 # ----------------------------------------------------------------------------
 # Physical flow
 # ----------------------------------------------------------------------------
 
--include flow/flow.mk
+include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Whole sign-off and hand-off views
+# ----------------------------------------------------------------------------
+
+# The flow ends at placement, so the full run fails on the missing routed
+# database and GDS until the later stages exist.
+signoff: place
+	signoff run $(CONFIG) -j $(NUM_CORES)
+
+views:
+	@echo "views: the hand-off views need the routed database, which the flow does not build yet"
+	@exit 1
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench early floorplan-check
+ci: bench mutants early floorplan-check
 
 test: ci
 

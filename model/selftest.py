@@ -282,10 +282,15 @@ def check_units(report):
     spread = [0, 0, 0, 0, 0, 0, 0, -widths.span_limit]
     report.check(expect_raise(lambda: forward_step(spread, [0] * 16, widths), MetricBoundError),
                  "alpha spread of 2^(W-1) is rejected")
-    gammas = bmu_gammas(-64, -32, -64, -32)
+    # A metric spread of 2^(W-1) less half the radix-4 branch range passes the
+    # spread check, while some candidate sets then span the whole limit.
+    low_sysapr = -(1 << (widths.sysapr - 1))
+    low_parity = -(1 << (widths.parity - 1))
+    gammas = bmu_gammas(low_sysapr, low_parity, low_sysapr, low_parity)
+    offset = widths.span_limit + low_sysapr + low_parity
     caught = 0
     for pattern in range(256):
-        metrics = [-400 * ((pattern >> s) & 1) for s in range(8)]
+        metrics = [-offset * ((pattern >> s) & 1) for s in range(8)]
         caught += expect_raise(lambda: backward_step(metrics, gammas, widths), MetricBoundError)
     report.check(caught > 0, f"candidate span of 2^(W-1) or more is rejected ({caught} of 256 patterns)")
 

@@ -5,7 +5,7 @@
 
 package tb_trellis_pkg;
 
-  localparam int W      = 10;
+  localparam int W      = tdec_pkg::STATE_METRIC_WIDTH;
   localparam int A      = W - 3;
   localparam int P      = W - 4;
   localparam int D      = 3 * (1 << (W - 5));
