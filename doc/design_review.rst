@@ -10,7 +10,8 @@ cases through it and recomputing its budgets. A second review followed the
 changes. Each finding below gives the failing case, its severity, the fix now
 in the specification, and the testbench run or physical run that covers it.
 Rows R1 to R6 are faults of the plan, N1 to N3 are notes that need a test but
-are not faults, and S1 to S3 are faults found by the second review.
+are not faults, and S1 to S3 are faults found by the second review. B1 is a
+fault found while the RTL was built.
 
 .. list-table::
    :header-rows: 1
@@ -48,9 +49,10 @@ are not faults, and S1 to S3 are faults found by the second review.
        released on its own clock edge. The cross-domain FIFO reset passes the
        destination's synchronizer, and the root clock gate is open during
        reset.
-     - ``test=reset_phase`` (each reset alone in every cycle phase of an LLR
-       and an operation transfer, beats accepted against beats consumed).
-       Four-state reset simulation (Icarus).
+     - ``test=reset_sweep`` (each reset alone and both together, swept in
+       0.5 ns steps across an LLR beat, and ``rst_n`` swept across a core
+       clock period while operation words stream in). Four-state reset
+       simulation (Icarus).
    * - R3
      - At W = 11 a bank word holding extrinsic plus systematic LLR needs the
        systematic LLR in the window word, which gives 134 bits against 128.
@@ -58,8 +60,9 @@ are not faults, and S1 to S3 are faults found by the second review.
      - The banks store the extrinsic alone and the branch-metric unit adds
        the systematic LLR on read. The window word is 12W - 14 bits (118 at
        W = 11), held within 128 by an elaboration-time assertion.
-     - Elaboration at W = 9, 10 and 11 with the assertion. ``test=workload``
-       and ``test=small`` at the chosen W.
+     - Elaboration at W = 9, 10 and 11 with the assertion
+       (``runs/03_width_trial.rst``). ``test=workload`` and ``test=blocks``
+       pass at the chosen W = 11.
    * - R4
      - With decap in all free rows, covering every instance within 120 µm
        of a spare-cell group needs at least 83 groups, about 99 µm² each at
@@ -79,7 +82,8 @@ are not faults, and S1 to S3 are faults found by the second review.
      - Medium
      - The rows are flush with the east edge with 30 µm gaps (2,116.5 µm),
        and the west stripe takes the rest, never less than 300 µm.
-     - Floorplan script at the trial synthesis's cell area. CI floorplan
+     - Floorplan of the W = 11 placement (``runs/06_placement_w11.rst``),
+       with a west stripe of 494.7 µm at 52.00% utilization. CI floorplan
        check on row legality and utilization.
    * - R6
      - The plan called 62,000 cells the ceiling of the size check, which in
@@ -89,14 +93,14 @@ are not faults, and S1 to S3 are faults found by the second review.
      - The limits keep a planned size of 62,000, so the check allows 93,000.
        The block's size figure is held to 31,000 without ABC's buffers,
        and ``STATE_METRIC_WIDTH`` is set to come nearest to it.
-     - Trial synthesis cell count at W = 9, 10 and 11, recorded in
-       ``runs/``.
+     - Width trial at W = 9, 10 and 11 (``runs/03_width_trial.rst``).
+       W = 11 gives 30,938 cells without buffers and ties.
    * - N1
      - The window-buffer ping-pong has no slack, so a bubble must stall the
        forward and backward sides together.
      - Note
      - None needed, a test only.
-     - ``test=workload``, final half-iteration (one bubble per window)
+     - ``test=workload``, final half-iteration (46 bubbles at K = 6,144)
        against the model.
    * - N2
      - In the first iteration the backward recursion must start from uniform
@@ -104,8 +108,8 @@ are not faults, and S1 to S3 are faults found by the second review.
        block's data.
      - Note
      - None needed, a test only.
-     - ``test=small`` (back-to-back blocks of different K against the
-       model).
+     - ``test=blocks`` (seven back-to-back blocks of K = 40 to 6,144
+       against the model).
    * - N3
      - The load is K/2 + 2 beats (3,074 at K = 6,144), because the tail is
        carried in two beats. The throughput count starts after the last of
@@ -124,9 +128,9 @@ are not faults, and S1 to S3 are faults found by the second review.
        has transferred (``op_ready`` low while a block is in flight).
        Throughput is unaffected, because load, decode and output run in
        series.
-     - ``test=hd_stall`` (stall longer than the next block's load, with the
-       next CONFIG and LOAD offered during the stall). ``test=flow_control``
-       (random gaps on all three streams).
+     - ``test=stall`` (output held for 6,500 cycles after 20 beats, with the
+       next block's words and beats offered during the stall).
+       ``test=random`` (random gaps on all three streams).
    * - S2
      - ``llr_rst_n`` during idle left the two FIFO sides out of step, because
        the root gate was closed and the read pointer and its synchronizers
@@ -142,4 +146,17 @@ are not faults, and S1 to S3 are faults found by the second review.
      - BIST starts only when no block is in flight, and a LOAD is held while
        BIST is pending or running.
      - ``test=bist`` (BIST requested during a block, LOAD offered during
-       BIST, and both in the same cycle).
+       BIST, and both close together).
+   * - B1
+     - Yosys's reading (``read_slang``) of a write with a variable index to
+       a packed vector in ``always_ff``, such as
+       ``word[16 * index +: 16] <= x`` or ``array[index] <= x``, wrote only
+       the first slice in the Verilog that the mutants check simulates. The
+       second-parity words and the QPP hand-over were wrong in that reading
+       only, while the RTL simulated correctly.
+     - High
+     - Such writes are unrolled into loops with a constant index, one slice
+       per iteration under a compare with the index.
+     - Pre-run of the mutants check on the RTL as Yosys reads it
+       (``runs/05_yosys_part_select.rst``). Gate-level simulation of the
+       final netlist.

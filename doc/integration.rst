@@ -5,14 +5,16 @@ Faille-TDEC Integration Notes
 1. Block
 ========
 
-``tdec`` is a hardened flat block in IHP SG13G2 with 13 SRAM macros and about
-31,000 cell instances (an estimate). Its core is planned at 2.62 mm × 2.01 mm,
-and its outline is fixed at RTL freeze. It runs on ``clk`` (100 MHz) and
-``llr_clk`` (61.44 MHz), which are asynchronous to each other. The operation
-and LLR streams, clocks and resets enter on the west edge, the hard decisions
-leave on the east edge, and the test and BIST pins lie on the south edge.
-Signal routing inside the block uses Metal1 to Metal5, and the block grid uses
-Metal5 and TopMetal1. TopMetal2 over the block is free for the chip grid.
+``tdec`` is a hardened flat block in IHP SG13G2 with 13 SRAM macros and
+30,938 cell instances without buffers and ties (38,922 in all), as measured
+by synthesis at the chosen state-metric width of 11. Its outline is fixed at
+RTL freeze. The placement at W = 11 (run 06 of ``runs/runs.rst``) has a die
+of 2659.20 µm × 2060.10 µm. The block runs on ``clk`` (100 MHz) and ``llr_clk`` (61.44 MHz), which
+are asynchronous to each other. The operation and LLR streams, clocks and
+resets enter on the west edge, the hard decisions leave on the east edge, and
+the test and BIST pins lie on the south edge. Signals route on Metal2 to
+Metal5 inside the block, and the block grid uses Metal1, Metal5 and
+TopMetal1. TopMetal2 over the block is free for the chip grid.
 
 The block is not yet signed off. Figures below that are not yet measured are
 marked as such or given as planned.
@@ -110,19 +112,19 @@ inputs are covered in Section 6.
 
 The supply enters at ten block pins on TopMetal1, five for each rail, along
 the north and south edges. The chip's TopMetal2 grid connects to them from
-above. The positions are listed below as fractions of the block width from
-its west edge. At the planned width of about 2.62 mm the taps lie about
-436 µm apart. The exact coordinates are given in the LEF view, once the
-outline is fixed.
+above. Each position near a sixth of the die width carries one strap of each
+rail, so a pin lies 1 to 11 µm off its sixth. The positions are listed below
+as fractions of the die width from its west edge, with the centres measured
+on the grid of the W = 11 placement (run 06).
 
-====== ====== ============= =====================
-Rail   Edge   Position      Planned x (µm)
-====== ====== ============= =====================
-VDD    north  1/6, 3/6, 5/6 436, 1,309, 2,182
-VDD    south  2/6, 4/6      873, 1,746
-VSS    south  1/6, 3/6, 5/6 436, 1,309, 2,182
-VSS    north  2/6, 4/6      873, 1,746
-====== ====== ============= =====================
+====== ====== ============= ============================
+Rail   Edge   Position      x at W = 11 (µm)
+====== ====== ============= ============================
+VDD    north  1/6, 3/6, 5/6 444.20, 1,330.60, 2,217.00
+VDD    south  2/6, 4/6      887.40, 1,773.80
+VSS    south  1/6, 3/6, 5/6 432.20, 1,318.60, 2,205.00
+VSS    north  2/6, 4/6      875.40, 1,761.80
+====== ====== ============= ============================
 
 The macros' ``VDD!`` and ``VDDARRAY!`` pins are connected to VDD and their
 ``VSS!`` pins to VSS inside the block. The block's static IR drop is held to
@@ -184,7 +186,9 @@ Full scan uses 8 chains, inserted by the flow. Chain n runs from
 ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 6 hold the ``clk`` flops and
 are balanced in length, and chain 7 holds the ``llr_clk`` flops. No chain
 crosses a clock domain. In the RTL ``scan_in`` is unused and ``scan_out`` is
-tied low. The chain lengths are not yet measured.
+tied low. The flow swaps the scan flops in at the floorplan. In the
+placement at W = 11 the chains are not yet stitched, and the chain lengths
+are not yet measured.
 
 For shift, ``test_mode`` and ``scan_en`` are held at 1 and both clocks run at
 up to 25 MHz. ``test_mode`` opens the root clock gate and bypasses the reset
@@ -199,8 +203,9 @@ tested by BIST.
 BIST is run from the chip top as follows.
 
 1. Raise ``bist_start`` for at least 20 ns, then lower it.
-2. Wait for ``bist_done`` to rise. A run takes about 10,240 ``clk`` cycles
-   (planned) after any block in flight has completed.
+2. Wait for ``bist_done`` to rise. A run takes 10,259 to 10,260 ``clk``
+   cycles (measured by the testbench, ``test=bist``) after any block in flight
+   has completed.
 3. Read ``bist_fail``, which is 1 when any macro failed.
 
 ``op_ready`` is low while BIST is pending or running, so the sequencer cannot
@@ -224,10 +229,14 @@ distance are not yet measured.
 
 The limits known at this stage are listed below.
 
-* The block is not yet signed off, and its timing, power, IR drop, area and
-  chain lengths are not yet measured.
-* Load, decode and output run in series. The planned rate is 14.2 Mbit/s for
-  6,144-bit blocks at six iterations, including the load.
+* The block is not yet signed off. Placed timing at W = 11 has a worst slack
+  of -0.24 ns at the slow corner with ideal clocks (run 06), and routed
+  timing, power, IR drop and chain lengths are not yet measured.
+* Hold at the SRAM mask pins fails by up to 0.66 ns before the clock tree
+  and is not yet repaired.
+* Load, decode and output run in series. The measured rate is 14.3 Mbit/s
+  for 6,144-bit blocks at six iterations, including the load (38,028 decode
+  cycles in the testbench).
 * The hardware does not check that f1 and f2 form a QPP permutation. Invalid
   coefficients give undefined hard decisions with correct framing.
 * ``bist_fail`` covers all 13 macros together and does not name the failing

@@ -80,9 +80,11 @@ hold:
 * BIST is neither pending nor running
 
 A block is in flight from the edge that accepts its LOAD until the edge that
-transfers its ``hd_tlast`` beat. ``op_ready`` is therefore low in the cycle
-after a LOAD is accepted, and every word that arrives during a block or during
-BIST waits and takes effect for the next block. This holds for NOP and
+transfers its ``hd_tlast`` beat. Words are therefore held off from the edge
+after a LOAD's edge through the ``hd_tlast`` edge. BIST holds them off from
+the fifth ``clk`` edge after ``bist_start`` is sampled high until
+``bist_done`` rises (Section 6). Every word that arrives during a block or
+during BIST waits and takes effect for the next block. This holds for NOP and
 malformed words as well.
 
 3.2 Word formats
@@ -290,19 +292,20 @@ of time.
 A rising edge of ``bist_start`` requests a BIST run on all 13 macros. The pin
 is asynchronous and is synchronized by two flops on ``clk``. It must stay high
 for at least 20 ns and then low for at least 20 ns before the next rising
-edge. The request is pending, and ``op_ready`` is low, from the fourth
-``clk`` edge after the rising edge at the latest. A pending run starts when no
-block is in flight.
+edge. The request is pending, and ``op_ready`` is low, from the fifth ``clk``
+edge after the edge at which ``bist_start`` is sampled high. A pending run
+starts when no block is in flight.
 
 ``bist_done`` falls when the request becomes pending and rises when the run
 completes. It then stays high until the next request. ``bist_fail`` is valid
 while ``bist_done`` is high and is 1 when any read compared wrong. After
-``rst_n`` both outputs are 0. A run takes about 10,240 ``clk`` cycles
-(planned). BIST overwrites the memories but not the configuration or the loop
+``rst_n`` both outputs are 0. A run takes 10,259 to 10,260 ``clk`` cycles
+(measured by the testbench, ``test=bist``), and the testbench allows at most
+10,342. BIST overwrites the memories but not the configuration or the loop
 buffer, and the next block decodes as if no run had taken place.
 
-A rising edge while a run is pending or running is merged with it, and no
-second run follows. A ``bist_start`` held high through the release of
+A rising edge while a run is pending or running joins that run, and no second
+run follows. A ``bist_start`` held high through the release of
 ``rst_n`` is taken as a new request after the release.
 
 
@@ -426,12 +429,12 @@ either order.
    * - LOAD accepted in the cycle in which the request becomes pending
      - The block goes first and BIST runs after its ``hd_tlast``.
    * - LOAD and a rising edge of ``bist_start`` close together
-     - The order is free when ``bist_start`` rises within four ``clk``
-       cycles before the LOAD is accepted. Either the block goes first and
-       BIST follows, or BIST runs first and the LOAD waits. The hard
-       decisions and the BIST result are the same in both orders. When
-       ``bist_start`` rises after the LOAD is accepted, the block goes
-       first.
+     - A LOAD accepted before the fifth ``clk`` edge after ``bist_start`` is
+       sampled high goes first, and BIST follows its ``hd_tlast``. Otherwise
+       BIST runs first and the LOAD waits. The sampling edge of an
+       asynchronous pin may vary by one cycle, so near this boundary the
+       order is free. The hard decisions and the BIST result are the same in
+       both orders.
    * - ``hd_tready`` low for a long time
      - The beat is held. The block stays in flight, so no CONFIG, BUNDLE or
        LOAD is accepted until ``hd_tlast`` has been transferred, and the

@@ -6,9 +6,9 @@ Faille-TDEC Specification
 :Kit:    IHP SG13G2
 :Clocks: ``clk`` 100 MHz, ``llr_clk`` 61.44 MHz
 
-Figures in this document are planned unless they are marked as measured.
-Measured figures are added when the trial synthesis and the first layout
-exist.
+Figures in this document are planned unless they are marked as measured. A
+measured figure names the run that made it, and the physical and synthesis
+runs are recorded in ``runs/runs.rst``.
 
 
 1. Design overview
@@ -30,24 +30,25 @@ decodes them and sends its hard decisions, and only after the last hard
 decision has been transferred does it accept the next word. Ports and word
 formats are specified in the Faille-TDEC Interface Specification.
 
-The block is about 31,000 cell instances (an estimate) and 13 macros. It is
-hardened flat, so one database holds the whole design and there is no
+At the chosen width the block has 30,938 cell instances without buffers and
+ties, against an estimate of 31,000 (measured by synthesis), and 13 macros.
+It is hardened flat, so one database holds the whole design and there is no
 partition or abstract below it.
 
-The main planned figures are listed below.
+The main figures are listed below with their status.
 
-=============================== ==========================================
-Item                            Planned figure
-=============================== ==========================================
-Block size K                    40 to 6,144, multiple of 8
-Iterations                      1 to 8
-Decode time, K = 6,144, 6 it.   38,120 cycles (limit 38,400)
-Block rate, K = 6,144, 6 it.    14.2 Mbit/s including the load
-State-metric width W            10 (accepted 9 to 11)
-Cell instances                  31,000 (estimate)
-Macros                          13, 2.19 mm²
-Core                            2.62 mm × 2.01 mm, 52% utilization
-=============================== ==========================================
+=============================== ========================================== ==========================
+Item                            Figure                                     Status
+=============================== ========================================== ==========================
+Block size K                    40 to 6,144, multiple of 8                 Specified
+Iterations                      1 to 8                                     Specified
+Decode time, K = 6,144, 6 it.   38,028 cycles (limit 38,400)               Measured, ``test=workload``
+Block rate, K = 6,144, 6 it.    14.3 Mbit/s including the load             From the measured time
+State-metric width W            11 (accepted 9 to 11)                      Chosen by the width trial
+Cell instances                  30,938 without buffers and ties            Measured, width trial
+Macros                          13, 2.19 mm²                               Kit data
+Core                            2.61 mm × 2.01 mm, 52.00% utilization      Measured, run 06
+=============================== ========================================== ==========================
 
 
 2. Units and pipeline
@@ -71,6 +72,8 @@ SystemVerilog modules, one module per file.
    * - Loop buffer
      - Holds the six bundles (prologue, steady and epilogue for each
        constituent decoder) and replays the steady bundle for each window.
+       Only the four EXT bits of the steady and epilogue slots can change,
+       so only these are stored.
    * - Window sequencer
      - Counts step pairs, windows and half-iterations, and issues the replayed
        bundle each cycle.
@@ -99,8 +102,9 @@ SystemVerilog modules, one module per file.
      - Eight radix-4 add-compare-select circuits with modulo normalization,
        one step pair per cycle.
    * - Backward ACS
-     - The same, started at each window from its start vector
-       (Section 3.4).
+     - The same, with a ``start`` input that loads the window's start metrics
+       in the same cycle as its first step pair (Section 3.4). The boundary
+       metrics are its own results, so no separate ACS computes them.
    * - Extrinsic unit
      - Radix-4 a-posteriori and extrinsic LLRs for both positions of a step
        pair, scaling, saturation and hard decisions, in three stages.
@@ -111,6 +115,11 @@ SystemVerilog modules, one module per file.
      - Reads the packed hard decisions and streams them east.
    * - Memory BIST
      - Runs March C- on all 13 macros through their BIST ports.
+
+The core keeps a copy of the configuration and the bundles, taken at LOAD
+and held until ``block_done``. The datapath reads this copy, which is placed
+beside it, instead of the registers of the operation front end at the west
+edge.
 
 2.2 Block sequence
 ------------------
@@ -144,14 +153,18 @@ pins, SRAM access, capture register at the bank pins, strip select and swap,
 branch-metric unit and forward ACS. The backward side reads the window buffer,
 recomputes the branch metrics from the stored inputs, runs the backward ACS
 and the extrinsic unit, and writes the extrinsic values back to the positions
-that they were read from.
+that they were read from. The window-buffer word passes a second register
+after the macro's capture register, and the backward branch-metric unit and
+the extrinsic unit take it from there. The slot lengths of a half-iteration
+are prepared one window slot ahead.
 
 The backward pass of a window must begin in the cycle after the forward pass
 wrote that window's last word, so the buffers have no slack. Any bubble
 therefore stalls the forward and the backward side together.
 
-The a-priori read path is fixed at 4 cycles from the QPP address register to
-the branch-metric unit's input register. Its stages are listed below.
+The a-priori read path takes 4 cycles from the QPP address register to the
+branch-metric unit's input register, as planned and as built. Its stages are
+listed below.
 
 ===== ==================================================== =====================================
 Cycle Logic                                                Register at the end of the cycle
@@ -178,10 +191,26 @@ values of the RTL must equal the model's.
 ----------
 
 All widths follow from the state-metric width W, which is one package
-parameter (``STATE_METRIC_WIDTH``). W is planned at 10 and may be set to 9,
-10 or 11 after the trial synthesis. The throughput does not depend on it.
+parameter (``STATE_METRIC_WIDTH`` in ``rtl/tdec_pkg.sv``). The accepted values
+are 9, 10 and 11, and W is set to 11. The throughput does not depend on it.
 
-The derived widths are listed below for the three accepted values.
+W was chosen by synthesizing the RTL of commit 5d3f10f with only the width
+changed (``runs/03_width_trial.rst``). The flow settings are those of
+``flow/config.mk`` (``read_slang``, slow corner, ``ABC_AREA = 1``,
+``REMOVE_ABC_BUFFERS = 1``). W = 11 comes nearest the estimate of 31,000
+cells. The measured results are listed below.
+
+===== ================================ ========== =========================== =======
+W     Cells without buffers and ties   All cells  Cell area without buffers   Flops
+===== ================================ ========== =========================== =======
+9     27,530                           34,543     401,469 µm²                 3,775
+10    29,230                           36,698     421,136 µm²                 3,879
+11    30,938                           38,922     443,531 µm²                 3,991
+===== ================================ ========== =========================== =======
+
+The derived widths are listed below for the three accepted values. At
+W = 11, A is 8 bits (sys plus a-priori saturates at -128 to 127), P is
+7 bits (parity -64 to 63) and D is 192.
 
 ============================================= ============ ======= ======= =======
 Quantity                                      Formula      W = 9   W = 10  W = 11
@@ -357,10 +386,13 @@ The bound is derived as follows.
   ±2D, so Lam lies within ±8D = ±0.75·2^W and L0 and L1 within ±16D =
   ±1.5·2^W. Both fit in W + 3 bits.
 
-At W = 10 the candidates span at most 480 against a wrap limit of 512. The
-reference model asserts the spread of alpha, of beta and of the four
-candidates of each state at each step, and stops with an error where one of
-them reaches 2^(W-1).
+At W = 11 the candidates span at most 5D = 960 against a wrap limit of
+1,024. The reference model asserts the spread of alpha, of beta and of the
+four candidates of each state at each step, and stops with an error where one
+of them reaches 2^(W-1). On the test blocks at W = 11 its largest spans are
+366 for alpha, 353 for beta and 574 for the candidates (measured). The test
+vectors use LLR = round(16 · 2y / sigma²), saturated to 8 bits, at an Es/N0
+of -4.2 dB (``model/gen_cases.py``).
 
 
 4. Memories
@@ -459,9 +491,10 @@ half-iteration, which always belongs to decoder 1, the first decoder's half is
 free and holds the hard decisions. Even positions p go to B0 word p / 64, bit
 (p / 2) mod 32, and odd positions to B1 at the same word and bit, written by
 bit mask. Words 0 to 95 are used at K = 6,144. The output reads 96 words from
-each macro and sends 192 beats, one beat per cycle. A boundary-metric read and
-a hard-decision write meet once per window, which costs one bubble per window
-in the final half-iteration.
+each macro and sends 192 beats, one beat per cycle. A boundary prefetch and
+the hard-decision writes meet once per window at most, and each meeting costs
+one bubble in the final half-iteration (46 at K = 6,144, measured by
+``test=workload``).
 
 4.3 Bank addressing
 -------------------
@@ -629,28 +662,32 @@ last LLR beat is accepted to the edge that transfers ``hd_tlast``, with
 K/2 + 2 = 3,074 beats, because the tail is carried in two beats, and the count
 starts after the last of them.
 
-The planned budget is listed below.
+The testbench run ``test=workload`` decodes two K = 6,144 blocks at six
+iterations and measures 38,028 cycles (``bench_decode_cycles``). The parts of
+this figure are listed below. The output line is the remainder of the
+measured total.
 
 =========================================================== ==========
 Item                                                        Cycles
 =========================================================== ==========
-12 half-iterations of (48 + 1) window periods of 64 cycles  37,632
-Pipeline fill and write-back drain, 20 per half-iteration   240
-Bubbles for boundary reads in the final half-iteration      48
-Hard-decision output, 192 beats and latency                 200
-**Total (planned)**                                         **38,120**
+12 half-iterations of 49 window slots of 64 cycles          37,632
+Pipeline fill and write-back drain, 12 per half-iteration   144
+Bubbles in the final half-iteration                         46
+Hard-decision output, 192 beats and latency                 206
+**Total (measured)**                                        **38,028**
 =========================================================== ==========
 
-The margin is 280 cycles (0.7%), so the fill and drain per half-iteration must
+The bubbles occur where a boundary prefetch meets the hard-decision writes.
+The margin is 372 cycles (1.0%). The fill and drain per half-iteration must
 stay at 20 cycles or fewer.
 
 Load, decode and output run in series, because the next LOAD is accepted only
-after ``hd_tlast`` has been transferred. The load takes 3,074 ``llr_clk``
-cycles, 50.0 µs when the demapper sends one beat per cycle. With the planned
-381.2 µs of decode and output, a block takes 431.2 µs, which is 14.2 Mbit/s.
-At the limit of 38,400 cycles it is still 14.2 Mbit/s, above the Cat-1 peak of
-10.3 Mbit/s. While a block decodes, the FIFO already accepts up to eight beats
-of the next block.
+after ``hd_tlast`` has been transferred. The decode and output take 380.3 µs,
+which is 16.2 Mbit/s for the 6,144 bits of a block. The load takes 3,074
+``llr_clk`` cycles, 50.0 µs when the demapper sends one beat per cycle, so a
+block takes 430.3 µs in all, which is 14.3 Mbit/s. This is above the Cat-1
+peak of 10.3 Mbit/s. While a block decodes, the FIFO already accepts up to
+eight beats of the next block.
 
 
 10. Timing budgets
@@ -685,7 +722,8 @@ uncertainty, with scan flops and clock gates included.
        from the mean clock arrival at the port registers.
 
 Placed timing at the slow corner must be within 0.5 ns of the period before
-routing starts.
+routing starts. The placement at W = 11 meets this with a worst slack of
+-0.24 ns (``runs/06_placement_w11.rst``).
 
 
 11. Floorplan
@@ -707,9 +745,20 @@ Macro                                Count   Size (µm)            Area (mm²)
 ==================================== ======= ==================== ===========
 
 Utilization is counted as the floorplan tool and sign-off count it, cells and
-macros over the core area. At 52% with about 0.55 mm² of cells the core is
-(2.19 + 0.55) / 0.52 = 5.27 mm², which is 2.62 mm × 2.01 mm at 1.3:1. The
-outline is fixed at RTL freeze from the trial synthesis's cell area.
+macros over the core area, and the floorplan sets it to 52% at an aspect
+ratio of 1.3:1. The outline is fixed at RTL freeze from the synthesized cell
+area. The floorplan at W = 11 is listed below (measured, floorplan stage of
+``runs/06_placement_w11.rst``).
+
+==================================== ==================================
+Item                                 Floorplan at W = 11
+==================================== ==================================
+Cells                                35,010, 532,697 µm²
+Macros                               13, 2,192,606 µm²
+Core                                 2611.20 µm × 2007.18 µm (1.30:1)
+Die                                  2659.20 µm × 2060.10 µm
+Utilization                          52.00%
+==================================== ==================================
 
 11.2 Placement
 --------------
@@ -731,30 +780,28 @@ The macro placement is sketched below.
     south  +-------+--------------------------------------------------------+
                       scan_*, bist_*, test_mode
 
-The even banks form the north row and the odd banks the south row. Both rows
-are flush with the north or south edge and with the east edge of the core, and
-their pins face the central band. The macros are not rotated, because their
-power pins run upright on Metal4 and their signal pins lie on one long edge.
-The banks of a row are 30 µm apart, since their side edges carry no pins. A
-row is therefore 3 × 685.49 + 2 × 30 = 2,116.5 µm long.
+The even banks E0, E1 and E2 form the north row (orientation R0) and the odd
+banks O0, O1 and O2 the south row (MX). Both rows are flush with the north or
+south edge and with the east edge of the core, and their pins face the
+central band. The macros are not rotated, because their power pins run
+upright on Metal4 and their signal pins lie on one long edge. The banks of a
+row are 30 µm apart, since their side edges carry no pins. A row is therefore
+3 × 685.49 + 2 × 30 = 2,116.5 µm long.
 
 The west stripe takes the width that remains and holds the operation front
-end, the LLR FIFO and the load. It is about 500 µm at the planned area and
-must not be narrower than 300 µm. The rows and the stripe need a core width of
-2,417 µm, which is reached at any cell area above about 0.15 mm². A cell area
-of 0.52 mm² (as expected at W = 9) gives a 2,604 µm core and a 488 µm stripe.
+end, the LLR FIFO and the load. It must not be narrower than 300 µm, and it
+is 494.7 µm at the W = 11 floorplan.
 
-The second-parity memory and the window buffers sit at the west end of the
-central band beside the datapath, and the boundary memories at its east end
-beside the hard-decision output. Each group is stacked in one column. Keep-outs
-of at least 40 µm separate the rows from the band's macros, and the macro
-channels carry soft placement blockages. At the planned outline the band is
-about 1,240 µm high, or 1,160 µm inside the keep-outs. The west column (P and
-W0 to W3) is 784.48 µm wide and 594 µm high, and the east column (B0 and B1)
-596.48 µm wide and 238 µm high, which leaves about 650 µm of the band's
-width between the columns for the datapath. Logic is placed at a target density near 60% around the data flow
-instead of being spread over all free rows, which keeps the spare-cell grid
-small. Pins are placed by script on the edges given in the Faille-TDEC
+The band's macros are stacked from north to south in two columns. The west
+column beside the datapath holds P (MX), W0 (R0), W1 (MX), W2 (R0) and W3
+(MX), and the east column beside the hard-decision output holds B0 (R0) and
+B1 (MX). P faces the north row, and the other macros face each other in
+pairs across a common pin channel. Keep-outs of 40 µm surround every macro,
+and the macro channels carry soft placement blockages. At the W = 11
+floorplan the pin channels are 140.6 µm in the west column and 333.0 µm in
+the east column. Logic is placed at a target density of 60% around the data
+flow instead of being spread over all free rows, which keeps the spare-cell
+grid small. Pins are placed by script on the edges given in the Faille-TDEC
 Interface Specification, Section 2.
 
 11.3 Clock structure
@@ -773,18 +820,23 @@ FIFO write side and its synchronizers in the west stripe.
 12. Power grid and IR drop
 ==========================
 
-The block grid uses Metal1 followpins, Metal5 straps and TopMetal1 straps,
-with a ring on Metal5 and TopMetal1. Metal5 straps cross each macro to reach
-its Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``). TopMetal2 is
-left to the chip grid.
+The block grid uses Metal1 followpins and TopMetal1 straps, with a ring on
+Metal5 and TopMetal1. Metal5 straps are placed over the macros only, where
+they cross each macro to reach its Metal4 supply pins (``VDD!``,
+``VDDARRAY!`` and ``VSS!``). Metal5 straps over the core would run parallel
+to the followpins, and the grid tool rejects them (PDN-0179), so the rows
+connect to TopMetal1 directly. Signals route on Metal2 to Metal5, and
+TopMetal2 is left to the chip grid.
 
 The supply enters at five taps per rail from the chip's TopMetal2, on block
-pins on TopMetal1 along the north and south edges. The taps lie at one sixth,
-two sixths, three sixths, four sixths and five sixths of the width. Each rail
-has three taps on one edge and two on the other, interleaved with the other
-rail. ``VDD`` has its three taps on the north edge (at 1/6, 3/6 and 5/6) and
-``VSS`` its three on the south edge. Sign-off feeds the grid only at these ten
-points.
+pins on TopMetal1 along the north and south edges. The taps lie near one
+sixth, two sixths, three sixths, four sixths and five sixths of the die
+width. Each of these positions carries a pair of TopMetal1 straps, one for
+each rail, from die edge to die edge, so a tap lies 1 to 11 µm off its sixth
+(measured at the W = 11 grid). Each rail has three taps on one edge and two
+on the other, interleaved with the other rail. ``VDD`` has its three taps on
+the north edge (near 1/6, 3/6 and 5/6) and ``VSS`` its three on the south
+edge. Sign-off feeds the grid only at these ten points.
 
 Static IR drop must not exceed 2% per rail at 1.25 times the power of the
 sustained back-to-back decode workload. Drop scales with current, so the limit
@@ -802,8 +854,9 @@ length and stitched in placement order. Chain 7 holds the ``llr_clk`` flops.
 No chain crosses a clock domain or ends on the first stage of a synchronizer.
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The scan ports are
 present in the RTL, with ``scan_out`` tied low until the chains are inserted
-by the flow. A shift simulation through all chains runs on the final
-netlist.
+by the flow. The flow swaps the scan flops in at the floorplan. In the
+placement at W = 11 the chains are not yet stitched. A shift simulation
+through all chains runs on the final netlist.
 
 
 14. Memory BIST
@@ -822,11 +875,13 @@ no access and no comparison for an address at or above its depth. The
 two-port macros are tested through port A. Each wrapper compares its captured
 read data with the background and reports a mismatch, and the controller
 collects the 13 results into ``bist_fail``. A run is 10 × 1024 accesses, one
-per cycle, about 10,240 cycles or 102 µs (planned).
+per cycle. The testbench (``test=bist``) measures 10,259 to 10,260 core cycles
+per run, about 103 µs, and allows at most 10,342 (1% above 10,240).
 
 ``bist_start`` is synchronized by two flops on the ungated clock, and its
-rising edge sets BIST pending. BIST starts when it is pending and no block is
-in flight, and a LOAD is held while BIST is pending or running. The port
+rising edge sets BIST pending. A rising edge while BIST is pending or running
+joins that run. BIST starts when it is pending and no block is in flight, and
+a LOAD is held while BIST is pending or running. The port
 behaviour is given in the Faille-TDEC Interface Specification, Sections 6 and
 9. BIST overwrites all macros. This does not affect later blocks, because each
 block is loaded in full and the first iteration does not read the boundary
@@ -836,8 +891,9 @@ memories. A BIST run of the testbench is simulated on the final netlist.
 15. Targets
 ===========
 
-The targets are listed below with the means of measurement. None of them has
-been measured yet.
+The targets are listed below with the means of measurement. Decode time,
+size and utilization have been measured, and the others are not yet
+measured.
 
 .. list-table::
    :header-rows: 1
@@ -847,16 +903,16 @@ been measured yet.
      - Requirement
      - Measured by
    * - Decode time
-     - At most 38,400 cycles for K = 6,144 at six iterations (38,120
-       planned)
+     - At most 38,400 cycles for K = 6,144 at six iterations (38,028
+       measured)
      - Testbench, ``test=workload``
    * - Size
      - Near the estimate of 31,000 cells, counted without the buffers added
-       by ABC. The sign-off size check allows 1.5 times the planned 62,000
-       cells.
-     - Trial synthesis, then each synthesis
+       by ABC (30,938 measured at W = 11). The sign-off size check allows 1.5
+       times the planned 62,000 cells.
+     - Width trial, then each synthesis
    * - Utilization
-     - 52% at the floorplan
+     - 52% at the floorplan (52.00% measured at W = 11)
      - Floorplan database
    * - Static IR drop
      - At most 1.6% per rail at the workload's power

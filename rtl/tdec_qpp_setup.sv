@@ -28,7 +28,8 @@ module tdec_qpp_setup import tdec_pkg::*; (
   // --------------------------------------------------------------------------
 
   // The configuration is stable for the whole block, so these settle within
-  // four cycles of a LOAD, long before the first half-iteration.
+  // five cycles of a LOAD, long before the first half-iteration. Each stage
+  // holds one modular add, because the configuration copy may sit far away.
   logic [N-1:0] modulus;
   logic [N-1:0] two_f1;
   logic [N-1:0] two_f2;
@@ -39,17 +40,19 @@ module tdec_qpp_setup import tdec_pkg::*; (
   logic [N-1:0] odd_step;
 
   assign modulus = cfg.block_size;
-  assign two_f1  = modular_add(cfg.f1, cfg.f1, modulus);
-  assign two_f2  = modular_add(cfg.f2, cfg.f2, modulus);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      two_f1     <= '0;
+      two_f2     <= '0;
       four_f2    <= '0;
       eight_f2   <= '0;
       f1_plus_f2 <= '0;
       even_step  <= '0;
       odd_step   <= '0;
     end else begin
+      two_f1     <= modular_add(cfg.f1, cfg.f1, modulus);
+      two_f2     <= modular_add(cfg.f2, cfg.f2, modulus);
       four_f2    <= modular_add(two_f2, two_f2, modulus);
       eight_f2   <= modular_add(four_f2, four_f2, modulus);
       f1_plus_f2 <= modular_add(cfg.f1, cfg.f2, modulus);

@@ -1,0 +1,105 @@
+=============================================================================
+Faille-TDEC Runs
+=============================================================================
+
+1. Runs
+=======
+
+The synthesis and physical runs of ``tdec`` are listed below. Timing is
+taken at ``slow_1p08V_125C`` with 5% OCV and ideal clocks. Hold is the worst
+hold slack before the clock tree. A dash marks a figure that the stage
+reached does not produce, and the last row is filled when its run is
+recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 12 7 8 7 8 7 11 8
+
+   * - Run
+     - Commit or tree
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC count
+     - Cell area (µm²)
+     - Cells
+   * - `01 Trial placement <01_trial_placement.rst>`_
+     - RTL before the core-local configuration copy
+     - Placement
+     - -0.73
+     - -18.04
+     - -0.66
+     - \-
+     - \-
+     - Not recorded
+     - Not recorded
+   * - `02 Placement at W = 10 <02_placement_w10.rst>`_
+     - 5d3f10f (W = 10)
+     - Placement
+     - -0.09
+     - -0.71
+     - -0.66
+     - \-
+     - \-
+     - 539,140
+     - 36,492
+   * - `03 Width trial, W = 9 <03_width_trial.rst>`_
+     - 5d3f10f, W = 9
+     - Synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 401,469
+     - 34,543
+   * - `03 Width trial, W = 10 <03_width_trial.rst>`_
+     - 5d3f10f, W = 10
+     - Synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 421,136
+     - 36,698
+   * - `03 Width trial, W = 11 <03_width_trial.rst>`_
+     - 5d3f10f, W = 11
+     - Synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 443,531
+     - 38,922
+   * - `06 Placement at W = 11 <06_placement_w11.rst>`_
+     - 87178f1 (W = 11)
+     - Placement
+     - -3.17
+     - -54.01
+     - -0.65
+     - \-
+     - \-
+     - Not recorded
+     - Not recorded
+   * - `06 Placement at W = 11 <06_placement_w11.rst>`_
+     - QPP setup split (W = 11)
+     - Placement
+     - -0.24
+     - -1.81
+     - -0.66
+     - \-
+     - \-
+     - 576,726
+     - 39,360
+
+The cell area of a synthesis row is the area without buffers, and its cell
+count covers all cells. The cell area of a placement row is that of the
+placed standard cells, and its count is that of the placed cells.
+
+The bench and the mutants check are recorded in ``04_bench_mutants.rst``, and
+the fault in Yosys's reading of indexed writes in
+``05_yosys_part_select.rst``.

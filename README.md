@@ -1,0 +1,72 @@
+# Faille-TDEC
+
+Faille-TDEC is a radix-4 max-log-MAP turbo decoder for LTE Cat-1 in IHP SG13G2 at 100 MHz. The block `tdec` loads a code block of up to 6,144 bits from the demapper over an asynchronous LLR stream, decodes it in place on 13 SRAM macros with up to 8 iterations, and streams the hard decisions out on AXI4-Stream. It holds about 31,000 cell instances besides the macros, and it is hardened flat.
+
+![Placed tdec](runs/tdec_placed.png)
+
+The picture shows the placed block at W = 11 (run 06): the even extrinsic banks along the north edge, the odd banks along the south edge, the second-parity and window memories at the west end of the central band and the boundary memories at its east end.
+
+## Status
+
+The design is **not signed off**. It is built through placement; the clock tree, routing, GDS, fill and the whole sign-off run are still open. The figures below come from commit `COMMIT` and the runs named in the table.
+
+The targets are listed below with their measured results.
+
+| Target | Requirement | Measured | Source |
+|---|---|---|---|
+| Decode time, K = 6,144, 6 iterations | at most 38,400 cycles | 38,028 cycles | bench `test=workload` |
+| Bench on RTL | every run passes | 11 of 11 runs pass | `signoff run --only lock,design,bench` |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 17 of 20 | `signoff run --only mutants` |
+| Coverage | 90% of lines and branches | 99.3% of lines, 98.5% of branches | `signoff run --only coverage` |
+| Cell estimate | about 31,000 | 30,938 at W = 11, buffers and ties aside | runs/03 |
+| Utilization at the floorplan | 52% | 52.00% | runs/06 |
+| Placed timing, slow corner, 5% OCV | WNS no worse than -0.5 ns | -0.24 ns, TNS -1.81 ns (ideal clocks) | runs/06 |
+| Constraints and taps (early sign-off) | pass | SIGNOFF PARTIAL, no failure | `make early` |
+| Setup and hold, both corners, both modes | no negative slack | not measured (no clock tree) | |
+| Static IR drop | at most 1.6% at the workload's power | not measured | |
+| Idle power | at most 15% of full load | not measured | |
+| Antenna, DRC, LVS, fill density | clean | not measured (not routed) | |
+| Spare cells and decap | groups of about 1.5% within 120 um; decap in free rows | not built | |
+| Scan | 8 chains shift through | chains not stitched in the committed flow | |
+| Memory BIST on the final netlist | passes | passes on RTL only (`test=bist`) | |
+| Whole sign-off | SIGNOFF PASS | not run | |
+
+## Tools
+
+The project needs these installed tools: the `signoff` command (the project's sign-off; `signoff help` documents it), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, KLayout, Python 3 with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`. The flow reads the kit's cells and SRAM views where they lie and copies none of them.
+
+## Use
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs the bench, lock and design checks, the mutants, the flow through placement, the early sign-off on the placed database and the floorplan check. Other targets:
+
+| Target | What it does |
+|---|---|
+| `make bench` | lock, design and the 11 bench runs on the RTL |
+| `make mutants`, `make coverage` | the mutant and coverage checks |
+| `make cases` | regenerates the test vectors in `tests/cases/` from the reference model |
+| `make model-test` | the reference model's self-test |
+| `make unit` | the unit and core benches in `tests/unit/` |
+| `make synth`, `floorplan`, `pdn`, `place` | the flow stages; each reruns when the content of its inputs changes |
+| `make floorplan-check`, `make early` | the floorplan targets and the early sign-off on the placed database |
+| `make signoff` | the whole sign-off run; it fails until the routed database and GDS exist |
+
+Build results go to `build/`, which is never committed.
+
+## Layout
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `tdec_pkg.sv` sets `STATE_METRIC_WIDTH` |
+| `tb/` | the self-checking top-level testbench |
+| `model/` | the bit-exact reference model and the vector generator |
+| `tests/cases/` | generated test vectors; `tests/unit/` unit benches |
+| `constraints/` | the SDC of the `func` and `shift` modes |
+| `flow/` | synthesis settings and the OpenROAD stages |
+| `scripts/` | the floorplan check |
+| `signoff/` | the sign-off configuration and the specification's locked limits |
+| `doc/` | specification, interface, integration notes and design review |
+| `runs/` | run table, run records and the layout picture |
