@@ -8,7 +8,7 @@ The picture shows the placed block at W = 11 (run 06): the even extrinsic banks 
 
 ## Status
 
-The design is **not signed off**. It is built through placement; the clock tree, routing, GDS, fill and the whole sign-off run are still open. The figures below come from commit `COMMIT` and the runs named in the table.
+The design is **not signed off**. It is built through placement; the clock tree, routing, GDS, fill and the whole sign-off run are still open. The figures below come from commit `5ec7012` and the runs named in the table.
 
 The targets are listed below with their measured results.
 
