@@ -50,6 +50,37 @@ stage  = "layout"
 reason = "scan flops are swapped in before placement and chained by placement"
 
 # ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["llr_fifo.write_gray", "llr_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes per transfer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["llr_fifo.g_entry*"]
+reason = "FIFO words are read on the core side only where the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["bist_start"]
+reason = "an outside pin, asynchronous to clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "llr_rst_n"]
+modes  = ["func"]
+reason = "each reset pin passes a two-flop synchronizer on every domain that it resets"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "llr_rst_n"]
+modes  = ["shift"]
+reason = "in test mode the synchronizers are bypassed and the reset pins drive the flops directly"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 
