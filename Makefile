@@ -8,7 +8,7 @@ PYTHON       ?= python3
 CONFIG       := signoff/tdec.toml
 NUM_CORES    ?= 8
 
-.PHONY: all cases model-test unit bench mutants coverage ci test signoff views clean
+.PHONY: all cases model-test unit bench mutants coverage reset-check ci test signoff views clean
 
 all: place
 
@@ -44,6 +44,14 @@ coverage:
 	signoff run $(CONFIG) --only coverage -j $(NUM_CORES) --out build/signoff-coverage
 
 # ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+# Four-state simulation of the RTL, or of NETLIST when it is given
+reset-check:
+	bash scripts/reset_x_check.sh $(NETLIST)
+
+# ----------------------------------------------------------------------------
 # Physical flow
 # ----------------------------------------------------------------------------
 
@@ -66,7 +74,7 @@ views:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench mutants early floorplan-check
+ci: bench mutants reset-check early floorplan-check
 
 test: ci
 
