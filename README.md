@@ -29,6 +29,7 @@ The targets are listed below with their measured results.
 | Spare cells and decap | groups of about 1.5% within 120 um; decap in free rows | not built | |
 | Scan | 8 chains shift through | chains not stitched in the committed flow | |
 | Memory BIST on the final netlist | passes | passes on RTL only (`test=bist`) | |
+| No control output unknown after reset | four-state simulation passes | passes on the RTL and the placed netlist at W = 11 | `make reset-check` |
 | Whole sign-off | SIGNOFF PASS | not run | |
 
 ## Tools
@@ -41,7 +42,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the bench, lock and design checks, the mutants, the flow through placement, the early sign-off on the placed database and the floorplan check. Other targets:
+It runs the bench, lock and design checks, the mutants, the four-state reset check, the flow through placement, the early sign-off on the placed database and the floorplan check. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -50,6 +51,7 @@ It runs the bench, lock and design checks, the mutants, the flow through placeme
 | `make cases` | regenerates the test vectors in `tests/cases/` from the reference model |
 | `make model-test` | the reference model's self-test |
 | `make unit` | the unit and core benches in `tests/unit/` |
+| `make reset-check` | the four-state reset simulation of the RTL, or of `NETLIST=file.v` |
 | `make synth`, `floorplan`, `pdn`, `place` | the flow stages; each reruns when the content of its inputs changes |
 | `make floorplan-check`, `make early` | the floorplan targets and the early sign-off on the placed database |
 | `make signoff` | the whole sign-off run; it fails until the routed database and GDS exist |
@@ -63,10 +65,10 @@ Build results go to `build/`, which is never committed.
 | `rtl/` | SystemVerilog, one module per file; `tdec_pkg.sv` sets `STATE_METRIC_WIDTH` |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model and the vector generator |
-| `tests/cases/` | generated test vectors; `tests/unit/` unit benches |
+| `tests/cases/` | generated test vectors; `tests/unit/` unit benches; `tests/reset/` the reset check's bench |
 | `constraints/` | the SDC of the `func` and `shift` modes |
 | `flow/` | synthesis settings and the OpenROAD stages |
-| `scripts/` | the floorplan check |
+| `scripts/` | the floorplan check and the reset check |
 | `signoff/` | the sign-off configuration and the specification's locked limits |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table, run records and the layout picture |
