@@ -91,6 +91,46 @@ $(FLOW_BUILD)/place.odb: $(STAMPS)/place.hash
 	$(call run_stage,place)
 	@cat $(FLOW_BUILD)/reports/place_summary.rpt
 
+$(STAMPS)/scan.hash: $(FLOW_BUILD)/place.odb flow_force
+	$(call content_stamp,$(STAMPS)/place.hash $(FUNC_SDC) $(FLOW_DIR)/scan.tcl $(STAGE_TCL))
+
+$(FLOW_BUILD)/scan.odb: $(STAMPS)/scan.hash
+	$(call run_stage,scan)
+	@cat $(FLOW_BUILD)/reports/scan_summary.rpt
+
+$(FLOW_BUILD)/scan_chains.txt: $(FLOW_BUILD)/scan.odb
+
+$(STAMPS)/cts.hash: $(FLOW_BUILD)/scan.odb flow_force
+	$(call content_stamp,$(STAMPS)/scan.hash $(FUNC_SDC) $(FLOW_DIR)/cts.tcl $(STAGE_TCL))
+
+$(FLOW_BUILD)/cts.odb: $(STAMPS)/cts.hash
+	$(call run_stage,cts)
+	@cat $(FLOW_BUILD)/reports/cts_summary.rpt
+
+$(STAMPS)/route.hash: $(FLOW_BUILD)/cts.odb flow_force
+	$(call content_stamp,$(STAMPS)/cts.hash $(FUNC_SDC) $(FLOW_DIR)/route.tcl $(STAGE_TCL))
+
+# Detailed routing takes most of an hour on four threads
+$(FLOW_BUILD)/route.odb: $(STAMPS)/route.hash
+	$(call run_stage,route)
+	@grep -E "^route:" $(LOGS)/route.log
+	@cat $(FLOW_BUILD)/reports/route_summary.rpt
+
+# Spare cells and decap are built beside the main chain for now: the scan
+# stage still reads place.odb, and detailed routing runs in the route stage.
+$(STAMPS)/spares.hash: $(FLOW_BUILD)/place.odb flow_force
+	$(call content_stamp,$(STAMPS)/place.hash $(FLOW_DIR)/spares.tcl $(STAGE_TCL))
+
+$(FLOW_BUILD)/spares.odb: $(STAMPS)/spares.hash
+	$(call run_stage,spares)
+	@cat $(FLOW_BUILD)/reports/spares_summary.rpt
+
+$(STAMPS)/decap.hash: $(FLOW_BUILD)/route.odb flow_force
+	$(call content_stamp,$(STAMPS)/route.hash $(FLOW_DIR)/decap.tcl $(STAGE_TCL))
+
+$(FLOW_BUILD)/decap.odb: $(STAMPS)/decap.hash
+	$(call run_stage,decap)
+
 flow_empty  :=
 flow_space  := $(flow_empty) $(flow_empty)
 SRAM_VIEWS  := $(foreach m,2P_1024x32 1P_1024x64 1P_64x64 1P_256x48,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/VIEW/RM_IHPSG13_$(m)_c2_bm_bist.VIEW)
@@ -112,13 +152,25 @@ $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb $(FLOW_DIR)/layout_image.py
 # Targets
 # ============================================================================
 
-.PHONY: synth floorplan pdn place layout_image floorplan-check early
+.PHONY: synth floorplan pdn place scan cts route spares decap spares-check decap-check layout_image floorplan-check early
 
 synth:         $(SYNTH_ODB)
 floorplan:     $(FLOW_BUILD)/floorplan.odb
 pdn:           $(FLOW_BUILD)/pdn.odb
 place:         $(FLOW_BUILD)/place.odb
+scan:          $(FLOW_BUILD)/scan.odb
+cts:           $(FLOW_BUILD)/cts.odb
+route:         $(FLOW_BUILD)/route.odb
 layout_image:  $(FLOW_BUILD)/place.png
+
+spares:        $(FLOW_BUILD)/spares.odb
+decap:         $(FLOW_BUILD)/decap.odb
+
+spares-check: $(FLOW_BUILD)/spares.odb
+	@FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD) $(PROJECT_DIR)/scripts/check_spares.tcl
+
+decap-check: $(FLOW_BUILD)/decap.odb
+	@FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD) $(PROJECT_DIR)/scripts/check_decap.tcl
 
 floorplan-check: $(FLOW_BUILD)/place.odb
 	@FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD) $(PROJECT_DIR)/scripts/check_floorplan.tcl

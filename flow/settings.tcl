@@ -93,6 +93,41 @@ set supply_taps {
 }
 
 # ============================================================================
+# Scan
+# ============================================================================
+
+set core_chains      7
+set llr_chain        7
+set scan_buffer      sg13g2_buf_2
+
+# First stages of the two-flop synchronizers. Each is stitched directly ahead
+# of its second stage, so that it drives nothing but that flop.
+set synchronizer_first_stages {
+  llr_fifo.g_*sync*.first_stage*
+  core_reset_sync.first_stage*
+  core_llr_reset_sync.first_stage*
+  llr_reset_sync.first_stage*
+  bist_start_synchronizer.first_stage*
+}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+set clock_buffers        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer    sg13g2_buf_16
+set clock_cluster_size   8
+set clock_cluster_reach  60
+set clock_buffer_spacing 200
+set setup_margin         0.10
+set hold_margin          0.05
+
+set fast_libraries [list $kit_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $sram_masters {
+  lappend fast_libraries $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+}
+
+# ============================================================================
 # Placement and routing
 # ============================================================================
 
@@ -100,3 +135,14 @@ set place_density    0.60
 set signal_layer_min Metal2
 set signal_layer_max Metal5
 set supply_layer_max TopMetal1
+
+# Global-route capacity taken off each layer. Crowding Metal2 is what slows
+# detailed routing at this size, so it loses the most.
+set route_adjustments {
+  Metal2 0.65
+  Metal3 0.50
+  Metal4 0.15
+  Metal5 0.15
+}
+set diode_cell         sg13g2_antennanp
+set antenna_iterations 5

@@ -1,0 +1,233 @@
+# ============================================================================
+# cts.tcl
+# Clock tree, timing repair and hold repair at both corners
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+
+define_corners slow fast
+foreach library $slow_libraries {
+  read_liberty -corner slow $library
+}
+foreach library $fast_libraries {
+  read_liberty -corner fast $library
+}
+read_db $::env(FLOW_BUILD)/scan.odb
+read_constraints $::env(FUNC_SDC)
+
+source $kit_dir/setRC.tcl
+set_routing_layers -signal $signal_layer_min-$signal_layer_max
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+set reports $::env(FLOW_BUILD)/reports
+file mkdir $reports
+
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Clusters of eight meet the kit's fanout limit, which binds clock nets too
+clock_tree_synthesis \
+  -root_buf                     $clock_root_buffer \
+  -buf_list                     $clock_buffers \
+  -sink_clustering_enable \
+  -sink_clustering_size         $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_reach \
+  -distance_between_buffers     $clock_buffer_spacing \
+  -repair_clock_nets
+
+# Where short H-tree segments collapse, the tree builder can leave a branch
+# buffer with more loads than the fanout limit. Each further group of loads
+# nearest in x gets a twin of that buffer on the same input.
+proc split_clock_fanout {limit} {
+  set block   [ord::get_db_block]
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf* [$inst getName]]} {
+      lappend buffers $inst
+    }
+  }
+  foreach inst $buffers {
+    set output [[$inst findITerm X] getNet]
+    set loads  {}
+    foreach term [$output getITerms] {
+      if {[$term getIoType] eq "INPUT"} {
+        lappend loads [list [lindex [[$term getInst] getLocation] 0] $term]
+      }
+    }
+    if {[llength $loads] <= $limit} continue
+    set loads [lsort -integer -index 0 $loads]
+    puts "cts: [$inst getName] drives [llength $loads] clock pins, split into groups of $limit"
+    for {set first $limit} {$first < [llength $loads]} {incr first $limit} {
+      set group [lrange $loads $first [expr {$first + $limit - 1}]]
+      set name  "[string map {. _ \\ {} \[ _ \] _} [$inst getName]]_split_[expr {$first / $limit}]"
+      set twin  [odb::dbInst_create $block [$inst getMaster] $name]
+      set net   [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
+      [$twin findITerm A] connect [[$inst findITerm A] getNet]
+      [$twin findITerm X] connect $net
+      set x 0
+      set y 0
+      foreach load $group {
+        set term [lindex $load 1]
+        $term connect $net
+        lassign [[$term getInst] getLocation] load_x load_y
+        incr x $load_x
+        incr y $load_y
+      }
+      $twin setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $twin setPlacementStatus PLACED
+    }
+  }
+}
+
+split_clock_fanout $clock_cluster_size
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ============================================================================
+# SRAM clock balance
+# ============================================================================
+
+# The latest SRAM clock against the earliest register that captures the
+# SRAM's read data, at the slow corner
+proc sram_clock_lateness {} {
+  set worst -1e30
+  foreach inst [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+    set name    [get_full_name $inst]
+    set arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
+    set capture 1e30
+    foreach path_end [find_timing_paths -from [get_pins $name/A_CLK] -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+      set capture [expr {min($capture, [sta::time_sta_ui [$path_end target_clk_delay]])}]
+    }
+    set worst [expr {max($worst, $arrival - $capture)}]
+  }
+  return $worst
+}
+
+# Delay buffers between the root gate and every SRAM clock pin, root first
+proc macro_trunk_delays {} {
+  set shared {}
+  set first 1
+  foreach inst [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+    set path {}
+    set net [[[ord::get_db_block] findInst [get_full_name $inst]] findITerm A_CLK]
+    set net [$net getNet]
+    while 1 {
+      set driver NULL
+      foreach term [$net getITerms] {
+        if {[$term getIoType] eq "OUTPUT"} {
+          set driver [$term getInst]
+        }
+      }
+      if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} break
+      if {[string match delaybuf* [$driver getName]]} {
+        set path [linsert $path 0 [$driver getName]]
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$first} {
+      set shared $path
+      set first 0
+    } else {
+      set kept {}
+      foreach name $shared {
+        if {[lsearch -exact $path $name] >= 0} {
+          lappend kept $name
+        }
+      }
+      set shared $kept
+    }
+  }
+  return $shared
+}
+
+# The tree builder delays the macro branch to the registers' mean latency,
+# which leaves an SRAM clock behind the registers at its own pins and eats
+# into the read budget. Delay buffers come off the shared macro trunk one at
+# a time until no SRAM clock is later than its capture registers.
+utl::teeFileBegin $reports/cts_sram_balance.rpt
+set lateness [sram_clock_lateness]
+puts [format "cts: SRAM clocks up to %.3f ns behind their capture registers" $lateness]
+foreach buffer [macro_trunk_delays] {
+  if {$lateness <= 0.0} break
+  remove_buffers $buffer
+  estimate_parasitics -placement
+  set lateness [sram_clock_lateness]
+  puts [format "cts: %s removed, SRAM clocks up to %.3f ns behind" $buffer $lateness]
+}
+utl::teeFileEnd
+
+detailed_placement
+
+# Port budgets now count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+utl::teeFileBegin $reports/cts_tree.rpt
+report_clock_skew -setup -scenes slow
+report_clock_skew -hold -scenes fast
+report_checks -path_delay max -scenes slow -format slack_only
+report_checks -path_delay min -scenes fast -format slack_only
+utl::teeFileEnd
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+
+# Legalizing a thousand hold buffers moves cells on critical paths, so both
+# repairs run once more on the legal placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+require_connected_supplies
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+
+report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports/cts_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -sort_by_slack -format full_clock_expanded -digits 3 > $reports/cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
+
+# Each SRAM read against the register that captures it
+set sram_reads {}
+foreach inst [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+  lappend sram_reads {*}[get_pins -quiet [get_full_name $inst]/*_CLK]
+}
+report_checks -path_delay max -scenes slow -from $sram_reads -group_path_count 32 -endpoint_path_count 1 -unique_paths_to_endpoint \
+  -format full_clock_expanded -digits 3 > $reports/cts_sram.rpt
+
+utl::teeFileBegin $reports/cts_summary.rpt
+report_clock_skew -setup -scenes slow
+report_clock_skew -hold -scenes fast
+report_checks -path_delay max -scenes slow -format slack_only
+report_checks -path_delay min -scenes slow -format slack_only
+report_checks -path_delay min -scenes fast -format slack_only
+report_tns
+report_design_area
+utl::teeFileEnd
+
+write_db $::env(FLOW_BUILD)/cts.odb
