@@ -95,11 +95,22 @@ recorded.
      - \-
      - 576,726
      - 39,360
+   * - `07 First clock tree and routing <07_first_route.rst>`_
+     - run 02 placement, stages of d04a888
+     - Detailed route
+     - -1.85
+     - -9.35
+     - -0.11
+     - 0
+     - 0
+     - Not recorded
+     - 38,358 after the tree
 
 The cell area of a synthesis row is the area without buffers, and its cell
 count covers all cells. The cell area of a placement row is that of the
 placed standard cells, and its count is that of the placed cells.
 
-The bench and the mutants check are recorded in ``04_bench_mutants.rst``, and
-the fault in Yosys's reading of indexed writes in
-``05_yosys_part_select.rst``.
+The bench and the mutants check are recorded in ``04_bench_mutants.rst``, the
+fault in Yosys's reading of indexed writes in ``05_yosys_part_select.rst``,
+and the spare-cell and decap stages in ``08_spares_decap.rst``. The timing of
+run 07 is after extraction; its hold is at the fast corner.
