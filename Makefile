@@ -8,7 +8,7 @@ PYTHON       ?= python3
 CONFIG       := signoff/tdec.toml
 NUM_CORES    ?= 8
 
-.PHONY: all cases model-test unit bench mutants coverage reset-check ci test signoff views clean
+.PHONY: all cases model-test unit bench mutants coverage reset-check idle-power ci test signoff views clean
 
 all: place
 
@@ -50,6 +50,10 @@ coverage:
 # Four-state simulation of the RTL, or of NETLIST when it is given
 reset-check:
 	bash scripts/reset_x_check.sh $(NETLIST)
+
+# Idle against busy standard-cell power of NETLIST, with SPEF when it is given
+idle-power:
+	bash scripts/idle_power.sh $(NETLIST) $(SPEF)
 
 # ----------------------------------------------------------------------------
 # Physical flow

@@ -24,7 +24,7 @@ The targets are listed below with their measured results.
 | Constraints and taps (early sign-off) | pass | SIGNOFF PARTIAL, no failure | `make early` |
 | Setup and hold, both corners, both modes | no negative slack | not measured (no clock tree) | |
 | Static IR drop | at most 1.6% at the workload's power | not measured | |
-| Idle power | at most 15% of full load | not measured | |
+| Idle power | at most 15% of full load | 1.14% on the placed netlist at W = 11 (estimate: no clock tree, no parasitics) | `make idle-power` |
 | Antenna, DRC, LVS, fill density | clean | not measured (not routed) | |
 | Spare cells and decap | groups of about 1.5% within 120 um; decap in free rows | not built | |
 | Scan | 8 chains shift through | chains not stitched in the committed flow | |
@@ -52,6 +52,7 @@ It runs the bench, lock and design checks, the mutants, the four-state reset che
 | `make model-test` | the reference model's self-test |
 | `make unit` | the unit and core benches in `tests/unit/` |
 | `make reset-check` | the four-state reset simulation of the RTL, or of `NETLIST=file.v` |
+| `make idle-power NETLIST=file.v [SPEF=file.spef]` | idle against busy standard-cell power from the workload's activity |
 | `make synth`, `floorplan`, `pdn`, `place` | the flow stages; each reruns when the content of its inputs changes |
 | `make floorplan-check`, `make early` | the floorplan targets and the early sign-off on the placed database |
 | `make signoff` | the whole sign-off run; it fails until the routed database and GDS exist |
@@ -65,10 +66,10 @@ Build results go to `build/`, which is never committed.
 | `rtl/` | SystemVerilog, one module per file; `tdec_pkg.sv` sets `STATE_METRIC_WIDTH` |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model and the vector generator |
-| `tests/cases/` | generated test vectors; `tests/unit/` unit benches; `tests/reset/` the reset check's bench |
+| `tests/cases/` | generated test vectors; `tests/unit/` unit benches; `tests/reset/` and `tests/power/` the benches of the reset and power checks |
 | `constraints/` | the SDC of the `func` and `shift` modes |
 | `flow/` | synthesis settings and the OpenROAD stages |
-| `scripts/` | the floorplan check and the reset check |
+| `scripts/` | the project's own checks: floorplan, reset, idle power, spare cells and decap |
 | `signoff/` | the sign-off configuration and the specification's locked limits |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table, run records and the layout picture |
