@@ -105,6 +105,16 @@ recorded.
      - 0
      - Not recorded
      - 38,358 after the tree
+   * - `09 First end-to-end route at W = 11 <09_route_w11.rst>`_
+     - d04a888 (W = 11)
+     - Detailed route
+     - -1.35
+     - -10.50
+     - -0.14
+     - 0
+     - 0
+     - Not recorded
+     - Not recorded
 
 The cell area of a synthesis row is the area without buffers, and its cell
 count covers all cells. The cell area of a placement row is that of the
@@ -113,4 +123,5 @@ placed standard cells, and its count is that of the placed cells.
 The bench and the mutants check are recorded in ``04_bench_mutants.rst``, the
 fault in Yosys's reading of indexed writes in ``05_yosys_part_select.rst``,
 and the spare-cell and decap stages in ``08_spares_decap.rst``. The timing of
-run 07 is after extraction; its hold is at the fast corner.
+runs 07 and 09 is after extraction; the hold of run 07 is at the fast
+corner, that of run 09 the worse of both corners.

@@ -1,0 +1,76 @@
+=============================================================================
+Run 09: First end-to-end route at W = 11
+=============================================================================
+
+1. Run
+======
+
+This run rebuilt the block from the committed files of commit d04a888 with
+one command, ``make route NUM_CORES=8 FLOW_BUILD=build/flow/e2e``: synthesis,
+floorplan, power grid, placement, scan, clock tree and routing. Setup was
+taken at ``slow_1p08V_125C`` and hold at both corners with 5% OCV, after
+extraction of the routed wires by the route stage. The whole run took about
+37 minutes on eight threads.
+
+2. Result
+=========
+
+Placement repeated run 06 to the figure (WNS -0.24 ns, TNS -1.81 ns), so the
+stages repeat exactly at a fixed thread count. The scan stage reported the
+chains below, and the clock-tree stage ended with no setup or hold miss.
+
+.. code-block:: text
+
+   scan: chain lengths 508 508 508 509 508 508 508 460
+   tns max 0.00
+
+Global route had no overflow, with 19.31% of the routing resource used.
+Antenna repair inserted 130 diodes and 260 jumpers after global route and 24
+diodes after detailed route. Detailed routing converged to zero violations.
+
+.. code-block:: text
+
+   Total          2332071        450242           19.31%             0 /  0 /  0
+   Number of violations = 13192 -> 3136 -> 2656 -> 74 -> ... -> 0
+   Total wire length = 3292163 um.
+   Total number of vias = 293592.
+   [INFO ANT-0002] Found 0 net violations.
+   route: 0 routing violations
+
+After extraction the slack by group read as follows (setup at the slow corner,
+hold at the slow and at the fast corner).
+
+.. code-block:: text
+
+   setup  clk -1.35   llr_clk 7.11   asynchronous 5.25   path delay 1.78
+   hold   clk -0.14   llr_clk 0.25   asynchronous 0.73   (slow)
+   hold   clk -0.09   llr_clk 0.07   asynchronous 0.26   (fast)
+   tns max -10.50
+
+3. Worst paths
+==============
+
+The worst setup paths are listed below.
+
+.. code-block:: text
+
+   core.O2.expected_bit         -> core.W2.bist_error      -1.351
+   core.decode.sequencer.cycle[4] -> core.P.address[0]     -0.844
+   core.decode.sequencer.half[0]  -> core.B0.request       -0.721
+
+Synthesis merged the equal BIST expected-bit registers of the 13 wrappers,
+so one register in the south row drives the compare of every macro across
+the die. The second group is the sequencer's slot counter driving the P
+macro's address register at the west end of the band. The worst hold paths
+end at the operation front end's BIST and in-flight flags, by less than
+0.1 ns.
+
+4. Next steps and what went unchecked
+=====================================
+
+The setup misses call for an RTL change (an expected-bit register that
+synthesis keeps in each wrapper, or a compare one stage later) and a
+repair of the sequencer paths, then an ECO on the routed database for the
+last hold misses. No spare cells, decap, fill, GDS, DRC, LVS or sign-off run
+followed. The extraction left 218 warnings of nets without parasitics
+(STA-1650 and STA-1652) in the log, which were not examined.

@@ -8,7 +8,7 @@ The picture shows the placed block at W = 11 (run 06): the even extrinsic banks 
 
 ## Status
 
-The design is **not signed off**. It is built through placement; the clock tree, routing, GDS, fill and the whole sign-off run are still open. The figures below come from commit `5ec7012` and the runs named in the table.
+The design is **not signed off**. One command rebuilds it from the committed files through scan, clock tree and detailed routing (run 09), but the routed database still misses setup by 1.35 ns and hold by 0.14 ns after extraction, and the ECO, spare cells and decap in the main chain, GDS, fill, DRC, LVS and the whole sign-off run are still open. The figures below come from commit `d04a888` and the runs named in the table. Items that a run of the `signoff` command has not judged are written as not measured.
 
 The targets are listed below with their measured results.
 
@@ -22,12 +22,14 @@ The targets are listed below with their measured results.
 | Utilization at the floorplan | 52% | 52.00% | runs/06 |
 | Placed timing, slow corner, 5% OCV | WNS no worse than -0.5 ns | -0.24 ns, TNS -1.81 ns (ideal clocks) | runs/06 |
 | Constraints and taps (early sign-off) | pass | SIGNOFF PARTIAL, no failure | `make early` |
-| Setup and hold, both corners, both modes | no negative slack | not measured (no clock tree) | |
+| Routed setup and hold, extracted | no negative slack | setup -1.35 ns (TNS -10.50 ns), hold -0.14 ns; own extraction, not the sign-off run | runs/09 |
+| Routing and antennas | zero violations | 0 routing violations, 0 antenna nets in the router's checks | runs/09 |
 | Static IR drop | at most 1.6% at the workload's power | not measured | |
 | Idle power | at most 15% of full load | 1.14% on the placed netlist at W = 11 (estimate: no clock tree, no parasitics) | `make idle-power` |
-| Antenna, DRC, LVS, fill density | clean | not measured (not routed) | |
-| Spare cells and decap | groups of about 1.5% within 120 um; decap in free rows | not built | |
-| Scan | 8 chains shift through | chains not stitched in the committed flow | |
+| DRC, LVS, fill density | clean | not measured (no GDS yet) | |
+| Spare cells | groups of about 1.5% within 120 um | 1.73%, worst cell 113 um, but groups of 101.6 um² (plan 150 to 250) and not yet in the main chain | runs/08 |
+| Decap | decap in all free row space | no gap of decap_4 width left, not yet in the main chain | runs/08 |
+| Scan | 8 chains shift through | 8 chains stitched (508 to 509 flops, chain 7 460); no shift simulation yet | runs/09 |
 | Memory BIST on the final netlist | passes | passes on RTL only (`test=bist`) | |
 | No control output unknown after reset | four-state simulation passes | passes on the RTL and the placed netlist at W = 11 | `make reset-check` |
 | Whole sign-off | SIGNOFF PASS | not run | |
@@ -53,7 +55,8 @@ It runs the bench, lock and design checks, the mutants, the four-state reset che
 | `make unit` | the unit and core benches in `tests/unit/` |
 | `make reset-check` | the four-state reset simulation of the RTL, or of `NETLIST=file.v` |
 | `make idle-power NETLIST=file.v [SPEF=file.spef]` | idle against busy standard-cell power from the workload's activity |
-| `make synth`, `floorplan`, `pdn`, `place` | the flow stages; each reruns when the content of its inputs changes |
+| `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `route` | the flow stages; each reruns when the content of its inputs changes |
+| `make spares`, `spares-check`, `decap`, `decap-check` | the spare-cell and decap stages beside the main chain, and their checks |
 | `make floorplan-check`, `make early` | the floorplan targets and the early sign-off on the placed database |
 | `make signoff` | the whole sign-off run; it fails until the routed database and GDS exist |
 
