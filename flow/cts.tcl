@@ -42,7 +42,8 @@ clock_tree_synthesis \
 
 # Where short H-tree segments collapse, the tree builder can leave a branch
 # buffer with more loads than the fanout limit. Each further group of loads
-# nearest in x gets a twin of that buffer on the same input.
+# nearest in x gets a twin of that buffer on the same input. The twin's net
+# takes another name than the twin, since netlist readers keep one namespace.
 proc split_clock_fanout {limit} {
   set block   [ord::get_db_block]
   set buffers {}
@@ -66,7 +67,7 @@ proc split_clock_fanout {limit} {
       set group [lrange $loads $first [expr {$first + $limit - 1}]]
       set name  "[string map {. _ \\ {} \[ _ \] _} [$inst getName]]_split_[expr {$first / $limit}]"
       set twin  [odb::dbInst_create $block [$inst getMaster] $name]
-      set net   [odb::dbNet_create $block $name]
+      set net   [odb::dbNet_create $block ${name}_net]
       $net setSigType CLOCK
       [$twin findITerm A] connect [[$inst findITerm A] getNet]
       [$twin findITerm X] connect $net

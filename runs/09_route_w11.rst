@@ -65,7 +65,27 @@ macro's address register at the west end of the band. The worst hold paths
 end at the operation front end's BIST and in-flight flags, by less than
 0.1 ns.
 
-4. Next steps and what went unchecked
+4. Sign-off checks on the databases
+===================================
+
+A probe of the sign-off command on this run's databases (a configuration
+copy outside the repository with ``[files]`` pointed at ``build/flow/e2e``)
+passed size (40,009 synthesized cells), grid and macros on the routed
+database. Structure and crossings stopped, because the netlist could not be
+read.
+
+.. code-block:: text
+
+   ERROR: Cannot add cell `\clkbuf_0_op_decode_word_clk_split_1' because a
+   signal with the same name was already created
+
+The clock-tree stage named the twin of a split clock buffer and its output
+net alike. With the net renamed (commit after c9ed0fa), the clock-tree stage
+reran in 3 minutes with the same slack, and on its database structure passed
+6 of 6 items and crossings 7 of 7. The route stage was not rerun after that
+change.
+
+5. Next steps and what went unchecked
 =====================================
 
 The setup misses call for an RTL change (an expected-bit register that
