@@ -85,6 +85,23 @@ reran in 3 minutes with the same slack, and on its database structure passed
 6 of 6 items and crossings 7 of 7. The route stage was not rerun after that
 change.
 
+The route stage was then rerun on the new clock tree (ten threads). It ended
+with the same figures: 0 routing violations, 0 antenna nets, extracted setup
+-1.35 ns, TNS -10.50 ns, hold -0.14 ns. On that routed database the probe
+passed the checks listed below.
+
+.. code-block:: text
+
+   PASS  placement    3 of 3 items passed, 7 s
+   PASS  structure    6 of 6 items passed, 14 s
+   PASS  crossings    7 of 7 items passed, 24 s
+   PASS  antenna      1 of 1 items passed, 28 s
+   PASS  routing      6 of 6 items passed, 144 s
+   figures: die_area_um2=5.4782e+06 core_area_um2=5.2411e+06 cell_area_um2=6.3771e+05 wire_length_um=3.2922e+06
+
+The probe was no sign-off run: timing, power, IR drop, DRC and LVS were not
+run, and the configuration copy is not part of the repository.
+
 5. Next steps and what went unchecked
 =====================================
 

@@ -8,7 +8,7 @@ The picture shows the placed block at W = 11 (run 06): the even extrinsic banks 
 
 ## Status
 
-The design is **not signed off**. One command rebuilds it from the committed files through scan, clock tree and detailed routing (run 09), but the routed database still misses setup by 1.35 ns and hold by 0.14 ns after extraction, and the ECO, spare cells and decap in the main chain, GDS, fill, DRC, LVS and the whole sign-off run are still open. The figures below come from commit `d04a888` and the runs named in the table. Items that a run of the `signoff` command has not judged are written as not measured.
+The design is **not signed off**. One command rebuilds it from the committed files through scan, clock tree and detailed routing (run 09), but the routed database still misses setup by 1.35 ns and hold by 0.14 ns after extraction, and the ECO, spare cells and decap in the main chain, GDS, fill, DRC, LVS and the whole sign-off run are still open. The figures below come from commit `916ee6e` and the runs named in the table. Items that a run of the `signoff` command has not judged are written as not measured.
 
 The targets are listed below with their measured results.
 
@@ -23,7 +23,8 @@ The targets are listed below with their measured results.
 | Placed timing, slow corner, 5% OCV | WNS no worse than -0.5 ns | -0.24 ns, TNS -1.81 ns (ideal clocks) | runs/06 |
 | Constraints and taps (early sign-off) | pass | SIGNOFF PARTIAL, no failure | `make early` |
 | Routed setup and hold, extracted | no negative slack | setup -1.35 ns (TNS -10.50 ns), hold -0.14 ns; own extraction, not the sign-off run | runs/09 |
-| Routing and antennas | zero violations | 0 routing violations, 0 antenna nets in the router's checks | runs/09 |
+| Routing and antennas | zero violations | `signoff` routing 6 of 6 and antenna 1 of 1 pass on the routed database (a probe with `--only`, not a sign-off run) | runs/09 |
+| Structure and crossings | listed schemes only | `signoff` structure 6 of 6 and crossings 7 of 7 pass on the routed database (same probe) | runs/09 |
 | Static IR drop | at most 1.6% at the workload's power | not measured | |
 | Idle power | at most 15% of full load | 1.14% on the placed netlist at W = 11 (estimate: no clock tree, no parasitics) | `make idle-power` |
 | DRC, LVS, fill density | clean | not measured (no GDS yet) | |
