@@ -195,18 +195,20 @@ module tdec
   // --------------------------------------------------------------------------
 
   bist_cmd_t              bist_cmd;
-  logic [MACRO_COUNT-1:0] bist_error;
+  logic [MACRO_COUNT-1:0] bist_not_zero;
+  logic [MACRO_COUNT-1:0] bist_not_one;
 
   tdec_bist bist (
-    .clk        (core_clk),
-    .rst_n      (core_rst_n),
-    .request    (bist_request),
-    .go         (bist_go),
-    .finish     (bist_finish),
-    .bist_cmd   (bist_cmd),
-    .bist_error (bist_error),
-    .bist_done  (bist_done),
-    .bist_fail  (bist_fail)
+    .clk           (core_clk),
+    .rst_n         (core_rst_n),
+    .request       (bist_request),
+    .go            (bist_go),
+    .finish        (bist_finish),
+    .bist_cmd      (bist_cmd),
+    .bist_not_zero (bist_not_zero),
+    .bist_not_one  (bist_not_one),
+    .bist_done     (bist_done),
+    .bist_fail     (bist_fail)
   );
 
   // --------------------------------------------------------------------------
@@ -230,8 +232,9 @@ module tdec
     .hd_tdata    (hd_tdata),
     .hd_tlast    (hd_tlast),
     .hd_tuser    (hd_tuser),
-    .bist_cmd    (bist_cmd),
-    .bist_error  (bist_error)
+    .bist_cmd      (bist_cmd),
+    .bist_not_zero (bist_not_zero),
+    .bist_not_one  (bist_not_one)
   );
 
 endmodule

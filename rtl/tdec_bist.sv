@@ -12,7 +12,8 @@ module tdec_bist
   input  logic                   go,
   output logic                   finish,
   output bist_cmd_t              bist_cmd,
-  input  logic [MACRO_COUNT-1:0] bist_error,
+  input  logic [MACRO_COUNT-1:0] bist_not_zero,
+  input  logic [MACRO_COUNT-1:0] bist_not_one,
   output logic                   bist_done,
   output logic                   bist_fail
 );
@@ -120,9 +121,26 @@ module tdec_bist
   // Result
   // --------------------------------------------------------------------------
 
-  logic [MACRO_COUNT-1:0] error_sample;
-  logic                   failure_seen;
-  logic                   drain_end;
+  // The background of each read reaches the compare in the wrappers four
+  // cycles after the command, through the wrapper's input, capture, data and
+  // compare registers.
+  localparam int COMPARE_LATENCY = 4;
+
+  logic [COMPARE_LATENCY-1:0] expected_delay;
+  logic                       expected;
+  logic [MACRO_COUNT-1:0]     error_sample;
+  logic                       failure_seen;
+  logic                       drain_end;
+
+  assign expected = expected_delay[COMPARE_LATENCY-1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      expected_delay <= '0;
+    end else begin
+      expected_delay <= {expected_delay[COMPARE_LATENCY-2:0], bist_cmd.data};
+    end
+  end
 
   assign drain_end = draining & (drain_count == 4'd1);
 
@@ -134,7 +152,7 @@ module tdec_bist
       bist_done    <= 1'b0;
       bist_fail    <= 1'b0;
     end else begin
-      error_sample <= bist_error;
+      error_sample <= expected ? bist_not_one : bist_not_zero;
       failure_seen <= ~go & (failure_seen | (|error_sample));
       finish       <= drain_end;
       if (request) begin

@@ -19,7 +19,8 @@ module tdec_sram_1p_256x48 (
   input  logic        bist_we,
   input  logic [9:0]  bist_addr,
   input  logic        bist_data,
-  output logic        bist_error
+  output logic        bist_not_zero,
+  output logic        bist_not_one
 );
 
   localparam int ADDRESS_WIDTH = 8;
@@ -113,7 +114,6 @@ module tdec_sram_1p_256x48 (
   logic bist_read;
   logic capture_pending;
   logic bist_capture_pending;
-  logic expected_pending;
 
   assign bist_read  = bist_request & ~bist_write;
   assign macro_read = bist_enable ? bist_read : request & ~write_enable;
@@ -122,11 +122,9 @@ module tdec_sram_1p_256x48 (
     if (!rst_n) begin
       capture_pending      <= 1'b0;
       bist_capture_pending <= 1'b0;
-      expected_pending     <= 1'b0;
     end else begin
       capture_pending      <= macro_read;
       bist_capture_pending <= bist_enable & bist_read;
-      expected_pending     <= bist_background;
     end
   end
 
@@ -142,18 +140,21 @@ module tdec_sram_1p_256x48 (
   // BIST compare
   // --------------------------------------------------------------------------
 
+  // Every March read expects a solid background, so the wrapper reports
+  // whether the word is solid and the controller holds the expected value.
+  // A local expected bit would be merged by synthesis into one register
+  // that reaches all 13 wrappers within one cycle.
   logic compare_pending;
-  logic expected_bit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       compare_pending <= 1'b0;
-      expected_bit    <= 1'b0;
-      bist_error      <= 1'b0;
+      bist_not_zero   <= 1'b0;
+      bist_not_one    <= 1'b0;
     end else begin
       compare_pending <= bist_capture_pending;
-      expected_bit    <= expected_pending;
-      bist_error      <= compare_pending & (rdata != {DATA_WIDTH{expected_bit}});
+      bist_not_zero   <= compare_pending & (|rdata);
+      bist_not_one    <= compare_pending & ~(&rdata);
     end
   end
 

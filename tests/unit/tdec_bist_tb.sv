@@ -23,7 +23,8 @@ module tdec_bist_tb;
   logic                   go;
   logic                   finish;
   bist_cmd_t              bist_cmd;
-  logic [MACRO_COUNT-1:0] bist_error;
+  logic [MACRO_COUNT-1:0] bist_not_zero;
+  logic [MACRO_COUNT-1:0] bist_not_one;
   logic                   bist_done;
   logic                   bist_fail;
 
@@ -33,21 +34,22 @@ module tdec_bist_tb;
     logic [31:0] rd_data;
 
     tdec_sram_2p_1024x32 bank (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .rd_req     (1'b0),
-      .rd_addr    (10'd0),
-      .rd_data    (rd_data),
-      .wr_req     (1'b0),
-      .wr_addr    (10'd0),
-      .wr_data    (32'd0),
-      .wr_mask    (32'd0),
-      .bist_en    (bist_cmd.en),
-      .bist_req   (bist_cmd.req),
-      .bist_we    (bist_cmd.we),
-      .bist_addr  (bist_cmd.addr),
-      .bist_data  (bist_cmd.data),
-      .bist_error (bist_error[i])
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .rd_req        (1'b0),
+      .rd_addr       (10'd0),
+      .rd_data       (rd_data),
+      .wr_req        (1'b0),
+      .wr_addr       (10'd0),
+      .wr_data       (32'd0),
+      .wr_mask       (32'd0),
+      .bist_en       (bist_cmd.en),
+      .bist_req      (bist_cmd.req),
+      .bist_we       (bist_cmd.we),
+      .bist_addr     (bist_cmd.addr),
+      .bist_data     (bist_cmd.data),
+      .bist_not_zero (bist_not_zero[i]),
+      .bist_not_one  (bist_not_one[i])
     );
   end
 
@@ -67,27 +69,29 @@ module tdec_bist_tb;
     .bist_we    (bist_cmd.we),
     .bist_addr  (bist_cmd.addr),
     .bist_data  (bist_cmd.data),
-    .bist_error (bist_error[6])
+    .bist_not_zero (bist_not_zero[6]),
+    .bist_not_one  (bist_not_one[6])
   );
 
   for (genvar i = 0; i < 4; i++) begin : g_window
     logic [63:0] rdata;
 
     tdec_sram_1p_64x64 window (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .req        (1'b0),
-      .we         (1'b0),
-      .addr       (6'd0),
-      .wdata      (64'd0),
-      .wmask      (64'd0),
-      .rdata      (rdata),
-      .bist_en    (bist_cmd.en),
-      .bist_req   (bist_cmd.req),
-      .bist_we    (bist_cmd.we),
-      .bist_addr  (bist_cmd.addr),
-      .bist_data  (bist_cmd.data),
-      .bist_error (bist_error[7 + i])
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .req           (1'b0),
+      .we            (1'b0),
+      .addr          (6'd0),
+      .wdata         (64'd0),
+      .wmask         (64'd0),
+      .rdata         (rdata),
+      .bist_en       (bist_cmd.en),
+      .bist_req      (bist_cmd.req),
+      .bist_we       (bist_cmd.we),
+      .bist_addr     (bist_cmd.addr),
+      .bist_data     (bist_cmd.data),
+      .bist_not_zero (bist_not_zero[7 + i]),
+      .bist_not_one  (bist_not_one[7 + i])
     );
   end
 
@@ -95,20 +99,21 @@ module tdec_bist_tb;
     logic [47:0] rdata;
 
     tdec_sram_1p_256x48 boundary (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .req        (1'b0),
-      .we         (1'b0),
-      .addr       (8'd0),
-      .wdata      (48'd0),
-      .wmask      (48'd0),
-      .rdata      (rdata),
-      .bist_en    (bist_cmd.en),
-      .bist_req   (bist_cmd.req),
-      .bist_we    (bist_cmd.we),
-      .bist_addr  (bist_cmd.addr),
-      .bist_data  (bist_cmd.data),
-      .bist_error (bist_error[11 + i])
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .req           (1'b0),
+      .we            (1'b0),
+      .addr          (8'd0),
+      .wdata         (48'd0),
+      .wmask         (48'd0),
+      .rdata         (rdata),
+      .bist_en       (bist_cmd.en),
+      .bist_req      (bist_cmd.req),
+      .bist_we       (bist_cmd.we),
+      .bist_addr     (bist_cmd.addr),
+      .bist_data     (bist_cmd.data),
+      .bist_not_zero (bist_not_zero[11 + i]),
+      .bist_not_one  (bist_not_one[11 + i])
     );
   end
 
@@ -171,7 +176,7 @@ module tdec_bist_tb;
       accesses++;
     end
     if (finish) finishes++;
-    if (|bist_error) error_pulses++;
+    if (|dut.error_sample) error_pulses++;
   end
 
   // --------------------------------------------------------------------------

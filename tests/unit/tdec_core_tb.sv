@@ -32,29 +32,31 @@ module tdec_core_tb;
   logic [31:0]   hd_tdata;
   logic          hd_tlast;
   logic          hd_tuser;
-  logic [12:0]   bist_error;
+  logic [12:0]   bist_not_zero;
+  logic [12:0]   bist_not_one;
 
   always #5 clk = ~clk;
 
   tdec_core dut (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .llr_abort_n (1'b1),
-    .cfg         (cfg),
-    .cfg_valid   (cfg_valid),
-    .bundles     (bundles),
-    .start       (start),
-    .block_done  (block_done),
-    .fifo_valid  (fifo_valid),
-    .fifo_data   (fifo_data),
-    .fifo_ready  (fifo_ready),
-    .hd_tvalid   (hd_tvalid),
-    .hd_tready   (hd_tready),
-    .hd_tdata    (hd_tdata),
-    .hd_tlast    (hd_tlast),
-    .hd_tuser    (hd_tuser),
-    .bist_cmd    ('0),
-    .bist_error  (bist_error)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .llr_abort_n   (1'b1),
+    .cfg           (cfg),
+    .cfg_valid     (cfg_valid),
+    .bundles       (bundles),
+    .start         (start),
+    .block_done    (block_done),
+    .fifo_valid    (fifo_valid),
+    .fifo_data     (fifo_data),
+    .fifo_ready    (fifo_ready),
+    .hd_tvalid     (hd_tvalid),
+    .hd_tready     (hd_tready),
+    .hd_tdata      (hd_tdata),
+    .hd_tlast      (hd_tlast),
+    .hd_tuser      (hd_tuser),
+    .bist_cmd      ('0),
+    .bist_not_zero (bist_not_zero),
+    .bist_not_one  (bist_not_one)
   );
 
   // --------------------------------------------------------------------------

@@ -33,6 +33,8 @@ module tdec_sram_1p_bench #(
   logic                     bist_we;
   logic [9:0]               bist_addr;
   logic                     bist_data;
+  logic                     bist_not_zero;
+  logic                     bist_not_one;
   logic                     bist_error;
 
   if (DEPTH == 1024 && DATA_WIDTH == 64) begin : g_1024x64
@@ -47,6 +49,7 @@ module tdec_sram_1p_bench #(
   logic [DATA_WIDTH-1:0] shadow [DEPTH];
   logic [DATA_WIDTH-1:0] expected_data [int];
   logic                  expected_error [int];
+  logic                  expected_background [int];
   logic [DATA_WIDTH-1:0] held_data;
   logic                  held_valid;
   int                    cycle;
@@ -78,8 +81,9 @@ module tdec_sram_1p_bench #(
     bist_addr = 10'(address);
     bist_data = background;
     if (!write && address < DEPTH) begin
-      expected_data[cycle + 3]  = {DATA_WIDTH{background}};
-      expected_error[cycle + 4] = expect_error;
+      expected_data[cycle + 3]       = {DATA_WIDTH{background}};
+      expected_error[cycle + 4]      = expect_error;
+      expected_background[cycle + 4] = background;
       if (expect_error) expected_pulses++;
     end
     step();
@@ -105,6 +109,12 @@ module tdec_sram_1p_bench #(
     end else if (held_valid && rdata !== held_data) begin
       $display("ERROR %m cycle %0d: read data not held", cycle);
       errors++;
+    end
+    // The controller's view of the compare, from the background of the read
+    if (expected_background.exists(cycle)) begin
+      bist_error = expected_background[cycle] ? bist_not_one : bist_not_zero;
+    end else begin
+      bist_error = bist_not_one | bist_not_zero;
     end
     if (bist_error) error_pulses++;
     if (bist_error !== (expected_error.exists(cycle) ? expected_error[cycle] : 1'b0)) begin
@@ -238,6 +248,8 @@ module tdec_sram_2p_bench (
   logic        bist_we;
   logic [9:0]  bist_addr;
   logic        bist_data;
+  logic        bist_not_zero;
+  logic        bist_not_one;
   logic        bist_error;
 
   tdec_sram_2p_1024x32 dut (.*);
@@ -245,6 +257,7 @@ module tdec_sram_2p_bench (
   logic [31:0] shadow [DEPTH];
   logic [31:0] expected_data [int];
   logic        expected_error [int];
+  logic        expected_background [int];
   logic [31:0] held_data;
   logic        held_valid;
   int          cycle;
@@ -277,8 +290,9 @@ module tdec_sram_2p_bench (
     bist_addr = 10'(address);
     bist_data = background;
     if (!write) begin
-      expected_data[cycle + 3]  = {32{background}};
-      expected_error[cycle + 4] = expect_error;
+      expected_data[cycle + 3]       = {32{background}};
+      expected_error[cycle + 4]      = expect_error;
+      expected_background[cycle + 4] = background;
       if (expect_error) expected_pulses++;
     end
     step();
@@ -303,6 +317,12 @@ module tdec_sram_2p_bench (
     end else if (held_valid && rd_data !== held_data) begin
       $display("ERROR %m cycle %0d: read data not held", cycle);
       errors++;
+    end
+    // The controller's view of the compare, from the background of the read
+    if (expected_background.exists(cycle)) begin
+      bist_error = expected_background[cycle] ? bist_not_one : bist_not_zero;
+    end else begin
+      bist_error = bist_not_one | bist_not_zero;
     end
     if (bist_error) error_pulses++;
     if (bist_error !== (expected_error.exists(cycle) ? expected_error[cycle] : 1'b0)) begin
