@@ -26,7 +26,7 @@ fi
 
 out=$(realpath -m "${POWER_DIR:-$root/build/power}")
 
-for tool in yosys verilator sta python3; do
+for tool in yosys verilator sta python3 timeout; do
   command -v $tool > /dev/null || cannot_run "$tool is not installed"
 done
 [[ -n ${PDK_ROOT:-} && -d $PDK_ROOT/ihp-sg13g2 ]] || cannot_run "PDK_ROOT does not hold ihp-sg13g2"
@@ -49,7 +49,33 @@ bench_files=$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + f
               "$root/design.json" "$root") || cannot_run "cannot read the bench files from design.json"
 
 mkdir -p "$out"
-rm -f "$out"/sim.log "$out"/busy.vcd "$out"/idle.vcd "$out"/*.power.log "$out"/*.run.log
+rm -f "$out"/sim.log "$out"/busy.vcd "$out"/idle.vcd "$out"/*.power.log "$out"/*.run.log "$out"/design.log
+
+threads=4
+sta_options=(-no_init -no_splash -exit)
+export POWER_NETLIST=$netlist POWER_SPEF=$spef POWER_SCOPE=tdec_power_tb/bench/dut
+
+# ============================================================================
+# Design and parasitics
+# ============================================================================
+
+# A netlist or SPEF that OpenSTA cannot use is found here, before the bench
+# build and its runs.
+POWER_VCD="" timeout 10m sta "${sta_options[@]}" -threads 1 "$root/scripts/idle_power.tcl" \
+  > "$out/design.log" 2>&1 \
+  || cannot_run "OpenSTA could not read the design, see $out/design.log"
+read -r _ _ unannotated_nets _ partial_nets _ unlinked_cells \
+  < <(grep '^DESIGN_CHECK' "$out/design.log" | tail -n 1)
+[[ ${unlinked_cells:-} =~ ^[0-9]+$ ]] || cannot_run "no design check in $out/design.log"
+(( unlinked_cells == 0 )) || cannot_run "$unlinked_cells instances have no Liberty cell, see $out/design.log"
+if [[ -n $spef ]]; then
+  (( unannotated_nets == 0 && partial_nets == 0 )) \
+    || cannot_run "the SPEF leaves $unannotated_nets nets without parasitics and $partial_nets in part, see $out/design.log"
+  spef_warnings=$(grep -c -F "$spef line" "$out/design.log")
+  (( spef_warnings == 0 )) \
+    || cannot_run "the SPEF does not match the netlist in $spef_warnings places, see $out/design.log"
+  echo "idle_power: the parasitics match the netlist and cover every net with a load"
+fi
 
 # ============================================================================
 # Cell models from Liberty
@@ -59,25 +85,84 @@ rm -f "$out"/sim.log "$out"/busy.vcd "$out"/idle.vcd "$out"/*.power.log "$out"/*
 # timing checks, which Verilator leaves undriven, so the functions are taken
 # from the typical Liberty instead. The clock gate has a hand-written model.
 start=$SECONDS
-threads=4
-yosys -q -l "$out/cells.log" \
+timeout 5m yosys -q -l "$out/cells.log" \
       -p "read_liberty -ignore_miss_func $typical_lib; write_verilog -noattr $out/cells.v" \
   || cannot_run "yosys could not write the cell models, see $out/cells.log"
+
+# OpenSTA matches the dump by cell pin alone, and the inner nets of the cell
+# models carry half of the busy dump, so they are left out of the trace.
+python3 - "$out/cells.v" <<'EOF' || cannot_run "cannot mark the inner nets of the cell models"
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+
+def mark(match):
+    header, body = match.group(1), match.group(2)
+    ports = re.findall(r"^\s*(?:input|output|inout) (\w+);", body, re.M)
+    declarations = re.finditer(r"^\s*(?:wire|reg) (\w+);", body, re.M)
+    inner = next((declaration for declaration in declarations if declaration.group(1) not in ports), None)
+    if inner is None:
+        return match.group(0)
+    return (header + body[:inner.start()] + "  /* verilator tracing_off */\n" + body[inner.start():]
+            + "  /* verilator tracing_on */\n")
+
+text = re.sub(r"^(module \w+\(.*?\);)(.*?)(?=^endmodule)", mark, text, flags=re.M | re.S)
+open(sys.argv[1], "w").write(text)
+EOF
 
 # ============================================================================
 # Netlist for simulation
 # ============================================================================
 
-# Clock tree synthesis names some buffers after the nets they drive, which
-# Verilator refuses in one scope. The simulated copy renames those nets, and
-# OpenSTA reads the original, since the dump is matched by instance and pin.
-python3 - "$netlist" "$out/netlist.v" <<'EOF' || cannot_run "cannot prepare the netlist for simulation"
+# With tracing on, Verilator 5.046 stops with an internal error in V3Localize
+# ("AstVarRef not under function") on the dummy loads that clock tree
+# synthesis hangs on the gated FIFO clocks. A cell whose outputs are all open
+# is therefore simulated by a module with its inputs alone. Its input pins
+# stay in the dump, and OpenSTA carries their activity on to the open outputs.
+#
+# Clock tree synthesis can also name a buffer after the net that it drives,
+# which Verilator refuses in one scope, so such nets are renamed.
+#
+# OpenSTA reads the original netlist, since the dump is matched by instance
+# and pin.
+python3 - "$out/cells.v" "$netlist" "$out/netlist.v" <<'EOF' || cannot_run "cannot prepare the netlist for simulation"
 import re
 import sys
 
-text = open(sys.argv[1]).read()
+cells_text = open(sys.argv[1]).read()
+text = open(sys.argv[2]).read()
+
+inputs = {}
+outputs = {}
+for module, body in re.findall(r"^module (\w+)\(.*?\);(.*?)^endmodule", cells_text, re.M | re.S):
+    inputs[module] = re.findall(r"^\s*input (\w+);", body, re.M)
+    outputs[module] = set(re.findall(r"^\s*output (\w+);", body, re.M))
+
 name = r"(?:\\\S+|[A-Za-z_][\w$]*)"
-instances = set(re.findall(rf"^\s*[A-Za-z_][\w$]*\s+({name})\s*\(", text, re.M))
+instance = re.compile(rf"^(\s*)([A-Za-z_][\w$]*)(\s+)({name})(\s*\()(.*?)\);", re.M | re.S)
+
+open_masters = set()
+
+def isolate(match):
+    master, connections = match.group(2), match.group(6)
+    if master not in outputs or not outputs[master]:
+        return match.group(0)
+    driven = [pin for pin, net in re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", connections, re.S)
+              if pin in outputs[master] and net]
+    if driven:
+        return match.group(0)
+    open_masters.add(master)
+    return match.group(0).replace(master, master + "_inputs", 1)
+
+text = instance.sub(isolate, text)
+for master in sorted(open_masters):
+    ports = inputs[master]
+    text += f"\nmodule {master}_inputs ({', '.join(ports)});\n"
+    text += "".join(f"  input {port};\n" for port in ports)
+    text += "endmodule\n"
+
+instances = set(match.group(4) for match in instance.finditer(text))
 wires = set(re.findall(rf"^\s*wire\s+(?:\[[^\]]*\]\s*)?({name})\s*;", text, re.M))
 clashes = instances & wires
 
@@ -87,15 +172,19 @@ def rename(match):
     return match.group("token") + "_net"
 
 token = re.compile(rf"(?P<head>^\s*[A-Za-z_][\w$]*\s+{name}\s*\()|(?P<token>{name})", re.M)
-open(sys.argv[2], "w").write(token.sub(rename, text) if clashes else text)
-print(f"idle_power: {len(clashes)} nets renamed for simulation")
+if clashes:
+    text = token.sub(rename, text)
+
+open(sys.argv[3], "w").write(text)
+isolated = len(re.findall(r"^\s*\w+_inputs\s", text, re.M))
+print(f"idle_power: {isolated} cells with open outputs simulated by their inputs, {len(clashes)} nets renamed")
 EOF
 
 # ============================================================================
 # Gate-level bench build
 # ============================================================================
 
-verilator --binary --timing --trace --trace-underscore --timescale 1ns/1ps \
+timeout 30m verilator --binary --timing --trace --trace-underscore --timescale 1ns/1ps \
           -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
           -DFUNCTIONAL -j $threads --output-split 20000 \
           --Mdir "$out/obj" --top-module tdec_power_tb -o sim -I"$root/tb" \
@@ -113,7 +202,7 @@ echo "idle_power: bench built in $((SECONDS - start)) s"
 cd "$root"
 
 start=$SECONDS
-"$out/obj/sim" +test=workload +period_ns=10 > "$out/sim.log" 2>&1
+timeout 10m "$out/obj/sim" +test=workload +period_ns=10 > "$out/sim.log" 2>&1
 status=$?
 grep -q "^BENCH PASS" "$out/sim.log" && [[ $status -eq 0 ]] \
   || cannot_run "the workload run on the netlist did not pass (status $status), see $out/sim.log"
@@ -136,10 +225,10 @@ fi
 # A Verilator run cannot close one VCD and open another, so each window has a
 # run of its own that dumps from the window's start and stops at its end.
 start=$SECONDS
-"$out/obj/sim" +test=workload +period_ns=10 \
+timeout 20m "$out/obj/sim" +test=workload +period_ns=10 \
   +dump_file="$out/busy.vcd" +dump_start_ns=$busy_start +dump_end_ns=$busy_end > "$out/busy.run.log" 2>&1 &
 busy_job=$!
-"$out/obj/sim" +test=workload +period_ns=10 \
+timeout 20m "$out/obj/sim" +test=workload +period_ns=10 \
   +dump_file="$out/idle.vcd" +dump_start_ns=$idle_start +dump_end_ns=$idle_end > "$out/idle.run.log" 2>&1 &
 idle_job=$!
 wait $busy_job || cannot_run "the busy dump run failed, see $out/busy.run.log"
@@ -163,22 +252,18 @@ check_span "$out/idle.vcd" $idle_start $idle_end
 # Power of each window
 # ============================================================================
 
-analyse() {
-  POWER_NETLIST=$netlist POWER_SPEF=$spef POWER_VCD=$out/$1.vcd POWER_SCOPE=tdec_power_tb/bench/dut \
-    sta -no_init -no_splash -threads $((threads / 2)) -exit "$root/scripts/idle_power.tcl" \
-    > "$out/$1.power.log" 2>&1
-}
-
 start=$SECONDS
-analyse busy &
+POWER_VCD=$out/busy.vcd timeout 30m sta "${sta_options[@]}" -threads $((threads / 2)) "$root/scripts/idle_power.tcl" \
+  > "$out/busy.power.log" 2>&1 &
 busy_job=$!
-analyse idle &
+POWER_VCD=$out/idle.vcd timeout 30m sta "${sta_options[@]}" -threads $((threads / 2)) "$root/scripts/idle_power.tcl" \
+  > "$out/idle.power.log" 2>&1 &
 idle_job=$!
 wait $busy_job || cannot_run "OpenSTA failed on the busy window, see $out/busy.power.log"
 wait $idle_job || cannot_run "OpenSTA failed on the idle window, see $out/idle.power.log"
 echo "idle_power: power analysis in $((SECONDS - start)) s"
 
-# The busy dump takes several GB and a dump run rebuilds it in about a minute
+# The busy dump takes some GB, and a dump run rebuilds it in under a minute
 rm -f "$out/busy.vcd" "$out/idle.vcd"
 
 # ============================================================================
@@ -218,17 +303,18 @@ print("corner       typ_1p20V_25C, standard cells only (macros and pads excluded
 for name, window, start, end in (("busy", busy, busy_start, busy_end), ("idle", idle, idle_start, idle_end)):
     coverage = 100.0 * window["annotated"] / window["pins"] if window["pins"] else 0.0
     print(f"{name} window  {start:>7} to {end:>7} ns  {1e3 * window['stdcell_w']:9.4f} mW  "
-          f"(clock {1e3 * window['clock_w']:.4f} mW, pins annotated {coverage:.1f}%)")
+          f"(clock {1e3 * window['clock_w']:.4f} mW, pins annotated {coverage:.2f}%)")
     window["coverage"] = coverage
 
+# Only the outputs of the cells simulated by their inputs miss the dump
 problems = []
 for name, window in (("busy", busy), ("idle", idle)):
     if window["stdcell_w"] <= window["leakage_w"]:
         problems.append(f"{name} window has no dynamic standard-cell power")
-    if window["coverage"] < 95.0:
-        problems.append(f"{name} window annotates {window['coverage']:.1f}% of pins, under 95%")
-# Clock pins take their activity from the constraints, so a dump without a
-# single data toggle shows only in the logic of the busy window.
+    if window["coverage"] < 99.0:
+        problems.append(f"{name} window annotates {window['coverage']:.2f}% of pins, under 99%")
+# A bench held in reset still toggles the clock tree, so the busy window must
+# show switching in the logic as well.
 if busy["logic_switching_w"] <= 0.0:
     problems.append("busy window has no switching in the logic, so the dump holds no activity")
 if problems:

@@ -4,9 +4,9 @@
 # ============================================================================
 
 set netlist $::env(POWER_NETLIST)
+set spef    $::env(POWER_SPEF)
 set vcd     $::env(POWER_VCD)
 set scope   $::env(POWER_SCOPE)
-set spef    [expr {[info exists ::env(POWER_SPEF)] ? $::env(POWER_SPEF) : ""}]
 
 # ============================================================================
 # Libraries, typical corner
@@ -26,15 +26,64 @@ foreach master {
 }
 
 # ============================================================================
-# Design, constraints and parasitics
+# Design and constraints
 # ============================================================================
 
 read_verilog $netlist
 link_design tdec
 read_sdc [file join [file dirname [info script]] .. constraints tdec_func.sdc]
 
+# A master without Liberty becomes a black box that draws no power
+set unlinked_cells 0
+foreach cell [get_cells *] {
+  if {[get_property $cell liberty_cell] in {"" NULL}} {
+    puts "no Liberty cell: [get_full_name $cell] ([get_property $cell ref_name])"
+    incr unlinked_cells
+  }
+}
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+
+# A net with a driver and no load has no wire, so the extraction leaves it
+# out. The open outputs of dummy loads and of unused macro ports are such nets.
+set unannotated_nets 0
+set partial_nets     0
 if {$spef ne ""} {
   read_spef $spef
+
+  # The routed netlist holds its clock tree, so clock pins see their real slew
+  set_propagated_clock [all_clocks]
+
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  foreach line [split $annotation "\n"] {
+    if {[regexp {^Found ([0-9]+) partially} $line -> count]} {
+      set partial_nets $count
+    }
+    if {![regexp {^\s+(\S.*?)\s*$} $line -> pin_name]} {
+      continue
+    }
+    # A driver that cannot be found is counted as a net without parasitics
+    set pin [get_pins -quiet $pin_name]
+    set net [get_nets -quiet -of_objects $pin]
+    set loads 1
+    if {[llength $pin] == 1 && $net in {"" NULL}} {
+      set loads 0
+    } elseif {[llength $net] == 1} {
+      set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      incr loads [llength [get_ports -quiet -of_objects $net]]
+    }
+    if {$loads > 0} {
+      puts "no parasitics: $pin_name"
+      incr unannotated_nets
+    }
+  }
+}
+
+puts "DESIGN_CHECK unannotated_nets $unannotated_nets partial_nets $partial_nets unlinked_cells $unlinked_cells"
+if {$vcd eq ""} {
+  exit
 }
 
 # ============================================================================
