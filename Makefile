@@ -8,9 +8,9 @@ PYTHON       ?= python3
 CONFIG       := signoff/tdec.toml
 NUM_CORES    ?= 8
 
-.PHONY: all cases model-test unit bench mutants coverage reset-check idle-power ci test signoff views clean
+.PHONY: all cases model-test unit bench mutants coverage reset-check idle-power scan-shift reset-final idle-final own-checks ci test signoff views clean
 
-all: place
+all: gds views
 
 # ----------------------------------------------------------------------------
 # Reference model and test vectors
@@ -29,6 +29,7 @@ model-test:
 unit:
 	UNIT_OUT=$(CURDIR)/build/unit bash tests/unit/run_unit.sh
 	bash tests/unit/run_core.sh
+	UNIT_OUT=$(CURDIR)/build/unit bash tests/unit/run_infra.sh
 
 # ----------------------------------------------------------------------------
 # Functional sign-off groups
@@ -62,23 +63,57 @@ idle-power:
 include flow/flow.mk
 
 # ----------------------------------------------------------------------------
+# Own checks of the final layout
+# ----------------------------------------------------------------------------
+
+FINAL       := $(FLOW_BUILD)
+OWN_CHECKS  := floorplan-check spares-check decap-check scan-shift reset-final idle-final
+OWN_LOGS    := build/own
+
+scan-shift: $(FINAL)/final.v
+	bash scripts/scan_shift.sh $(FINAL)/final.v $(FINAL)/scan_chains.txt
+
+reset-final: $(FINAL)/final.v
+	RESET_OUT=$(CURDIR)/build/reset/final bash scripts/reset_x_check.sh $(FINAL)/final.v
+
+idle-final: $(FINAL)/final.v
+	POWER_DIR=$(CURDIR)/build/power/final bash scripts/idle_power.sh $(FINAL)/final.v $(FINAL)/final.spef
+
+# Each own check runs to its verdict, and one that fails counts as open only
+# where signoff/pending lists it under its own name
+own-checks: $(FINAL)/final.odb
+	@mkdir -p $(OWN_LOGS)
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(OWN_LOGS)/$$check.log 2>&1; then \
+	    echo "PASS  $$check"; \
+	  elif grep -q "^$$check " signoff/pending 2>/dev/null; then \
+	    echo "OPEN  $$check, see $(OWN_LOGS)/$$check.log"; \
+	  else \
+	    echo "FAIL  $$check, see $(OWN_LOGS)/$$check.log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Whole sign-off and hand-off views
 # ----------------------------------------------------------------------------
 
-# The flow ends at placement, so the full run fails on the missing routed
-# database and GDS until the later stages exist.
-signoff: place
-	signoff run $(CONFIG) -j $(NUM_CORES)
-
-views:
-	@echo "views: the hand-off views need the routed database, which the flow does not build yet"
-	@exit 1
+# The sign-off command and the own checks run side by side on the final
+# database and GDS, and each ends with its verdict
+signoff: $(FINAL)/final.odb $(FINAL)/final.gds views
+	@mkdir -p $(OWN_LOGS)
+	@signoff run $(CONFIG) -j $(NUM_CORES) > $(OWN_LOGS)/signoff.log 2>&1 & command=$$!; \
+	$(MAKE) --no-print-directory own-checks; own=$$?; \
+	wait $$command; run=$$?; \
+	grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF" $(OWN_LOGS)/signoff.log; \
+	test $$own -eq 0 -a $$run -eq 0
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench mutants reset-check early floorplan-check
+ci: bench mutants coverage reset-check early floorplan-check
 
 test: ci
 

@@ -33,6 +33,12 @@ set_timing_derate -late  -net_delay  1.05
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds both resets inactive and BIST idle while the chains shift.
+# In test mode the reset pins drive every flop directly, so a reset edge is
+# never timed against the shift clock.
+set_case_analysis 1 [get_ports {rst_n llr_rst_n}]
+set_case_analysis 0 [get_ports bist_start]
+
 # ============================================================================
 # Drivers and loads
 # ============================================================================
@@ -92,28 +98,6 @@ set_input_delay  {*}$llr_reference -max 10.0 [get_ports {scan_in[7]}]
 set_input_delay  {*}$llr_reference -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$llr_reference -max 10.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$llr_reference -min 0.0 [get_ports {scan_out[7]}]
-
-# ============================================================================
-# Asynchronous inputs
-# ============================================================================
-
-# An asynchronous input takes its edge's budget like any input, which gives
-# check_setup an arrival. The bounds below replace it on every path.
-set_input_delay  {*}$core_reference -max 10.0 [get_ports {rst_n bist_start}]
-set_input_delay  {*}$core_reference -min 0.0 [get_ports {rst_n bist_start}]
-set_input_delay  {*}$llr_reference  -max 10.0 [get_ports llr_rst_n]
-set_input_delay  {*}$llr_reference  -min 0.0 [get_ports llr_rst_n]
-
-# The resets enter two-flop synchronizers on each domain's own clock, so only
-# the wire to their first stage is bounded and hold does not apply.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n llr_rst_n}]
-# Asynchronous reset pins carry no hold relation to either clock
-set_false_path -hold -from [get_ports {rst_n llr_rst_n}]
-
-# bist_start is a level from outside that a two-flop synchronizer samples
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports bist_start]
-# Sampled by a synchronizer, so no hold relation exists
-set_false_path -hold -from [get_ports bist_start]
 
 # ============================================================================
 # LLR FIFO crossings

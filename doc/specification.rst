@@ -872,9 +872,13 @@ and all-one backgrounds. The elements are
 
 where up counts addresses 0 to 1023 and down counts 1023 to 0. A wrapper makes
 no access and no comparison for an address at or above its depth. The
-two-port macros are tested through port A. Each wrapper compares its captured
-read data with the background and reports a mismatch, and the controller
-collects the 13 results into ``bist_fail``. A run is 10 × 1024 accesses, one
+two-port macros are tested through port A. Each wrapper reports whether its
+captured read word is not all zeros and whether it is not all ones. The
+controller keeps the background of each read, delayed by the four cycles to
+the compare, picks the matching flag of each wrapper and collects the 13
+results into ``bist_fail``. The expected value is kept in the controller
+because synthesis merges equal registers, and a copy in each wrapper became
+one register that reached all 13 macros within one cycle. A run is 10 × 1024 accesses, one
 per cycle. The testbench (``test=bist``) measures 10,259 to 10,260 core cycles
 per run, about 103 µs, and allows at most 10,342 (1% above 10,240).
 

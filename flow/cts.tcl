@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 
 define_corners slow fast
 foreach library $slow_libraries {
@@ -186,13 +187,15 @@ utl::teeFileEnd
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+remove_buffer_chains $buffer_chain_limit
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
 # Legalizing a thousand hold buffers moves cells on critical paths, so both
 # repairs run once more on the legal placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring

@@ -67,9 +67,11 @@ set site        [[lindex [[ord::get_db] getLibs] 0] findSite CoreSite]
 set site_width  [expr {double([$site getWidth]) / $dbu}]
 set row_height  [expr {double([$site getHeight]) / $dbu}]
 
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {$row_height * round(sqrt($core_area / $core_aspect) / $row_height)}]
-set core_width  [expr {$site_width * round($core_area / $core_height / $site_width)}]
+# The core was sized for the utilization and aspect ratio at RTL freeze and
+# is held at that size since, so that the outline stays as frozen. The
+# floorplan check holds the utilization read here to the target.
+set core_width  $frozen_core_width
+set core_height $frozen_core_height
 
 file mkdir $::env(FLOW_BUILD)/reports
 utl::teeFileBegin $::env(FLOW_BUILD)/reports/floorplan.rpt

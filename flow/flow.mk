@@ -26,7 +26,7 @@ LOGS        := $(FLOW_BUILD)/logs
 STAGE_ENV   := FLOW_BUILD=$(FLOW_BUILD) SYNTH_ODB=$(SYNTH_ODB) FUNC_SDC=$(FUNC_SDC)
 OPENROAD    := openroad -exit -no_init -threads $(NUM_CORES)
 
-STAGE_TCL   := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/checks.tcl
+STAGE_TCL   := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/rows.tcl $(FLOW_DIR)/repair.tcl
 
 # ============================================================================
 # Content stamps
@@ -91,8 +91,15 @@ $(FLOW_BUILD)/place.odb: $(STAMPS)/place.hash
 	$(call run_stage,place)
 	@cat $(FLOW_BUILD)/reports/place_summary.rpt
 
-$(STAMPS)/scan.hash: $(FLOW_BUILD)/place.odb flow_force
-	$(call content_stamp,$(STAMPS)/place.hash $(FUNC_SDC) $(FLOW_DIR)/scan.tcl $(STAGE_TCL))
+$(STAMPS)/spares.hash: $(FLOW_BUILD)/place.odb flow_force
+	$(call content_stamp,$(STAMPS)/place.hash $(FLOW_DIR)/spares.tcl $(STAGE_TCL))
+
+$(FLOW_BUILD)/spares.odb: $(STAMPS)/spares.hash
+	$(call run_stage,spares)
+	@cat $(FLOW_BUILD)/reports/spares_summary.rpt
+
+$(STAMPS)/scan.hash: $(FLOW_BUILD)/spares.odb flow_force
+	$(call content_stamp,$(STAMPS)/spares.hash $(FUNC_SDC) $(FLOW_DIR)/scan.tcl $(STAGE_TCL))
 
 $(FLOW_BUILD)/scan.odb: $(STAMPS)/scan.hash
 	$(call run_stage,scan)
@@ -107,29 +114,61 @@ $(FLOW_BUILD)/cts.odb: $(STAMPS)/cts.hash
 	$(call run_stage,cts)
 	@cat $(FLOW_BUILD)/reports/cts_summary.rpt
 
-$(STAMPS)/route.hash: $(FLOW_BUILD)/cts.odb flow_force
-	$(call content_stamp,$(STAMPS)/cts.hash $(FUNC_SDC) $(FLOW_DIR)/route.tcl $(STAGE_TCL))
+$(STAMPS)/groute.hash: $(FLOW_BUILD)/cts.odb flow_force
+	$(call content_stamp,$(STAMPS)/cts.hash $(FUNC_SDC) $(FLOW_DIR)/groute.tcl $(STAGE_TCL))
 
-# Detailed routing takes most of an hour on four threads
-$(FLOW_BUILD)/route.odb: $(STAMPS)/route.hash
-	$(call run_stage,route)
-	@grep -E "^route:" $(LOGS)/route.log
-	@cat $(FLOW_BUILD)/reports/route_summary.rpt
+# Global routing stops on overflow, before the detailed router starts
+$(FLOW_BUILD)/global_route.odb: $(STAMPS)/groute.hash
+	$(call run_stage,groute)
+	@cat $(FLOW_BUILD)/reports/global_route_repaired_summary.rpt
 
-# Spare cells and decap are built beside the main chain for now: the scan
-# stage still reads place.odb, and detailed routing runs in the route stage.
-$(STAMPS)/spares.hash: $(FLOW_BUILD)/place.odb flow_force
-	$(call content_stamp,$(STAMPS)/place.hash $(FLOW_DIR)/spares.tcl $(STAGE_TCL))
-
-$(FLOW_BUILD)/spares.odb: $(STAMPS)/spares.hash
-	$(call run_stage,spares)
-	@cat $(FLOW_BUILD)/reports/spares_summary.rpt
-
-$(STAMPS)/decap.hash: $(FLOW_BUILD)/route.odb flow_force
-	$(call content_stamp,$(STAMPS)/route.hash $(FLOW_DIR)/decap.tcl $(STAGE_TCL))
+$(STAMPS)/decap.hash: $(FLOW_BUILD)/global_route.odb flow_force
+	$(call content_stamp,$(STAMPS)/groute.hash $(FLOW_DIR)/decap.tcl $(STAGE_TCL))
 
 $(FLOW_BUILD)/decap.odb: $(STAMPS)/decap.hash
 	$(call run_stage,decap)
+	@cat $(FLOW_BUILD)/reports/decap_summary.rpt
+
+$(STAMPS)/droute.hash: $(FLOW_BUILD)/decap.odb flow_force
+	$(call content_stamp,$(STAMPS)/decap.hash $(FUNC_SDC) $(FLOW_DIR)/droute.tcl $(STAGE_TCL))
+
+# Detailed routing takes most of an hour on eight threads
+$(FLOW_BUILD)/route.odb: $(STAMPS)/droute.hash
+	$(call run_stage,droute)
+	@grep -E "^route:" $(LOGS)/droute.log
+	@cat $(FLOW_BUILD)/reports/route_summary.rpt
+
+# Two ECO rounds, each on the extracted parasitics of the one before
+define run_eco
+	@mkdir -p $(LOGS)
+	@rm -f $@
+	@echo "flow: $(2)"
+	@ECO_FROM=$(1) ECO_TO=$(2) $(STAGE_ENV) $(OPENROAD) $(FLOW_DIR)/eco.tcl > $(LOGS)/$(2).log 2>&1 \
+	  || { tail -n 25 $(LOGS)/$(2).log; echo "flow: $(2) failed, see $(LOGS)/$(2).log"; exit 1; }
+	@grep -E "^eco:" $(LOGS)/$(2).log
+	@cat $(FLOW_BUILD)/reports/$(2)_summary.rpt
+endef
+
+$(STAMPS)/eco_first.hash: $(FLOW_BUILD)/route.odb flow_force
+	$(call content_stamp,$(STAMPS)/droute.hash $(FUNC_SDC) $(FLOW_DIR)/eco.tcl $(STAGE_TCL))
+
+$(FLOW_BUILD)/eco_first.odb: $(STAMPS)/eco_first.hash
+	$(call run_eco,route,eco_first)
+
+$(STAMPS)/eco.hash: $(FLOW_BUILD)/eco_first.odb flow_force
+	$(call content_stamp,$(STAMPS)/eco_first.hash $(FUNC_SDC) $(FLOW_DIR)/eco.tcl $(STAGE_TCL))
+
+$(FLOW_BUILD)/eco.odb: $(STAMPS)/eco.hash
+	$(call run_eco,eco_first,eco)
+
+$(STAMPS)/final.hash: $(FLOW_BUILD)/eco.odb flow_force
+	$(call content_stamp,$(STAMPS)/eco.hash $(FLOW_DIR)/final.tcl $(STAGE_TCL))
+
+$(FLOW_BUILD)/final.odb: $(STAMPS)/final.hash
+	$(call run_stage,final)
+	@cat $(FLOW_BUILD)/reports/final_summary.rpt
+
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/final.odb
 
 flow_empty  :=
 flow_space  := $(flow_empty) $(flow_empty)
@@ -152,7 +191,7 @@ $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb $(FLOW_DIR)/layout_image.py
 # Targets
 # ============================================================================
 
-.PHONY: synth floorplan pdn place scan cts route spares decap spares-check decap-check layout_image floorplan-check early
+.PHONY: synth floorplan pdn place spares scan cts groute decap route eco final spares-check decap-check layout_image floorplan-check early
 
 synth:         $(SYNTH_ODB)
 floorplan:     $(FLOW_BUILD)/floorplan.odb
@@ -160,22 +199,28 @@ pdn:           $(FLOW_BUILD)/pdn.odb
 place:         $(FLOW_BUILD)/place.odb
 scan:          $(FLOW_BUILD)/scan.odb
 cts:           $(FLOW_BUILD)/cts.odb
+groute:        $(FLOW_BUILD)/global_route.odb
+decap:         $(FLOW_BUILD)/decap.odb
 route:         $(FLOW_BUILD)/route.odb
+eco:           $(FLOW_BUILD)/eco.odb
+final:         $(FLOW_BUILD)/final.odb
 layout_image:  $(FLOW_BUILD)/place.png
 
 spares:        $(FLOW_BUILD)/spares.odb
-decap:         $(FLOW_BUILD)/decap.odb
 
-spares-check: $(FLOW_BUILD)/spares.odb
-	@FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD) $(PROJECT_DIR)/scripts/check_spares.tcl
+spares-check: $(FLOW_BUILD)/final.odb
+	@FLOW_BUILD=$(FLOW_BUILD) SPARES_ODB=$(FLOW_BUILD)/final.odb $(OPENROAD) $(PROJECT_DIR)/scripts/check_spares.tcl
 
-decap-check: $(FLOW_BUILD)/decap.odb
-	@FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD) $(PROJECT_DIR)/scripts/check_decap.tcl
+decap-check: $(FLOW_BUILD)/final.odb
+	@FLOW_BUILD=$(FLOW_BUILD) DECAP_ODB=$(FLOW_BUILD)/final.odb $(OPENROAD) $(PROJECT_DIR)/scripts/check_decap.tcl
 
 floorplan-check: $(FLOW_BUILD)/place.odb
 	@FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD) $(PROJECT_DIR)/scripts/check_floorplan.tcl
 
 early: $(FLOW_BUILD)/place.odb
 	cd $(PROJECT_DIR) && signoff run signoff/tdec.toml --early $(FLOW_BUILD)/place.odb --out $(FLOW_BUILD)/early -j $(NUM_CORES)
+
+include $(FLOW_DIR)/gds.mk
+include $(FLOW_DIR)/views.mk
 
 .DEFAULT_GOAL := $(FLOW_PREVIOUS_GOAL)

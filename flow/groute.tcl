@@ -1,10 +1,12 @@
 # ============================================================================
-# route.tcl
-# Global and detailed routing with antenna repair
+# groute.tcl
+# Global routing with repair on routed lengths and antennas
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 
 define_corners slow fast
 foreach library $slow_libraries {
@@ -24,19 +26,6 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 set reports $::env(FLOW_BUILD)/reports
 file mkdir $reports
-
-proc report_slack {stage} {
-  global reports
-  utl::teeFileBegin $reports/${stage}_summary.rpt
-  report_checks -path_delay max -scenes slow -format slack_only
-  report_checks -path_delay min -scenes slow -format slack_only
-  report_checks -path_delay min -scenes fast -format slack_only
-  report_tns
-  report_design_area
-  utl::teeFileEnd
-  report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports/${stage}_setup.rpt
-  report_checks -path_delay min -scenes fast -group_path_count 5 -sort_by_slack -format full_clock_expanded -digits 3 > $reports/${stage}_hold.rpt
-}
 
 # ============================================================================
 # Global routing
@@ -65,6 +54,8 @@ report_slack global_route
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
+remove_buffer_chains $buffer_chain_limit
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
@@ -83,49 +74,3 @@ global_connect
 require_connected_supplies
 
 write_db $::env(FLOW_BUILD)/global_route.odb
-
-# ============================================================================
-# Detailed routing
-# ============================================================================
-
-set drc_report $reports/route_drc.rpt
-set detailed_arguments [list \
-  -output_drc           $drc_report \
-  -drc_report_iter_step 5 \
-  -save_guide_updates \
-  -verbose 1]
-
-detailed_route {*}$detailed_arguments
-
-# Wires that the detailed router lengthened can break the ratio again
-if {[check_antennas]} {
-  if {[repair_antennas $diode_cell -iterations $antenna_iterations]} {
-    global_connect
-    detailed_route {*}$detailed_arguments
-  }
-}
-
-# ============================================================================
-# Reports
-# ============================================================================
-
-check_antennas -report_file $reports/route_antennas.rpt
-set violations 0
-if {[file exists $drc_report]} {
-  set violations [llength [regexp -all -inline {violation type} [read [open $drc_report]]]]
-}
-puts "route: $violations routing violations"
-
-require_connected_supplies
-
-write_db $::env(FLOW_BUILD)/route.odb
-write_def $::env(FLOW_BUILD)/route.def
-
-# Parasitics extracted from the routed wires. Timing reads them only from
-# the written SPEF, and the one nominal extraction serves both corners here.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/IHP_rcx_patterns.rules
-write_spef $::env(FLOW_BUILD)/route.spef
-read_spef -corner slow $::env(FLOW_BUILD)/route.spef
-read_spef -corner fast $::env(FLOW_BUILD)/route.spef
-report_slack route

@@ -9,7 +9,7 @@ source [file join [file dirname [info script]] checks.tcl]
 foreach library $slow_libraries {
   read_liberty $library
 }
-read_db $::env(FLOW_BUILD)/place.odb
+read_db $::env(FLOW_BUILD)/spares.odb
 read_constraints $::env(FUNC_SDC)
 
 source $kit_dir/setRC.tcl

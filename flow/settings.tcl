@@ -29,6 +29,8 @@ set core_utilization      0.52
 set utilization_tolerance 0.005
 set core_aspect           1.3
 set core_margin           24.0
+set frozen_core_width     2610.24
+set frozen_core_height    2010.96
 set macro_keepout         40.0
 set bank_gap              30.0
 set west_stripe_min       300.0
@@ -121,6 +123,7 @@ set clock_cluster_reach  60
 set clock_buffer_spacing 200
 set setup_margin         0.10
 set hold_margin          0.05
+set buffer_chain_limit   4
 
 set fast_libraries [list $kit_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 foreach master $sram_masters {
@@ -146,3 +149,10 @@ set route_adjustments {
 }
 set diode_cell         sg13g2_antennanp
 set antenna_iterations 5
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+set eco_setup_margin 0.05
+set eco_hold_margin  0.03

@@ -84,7 +84,25 @@ reason = "in test mode the synchronizers are bypassed and the reset pins drive t
 # Power
 # ----------------------------------------------------------------------------
 
+# The ten TopMetal1 taps of the block grid, each at the centre of its 10 um
+# pin at the die edge, where the chip's TopMetal2 lands
+
 [power]
-workload = "test=workload"
-from_ns  = "busy_start_ns"
-to_ns    = "busy_end_ns"
+workload    = "test=workload"
+from_ns     = "busy_start_ns"
+to_ns       = "busy_end_ns"
+sources.VDD = [["TopMetal1",  444.04, 2058.88], ["TopMetal1",  887.08, 5.00], ["TopMetal1", 1330.12, 2058.88],
+               ["TopMetal1", 1773.16,    5.00], ["TopMetal1", 2216.20, 2058.88]]
+sources.VSS = [["TopMetal1",  432.04,    5.00], ["TopMetal1",  875.08, 2058.88], ["TopMetal1", 1318.12, 5.00],
+               ["TopMetal1", 1761.16, 2058.88], ["TopMetal1", 2204.20, 5.00]]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Fixed at RTL freeze: 2658.24 x 2063.88 um
+
+[[goal]]
+figure = "die_area_um2"
+min    = 5486200
+max    = 5486400

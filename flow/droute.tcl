@@ -1,0 +1,72 @@
+# ============================================================================
+# droute.tcl
+# Detailed routing, antenna repair and extraction
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] rows.tcl]
+
+define_corners slow fast
+foreach library $slow_libraries {
+  read_liberty -corner slow $library
+}
+foreach library $fast_libraries {
+  read_liberty -corner fast $library
+}
+read_db $::env(FLOW_BUILD)/decap.odb
+
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+
+source $kit_dir/setRC.tcl
+set_routing_layers -signal $signal_layer_min-$signal_layer_max
+
+set reports $::env(FLOW_BUILD)/reports
+file mkdir $reports
+
+# ============================================================================
+# Detailed routing
+# ============================================================================
+
+set drc_report $reports/route_drc.rpt
+set detailed_arguments [list \
+  -output_drc           $drc_report \
+  -drc_report_iter_step 5 \
+  -save_guide_updates \
+  -verbose 1]
+
+detailed_route {*}$detailed_arguments
+
+# Wires that the detailed router lengthened can break the ratio again. The
+# rows are full of decap by now, so the diodes need the row space back.
+if {[check_antennas]} {
+  remove_fillers
+  if {[repair_antennas $diode_cell -iterations $antenna_iterations]} {
+    detailed_placement
+    fill_free_rows
+    detailed_route {*}$detailed_arguments
+  } else {
+    fill_free_rows
+  }
+}
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+check_antennas -report_file $reports/route_antennas.rpt
+set violations 0
+if {[file exists $drc_report]} {
+  set violations [llength [regexp -all -inline {violation type} [read [open $drc_report]]]]
+}
+puts "route: $violations routing violations"
+
+require_connected_supplies
+
+write_db $::env(FLOW_BUILD)/route.odb
+write_def $::env(FLOW_BUILD)/route.def
+
+extract_corners route
+report_slack route

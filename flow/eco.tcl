@@ -1,0 +1,140 @@
+# ============================================================================
+# eco.tcl
+# Timing repair on extracted parasitics of the routed block
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] rows.tcl]
+source [file join [file dirname [info script]] repair.tcl]
+
+define_corners slow fast
+foreach library $slow_libraries {
+  read_liberty -corner slow $library
+}
+foreach library $fast_libraries {
+  read_liberty -corner fast $library
+}
+# Each round reads the database and corner SPEFs of the one before
+set eco_from $::env(ECO_FROM)
+set eco_to   $::env(ECO_TO)
+read_db $::env(FLOW_BUILD)/$eco_from.odb
+
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+
+source $kit_dir/setRC.tcl
+set_routing_layers -signal $signal_layer_min-$signal_layer_max
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+set block [ord::get_db_block]
+
+set reports $::env(FLOW_BUILD)/reports
+file mkdir $reports
+
+# ============================================================================
+# Parasitics of the routed wires
+# ============================================================================
+
+read_spef -corner slow $::env(FLOW_BUILD)/${eco_from}_slow.spef
+read_spef -corner fast $::env(FLOW_BUILD)/${eco_from}_fast.spef
+report_slack ${eco_to}_start
+
+# ============================================================================
+# Net connections before the repair
+# ============================================================================
+
+# A net keeps its wires only if it has the same pins at the same places
+# after the repair. Every other net is routed again.
+proc net_signature {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    lappend pins [list [$inst getName] [[$term getMTerm] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach term [$net getBTerms] {
+    lappend pins [list PORT [$term getName]]
+  }
+  return [lsort $pins]
+}
+
+array set before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set before([$net getName]) [net_signature $net]
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+remove_fillers
+global_route -start_incremental
+
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+remove_buffer_chains $buffer_chain_limit
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+check_placement -verbose
+
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {[info exists before($name)] && $before($name) eq [net_signature $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco: $rerouted nets to route again"
+
+global_route -end_incremental -congestion_report_file $reports/${eco_to}_congestion.rpt
+
+fill_free_rows
+
+# ============================================================================
+# Detailed routing of the changed nets
+# ============================================================================
+
+set drc_report $reports/${eco_to}_drc.rpt
+set detailed_arguments [list \
+  -output_drc           $drc_report \
+  -drc_report_iter_step 5 \
+  -save_guide_updates \
+  -verbose 1]
+
+detailed_route {*}$detailed_arguments
+
+if {[check_antennas]} {
+  remove_fillers
+  if {[repair_antennas $diode_cell -iterations $antenna_iterations]} {
+    detailed_placement
+    fill_free_rows
+    detailed_route {*}$detailed_arguments
+  } else {
+    fill_free_rows
+  }
+}
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+check_antennas -report_file $reports/${eco_to}_antennas.rpt
+set violations 0
+if {[file exists $drc_report]} {
+  set violations [llength [regexp -all -inline {violation type} [read [open $drc_report]]]]
+}
+puts "eco: $violations routing violations"
+
+require_connected_supplies
+
+write_db $::env(FLOW_BUILD)/$eco_to.odb
+
+extract_corners $eco_to
+report_slack $eco_to

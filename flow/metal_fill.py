@@ -1,0 +1,240 @@
+# ============================================================================
+# metal_fill.py
+# Tiled metal and active fill of the tdec layout
+# ============================================================================
+
+import os
+import sys
+import time
+
+import pya
+
+
+def fail(message):
+    print(f"fill: error: {message}")
+    sys.exit(1)
+
+
+if not os.path.isfile(input_file):
+    fail(f"missing input {input_file}")
+
+layout = pya.Layout()
+layout.read(input_file)
+if not layout.has_cell(top_cell):
+    fail(f"{input_file} has no cell {top_cell}")
+top = layout.cell(top_cell)
+dbu = layout.dbu
+thread_count = int(threads)
+
+FILL_DATATYPE  = 22
+BOUNDARY       = (189, 4)
+STDCELL_PREFIX = "sg13g2_"
+TILE_SIZE      = 200.0
+
+for layer_index in layout.layer_indexes():
+    if layout.get_info(layer_index).datatype == FILL_DATATYPE and not top.shapes(layer_index).is_empty():
+        fail(f"{input_file} holds fill already")
+
+# ============================================================================
+# Cell outlines
+# ============================================================================
+
+boundary_layer = layout.find_layer(*BOUNDARY)
+if boundary_layer is None:
+    fail(f"no outline layer {BOUNDARY[0]}/{BOUNDARY[1]}")
+
+die_region = pya.Region(top.shapes(boundary_layer))
+die = die_region.bbox()
+if die.empty():
+    fail(f"{top_cell} has no die outline")
+
+# Macro interiors are left out of the keep-out layers, since fill near a
+# macro keeps its distance from the macro's whole extent instead.
+cell_outlines = pya.Region()
+macro_outlines = pya.Region()
+macro_cells = set()
+for instance in top.each_inst():
+    name = instance.cell.name
+    if name.startswith("VIA_"):
+        continue
+    if name.startswith(STDCELL_PREFIX):
+        outline = instance.bbox(boundary_layer)
+        if outline.empty():
+            fail(f"cell {name} has no outline")
+        cell_outlines.insert(outline)
+    else:
+        macro_outlines.insert(instance.bbox())
+        macro_cells.add(instance.cell_index)
+cell_outlines.merge()
+macro_outlines.merge()
+print(f"fill: die {die.width() * dbu:.2f} x {die.height() * dbu:.2f} um, "
+      f"{macro_outlines.count()} macro outlines")
+
+# ============================================================================
+# Fill patterns
+# ============================================================================
+
+# Each pattern places one cell of fill shapes on a raster. Keep-out distances
+# are in um, count from the largest shape of the cell and lie 0.1 um or more
+# over the kit's rules. The largest of them is also kept from macros and from
+# the die's edge, where the next block's shapes may stand. The first pass
+# places the large shapes; the second fills what is left with small squares.
+#
+# Activ and GatPoly fill are stacked, GatPoly enclosing Activ by 0.3 um (the
+# kit asks 0.18), so that one raster and one keep-out serve both.
+
+ACTIV_KEEPOUT = [
+    ((1, 0),   1.2),    # Activ
+    ((5, 0),   1.2),    # GatPoly
+    ((6, 0),   1.2),    # Cont
+    ((7, 21),  1.2),    # nSD block
+    ((14, 0),  1.2),    # pSD
+    ((26, 0),  1.2),    # TRANS
+    ((28, 0),  1.2),    # SalBlock
+    ((31, 0),  1.2),    # NWell
+    ((32, 0),  1.2),    # nBuLay
+    ((46, 21), 1.6),    # PWell block
+    ((1, 23),  0.0),    # Activ no-fill
+    ((5, 23),  0.0),    # GatPoly no-fill
+]
+
+
+def metal_keepout(layer, space):
+    return [((layer, 0), space), ((layer, 2), space), ((layer, 23), 0.0),
+            ((26, 0), max(space, 1.0)), ((160, 0), 0.0)]
+
+
+def metal_shapes(layer, width, height):
+    return [(layer, pya.DBox(0, 0, width, height))]
+
+
+PATTERNS = [
+    # name        shapes                                                    step          space  keep-out                  outlines         small
+    ("Activ",     [(1, pya.DBox(0.3, 0.3, 4.5, 4.5)),
+                   (5, pya.DBox(0.0, 0.0, 4.8, 4.8))],                     (5.8, 5.8),   1.0,   ACTIV_KEEPOUT,            "cells",         None),
+    ("Metal1",    metal_shapes(8, 4.8, 1.0),                                (5.3, 1.5),   0.5,   metal_keepout(8, 0.6),    "cells",         1.0),
+    ("Metal2",    metal_shapes(10, 2.0, 4.8),                               (2.5, 5.3),   0.5,   metal_keepout(10, 0.6),   "macros",        1.0),
+    ("Metal3",    metal_shapes(30, 4.8, 2.0),                               (5.3, 2.5),   0.5,   metal_keepout(30, 0.6),   "macros",        1.0),
+    ("Metal4",    metal_shapes(50, 2.0, 4.8),                               (2.5, 5.3),   0.5,   metal_keepout(50, 0.6),   "macros",        1.0),
+    ("Metal5",    metal_shapes(67, 4.8, 2.0),                               (5.3, 2.5),   0.5,   metal_keepout(67, 0.6),   None,            1.0),
+    ("TopMetal1", metal_shapes(126, 6.0, 9.0),                              (10.0, 13.0), 4.0,   metal_keepout(126, 4.0),  None,            None),
+    ("TopMetal2", metal_shapes(134, 9.0, 6.0),                              (13.0, 10.0), 4.0,   metal_keepout(134, 4.0),  None,            None),
+]
+
+# ============================================================================
+# Tiled fill
+# ============================================================================
+
+
+class FillReceiver(pya.TileOutputReceiver):
+
+    def __init__(self, holder, fill_cell, fill_box, step, space, small_cell, small_box):
+        self.origin = die.p1
+        self.holder = holder
+        self.fill_cell = fill_cell
+        self.fill_box = fill_box
+        self.row_step = pya.Vector(step[0], 0)
+        self.column_step = pya.Vector(0, step[1])
+        self.margin = pya.Vector(space, space)
+        self.small_cell = small_cell
+        self.small_box = small_box
+
+    # Both passes use one raster from the die's corner. Rasters chosen for
+    # each polygon fill better but can come closer than the fill space where
+    # two polygons touch. Half the fill space is kept from the tile's edge,
+    # so that small squares keep their space to large shapes across a tile
+    # line without a border.
+    def put(self, ix, iy, tile, obj, dbu, clip):
+        area = obj & pya.Region(tile).sized(-self.margin.x // 2)
+        if area.is_empty():
+            return
+        leftover = pya.Region()
+        self.holder.fill_region(area, self.fill_cell.cell_index(), self.fill_box,
+                                self.row_step, self.column_step, self.origin,
+                                leftover, self.margin, None)
+        if self.small_cell is not None and not leftover.is_empty():
+            small_step = self.small_box.width() + self.margin.x
+            self.holder.fill_region(leftover, self.small_cell.cell_index(), self.small_box,
+                                    pya.Vector(small_step, 0), pya.Vector(0, small_step), self.origin,
+                                    None, self.margin, None)
+
+
+def fill_pattern(name, shapes, step, space, keepout, outlines, small):
+    started = time.time()
+    holder = layout.create_cell(f"{top_cell}_{name}_fill")
+
+    fill_cell = layout.create_cell(f"{top_cell}_{name}_fill_shape")
+    for layer, box in shapes:
+        fill_cell.shapes(layout.layer(layer, FILL_DATATYPE)).insert(box)
+    fill_box = fill_cell.bbox()
+
+    small_cell = None
+    small_box = None
+    if small is not None:
+        small_cell = layout.create_cell(f"{top_cell}_{name}_fill_small")
+        small_box = pya.DBox(0, 0, small, small).to_itype(dbu)
+        small_cell.shapes(layout.layer(shapes[0][0], FILL_DATATYPE)).insert(small_box)
+
+    processor = pya.TilingProcessor()
+    processor.dbu = dbu
+    processor.threads = thread_count
+    processor.tile_size(TILE_SIZE, TILE_SIZE)
+    processor.tile_origin(die.left * dbu, die.bottom * dbu)
+    processor.frame = die.to_dtype(dbu)
+
+    reach = max(distance for _, distance in keepout)
+    processor.tile_border(reach + space, reach + space)
+
+    blocked = []
+    for index, ((layer, datatype), distance) in enumerate(keepout):
+        layer_index = layout.find_layer(layer, datatype)
+        if layer_index is None:
+            continue
+        shapes_below = top.begin_shapes_rec(layer_index)
+        if outlines is not None:
+            shapes_below.unselect_cells(list(macro_cells))
+        processor.input(f"layer{index}", shapes_below)
+        blocked.append(f"layer{index}.sized({round(distance / dbu)})")
+    if outlines == "cells":
+        processor.input("cells", cell_outlines)
+        blocked.append("cells")
+    if outlines is not None:
+        processor.input("macros", macro_outlines)
+        blocked.append(f"macros.sized({round(reach / dbu)})")
+
+    processor.input("die", die_region)
+    receiver = FillReceiver(holder, fill_cell, fill_box,
+                            (round(step[0] / dbu), round(step[1] / dbu)), round(space / dbu),
+                            small_cell, small_box)
+    processor.output("fill", receiver)
+    keepout_expression = " + ".join(blocked) if blocked else "Region.new"
+    processor.queue(f"_output(fill, (_tile & die.sized(-{round(reach / dbu)})) - ({keepout_expression}))")
+    processor.execute(f"{name} fill")
+
+    holder.flatten(False)
+    counts = []
+    for layer, _ in shapes:
+        layer_index = layout.layer(layer, FILL_DATATYPE)
+        top.shapes(layer_index).insert(holder.shapes(layer_index))
+        fill_area = pya.Region(holder.shapes(layer_index)).area() * dbu * dbu
+        counts.append(f"{layer}/{FILL_DATATYPE} {holder.shapes(layer_index).size()} shapes "
+                      f"{fill_area / (die.area() * dbu * dbu) * 100:.2f}%")
+    holder.delete()
+    fill_cell.delete()
+    if small_cell is not None:
+        small_cell.delete()
+    print(f"fill: {name:10s} {', '.join(counts)}, {time.time() - started:.0f} s")
+
+
+for pattern in PATTERNS:
+    fill_pattern(*pattern)
+
+# ============================================================================
+# Output
+# ============================================================================
+
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(output_file, save)
+print(f"fill: {output_file}")
