@@ -647,7 +647,9 @@ Mode       ``test_mode`` ``scan_en`` Clocks
 ========== ============= =========== ================================================
 
 In ``shift`` the root gate and all register clock gates are open and the
-reset synchronizers are bypassed. Timing is signed off in both modes at
+reset synchronizers are bypassed, so the reset pins drive every flop
+directly. The chains are shifted with ``rst_n`` and ``llr_rst_n`` held high
+and ``bist_start`` held low, and the shift constraints hold them so. Timing is signed off in both modes at
 ``slow_1p08V_125C`` for setup and hold with 5% OCV, and at
 ``fast_1p32V_m40C`` for hold.
 
@@ -746,17 +748,18 @@ Macro                                Count   Size (µm)            Area (mm²)
 
 Utilization is counted as the floorplan tool and sign-off count it, cells and
 macros over the core area, and the floorplan sets it to 52% at an aspect
-ratio of 1.3:1. The outline is fixed at RTL freeze from the synthesized cell
-area. The floorplan at W = 11 is listed below (measured, floorplan stage of
-``runs/06_placement_w11.rst``).
+ratio of 1.3:1. The outline was sized so from the synthesized cell area of
+the RTL at freeze (commit ``f727d63``) and is fixed since. The frozen
+outline is listed below (floorplan stage of the build in
+``runs/12_first_signoff.rst``).
 
 ==================================== ==================================
-Item                                 Floorplan at W = 11
+Item                                 Frozen outline
 ==================================== ==================================
-Cells                                35,010, 532,697 µm²
+Cells at the floorplan               35,236, 537,157 µm²
 Macros                               13, 2,192,606 µm²
-Core                                 2611.20 µm × 2007.18 µm (1.30:1)
-Die                                  2659.20 µm × 2060.10 µm
+Core                                 2610.24 µm × 2010.96 µm (1.30:1)
+Die                                  2658.24 µm × 2063.88 µm, 5,486,288 µm²
 Utilization                          52.00%
 ==================================== ==================================
 

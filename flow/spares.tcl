@@ -180,7 +180,8 @@ proc row_at {x y} {
 }
 
 # Inputs are tied in turn, and a new tie cell starts after every eighth
-# load, the library's fanout limit
+# load, the library's fanout limit. A tie's net takes another name than the
+# tie, since netlist readers keep one namespace.
 proc tie_inputs {group inst} {
   global block spare_tie spare_tie_fanout tie_index tie_loads tie_net tie_cells
   foreach term [$inst getITerms] {
@@ -191,7 +192,7 @@ proc tie_inputs {group inst} {
     if {$tie_loads == 0} {
       incr tie_index
       set tie      [odb::dbInst_create $block [[ord::get_db] findMaster $spare_tie] "${group}_tie_$tie_index"]
-      set tie_net  [odb::dbNet_create $block "${group}_tie_$tie_index"]
+      set tie_net  [odb::dbNet_create $block "${group}_low_$tie_index"]
       [$tie findITerm L_LO] connect $tie_net
       lappend tie_cells $tie
     }
