@@ -72,7 +72,10 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-repair_design
+# The first sign-off run found nets that this repair had left over the slew
+# limit once rerouted, so it keeps a margin on slew and capacitance.
+set electrical_margin 20
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 remove_buffer_chains $buffer_chain_limit
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering
