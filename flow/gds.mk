@@ -67,6 +67,7 @@ $(FLOW_BUILD)/final.gds: $(STAMPS)/fill.hash
 # The kit's deck takes its thread count from --density_thr and would use
 # every core of the machine without it.
 gds-density: $(FLOW_BUILD)/final.gds
+	@mkdir -p $(LOGS)
 	@rm -rf $(DENSITY_DIR)
 	@echo "flow: density"
 	@$(PYTHON_EXE) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(FLOW_BUILD)/final.gds \

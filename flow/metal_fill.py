@@ -138,21 +138,30 @@ class FillReceiver(pya.TileOutputReceiver):
         self.margin = pya.Vector(space, space)
         self.small_cell = small_cell
         self.small_box = small_box
+        self.areas = {}
+
+    # Half the fill space is kept from the tile's edge, so that small squares
+    # keep their space to large shapes across a tile line without a border.
+    # Tiles arrive in the order in which the threads finish them, so they
+    # are filled after the run in a fixed order, and the GDS comes out the
+    # same from run to run.
+    def put(self, ix, iy, tile, obj, dbu, clip):
+        self.areas[(ix, iy)] = obj & pya.Region(tile).sized(-self.margin.x // 2)
 
     # Both passes use one raster from the die's corner. Rasters chosen for
     # each polygon fill better but can come closer than the fill space where
-    # two polygons touch. Half the fill space is kept from the tile's edge,
-    # so that small squares keep their space to large shapes across a tile
-    # line without a border.
-    def put(self, ix, iy, tile, obj, dbu, clip):
-        area = obj & pya.Region(tile).sized(-self.margin.x // 2)
-        if area.is_empty():
-            return
-        leftover = pya.Region()
-        self.holder.fill_region(area, self.fill_cell.cell_index(), self.fill_box,
-                                self.row_step, self.column_step, self.origin,
-                                leftover, self.margin, None)
-        if self.small_cell is not None and not leftover.is_empty():
+    # two polygons touch.
+    def fill(self):
+        for key in sorted(self.areas):
+            area = self.areas[key]
+            if area.is_empty():
+                continue
+            leftover = pya.Region()
+            self.holder.fill_region(area, self.fill_cell.cell_index(), self.fill_box,
+                                    self.row_step, self.column_step, self.origin,
+                                    leftover, self.margin, None)
+            if self.small_cell is None or leftover.is_empty():
+                continue
             small_step = self.small_box.width() + self.margin.x
             self.holder.fill_region(leftover, self.small_cell.cell_index(), self.small_box,
                                     pya.Vector(small_step, 0), pya.Vector(0, small_step), self.origin,
@@ -210,6 +219,7 @@ def fill_pattern(name, shapes, step, space, keepout, outlines, small):
     keepout_expression = " + ".join(blocked) if blocked else "Region.new"
     processor.queue(f"_output(fill, (_tile & die.sized(-{round(reach / dbu)})) - ({keepout_expression}))")
     processor.execute(f"{name} fill")
+    receiver.fill()
 
     holder.flatten(False)
     counts = []
@@ -237,4 +247,3 @@ save = pya.SaveLayoutOptions()
 save.format = "GDS2"
 save.gds2_write_timestamps = False
 layout.write(output_file, save)
-print(f"fill: {output_file}")

@@ -155,4 +155,4 @@ save.gds2_write_timestamps = False
 block.write(output_file, save)
 
 placed = sum(1 for instance in top.each_inst() if not instance.cell.name.startswith("VIA_"))
-print(f"stream: {output_file}, {placed} cell instances")
+print(f"stream: {placed} cell instances")
