@@ -23,8 +23,9 @@ marked as such or given as planned.
 2. Hand-off views
 =================
 
-``make handoff`` builds every view from the final routed and filled database
-and places them in ``build/handoff/``. The views are listed below.
+``make views`` builds every view from the final routed database and the
+filled GDS and places them in ``build/flow/tdec/views/``. The views are
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -34,31 +35,41 @@ and places them in ``build/handoff/``. The views are listed below.
      - File
      - Content
    * - GDS
-     - ``tdec.gds``
+     - ``final.gds``
      - Final layout with metal fill, as checked by DRC and LVS
    * - LEF
      - ``tdec.lef``
-     - Abstract with pins, supply taps on TopMetal1 and obstructions on
-       Metal1 to TopMetal1
+     - Abstract with signal pins on Metal2 and Metal3, supply taps on
+       TopMetal1 and obstructions on Metal1 to TopMetal1
    * - Liberty
-     - ``tdec_slow_1p08V_125C.lib``, ``tdec_typ_1p20V_25C.lib``,
-       ``tdec_fast_1p32V_m40C.lib``
-     - Timing models of the routed block, one for each corner
+     - ``tdec_slow.lib``, ``tdec_typ.lib``, ``tdec_fast.lib``
+     - Timing models of the routed block in functional mode, one for each
+       corner, each written in a session of its own
    * - Netlist
-     - ``tdec.v``
-     - Final netlist, including physical cells, as used for LVS
+     - ``tdec.v``, ``tdec_pg.v``
+     - Final netlist, and the same with supply connections for LVS at the
+       top
+   * - LVS netlist
+     - ``tdec.cdl``
+     - SPICE netlist of the final layout, physical cells included; the
+       kit's cell and SRAM CDL files are read beside it
    * - SPEF
-     - ``tdec.spef``
-     - Parasitics extracted from the final layout
+     - ``tdec_slow.spef``, ``tdec_typ.spef``, ``tdec_fast.spef``
+     - Parasitics of the final layout, the nominal extraction with its
+       capacitance times 1.12, 1.00 and 0.88
    * - SDC
      - ``tdec_func.sdc``, ``tdec_shift.sdc``
-     - Constraints of the two modes (Section 3)
+     - Constraints of the two modes as timed after the clock tree
+       (Section 3)
    * - Spare-cell map
-     - Named by the flow (Section 10)
-     - Spare-cell groups with their positions and cells
+     - ``spare_map.txt``
+     - Every spare cell with its master, group and position (Section 10)
 
-The IR-drop figures and the checklist results are taken from the sign-off
-report of the final run (``build/signoff/tdec/report.json``).
+The Liberty models leave out the driving cell of each input, so that a top
+does not count it twice. The LEF carries no antenna values, so the top
+protects its own nets into the block's pins. The IR-drop figures and the
+checklist results are taken from the sign-off report of the final run
+(``build/signoff/tdec/report.json``).
 
 
 3. Constraint modes
@@ -186,12 +197,14 @@ Full scan uses 8 chains, inserted by the flow. Chain n runs from
 ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 6 hold the ``clk`` flops and
 are balanced in length, and chain 7 holds the ``llr_clk`` flops. No chain
 crosses a clock domain. In the RTL ``scan_in`` is unused and ``scan_out`` is
-tied low. The flow swaps the scan flops in at the floorplan. In the
-placement at W = 11 the chains are not yet stitched, and the chain lengths
-are not yet measured.
+tied low. The flow swaps the scan flops in at the floorplan and stitches the
+chains by placement after the spare cells are placed. The flow writes the
+chains, flop by flop, to ``scan_chains.txt``, and ``make scan-shift``
+shifts a pseudo-random sequence through every chain of the final netlist.
 
-For shift, ``test_mode`` and ``scan_en`` are held at 1 and both clocks run at
-up to 25 MHz. ``test_mode`` opens the root clock gate and bypasses the reset
+For shift, ``test_mode`` and ``scan_en`` are held at 1, ``rst_n`` and
+``llr_rst_n`` at 1, ``bist_start`` at 0, and both clocks run at up to
+25 MHz. ``test_mode`` opens the root clock gate and bypasses the reset
 synchronizers, so that the reset pins act on the flops directly. ``scan_en``
 opens the register clock gates. The SRAM macros are not on the chains and are
 tested by BIST.
@@ -219,9 +232,12 @@ and the next block decodes normally without a new CONFIG.
 The flow places spare-cell groups of about 150 to 250 µm² on a grid of at
 most 170 µm over the placed logic, about 1.5% of the cell area in all, with
 their inputs tied. Every logic cell lies within 120 µm of a group. The flow
-writes a spare-cell map, listing each group with its position and cells, into
-the hand-off folder, and gives it its file name there. The map and the worst
-distance are not yet measured.
+writes the spare-cell map (``spare_map.txt``), listing each cell with its
+group and position. Each group holds one ``sg13g2_dfrbpq_1``, one each of
+``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_inv_2`` and
+``sg13g2_a21oi_1``, and their ``sg13g2_tielo`` cells. The spare flop is
+clocked by the nearest leaf of the clock tree. The measured share and worst
+distance are given in the README.
 
 
 11. Known limits

@@ -115,6 +115,36 @@ recorded.
      - 0
      - Not recorded
      - Not recorded
+   * - `10 Sign-off timing of run 09 <10_timing_probe.rst>`_
+     - d04a888 database, sign-off timing
+     - Detailed route
+     - -2.27
+     - -66.19
+     - -0.11
+     - 0
+     - 0
+     - Not recorded
+     - Not recorded
+   * - `11 Spare cells in the chain <11_chain_overflow.rst>`_
+     - f727d63 with long-wire buffering
+     - Global route
+     - -0.43
+     - -18.68
+     - 0.01
+     - 1,294
+     - \-
+     - Not recorded
+     - Not recorded
+   * - `12 First whole sign-off <12_first_signoff.rst>`_
+     - c8f5316, one ECO round
+     - GDS and sign-off
+     - -0.43
+     - -8.37
+     - -0.17
+     - 0
+     - 0
+     - 670,619
+     - 43,348
 
 The cell area of a synthesis row is the area without buffers, and its cell
 count covers all cells. The cell area of a placement row is that of the
@@ -124,4 +154,7 @@ The bench and the mutants check are recorded in ``04_bench_mutants.rst``, the
 fault in Yosys's reading of indexed writes in ``05_yosys_part_select.rst``,
 and the spare-cell and decap stages in ``08_spares_decap.rst``. The timing of
 runs 07 and 09 is after extraction; the hold of run 07 is at the fast
-corner, that of run 09 the worse of both corners.
+corner, that of run 09 the worse of both corners. Runs 10 and 12 give the
+sign-off command's own timing (slow corner setup, worst hold of all
+corners), run 11 the flow's figures after the clock tree with the overflow
+of a trial global route.
