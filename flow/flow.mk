@@ -177,13 +177,13 @@ IMAGE_LEFS  := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME
                $(subst VIEW,lef,$(SRAM_VIEWS))
 IMAGE_GDS   := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $(subst VIEW,gds,$(SRAM_VIEWS))
 
-$(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb $(FLOW_DIR)/layout_image.py
+$(FLOW_BUILD)/%.png: $(FLOW_BUILD)/%.odb $(FLOW_DIR)/layout_image.py
 	@echo "flow: image"
-	@klayout -zz -rd def_file=$(FLOW_BUILD)/place.def -rd image_file=$@ \
+	@klayout -zz -rd def_file=$(FLOW_BUILD)/$*.def -rd image_file=$@ \
 	  -rd layer_properties=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
 	  -rd lefs=$(subst $(flow_space),:,$(strip $(IMAGE_LEFS))) \
-	  -rd cell_layouts=$(subst $(flow_space),:,$(strip $(IMAGE_GDS))) -r $(FLOW_DIR)/layout_image.py > $(LOGS)/image.log 2>&1 \
-	  || { tail -n 25 $(LOGS)/image.log; exit 1; }
+	  -rd cell_layouts=$(subst $(flow_space),:,$(strip $(IMAGE_GDS))) -r $(FLOW_DIR)/layout_image.py > $(LOGS)/image_$*.log 2>&1 \
+	  || { tail -n 25 $(LOGS)/image_$*.log; exit 1; }
 	@test -s $@
 	@echo "flow: $@"
 
@@ -204,7 +204,7 @@ decap:         $(FLOW_BUILD)/decap.odb
 route:         $(FLOW_BUILD)/route.odb
 eco:           $(FLOW_BUILD)/eco.odb
 final:         $(FLOW_BUILD)/final.odb
-layout_image:  $(FLOW_BUILD)/place.png
+layout_image:  $(FLOW_BUILD)/place.png $(FLOW_BUILD)/final.png
 
 spares:        $(FLOW_BUILD)/spares.odb
 

@@ -1,6 +1,6 @@
 # ============================================================================
 # layout_image.py
-# PNG of a placed DEF for the README
+# PNG of a placed or routed DEF for the README
 # ============================================================================
 
 import pya
@@ -23,4 +23,4 @@ for key, value in (("background-color", "#ffffff"), ("grid-visible", "false"),
     view.set_config(key, value)
 view.max_hier()
 view.zoom_fit()
-view.save_image(image_file, 1600, 1250)
+view.save_image(image_file, 1000, 776)

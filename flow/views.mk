@@ -12,7 +12,6 @@ VIEW_MODES   := func shift
 LAYOUT_VIEWS := $(addprefix $(VIEWS)/,tdec.lef tdec.v tdec_pg.v tdec.cdl spare_map.txt)
 TIMING_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tdec_$(corner).lib $(VIEWS)/tdec_$(corner).spef)
 MODE_VIEWS   := $(foreach mode,$(VIEW_MODES),$(VIEWS)/tdec_$(mode).sdc)
-FINAL_GDS    := $(wildcard $(FLOW_BUILD)/final.gds)
 
 # A session writes its log, and a view that it left missing or empty fails it
 define run_views
@@ -55,9 +54,5 @@ $(VIEWS)/final.gds: $(FLOW_BUILD)/final.gds
 
 .PHONY: views
 
-views: $(LAYOUT_VIEWS) $(TIMING_VIEWS) $(MODE_VIEWS) $(if $(FINAL_GDS),$(VIEWS)/final.gds)
-ifeq ($(FINAL_GDS),)
-	@rm -f $(VIEWS)/final.gds
-	@echo "views: no final.gds in $(FLOW_BUILD), the views hold no GDS"
-endif
+views: $(LAYOUT_VIEWS) $(TIMING_VIEWS) $(MODE_VIEWS) $(VIEWS)/final.gds
 	@echo "views: $(VIEWS)"

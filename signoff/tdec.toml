@@ -74,12 +74,6 @@ from   = ["rst_n", "llr_rst_n"]
 modes  = ["func"]
 reason = "each reset pin passes a two-flop synchronizer on every domain that it resets"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "llr_rst_n"]
-modes  = ["shift"]
-reason = "in test mode the synchronizers are bypassed and the reset pins drive the flops directly"
-
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
