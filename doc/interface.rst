@@ -140,8 +140,10 @@ and output streams still holds. After ``rst_n`` the configuration is invalid.
 
 A BUNDLE word sets one of six slots of the loop buffer. Slot n = 3·d + phase
 serves decoder d (0 for natural order, 1 for interleaved order) in one phase
-of its half-iteration (0 prologue, 1 steady, 2 epilogue). The fields are
-listed below.
+of its half-iteration (0 prologue, 1 steady, 2 epilogue). Besides the unit
+enables, a slot names the entries of the state register file that its
+recursions start from and that receive its tail, boundary and end-of-window
+metrics (specification, Section 3.6). The fields are listed below.
 
 ============ ========== =====================================================
 Bits         Field      Meaning
@@ -153,27 +155,43 @@ Bits         Field      Meaning
 [10]         BWD        Fixed by the standard program
 [11]         EXT        Extrinsic write-back enable
 [12]         TAIL       Fixed by the standard program
-[59:13]                 Reserved, 0
+[16:13]      FS         Forward start entry (prologue)
+[20:17]      BS         Backward start entry (steady and epilogue)
+[24:21]      BD         Boundary prefetch destination (steady)
+[28:25]      ED         End-of-window destination (steady and epilogue)
+[32:29]      TD         Tail destination (epilogue)
+[59:33]                 Reserved, 0
 ============ ========== =====================================================
 
 BM, FWD, BWD and TAIL must equal the standard program of the slot's phase.
 EXT is free in the steady and epilogue slots and must be 0 in the prologue
-slots. The standard program, which is also the value after ``rst_n``, is
-listed below.
+slots. An entry field that the slot's phase does not use must be 0, and BD,
+ED and TD must not name entry 0, which is read-only. The standard program, which is also the value after
+``rst_n``, is listed below.
 
-========== ==== ===== ===== ===== ====== ===============
-Phase      BM   FWD   BWD   EXT   TAIL   Bits [12:8]
-========== ==== ===== ===== ===== ====== ===============
-Prologue   1    1     0     0     0      0x03
-Steady     1    1     1     1     0      0x0F
-Epilogue   1    0     1     1     1      0x1D
-========== ==== ===== ===== ===== ====== ===============
+========== ===== ==== ===== ===== ===== ====== == == == == ==
+Slot       Phase BM   FWD   BWD   EXT   TAIL   FS BS BD ED TD
+========== ===== ==== ===== ===== ===== ====== == == == == ==
+0          Pro.  1    1     0     0     0      0  0  0  0  0
+1          Std.  1    1     1     1     0      0  4  4  6  0
+2          Epi.  1    0     1     1     1      0  2  0  6  2
+3          Pro.  1    1     0     0     0      0  0  0  0  0
+4          Std.  1    1     1     1     0      0  5  5  7  0
+5          Epi.  1    0     1     1     1      0  3  0  7  3
+========== ===== ==== ===== ===== ===== ====== == == == == ==
 
 With EXT = 0 in a slot, the extrinsic write-back of every backward window run
 under that slot is suppressed, and the extrinsic values of those positions
 keep their previous values. Hard decisions of the final half-iteration are
 written whatever EXT is. A slot keeps its value for all later blocks until it
 is set again or ``rst_n`` is asserted.
+
+Any other allocation of the entries that follows these rules is legal and
+decodes as the specification defines in Section 3.6, which includes reads of
+entries never written and two writes that meet on one entry. An allocation
+with FS = 0, BS = BD in each steady slot, BS = TD in each epilogue slot, and
+tail entries apart from each other and from every BD and ED decodes exactly
+as the standard program.
 
 3.5 LOAD and NOP
 ----------------
@@ -186,9 +204,9 @@ is accepted. A NOP has no effect.
 -------------------
 
 A word is malformed when a reserved bit is set, when its opcode is not listed,
-or when it is a BUNDLE with a slot of 6 or 7 or with bits that break the rule
-of Section 3.4. A malformed word is accepted like any other word and dropped
-with no other effect. A malformed CONFIG word is not stored, so the previous
+or when it is a BUNDLE with a slot of 6 or 7 or with bits or entry fields
+that break the rules of Section 3.4. A malformed word is accepted like any
+other word and dropped with no other effect. A malformed CONFIG word is not stored, so the previous
 configuration and its validity stay in force.
 
 

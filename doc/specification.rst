@@ -96,8 +96,9 @@ SystemVerilog modules, one module per file.
    * - Branch-metric units (2)
      - Radix-4 branch metrics for the forward and for the backward side.
    * - State register file
-     - 16 entries of eight W-bit metrics. They hold the running forward
-       metrics, window-boundary metrics, tail metrics and start vectors.
+     - 16 entries of eight W-bit metrics (Section 3.6). The bundles name the
+       entries that the recursions start from and that receive the tail,
+       boundary and end-of-window metrics.
    * - Forward ACS
      - Eight radix-4 add-compare-select circuits with modulo normalization,
        one step pair per cycle.
@@ -324,9 +325,7 @@ is
 
 .. code-block:: text
 
-   beta_e = T_d                    if w = nw - 1
-          = [0, 0, ..., 0]         else if it = 0
-          = boundary[d][w + 1]     otherwise
+   beta_e = rf[BS of the window's slot]   (Section 3.6)
    for j = e - 1 down to b:
        Lam[s, u0, u1] = alpha_j[s] + gamma(s, u0, u1) + beta_(j+1)[s2]
        M[u0 u1]       = max over s of Lam[s, u0, u1]
@@ -339,13 +338,17 @@ is
        if final:
            hd[pos(2j)]      = (L0 < 0)
            hd[pos(2j + 1)]  = (L1 < 0)
+   rf[ED of the window's slot] = beta_b
    if not final:
-       boundary[d][w] = beta_b
+       boundary[d][w] = rf[ED of the window's slot]
 
-The floor rounds towards minus infinity (an arithmetic shift right by four).
-In the first iteration the backward recursion starts from uniform metrics and
-does not read the boundary memories, which still hold the previous block's
-data. Ties in a maximum do not matter, because only the values are used.
+The forward recursion starts from rf[FS of the prologue slot] in place of
+alpha_0. Under the standard program this is alpha_0, and beta_e is T_d for
+the last window, the uniform vector [0, ..., 0] in the first iteration and
+boundary[d][w + 1] otherwise. The floor rounds towards minus infinity (an
+arithmetic shift right by four). In the first iteration the backward
+recursion does not read the boundary memories, which still hold the previous
+block's data. Ties in a maximum do not matter, because only the values are used.
 
 3.5 Modulo normalization
 ------------------------
@@ -393,6 +396,67 @@ of them reaches 2^(W-1). On the test blocks at W = 11 its largest spans are
 366 for alpha, 353 for beta and 574 for the candidates (measured). The test
 vectors use LLR = round(16 · 2y / sigma²), saturated to 8 bits, at an Es/N0
 of -4.2 dB (``model/gen_cases.py``).
+
+
+3.6 State register file
+-----------------------
+
+The state register file holds 16 entries rf[0] to rf[15] of eight W-bit
+metrics. Entry 0 is the read-only forward start vector alpha_0, and entries
+1 to 15 are registers that read as eight zero metrics (the uniform vector)
+after ``rst_n``. The entries keep their values from block to block, and a
+LOAD does not clear them. A read of an entry that has not been written since
+``rst_n`` therefore returns the uniform vector.
+
+Each slot of the loop buffer names entries in the fields FS, BS, BD, ED and
+TD (interface, Section 3.4). The standard program allocates the entries as
+listed below.
+
+====== ================================================ ============================ ====================
+Entry  Content                                          Writer                       Reader
+====== ================================================ ============================ ====================
+0      alpha_0 = [0, -D, ..., -D]                       None (constant)              Prologue slots (FS)
+1      Free                                             None                         None
+2      T_0, tail metrics of decoder 0                   Block start (TD of slot 2)   Slot 2 (BS)
+3      T_1, tail metrics of decoder 1                   Block start (TD of slot 5)   Slot 5 (BS)
+4      Start of the next backward window, decoder 0     Boundary prefetch (BD, 1)    Slot 1 (BS)
+5      Start of the next backward window, decoder 1     Boundary prefetch (BD, 4)    Slot 4 (BS)
+6      End-of-window metrics beta_b, decoder 0          Backward ACS (ED, 1 and 2)   Boundary store
+7      End-of-window metrics beta_b, decoder 1          Backward ACS (ED, 4 and 5)   Boundary store
+8-15   Free                                             None                         None
+====== ================================================ ============================ ====================
+
+The accesses of one block and one half-iteration are listed below, with s
+the slot of the window concerned. A window w < nw - 1 runs under the steady
+slot of decoder d and the last window under the epilogue slot.
+
+============================ ================================================================
+Access                       Effect
+============================ ================================================================
+Tail write (block start)     rf[TD of slot 2] = T_0, then rf[TD of slot 5] = T_1
+Forward start                alpha_0 of the half-iteration = rf[FS of slot 3·d]
+Prefetch P(w), w < nw - 1    rf[BD of s] = boundary[d][w + 1], or the uniform vector when
+                             it = 0
+Start read R(w)              beta_e of window w = rf[BS of s]
+End-of-window write E(w)     rf[ED of s] = beta_b of window w
+Boundary store (not final)   boundary[d][w] = rf[ED of s], in the cycle after E(w)
+============================ ================================================================
+
+Window w's backward pass runs in window period w + 1 (Section 2.3). Within
+period p the accesses take place in the order R(p - 1), E(p - 2) and P(p),
+each where its window exists, and E(nw - 1) follows the epilogue. The start
+read of a window therefore comes before the end-of-window write of the
+window before it. The two tail writes take place in the same cycle. When
+both name one entry, T_1 is stored. No other pair of writes can fall in one
+cycle, and a boundary store always reads the beta_b just written.
+
+A BUNDLE word whose entry fields break a rule of the interface, Section 3.4,
+is malformed and dropped, so the slot keeps its previous value. Every other
+allocation is executed as the table above defines, also where entries are
+shared between slots or never written. An allocation decodes exactly as the
+standard program when FS is 0, each steady slot reads the entry it
+prefetches (BS = BD), each epilogue slot reads its tail entry (BS = TD), and
+the two tail entries differ from each other and from every BD and ED.
 
 
 4. Memories

@@ -76,3 +76,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_decode_cycles"
 max = 38400
+
+# Outline fixed at RTL freeze: die 2658.24 um x 2063.88 um
+[[goal]]
+figure = "die_area_um2"
+min = 5486200
+max = 5486400

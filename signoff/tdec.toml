@@ -89,14 +89,3 @@ sources.VDD = [["TopMetal1",  444.04, 2058.88], ["TopMetal1",  887.08, 5.00], ["
                ["TopMetal1", 1773.16,    5.00], ["TopMetal1", 2216.20, 2058.88]]
 sources.VSS = [["TopMetal1",  432.04,    5.00], ["TopMetal1",  875.08, 2058.88], ["TopMetal1", 1318.12, 5.00],
                ["TopMetal1", 1761.16, 2058.88], ["TopMetal1", 2204.20, 5.00]]
-
-# ----------------------------------------------------------------------------
-# Outline
-# ----------------------------------------------------------------------------
-
-# Fixed at RTL freeze: 2658.24 x 2063.88 um
-
-[[goal]]
-figure = "die_area_um2"
-min    = 5486200
-max    = 5486400
