@@ -145,6 +145,16 @@ recorded.
      - 0
      - 670,619
      - 43,348
+   * - `13 Clean make signoff <13_make_signoff.rst>`_
+     - f01d936, two ECO rounds
+     - GDS and sign-off
+     - -0.78
+     - -14.39
+     - -0.16
+     - 0
+     - 0
+     - 662,160
+     - 42,813
 
 The cell area of a synthesis row is the area without buffers, and its cell
 count covers all cells. The cell area of a placement row is that of the
