@@ -165,9 +165,20 @@ Bits         Field      Meaning
 
 BM, FWD, BWD and TAIL must equal the standard program of the slot's phase.
 EXT is free in the steady and epilogue slots and must be 0 in the prologue
-slots. An entry field that the slot's phase does not use must be 0, and BD,
-ED and TD must not name entry 0, which is read-only. The standard program, which is also the value after
-``rst_n``, is listed below.
+slots. The entry fields that each phase uses are listed below. A field that
+the phase does not use must be 0. A destination field (BD, ED or TD) that
+the phase uses must not be 0, because entry 0 is read-only.
+
+========== ====== ====== ====== ====== ======
+Phase      FS     BS     BD     ED     TD
+========== ====== ====== ====== ====== ======
+Prologue   Used   0      0      0      0
+Steady     0      Used   Used   Used   0
+Epilogue   0      Used   0      Used   Used
+========== ====== ====== ====== ====== ======
+
+The standard program, which is also the value after ``rst_n``, is listed
+below.
 
 ========== ===== ==== ===== ===== ===== ====== == == == == ==
 Slot       Phase BM   FWD   BWD   EXT   TAIL   FS BS BD ED TD
@@ -189,9 +200,9 @@ is set again or ``rst_n`` is asserted.
 Any other allocation of the entries that follows these rules is legal and
 decodes as the specification defines in Section 3.6, which includes reads of
 entries never written and two writes that meet on one entry. An allocation
-with FS = 0, BS = BD in each steady slot, BS = TD in each epilogue slot, and
-tail entries apart from each other and from every BD and ED decodes exactly
-as the standard program.
+with EXT = 1 in every steady and epilogue slot, FS = 0, BS = BD in each
+steady slot, BS = TD in each epilogue slot, and tail entries apart from each
+other and from every BD and ED decodes exactly as the standard program.
 
 3.5 LOAD and NOP
 ----------------

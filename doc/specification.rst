@@ -323,9 +323,14 @@ bundle when w = nw - 1.
 For window w with first step pair b and end e (exclusive), the backward pass
 is
 
+The reads and writes of the state register file rf do not take place window
+by window as written below. They follow the order of Section 3.6, in which a
+window's start read comes before the end-of-window write of the window before
+it.
+
 .. code-block:: text
 
-   beta_e = rf[BS of the window's slot]   (Section 3.6)
+   beta_e = rf[BS of the window's slot]
    for j = e - 1 down to b:
        Lam[s, u0, u1] = alpha_j[s] + gamma(s, u0, u1) + beta_(j+1)[s2]
        M[u0 u1]       = max over s of Lam[s, u0, u1]
@@ -442,21 +447,31 @@ End-of-window write E(w)     rf[ED of s] = beta_b of window w
 Boundary store (not final)   boundary[d][w] = rf[ED of s], in the cycle after E(w)
 ============================ ================================================================
 
-Window w's backward pass runs in window period w + 1 (Section 2.3). Within
-period p the accesses take place in the order R(p - 1), E(p - 2) and P(p),
-each where its window exists, and E(nw - 1) follows the epilogue. The start
-read of a window therefore comes before the end-of-window write of the
-window before it. The two tail writes take place in the same cycle. When
-both name one entry, T_1 is stored. No other pair of writes can fall in one
+Window w's backward pass runs in window period w + 1 (Section 2.3). The
+accesses of one block take place in the following total order.
+
+1. The two tail writes, in one cycle at the start of the block's decode.
+   When both name one entry, T_1 is stored.
+2. For each half-iteration h in turn:
+
+   a. the forward start read, before any other access of h;
+   b. for each window period p from 0 to nw: R(p - 1), then E(p - 2) with
+      its boundary store, then P(p), each where its window exists;
+   c. E(nw - 1) with its boundary store, after the epilogue and before the
+      forward start read of h + 1.
+
+A window's start read therefore comes before the end-of-window write of the
+window before it. No two writes other than the tail writes fall in one
 cycle, and a boundary store always reads the beta_b just written.
 
 A BUNDLE word whose entry fields break a rule of the interface, Section 3.4,
 is malformed and dropped, so the slot keeps its previous value. Every other
 allocation is executed as the table above defines, also where entries are
 shared between slots or never written. An allocation decodes exactly as the
-standard program when FS is 0, each steady slot reads the entry it
-prefetches (BS = BD), each epilogue slot reads its tail entry (BS = TD), and
-the two tail entries differ from each other and from every BD and ED.
+standard program when EXT is 1 in every steady and epilogue slot, FS is 0,
+each steady slot reads the entry it prefetches (BS = BD), each epilogue slot
+reads its tail entry (BS = TD), and the two tail entries differ from each
+other and from every BD and ED.
 
 
 4. Memories
