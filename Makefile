@@ -67,7 +67,7 @@ include flow/flow.mk
 # ----------------------------------------------------------------------------
 
 FINAL       := $(FLOW_BUILD)
-OWN_CHECKS  := floorplan-check spares-check decap-check scan-shift reset-final idle-final
+OWN_CHECKS  := floorplan-check spares-check decap-check scan-shift reset-final idle-final view-checks
 OWN_LOGS    := build/own
 
 scan-shift: $(FINAL)/final.v

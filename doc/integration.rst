@@ -6,95 +6,253 @@ Faille-TDEC Integration Notes
 ========
 
 ``tdec`` is a hardened flat block in IHP SG13G2 with 13 SRAM macros and
-30,938 cell instances without buffers and ties (38,922 in all), as measured
-by synthesis at the chosen state-metric width of 11. Its outline is fixed at
-RTL freeze. The placement at W = 11 (run 06 of ``runs/runs.rst``) has a die
-of 2659.20 µm × 2060.10 µm. The block runs on ``clk`` (100 MHz) and ``llr_clk`` (61.44 MHz), which
+32,014 logic cells without buffers and ties, as counted by sign-off on the
+synthesized netlist of run 13. Its outline is fixed at RTL freeze, with a die
+of 2658.24 µm × 2063.88 µm. The block runs on ``clk`` (100 MHz) and ``llr_clk`` (61.44 MHz), which
 are asynchronous to each other. The operation and LLR streams, clocks and
 resets enter on the west edge, the hard decisions leave on the east edge, and
 the test and BIST pins lie on the south edge. Signals route on Metal2 to
 Metal5 inside the block, and the block grid uses Metal1, Metal5 and
 TopMetal1. TopMetal2 over the block is free for the chip grid.
 
-The block is not yet signed off. Figures below that are not yet measured are
-marked as such or given as planned.
+The block is not yet signed off. Figures below come from run 13, the clean
+``make signoff`` of commit f01d936, unless another run is named. The
+checklist of the Faille-TDEC Tapeout Checklist gives every target with its
+figure.
 
 
 2. Hand-off views
 =================
 
 ``make views`` builds every view from the final routed database and the
-filled GDS and places them in ``build/flow/tdec/views/``. The views are
-listed below.
+filled GDS and places them in ``build/flow/tdec/views/``. The first line of
+each view names the database by its SHA-256 hash, and the GDS carries the
+same text as its library name. The views are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 36 46
+   :widths: 18 34 48
 
    * - View
      - File
      - Content
    * - GDS
-     - ``final.gds``
-     - Final layout with metal fill, as checked by DRC and LVS
+     - ``tdec.gds``
+     - Final layout with metal fill, as checked by DRC and LVS. It equals
+       the flow's ``final.gds`` in every record but the library name.
    * - LEF
      - ``tdec.lef``
-     - Abstract with signal pins on Metal2 and Metal3, supply taps on
-       TopMetal1 and obstructions on Metal1 to TopMetal1
+     - Abstract with signal pins on Metal2 and Metal3, the ten supply taps
+       as ``VDD`` and ``VSS`` pins on TopMetal1, Metal1 to Metal5 obstructed
+       over the whole die, and TopMetal1 obstructed where its straps are
+       drawn (Section 11)
    * - Liberty
      - ``tdec_slow.lib``, ``tdec_typ.lib``, ``tdec_fast.lib``
      - Timing models of the routed block in functional mode, one for each
-       corner, each written in a session of its own
+       corner, each written in a session that loads that corner alone
    * - Netlist
      - ``tdec.v``, ``tdec_pg.v``
-     - Final netlist, and the same with supply connections for LVS at the
-       top
+     - Final netlist with every instance, physical cells included, and the
+       same with supply connections
    * - LVS netlist
      - ``tdec.cdl``
-     - SPICE netlist of the final layout, physical cells included; the
-       kit's cell and SRAM CDL files are read beside it
+     - SPICE netlist of the final layout, physical cells included. The
+       kit's cell and SRAM CDL files are read beside it.
    * - SPEF
      - ``tdec_slow.spef``, ``tdec_typ.spef``, ``tdec_fast.spef``
      - Parasitics of the final layout, the nominal extraction with its
        capacitance times 1.12, 1.00 and 0.88
    * - SDC
-     - ``tdec_func.sdc``, ``tdec_shift.sdc``
-     - Constraints of the two modes as timed after the clock tree
-       (Section 3)
+     - ``tdec_MODE_CORNER.sdc`` for ``func`` and ``shift`` at ``slow``,
+       ``typ`` and ``fast``
+     - Constraints of each mode as timed after the clock tree, written by
+       ``write_sdc`` and reading no other file (Section 5)
    * - Spare-cell map
      - ``spare_map.txt``
-     - Every spare cell with its master, group and position (Section 10)
+     - Every spare group with its position, and every spare cell with its
+       master, position and the net on each pin (Section 10)
 
-The Liberty models leave out the driving cell of each input, so that a top
-does not count it twice. The LEF carries no antenna values, so the top
-protects its own nets into the block's pins. The IR-drop figures and the
-checklist results are taken from the sign-off report of the final run
-(``build/signoff/tdec/report.json``).
+``make view-checks`` reads each view back against the database that its
+first line names, and is one of the own checks of ``make signoff``. The
+checks are listed below. A check that cannot read a file, a line or the
+sign-off report fails.
+
+=================================== =====================================================================
+Script                              Compares
+=================================== =====================================================================
+``scripts/check_pin_views.py``      LEF and GDS pins with the DEF: name, direction, layer, rectangle,
+                                    side, die size; the GDS beyond its library name with ``final.gds``
+``scripts/check_liberty_view.tcl``  Setup and hold of every input at one corner with the timer on the
+                                    final database and that corner's SPEF
+``scripts/check_sdc_views.py``      Worst setup and hold slack of each mode view at each corner with the
+                                    sign-off report of the same database
+``scripts/check_netlist_views.tcl`` Instance and net counts of both netlists and the CDL, and the routed
+                                    signal nets and capacitance scale of each SPEF
+=================================== =====================================================================
+
+``make view-faults`` plants one fault for each check in a copy of the views
+(``tests/views/view_faults.sh``) and fails unless every check catches its
+fault. The IR-drop figures and the checklist results are taken from the
+sign-off report of the final run (``build/signoff/tdec/report.json``).
 
 
-3. Constraint modes
-===================
+3. Pins and supply taps
+=======================
 
-The block is constrained in two modes. Their settings are listed below.
+3.1 Signal pins
+---------------
+
+Every signal pin lies on the die edge with its side given by its data flow.
+West and east pins are 0.72 µm × 0.20 µm on Metal3, and south pins are
+0.20 µm × 0.72 µm on Metal2. The pins are listed below by side, with the
+range of their centres along the edge.
+
+====== ========= =================================================== =====================
+Side   Layer     Pins                                                Centres (µm)
+====== ========= =================================================== =====================
+West   Metal3    ``op_valid``, ``op_ready``, ``op_data[63:0]``       y 908.88 to 1,154.58
+West   Metal3    ``llr_tvalid``, ``llr_tready``, ``llr_tlast``,      y 906.78 to 1,114.68
+                 ``llr_tdata[47:0]``
+West   Metal3    ``clk`` (1,158.78), ``rst_n`` (1,156.68),           y 934.08 to 1,158.78
+                 ``llr_clk`` (934.08), ``llr_rst_n`` (1,034.88)
+East   Metal3    ``hd_tvalid``, ``hd_tready``, ``hd_tlast``,         y 994.98 to 1,068.48
+                 ``hd_tuser``, ``hd_tdata[31:0]``
+South  Metal2    ``scan_out[7:0]``, ``scan_in[7:0]``                 x 25.92 to 61.92
+South  Metal2    ``test_mode``, ``scan_en``, ``bist_start``,         x 467.52 to 477.12
+                 ``bist_done``, ``bist_fail``
+====== ========= =================================================== =====================
+
+The LEF carries no antenna values, so the top protects its own nets into
+these pins.
+
+3.2 Supply taps
+---------------
+
+The supply enters at ten block pins on TopMetal1, five for each rail, along
+the north and south edges. Each pin is a 10 µm × 10 µm square at the die
+edge, at one end of a 10 µm TopMetal1 strap of its rail that runs from die
+edge to die edge. Each position near a sixth of the die width carries one
+strap of each rail, 2 µm apart, so a pin lies 1 to 11 µm off its sixth. The
+pin centres of the final database are listed below.
+
+====== ====== ============= =============================
+Rail   Edge   Position      x of the pin centre (µm)
+====== ====== ============= =============================
+VDD    north  1/6, 3/6, 5/6 444.04, 1,330.12, 2,216.20
+VDD    south  2/6, 4/6      887.08, 1,773.16
+VSS    south  1/6, 3/6, 5/6 432.04, 1,318.12, 2,204.20
+VSS    north  2/6, 4/6      875.08, 1,761.16
+====== ====== ============= =============================
+
+The chip's TopMetal2 lands on a tap with TopVia2 cuts placed inside the
+10 µm square, from a TopMetal2 strap of the same rail that covers the square.
+Vias are placed on the pins only. The strap beyond the pin is an obstruction
+in the LEF, and the block's IR drop was measured with the grid fed at the
+pin centres alone.
+
+The macros' ``VDD!`` and ``VDDARRAY!`` pins are connected to VDD and their
+``VSS!`` pins to VSS inside the block.
+
+3.3 Static IR drop
+------------------
+
+The specification allows a static drop of 2% per rail at 1.25 times the
+power of the sustained decode workload. The drop of a resistive grid scales
+with its current, so the block holds 2% / 1.25 = 1.6% at the workload's
+power, and sign-off checks that figure with the grid fed at the ten taps.
+Run 13 measured 73.31 mW and the drops listed below.
+
+====== ============ ============ =====================
+Rail   Drop         Drop         At 1.25 times power
+====== ============ ============ =====================
+VSS    8.32 mV      0.694%       0.867%
+VDD    7.89 mV      0.658%       0.822%
+====== ============ ============ =====================
+
+The drop of the chip grid up to the taps adds to the block's drop, so the 2%
+is shared between the two levels. The block's limit of 1.6% takes the whole
+of it, and the chip's share is what the block leaves. With the figures of
+run 13 that is 2% − 0.87% = 1.13% at 1.25 times the workload's power.
+
+
+4. Clocks
+=========
+
+The block has two clocks, asynchronous to each other. Their periods and the
+insertion delay of the block's tree are listed below. The insertion delay is
+the mean clock arrival at the registers of each clock at each corner, as
+sign-off measured it in run 13.
+
+============= ============ ============ =========== =========== ===========
+Clock         ``func``     ``shift``    Slow        Typical     Fast
+============= ============ ============ =========== =========== ===========
+``clk``       10.000 ns    40 ns        3.177 ns    2.055 ns    1.411 ns
+``llr_clk``   16.276 ns    40 ns        0.962 ns    0.618 ns    0.414 ns
+============= ============ ============ =========== =========== ===========
+
+Port registers lie within 0.45 ns of the mean arrival (0.449 ns at slow).
+The Liberty models give each clock pin its minimum and maximum tree delay
+(``min_clock_tree_path`` and ``max_clock_tree_path``), and a chip tree that
+balances to the block's port registers must use the model of the corner that
+it times.
+
+
+5. Modes and constraints
+========================
+
+5.1 Modes
+---------
+
+The block has two modes. Their settings are listed below.
 
 ======== ============= =========== ============== ============== =============
 Mode     ``test_mode`` ``scan_en`` ``clk``        ``llr_clk``    Port budgets
 ======== ============= =========== ============== ============== =============
-func     0             0           10.000 ns      16.276 ns      Section 4
+func     0             0           10.000 ns      16.276 ns      Section 6
 shift    1             1           40 ns          40 ns          10 ns in/out
 ======== ============= =========== ============== ============== =============
 
-``test_mode`` and ``scan_en`` are fixed by case analysis in both modes. Setup
-uncertainty is 0.3 ns and hold uncertainty 0.05 ns. Timing is signed off at
-``slow_1p08V_125C`` for setup and hold with 5% OCV, and at
-``fast_1p32V_m40C`` for hold. The clock-domain crossings are bounded by a
-maximum delay of at most 10 ns that ignores clock latency, with the hold check
-removed. The two clocks are not placed in clock groups, because a clock group
-would remove these bounds. The chip-level SDC should keep them in the same
-form.
+``test_mode`` and ``scan_en`` are static pins. The functional mode is entered
+by holding both at 0 before the resets are released. Shift is entered by
+setting both to 1 while the clocks run, with ``rst_n`` and ``llr_rst_n`` held
+at 1 and ``bist_start`` at 0, and it is left by returning both to 0 and
+applying ``rst_n`` and ``llr_rst_n`` for their minimum length, because the
+shift leaves every flop in an arbitrary state.
+
+5.2 Mode constraints
+--------------------
+
+``test_mode`` and ``scan_en`` are fixed by case analysis in both modes, and
+shift also fixes the resets and ``bist_start``. Setup uncertainty is 0.3 ns
+and hold uncertainty 0.05 ns. Timing is signed off at ``slow_1p08V_125C``
+for setup and hold with 5% OCV, and at ``fast_1p32V_m40C`` for hold. The
+clock-domain crossings are bounded by a maximum delay of at most 10 ns that
+ignores clock latency, with the hold check removed. The two clocks are not
+placed in clock groups, because a clock group would remove these bounds. The
+chip-level SDC should keep them in the same form.
+
+Each port budget refers to the register whose clock arrives nearest the mean
+arrival of its clock at the corner being timed, so the reference register
+differs from corner to corner. Each mode therefore has one SDC view for each
+corner, written in a session of that corner with the functional or shift
+constraints of ``constraints/``. Each view names its reference pins and
+every exception explicitly and sources nothing. Read into a fresh session with
+the final database and the SPEF of its corner, each view gives the sign-off
+slack of run 13 within 0.02 ps, as ``make view-checks`` shows.
+
+5.3 Timing models
+-----------------
+
+The Liberty models are written from the functional constraints without
+``set_driving_cell``, so that the top counts its own drivers once. The model
+writer leaves out clock uncertainty and the OCV derates, and the top applies
+its own. The setup arcs of ``rst_n``, ``llr_rst_n`` and ``bist_start`` are
+plain setup checks at the synchronizers' first stages, not the 10 ns bound
+of the SDC, and these pins have no hold arc. The top must keep their bounds
+as set_max_delay in its own SDC.
 
 
-4. Port budgets and loads
+6. Port budgets and loads
 =========================
 
 The functional budgets are listed below. The input and output delays are the
@@ -108,6 +266,9 @@ Ports                       Clock       Input delay  Output delay Load
 ``llr_*``                   ``llr_clk`` 7.0 ns       7.5 ns       10 fF
 ``hd_*``                    ``clk``     5.0 ns       5.5 ns       20 fF
 Test, BIST and reset pins   ``clk``     4.0 ns       4.5 ns       10 fF
+``scan_in[7]``,             ``llr_clk`` 4.0 ns       4.5 ns       10 fF
+``scan_out[7]``,
+``llr_rst_n``
 =========================== =========== ============ ============ ========
 
 The driver is ``sg13g2_buf_4``. The east edge carries 20 fF because its route
@@ -115,38 +276,14 @@ crosses the die to the CRC and HARQ block. In shift mode every port has 10 ns
 of input and output delay and a 10 fF load. Every output is driven from a
 register, and every input of a handshake lands in a register next to its pin,
 so the chip top sees one register-to-pin path on each port. The asynchronous
-inputs are covered in Section 6.
+inputs are covered in Section 7.
 
 
-5. Supply taps
-==============
+7. Asynchronous inputs and resets
+=================================
 
-The supply enters at ten block pins on TopMetal1, five for each rail, along
-the north and south edges. The chip's TopMetal2 grid connects to them from
-above. Each position near a sixth of the die width carries one strap of each
-rail, so a pin lies 1 to 11 µm off its sixth. The positions are listed below
-as fractions of the die width from its west edge, with the centres measured
-on the grid of the W = 11 placement (run 06).
-
-====== ====== ============= ============================
-Rail   Edge   Position      x at W = 11 (µm)
-====== ====== ============= ============================
-VDD    north  1/6, 3/6, 5/6 444.20, 1,330.60, 2,217.00
-VDD    south  2/6, 4/6      887.40, 1,773.80
-VSS    south  1/6, 3/6, 5/6 432.20, 1,318.60, 2,205.00
-VSS    north  2/6, 4/6      875.40, 1,761.80
-====== ====== ============= ============================
-
-The macros' ``VDD!`` and ``VDDARRAY!`` pins are connected to VDD and their
-``VSS!`` pins to VSS inside the block. The block's static IR drop is held to
-1.6% per rail at the power of the sustained decode workload, which is 2% at
-1.25 times that power. The drop of the chip grid up to the taps adds to it and
-must be budgeted at chip level. The block's drop and power are not yet
-measured.
-
-
-6. Asynchronous inputs
-======================
+7.1 Asynchronous inputs
+-----------------------
 
 The inputs that are asynchronous to their clock are listed below with their
 synchronizers. Each synchronizer is two flops on the ungated clock of its
@@ -165,14 +302,15 @@ Input            Synchronized on            Note
 synchronized. They must not change while the block is in functional
 operation.
 
-
-7. Reset sequencing
-===================
+7.2 Reset sequencing
+--------------------
 
 Both clocks must run while a reset is asserted, because each reset is taken
 on clock edges. At power-up, both resets are held low for at least 70 ns after
 both clocks run, and may then be released in either order. Each reset may
-also be asserted alone at any time for at least 70 ns. ``rst_n`` clears the
+also be asserted alone at any time for at least 70 ns. The length is set by
+four ``llr_clk`` periods (65.1 ns) and the synchronizers' margins, as derived
+in the Faille-TDEC Specification, Section 6.2. ``rst_n`` clears the
 whole block, and ``llr_rst_n`` clears only the LLR path and aborts a load in
 progress. The outcome at the ports, including a block in flight, is given in
 the Faille-TDEC Interface Specification, Section 7.
@@ -201,6 +339,15 @@ tied low. The flow swaps the scan flops in at the floorplan and stitches the
 chains by placement after the spare cells are placed. The flow writes the
 chains, flop by flop, to ``scan_chains.txt``, and ``make scan-shift``
 shifts a pseudo-random sequence through every chain of the final netlist.
+The chain lengths of run 13 are listed below.
+
+================= ============= ========
+Chains            Clock         Flops
+================= ============= ========
+0 to 2, 4 to 6    ``clk``       510 each
+3                 ``clk``       511
+7                 ``llr_clk``   460
+================= ============= ========
 
 For shift, ``test_mode`` and ``scan_en`` are held at 1, ``rst_n`` and
 ``llr_rst_n`` at 1, ``bist_start`` at 0, and both clocks run at up to
@@ -240,23 +387,114 @@ clocked by the nearest leaf of the clock tree. The measured share and worst
 distance are given in the README.
 
 
+10.1 Spare-cell map
+-------------------
+
+``spare_map.txt`` is written from the final database. After its header
+line it holds comment lines starting with ``#``, one ``group`` line for each
+group and one ``cell`` line for each spare cell, with fields separated by
+blanks. The fields are listed below. Coordinates are in µm from the block
+origin.
+
+========= ==================================================================
+Line      Fields
+========= ==================================================================
+``group`` Group name, x and y of the mean of its cell centres, cell count
+``cell``  Group name, instance, master, x and y of the cell's lower-left
+          corner, orientation, then ``PIN=NET`` for every signal pin
+========= ==================================================================
+
+A pin whose net is ``-`` is unconnected. The inputs of a spare cell are on
+one of the group's tie nets (``spare_X_Y_low_1`` and ``spare_X_Y_low_2``),
+the flop's ``CLK`` is on the nearest clock-tree leaf, and the outputs are
+unconnected while the cell is unused. Run 13 holds 97 groups of seven cells,
+679 cells in all. An example follows.
+
+.. code-block:: text
+
+   group spare_0_0        45.463     33.210   7
+   cell  spare_0_0    spare_0_0_nand2_2        sg13g2_nand2_2       46.080     30.240 MX  A=spare_0_0_low_2 B=spare_0_0_low_2 Y=-
+
+10.2 Use in an ECO
+------------------
+
+A metal-only ECO picks the nearest free spare of the master that it needs,
+moves its inputs from the tie net to the new nets and connects its output.
+The cells stay where they are, so only the wiring changes. The spare gates
+and their tie nets are marked dont-touch in the database, and the ECO clears
+the mark first. The spare flops are not marked, because the clock-tree
+builder stops on a dont-touch flop. The Tcl below, run in
+OpenROAD on the final database, takes the free ``sg13g2_nand2_2`` nearest to
+(1200, 800) µm and connects it to the nets ``fix_a``, ``fix_b`` and
+``fix_y`` of the change.
+
+.. code-block:: tcl
+
+   read_db final.odb
+   set block [ord::get_db_block]
+
+   set best {}
+   set stream [open views/spare_map.txt]
+   while {[gets $stream line] >= 0} {
+     if {[lindex $line 0] ne "cell" || [lindex $line 3] ne "sg13g2_nand2_2"} continue
+     if {[lsearch [lrange $line 7 end] Y=-] < 0} continue
+     set distance [expr {hypot([lindex $line 4] - 1200.0, [lindex $line 5] - 800.0)}]
+     if {$best eq "" || $distance < [lindex $best 0]} {
+       set best [list $distance [lindex $line 2]]
+     }
+   }
+   close $stream
+
+   set spare [$block findInst [lindex $best 1]]
+   $spare setDoNotTouch 0
+   foreach {pin net} {A fix_a B fix_b Y fix_y} {
+     set term [$spare findITerm $pin]
+     if {[$term getNet] ne "NULL"} {
+       [$term getNet] setDoNotTouch 0
+     }
+     $term disconnect
+     $term connect [$block findNet $net]
+   }
+
+The touched nets are then routed again incrementally (``global_route
+-start_incremental``, removal of their old wires, ``global_route
+-end_incremental`` and ``detailed_route``), and the views and the sign-off
+are run on the new database. A spare whose output drives a net counts as
+logic from then on, and the map written from the new database lists it with
+that net.
+
+
 11. Known limits
 ================
 
-The limits known at this stage are listed below.
+The limits and caveats known at this stage are listed below.
 
-* The block is not yet signed off. Placed timing at W = 11 has a worst slack
-  of -0.24 ns at the slow corner with ideal clocks (run 06), and routed
-  timing, power, IR drop and chain lengths are not yet measured.
-* Hold at the SRAM mask pins fails by up to 0.66 ns before the clock tree
-  and is not yet repaired.
+* The block is not yet signed off. Run 13 misses setup by 0.779 ns at the
+  slow corner (58 endpoints), hold by 0.162 ns at the fast corner on the
+  ``scan_in[0]`` port path, 44 slew and 12 capacitance limits at the slow
+  corner, and the spare-cell reach (6 cells over 120 µm, worst 238.2 µm).
+  The views of this build carry these misses.
+* The fast corner is ``fast_1p32V_m40C``, but the kit's SRAM views go to
+  ``fast_1p32V_m55C`` only, so the fast timing and the fast model use the
+  m55C SRAM views beside the m40C cells. Only the nominal extraction rules
+  exist, so the slow and fast parasitics are its capacitance times 1.12 and
+  0.88.
+* The Liberty models carry no uncertainty and no OCV derate, and the setup
+  arcs of ``rst_n``, ``llr_rst_n`` and ``bist_start`` do not hold their
+  10 ns bounds (Section 5.3).
+* The LEF obstructs Metal1 to Metal5 over the whole die, because the GDS
+  fills every free area of them. TopMetal1 is obstructed only where its
+  straps are drawn, but the GDS also holds TopMetal1 fill between them, so
+  the chip must not route TopMetal1 over the block.
 * Load, decode and output run in series. The measured rate is 14.3 Mbit/s
   for 6,144-bit blocks at six iterations, including the load (38,028 decode
   cycles in the testbench).
 * The hardware does not check that f1 and f2 form a QPP permutation. Invalid
   coefficients give undefined hard decisions with correct framing.
 * ``bist_fail`` covers all 13 macros together and does not name the failing
-  macro.
+  macro. A mutant that holds macro ``W2`` out of BIST survived the
+  testbench in run 13, so a passing BIST run does not show that every macro
+  was tested.
 * The two-port macros are tested through port A. Their port B is exercised
   only in functional use.
 * Only shift is constrained as a test mode. Capture cycles are not
