@@ -72,8 +72,8 @@ SystemVerilog modules, one module per file.
    * - Loop buffer
      - Holds the six bundles (prologue, steady and epilogue for each
        constituent decoder) and replays the steady bundle for each window.
-       Only the four EXT bits of the steady and epilogue slots can change,
-       so only these are stored.
+       Only the EXT bits and the entry fields can change, so only these are
+       stored.
    * - Window sequencer
      - Counts step pairs, windows and half-iterations, and issues the replayed
        bundle each cycle.
@@ -450,8 +450,9 @@ Boundary store (not final)   boundary[d][w] = rf[ED of s], in the cycle after E(
 Window w's backward pass runs in window period w + 1 (Section 2.3). The
 accesses of one block take place in the following total order.
 
-1. The two tail writes, in one cycle at the start of the block's decode.
-   When both name one entry, T_1 is stored.
+1. The two tail writes, T_0 in the first cycle of the block's decode and T_1
+   in the next. When both name one entry, T_1 is therefore stored. A block
+   that is answered with an error beat is not decoded and writes no entry.
 2. For each half-iteration h in turn:
 
    a. the forward start read, before any other access of h;
@@ -461,8 +462,10 @@ accesses of one block take place in the following total order.
       forward start read of h + 1.
 
 A window's start read therefore comes before the end-of-window write of the
-window before it. No two writes other than the tail writes fall in one
-cycle, and a boundary store always reads the beta_b just written.
+window before it. No two writes fall in one cycle, and a boundary store
+always reads the beta_b just written. The forward start read, the start
+reads and the boundary stores share one read port, and the schedule never
+places two of them in one cycle.
 
 A BUNDLE word whose entry fields break a rule of the interface, Section 3.4,
 is malformed and dropped, so the slot keeps its previous value. Every other
