@@ -8,7 +8,7 @@ PYTHON       ?= python3
 CONFIG       := signoff/tdec.toml
 NUM_CORES    ?= 8
 
-.PHONY: all cases model-test unit bench mutants coverage reset-check idle-power scan-shift reset-final idle-final own-checks ci test signoff views clean
+.PHONY: all cases model-test unit bench mutants coverage formal bist-fault reset-check idle-power scan-shift reset-final idle-final bist-fault-final own-checks ci test signoff views clean
 
 all: gds views
 
@@ -45,6 +45,24 @@ coverage:
 	signoff run $(CONFIG) --only coverage -j $(NUM_CORES) --out build/signoff-coverage
 
 # ----------------------------------------------------------------------------
+# Mutant proofs and the macro fault run
+# ----------------------------------------------------------------------------
+
+# Each listed mutant of formal/mutants is proved equal to the RTL at its
+# harness, and a mutant left without a proof fails the target
+FORMAL_MUTANTS ?= 13 108
+
+formal:
+	@status=0; \
+	for mutant in $(FORMAL_MUTANTS); do \
+	  bash formal/prove_mutant.sh $$mutant || status=1; \
+	done; \
+	exit $$status
+
+bist-fault:
+	bash tests/bist_fault/bist_fault.sh
+
+# ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
 
@@ -67,7 +85,7 @@ include flow/flow.mk
 # ----------------------------------------------------------------------------
 
 FINAL       := $(FLOW_BUILD)
-OWN_CHECKS  := floorplan-check spares-check decap-check scan-shift reset-final idle-final
+OWN_CHECKS  := floorplan-check spares-check decap-check scan-shift reset-final idle-final bist-fault-final
 OWN_LOGS    := build/own
 
 scan-shift: $(FINAL)/final.v
@@ -78,6 +96,9 @@ reset-final: $(FINAL)/final.v
 
 idle-final: $(FINAL)/final.v
 	POWER_DIR=$(CURDIR)/build/power/final bash scripts/idle_power.sh $(FINAL)/final.v $(FINAL)/final.spef
+
+bist-fault-final: $(FINAL)/final.v
+	BIST_FAULT_DIR=$(CURDIR)/build/bist_fault/final bash tests/bist_fault/bist_fault.sh $(FINAL)/final.v
 
 # Each own check runs to its verdict, and one that fails counts as open only
 # where signoff/pending lists it under its own name

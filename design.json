@@ -65,6 +65,7 @@
       "tb/tdec_tb_sink.sv",
       "tb/tdec_tb_protocol.sv",
       "tb/tdec_tb_scoreboard.sv",
+      "tb/tdec_tb_fault_pkg.sv",
       "tb/tdec_tb.sv"
     ],
     "inc": [],

@@ -28,6 +28,19 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 # ----------------------------------------------------------------------------
+# Fault bench
+# ----------------------------------------------------------------------------
+
+# The main bench with a stuck read-data bit bound into the macros. The binds
+# reach inside the design, so this run stays out of the main bench.
+[[extra_bench]]
+top      = "tdec_tb"
+files    = ["tb/tdec_tb_pkg.sv", "tb/tdec_tb_sequencer.sv", "tb/tdec_tb_demapper.sv", "tb/tdec_tb_sink.sv",
+            "tb/tdec_tb_protocol.sv", "tb/tdec_tb_scoreboard.sv", "tb/tdec_tb_fault_pkg.sv",
+            "tb/tdec_tb_macro_fault.sv", "tb/tdec_tb.sv"]
+plusargs = ["+test=bist_fault"]
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 

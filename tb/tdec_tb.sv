@@ -649,6 +649,41 @@ module tdec_tb;
     wait_quiet(100_000.0);
   endtask
 
+  // A stuck read-data bit in each macro in turn must fail BIST, alternately
+  // stuck at 0 and at 1 so that both compare outputs of the wrappers are used
+  task automatic test_bist_fault();
+    realtime deadline;
+    if (tdec_tb_fault_pkg::hooks != tdec_tb_fault_pkg::MACROS) begin
+      report_error($sformatf("%0d macro fault hooks are bound, the test needs %0d",
+                             tdec_tb_fault_pkg::hooks, tdec_tb_fault_pkg::MACROS));
+      close_bench();
+    end
+    for (int i = 0; i < tdec_tb_fault_pkg::MACROS; i++) begin
+      tdec_tb_fault_pkg::stuck_value = 1'(i % 2);
+      tdec_tb_fault_pkg::target      = tdec_tb_fault_pkg::MACRO_NAMES[i];
+      u_scoreboard.bist_fail_wanted  = 1'b1;
+      request_bist();
+      wait_bist_runs(i + 1);
+      if (bist_fail !== 1'b1)
+        report_error($sformatf("BIST passed with read bit 0 of %s stuck at %b",
+                               tdec_tb_fault_pkg::target, tdec_tb_fault_pkg::stuck_value));
+      else
+        note($sformatf("BIST failed with read bit 0 of %s stuck at %b",
+                       tdec_tb_fault_pkg::target, tdec_tb_fault_pkg::stuck_value));
+      tdec_tb_fault_pkg::target = "";
+    end
+
+    // Fault released, the next run passes
+    request_bist();
+    deadline = $realtime + 1_000.0;
+    while (bist_done !== 1'b0 && $realtime < deadline)
+      @(posedge clk);
+    u_scoreboard.bist_fail_wanted = 1'b0;
+    wait_bist_runs(tdec_tb_fault_pkg::MACROS + 1);
+    if (bist_fail !== 1'b0)
+      report_error("BIST failed after the fault was released");
+  endtask
+
   task automatic test_resets();
     // rst_n during a decode, beats of the next block waiting in the FIFO
     u_sequencer.push_block(K1008_I8);
@@ -972,6 +1007,7 @@ module tdec_tb;
       "resets":      test_resets();
       "reset_sweep": test_reset_sweep();
       "bist":        begin watchdog_ns = 2_000_000.0; test_bist(); end
+      "bist_fault":  begin watchdog_ns = 2_000_000.0; test_bist_fault(); end
       "random":      test_random();
       "stall":       test_stall();
       default:       report_error($sformatf("unknown test %s", name));

@@ -103,6 +103,7 @@ module tdec_tb_scoreboard
   bit          bist_cleared     = 0;
   logic        bist_done_before = 1'b0;
   int          bist_runs        = 0;
+  logic        bist_fail_wanted = 1'b0;
 
   function automatic bit busy();
     return in_flight || load_state != LOAD_NONE;
@@ -423,8 +424,8 @@ module tdec_tb_scoreboard
         end else if (!bist_requested && bist_done === 1'b1 && bist_done_before === 1'b0) begin
           report_error("bist_done rose without a BIST request");
         end
-        if (bist_done === 1'b1 && bist_fail !== 1'b0)
-          report_error("bist_fail is set");
+        if (bist_done === 1'b1 && bist_fail !== bist_fail_wanted)
+          report_error($sformatf("bist_fail is %b, the test expected %b", bist_fail, bist_fail_wanted));
       end
 
       take_beats();

@@ -1,0 +1,165 @@
+=============================================================================
+Run 15: Mutant survivors
+=============================================================================
+
+1. Run
+======
+
+The mutants check of run 04 left seven survivors at W = 11: mutants 13, 17,
+18 and 29 of the 30 drawn over all modules, and 92, 99 and 108 of the 20 in
+control logic. Each was answered here by a test or by an equivalence proof
+attempt. The RTL and the mutant draw are unchanged, and the draw of this run
+is the same as that of run 04.
+
+The commands were the following, each in its own build folder.
+
+.. code-block:: text
+
+   make bench NUM_CORES=2
+   signoff run signoff/tdec.toml --only mutants -j 2 --out build/so-mutants
+   bash tests/bist_fault/bist_fault.sh
+   bash tests/bist_fault/bist_fault.sh FINAL_NETLIST
+   bash formal/prove_mutant.sh 13
+   bash formal/prove_mutant.sh 108
+   bash formal/prove_mutant.sh bist_we
+
+The bench passed (``PASS  bench        15 of 15 items passed, 27 s``) with
+the decode figure of run 04 (``bench_decode_cycles=38028``). The final
+netlist (``final.v``) was that of the clean build, whose sign-off
+inputs list the same RTL files as this run.
+
+2. Faulty macro run
+===================
+
+Mutant 29 leaves W2 out of BIST, which a memory without faults cannot show.
+The run ``test=bist_fault`` forces read bit 0 of one macro at a time, stuck
+at 0 and at 1 in turn, and expects ``bist_fail`` at the end of each of the 13
+BIST runs. A last run with the fault released must pass. The force sits in
+``tb/tdec_tb_macro_fault.sv``, bound by module name into the kit's macro
+models, and finds its macro by the wrapper's name in its own path
+(``core.W2.memory`` in the RTL, ``\core.W2.memory`` in a flat netlist).
+
+The design check rejects a bind in the main bench, so the run is an extra
+bench of ``signoff/tdec.toml``.
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 1 s
+           fail bench/inside: 4 places where the bench reaches inside the design: tb/tdec_tb_macro_fault.sv:82 bind RM_IHPSG13_2P_1024x32_c2_bm_bist, ...
+
+An extra bench counts for the mutants and coverage checks, but not at a
+release. The gatesim check was not run here, and its help names no extra
+bench, so the netlist run is the own script ``tests/bist_fault/bist_fault.sh`` (``make bist-fault-final``,
+added to the own checks of ``make signoff``). On the final netlist every
+macro failed BIST under its fault, from a start of all ones and from a
+random start.
+
+.. code-block:: text
+
+   tb: 1026405.000 ns (bist_fault): BIST done after 10260 cycles (10260 after it could start), bist_fail 1
+   tb: 1026415.000 ns (bist_fault): BIST failed with read bit 0 of W2 stuck at 1
+   tb: 1436925.000 ns (bist_fault): BIST done after 10260 cycles (10260 after it could start), bist_fail 0
+   bist_fault: random start passed in 4 s
+   BIST FAULT PASS
+
+The script was seen to fail on the RTL with mutant 29 applied
+(``formal/mutants/29.patch`` on a copy, through ``BIST_FAULT_RTL``).
+
+.. code-block:: text
+
+   tb: error at 1026415.000 ns (bist_fault): BIST passed with read bit 0 of W2 stuck at 1
+   bist_fault: ones start failed, see build/bist_fault/rtl29/sim.ones.log
+
+3. Equivalence proofs
+=====================
+
+``formal/prove_mutant.sh NUMBER`` applies ``formal/mutants/NUMBER.patch`` to
+a copy of ``rtl/``, builds a miter of the RTL and the copy at the top named in
+the patch, and runs SymbiYosys with ``abc pdr`` from a start of zeros, every
+input free. The patch carries context lines, so it still applies where other
+edits move its lines. Only a proof counts. A counterexample, an undecided
+run or a time-out leaves the mutant open. The script was seen to find a
+counterexample at once for ``formal/mutants/bist_we.patch``, which inverts
+the BIST write enable of every macro.
+
+.. code-block:: text
+
+   SBY [proof] summary:   failed assertion miter._witness_.assert_auto_miter_cc_273_create_miter_equiv_768 at  step 7
+   MUTANT bist_we SEEN
+
+The harness of mutant 108 (``formal/tdec_formal_bist.sv``) holds the
+operation decode, the root clock gate and the BIST controller as the top
+connects them, so the proof runs with ``multiclock on``. Mutant 13 is
+compared at the output of the reverse QPP generator, the only reader of
+``handover_position``.
+
+4. Results
+==========
+
+The outcome of each survivor is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 54
+
+   * - No.
+     - Change
+     - Outcome
+   * - 13
+     - ``handover_position`` is never reset
+     - Open. The proof at ``tdec_decoder`` had no verdict after 2,400 s
+       (frame 18 of ``pdr``).
+   * - 17
+     - Bit 0 of ``sum - modulus`` stuck at 0 in the forward QPP update
+     - Open, no proof run. Equivalence rests on the parity of the positions,
+       which holds only for a configuration that the operation decode
+       accepts, so a proof needs that decode, the configuration copy, the
+       QPP setup, both generators, the read path and the write-back. The draw
+       does not name the lane, so the patch takes it as ``MUTANT_LANE``.
+   * - 18
+     - ``valid_delay[0]`` stuck at 1 in the window buffer
+     - Open, no proof run. The argument needs the macros' read register to
+       hold between reads, which a miter with the macros cut out cannot see.
+   * - 29
+     - ``core.W2.bist_enable`` stuck at 0
+     - Caught by ``tdec_tb.test=bist_fault``.
+   * - 92
+     - ``write_here`` stuck at 1 in the request of window macro 1
+     - Open, no proof run, for the reason of mutant 18.
+   * - 99
+     - ``core.O0.write_request`` is never reset
+     - Open, no proof run. The mutant completes a write in flight when
+       ``rst_n`` falls. Run 04 argues that the word is written again by the
+       next load or BIST run before any read, which a proof can only show
+       with the bank's contents. The patch changes every instance of the
+       wrapper.
+   * - 108
+     - ``last_address`` stuck at 1 in the logic of ``draining``
+     - Open. The proof at ``tdec_formal_bist`` had no verdict after 2,400 s,
+       nor after 900 s with the whole operation decode compared.
+
+The counts before and after are listed below.
+
+=============================================== ============== ==============
+Bench                                           All modules    Control logic
+=============================================== ============== ==============
+Run 04, W = 11                                  26 of 30       17 of 20
+This run, main and fault benches                27 of 30       17 of 20
+This run, main bench alone (binds at release)   26 of 30       17 of 20
+=============================================== ============== ==============
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 385 s
+           note: all: 86.7% by the design's own bench alone, which is what binds at a release
+
+5. Not checked
+==============
+
+Six survivors stay open, and the reasons of run 04 for them remain
+unproved. The kill of mutant 29 does not count at a release, and the
+faulty macro run reaches the final netlist through the own script alone.
+The extra bench repeats the main bench's file list, so a file added there
+must be added to it too. The force sticks bit 0 of port A's
+read data only. The proofs start from zeros, as the mutant draw's own
+proofs do, and not from an arbitrary state common to both copies.
