@@ -8,7 +8,7 @@ PYTHON       ?= python3
 CONFIG       := signoff/tdec.toml
 NUM_CORES    ?= 8
 
-.PHONY: all cases model-test unit bench mutants coverage reset-check idle-power scan-shift reset-final idle-final own-checks ci test signoff views clean
+.PHONY: all cases model-test unit bench mutants coverage reset-check idle-power census scan-shift reset-final idle-final own-checks ci test signoff views clean
 
 all: gds views
 
@@ -55,6 +55,10 @@ reset-check:
 # Idle against busy standard-cell power of NETLIST, with SPEF when it is given
 idle-power:
 	bash scripts/idle_power.sh $(NETLIST) $(SPEF)
+
+# Register groups by clock and enable, read before flop mapping
+census:
+	$(PYTHON) scripts/register_census.py
 
 # ----------------------------------------------------------------------------
 # Physical flow

@@ -691,10 +691,168 @@ the next block.
 7.2 Register clock gates
 ------------------------
 
-Below the root gate, and on the ungated clock, register groups with a common
-enable that are written rarely are gated through the same wrapper with
-``scan_en`` on the test input. These are the configuration registers, the
-loop buffer, the FIFO entries and the entries of the state register file.
+Below the root gate, and on the ungated clock, every register group of eight
+or more bits with a common enable has a clock gate of its own, through the
+same wrapper and with ``scan_en`` on the test input. The gate sits in the
+module that holds the register, and the group is a set of plain flops on the
+gated clock, without an enable multiplexer. A group with a reset keeps its
+gate open while the reset is asserted, so the reset value lands on a clock
+edge even where the reset has no falling edge. A group stays on its parent
+clock only where its enable is high in nearly every cycle of a decode. There
+the gate would save almost nothing, while it would add insertion delay and
+skew in the recursion loops and a clock-gating check on the enable.
+
+The groups are listed below. The bits are those of ``make census``, which
+reads the RTL through synthesis up to flop mapping and groups the flops by
+clock and enable, so flops that synthesis finds constant are not counted.
+The step share of the ungated groups is taken from the schedule of a
+6,144-bit block (Section 9). A half-iteration then lasts at least 3,148
+cycles, 3,072 of which carry a forward step and 3,072 a backward step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 26 32
+
+   * - Group
+     - Bits
+     - Enable
+     - Gate
+   * - Skid register ``word``
+     - 64
+     - Word accepted
+     - Gated
+   * - Configuration registers ``cfg``, ``cfg_valid``
+     - 54
+     - Valid CONFIG word
+     - Gated
+   * - Loop buffer slots
+     - 6 slots
+     - Valid BUNDLE word for the slot
+     - Gated per slot
+   * - LLR FIFO input register
+     - 49
+     - Beat accepted
+     - Gated (``llr_clk``)
+   * - LLR FIFO entries
+     - 8 x 49
+     - Write of the entry
+     - Gated per entry (``llr_clk``)
+   * - Configuration copy ``block_cfg``, ``block_bundles``
+     - 58
+     - LOAD accepted (``start``)
+     - Gated
+   * - State register file, entries 1 to 15
+     - 15 x 88
+     - Write of the entry
+     - Gated per entry, entry 0 is a constant without flops
+   * - Tail metrics, one entry per decoder
+     - 2 x 85
+     - Tail beat decoded
+     - Gated per entry
+   * - Tail beat
+     - 48
+     - Tail beat accepted
+     - Gated
+   * - Bank write address and words
+     - 42
+     - Data beat accepted
+     - Gated
+   * - Second-parity word, four quarters
+     - 4 x 16
+     - Data beat of the quarter
+     - Gated per quarter, the last quarter's gate also clocks the 10-bit
+       word address
+   * - Handover position and step, one per window buffer
+     - 2 x 52
+     - Last forward step of a window in that buffer
+     - Gated per buffer
+   * - Slot lengths of the window sequencer
+     - 22
+     - Slot change
+     - Gated
+   * - Read capture of E0 to O2
+     - 6 x 32
+     - Read of the macro
+     - Gated per macro
+   * - Read capture of P
+     - 64
+     - Read of the macro
+     - Gated
+   * - Read capture of W0 to W3
+     - 4 x 64
+     - Read of the macro
+     - Gated per macro
+   * - Read capture of B0 and B1
+     - 2 x 48
+     - Read of the macro
+     - Gated per macro
+   * - Hard-decision entries
+     - 3 x 64
+     - Read data of the entry arrives
+     - Gated per entry
+   * - Hard-decision block constants (entry count, last beat, tail mask)
+     - 47
+     - Output start
+     - Gated
+   * - ``hd_tdata``
+     - 32
+     - Beat or error beat loaded
+     - Gated
+   * - Hard-decision beat position
+     - 9
+     - Output start or beat loaded
+     - Gated
+   * - BIST sequencer, with its 10-bit address
+     - 20
+     - BIST start, running or draining
+     - Gated, the address keeps its step enable behind the gate
+   * - Forward ACS metrics
+     - 88
+     - Forward step
+     - Not gated, high in 3,072 of 3,148 cycles
+   * - Backward ACS metrics
+     - 88
+     - Backward step
+     - Not gated, high in 3,072 of 3,148 cycles
+   * - Backward start register of the state register file
+     - 88
+     - Start, tail or prefetch write
+     - Replaced by the 16 entries above
+   * - Window-buffer read word ``selected_word``
+     - 118
+     - Window-buffer read data arrives
+     - Not gated, one read per backward step
+   * - BMU input register ``branch_sysapr``, ``branch_parity_llr``
+     - 30
+     - Bank read data arrives
+     - Not gated, one read per forward step
+   * - Forward QPP position and step
+     - 52
+     - Load or forward step
+     - Not gated, one update per forward step
+   * - Reverse QPP position and step
+     - 52
+     - Load or write-back step
+     - Not gated, one update per backward step
+   * - Load beat counter
+     - 12
+     - Load idle or beat accepted
+     - Not gated, the counter is cleared in every idle cycle
+   * - 21 groups of fewer than 8 bits
+     - 57
+     - Various
+     - Not gated, a gate would outweigh its group
+
+In the synthesized netlist of this revision (``make synth``), 1,969 of the
+4,113 flops (47.9%) are clocked by one of 44 register gates, against 563 of
+4,031 flops (14.0%) behind 12 register gates before. A flop is counted when
+its clock pin is driven by the output of a gate other than the root gate. The
+census counts 4,393 flops, 1,989 of them behind register gates and 596 still
+behind an enable multiplexer, against 1,953 before. These counts hold the
+state register file as its present single 88-bit backward start register,
+which is not gated. Its 15 gated entries add up to 1,320 flops in the
+census, and the share is counted again in the same way on the design that
+contains them.
 
 
 8. Modes

@@ -201,6 +201,7 @@ module tdec
   tdec_bist bist (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .request       (bist_request),
     .go            (bist_go),
     .finish        (bist_finish),
@@ -218,6 +219,7 @@ module tdec
   tdec_core core (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .llr_abort_n (core_llr_rst_n),
     .cfg         (cfg),
     .cfg_valid   (cfg_valid),

@@ -8,6 +8,7 @@ module tdec_bist
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   request,
   input  logic                   go,
   output logic                   finish,
@@ -64,7 +65,19 @@ module tdec_bist
   // Sequencer
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The sequencer holds outside a test, so one gate covers it. The gate also
+  // opens during reset, so the reset values land even without a falling
+  // reset edge.
+  logic sequencer_clk;
+
+  tdec_clock_gate sequencer_gate (
+    .clk         (clk),
+    .enable      (go | running | draining | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sequencer_clk)
+  );
+
+  always_ff @(posedge sequencer_clk or negedge rst_n) begin
     if (!rst_n) begin
       running     <= 1'b0;
       draining    <= 1'b0;

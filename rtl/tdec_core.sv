@@ -6,6 +6,7 @@
 module tdec_core import tdec_pkg::*; (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
   input  logic          llr_abort_n,
   input  config_t       cfg,
   input  logic          cfg_valid,
@@ -32,15 +33,24 @@ module tdec_core import tdec_pkg::*; (
   // The configuration registers sit in the operation front end at the west
   // edge. A copy is taken at the load so that no core path starts there. The
   // copy is first read in the cycle after the load is accepted, and only
-  // cfg_valid is sampled in the load cycle itself.
+  // cfg_valid is sampled in the load cycle itself. The gate also opens during
+  // reset, so the reset value lands even without a falling reset edge.
   config_t       block_cfg;
   bundle_t [5:0] block_bundles;
+  logic          block_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  tdec_clock_gate block_gate (
+    .clk         (clk),
+    .enable      (start | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (block_clk)
+  );
+
+  always_ff @(posedge block_clk or negedge rst_n) begin
     if (!rst_n) begin
       block_cfg     <= '0;
       block_bundles <= '0;
-    end else if (start) begin
+    end else begin
       block_cfg     <= cfg;
       block_bundles <= bundles;
     end
@@ -69,6 +79,7 @@ module tdec_core import tdec_pkg::*; (
   tdec_llr_load llr_load (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .llr_abort_n  (llr_abort_n),
     .cfg          (block_cfg),
     .cfg_valid    (cfg_valid),
@@ -116,6 +127,7 @@ module tdec_core import tdec_pkg::*; (
   tdec_decoder decode (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .cfg            (block_cfg),
     .bundles        (block_bundles),
     .start          (load_done),
@@ -151,6 +163,7 @@ module tdec_core import tdec_pkg::*; (
   tdec_hd_output hd_output (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .block_size (block_cfg.block_size),
     .start      (decode_done),
     .send_error (load_error),
@@ -195,6 +208,7 @@ module tdec_core import tdec_pkg::*; (
   tdec_sram_2p_1024x32 E0 (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .rd_req        (bank_rd_req[0]),
     .rd_addr       (bank_rd_addr[0]),
     .rd_data       (bank_rd_data[0]),
@@ -214,6 +228,7 @@ module tdec_core import tdec_pkg::*; (
   tdec_sram_2p_1024x32 E1 (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .rd_req        (bank_rd_req[1]),
     .rd_addr       (bank_rd_addr[1]),
     .rd_data       (bank_rd_data[1]),
@@ -233,6 +248,7 @@ module tdec_core import tdec_pkg::*; (
   tdec_sram_2p_1024x32 E2 (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .rd_req        (bank_rd_req[2]),
     .rd_addr       (bank_rd_addr[2]),
     .rd_data       (bank_rd_data[2]),
@@ -252,6 +268,7 @@ module tdec_core import tdec_pkg::*; (
   tdec_sram_2p_1024x32 O0 (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .rd_req        (bank_rd_req[3]),
     .rd_addr       (bank_rd_addr[3]),
     .rd_data       (bank_rd_data[3]),
@@ -271,6 +288,7 @@ module tdec_core import tdec_pkg::*; (
   tdec_sram_2p_1024x32 O1 (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .rd_req        (bank_rd_req[4]),
     .rd_addr       (bank_rd_addr[4]),
     .rd_data       (bank_rd_data[4]),
@@ -290,6 +308,7 @@ module tdec_core import tdec_pkg::*; (
   tdec_sram_2p_1024x32 O2 (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .rd_req        (bank_rd_req[5]),
     .rd_addr       (bank_rd_addr[5]),
     .rd_data       (bank_rd_data[5]),
@@ -313,6 +332,7 @@ module tdec_core import tdec_pkg::*; (
   tdec_sram_1p_1024x64 P (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .req           (p2_req),
     .we            (load_p2_we),
     .addr          (p2_addr),
@@ -335,6 +355,7 @@ module tdec_core import tdec_pkg::*; (
   tdec_sram_1p_64x64 W0 (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .req           (window_req[0]),
     .we            (window_we[0]),
     .addr          (window_addr[0]),
@@ -353,6 +374,7 @@ module tdec_core import tdec_pkg::*; (
   tdec_sram_1p_64x64 W1 (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .req           (window_req[1]),
     .we            (window_we[1]),
     .addr          (window_addr[1]),
@@ -371,6 +393,7 @@ module tdec_core import tdec_pkg::*; (
   tdec_sram_1p_64x64 W2 (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .req           (window_req[2]),
     .we            (window_we[2]),
     .addr          (window_addr[2]),
@@ -389,6 +412,7 @@ module tdec_core import tdec_pkg::*; (
   tdec_sram_1p_64x64 W3 (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .req           (window_req[3]),
     .we            (window_we[3]),
     .addr          (window_addr[3]),
@@ -411,6 +435,7 @@ module tdec_core import tdec_pkg::*; (
   tdec_sram_1p_256x48 B0 (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .req           (boundary_req[0]),
     .we            (decode_boundary_we[0]),
     .addr          (boundary_addr[0]),
@@ -429,6 +454,7 @@ module tdec_core import tdec_pkg::*; (
   tdec_sram_1p_256x48 B1 (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .req           (boundary_req[1]),
     .we            (decode_boundary_we[1]),
     .addr          (boundary_addr[1]),

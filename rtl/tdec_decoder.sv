@@ -6,6 +6,7 @@
 module tdec_decoder import tdec_pkg::*; (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  config_t            cfg,
   input  bundle_t [5:0]      bundles,
   input  logic               start,
@@ -84,6 +85,7 @@ module tdec_decoder import tdec_pkg::*; (
   tdec_window_sequencer sequencer (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .cfg              (cfg),
     .bundles          (bundles),
     .start            (start),
@@ -157,22 +159,36 @@ module tdec_decoder import tdec_pkg::*; (
     .step          (forward_pitch)
   );
 
-  // Last pair of each window, kept per buffer until its write-back starts
+  // Last pair of each window, kept per buffer until its write-back starts.
+  // The gates also open during reset, so the reset values land even without
+  // a falling reset edge.
   logic [1:0][1:0][POSITION_WIDTH-1:0] handover_position;
   logic [1:0][1:0][POSITION_WIDTH-1:0] handover_pitch;
+  logic [1:0]                          handover_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      handover_position <= '0;
-      handover_pitch    <= '0;
-    end else if (forward_valid && forward_last) begin
-      for (int parity = 0; parity < 2; parity++) begin
-        if (forward_parity == 1'(parity)) begin
-          handover_position[parity] <= forward_position;
-          handover_pitch[parity]    <= forward_pitch;
-        end
+  for (genvar parity = 0; parity < 2; parity++) begin : g_handover
+    tdec_clock_gate handover_gate (
+      .clk         (clk),
+      .enable      ((forward_valid && forward_last && (forward_parity == 1'(parity))) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (handover_clk[parity])
+    );
+
+    logic [1:0][POSITION_WIDTH-1:0] position;
+    logic [1:0][POSITION_WIDTH-1:0] pitch;
+
+    always_ff @(posedge handover_clk[parity] or negedge rst_n) begin
+      if (!rst_n) begin
+        position <= '0;
+        pitch    <= '0;
+      end else begin
+        position <= forward_position;
+        pitch    <= forward_pitch;
       end
     end
+
+    assign handover_position[parity] = position;
+    assign handover_pitch[parity]    = pitch;
   end
 
   tdec_qpp #(

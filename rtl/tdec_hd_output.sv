@@ -6,6 +6,7 @@
 module tdec_hd_output import tdec_pkg::*; (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic [12:0]         block_size,
   input  logic                start,
   input  logic                send_error,
@@ -23,13 +24,42 @@ module tdec_hd_output import tdec_pkg::*; (
   // Three entries of two beats cover the read latency at one beat per cycle
   localparam int DEPTH = 3;
 
-  logic [7:0]  beat_count;
-  logic [6:0]  entry_count;
-  logic [4:0]  tail_bits;
+  // --------------------------------------------------------------------------
+  // Block constants
+  // --------------------------------------------------------------------------
 
-  assign beat_count  = 8'((block_size + 13'd31) >> 5);
-  assign entry_count = 7'((beat_count + 8'd1) >> 1);
-  assign tail_bits   = block_size[4:0];
+  // The counts and the tail mask are registered at start, because the
+  // configuration copy is far away and the size stays fixed for the block.
+  // The gates in this unit also open during reset, so the reset values land
+  // even without a falling reset edge.
+  logic [7:0]  beat_count;
+  logic [4:0]  tail_bits;
+  logic [6:0]  entry_count;
+  logic [7:0]  last_index;
+  logic [31:0] tail_mask;
+  logic        constant_clk;
+
+  assign beat_count = 8'((block_size + 13'd31) >> 5);
+  assign tail_bits  = block_size[4:0];
+
+  tdec_clock_gate constant_gate (
+    .clk         (clk),
+    .enable      (start | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (constant_clk)
+  );
+
+  always_ff @(posedge constant_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_count <= '0;
+      last_index  <= '0;
+      tail_mask   <= '0;
+    end else begin
+      entry_count <= 7'((beat_count + 8'd1) >> 1);
+      last_index  <= beat_count - 8'd1;
+      tail_mask   <= (tail_bits != 5'd0) ? ~(32'hffffffff << tail_bits) : 32'hffffffff;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Reads
@@ -88,18 +118,35 @@ module tdec_hd_output import tdec_pkg::*; (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry      <= '0;
       write_slot <= '0;
     end else if (start) begin
       write_slot <= '0;
     end else if (in_flight[2]) begin
-      for (int slot = 0; slot < DEPTH; slot++) begin
-        if (write_slot == 2'(slot)) begin
-          entry[slot] <= {interleave(mem_rdata[0][31:16], mem_rdata[1][31:16]), interleave(mem_rdata[0][15:0], mem_rdata[1][15:0])};
-        end
-      end
-      write_slot        <= (write_slot == 2'(DEPTH - 1)) ? 2'd0 : write_slot + 2'd1;
+      write_slot <= (write_slot == 2'(DEPTH - 1)) ? 2'd0 : write_slot + 2'd1;
     end
+  end
+
+  logic [DEPTH-1:0] entry_clk;
+
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
+    tdec_clock_gate entry_gate (
+      .clk         (clk),
+      .enable      ((in_flight[2] && !start && (write_slot == 2'(slot))) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[slot])
+    );
+
+    logic [63:0] word;
+
+    always_ff @(posedge entry_clk[slot] or negedge rst_n) begin
+      if (!rst_n) begin
+        word <= '0;
+      end else begin
+        word <= {interleave(mem_rdata[0][31:16], mem_rdata[1][31:16]), interleave(mem_rdata[0][15:0], mem_rdata[1][15:0])};
+      end
+    end
+
+    assign entry[slot] = word;
   end
 
   // --------------------------------------------------------------------------
@@ -113,8 +160,8 @@ module tdec_hd_output import tdec_pkg::*; (
   logic        load_beat;
   logic        load_error;
 
-  assign last_beat     = (beat == beat_count - 8'd1);
-  assign beat_mask     = (last_beat && (tail_bits != 5'd0)) ? ~(32'hffffffff << tail_bits) : 32'hffffffff;
+  assign last_beat     = (beat == last_index);
+  assign beat_mask     = last_beat ? tail_mask : 32'hffffffff;
   assign take          = !hd_tvalid || hd_tready;
   assign load_beat     = active && take && (stored != 2'd0);
   assign load_error    = !active && take && error_pending;
@@ -124,12 +171,9 @@ module tdec_hd_output import tdec_pkg::*; (
     if (!rst_n) begin
       active        <= 1'b0;
       error_pending <= 1'b0;
-      beat          <= '0;
       read_slot     <= '0;
-      read_half     <= 1'b0;
       stored        <= '0;
       hd_tvalid     <= 1'b0;
-      hd_tdata      <= '0;
       hd_tlast      <= 1'b0;
       hd_tuser      <= 1'b0;
       done          <= 1'b0;
@@ -145,14 +189,9 @@ module tdec_hd_output import tdec_pkg::*; (
 
       if (start) begin
         active    <= 1'b1;
-        beat      <= '0;
         read_slot <= '0;
-        read_half <= 1'b0;
       end else if (load_beat) begin
-        beat      <= beat + 8'd1;
-        read_half <= !read_half;
         if (release_entry) begin
-          read_half <= 1'b0;
           read_slot <= (read_slot == 2'(DEPTH - 1)) ? 2'd0 : read_slot + 2'd1;
         end
         if (last_beat) begin
@@ -162,12 +201,10 @@ module tdec_hd_output import tdec_pkg::*; (
 
       if (load_beat) begin
         hd_tvalid <= 1'b1;
-        hd_tdata  <= entry[read_slot][32 * read_half +: 32] & beat_mask;
         hd_tlast  <= last_beat;
         hd_tuser  <= 1'b0;
       end else if (load_error) begin
         hd_tvalid <= 1'b1;
-        hd_tdata  <= '0;
         hd_tlast  <= 1'b1;
         hd_tuser  <= 1'b1;
       end else if (hd_tready) begin
@@ -175,6 +212,49 @@ module tdec_hd_output import tdec_pkg::*; (
         hd_tlast  <= 1'b0;
         hd_tuser  <= 1'b0;
       end
+    end
+  end
+
+  // Beat position
+  logic beat_clk;
+
+  tdec_clock_gate beat_gate (
+    .clk         (clk),
+    .enable      (start | load_beat | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat      <= '0;
+      read_half <= 1'b0;
+    end else if (start) begin
+      beat      <= '0;
+      read_half <= 1'b0;
+    end else begin
+      beat      <= beat + 8'd1;
+      read_half <= !read_half && !release_entry;
+    end
+  end
+
+  // Output data
+  logic data_clk;
+
+  tdec_clock_gate data_gate (
+    .clk         (clk),
+    .enable      (load_beat | load_error | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hd_tdata <= '0;
+    end else if (load_beat) begin
+      hd_tdata <= entry[read_slot][32 * read_half +: 32] & beat_mask;
+    end else begin
+      hd_tdata <= '0;
     end
   end
 

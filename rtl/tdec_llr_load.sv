@@ -6,6 +6,7 @@
 module tdec_llr_load import tdec_pkg::*; (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                llr_abort_n,
   input  config_t             cfg,
   input  logic                cfg_valid,
@@ -49,8 +50,32 @@ module tdec_llr_load import tdec_pkg::*; (
   assign last       = fifo_data[48];
   assign data       = fifo_data[47:0];
   assign data_beats = cfg.block_size[12:1];
-  assign data_beat  = (beat < data_beats);
-  assign final_beat = (beat == data_beats + 12'd1);
+
+  // Two registers place the beat against the block size, because the
+  // configuration copy is far away and a compare would otherwise sit in front
+  // of the write enables and the framing. data_beat holds beat < data_beats
+  // and is updated one beat ahead. LOAD is entered only from IDLE with beat 0
+  // and a legal size, and it ends at the second tail beat, so the final beat
+  // is the tail beat after the first one.
+  logic tail_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_beat <= 1'b0;
+      tail_seen <= 1'b0;
+    end else if (start && (state == IDLE)) begin
+      data_beat <= 1'b1;
+      tail_seen <= 1'b0;
+    end else if (accept && (state == LOAD)) begin
+      if (data_beat) begin
+        data_beat <= (beat + 12'd1 != data_beats);
+      end else begin
+        tail_seen <= 1'b1;
+      end
+    end
+  end
+
+  assign final_beat = !data_beat && tail_seen;
 
   // --------------------------------------------------------------------------
   // Framing
@@ -127,25 +152,44 @@ module tdec_llr_load import tdec_pkg::*; (
   // Bank writes
   // --------------------------------------------------------------------------
 
+  logic        data_write;
   logic [5:0]  bank_request;
   logic [9:0]  bank_address;
   logic [15:0] even_word;
   logic [15:0] odd_word;
+  logic        bank_clk;
+
+  assign data_write = accept && (state == LOAD) && data_beat;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_request <= '0;
+    end else begin
+      bank_request <= '0;
+      if (data_write) begin
+        bank_request <= 6'b001001 << beat[11:10];
+      end
+    end
+  end
+
+  // The gates in this unit also open during reset, so the reset values land
+  // even without a falling reset edge.
+  tdec_clock_gate bank_gate (
+    .clk         (clk),
+    .enable      (data_write | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk)
+  );
+
+  always_ff @(posedge bank_clk or negedge rst_n) begin
+    if (!rst_n) begin
       bank_address <= '0;
       even_word    <= '0;
       odd_word     <= '0;
     end else begin
-      bank_request <= '0;
-      if (accept && (state == LOAD) && data_beat) begin
-        bank_request <= 6'b001001 << beat[11:10];
-        bank_address <= beat[9:0];
-        even_word    <= {data[15:8], data[7:0]};
-        odd_word     <= {data[39:32], data[31:24]};
-      end
+      bank_address <= beat[9:0];
+      even_word    <= {data[15:8], data[7:0]};
+      odd_word     <= {data[39:32], data[31:24]};
     end
   end
 
@@ -167,22 +211,41 @@ module tdec_llr_load import tdec_pkg::*; (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      parity_word    <= '0;
       parity_request <= 1'b0;
+    end else begin
+      parity_request <= data_write && (beat[1:0] == 2'd3);
+    end
+  end
+
+  // One gate per quarter of the word, the last also takes the address
+  logic [3:0] parity_clk;
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_parity
+    tdec_clock_gate parity_gate (
+      .clk         (clk),
+      .enable      ((data_write && (beat[1:0] == 2'(slot))) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (parity_clk[slot])
+    );
+
+    logic [15:0] quarter;
+
+    always_ff @(posedge parity_clk[slot] or negedge rst_n) begin
+      if (!rst_n) begin
+        quarter <= '0;
+      end else begin
+        quarter <= {data[47:40], data[23:16]};
+      end
+    end
+
+    assign parity_word[16 * slot +: 16] = quarter;
+  end
+
+  always_ff @(posedge parity_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
       parity_address <= '0;
     end else begin
-      parity_request <= 1'b0;
-      if (accept && (state == LOAD) && data_beat) begin
-        for (int slot = 0; slot < 4; slot++) begin
-          if (beat[1:0] == 2'(slot)) begin
-            parity_word[16 * slot +: 16] <= {data[47:40], data[23:16]};
-          end
-        end
-        if (beat[1:0] == 2'd3) begin
-          parity_request <= 1'b1;
-          parity_address <= beat[11:2];
-        end
-      end
+      parity_address <= beat[11:2];
     end
   end
 
@@ -198,21 +261,35 @@ module tdec_llr_load import tdec_pkg::*; (
   // Tail metrics, one decoder per cycle
   // --------------------------------------------------------------------------
 
+  logic          tail_write;
   logic [47:0]   tail_beat;
   logic [1:0]    tail_pending;
   metric_t [7:0] tail_result;
+  logic          tail_beat_clk;
+
+  assign tail_write = accept && (state == LOAD) && !data_beat;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tail_beat    <= '0;
       tail_pending <= '0;
     end else begin
-      tail_pending <= '0;
-      if (accept && (state == LOAD) && !data_beat) begin
-        tail_beat       <= data;
-        tail_pending[0] <= !final_beat;
-        tail_pending[1] <= final_beat;
-      end
+      tail_pending[0] <= tail_write && !final_beat;
+      tail_pending[1] <= tail_write && final_beat;
+    end
+  end
+
+  tdec_clock_gate tail_beat_gate (
+    .clk         (clk),
+    .enable      (tail_write | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (tail_beat_clk)
+  );
+
+  always_ff @(posedge tail_beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_beat <= '0;
+    end else begin
+      tail_beat <= data;
     end
   end
 
@@ -221,16 +298,27 @@ module tdec_llr_load import tdec_pkg::*; (
     .metrics   (tail_result)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tail_metrics <= '0;
-    end else begin
-      for (int d = 0; d < 2; d++) begin
-        if (tail_pending[d]) begin
-          tail_metrics[d] <= tail_result;
-        end
+  logic [1:0] tail_metrics_clk;
+
+  for (genvar d = 0; d < 2; d++) begin : g_tail_metrics
+    tdec_clock_gate tail_metrics_gate (
+      .clk         (clk),
+      .enable      (tail_pending[d] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (tail_metrics_clk[d])
+    );
+
+    metric_t [7:0] entry;
+
+    always_ff @(posedge tail_metrics_clk[d] or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= '0;
+      end else begin
+        entry <= tail_result;
       end
     end
+
+    assign tail_metrics[d] = entry;
   end
 
 endmodule

@@ -28,9 +28,12 @@ module tdec_qpp_setup import tdec_pkg::*; (
   // --------------------------------------------------------------------------
 
   // The configuration is stable for the whole block, so these settle within
-  // five cycles of a LOAD, long before the first half-iteration. Each stage
-  // holds one modular add, because the configuration copy may sit far away.
+  // six cycles of a LOAD, long before the first half-iteration. The
+  // configuration copy sits far away, so its wire gets a cycle of its own in
+  // a local copy, and each stage after it holds one modular add.
   logic [N-1:0] modulus;
+  logic [N-1:0] f1;
+  logic [N-1:0] f2;
   logic [N-1:0] two_f1;
   logic [N-1:0] two_f2;
   logic [N-1:0] four_f2;
@@ -39,10 +42,11 @@ module tdec_qpp_setup import tdec_pkg::*; (
   logic [N-1:0] even_step;
   logic [N-1:0] odd_step;
 
-  assign modulus = cfg.block_size;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      modulus    <= '0;
+      f1         <= '0;
+      f2         <= '0;
       two_f1     <= '0;
       two_f2     <= '0;
       four_f2    <= '0;
@@ -51,11 +55,14 @@ module tdec_qpp_setup import tdec_pkg::*; (
       even_step  <= '0;
       odd_step   <= '0;
     end else begin
-      two_f1     <= modular_add(cfg.f1, cfg.f1, modulus);
-      two_f2     <= modular_add(cfg.f2, cfg.f2, modulus);
+      modulus    <= cfg.block_size;
+      f1         <= cfg.f1;
+      f2         <= cfg.f2;
+      two_f1     <= modular_add(f1, f1, modulus);
+      two_f2     <= modular_add(f2, f2, modulus);
       four_f2    <= modular_add(two_f2, two_f2, modulus);
       eight_f2   <= modular_add(four_f2, four_f2, modulus);
-      f1_plus_f2 <= modular_add(cfg.f1, cfg.f2, modulus);
+      f1_plus_f2 <= modular_add(f1, f2, modulus);
       even_step  <= modular_add(two_f1, four_f2, modulus);
       odd_step   <= modular_add(even_step, four_f2, modulus);
     end

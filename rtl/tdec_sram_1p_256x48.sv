@@ -6,6 +6,7 @@
 module tdec_sram_1p_256x48 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        req,
   input  logic        we,
@@ -128,10 +129,21 @@ module tdec_sram_1p_256x48 (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate also opens during reset, so the reset value lands even without
+  // a falling reset edge.
+  logic capture_clk;
+
+  tdec_clock_gate capture_gate (
+    .clk         (clk),
+    .enable      (capture_pending | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       rdata <= '0;
-    end else if (capture_pending) begin
+    end else begin
       rdata <= macro_read_data;
     end
   end

@@ -6,6 +6,7 @@
 module tdec_sram_2p_1024x32 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        rd_req,
   input  logic [9:0]  rd_addr,
@@ -144,10 +145,21 @@ module tdec_sram_2p_1024x32 (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate also opens during reset, so the reset value lands even without
+  // a falling reset edge.
+  logic capture_clk;
+
+  tdec_clock_gate capture_gate (
+    .clk         (clk),
+    .enable      (capture_pending | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_data <= '0;
-    end else if (capture_pending) begin
+    end else begin
       rd_data <= macro_read_data;
     end
   end

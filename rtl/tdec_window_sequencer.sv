@@ -6,6 +6,7 @@
 module tdec_window_sequencer import tdec_pkg::*; (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
   input  config_t       cfg,
   input  bundle_t [5:0] bundles,
   input  logic          start,
@@ -118,13 +119,24 @@ module tdec_window_sequencer import tdec_pkg::*; (
   logic       slot_end;
   logic       half_end;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate also opens during reset, so the reset values land even without
+  // a falling reset edge.
+  logic slot_clk;
+
+  tdec_clock_gate slot_gate (
+    .clk         (clk),
+    .enable      (slot_change | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       forward_length  <= '0;
       backward_length <= '0;
       slot_last_cycle <= '0;
       last_slot       <= 1'b0;
-    end else if (slot_change) begin
+    end else begin
       forward_length  <= upcoming_forward;
       backward_length <= upcoming_backward;
       slot_last_cycle <= upcoming_longest + 7'(upcoming_bubble) - 7'd1;

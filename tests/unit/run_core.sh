@@ -14,7 +14,7 @@ SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SOURCES="$RTL/tdec_pkg.sv $RTL/tdec_core.sv $RTL/tdec_llr_load.sv $RTL/tdec_tail_metrics.sv $RTL/tdec_hd_output.sv
   $RTL/tdec_decoder.sv $RTL/tdec_window_sequencer.sv $RTL/tdec_qpp.sv $RTL/tdec_qpp_setup.sv $RTL/tdec_read_path.sv
   $RTL/tdec_window_buffer.sv $RTL/tdec_state_rf.sv $RTL/tdec_boundary_control.sv $RTL/tdec_write_back.sv
-  $RTL/tdec_bmu.sv $RTL/tdec_acs.sv $RTL/tdec_extrinsic.sv
+  $RTL/tdec_bmu.sv $RTL/tdec_acs.sv $RTL/tdec_extrinsic.sv $RTL/tdec_clock_gate.sv $ROOT/tests/power/sg13g2_slgcp_1.sv
   $RTL/tdec_sram_2p_1024x32.sv $RTL/tdec_sram_1p_1024x64.sv $RTL/tdec_sram_1p_64x64.sv $RTL/tdec_sram_1p_256x48.sv
   $SRAM/RM_IHPSG13_2P_1024x32_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
   $SRAM/RM_IHPSG13_1P_64x64_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_256x48_c2_bm_bist.v

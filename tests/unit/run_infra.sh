@@ -32,8 +32,8 @@ CLOCK_GATE=$ROOT/tests/power/sg13g2_slgcp_1.sv
 
 # Testbench and its sources
 declare -A SOURCES=(
-  [tdec_sram_wrappers_tb]="$RTL/tdec_sram_1p_1024x64.sv $RTL/tdec_sram_1p_256x48.sv $RTL/tdec_sram_1p_64x64.sv $RTL/tdec_sram_2p_1024x32.sv $MODELS"
-  [tdec_bist_tb]="$RTL/tdec_bist.sv $RTL/tdec_sram_1p_1024x64.sv $RTL/tdec_sram_1p_256x48.sv $RTL/tdec_sram_1p_64x64.sv $RTL/tdec_sram_2p_1024x32.sv $MODELS"
+  [tdec_sram_wrappers_tb]="$RTL/tdec_sram_1p_1024x64.sv $RTL/tdec_sram_1p_256x48.sv $RTL/tdec_sram_1p_64x64.sv $RTL/tdec_sram_2p_1024x32.sv $RTL/tdec_clock_gate.sv $CLOCK_GATE $MODELS"
+  [tdec_bist_tb]="$RTL/tdec_bist.sv $RTL/tdec_sram_1p_1024x64.sv $RTL/tdec_sram_1p_256x48.sv $RTL/tdec_sram_1p_64x64.sv $RTL/tdec_sram_2p_1024x32.sv $RTL/tdec_clock_gate.sv $CLOCK_GATE $MODELS"
   [tdec_op_decode_tb]="$RTL/tdec_op_decode.sv $RTL/tdec_loop_buffer.sv $RTL/tdec_clock_gate.sv $CLOCK_GATE"
   [tdec_llr_fifo_tb]="$RTL/tdec_reset_sync.sv $RTL/tdec_sync.sv $RTL/tdec_clock_gate.sv $CLOCK_GATE $RTL/tdec_llr_fifo.sv"
 )

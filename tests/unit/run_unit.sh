@@ -15,6 +15,9 @@ mkdir -p "$OUT"
 
 python3 "$UNIT/gen_unit_vectors.py" --out "$OUT" || { echo "FAIL vector generation"; exit 1; }
 
+# Zero-delay clock-gate model, shared with the power bench
+CLOCK_GATE=$ROOT/tests/power/sg13g2_slgcp_1.sv
+
 # Testbench and its sources
 declare -A SOURCES=(
   [tb_bmu]="$RTL/tdec_bmu.sv"
@@ -22,8 +25,8 @@ declare -A SOURCES=(
   [tb_extrinsic]="$RTL/tdec_bmu.sv $RTL/tdec_extrinsic.sv"
   [tb_tail_metrics]="$RTL/tdec_tail_metrics.sv"
   [tb_model_vectors]="$RTL/tdec_bmu.sv $RTL/tdec_acs.sv $RTL/tdec_extrinsic.sv $RTL/tdec_tail_metrics.sv"
-  [tb_llr_load]="$RTL/tdec_tail_metrics.sv $RTL/tdec_llr_load.sv"
-  [tb_hd_output]="$RTL/tdec_hd_output.sv"
+  [tb_llr_load]="$RTL/tdec_tail_metrics.sv $RTL/tdec_clock_gate.sv $CLOCK_GATE $RTL/tdec_llr_load.sv"
+  [tb_hd_output]="$RTL/tdec_clock_gate.sv $CLOCK_GATE $RTL/tdec_hd_output.sv"
 )
 BENCHES="tb_bmu tb_acs tb_extrinsic tb_tail_metrics tb_model_vectors tb_llr_load tb_hd_output"
 

@@ -26,6 +26,7 @@ module tb_hd_output;
   tdec_hd_output dut (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (1'b0),
     .block_size (block_size),
     .start      (start),
     .send_error (send_error),

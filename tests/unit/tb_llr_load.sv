@@ -35,6 +35,7 @@ module tb_llr_load;
   tdec_llr_load dut (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .llr_abort_n  (llr_abort_n),
     .cfg          (cfg),
     .cfg_valid    (cfg_valid),
@@ -79,11 +80,19 @@ module tb_llr_load;
     if (errors < 20) $display("ERROR %0t: %s", $time, message);
   endtask
 
-  always @(posedge clk) begin
-    if (fifo_valid && fifo_ready) begin
+  // The head is popped on the falling edge after the transfer, so flops on a
+  // gated clock sample the same head as those on clk.
+  logic taken = 1'b0;
+
+  always @(negedge clk) begin
+    if (taken) begin
       void'(queue.pop_front());
       consumed++;
     end
+  end
+
+  always @(posedge clk) begin
+    taken <= fifo_valid && fifo_ready;
     if (!llr_abort_n) queue.delete();
     offer <= ($urandom % 100 >= gap_percent);
     done_count  += int'(done);

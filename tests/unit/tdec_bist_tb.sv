@@ -11,6 +11,7 @@ module tdec_bist_tb;
 
   logic clk;
   logic rst_n;
+  logic scan_en = 1'b0;
 
   initial clk = 1'b0;
   always #5 clk = ~clk;
@@ -36,6 +37,7 @@ module tdec_bist_tb;
     tdec_sram_2p_1024x32 bank (
       .clk           (clk),
       .rst_n         (rst_n),
+      .scan_en       (1'b0),
       .rd_req        (1'b0),
       .rd_addr       (10'd0),
       .rd_data       (rd_data),
@@ -58,6 +60,7 @@ module tdec_bist_tb;
   tdec_sram_1p_1024x64 parity (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (1'b0),
     .req        (1'b0),
     .we         (1'b0),
     .addr       (10'd0),
@@ -79,6 +82,7 @@ module tdec_bist_tb;
     tdec_sram_1p_64x64 window (
       .clk           (clk),
       .rst_n         (rst_n),
+      .scan_en       (1'b0),
       .req           (1'b0),
       .we            (1'b0),
       .addr          (6'd0),
@@ -101,6 +105,7 @@ module tdec_bist_tb;
     tdec_sram_1p_256x48 boundary (
       .clk           (clk),
       .rst_n         (rst_n),
+      .scan_en       (1'b0),
       .req           (1'b0),
       .we            (1'b0),
       .addr          (8'd0),

@@ -40,6 +40,7 @@ module tdec_core_tb;
   tdec_core dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .llr_abort_n   (1'b1),
     .cfg           (cfg),
     .cfg_valid     (cfg_valid),

@@ -28,6 +28,7 @@ module tdec_sram_1p_bench #(
   logic [DATA_WIDTH-1:0]    wdata;
   logic [DATA_WIDTH-1:0]    wmask;
   logic [DATA_WIDTH-1:0]    rdata;
+  logic                     scan_en = 1'b0;
   logic                     bist_en;
   logic                     bist_req;
   logic                     bist_we;
@@ -243,6 +244,7 @@ module tdec_sram_2p_bench (
   logic [9:0]  wr_addr;
   logic [31:0] wr_data;
   logic [31:0] wr_mask;
+  logic        scan_en = 1'b0;
   logic        bist_en;
   logic        bist_req;
   logic        bist_we;
