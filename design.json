@@ -83,6 +83,7 @@
       "+test=reset_sweep",
       "+test=bist",
       "+test=stall",
+      "+test=rf",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -22,7 +22,8 @@ from model.tdec_model import (
     BlockConfig, MetricBoundError, TurboDecoder, Widths, ERROR_BEAT, STANDARD_EXT_MASK, WINDOW_LENGTH,
     backward_step, backward_step_wrapped, bmu_gammas, config_from_case, forward_step,
     forward_step_wrapped, frame_block, output_beats, pack_output_beat, saturate, tail_metrics, wrap,
-    extrinsic_step, extrinsic_step_wrapped,
+    extrinsic_step, extrinsic_step_wrapped, STANDARD_ALLOCATION, BlockState, SlotEntries, StateRegisterFile,
+    allocation_exact, bundle_word, decode_bundle,
 )
 
 # ----------------------------------------------------------------------------
@@ -101,7 +102,32 @@ def radix2_tail(tail_llrs, widths):
     return metrics
 
 
-def radix2_decode(config, systematic, parity1, parity2, tail1, tail2, widths=Widths()):
+# Register-file accesses as keys (half, period, rank) of one sorted timeline,
+# against the model's nested loops. A variant moves one kind of access to show
+# which cases tell the orders apart.
+ORDER_VARIANTS = ("specified", "forward start after P(0)", "E before R", "E(nw-1) after the next forward start",
+                  "T_0 kept on a shared entry")
+
+
+def access_timeline(half_count, window_count, variant="specified"):
+    """(half, kind, index) of every access in order."""
+    shared_tail = variant == "T_0 kept on a shared entry"
+    events = [((-1, 0, int(shared_tail)), -1, "tail", 0), ((-1, 0, int(not shared_tail)), -1, "tail", 1)]
+    for half in range(half_count):
+        forward_key = (half, 0, 4) if variant == "forward start after P(0)" else (half, -1, 0)
+        events.append((forward_key, half, "forward", None))
+        for window in range(window_count):
+            events.append(((half, window + 1, 1), half, "start", window))
+            end_key = (half, window + 2, 0 if variant == "E before R" else 2)
+            if window == window_count - 1 and variant == "E(nw-1) after the next forward start":
+                end_key = (half + 1, -1, 1)
+            events.append((end_key, half, "end", window))
+            if window < window_count - 1:
+                events.append(((half, window, 3), half, "prefetch", window))
+    return [(half, kind, index) for _, half, kind, index in sorted(events, key=lambda event: event[0])]
+
+
+def radix2_decode(config, systematic, parity1, parity2, tail1, tail2, widths=Widths(), rf=None, variant="specified"):
     block_size = config.block_size
     window_positions = 2 * WINDOW_LENGTH
     window_count = -(-block_size // window_positions)
@@ -113,41 +139,64 @@ def radix2_decode(config, systematic, parity1, parity2, tail1, tail2, widths=Wid
     extrinsic = np.zeros(block_size, dtype=np.int64)
     hard = np.zeros(block_size, dtype=np.int64)
     boundary = [[None] * window_count, [None] * window_count]
+    ends = {}
     sysapr_limit = 1 << (widths.sysapr - 1)
     parity_limit = 1 << (widths.parity - 1)
+    fields = config.allocation
 
-    for half in range(2 * config.iterations):
+    # A register file given in the model's state numbering is turned into this one's
+    reversed_states = [((state & 1) << 2) | (state & 2) | (state >> 2) for state in range(8)]
+    if rf is None:
+        entries = [np.zeros(8, dtype=np.int64) for _ in range(16)]
+    else:
+        entries = [np.array(entry, dtype=np.int64)[reversed_states] for entry in rf]
+    entries[0] = np.full(8, -widths.start_offset, dtype=np.int64)
+    entries[0][0] = 0
+
+    def write(entry, values):
+        assert entry != 0, "write to entry 0"
+        entries[entry] = np.array(values, dtype=np.int64)
+
+    def slot_of(decoder, window):
+        return 3 * decoder + (2 if window == window_count - 1 else 1)
+
+    halves = {}
+    for half, kind, index in access_timeline(2 * config.iterations, window_count, variant):
+        if kind == "tail":
+            write(fields[2 + 3 * index].td, tails[index])
+            continue
         decoder = half % 2
         final = half == 2 * config.iterations - 1
-        positions = np.arange(block_size) if decoder == 0 else interleaver
-        sysapr = np.clip(systematic[positions] + extrinsic[positions], -sysapr_limit, sysapr_limit - 1)
-        parity = np.clip(parity1[positions] if decoder == 0 else parity2, -parity_limit, parity_limit - 1)
-        gamma = radix2_gammas(sysapr, parity)
-
-        alpha = np.zeros((block_size, 8), dtype=np.int64)
-        alpha[0] = -widths.start_offset
-        alpha[0, 0] = 0
-        for k in range(block_size - 1):
-            alpha[k + 1] = np.max(alpha[k][PRED_STATE] + gamma[k][PRED_STATE, PRED_INPUT], axis=1)
-
-        llr = np.zeros(block_size, dtype=np.int64)
-        for window in range(window_count):
-            first = window * window_positions
+        if kind == "forward":
+            positions = np.arange(block_size) if decoder == 0 else interleaver
+            sysapr = np.clip(systematic[positions] + extrinsic[positions], -sysapr_limit, sysapr_limit - 1)
+            parity = np.clip(parity1[positions] if decoder == 0 else parity2, -parity_limit, parity_limit - 1)
+            gamma = radix2_gammas(sysapr, parity)
+            alpha = np.zeros((block_size, 8), dtype=np.int64)
+            alpha[0] = entries[fields[3 * decoder].fs]
+            for k in range(block_size - 1):
+                alpha[k + 1] = np.max(alpha[k][PRED_STATE] + gamma[k][PRED_STATE, PRED_INPUT], axis=1)
+            halves[half] = (positions, sysapr, gamma, alpha)
+        elif kind == "prefetch":
+            vector = np.zeros(8, dtype=np.int64) if half < 2 else boundary[decoder][index + 1]
+            write(fields[3 * decoder + 1].bd, vector)
+        elif kind == "end":
+            slot = slot_of(decoder, index)
+            write(fields[slot].ed, ends[half, index])
+            if not final:
+                boundary[decoder][index] = entries[fields[slot].ed].copy()
+        else:
+            positions, sysapr, gamma, alpha = halves[half]
+            slot = slot_of(decoder, index)
+            first = index * window_positions
             end = min(first + window_positions, block_size)
-            if window == window_count - 1:
-                beta = tails[decoder]
-            elif half < 2:
-                beta = np.zeros(8, dtype=np.int64)
-            else:
-                beta = boundary[decoder][window + 1]
+            beta = entries[fields[slot].bs].copy()
+            llr = np.zeros(block_size, dtype=np.int64)
             for k in range(end - 1, first - 1, -1):
                 candidates = alpha[k][:, None] + gamma[k] + beta[NEXT]
                 llr[k] = candidates[:, 0].max() - candidates[:, 1].max()
                 beta = np.max(gamma[k] + beta[NEXT], axis=1)
-            if not final:
-                boundary[decoder][window] = beta
-
-            slot = 3 * decoder + (2 if window == window_count - 1 else 1)
+            ends[half, index] = beta
             span = slice(first, end)
             if (config.ext_mask >> slot) & 1:
                 values = ((llr[span] - sysapr[span]) * config.scale) >> 4
@@ -328,10 +377,13 @@ def check_units(report):
     report.check(len(outputs) == 2 and outputs[-1][:2] == (0, 1) and used == 22, "valid block gives two beats")
 
 
-def check_case(report, name, directory, expected_files, widths, widths_to_try):
+def check_case(report, name, directory, expected_files, widths, widths_to_try, start_rf=None):
     print(f"block {name}")
     values, beats, expected, info = vectors.read_case(name, directory)
     config = config_from_case(values)
+    standard_block = name in {block[0] for block in gen_cases.BLOCKS}
+    if start_rf is None:
+        start_rf = StateRegisterFile(widths)
     block_size = config.block_size
 
     # Configuration and framing
@@ -349,14 +401,14 @@ def check_case(report, name, directory, expected_files, widths, widths_to_try):
         return
 
     # Model against the expected beats
-    outputs, used = frame_block(config, beats, widths)
+    outputs, used = frame_block(config, beats, widths, start_rf.copy())
     produced = [pack_output_beat(beat) for beat in outputs]
     report.check(produced == expected and used == len(beats), f"{name}: model output equals {name}_hd.hex")
     last_mask = (1 << (block_size - 32 * (len(expected) - 1))) - 1
     report.check(all(word >> 32 == 0 for word in expected[:-1]) and expected[-1] >> 32 == 1
                  and (expected[-1] & 0xFFFFFFFF) & ~last_mask == 0, f"{name}: tlast, tuser and padding bits")
     output_words = [word & 0xFFFFFFFF for word in expected]
-    if config.ext_mask == STANDARD_EXT_MASK and name not in RESIDUAL_ERRORS:
+    if standard_block and config.ext_mask == STANDARD_EXT_MASK and name not in RESIDUAL_ERRORS:
         report.check(output_words == info, f"{name}: decoded output equals the information bits")
     else:
         differing = sum(bin(a ^ b).count("1") for a, b in zip(output_words, info))
@@ -365,18 +417,20 @@ def check_case(report, name, directory, expected_files, widths, widths_to_try):
 
     # Independent radix-2 decoder and the wrapped-metric decoder
     llrs = vectors.split_llr_beats(beats, block_size)
-    model = TurboDecoder(config, widths)
+    model = TurboDecoder(config, widths, rf=start_rf.copy())
     hard = model.decode(*llrs)
-    radix2_hard, radix2_extrinsic = radix2_decode(config, *llrs, widths=widths)
+    radix2_hard, radix2_extrinsic = radix2_decode(config, *llrs, widths=widths, rf=start_rf.entries)
     report.check(radix2_hard == hard and radix2_extrinsic == model.extrinsic,
                  f"{name}: radix-2 decoder gives the same hard decisions and extrinsic values")
-    wrapped = TurboDecoder(config, widths, wrapped=True)
+    wrapped_rf = StateRegisterFile(widths, wrapped=True)
+    wrapped_rf.entries = [wrapped_rf.form(entry) for entry in start_rf.entries]
+    wrapped = TurboDecoder(config, widths, wrapped=True, rf=wrapped_rf)
     wrapped_hard = wrapped.decode(*llrs)
     report.check(wrapped_hard == hard and wrapped.extrinsic == model.extrinsic,
                  f"{name}: W-bit wrapped metrics give the same result")
 
     # Floating-point max-log-MAP, for information only because the seeds were picked near the fixed-point waterfall
-    if config.ext_mask == STANDARD_EXT_MASK:
+    if standard_block and config.ext_mask == STANDARD_EXT_MASK:
         float_hard, _ = float_decode(config, *llrs)
         print(f"  info  {name}: floating-point max-log-MAP leaves {count_errors(float_hard, info)} errors")
 
@@ -389,7 +443,8 @@ def check_case(report, name, directory, expected_files, widths, widths_to_try):
             report.check(False, f"{name}: metric bounds at W={width}: {error}")
 
     # Files as the generator writes them
-    for file_name in (f"{name}_cfg.hex", f"{name}_llr.hex", f"{name}_hd.hex", f"{name}_info.hex"):
+    for file_name in (f"{name}_cfg.hex", f"{name}_llr.hex", f"{name}_hd.hex", f"{name}_info.hex",
+                      f"{name}_words.hex"):
         if file_name in expected_files:
             actual = (Path(directory) / file_name).read_text()
             report.check(actual == expected_files[file_name], f"{file_name} equals the generator output")
@@ -432,6 +487,81 @@ def check_float(report):
                                             f"({100 * agreement:.2f}% of |L| >= 8)")
 
 
+def check_orders(report, directory, start_states, widths):
+    """Each wrong access order changes the decisions of some register-file case."""
+    print("access orders")
+    caught = {variant: [] for variant in ORDER_VARIANTS[1:]}
+    for name, start_rf in start_states.items():
+        values, beats, expected, _ = vectors.read_case(name, directory)
+        config = config_from_case(values)
+        llrs = vectors.split_llr_beats(beats, config.block_size)
+        right = [pack_output_beat(beat) for beat in output_beats(
+            radix2_decode(config, *llrs, widths=widths, rf=start_rf.entries)[0], config.block_size)]
+        for variant in caught:
+            hard, _ = radix2_decode(config, *llrs, widths=widths, rf=start_rf.entries, variant=variant)
+            if [pack_output_beat(beat) for beat in output_beats(hard, config.block_size)] != right:
+                caught[variant].append(name)
+    for variant, names in caught.items():
+        report.check(len(names) > 0, f"{variant}: told apart by {', '.join(names) or 'no case'}")
+
+
+def bundle_verdict(word):
+    """Well-formedness of a BUNDLE word by the phase table, written apart from the model."""
+    table = {0: "U0000", 1: "0UUU0", 2: "0U0UU"}
+    standard = {0: 0x03, 1: 0x0F, 2: 0x1D}
+    slot = word & 7
+    if word >> 60 != 2 or slot > 5 or word & 0xF8 or word >> 33 & ((1 << 27) - 1):
+        return False
+    phase = slot % 3
+    enables = word >> 8 & 0x1F
+    if enables | 0x08 != standard[phase] | 0x08 or (phase == 0 and enables & 0x08):
+        return False
+    for position, use in enumerate(table[phase]):
+        field = word >> (13 + 4 * position) & 0xF
+        if use == "0" and field:
+            return False
+        if use == "U" and position >= 2 and field == 0:
+            return False
+    return True
+
+
+def check_bundles(report):
+    print("BUNDLE words")
+    generator = random.Random(11)
+    words = [bundle_word(slot) for slot in range(6)]
+    for slot in range(8):
+        for position in range(5):
+            for value in range(16):
+                word = bundle_word(slot % 6) & ~(0xF << (13 + 4 * position)) | value << (13 + 4 * position)
+                words.append(word & ~7 | slot)
+    for _ in range(20000):
+        slot = generator.randrange(8)
+        word = bundle_word(slot % 6) & ~(0xFFFFF << 13) | generator.getrandbits(20) << 13
+        if generator.random() < 0.1:
+            word ^= 1 << generator.randrange(60)
+        words.append(word & ~7 | slot)
+    disagree = [word for word in words if (decode_bundle(word) is not None) != bundle_verdict(word)]
+    legal = sum(bundle_verdict(word) for word in words)
+    report.check(not disagree, f"{len(words)} BUNDLE words, {legal} well-formed, model agrees with the phase table"
+                               + (f", first disagreement {disagree[0]:016x}" if disagree else ""))
+    report.check(all(decode_bundle(bundle_word(slot)) == (slot, slot % 3 != 0, STANDARD_ALLOCATION[slot])
+                     for slot in range(6)), "standard program words decode to the standard slots")
+    report.check(allocation_exact(STANDARD_ALLOCATION) and not allocation_exact(STANDARD_ALLOCATION, 0x34),
+                 "standard program is exact with every EXT set, and not with one cleared")
+
+    # Loop buffer keeps a slot through a malformed word
+    state = BlockState()
+    taken = state.apply([bundle_word(1, SlotEntries(0, 9, 9, 6, 0)), bundle_word(1, SlotEntries(0, 4, 0, 6, 0))])
+    report.check(taken == [True, False] and state.loop_buffer.allocation[1] == SlotEntries(0, 9, 9, 6, 0),
+                 "malformed word leaves the slot as the previous word set it")
+
+    # Register file
+    rf = StateRegisterFile()
+    report.check(rf.read(0) == [0] + [-Widths().start_offset] * 7 and all(rf.read(n) == [0] * 8 for n in range(1, 16)),
+                 "register file after reset: alpha_0 in entry 0, uniform elsewhere")
+    report.check(expect_raise(lambda: rf.write(0, [0] * 8), ValueError), "a write to entry 0 is rejected")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Self-test of the reference model and vectors")
     parser.add_argument("--cases", default=str(vectors.CASES_DIRECTORY))
@@ -443,6 +573,7 @@ def main():
     widths_to_try = [int(w) for w in arguments.widths.split(",") if w]
 
     report.guard("unit checks", check_units, report)
+    report.guard("BUNDLE words", check_bundles, report)
     report.guard("floating-point comparison", check_float, report)
 
     names = []
@@ -450,16 +581,24 @@ def main():
     width = Widths().metric
     try:
         width = vectors.read_metric_width(directory)
-        expected_files = gen_cases.all_files(gen_cases.build_all(width))
+        generator_checks = []
+        cases = gen_cases.build_all(width, generator_checks)
+        start_states = {case["name"]: case["start_rf"] for case in cases if "start_rf" in case}
+        expected_files = gen_cases.all_files(cases)
         names = vectors.read_block_list(directory)
         report.check((directory / "blocks.txt").read_text() == expected_files["blocks.txt"],
                      "blocks.txt equals the generator output")
-        report.check(names == [block[0] for block in gen_cases.BLOCKS], f"blocks.txt lists {len(names)} blocks")
+        report.check(names == [block[0] for block in gen_cases.BLOCKS] + [case[0] for case in gen_cases.RF_CASES],
+                     f"blocks.txt lists {len(names)} blocks")
+        print("register-file sequence")
+        for passed, message in generator_checks:
+            report.check(passed, message)
     except Exception as error:
         report.check(False, f"blocks.txt: {error}")
     for name in names:
         report.guard(f"block {name}", check_case, report, name, directory, expected_files, Widths(width),
-                     [w for w in widths_to_try if w != width])
+                     [w for w in widths_to_try if w != width], start_states.get(name))
+    report.guard("access orders", check_orders, report, directory, start_states, Widths(width))
 
     print(f"{report.count} checks, {len(report.failures)} failed, {time.time() - start:.1f} s")
     if report.failures or not names:

@@ -70,6 +70,12 @@ class BlockConfig:
     window_count: int
     scale:        int
     ext_mask:     int = STANDARD_EXT_MASK
+    allocation:   tuple = None
+
+    def __post_init__(self):
+        if self.allocation is None:
+            self.allocation = STANDARD_ALLOCATION
+        self.allocation = tuple(self.allocation)
 
     @property
     def step_pairs(self):
@@ -312,6 +318,183 @@ def tail_beat_metrics(tail_beat, widths):
 
 
 # ----------------------------------------------------------------------------
+# Loop buffer and state register file
+# ----------------------------------------------------------------------------
+
+RF_ENTRIES    = 16
+ENTRY_FIELDS  = ("fs", "bs", "bd", "ed", "td")
+FIELD_OFFSET  = {"fs": 13, "bs": 17, "bd": 21, "ed": 25, "td": 29}
+USED_FIELDS   = {PROLOGUE: ("fs",), STEADY: ("bs", "bd", "ed"), EPILOGUE: ("bs", "ed", "td")}
+DESTINATIONS  = ("bd", "ed", "td")
+OPCODE_BUNDLE = 0x2
+
+# Bits [12:8] of each phase: BM, FWD, BWD, EXT, TAIL from bit 8 up
+STANDARD_BITS = {PROLOGUE: 0x03, STEADY: 0x0F, EPILOGUE: 0x1D}
+EXT_BIT       = 0x08
+
+
+@dataclass(frozen=True)
+class SlotEntries:
+    fs: int = 0
+    bs: int = 0
+    bd: int = 0
+    ed: int = 0
+    td: int = 0
+
+    def packed(self):
+        """Bits [32:13] of the BUNDLE word, FS in the low nibble."""
+        return sum(getattr(self, name) << (4 * n) for n, name in enumerate(ENTRY_FIELDS))
+
+    @classmethod
+    def unpacked(cls, value):
+        return cls(**{name: (value >> (4 * n)) & 0xF for n, name in enumerate(ENTRY_FIELDS)})
+
+
+#   slot              FS BS BD ED TD
+STANDARD_ALLOCATION = (
+    SlotEntries(0, 0, 0, 0, 0),
+    SlotEntries(0, 4, 4, 6, 0),
+    SlotEntries(0, 2, 0, 6, 2),
+    SlotEntries(0, 0, 0, 0, 0),
+    SlotEntries(0, 5, 5, 7, 0),
+    SlotEntries(0, 3, 0, 7, 3),
+)
+
+
+def slot_phase(slot):
+    return slot % 3
+
+
+def entries_legal(slot, entries):
+    used = USED_FIELDS[slot_phase(slot)]
+    for name in ENTRY_FIELDS:
+        value = getattr(entries, name)
+        if not 0 <= value < RF_ENTRIES:
+            return False
+        if name not in used and value != 0:
+            return False
+        if name in used and name in DESTINATIONS and value == 0:
+            return False
+    return True
+
+
+def allocation_legal(allocation):
+    return len(allocation) == 6 and all(entries_legal(slot, entries) for slot, entries in enumerate(allocation))
+
+
+def allocation_exact(allocation, ext_mask=STANDARD_EXT_MASK):
+    """The conditions under which an allocation decodes as the standard program."""
+    tails = (allocation[2].td, allocation[5].td)
+    others = {allocation[slot].bd for slot in (1, 4)} | {allocation[slot].ed for slot in (1, 2, 4, 5)}
+    return (ext_mask == STANDARD_EXT_MASK
+            and allocation[0].fs == 0 and allocation[3].fs == 0
+            and all(allocation[slot].bs == allocation[slot].bd for slot in (1, 4))
+            and all(allocation[slot].bs == allocation[slot].td for slot in (2, 5))
+            and tails[0] != tails[1] and not set(tails) & others)
+
+
+def bundle_word(slot, entries=None, ext=None):
+    """BUNDLE word of one slot, by default with the standard program's fields."""
+    phase = slot_phase(slot) if 0 <= slot <= 5 else STEADY
+    if entries is None:
+        entries = STANDARD_ALLOCATION[slot if 0 <= slot <= 5 else STEADY]
+    bits = STANDARD_BITS[phase]
+    if ext is not None:
+        bits = (bits & ~EXT_BIT) | (EXT_BIT if ext else 0)
+    return (OPCODE_BUNDLE << 60) | (entries.packed() << 13) | (bits << 8) | (slot & 0x7)
+
+
+def decode_bundle(word):
+    """(slot, ext, entries) of a well-formed BUNDLE word, None for a malformed one."""
+    if word >> 60 != OPCODE_BUNDLE:
+        return None
+    slot = word & 0x7
+    bits = (word >> 8) & 0x1F
+    if slot > 5 or (word >> 3) & 0x1F or (word >> 33) & ((1 << 27) - 1):
+        return None
+    phase = slot_phase(slot)
+    if bits & ~EXT_BIT != STANDARD_BITS[phase] & ~EXT_BIT:
+        return None
+    if phase == PROLOGUE and bits & EXT_BIT:
+        return None
+    entries = SlotEntries.unpacked((word >> 13) & 0xFFFFF)
+    if not entries_legal(slot, entries):
+        return None
+    return slot, int(bool(bits & EXT_BIT)), entries
+
+
+class LoopBuffer:
+    """Six slots as BUNDLE words leave them, standard program after rst_n."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.ext_mask = STANDARD_EXT_MASK
+        self.allocation = list(STANDARD_ALLOCATION)
+
+    def apply(self, word):
+        decoded = decode_bundle(word)
+        if decoded is None:
+            return False
+        slot, ext, entries = decoded
+        self.ext_mask = (self.ext_mask & ~(1 << slot)) | (ext << slot)
+        self.allocation[slot] = entries
+        return True
+
+
+class StateRegisterFile:
+    """Entry 0 is the constant alpha_0; entries 1 to 15 are uniform after rst_n and kept between blocks."""
+
+    def __init__(self, widths=Widths(), wrapped=False):
+        self.widths = widths
+        self.wrapped = wrapped
+        self.reset()
+
+    def form(self, values):
+        if self.wrapped:
+            return [wrap(value, self.widths.metric) for value in values]
+        return list(values)
+
+    def reset(self):
+        self.entries = [self.form([0] * 8) for _ in range(RF_ENTRIES)]
+        self.entries[0] = self.form(initial_metrics(self.widths))
+
+    def copy(self):
+        other = StateRegisterFile(self.widths, self.wrapped)
+        other.entries = [list(entry) for entry in self.entries]
+        return other
+
+    def read(self, entry):
+        return list(self.entries[entry])
+
+    def write(self, entry, values, what="write"):
+        if entry == 0:
+            raise ValueError(f"{what}: write to the read-only entry 0")
+        self.entries[entry] = self.form(values)
+
+
+class BlockState:
+    """Loop buffer and register file as they pass from block to block."""
+
+    def __init__(self, widths=Widths(), wrapped=False):
+        self.loop_buffer = LoopBuffer()
+        self.rf = StateRegisterFile(widths, wrapped)
+
+    def reset(self):
+        self.loop_buffer.reset()
+        self.rf.reset()
+
+    def apply(self, words):
+        return [self.loop_buffer.apply(word) for word in words]
+
+    def configure(self, config):
+        """The block's configuration with the slots as they stand."""
+        return BlockConfig(**{**vars(config), "ext_mask": self.loop_buffer.ext_mask,
+                              "allocation": tuple(self.loop_buffer.allocation)})
+
+
+# ----------------------------------------------------------------------------
 # Decoder
 # ----------------------------------------------------------------------------
 
@@ -325,7 +508,7 @@ class Statistics:
 
 
 class TurboDecoder:
-    def __init__(self, config, widths=Widths(), trace_filter=None, wrapped=False):
+    def __init__(self, config, widths=Widths(), trace_filter=None, wrapped=False, rf=None):
         self.config = config
         self.widths = widths
         self.wrapped = wrapped
@@ -333,15 +516,22 @@ class TurboDecoder:
         self.trace_rows = []
         self.statistics = Statistics()
         self.interleaver = qpp_interleaver(config.block_size, config.f1, config.f2)
+        self.rf = StateRegisterFile(widths, wrapped) if rf is None else rf
         for slot in (PROLOGUE, 3 + PROLOGUE):
             if (config.ext_mask >> slot) & 1:
                 raise ValueError(f"EXT set in prologue slot {slot}")
         if not 0 <= config.scale <= 15:
             raise ValueError(f"scale {config.scale} outside 0..15")
+        if not allocation_legal(config.allocation):
+            raise ValueError(f"allocation breaks the BUNDLE rules: {config.allocation}")
+        if self.rf.wrapped != wrapped or self.rf.widths != widths:
+            raise ValueError("register file form differs from the decoder's")
 
     def decode(self, systematic, parity1, parity2, tail1, tail2):
         config = self.config
         widths = self.widths
+        allocation = config.allocation
+        rf = self.rf
         block_size = config.block_size
         step_pairs = config.step_pairs
         window_count = -(-step_pairs // WINDOW_LENGTH)
@@ -351,17 +541,22 @@ class TurboDecoder:
         # Load
         extrinsic = [0] * block_size
         hard = [0] * block_size
-        tails = [tail_metrics(tail1, widths), tail_metrics(tail2, widths)]
-        for metrics in tails:
-            check_span(metrics, widths, "tail metrics")
-        tails = [self.metric_form(metrics) for metrics in tails]
+        tails = self.tail_vectors(tail1, tail2)
         boundary = [[None] * window_count, [None] * window_count]
+
+        # Tail writes share one cycle, so T_1 stays where both name one entry
+        rf.write(allocation[EPILOGUE].td, tails[0], "tail T_0")
+        rf.write(allocation[3 + EPILOGUE].td, tails[1], "tail T_1")
 
         for half in range(2 * config.iterations):
             decoder = half % 2
             iteration = half // 2
             final = half == 2 * config.iterations - 1
             positions = list(range(block_size)) if decoder == 0 else self.interleaver
+            steady = 3 * decoder + STEADY
+
+            def window_slot(window):
+                return 3 * decoder + (EPILOGUE if window == window_count - 1 else STEADY)
 
             # Branch inputs
             sysapr = [saturate(systematic[positions[k]] + extrinsic[positions[k]], widths.sysapr)
@@ -372,45 +567,66 @@ class TurboDecoder:
                       for j in range(step_pairs)]
 
             # Forward recursion
-            alphas = [self.metric_form(initial_metrics(widths))]
+            alphas = [rf.read(allocation[3 * decoder + PROLOGUE].fs)]
+            if not self.wrapped:
+                check_span(alphas[0], widths, "forward start")
             for j in range(step_pairs - 1):
                 alphas.append(self.forward(alphas[j], gammas[j]))
 
-            # Backward windows
-            for window in range(window_count):
-                first = window * WINDOW_LENGTH
-                end = min(first + WINDOW_LENGTH, step_pairs)
-                last_window = window == window_count - 1
-                if last_window:
-                    beta = tails[decoder]
-                elif iteration == 0:
-                    beta = [0] * 8
-                else:
-                    beta = boundary[decoder][window + 1]
-                slot = 3 * decoder + (EPILOGUE if last_window else STEADY)
-                write_extrinsic = (config.ext_mask >> slot) & 1
-                tracing = self.trace_filter is not None and self.trace_filter(half, window)
-
-                for j in range(end - 1, first - 1, -1):
-                    llr0, llr1, ext0, ext1, hard0, hard1 = self.extrinsic_unit(
-                        alphas[j], gammas[j], beta, sysapr[2 * j], sysapr[2 * j + 1])
-                    if tracing:
-                        self.trace_rows.append(self.trace_row(
-                            half, window, j, positions, sysapr, parity, alphas[j], gammas[j], beta,
-                            llr0, llr1, ext0, ext1, hard0, hard1, write_extrinsic))
-                    if write_extrinsic:
-                        extrinsic[positions[2 * j]] = ext0
-                        extrinsic[positions[2 * j + 1]] = ext1
-                    if final:
-                        hard[positions[2 * j]] = hard0
-                        hard[positions[2 * j + 1]] = hard1
-                    beta = self.backward(beta, gammas[j])
-
-                if not final:
-                    boundary[decoder][window] = beta
+            # Window periods, each in the order R(p - 1), E(p - 2), P(p)
+            ends = {}
+            for period in range(window_count + 1):
+                window = period - 1
+                if 0 <= window < window_count:
+                    slot = window_slot(window)
+                    beta = rf.read(allocation[slot].bs)
+                    ends[window] = self.backward_window(half, window, slot, beta, final, positions,
+                                                        sysapr, parity, alphas, gammas, extrinsic, hard)
+                if period >= 2:
+                    self.end_of_window(period - 2, window_slot(period - 2), ends, boundary, decoder, final, half)
+                if period < window_count - 1:
+                    prefetch = [0] * 8 if iteration == 0 else boundary[decoder][period + 1]
+                    rf.write(allocation[steady].bd, prefetch, f"P({period}), half {half}")
+            self.end_of_window(window_count - 1, window_slot(window_count - 1), ends, boundary, decoder, final, half)
 
         self.extrinsic = extrinsic
         return hard
+
+    def tail_vectors(self, tail1, tail2):
+        tails = [tail_metrics(tail1, self.widths), tail_metrics(tail2, self.widths)]
+        for metrics in tails:
+            check_span(metrics, self.widths, "tail metrics")
+        return tails
+
+    def end_of_window(self, window, slot, ends, boundary, decoder, final, half):
+        entry = self.config.allocation[slot].ed
+        self.rf.write(entry, ends[window], f"E({window}), half {half}")
+        if not final:
+            boundary[decoder][window] = self.rf.read(entry)
+
+    def backward_window(self, half, window, slot, beta, final, positions, sysapr, parity, alphas, gammas,
+                        extrinsic, hard):
+        first = window * WINDOW_LENGTH
+        end = min(first + WINDOW_LENGTH, self.config.step_pairs)
+        write_extrinsic = (self.config.ext_mask >> slot) & 1
+        tracing = self.trace_filter is not None and self.trace_filter(half, window)
+        if not self.wrapped:
+            check_span(beta, self.widths, "backward start")
+        for j in range(end - 1, first - 1, -1):
+            llr0, llr1, ext0, ext1, hard0, hard1 = self.extrinsic_unit(
+                alphas[j], gammas[j], beta, sysapr[2 * j], sysapr[2 * j + 1])
+            if tracing:
+                self.trace_rows.append(self.trace_row(
+                    half, window, j, positions, sysapr, parity, alphas[j], gammas[j], beta,
+                    llr0, llr1, ext0, ext1, hard0, hard1, write_extrinsic))
+            if write_extrinsic:
+                extrinsic[positions[2 * j]] = ext0
+                extrinsic[positions[2 * j + 1]] = ext1
+            if final:
+                hard[positions[2 * j]] = hard0
+                hard[positions[2 * j + 1]] = hard1
+            beta = self.backward(beta, gammas[j])
+        return beta
 
     # Exact integers by default, W-bit wrapped metrics as the hardware holds them otherwise
     def metric_form(self, values):
@@ -470,8 +686,11 @@ def pack_output_beat(beat):
     return (tuser << 33) | (tlast << 32) | data
 
 
-def frame_block(config, beats, widths=Widths()):
-    """Consume one block from a beat list of (tlast, data); return (output beats, beats used)."""
+def frame_block(config, beats, widths=Widths(), rf=None):
+    """Consume one block from a beat list of (tlast, data); return (output beats, beats used).
+
+    A dropped block leaves the register file as it was.
+    """
     if not config.valid():
         for used, (tlast, _) in enumerate(beats, 1):
             if tlast:
@@ -491,7 +710,7 @@ def frame_block(config, beats, widths=Widths()):
         raise ValueError("stream ends before llr_tlast")
 
     llrs = vectors.split_llr_beats(beats[:expected], config.block_size)
-    hard = TurboDecoder(config, widths).decode(*llrs)
+    hard = TurboDecoder(config, widths, rf=rf).decode(*llrs)
     return output_beats(hard, config.block_size), expected
 
 
@@ -504,6 +723,7 @@ def config_from_case(values):
         window_count=values["window_count"],
         scale=values["scale"],
         ext_mask=values["ext_mask"],
+        allocation=tuple(SlotEntries.unpacked(values[f"entries{slot}"]) for slot in range(6)),
     )
 
 

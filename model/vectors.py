@@ -19,6 +19,12 @@ CONFIG_FIELDS = (
     "llr_beats",
     "output_beats",
     "ext_mask",
+    "entries0",
+    "entries1",
+    "entries2",
+    "entries3",
+    "entries4",
+    "entries5",
 )
 
 

@@ -218,6 +218,7 @@ module tdec
   tdec_core core (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .llr_abort_n (core_llr_rst_n),
     .cfg         (cfg),
     .cfg_valid   (cfg_valid),

@@ -7,6 +7,7 @@ module tdec_boundary_control import tdec_pkg::*; (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                decoder,
+  input  logic                first_iteration,
 
   // Prefetch for the next backward window
   input  logic                prefetch_valid,
@@ -37,6 +38,12 @@ module tdec_boundary_control import tdec_pkg::*; (
   localparam int MEMORY_LATENCY = 3;
   localparam int METRIC_BITS    = 8 * W;
 
+  // The first iteration prefetches the uniform vector without a read, since
+  // the memories still hold the previous block's metrics
+  logic prefetch_read;
+
+  assign prefetch_read = prefetch_valid && !first_iteration;
+
   // Entries 0..127 hold decoder 0, 128..255 decoder 1
   logic [7:0] prefetch_entry;
   logic [7:0] store_entry;
@@ -53,9 +60,9 @@ module tdec_boundary_control import tdec_pkg::*; (
   // --------------------------------------------------------------------------
 
   for (genvar i = 0; i < 2; i++) begin : g_macro
-    assign mem_req[i]   = prefetch_valid || store_valid || hd_req[i];
+    assign mem_req[i]   = prefetch_read || store_valid || hd_req[i];
     assign mem_we[i]    = store_valid || hd_req[i];
-    assign mem_addr[i]  = prefetch_valid ? prefetch_entry : store_valid ? store_entry : hd_addr[i];
+    assign mem_addr[i]  = prefetch_read ? prefetch_entry : store_valid ? store_entry : hd_addr[i];
     assign mem_wdata[i] = store_valid ? store_word[48 * i +: 48] : hd_wdata[i];
     assign mem_wmask[i] = store_valid ? {48{1'b1}} : hd_wmask[i];
   end
@@ -65,18 +72,21 @@ module tdec_boundary_control import tdec_pkg::*; (
   // --------------------------------------------------------------------------
 
   logic [MEMORY_LATENCY-1:0] prefetch_delay;
+  logic [MEMORY_LATENCY-1:0] uniform_delay;
   logic [95:0]               read_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prefetch_delay <= '0;
+      uniform_delay  <= '0;
     end else begin
       prefetch_delay <= {prefetch_delay[MEMORY_LATENCY-2:0], prefetch_valid};
+      uniform_delay  <= {uniform_delay[MEMORY_LATENCY-2:0], prefetch_valid && first_iteration};
     end
   end
 
   assign read_word        = {mem_rdata[1], mem_rdata[0]};
   assign prefetch_write   = prefetch_delay[MEMORY_LATENCY - 1];
-  assign prefetch_metrics = read_word[METRIC_BITS-1:0];
+  assign prefetch_metrics = uniform_delay[MEMORY_LATENCY - 1] ? '0 : read_word[METRIC_BITS-1:0];
 
 endmodule

@@ -6,6 +6,7 @@
 module tdec_core import tdec_pkg::*; (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
   input  logic          llr_abort_n,
   input  config_t       cfg,
   input  logic          cfg_valid,
@@ -32,14 +33,15 @@ module tdec_core import tdec_pkg::*; (
   // The configuration registers sit in the operation front end at the west
   // edge. A copy is taken at the load so that no core path starts there. The
   // copy is first read in the cycle after the load is accepted, and only
-  // cfg_valid is sampled in the load cycle itself.
+  // cfg_valid is sampled in the load cycle itself. The bundle copy resets to
+  // the standard program, so its fixed bits need no flops.
   config_t       block_cfg;
   bundle_t [5:0] block_bundles;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       block_cfg     <= '0;
-      block_bundles <= '0;
+      block_bundles <= STANDARD_PROGRAM;
     end else if (start) begin
       block_cfg     <= cfg;
       block_bundles <= bundles;
@@ -116,6 +118,7 @@ module tdec_core import tdec_pkg::*; (
   tdec_decoder decode (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .cfg            (block_cfg),
     .bundles        (block_bundles),
     .start          (load_done),

@@ -6,6 +6,7 @@
 module tdec_decoder import tdec_pkg::*; (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  config_t            cfg,
   input  bundle_t [5:0]      bundles,
   input  logic               start,
@@ -72,39 +73,40 @@ module tdec_decoder import tdec_pkg::*; (
     logic [5:0] window;
     logic       first;
     logic       last;
-    logic       tail;
+    logic       epilogue;
     logic       ext;
   } backward_t;
 
-  // Backward stage 0 is the window-buffer read, stage 5 the ACS step and
-  // stage 8 the write-back
+  // Backward stage 0 is the window-buffer read, stage 4 the start read, stage
+  // 5 the ACS step, stage 6 the end-of-window write, stage 7 the boundary
+  // store and stage 8 the write-back
   backward_t backward_read;
   backward_t backward [1:BACKWARD_SPAN-1];
 
   tdec_window_sequencer sequencer (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .cfg              (cfg),
-    .bundles          (bundles),
-    .start            (start),
-    .done             (done),
-    .decoder          (decoder),
-    .first_iteration  (first_iteration),
-    .final_half       (final_half),
-    .prepare          (prepare),
-    .forward_valid    (forward_valid),
-    .forward_step     (forward_step),
-    .forward_parity   (forward_parity),
-    .forward_last     (forward_last),
-    .backward_valid   (backward_read.valid),
-    .backward_address (backward_read.address),
-    .backward_window  (backward_read.window),
-    .backward_first   (backward_read.first),
-    .backward_last    (backward_read.last),
-    .backward_tail    (backward_read.tail),
-    .backward_ext     (backward_read.ext),
-    .prefetch_valid   (prefetch_valid),
-    .prefetch_window  (prefetch_window)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .cfg               (cfg),
+    .bundles           (bundles),
+    .start             (start),
+    .done              (done),
+    .decoder           (decoder),
+    .first_iteration   (first_iteration),
+    .final_half        (final_half),
+    .prepare           (prepare),
+    .forward_valid     (forward_valid),
+    .forward_step      (forward_step),
+    .forward_parity    (forward_parity),
+    .forward_last      (forward_last),
+    .backward_valid    (backward_read.valid),
+    .backward_address  (backward_read.address),
+    .backward_window   (backward_read.window),
+    .backward_first    (backward_read.first),
+    .backward_last     (backward_read.last),
+    .backward_epilogue (backward_read.epilogue),
+    .backward_ext      (backward_read.ext),
+    .prefetch_valid    (prefetch_valid),
+    .prefetch_window   (prefetch_window)
   );
 
   // Backward stages
@@ -324,36 +326,54 @@ module tdec_decoder import tdec_pkg::*; (
 
   logic             prefetch_write;
   metric_t [7:0]    prefetch_metrics;
+  logic             end_write;
+  logic             store_request;
+  metric_t [7:0]    store_metrics;
   logic [1:0]       hd_req;
   logic [1:0][7:0]  hd_addr;
   logic [1:0][47:0] hd_wdata;
   logic [1:0][47:0] hd_wmask;
 
+  // The ACS register holds a window's boundary metrics for one cycle after
+  // its last step, and the boundary store reads them back from the entry in
+  // the cycle after.
+  assign end_write     = backward[6].valid && backward[6].last;
+  assign store_request = end_write && !final_half;
+
   tdec_state_rf state_rf (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .prefetch_write   (prefetch_write),
-    .prefetch_metrics (prefetch_metrics),
-    .select           (backward[4].first),
-    .tail             (backward[4].tail),
-    .tail_metrics     (tail_metrics),
-    .decoder          (decoder),
-    .first_iteration  (first_iteration),
-    .forward_start    (forward_start),
-    .backward_start   (backward_start)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .bundles           (bundles),
+    .decoder           (decoder),
+    .tail_write        (start),
+    .tail_metrics      (tail_metrics),
+    .prefetch_write    (prefetch_write),
+    .prefetch_metrics  (prefetch_metrics),
+    .end_write         (end_write),
+    .end_epilogue      (backward[6].epilogue),
+    .end_metrics       (boundary_metrics),
+    .forward_request   (prepare),
+    .backward_request  (backward[3].first),
+    .backward_epilogue (backward[3].epilogue),
+    .store_request     (store_request),
+    .forward_start     (forward_start),
+    .backward_start    (backward_start),
+    .store_metrics     (store_metrics)
   );
 
   tdec_boundary_control boundary_control (
     .clk              (clk),
     .rst_n            (rst_n),
     .decoder          (decoder),
+    .first_iteration  (first_iteration),
     .prefetch_valid   (prefetch_valid),
     .prefetch_window  (prefetch_window),
     .prefetch_write   (prefetch_write),
     .prefetch_metrics (prefetch_metrics),
-    .store_valid      (backward[6].valid && backward[6].last && !final_half),
-    .store_window     (backward[6].window),
-    .store_metrics    (boundary_metrics),
+    .store_valid      (backward[7].valid && backward[7].last && !final_half),
+    .store_window     (backward[7].window),
+    .store_metrics    (store_metrics),
     .hd_req           (hd_req),
     .hd_addr          (hd_addr),
     .hd_wdata         (hd_wdata),

@@ -75,12 +75,12 @@ module tdec_op_decode
 
   assign opcode       = word[63:60];
   assign config_word  = word_valid & (opcode == OP_CONFIG) & (word[59:55] == '0);
-  assign bundle_word  = word_valid & (opcode == OP_BUNDLE) & (word[59:13] == '0) & (word[7:3] == '0);
+  assign bundle_word  = word_valid & (opcode == OP_BUNDLE) & (word[59:33] == '0) & (word[7:3] == '0);
 
   // Bundle legality is judged by the loop buffer
   assign bundle_write = bundle_word;
   assign bundle_slot  = word[2:0];
-  assign bundle_value = bundle_t'(word[12:8]);
+  assign bundle_value = bundle_t'(word[32:8]);
 
   // --------------------------------------------------------------------------
   // Configuration check

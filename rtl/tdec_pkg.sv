@@ -55,18 +55,51 @@ package tdec_pkg;
     logic [3:0]  scale;
   } config_t;
 
+  // --------------------------------------------------------------------------
+  // Loop buffer slots and state register file entries
+  // --------------------------------------------------------------------------
+
+  localparam int RF_ENTRIES = 16;
+
+  typedef logic [3:0] entry_t;
+
+  // Bits [32:8] of a BUNDLE word
   typedef struct packed {
-    logic tail;
-    logic ext;
-    logic bwd;
-    logic fwd;
-    logic bm;
+    entry_t tail_destination;
+    entry_t end_destination;
+    entry_t prefetch_destination;
+    entry_t backward_start;
+    entry_t forward_start;
+    logic   tail;
+    logic   ext;
+    logic   bwd;
+    logic   fwd;
+    logic   bm;
   } bundle_t;
 
-  // Slot order: decoder * 3 + phase (prologue, steady, epilogue)
-  localparam bundle_t BUNDLE_PROLOGUE = 5'b00011;
-  localparam bundle_t BUNDLE_STEADY   = 5'b01111;
-  localparam bundle_t BUNDLE_EPILOGUE = 5'b11101;
+  localparam int PHASE_PROLOGUE = 0;
+  localparam int PHASE_STEADY   = 1;
+  localparam int PHASE_EPILOGUE = 2;
+
+  // Unit enables {TAIL, EXT, BWD, FWD, BM} of each phase
+  localparam logic [4:0] ENABLES_PROLOGUE = 5'b00011;
+  localparam logic [4:0] ENABLES_STEADY   = 5'b01111;
+  localparam logic [4:0] ENABLES_EPILOGUE = 5'b11101;
+
+  // Standard program, slot = decoder * 3 + phase (prologue, steady, epilogue)
+  function automatic bundle_t standard_bundle(input int slot);
+    //                 TD    ED    BD    BS    FS    enables
+    case (slot)
+      0:       return {4'd0, 4'd0, 4'd0, 4'd0, 4'd0, ENABLES_PROLOGUE};
+      1:       return {4'd0, 4'd6, 4'd4, 4'd4, 4'd0, ENABLES_STEADY};
+      2:       return {4'd2, 4'd6, 4'd0, 4'd2, 4'd0, ENABLES_EPILOGUE};
+      3:       return {4'd0, 4'd0, 4'd0, 4'd0, 4'd0, ENABLES_PROLOGUE};
+      4:       return {4'd0, 4'd7, 4'd5, 4'd5, 4'd0, ENABLES_STEADY};
+      default: return {4'd3, 4'd7, 4'd0, 4'd3, 4'd0, ENABLES_EPILOGUE};
+    endcase
+  endfunction
+
+  localparam bundle_t [5:0] STANDARD_PROGRAM = {standard_bundle(5), standard_bundle(4), standard_bundle(3), standard_bundle(2), standard_bundle(1), standard_bundle(0)};
 
   typedef struct packed {
     logic       en;

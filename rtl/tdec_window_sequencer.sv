@@ -29,7 +29,7 @@ module tdec_window_sequencer import tdec_pkg::*; (
   output logic [5:0]    backward_window,
   output logic          backward_first,
   output logic          backward_last,
-  output logic          backward_tail,
+  output logic          backward_epilogue,
   output logic          backward_ext,
 
   // Boundary prefetch
@@ -45,7 +45,7 @@ module tdec_window_sequencer import tdec_pkg::*; (
   // and the next half-iteration may read the banks only after it is written.
   localparam int DRAIN_CYCLES   = 11;
 
-  // Boundary stores fall on slot cycle 9 and the hard-decision writes leave
+  // Boundary stores fall on slot cycle 10 and the hard-decision writes leave
   // cycle 11 free behind a bubble, so the prefetch read takes cycle 11.
   localparam int PREFETCH_CYCLE = 11;
 
@@ -208,8 +208,8 @@ module tdec_window_sequencer import tdec_pkg::*; (
   // Slot bundle
   // --------------------------------------------------------------------------
 
-  // The operation decode holds BM, FWD and BWD to the standard program, so the
-  // passes follow the slot phase. EXT and TAIL are taken from the bundle.
+  // The loop buffer holds BM, FWD, BWD and TAIL to the standard program, so
+  // the passes follow the slot phase. EXT is taken from the bundle.
   logic [1:0] phase;
   logic [2:0] slot_index;
   bundle_t    bundle;
@@ -240,7 +240,7 @@ module tdec_window_sequencer import tdec_pkg::*; (
     logic [5:0] window;
     logic       first;
     logic       last;
-    logic       tail;
+    logic       epilogue;
     logic       ext;
   } backward_t;
 
@@ -248,14 +248,14 @@ module tdec_window_sequencer import tdec_pkg::*; (
   backward_t backward_delay [BACKWARD_DELAY];
   logic [6:0] reverse_offset;
 
-  assign reverse_offset         = backward_length - 7'd1 - cycle;
-  assign backward_issue.valid   = running && (cycle < backward_length);
-  assign backward_issue.address = reverse_offset[5:0];
-  assign backward_issue.window  = slot - 6'd1;
-  assign backward_issue.first   = backward_issue.valid && (cycle == 7'd0);
-  assign backward_issue.last    = (cycle == backward_length - 7'd1);
-  assign backward_issue.tail    = bundle.tail;
-  assign backward_issue.ext     = bundle.ext;
+  assign reverse_offset          = backward_length - 7'd1 - cycle;
+  assign backward_issue.valid    = running && (cycle < backward_length);
+  assign backward_issue.address  = reverse_offset[5:0];
+  assign backward_issue.window   = slot - 6'd1;
+  assign backward_issue.first    = backward_issue.valid && (cycle == 7'd0);
+  assign backward_issue.last     = (cycle == backward_length - 7'd1);
+  assign backward_issue.epilogue = (phase == 2'(PHASE_EPILOGUE));
+  assign backward_issue.ext      = bundle.ext;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -270,20 +270,21 @@ module tdec_window_sequencer import tdec_pkg::*; (
     end
   end
 
-  assign backward_valid   = backward_delay[BACKWARD_DELAY - 1].valid;
-  assign backward_address = backward_delay[BACKWARD_DELAY - 1].address;
-  assign backward_window  = backward_delay[BACKWARD_DELAY - 1].window;
-  assign backward_first   = backward_delay[BACKWARD_DELAY - 1].first;
-  assign backward_last    = backward_delay[BACKWARD_DELAY - 1].last;
-  assign backward_tail    = backward_delay[BACKWARD_DELAY - 1].tail;
-  assign backward_ext     = backward_delay[BACKWARD_DELAY - 1].ext;
+  assign backward_valid    = backward_delay[BACKWARD_DELAY - 1].valid;
+  assign backward_address  = backward_delay[BACKWARD_DELAY - 1].address;
+  assign backward_window   = backward_delay[BACKWARD_DELAY - 1].window;
+  assign backward_first    = backward_delay[BACKWARD_DELAY - 1].first;
+  assign backward_last     = backward_delay[BACKWARD_DELAY - 1].last;
+  assign backward_epilogue = backward_delay[BACKWARD_DELAY - 1].epilogue;
+  assign backward_ext      = backward_delay[BACKWARD_DELAY - 1].ext;
 
   // --------------------------------------------------------------------------
   // Boundary prefetch
   // --------------------------------------------------------------------------
 
-  // Slot s fetches boundary entry s+1 for the backward pass of window s
-  assign prefetch_valid  = running && !first_iteration && (cycle == 7'(PREFETCH_CYCLE)) && ({1'b0, slot} + 7'd2 <= {1'b0, window_count});
+  // Slot s fetches boundary entry s+1 for the backward pass of window s, in
+  // the first iteration as a write of the uniform vector
+  assign prefetch_valid  = running && (cycle == 7'(PREFETCH_CYCLE)) && ({1'b0, slot} + 7'd2 <= {1'b0, window_count});
   assign prefetch_window = slot + 6'd1;
 
 endmodule

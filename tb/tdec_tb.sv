@@ -173,6 +173,29 @@ module tdec_tb;
     return count;
   endfunction
 
+  // Words of rf_malformed, each with its verdict in bit 64 (1 for well-formed)
+  localparam int MAX_RF_WORDS = 64;
+
+  logic [64:0] rf_words[MAX_RF_WORDS];
+  int          rf_word_count = 0;
+
+  task automatic load_rf_words();
+    string path;
+    path = "tests/cases/rf_malformed_words.hex";
+    for (int i = 0; i < MAX_RF_WORDS; i++)
+      rf_words[i] = '1;
+    if (!file_exists(path)) begin
+      report_error($sformatf("vector file %s is missing", path));
+      return;
+    end
+    $readmemh(path, rf_words);
+    rf_word_count = 0;
+    while (rf_word_count < MAX_RF_WORDS && rf_words[rf_word_count] !== '1)
+      rf_word_count++;
+    if (rf_word_count == 0)
+      report_error($sformatf("%s holds no words", path));
+  endtask
+
   task automatic load_blocks();
     string prefix;
     int    count;
@@ -412,7 +435,7 @@ module tdec_tb;
   endtask
 
   task automatic test_blocks();
-    int order[7] = '{K40_I1, K40_I8, K1008_I8, K512_I4, K1008_I2, K6144_SAT, K6144_I2};
+    int order[8] = '{K40_I1, K40_I8, K1008_I8, K512_I4, K1008_I2, K6144_SAT, K6144_I2, K40_TAILS};
     u_sequencer.push(nop_word());
     foreach (order[i]) begin
       u_sequencer.push_block(order[i]);
@@ -864,7 +887,15 @@ module tdec_tb;
       0:       word = {4'h4 + 4'(next_random() % 12), 60'(next_random())};
       1:       word = load_word() | (64'h1 << (next_random() % 60));
       2:       word = config_word(K40_I1) | (64'h1 << (55 + next_random() % 5));
-      default: word = bundle_word(1, BUNDLE_STEADY) | (64'h1 << (13 + next_random() % 47));
+      default: begin
+        // Reserved bit, a steady TD that is not 0, or a steady BD of 0
+        word = bundle_word(1, BUNDLE_STEADY);
+        case (next_random() % 3)
+          0:       word = word | (64'h1 << (33 + next_random() % 27));
+          1:       word[32:29] = 4'(1 + next_random() % 15);
+          default: word[24:21] = 4'd0;
+        endcase
+      end
     endcase
     return word;
   endfunction
@@ -942,6 +973,70 @@ module tdec_tb;
                    u_scoreboard.unknown_blocks));
   endtask
 
+  // Six BUNDLE words that set the block's allocation and EXT bits
+  task automatic push_allocation(input int block);
+    logic [4:0] bits;
+    for (int slot = 0; slot < 6; slot++) begin
+      bits    = standard_bundle(slot % 3);
+      bits[3] = block_cfg[block][CFG_EXT_MASK][slot];
+      u_sequencer.push(bundle_entries_word(slot, bits, block_cfg[block][CFG_ENTRIES + slot][19:0]));
+    end
+  endtask
+
+  task automatic run_allocated(input int block);
+    push_allocation(block);
+    u_sequencer.push_block(block);
+    u_demapper.push_block(block);
+    expect_block(block);
+  endtask
+
+  // Blocks in the order of RF_SEQUENCE in model/gen_cases.py, from the
+  // power-on reset, because rf_unwritten, rf_carry and rf_order read entries
+  // that earlier blocks of this order leave behind.
+  task automatic test_rf();
+    int malformed_sent;
+    int malformed_before;
+    run_allocated(RF_UNWRITTEN);
+    run_allocated(RF_PERMUTED);
+
+    // Standard program sent explicitly
+    run_allocated(K1008_I2);
+    run_allocated(K40_I1);
+
+    // Malformed words leave their slots as the legal ones set them
+    wait_quiet(400_000.0);
+    malformed_before = u_scoreboard.malformed_words;
+    malformed_sent   = 0;
+    for (int i = 0; i < rf_word_count; i++) begin
+      if ((decode_op(rf_words[i][63:0]) == OP_BUNDLE) != rf_words[i][64])
+        report_error($sformatf("bench: BUNDLE %016h judged apart from the model", rf_words[i][63:0]));
+      malformed_sent += !rf_words[i][64];
+      u_sequencer.push(rf_words[i][63:0]);
+    end
+    u_sequencer.push_block(RF_MALFORMED);
+    u_demapper.push_block(RF_MALFORMED);
+    expect_block(RF_MALFORMED);
+    wait_quiet(400_000.0);
+    if (u_scoreboard.malformed_words - malformed_before != malformed_sent || malformed_sent == 0)
+      report_error($sformatf("%0d malformed words seen, %0d sent",
+                             u_scoreboard.malformed_words - malformed_before, malformed_sent));
+
+    run_allocated(RF_TAIL_SHARED);
+    run_allocated(RF_CARRY);
+    run_allocated(RF_ORDER);
+    wait_quiet(400_000.0);
+
+    // rst_n clears the entries that rf_permuted wrote. The words follow the
+    // reset, because an idle core could take a CONFIG in the edges before the
+    // synchronized reset acts.
+    rst_n = 1'b0;
+    #(RESET_LENGTH);
+    rst_n = 1'b1;
+    wait_cycles(4);
+    run_allocated(RF_UNWRITTEN);
+    wait_quiet(400_000.0);
+  endtask
+
   // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
@@ -955,6 +1050,7 @@ module tdec_tb;
     test_name = name;
     seed_random(seed);
     load_blocks();
+    load_rf_words();
 
     // Power-on reset of both domains at the minimum length
     rst_n     = 1'b0;
@@ -974,6 +1070,7 @@ module tdec_tb;
       "bist":        begin watchdog_ns = 2_000_000.0; test_bist(); end
       "random":      test_random();
       "stall":       test_stall();
+      "rf":          begin watchdog_ns = 2_000_000.0; test_rf(); end
       default:       report_error($sformatf("unknown test %s", name));
     endcase
     close_bench();

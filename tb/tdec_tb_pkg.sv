@@ -9,7 +9,7 @@ package tdec_tb_pkg;
   // --------------------------------------------------------------------------
   // Test blocks
   // --------------------------------------------------------------------------
-  localparam int BLOCKS        = 10;
+  localparam int BLOCKS        = 17;
   localparam int MAX_LLR_BEATS = 3074;
   localparam int MAX_HD_BEATS  = 192;
 
@@ -23,6 +23,15 @@ package tdec_tb_pkg;
   localparam int K1008_I2  = 7;
   localparam int K6144_SAT = 8;
   localparam int K6144_I2  = 9;
+  localparam int K40_TAILS = 10;
+
+  // Register-file cases, in the order of RF_CASES in model/gen_cases.py
+  localparam int RF_UNWRITTEN   = 11;
+  localparam int RF_PERMUTED    = 12;
+  localparam int RF_MALFORMED   = 13;
+  localparam int RF_TAIL_SHARED = 14;
+  localparam int RF_CARRY       = 15;
+  localparam int RF_ORDER       = 16;
 
   // Fields of a NAME_cfg.hex file, one per line
   localparam int CFG_K          = 0;
@@ -34,12 +43,15 @@ package tdec_tb_pkg;
   localparam int CFG_LLR_BEATS  = 6;
   localparam int CFG_HD_BEATS   = 7;
   localparam int CFG_EXT_MASK   = 8;
-  localparam int CFG_FIELDS     = 9;
+  localparam int CFG_ENTRIES    = 9;
+  localparam int CFG_FIELDS     = 15;
 
   localparam logic [5:0] STANDARD_EXT_MASK = 6'h36;
 
   string block_names [BLOCKS] = '{"wl_a", "wl_b", "k40_i1", "k40_i8", "k1008_i8", "k512_i4",
-                                  "k512_ext0", "k1008_i2", "k6144_sat", "k6144_i2"};
+                                  "k512_ext0", "k1008_i2", "k6144_sat", "k6144_i2", "k40_tails",
+                                  "rf_unwritten", "rf_permuted", "rf_malformed", "rf_tail_shared",
+                                  "rf_carry", "rf_order"};
 
   int unsigned block_cfg   [BLOCKS][CFG_FIELDS];
   bit          block_loaded[BLOCKS];
@@ -135,13 +147,37 @@ package tdec_tb_pkg;
                          block_cfg[block][CFG_WINDOWS], block_cfg[block][CFG_SCALE]);
   endfunction
 
-  function automatic logic [63:0] bundle_word(input int slot, input logic [4:0] bits);
+  // Entry fields, bits [32:13] of a BUNDLE word: FS, BS, BD, ED, TD from bit 13 up
+  typedef logic [19:0] entries_t;
+
+  function automatic entries_t entries(input int fs, input int bs, input int bd, input int ed, input int td);
+    return {4'(td), 4'(ed), 4'(bd), 4'(bs), 4'(fs)};
+  endfunction
+
+  function automatic entries_t standard_entries(input int slot);
+    case (slot)
+      1:       return entries(0, 4, 4, 6, 0);
+      2:       return entries(0, 2, 0, 6, 2);
+      4:       return entries(0, 5, 5, 7, 0);
+      5:       return entries(0, 3, 0, 7, 3);
+      default: return entries(0, 0, 0, 0, 0);
+    endcase
+  endfunction
+
+  function automatic logic [63:0] bundle_entries_word(input int slot, input logic [4:0] bits,
+                                                      input entries_t fields);
     logic [63:0] word;
     word        = '0;
     word[63:60] = OPCODE_BUNDLE;
     word[2:0]   = slot[2:0];
     word[12:8]  = bits;
+    word[32:13] = fields;
     return word;
+  endfunction
+
+  // A slot 6 or 7 takes the fields of slot 1.
+  function automatic logic [63:0] bundle_word(input int slot, input logic [4:0] bits);
+    return bundle_entries_word(slot, bits, standard_entries(slot > 5 ? 1 : slot));
   endfunction
 
   function automatic logic [63:0] load_word();
@@ -160,6 +196,26 @@ package tdec_tb_pkg;
     endcase
   endfunction
 
+  // Fields used by each phase, bit n for field n (FS, BS, BD, ED, TD); a used
+  // BD, ED or TD must not be 0 and every other field must be 0
+  function automatic bit entries_legal(input int phase, input entries_t fields);
+    logic [4:0] used;
+    logic [3:0] value;
+    case (phase)
+      0:       used = 5'b00001;
+      1:       used = 5'b01110;
+      default: used = 5'b11010;
+    endcase
+    for (int n = 0; n < 5; n++) begin
+      value = fields[4 * n +: 4];
+      if (!used[n] && value != 0)
+        return 0;
+      if (used[n] && n >= 2 && value == 0)
+        return 0;
+    end
+    return 1;
+  endfunction
+
   function automatic op_kind_t decode_op(input logic [63:0] word);
     int         slot;
     int         phase;
@@ -175,11 +231,13 @@ package tdec_tb_pkg;
         slot  = int'(word[2:0]);
         phase = slot % 3;
         bits  = word[12:8];
-        if (slot > 5 || word[7:3] != '0 || word[59:13] != '0)
+        if (slot > 5 || word[7:3] != '0 || word[59:33] != '0)
           return OP_MALFORMED;
         if ((bits & ~BUNDLE_EXT) != (standard_bundle(phase) & ~BUNDLE_EXT))
           return OP_MALFORMED;
         if (phase == 0 && bits[3])
+          return OP_MALFORMED;
+        if (!entries_legal(phase, word[32:13]))
           return OP_MALFORMED;
         return OP_BUNDLE;
       end
@@ -205,7 +263,10 @@ package tdec_tb_pkg;
 
   // A block's vectors apply when the stored configuration and bundles equal its own
   function automatic bit config_matches(input int block, input logic [63:0] word,
-                                        input logic [5:0] ext_mask);
+                                        input logic [5:0] ext_mask, input entries_t slots[6]);
+    for (int slot = 0; slot < 6; slot++)
+      if (slots[slot] != block_cfg[block][CFG_ENTRIES + slot][19:0])
+        return 0;
     return word[12:0] == block_cfg[block][CFG_K] && word[25:13] == block_cfg[block][CFG_F1]
            && word[38:26] == block_cfg[block][CFG_F2]
            && word[42:39] == block_cfg[block][CFG_ITERATIONS]

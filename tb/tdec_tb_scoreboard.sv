@@ -62,12 +62,15 @@ module tdec_tb_scoreboard
   logic [63:0] config_stored    = '0;
   bit          config_valid     = 0;
   logic [5:0]  ext_mask         = STANDARD_EXT_MASK;
+  entries_t    slot_entries[6]  = '{standard_entries(0), standard_entries(1), standard_entries(2),
+                                    standard_entries(3), standard_entries(4), standard_entries(5)};
 
   // Block in flight
   bit          in_flight        = 0;
   load_state_t load_state       = LOAD_NONE;
   logic [63:0] load_config      = '0;
   logic [5:0]  load_ext_mask    = '0;
+  entries_t    load_entries[6];
   int          load_taken       = 0;
   logic [48:0] load_beats[MAX_LLR_BEATS];
   int          expect_block     = ERROR_OUTCOME;
@@ -143,7 +146,8 @@ module tdec_tb_scoreboard
     bit  same;
     found = ERROR_OUTCOME;
     for (int b = 0; b < BLOCKS && found < 0; b++) begin
-      if (!block_loaded[b] || llr_count(b) != count || !config_matches(b, load_config, load_ext_mask))
+      if (!block_loaded[b] || llr_count(b) != count
+          || !config_matches(b, load_config, load_ext_mask, load_entries))
         continue;
       same = 1;
       for (int i = 0; i < count && same; i++)
@@ -199,6 +203,7 @@ module tdec_tb_scoreboard
     loads++;
     load_config   = config_stored;
     load_ext_mask = ext_mask;
+    load_entries  = slot_entries;
     load_taken    = 0;
     load_state    = config_valid ? LOAD_COLLECT : LOAD_DISCARD;
   endfunction
@@ -236,8 +241,10 @@ module tdec_tb_scoreboard
         config_stored = word;
         config_valid  = config_is_valid(word);
       end
-      OP_BUNDLE:
-        ext_mask[word[2:0]] = word[11];
+      OP_BUNDLE: begin
+        ext_mask[word[2:0]]     = word[11];
+        slot_entries[word[2:0]] = word[32:13];
+      end
       OP_LOAD:
         start_load();
       OP_MALFORMED:
@@ -325,6 +332,8 @@ module tdec_tb_scoreboard
     config_stored  = '0;
     config_valid   = 0;
     ext_mask       = STANDARD_EXT_MASK;
+    for (int slot = 0; slot < 6; slot++)
+      slot_entries[slot] = standard_entries(slot);
     bist_requested = 0;
     bist_blocking  = 0;
     bist_cleared   = 1;

@@ -36,14 +36,15 @@ declare -A SOURCES=(
   [tdec_bist_tb]="$RTL/tdec_bist.sv $RTL/tdec_sram_1p_1024x64.sv $RTL/tdec_sram_1p_256x48.sv $RTL/tdec_sram_1p_64x64.sv $RTL/tdec_sram_2p_1024x32.sv $MODELS"
   [tdec_op_decode_tb]="$RTL/tdec_op_decode.sv $RTL/tdec_loop_buffer.sv $RTL/tdec_clock_gate.sv $CLOCK_GATE"
   [tdec_llr_fifo_tb]="$RTL/tdec_reset_sync.sv $RTL/tdec_sync.sv $RTL/tdec_clock_gate.sv $CLOCK_GATE $RTL/tdec_llr_fifo.sv"
+  [tdec_state_rf_tb]="$RTL/tdec_clock_gate.sv $CLOCK_GATE $RTL/tdec_state_rf.sv"
 )
-BENCHES="tdec_sram_wrappers_tb tdec_bist_tb tdec_op_decode_tb tdec_llr_fifo_tb"
+BENCHES="tdec_sram_wrappers_tb tdec_bist_tb tdec_op_decode_tb tdec_llr_fifo_tb tdec_state_rf_tb"
 
 failed=0
 for bench in $BENCHES; do
   build=$OUT/obj_$bench
   rm -rf "$build"
-  if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module "$bench" -Mdir "$build" \
+  if ! verilator --binary --timing -j "${UNIT_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style --top-module "$bench" -Mdir "$build" \
        "$RTL/tdec_pkg.sv" ${SOURCES[$bench]} "$UNIT/$bench.sv" > "$OUT/$bench.build.log" 2>&1; then
     echo "FAIL $bench: build, see $OUT/$bench.build.log"
     failed=1

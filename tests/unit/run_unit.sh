@@ -31,7 +31,7 @@ failed=0
 for bench in $BENCHES; do
   build=$OUT/obj_$bench
   rm -rf "$build"
-  if ! verilator --binary -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module "$bench" -Mdir "$build" \
+  if ! verilator --binary -j "${UNIT_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style --top-module "$bench" -Mdir "$build" \
        "$RTL/tdec_pkg.sv" "$UNIT/tb_trellis_pkg.sv" ${SOURCES[$bench]} "$UNIT/$bench.sv" > "$OUT/$bench.build.log" 2>&1; then
     echo "FAIL $bench: build, see $OUT/$bench.build.log"
     failed=1

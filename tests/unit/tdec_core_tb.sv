@@ -8,7 +8,7 @@
 module tdec_core_tb;
   import tdec_pkg::*;
 
-  localparam int CFG_FIELDS    = 9;
+  localparam int CFG_FIELDS    = 15;
   localparam int MAX_LLR_BEATS = 3074;
   localparam int MAX_HD_BEATS  = 192;
   localparam int TIMEOUT       = 200000;
@@ -40,6 +40,7 @@ module tdec_core_tb;
   tdec_core dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .llr_abort_n   (1'b1),
     .cfg           (cfg),
     .cfg_valid     (cfg_valid),
@@ -92,7 +93,7 @@ module tdec_core_tb;
   // Stimulus and checks, sampled on the rising edge and driven on the falling
   // --------------------------------------------------------------------------
 
-  logic [15:0] cfg_words [CFG_FIELDS];
+  logic [19:0] cfg_words [CFG_FIELDS];
   logic [48:0] llr_words [MAX_LLR_BEATS];
   logic [33:0] hd_words  [MAX_HD_BEATS];
   string       block_name;
@@ -175,8 +176,9 @@ module tdec_core_tb;
     cfg.window_count = cfg_words[4][7:0];
     cfg.scale        = cfg_words[5][3:0];
     cfg_valid        = 1'b1;
+    // Entry fields from the file above the unit enables of each phase
     for (int slot = 0; slot < 6; slot++) begin
-      bundles[slot]     = (slot % 3 == 0) ? BUNDLE_PROLOGUE : (slot % 3 == 1) ? BUNDLE_STEADY : BUNDLE_EPILOGUE;
+      bundles[slot]     = bundle_t'({cfg_words[9 + slot], (slot % 3 == 0) ? 5'b00011 : (slot % 3 == 1) ? 5'b01111 : 5'b11101});
       bundles[slot].ext = cfg_words[8][slot];
     end
     start       = 1'b1;

@@ -73,16 +73,37 @@ module tdec_op_decode_tb;
            && (iterations >= 1) && (iterations <= 8) && (windows == (k + 127) / 128);
   endfunction
 
+  // Standard program as bits [32:8] of each slot's BUNDLE word
+  function automatic logic [24:0] standard_slot(input int slot);
+    case (slot)
+      0, 3:    return 25'h000_0003;
+      1:       return 25'h00C_880F;
+      2:       return 25'h04C_041D;
+      4:       return 25'h00E_AA0F;
+      default: return 25'h06E_061D;
+    endcase
+  endfunction
+
+  // Entry fields FS, BS, BD, ED, TD from bit 13, bit n of the mask set where the phase uses field n
+  function automatic logic entries_legal(input int phase, input logic [19:0] fields);
+    logic [4:0] used;
+    used = (phase == 0) ? 5'b00001 : (phase == 1) ? 5'b01110 : 5'b11010;
+    for (int n = 0; n < 5; n++) begin
+      if (!used[n] && fields[4 * n +: 4] != 0) return 1'b0;
+      if (used[n] && n >= 2 && fields[4 * n +: 4] == 0) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   function automatic int word_kind(input logic [63:0] w);
     // 0 no effect, 1 config, 2 bundle, 3 load
-    bundle_t b;
-    int      phase;
-    b = bundle_t'(w[12:8]);
+    int phase;
     case (w[63:60])
       4'h1: return (w[59:55] == 0) ? 1 : 0;
       4'h2: begin
-        if (w[59:13] != 0 || w[7:3] != 0 || w[2:0] > 5) return 0;
+        if (w[59:33] != 0 || w[7:3] != 0 || w[2:0] > 5) return 0;
         phase = w[2:0] % 3;
+        if (!entries_legal(phase, w[32:13])) return 0;
         if (phase == 0) return (w[12:8] == 5'h03) ? 2 : 0;
         if (phase == 1) return ((w[12:8] | 5'h08) == 5'h0F) ? 2 : 0;
         return ((w[12:8] | 5'h08) == 5'h1D) ? 2 : 0;
@@ -125,16 +146,28 @@ module tdec_op_decode_tb;
     end else if (choice < 60) begin
       w[63:60] = 4'h2;
       w[2:0]   = 3'($urandom_range(0, 7));
+      w[32:8]  = standard_slot(w[2:0] % 6);
       case (w[2:0] % 3)
         0: w[12:8] = 5'h03;
         1: w[12:8] = $urandom_range(0, 1) ? 5'h0F : 5'h07;
         default: w[12:8] = $urandom_range(0, 1) ? 5'h1D : 5'h15;
       endcase
-      case ($urandom_range(0, 8))
+
+      // Used fields moved to other entries, which may be 0
+      if ($urandom_range(0, 1)) begin
+        case (w[2:0] % 3)
+          0: w[16:13] = 4'($urandom);
+          1: begin w[20:17] = 4'($urandom); w[24:21] = 4'($urandom); w[28:25] = 4'($urandom); end
+          default: begin w[20:17] = 4'($urandom); w[28:25] = 4'($urandom); w[32:29] = 4'($urandom); end
+        endcase
+      end
+      case ($urandom_range(0, 10))
         0: w[12:8] = 5'($urandom);
         1: w[12:8] = w[12:8] | 5'h08;
-        2: w[$urandom_range(13, 59)] = 1'b1;
+        2: w[$urandom_range(33, 59)] = 1'b1;
         3: w[$urandom_range(3, 7)] = 1'b1;
+        4: w[13 + 4 * $urandom_range(0, 4) +: 4] = 4'($urandom);
+        5: w[32:13] = 20'($urandom);
         default: ;
       endcase
     end else if (choice < 75) begin
@@ -174,8 +207,14 @@ module tdec_op_decode_tb;
   int            bundle_writes;
   int            bist_runs;
   int            joint_cases;
+  int            field_drops;
 
   task automatic apply_word(input logic [63:0] w);
+    logic [63:0] standard_fields;
+    standard_fields        = w;
+    standard_fields[32:13] = 20'(standard_slot(w[2:0] % 6) >> 5);
+    if (word_kind(w) == 0 && word_kind(standard_fields) == 2)
+      field_drops++;
     case (word_kind(w))
       1: begin
         model_cfg.block_size   = w[12:0];
@@ -188,7 +227,7 @@ module tdec_op_decode_tb;
         configs++;
       end
       2: begin
-        model_bundles[w[2:0]] = bundle_t'(w[12:8]);
+        model_bundles[w[2:0]] = bundle_t'(w[32:8]);
         bundle_writes++;
       end
       default: ;
@@ -208,7 +247,8 @@ module tdec_op_decode_tb;
       staged_valid    = 1'b0;
       model_cfg       = '0;
       model_cfg_valid = 1'b0;
-      model_bundles   = {BUNDLE_EPILOGUE, BUNDLE_STEADY, BUNDLE_PROLOGUE, BUNDLE_EPILOGUE, BUNDLE_STEADY, BUNDLE_PROLOGUE};
+      for (int slot = 0; slot < 6; slot++)
+        model_bundles[slot] = bundle_t'(standard_slot(slot));
     end else begin
       logic accepted;
       logic load;
@@ -319,6 +359,7 @@ module tdec_op_decode_tb;
     bundle_writes   = 0;
     bist_runs       = 0;
     joint_cases     = 0;
+    field_drops     = 0;
     done_delay      = 0;
     finish_delay    = 0;
     valid_rate      = 0;
@@ -378,9 +419,9 @@ module tdec_op_decode_tb;
     rst_n = 1'b1;
     repeat (2000) @(posedge clk);
 
-    $display("%0d configs, %0d bundle writes, %0d loads, %0d starts, %0d BIST runs, %0d LOAD-with-BIST cases",
-             configs, bundle_writes, loads, starts, bist_runs, joint_cases);
-    if (starts != loads || configs < 100 || bundle_writes < 100 || bist_runs < 10 || joint_cases < 5) begin
+    $display("%0d configs, %0d bundle writes, %0d bundles dropped for their entry fields, %0d loads, %0d starts, %0d BIST runs, %0d LOAD-with-BIST cases",
+             configs, bundle_writes, field_drops, loads, starts, bist_runs, joint_cases);
+    if (starts != loads || configs < 100 || bundle_writes < 100 || field_drops < 100 || bist_runs < 10 || joint_cases < 5) begin
       $display("ERROR: coverage or start count");
       errors++;
     end
