@@ -33,8 +33,10 @@ module tdec_core import tdec_pkg::*; (
   // The configuration registers sit in the operation front end at the west
   // edge. A copy is taken at the load so that no core path starts there. The
   // copy is first read in the cycle after the load is accepted, and only
-  // cfg_valid is sampled in the load cycle itself. The gate also opens during
-  // reset, so the reset value lands even without a falling reset edge.
+  // cfg_valid is sampled in the load cycle itself. The bundle copy resets to
+  // the standard program, so its fixed bits need no flops. The gate also
+  // opens during reset, so the reset value lands even without a falling
+  // reset edge.
   config_t       block_cfg;
   bundle_t [5:0] block_bundles;
   logic          block_clk;
@@ -49,7 +51,7 @@ module tdec_core import tdec_pkg::*; (
   always_ff @(posedge block_clk or negedge rst_n) begin
     if (!rst_n) begin
       block_cfg     <= '0;
-      block_bundles <= '0;
+      block_bundles <= STANDARD_PROGRAM;
     end else begin
       block_cfg     <= cfg;
       block_bundles <= bundles;

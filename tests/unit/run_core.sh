@@ -24,14 +24,15 @@ mkdir -p "$OUT"
 rm -rf "$OUT/obj"
 
 # Kit memory models in their functional view
-if ! verilator --binary --timing --assert -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+if ! verilator --binary --timing --assert -j "${UNIT_JOBS:-4}" --build-jobs "${UNIT_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
      +define+FUNCTIONAL --top-module tdec_core_tb -Mdir "$OUT/obj" \
      $SOURCES "$ROOT/tests/unit/tdec_core_tb.sv" > "$OUT/build.log" 2>&1; then
   echo "FAIL tdec_core_tb: build, see $OUT/build.log"
   exit 1
 fi
 
-# Block lists: single blocks, back to back across sizes, output back-pressure
+# Block lists: single blocks, back to back across sizes, output back-pressure, and
+# the register-file cases in the order that their start states assume
 RUNS=(
   "+blocks=k40_i1"
   "+blocks=k40_i8"
@@ -40,6 +41,7 @@ RUNS=(
   "+blocks=k1008_i8"
   "+blocks=wl_a,wl_b"
   "+blocks=k1008_i8,k40_i1,k512_i4 +stall=40"
+  "+blocks=rf_unwritten,rf_permuted,k1008_i2,k40_i1,rf_malformed,rf_tail_shared,rf_carry,rf_order"
 )
 
 failed=0
