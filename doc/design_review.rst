@@ -11,7 +11,10 @@ changes. Each finding below gives the failing case, its severity, the fix now
 in the specification, and the testbench run or physical run that covers it.
 Rows R1 to R6 are faults of the plan, N1 to N3 are notes that need a test but
 are not faults, and S1 to S3 are faults found by the second review. B1 is a
-fault found while the RTL was built.
+fault found while the RTL was built. C1 to C3 are faults found by a review
+of the frozen RTL against the requirements, which reopened the RTL, and F1
+to F4 are faults that a fresh review found in the specification of C1
+before its RTL was written.
 
 .. list-table::
    :header-rows: 1
@@ -160,3 +163,69 @@ fault found while the RTL was built.
      - Pre-run of the mutants check on the RTL as Yosys reads it
        (``runs/05_yosys_part_select.rst``). Gate-level simulation of the
        final netlist.
+   * - C1
+     - The requirements and the specification name a 16-entry state
+       register file of eight metrics per entry on which the bundles run.
+       The frozen RTL held one start register and two constant vectors, so
+       the loop buffer replayed enables only, on fixed operands.
+     - High
+     - Sixteen entries (entry 0 the constant alpha_0, entries 1 to 15
+       registers, each behind its own clock gate). The BUNDLE word names the
+       forward and backward start entries and the destinations of the tail,
+       boundary and end-of-window metrics (specification, Section 3.6;
+       interface, Section 3.4).
+     - ``test=rf``: the standard allocation programmed explicitly, a
+       permuted allocation that must give the standard hard decisions, a
+       never-written entry, both tail destinations on one entry, words that
+       break the entry rules (dropped), and the order cases of F2, each
+       against the model. Unit bench ``tdec_state_rf_tb``.
+   * - C2
+     - The requirements ask for clock gating throughout. Section 7.2 gated
+       four groups, and most enable registers were recirculation
+       multiplexers (``core.block_cfg``, ``forward_acs.metrics`` and more).
+     - Medium
+     - A census of every register group with a common enable. Every group
+       of eight bits or more is gated through the wrapper, or its reason
+       for staying ungated is given (Section 7.2).
+     - ``make census``; the bench, unit benches and the sign-off
+       equivalence check on the gated netlist.
+   * - C3
+     - The state-metric width was chosen on the RTL before C1 and C2, which
+       change the cell count by thousands.
+     - Low
+     - The cell count is measured again at W = 9, 10 and 11 with the flow's
+       synthesis settings, and W is set to the width nearest 31,000 cells.
+     - ``runs/16_width_trial.rst``
+   * - F1
+     - The per-word rule read as rejecting every BUNDLE word, because the
+       standard program has BD = ED = TD = 0 in its prologue slots while
+       no destination field could name entry 0.
+     - High
+     - A table of the fields that each phase uses. An unused field must be
+       0, and a used destination field must not be 0.
+     - ``test=rf`` (``rf_malformed``: words judged against the model, the
+       standard program accepted).
+   * - F2
+     - The access order placed only R, E and P within a window period. The
+       forward start read against P(0), against the previous
+       half-iteration's last end-of-window write and against the tail
+       writes, and that last write against the next P(0), were free.
+     - Medium
+     - One total order for each block and half-iteration (Section 3.6).
+     - ``test=rf`` (``rf_order``, ``rf_carry``).
+   * - F3
+     - The half-iteration pseudo-code read the start entry and wrote the
+       end-of-window entry window by window, while Section 3.6 puts a
+       window's start read before the previous window's end-of-window
+       write. With BS = ED the two give different decisions.
+     - Medium
+     - Section 3.4 states that the register-file accesses follow the order
+       of Section 3.6.
+     - ``test=rf`` (``rf_order``).
+   * - F4
+     - The condition for an allocation to decode exactly as the standard
+       program named only entry fields, so a program with EXT = 0 in a
+       steady slot met it.
+     - Low
+     - EXT = 1 in every steady and epilogue slot is part of the condition.
+     - Specification text only. ``k512_ext0`` covers EXT = 0.

@@ -744,7 +744,7 @@ cycles, 3,072 of which carry a forward step and 3,072 a backward step.
      - Valid CONFIG word
      - Gated
    * - Loop buffer slots
-     - 6 slots
+     - 2 x 4 + 4 x 13
      - Valid BUNDLE word for the slot
      - Gated per slot
    * - LLR FIFO input register
@@ -756,13 +756,17 @@ cycles, 3,072 of which carry a forward step and 3,072 a backward step.
      - Write of the entry
      - Gated per entry (``llr_clk``)
    * - Configuration copy ``block_cfg``, ``block_bundles``
-     - 58
+     - 113
      - LOAD accepted (``start``)
      - Gated
    * - State register file, entries 1 to 15
      - 15 x 88
      - Write of the entry
      - Gated per entry, entry 0 is a constant without flops
+   * - Forward and backward start registers of the state register file
+     - 2 x 88
+     - Start read for the recursion
+     - Gated per register
    * - Tail metrics, one entry per decoder
      - 2 x 85
      - Tail beat decoded
@@ -832,10 +836,6 @@ cycles, 3,072 of which carry a forward step and 3,072 a backward step.
      - 88
      - Backward step
      - Not gated, high in 3,072 of 3,148 cycles
-   * - Backward start register of the state register file
-     - 88
-     - Start, tail or prefetch write
-     - Replaced by the 16 entries above
    * - Window-buffer read word ``selected_word``
      - 118
      - Window-buffer read data arrives
