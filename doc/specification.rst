@@ -42,7 +42,7 @@ Item                            Figure                                     Statu
 =============================== ========================================== ==========================
 Block size K                    40 to 6,144, multiple of 8                 Specified
 Iterations                      1 to 8                                     Specified
-Decode time, K = 6,144, 6 it.   38,028 cycles (limit 38,400)               Measured, ``test=workload``
+Decode time, K = 6,144, 6 it.   38,040 cycles (limit 38,400)               Measured, ``test=workload``
 Block rate, K = 6,144, 6 it.    14.3 Mbit/s including the load             From the measured time
 State-metric width W            11 (accepted 9 to 11)                      Chosen by the width trial
 Cell instances                  30,938 without buffers and ties            Measured, width trial
@@ -108,7 +108,7 @@ SystemVerilog modules, one module per file.
        metrics are its own results, so no separate ACS computes them.
    * - Extrinsic unit
      - Radix-4 a-posteriori and extrinsic LLRs for both positions of a step
-       pair, scaling, saturation and hard decisions, in three stages.
+       pair, scaling, saturation and hard decisions, in four stages.
    * - Write-back
      - Writes extrinsic values in place, and in the final half-iteration
        writes hard decisions into the boundary memories.
@@ -158,6 +158,14 @@ that they were read from. The window-buffer word passes a second register
 after the macro's capture register, and the backward branch-metric unit and
 the extrinsic unit take it from there. The slot lengths of a half-iteration
 are prepared one window slot ahead.
+
+The extrinsic unit has four stages: branch sums with the larger sum of each
+gamma pair, the maximum per input pair, the maximum per decision, and the
+scaled and saturated extrinsic value with the hard decision. Each
+compare-select level therefore has a cycle of its own. The write-back of a
+step pair follows its backward ACS step by four cycles, and the last
+write-back of a half-iteration is presented 13 cycles after its backward read
+was issued. The next half-iteration waits for it.
 
 The backward pass of a window must begin in the cycle after the forward pass
 wrote that window's last word, so the buffers have no slack. Any bubble
@@ -905,7 +913,7 @@ K/2 + 2 = 3,074 beats, because the tail is carried in two beats, and the count
 starts after the last of them.
 
 The testbench run ``test=workload`` decodes two K = 6,144 blocks at six
-iterations and measures 38,028 cycles (``bench_decode_cycles``). The parts of
+iterations and measures 38,040 cycles (``bench_decode_cycles``). The parts of
 this figure are listed below. The output line is the remainder of the
 measured total.
 
@@ -913,21 +921,21 @@ measured total.
 Item                                                        Cycles
 =========================================================== ==========
 12 half-iterations of 49 window slots of 64 cycles          37,632
-Pipeline fill and write-back drain, 12 per half-iteration   144
+Pipeline fill and write-back drain, 13 per half-iteration   156
 Bubbles in the final half-iteration                         46
 Hard-decision output, 192 beats and latency                 206
-**Total (measured)**                                        **38,028**
+**Total (measured)**                                        **38,040**
 =========================================================== ==========
 
 The bubbles occur where a boundary prefetch meets the hard-decision writes.
-The margin is 372 cycles (1.0%). The fill and drain per half-iteration must
+The margin is 360 cycles (0.9%). The fill and drain per half-iteration must
 stay at 20 cycles or fewer.
 
 Load, decode and output run in series, because the next LOAD is accepted only
-after ``hd_tlast`` has been transferred. The decode and output take 380.3 µs,
+after ``hd_tlast`` has been transferred. The decode and output take 380.4 µs,
 which is 16.2 Mbit/s for the 6,144 bits of a block. The load takes 3,074
 ``llr_clk`` cycles, 50.0 µs when the demapper sends one beat per cycle, so a
-block takes 430.3 µs in all, which is 14.3 Mbit/s. This is above the Cat-1
+block takes 430.4 µs in all, which is 14.3 Mbit/s. This is above the Cat-1
 peak of 10.3 Mbit/s. While a block decodes, the FIFO already accepts up to
 eight beats of the next block.
 
@@ -1150,7 +1158,7 @@ measured.
      - Requirement
      - Measured by
    * - Decode time
-     - At most 38,400 cycles for K = 6,144 at six iterations (38,028
+     - At most 38,400 cycles for K = 6,144 at six iterations (38,040
        measured)
      - Testbench, ``test=workload``
    * - Size

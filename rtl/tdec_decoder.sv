@@ -46,7 +46,7 @@ module tdec_decoder import tdec_pkg::*; (
   localparam int A             = SYSAPR_WIDTH;
   localparam int P             = PARITY_WIDTH;
   localparam int METRIC_BITS   = 8 * W;
-  localparam int BACKWARD_SPAN = 9;
+  localparam int BACKWARD_SPAN = 10;
 
   if (WINDOW_WORD_WIDTH > 128) begin : g_window_word_check
     $error("window word of %0d bits exceeds the 128-bit buffer", WINDOW_WORD_WIDTH);
@@ -79,7 +79,7 @@ module tdec_decoder import tdec_pkg::*; (
 
   // Backward stage 0 is the window-buffer read, stage 4 the start read, stage
   // 5 the ACS step, stage 6 the end-of-window write, stage 7 the boundary
-  // store and stage 8 the write-back
+  // store and stage 9 the write-back
   backward_t backward_read;
   backward_t backward [1:BACKWARD_SPAN-1];
 
@@ -199,10 +199,10 @@ module tdec_decoder import tdec_pkg::*; (
     .rst_n         (rst_n),
     .block_size    (cfg.block_size),
     .increment     (increment),
-    .load          (backward[7].first),
-    .load_position (handover_position[backward[7].window[0]]),
-    .load_step     (handover_pitch[backward[7].window[0]]),
-    .advance       (backward[8].valid),
+    .load          (backward[8].first),
+    .load_position (handover_position[backward[8].window[0]]),
+    .load_step     (handover_pitch[backward[8].window[0]]),
+    .advance       (backward[9].valid),
     .position      (reverse_position),
     .step          ()
   );
@@ -427,8 +427,8 @@ module tdec_decoder import tdec_pkg::*; (
   );
 
   tdec_write_back write_back (
-    .valid        (backward[8].valid),
-    .ext_enable   (backward[8].ext),
+    .valid        (backward[9].valid),
+    .ext_enable   (backward[9].ext),
     .final_half   (final_half),
     .position     (reverse_position),
     .extrinsic    (extrinsic),

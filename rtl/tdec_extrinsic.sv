@@ -123,7 +123,7 @@ module tdec_extrinsic import tdec_pkg::*; (
   end
 
   // --------------------------------------------------------------------------
-  // Stage 2: maximum per input pair, maxima of each decision
+  // Stage 2: maximum per input pair
   // --------------------------------------------------------------------------
 
   lambda_t [3:0] input_maximum;
@@ -147,37 +147,60 @@ module tdec_extrinsic import tdec_pkg::*; (
     end
   end
 
-  // Largest sums with u0 = 0, u0 = 1, u1 = 0 and u1 = 1
-  lambda_t                        u0_zero_q2;
-  lambda_t                        u0_one_q2;
-  lambda_t                        u1_zero_q2;
-  lambda_t                        u1_one_q2;
+  lambda_t [3:0]                  input_maximum_q;
   logic signed [SYSAPR_WIDTH-1:0] sysapr0_q2;
   logic signed [SYSAPR_WIDTH-1:0] sysapr1_q2;
   logic                           valid_q2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      u0_zero_q2 <= '0;
-      u0_one_q2  <= '0;
-      u1_zero_q2 <= '0;
-      u1_one_q2  <= '0;
-      sysapr0_q2 <= '0;
-      sysapr1_q2 <= '0;
-      valid_q2   <= 1'b0;
+      input_maximum_q <= '0;
+      sysapr0_q2      <= '0;
+      sysapr1_q2      <= '0;
+      valid_q2        <= 1'b0;
     end else begin
-      u0_zero_q2 <= maximum(input_maximum[0], input_maximum[1]);
-      u0_one_q2  <= maximum(input_maximum[2], input_maximum[3]);
-      u1_zero_q2 <= maximum(input_maximum[0], input_maximum[2]);
-      u1_one_q2  <= maximum(input_maximum[1], input_maximum[3]);
-      sysapr0_q2 <= sysapr0_q1;
-      sysapr1_q2 <= sysapr1_q1;
-      valid_q2   <= valid_q1;
+      input_maximum_q <= input_maximum;
+      sysapr0_q2      <= sysapr0_q1;
+      sysapr1_q2      <= sysapr1_q1;
+      valid_q2        <= valid_q1;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Stage 3: a-posteriori LLR, scale, floor, saturate, hard decision
+  // Stage 3: maxima of each decision
+  // --------------------------------------------------------------------------
+
+  // Largest sums with u0 = 0, u0 = 1, u1 = 0 and u1 = 1
+  lambda_t                        u0_zero_q3;
+  lambda_t                        u0_one_q3;
+  lambda_t                        u1_zero_q3;
+  lambda_t                        u1_one_q3;
+  logic signed [SYSAPR_WIDTH-1:0] sysapr0_q3;
+  logic signed [SYSAPR_WIDTH-1:0] sysapr1_q3;
+  logic                           valid_q3;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      u0_zero_q3 <= '0;
+      u0_one_q3  <= '0;
+      u1_zero_q3 <= '0;
+      u1_one_q3  <= '0;
+      sysapr0_q3 <= '0;
+      sysapr1_q3 <= '0;
+      valid_q3   <= 1'b0;
+    end else begin
+      u0_zero_q3 <= maximum(input_maximum_q[0], input_maximum_q[1]);
+      u0_one_q3  <= maximum(input_maximum_q[2], input_maximum_q[3]);
+      u1_zero_q3 <= maximum(input_maximum_q[0], input_maximum_q[2]);
+      u1_one_q3  <= maximum(input_maximum_q[1], input_maximum_q[3]);
+      sysapr0_q3 <= sysapr0_q2;
+      sysapr1_q3 <= sysapr1_q2;
+      valid_q3   <= valid_q2;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 4: a-posteriori LLR, scale, floor, saturate, hard decision
   // --------------------------------------------------------------------------
 
   function automatic logic signed [EXT_WIDTH-1:0] scaled_extrinsic(input lambda_t zero, input lambda_t one, input logic signed [SYSAPR_WIDTH-1:0] sysapr, input logic [3:0] factor);
@@ -197,8 +220,8 @@ module tdec_extrinsic import tdec_pkg::*; (
   llr_t llr0;
   llr_t llr1;
 
-  assign llr0 = llr_t'(u0_zero_q2) - llr_t'(u0_one_q2);
-  assign llr1 = llr_t'(u1_zero_q2) - llr_t'(u1_one_q2);
+  assign llr0 = llr_t'(u0_zero_q3) - llr_t'(u0_one_q3);
+  assign llr1 = llr_t'(u1_zero_q3) - llr_t'(u1_one_q3);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -208,11 +231,11 @@ module tdec_extrinsic import tdec_pkg::*; (
       hard1      <= 1'b0;
       out_valid  <= 1'b0;
     end else begin
-      extrinsic0 <= scaled_extrinsic(u0_zero_q2, u0_one_q2, sysapr0_q2, scale);
-      extrinsic1 <= scaled_extrinsic(u1_zero_q2, u1_one_q2, sysapr1_q2, scale);
+      extrinsic0 <= scaled_extrinsic(u0_zero_q3, u0_one_q3, sysapr0_q3, scale);
+      extrinsic1 <= scaled_extrinsic(u1_zero_q3, u1_one_q3, sysapr1_q3, scale);
       hard0      <= llr0[LW-1];
       hard1      <= llr1[LW-1];
-      out_valid  <= valid_q2;
+      out_valid  <= valid_q3;
     end
   end
 

@@ -42,13 +42,13 @@ module tdec_window_sequencer import tdec_pkg::*; (
   // buffer, so a window is read back from the cycle after its last write.
   localparam int BACKWARD_DELAY = 4;
 
-  // The last write-back is presented 12 cycles after the last backward issue,
+  // The last write-back is presented 13 cycles after the last backward issue,
   // and the next half-iteration may read the banks only after it is written.
-  localparam int DRAIN_CYCLES   = 11;
+  localparam int DRAIN_CYCLES   = 12;
 
   // Boundary stores fall on slot cycle 10 and the hard-decision writes leave
-  // cycle 11 free behind a bubble, so the prefetch read takes cycle 11.
-  localparam int PREFETCH_CYCLE = 11;
+  // cycle 12 free behind a bubble, so the prefetch read takes cycle 12.
+  localparam int PREFETCH_CYCLE = 12;
 
   typedef enum logic [2:0] {
     IDLE,

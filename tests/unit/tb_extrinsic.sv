@@ -131,8 +131,8 @@ module tb_extrinsic;
       #1;
       cycle++;
 
-      // Three stages from in_valid to out_valid
-      if (cycle >= 3) begin
+      // Four stages from in_valid to out_valid
+      if (cycle >= 4) begin
         int valid;
         int value;
         valid = expected_valid.pop_front();
