@@ -27,12 +27,11 @@ from model.tdec_model import (
 # Es/N0 of -4.2 dB is 0.57 dB Eb/N0 at rate 1/3, close to the waterfall of
 # the long blocks. The seeds were picked at W = 10 so that each block decodes
 # free of errors only in its last one or two iterations, because a correctly
-# decoded block that converged early hides most arithmetic faults. At W = 11
-# wl_b and k40_i8 are already free of errors one iteration earlier.
-# The LLR scale suits W = 11, whose sys+a-priori sum saturates at 128 and
-# whose parity saturates at 64.
+# decoded block that converged early hides most arithmetic faults. The LLR
+# scale suits W = 10, whose sys+a-priori sum saturates at 64 and whose parity
+# saturates at 32.
 ES_N0_DB       = -4.2
-STEPS_PER_UNIT = 16
+STEPS_PER_UNIT = 8
 
 # Two-iteration blocks at a lower Es/N0 with a coarser quantization keep many
 # residual errors and saturate the sys+a-priori sums and the parity values
@@ -40,8 +39,8 @@ STEPS_PER_UNIT = 16
 # a change of two in one tail metric still moves some hard decisions.
 #   name          Es/N0  steps per unit
 CHANNELS = {
-    "k6144_sat":  (-5.0, 64),
-    "k6144_i2":   (-5.0, 32),
+    "k6144_sat":  (-5.0, 32),
+    "k6144_i2":   (-5.0, 16),
 }
 
 # ----------------------------------------------------------------------------

@@ -20,7 +20,7 @@ from model import vectors
 # Constants
 # ----------------------------------------------------------------------------
 
-DEFAULT_WIDTH     = 11
+DEFAULT_WIDTH     = 10
 WINDOW_LENGTH     = 64
 EXT_WIDTH         = 8
 BEAT_BITS         = 32

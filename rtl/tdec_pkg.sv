@@ -9,7 +9,7 @@ package tdec_pkg;
   // Widths
   // --------------------------------------------------------------------------
 
-  parameter int STATE_METRIC_WIDTH = 11;
+  parameter int STATE_METRIC_WIDTH = 10;
 
   localparam int W                 = STATE_METRIC_WIDTH;
   localparam int SYSAPR_WIDTH      = W - 3;
