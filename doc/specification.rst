@@ -418,8 +418,9 @@ The state register file holds 16 entries rf[0] to rf[15] of eight W-bit
 metrics. Entry 0 is the read-only forward start vector alpha_0, and entries
 1 to 15 are registers that read as eight zero metrics (the uniform vector)
 after ``rst_n``. The entries keep their values from block to block, and a
-LOAD does not clear them. A read of an entry that has not been written since
-``rst_n`` therefore returns the uniform vector.
+LOAD does not clear them, and neither does a memory BIST run. A read of an
+entry that has not been written since ``rst_n`` therefore returns the
+uniform vector.
 
 Each slot of the loop buffer names entries in the fields FS, BS, BD, ED and
 TD (interface, Section 3.4). The standard program allocates the entries as
