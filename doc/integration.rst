@@ -14,7 +14,9 @@ are asynchronous to each other. The operation and LLR streams, clocks and
 resets enter on the west edge, the hard decisions leave on the east edge, and
 the test and BIST pins lie on the south edge. Signals route on Metal2 to
 Metal5 inside the block, and the block grid uses Metal1, Metal5 and
-TopMetal1. TopMetal2 over the block is free for the chip grid.
+TopMetal1. TopMetal2 over the block holds only metal fill, which the chip may
+replace, and the fill leaves corridors over the supply taps free for the chip
+grid (Section 5).
 
 The block is not yet signed off. Figures below that are not yet measured are
 marked as such or given as planned.
@@ -144,6 +146,33 @@ The macros' ``VDD!`` and ``VDDARRAY!`` pins are connected to VDD and their
 must be budgeted at chip level. The block's drop and power are not yet
 measured.
 
+The block draws no TopMetal2 shapes other than metal fill, which lies on the
+kit's TopMetal2 fill layer (134/22). The fill keeps one corridor over each
+tap position free over the whole height of the die, so that the chip's
+TopMetal2 straps can cross the block over the taps and land on them without
+removing fill. A corridor spans the two tap pins of its position and 4 µm on
+each side, the fill's own space to TopMetal2 (the layout rules ask 3 µm for
+TopMetal2 fill, rule TM2Fil.c). Every corridor is therefore 30 µm wide, and
+it holds the chip's two straps of its position at the width of their pins,
+2 µm apart. The fill script finds the pins in the layout and derives the
+corridors from them. The corridors of the run 13 layout are listed below.
+
+======== ============================
+Position x of the corridor (µm)
+======== ============================
+1/6      423.04 to 453.04
+2/6      866.08 to 896.08
+3/6      1,309.12 to 1,339.12
+4/6      1,752.16 to 1,782.16
+5/6      2,195.20 to 2,225.20
+======== ============================
+
+The chip's fill flow may remove the block's TopMetal2 fill and fill the
+block's area again with its own, provided it keeps the corridors that its
+straps need and meets the TopMetal2 density rules. With the block's fill,
+TopMetal2 covers 33.97% of the die against the minimum of 25% (rule TM2.c),
+as read by the kit's density check on the run 13 layout.
+
 
 6. Asynchronous inputs
 ======================
@@ -229,15 +258,32 @@ and the next block decodes normally without a new CONFIG.
 10. Spare cells
 ===============
 
-The flow places spare-cell groups of about 150 to 250 µm² on a grid of at
-most 170 µm over the placed logic, about 1.5% of the cell area in all, with
-their inputs tied. Every logic cell lies within 120 µm of a group. The flow
-writes the spare-cell map (``spare_map.txt``), listing each cell with its
-group and position. Each group holds one ``sg13g2_dfrbpq_1``, one each of
-``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_inv_2`` and
-``sg13g2_a21oi_1``, and their ``sg13g2_tielo`` cells. The spare flop is
-clocked by the nearest leaf of the clock tree. The measured share and worst
-distance are given in the README.
+The flow places spare-cell groups on a 160 µm grid over every cell row, the
+channels beside the macros included, so that every point of every row lies
+within 114 µm of a group and every cell within the 120 µm reach. A group is
+one run of five cells on one row: one ``sg13g2_dfrbpq_1``, one
+``sg13g2_nand2_1``, one ``sg13g2_nor2_1`` and two ``sg13g2_tielo`` cells,
+78.03 µm² in all. Every input is tied low, and the spare flop takes the
+clock of the nearest flop, so that the clock tree gives it a leaf. The groups
+are fixed in place, and the gates and their ties are marked ``dont_touch``. A
+group is named ``spare_X_Y`` after the position of its centre in µm. The grid
+and the group size are derived in the Faille-TDEC Specification, Section 11.4.
+
+The flow writes the spare-cell map (``spare_map.txt``), listing each cell with
+its master, group and position. The spares stage run on the placement of run
+13 gave the figures below.
+
+=============================== ==========================================
+Item                            Placement of run 13
+=============================== ==========================================
+Groups                          126, all on the grid
+Spare area                      9,830 µm², 1.70% of the placed logic
+Worst row point to a group      112.9 µm
+Worst logic cell to a group     112.6 µm
+=============================== ==========================================
+
+The share on the final database and its worst distance are given in the
+README.
 
 
 11. Known limits

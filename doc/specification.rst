@@ -867,9 +867,8 @@ pairs across a common pin channel. Keep-outs of 40 µm surround every macro,
 and the macro channels carry soft placement blockages. At the W = 11
 floorplan the pin channels are 140.6 µm in the west column and 333.0 µm in
 the east column. Logic is placed at a target density of 60% around the data
-flow instead of being spread over all free rows, which keeps the spare-cell
-grid small. Pins are placed by script on the edges given in the Faille-TDEC
-Interface Specification, Section 2.
+flow instead of being spread over all free rows. Pins are placed by script
+on the edges given in the Faille-TDEC Interface Specification, Section 2.
 
 11.3 Clock structure
 --------------------
@@ -883,6 +882,84 @@ tree is built so that a macro's clock arrives no later than its capture
 register's clock. ``llr_clk`` also enters on the west edge and drives only the
 FIFO write side and its synchronizers in the west stripe.
 
+11.4 Spare cells
+----------------
+
+Spare cells are placed in groups after global placement, ahead of scan
+stitching. A group is one run of cells on one row, as listed below.
+
+=================== ===== =========== ==============================================
+Cell                Count Area (µm²)  Inputs
+=================== ===== =========== ==============================================
+``sg13g2_dfrbpq_1`` 1     48.99       ``D`` and ``RESET_B`` tied low, ``CLK`` on the
+                                      clock of the nearest flop
+``sg13g2_nand2_1``  1     7.26        Tied low
+``sg13g2_nor2_1``   1     7.26        Tied low
+``sg13g2_tielo``    2     14.52       One for the flop and one for the gates
+**Group**           5     **78.03**
+=================== ===== =========== ==============================================
+
+The reach of a group is measured from a cell's centre to the mean of the
+centres of the group's cells, and it must not exceed 120 µm. Every cell
+centre lies on the centre line of its row, so the groups are laid out to
+reach every row and not only the placed logic. Clock and repair buffers that
+later stages add then stay in reach wherever they are placed. In run 13 the
+groups covered only the logic of the placement, and six repair buffers at
+the east edge below B1 lay up to 238.2 µm from a group. The rows are read from the
+database with the macros and hard keep-outs cut out. They fill the west
+stripe, the band, the channels between the west-column macros and the east
+pin channel, 2.34 mm² in 778 rows.
+
+The groups are laid out for 114 µm, 6 µm less than the reach, so that a
+group which an ECO frees and legalizes again still reaches its rows. A
+square grid can then have a pitch of at most √2 × 114 µm = 161 µm, and
+160 µm is used. The grid is shifted over one pitch in steps of 10 µm, and the
+offset that leaves the fewest squares holding a row is kept. Each of those
+squares takes one group at the row site nearest its centre, and any row piece
+still out of reach takes a group of its own. The groups are fixed in place,
+so that legalization moves the logic around them.
+
+The group size follows from the covered rows and the share of 1.5%, as
+derived below.
+
+========================================== ====================================
+Item                                       Value
+========================================== ====================================
+Row area free of macros and keep-outs      2,342,568 µm²
+Squares of 160 µm holding a row            126
+Squares that the row area alone would fill 91.5
+Cell area of the final database, run 13    660,609 µm²
+Spare area at 1.5%                         9,909 µm²
+Group size, 9,909 µm² / 126                78.6 µm²
+========================================== ====================================
+
+The squares along the west stripe, the channels and the band's edges hold
+rows only in part, which is why 126 groups are needed rather than 92. The
+earlier estimate of 150 to 250 µm² a group would take 2.9 to 4.8% of the cell
+area on this grid. The group above, a flop and two gates with their ties,
+comes within 1% of 78.6 µm². The share falls as later
+stages add clock and repair cells (run 13 grew from 579,547 µm² placed to
+660,609 µm² final), so groups that take 1.70% of the placed logic end near
+1.5%.
+
+The spare-cell check reads the final database and holds the limits below.
+Cells of a group whose output an ECO has connected count as logic, but they
+still count towards the size of their group.
+
+=============================== ==============================================
+Item                            Limit
+=============================== ==============================================
+Share                           1.25 to 1.75% of the cell area, counting every
+                                standard cell except spare, decap, fill and
+                                antenna cells
+Group size                      70 to 90 µm², one smallest cell more or less
+                                than the group above
+Inputs                          Every input on a tie cell, except a flop's
+                                clock, which must be on a driven net
+Reach                           120 µm from every logic cell and from every
+                                point of every row centre line
+=============================== ==============================================
+
 
 12. Power grid and IR drop
 ==========================
@@ -892,8 +969,10 @@ Metal5 and TopMetal1. Metal5 straps are placed over the macros only, where
 they cross each macro to reach its Metal4 supply pins (``VDD!``,
 ``VDDARRAY!`` and ``VSS!``). Metal5 straps over the core would run parallel
 to the followpins, and the grid tool rejects them (PDN-0179), so the rows
-connect to TopMetal1 directly. Signals route on Metal2 to Metal5, and
-TopMetal2 is left to the chip grid.
+connect to TopMetal1 directly. Signals route on Metal2 to Metal5.
+TopMetal2 holds only metal fill, which leaves a corridor over each tap
+position free for the chip's straps (Faille-TDEC Integration Notes,
+Section 5).
 
 The supply enters at five taps per rail from the chip's TopMetal2, on block
 pins on TopMetal1 along the north and south edges. The taps lie near one
@@ -995,10 +1074,8 @@ measured.
        activity
    * - Spare cells
      - Groups totalling about 1.5% of cell area, inputs tied, every logic cell
-       within 120 µm of a group. Decap, fill and antenna cells have no
-       function and are not counted. Groups of about 150 to 250 µm² sit on a
-       grid of at most 170 µm over the placed logic.
-     - Final database, worst distance reported
+       within 120 µm of a group, held to the limits of Section 11.4
+     - Final database, ``scripts/check_spares.tcl``
    * - Decap
      - Decap cells in all row space free after spare cells, fill cells only
        in gaps narrower than ``sg13g2_decap_4``

@@ -26,10 +26,12 @@ top = layout.cell(top_cell)
 dbu = layout.dbu
 thread_count = int(threads)
 
-FILL_DATATYPE  = 22
-BOUNDARY       = (189, 4)
-STDCELL_PREFIX = "sg13g2_"
-TILE_SIZE      = 200.0
+FILL_DATATYPE   = 22
+BOUNDARY        = (189, 4)
+TAP_PIN         = (126, 2)
+STDCELL_PREFIX  = "sg13g2_"
+TILE_SIZE       = 200.0
+TOPMETAL2_SPACE = 4.0
 
 for layer_index in layout.layer_indexes():
     if layout.get_info(layer_index).datatype == FILL_DATATYPE and not top.shapes(layer_index).is_empty():
@@ -71,6 +73,34 @@ print(f"fill: die {die.width() * dbu:.2f} x {die.height() * dbu:.2f} um, "
       f"{macro_outlines.count()} macro outlines")
 
 # ============================================================================
+# Supply tap corridors
+# ============================================================================
+
+# The chip's TopMetal2 straps land on the TopMetal1 supply pins at the north
+# and south edges and cross the block above them. Each pin's width, widened
+# by the fill's TopMetal2 space on both sides, is kept free of fill over the
+# whole height of the die, so that such a strap needs no fill removed.
+tap_layer = layout.find_layer(*TAP_PIN)
+if tap_layer is None:
+    fail(f"no supply pin layer {TAP_PIN[0]}/{TAP_PIN[1]}")
+
+taps = [pin.bbox() for pin in pya.Region(top.shapes(tap_layer)).each_merged()
+        if pin.bbox().top == die.top or pin.bbox().bottom == die.bottom]
+if not any(tap.top == die.top for tap in taps) or not any(tap.bottom == die.bottom for tap in taps):
+    fail("no supply pin on the north or the south edge")
+
+corridor_margin = round(TOPMETAL2_SPACE / dbu)
+corridors = pya.Region()
+for tap in taps:
+    corridors.insert(pya.Box(tap.left - corridor_margin, die.bottom, tap.right + corridor_margin, die.top))
+corridors.merge()
+corridor_boxes = sorted((polygon.bbox() for polygon in corridors.each()), key=lambda box: box.left)
+widths = sorted(set(f"{box.width() * dbu:.2f}" for box in corridor_boxes))
+print(f"fill: {len(taps)} supply pins, {len(corridor_boxes)} TopMetal2 corridors of {', '.join(widths)} um")
+for box in corridor_boxes:
+    print(f"fill: corridor x {box.left * dbu:.2f} to {box.right * dbu:.2f} um")
+
+# ============================================================================
 # Fill patterns
 # ============================================================================
 
@@ -109,16 +139,16 @@ def metal_shapes(layer, width, height):
 
 
 PATTERNS = [
-    # name        shapes                                                    step          space  keep-out                  outlines         small
+    # name        shapes                                                    step          space  keep-out                             outlines         small
     ("Activ",     [(1, pya.DBox(0.3, 0.3, 4.5, 4.5)),
-                   (5, pya.DBox(0.0, 0.0, 4.8, 4.8))],                     (5.8, 5.8),   1.0,   ACTIV_KEEPOUT,            "cells",         None),
-    ("Metal1",    metal_shapes(8, 4.8, 1.0),                                (5.3, 1.5),   0.5,   metal_keepout(8, 0.6),    "cells",         1.0),
-    ("Metal2",    metal_shapes(10, 2.0, 4.8),                               (2.5, 5.3),   0.5,   metal_keepout(10, 0.6),   "macros",        1.0),
-    ("Metal3",    metal_shapes(30, 4.8, 2.0),                               (5.3, 2.5),   0.5,   metal_keepout(30, 0.6),   "macros",        1.0),
-    ("Metal4",    metal_shapes(50, 2.0, 4.8),                               (2.5, 5.3),   0.5,   metal_keepout(50, 0.6),   "macros",        1.0),
-    ("Metal5",    metal_shapes(67, 4.8, 2.0),                               (5.3, 2.5),   0.5,   metal_keepout(67, 0.6),   None,            1.0),
-    ("TopMetal1", metal_shapes(126, 6.0, 9.0),                              (10.0, 13.0), 4.0,   metal_keepout(126, 4.0),  None,            None),
-    ("TopMetal2", metal_shapes(134, 9.0, 6.0),                              (13.0, 10.0), 4.0,   metal_keepout(134, 4.0),  None,            None),
+                   (5, pya.DBox(0.0, 0.0, 4.8, 4.8))],                     (5.8, 5.8),   1.0,   ACTIV_KEEPOUT,                       "cells",         None),
+    ("Metal1",    metal_shapes(8, 4.8, 1.0),                                (5.3, 1.5),   0.5,   metal_keepout(8, 0.6),               "cells",         1.0),
+    ("Metal2",    metal_shapes(10, 2.0, 4.8),                               (2.5, 5.3),   0.5,   metal_keepout(10, 0.6),              "macros",        1.0),
+    ("Metal3",    metal_shapes(30, 4.8, 2.0),                               (5.3, 2.5),   0.5,   metal_keepout(30, 0.6),              "macros",        1.0),
+    ("Metal4",    metal_shapes(50, 2.0, 4.8),                               (2.5, 5.3),   0.5,   metal_keepout(50, 0.6),              "macros",        1.0),
+    ("Metal5",    metal_shapes(67, 4.8, 2.0),                               (5.3, 2.5),   0.5,   metal_keepout(67, 0.6),              None,            1.0),
+    ("TopMetal1", metal_shapes(126, 6.0, 9.0),                              (10.0, 13.0), 4.0,   metal_keepout(126, 4.0),             None,            None),
+    ("TopMetal2", metal_shapes(134, 9.0, 6.0),                              (13.0, 10.0), 4.0,   metal_keepout(134, TOPMETAL2_SPACE), None,            None),
 ]
 
 # ============================================================================
@@ -210,6 +240,10 @@ def fill_pattern(name, shapes, step, space, keepout, outlines, small):
     if outlines is not None:
         processor.input("macros", macro_outlines)
         blocked.append(f"macros.sized({round(reach / dbu)})")
+
+    if name == "TopMetal2":
+        processor.input("corridors", corridors)
+        blocked.append("corridors")
 
     processor.input("die", die_region)
     receiver = FillReceiver(holder, fill_cell, fill_box,

@@ -1,6 +1,6 @@
 # ============================================================================
 # spares.tcl
-# Spare-cell groups on a grid over the placed logic
+# Spare-cell groups on a grid over every cell row
 # ============================================================================
 
 source [file join [file dirname [info script]] checks.tcl]
@@ -17,91 +17,59 @@ file mkdir $reports
 # Group contents
 # ============================================================================
 
-# A square of 160 um keeps its corners 113 um from the centre, which leaves
-# room for legalization within the 120 um reach of a group.
+# Groups are laid out for 6 um less than the 120 um reach, so that a group
+# that a later ECO frees and legalizes again keeps every row in reach. A
+# square of 160 um keeps its corners 113 um from the centre.
+set spare_reach       120.0
+set spare_margin      6.0
 set spare_pitch       160.0
 set spare_offset_step 10.0
 set spare_tie         sg13g2_tielo
 set spare_tie_fanout  8
 
 set spare_gates {
-  sg13g2_nand2_2
-  sg13g2_nor2_2
-  sg13g2_inv_2
-  sg13g2_a21oi_1
+  sg13g2_nand2_1
+  sg13g2_nor2_1
 }
 set spare_flops {
   sg13g2_dfrbpq_1
 }
 
-# ============================================================================
-# Placed logic
-# ============================================================================
+set design_reach [expr {$spare_reach - $spare_margin}]
+
+proc master {name} {
+  set found [[ord::get_db] findMaster $name]
+  if {$found eq "NULL"} {
+    error "spares: no master $name"
+  }
+  return $found
+}
 
 proc centre {box} {
   global dbu
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-set logic_centres {}
-set logic_area    0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] ne "CORE"} continue
-  lappend logic_centres [centre [$inst getBBox]]
-  set logic_area [expr {$logic_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+# A group is one run of cells on one row, the flop's tie first, then the
+# flop, the gates' tie and the gates. Its centre is the mean of the cell
+# centres, as the spare-cell check measures it.
+set run_masters [concat [list $spare_tie] $spare_flops [list $spare_tie] $spare_gates]
+set run_width   0.0
+set centre_sum  0.0
+foreach name $run_masters {
+  set width [expr {double([[master $name] getWidth]) / $dbu}]
+  set centre_sum [expr {$centre_sum + $run_width + $width / 2}]
+  set run_width  [expr {$run_width + $width}]
 }
-
-set clocked_flops {}
-foreach inst [$block getInsts] {
-  set clock [$inst findITerm CLK]
-  if {[[$inst getMaster] getType] ne "CORE" || $clock eq "NULL" || [$inst findITerm Q] eq "NULL"} continue
-  if {[$clock getNet] ne "NULL"} {
-    lappend clocked_flops [concat [centre [$inst getBBox]] [list [$clock getNet]]]
-  }
-}
-
-set x_min Inf
-set y_min Inf
-array set bins {}
-foreach point $logic_centres {
-  lassign $point x y
-  set x_min [expr {min($x_min, $x)}]
-  set y_min [expr {min($y_min, $y)}]
-  set bins([expr {int($x / $spare_offset_step)}],[expr {int($y / $spare_offset_step)}]) 1
-}
+set run_centre [expr {$centre_sum / [llength $run_masters]}]
 
 # ============================================================================
-# Grid offset
+# Row segments
 # ============================================================================
 
-# The grid is shifted in steps over one pitch, and the shift that leaves the
-# fewest squares holding logic is kept.
-set best_count Inf
-set steps      [expr {int($spare_pitch / $spare_offset_step)}]
-for {set i 0} {$i < $steps} {incr i} {
-  for {set j 0} {$j < $steps} {incr j} {
-    set origin_x [expr {$x_min - $i * $spare_offset_step}]
-    set origin_y [expr {$y_min - $j * $spare_offset_step}]
-    array unset squares
-    foreach key [array names bins] {
-      lassign [split $key ,] bin_x bin_y
-      set column [expr {int((($bin_x + 0.5) * $spare_offset_step - $origin_x) / $spare_pitch)}]
-      set row    [expr {int((($bin_y + 0.5) * $spare_offset_step - $origin_y) / $spare_pitch)}]
-      set squares($column,$row) 1
-    }
-    if {[array size squares] < $best_count} {
-      set best_count [array size squares]
-      set grid_x     $origin_x
-      set grid_y     $origin_y
-    }
-  }
-}
-
-# ============================================================================
-# Group sites
-# ============================================================================
-
+# Every row piece that no macro or hard blockage covers can take a cell, the
+# channels beside the macros included. Each segment holds the centre line of
+# its row, on which every cell centre of that row lies.
 set blocked_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -114,70 +82,170 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-proc on_free_row {x y} {
-  global block blocked_boxes dbu
-  set x [expr {round($x * $dbu)}]
-  set y [expr {round($y * $dbu)}]
-  foreach box $blocked_boxes {
-    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-      return 0
-    }
-  }
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-array unset members
-foreach point $logic_centres {
-  lassign $point x y
-  set column [expr {int(($x - $grid_x) / $spare_pitch)}]
-  set row    [expr {int(($y - $grid_y) / $spare_pitch)}]
-  lappend members($column,$row) $point
-}
-
-# A grid point on a macro, its keep-out or off the rows takes the logic cell
-# of its square that lies nearest to it, which is always on a free row.
-array set site {}
-foreach key [lsort -dictionary [array names members]] {
-  lassign [split $key ,] column row
-  set x [expr {$grid_x + ($column + 0.5) * $spare_pitch}]
-  set y [expr {$grid_y + ($row + 0.5) * $spare_pitch}]
-  if {![on_free_row $x $y]} {
-    set nearest Inf
-    foreach point $members($key) {
-      lassign $point logic_x logic_y
-      set distance [expr {hypot($logic_x - $x, $logic_y - $y)}]
-      if {$distance < $nearest} {
-        set nearest $distance
-        set moved   $point
+set segments {}
+set row_area 0.0
+foreach row [$block getRows] {
+  set box    [$row getBBox]
+  set pieces [list [list [$box xMin] [$box xMax]]]
+  foreach blocked $blocked_boxes {
+    if {[$blocked yMax] <= [$box yMin] || [$blocked yMin] >= [$box yMax]} continue
+    set kept {}
+    foreach piece $pieces {
+      lassign $piece left right
+      if {[$blocked xMax] <= $left || [$blocked xMin] >= $right} {
+        lappend kept $piece
+        continue
+      }
+      if {[$blocked xMin] > $left} {
+        lappend kept [list $left [$blocked xMin]]
+      }
+      if {[$blocked xMax] < $right} {
+        lappend kept [list [$blocked xMax] $right]
       }
     }
-    lassign $moved x y
+    set pieces $kept
   }
-  set site($key) [list $x $y]
+  set y [lindex [centre $box] 1]
+  foreach piece $pieces {
+    lassign $piece left right
+    lappend segments [list $y [expr {double($left) / $dbu}] [expr {double($right) / $dbu}] $row]
+    set row_area [expr {$row_area + double($right - $left) * [$box dy] / $dbu / $dbu}]
+  }
+}
+if {![llength $segments]} {
+  error "spares: no free row segment"
+}
+
+# ============================================================================
+# Grid offset
+# ============================================================================
+
+proc grid_squares {origin_x origin_y} {
+  global segments spare_pitch
+  set squares [dict create]
+  foreach segment $segments {
+    lassign $segment y left right
+    set row   [expr {int(floor(($y - $origin_y) / $spare_pitch))}]
+    set first [expr {int(floor(($left - $origin_x) / $spare_pitch))}]
+    set last  [expr {int(ceil(($right - $origin_x) / $spare_pitch)) - 1}]
+    for {set column $first} {$column <= $last} {incr column} {
+      dict lappend squares $column,$row $segment
+    }
+  }
+  return $squares
+}
+
+# The grid is shifted in steps over one pitch from the core's corner, and the
+# shift that leaves the fewest squares holding a row is kept.
+set core       [$block getCoreArea]
+set best_count Inf
+set steps      [expr {int($spare_pitch / $spare_offset_step)}]
+for {set i 0} {$i < $steps} {incr i} {
+  for {set j 0} {$j < $steps} {incr j} {
+    set origin_x [expr {double([$core xMin]) / $dbu - $i * $spare_offset_step}]
+    set origin_y [expr {double([$core yMin]) / $dbu - $j * $spare_offset_step}]
+    set count    [dict size [grid_squares $origin_x $origin_y]]
+    if {$count < $best_count} {
+      set best_count $count
+      set grid_x     $origin_x
+      set grid_y     $origin_y
+    }
+  }
+}
+
+# ============================================================================
+# Group sites
+# ============================================================================
+
+# A site is a row segment and the left edge of the run on it. The run is kept
+# whole inside its segment and on the row's site grid.
+proc run_site {segment x} {
+  global dbu run_width run_centre
+  lassign $segment y left right row
+  set spacing [expr {double([$row getSpacing]) / $dbu}]
+  set origin  [expr {double([[$row getBBox] xMin]) / $dbu}]
+  set low     [expr {$origin + ceil(($left - $origin) / $spacing - 1e-6) * $spacing}]
+  set high    [expr {$origin + floor(($right - $run_width - $origin) / $spacing + 1e-6) * $spacing}]
+  if {$high < $low} {
+    return {}
+  }
+  set run_left [expr {$origin + round(($x - $run_centre - $origin) / $spacing) * $spacing}]
+  set run_left [expr {min(max($run_left, $low), $high)}]
+  return [list [expr {$run_left + $run_centre}] $y $run_left $row]
+}
+
+# Each square takes the site nearest to its centre
+set sites {}
+dict for {key square_segments} [grid_squares $grid_x $grid_y] {
+  lassign [split $key ,] column row
+  set centre_x [expr {$grid_x + ($column + 0.5) * $spare_pitch}]
+  set centre_y [expr {$grid_y + ($row + 0.5) * $spare_pitch}]
+  set nearest Inf
+  set chosen  {}
+  foreach segment $square_segments {
+    set site [run_site $segment $centre_x]
+    if {![llength $site]} continue
+    set distance [expr {hypot([lindex $site 0] - $centre_x, [lindex $site 1] - $centre_y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set chosen  $site
+    }
+  }
+  if {[llength $chosen]} {
+    lappend sites $chosen
+  }
+}
+set grid_sites [llength $sites]
+
+# ============================================================================
+# Row coverage
+# ============================================================================
+
+# Pieces of the row centre lines that lie farther than the radius from every
+# site. A site covers the part of a centre line within the radius of it.
+proc uncovered {sites radius} {
+  global segments
+  set pieces {}
+  foreach segment $segments {
+    lassign $segment y left right
+    set spans {}
+    foreach site $sites {
+      set dy [expr {abs([lindex $site 1] - $y)}]
+      if {$dy >= $radius} continue
+      set half [expr {sqrt($radius * $radius - $dy * $dy)}]
+      lappend spans [list [expr {[lindex $site 0] - $half}] [expr {[lindex $site 0] + $half}]]
+    }
+    set reached $left
+    foreach span [lsort -real -index 0 $spans] {
+      lassign $span low high
+      if {$low > $reached} {
+        lappend pieces [list $segment $reached [expr {min($low, $right)}]]
+      }
+      set reached [expr {max($reached, $high)}]
+      if {$reached >= $right} break
+    }
+    if {$reached < $right} {
+      lappend pieces [list $segment $reached $right]
+    }
+  }
+  return $pieces
+}
+
+# A piece that the grid leaves out gets a group of its own on its segment
+set added 0
+while {[llength [set pieces [uncovered $sites $design_reach]]]} {
+  lassign [lindex $pieces 0] segment low high
+  set x    [expr {$high - $low > 2 * $design_reach ? $low + $design_reach : ($low + $high) / 2}]
+  set site [run_site $segment $x]
+  if {![llength $site] || [incr added] > [llength $segments]} {
+    error [format "spares: no group reaches the row at y %.2f um, x %.2f to %.2f um" [lindex $segment 0] $low $high]
+  }
+  lappend sites $site
 }
 
 # ============================================================================
 # Spare groups
 # ============================================================================
-
-proc row_at {x y} {
-  global block dbu
-  set x [expr {round($x * $dbu)}]
-  set y [expr {round($y * $dbu)}]
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-      return $row
-    }
-  }
-  error "spares: no row at ($x, $y)"
-}
 
 # Inputs are tied in turn, and a new tie cell starts after every eighth
 # load, the library's fanout limit. A tie's net takes another name than the
@@ -191,8 +259,8 @@ proc tie_inputs {group inst} {
     }
     if {$tie_loads == 0} {
       incr tie_index
-      set tie      [odb::dbInst_create $block [[ord::get_db] findMaster $spare_tie] "${group}_tie_$tie_index"]
-      set tie_net  [odb::dbNet_create $block "${group}_low_$tie_index"]
+      set tie     [odb::dbInst_create $block [master $spare_tie] "${group}_tie_$tie_index"]
+      set tie_net [odb::dbNet_create $block "${group}_low_$tie_index"]
       [$tie findITerm L_LO] connect $tie_net
       lappend tie_cells $tie
     }
@@ -201,30 +269,42 @@ proc tie_inputs {group inst} {
   }
 }
 
-proc place_row {insts x y} {
+# The run is fixed where it is put, so that the legalizer moves the logic
+# around it, and no later stage can move a group away from its site.
+proc place_run {insts run_left row} {
   global dbu
-  set width 0
-  foreach inst $insts {
-    incr width [[$inst getMaster] getWidth]
-  }
-  set row    [row_at $x $y]
-  set left   [expr {round($x * $dbu) - $width / 2}]
+  set left   [expr {round($run_left * $dbu)}]
   set bottom [[$row getBBox] yMin]
   foreach inst $insts {
     $inst setOrient [$row getOrient]
     $inst setLocation $left $bottom
-    $inst setPlacementStatus PLACED
+    $inst setPlacementStatus FIRM
     incr left [[$inst getMaster] getWidth]
   }
+}
+
+set clocked_flops {}
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if {[[$inst getMaster] getType] ne "CORE" || $clock eq "NULL" || [$inst findITerm Q] eq "NULL"} continue
+  if {[$clock getNet] ne "NULL"} {
+    lappend clocked_flops [concat [centre [$inst getBBox]] [list [$clock getNet]]]
+  }
+}
+if {![llength $clocked_flops]} {
+  error "spares: no clocked flop to take a clock from"
 }
 
 array set group_cells {}
 set groups     {}
 set held_cells {}
-foreach key [lsort -dictionary [array names site]] {
-  lassign [split $key ,] column row
-  lassign $site($key) x y
-  set group "spare_${column}_$row"
+set runs       {}
+foreach site [lsort -real -index 1 [lsort -real -index 0 $sites]] {
+  lassign $site x y run_left row
+  set group [format "spare_%d_%d" [expr {round($x)}] [expr {round($y)}]]
+  if {$group in $groups} {
+    error "spares: two groups at $group"
+  }
   lappend groups $group
 
   # A spare flop is clocked by the clock of the nearest flop, because a flop
@@ -246,7 +326,7 @@ foreach key [lsort -dictionary [array names site]] {
   set tie_index 0
   set tie_loads 0
   foreach name $spare_flops {
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $name] "${group}_[string map {sg13g2_ {}} $name]"]
+    set inst [odb::dbInst_create $block [master $name] "${group}_[string map {sg13g2_ {}} $name]"]
     tie_inputs $group $inst
     [$inst findITerm CLK] connect $local_clock
     lappend flops $inst
@@ -257,14 +337,26 @@ foreach key [lsort -dictionary [array names site]] {
   set tie_cells {}
   set tie_loads 0
   foreach name $spare_gates {
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $name] "${group}_[string map {sg13g2_ {}} $name]"]
+    set inst [odb::dbInst_create $block [master $name] "${group}_[string map {sg13g2_ {}} $name]"]
     tie_inputs $group $inst
     lappend gates $inst
   }
   lappend held_cells {*}$gates {*}$tie_cells
 
   set group_cells($group) [concat $flop_ties $flops $tie_cells $gates]
-  place_row $group_cells($group) $x $y
+  if {[llength $group_cells($group)] != [llength $run_masters]} {
+    error "spares: $group holds [llength $group_cells($group)] cells, not [llength $run_masters]"
+  }
+  place_run $group_cells($group) $run_left $row
+
+  # Two runs on one row never overlap
+  foreach other $runs {
+    lassign $other other_row other_left other_group
+    if {$other_row eq $row && abs($other_left - $run_left) < $run_width} {
+      error "spares: $group overlaps $other_group"
+    }
+  }
+  lappend runs [list $row $run_left $group]
 }
 
 # ============================================================================
@@ -295,6 +387,7 @@ puts $map "# generated by flow/spares.tcl: group, centre in um, cells"
 puts $map "group,x,y,cells"
 set spare_area  0.0
 set spare_count 0
+set centres     {}
 foreach group $groups {
   set names {}
   set sum_x 0.0
@@ -309,13 +402,34 @@ foreach group $groups {
     incr spare_count
   }
   set count [llength $names]
+  lappend centres [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
   puts $map [format "%s,%.2f,%.2f,%s" $group [expr {$sum_x / $count}] [expr {$sum_y / $count}] [join [lsort $names] " "]]
 }
 close $map
 
+# The placed groups must still cover every row
+set pieces [uncovered $centres $design_reach]
+if {[llength $pieces]} {
+  lassign [lindex $pieces 0] segment low high
+  error [format "spares: %d row pieces lie over %.0f um from a group, the first at y %.2f um, x %.2f to %.2f um" \
+    [llength $pieces] $design_reach [lindex $segment 0] $low $high]
+}
+
+set logic_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [string match spare_* [$inst getName]]} continue
+  set logic_area [expr {$logic_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
 utl::teeFileBegin $reports/spares_summary.rpt
-puts [format "spares: %d groups of %d cells on a %.0f um grid" [llength $groups] [expr {$spare_count / [llength $groups]}] $spare_pitch]
-puts [format "spares: %.1f um2, %.2f%% of %.0f um2 of logic" $spare_area [expr {100 * $spare_area / $logic_area}] $logic_area]
+puts [format "spares: %.0f um2 of rows in %d row segments, grid of %.0f um from (%.2f, %.2f) um" \
+  $row_area [llength $segments] $spare_pitch $grid_x $grid_y]
+puts [format "spares: %d groups (%d on the grid, %d added) of %d cells, %.2f um2 each" \
+  [llength $groups] $grid_sites [expr {[llength $groups] - $grid_sites}] [expr {$spare_count / [llength $groups]}] \
+  [expr {$spare_area / [llength $groups]}]]
+puts [format "spares: every row within %.0f um of a group" $design_reach]
+puts [format "spares: %.1f um2, %.2f%% of %.0f um2 of placed logic" $spare_area [expr {100 * $spare_area / $logic_area}] $logic_area]
 utl::teeFileEnd
 
 write_db $::env(FLOW_BUILD)/spares.odb

@@ -1,15 +1,15 @@
 # ============================================================================
 # check_spares.tcl
-# Spare-cell share, ties and reach on a placed database
+# Spare-cell share, group size, ties and reach
 # ============================================================================
 
 set spares_odb [expr {[info exists ::env(SPARES_ODB)] ? $::env(SPARES_ODB) : "$::env(FLOW_BUILD)/spares.odb"}]
 
-set share_min  1.0
-set share_max  2.0
+set share_min  1.25
+set share_max  1.75
 set reach      120.0
-set group_min  150.0
-set group_max  250.0
+set group_min  70.0
+set group_max  90.0
 set tie_cells  {sg13g2_tielo sg13g2_tiehi}
 
 set failures {}
@@ -56,7 +56,10 @@ proc output_used {inst} {
   return 0
 }
 
+# A group's size counts every cell that it was built with, used or not, so
+# that an ECO which takes a spare leaves the size as it was.
 array set group_cells {}
+array set built_area  {}
 set logic      {}
 set logic_area 0.0
 set spare_area 0.0
@@ -65,10 +68,13 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE"} continue
   set name [$inst getName]
   set is_tie [expr {[[$inst getMaster] getName] in $tie_cells}]
-  if {[regexp {^(spare_[0-9]+_[0-9]+)_} $name -> group] && ($is_tie || ![output_used $inst])} {
-    lappend group_cells($group) $inst
-    set spare_area [expr {$spare_area + [area $inst]}]
-    continue
+  if {[regexp {^(spare_[0-9]+_[0-9]+)_} $name -> group]} {
+    set built_area($group) [expr {([info exists built_area($group)] ? $built_area($group) : 0.0) + [area $inst]}]
+    if {$is_tie || ![output_used $inst]} {
+      lappend group_cells($group) $inst
+      set spare_area [expr {$spare_area + [area $inst]}]
+      continue
+    }
   }
   if {[string match spare_* $name]} {
     incr used
@@ -91,22 +97,28 @@ set share [expr {100 * $spare_area / $logic_area}]
 puts [format "spares: %d groups, %.1f um2, %.2f%% of %.0f um2 of logic, %d spare cells in use" \
   [llength $groups] $spare_area $share $logic_area $used]
 if {$share < $share_min || $share > $share_max} {
-  fail [format "spare cells are %.2f%% of the logic area, outside %.1f to %.1f%%" $share $share_min $share_max]
+  fail [format "spare cells are %.2f%% of the logic area, outside %.2f to %.2f%%" $share $share_min $share_max]
 }
+
+# ============================================================================
+# Group size
+# ============================================================================
 
 set smallest Inf
 set largest  0.0
-foreach group $groups {
-  set group_area 0.0
-  foreach inst $group_cells($group) {
-    set group_area [expr {$group_area + [area $inst]}]
+set outside  0
+foreach group [lsort -dictionary [array names built_area]] {
+  set smallest [expr {min($smallest, $built_area($group))}]
+  set largest  [expr {max($largest, $built_area($group))}]
+  if {$built_area($group) < $group_min || $built_area($group) > $group_max} {
+    if {[incr outside] <= 5} {
+      puts [format "  %s holds %.2f um2" $group $built_area($group)]
+    }
   }
-  set smallest [expr {min($smallest, $group_area)}]
-  set largest  [expr {max($largest, $group_area)}]
 }
-puts [format "spares: groups of %.1f to %.1f um2" $smallest $largest]
-if {$smallest < $group_min || $largest > $group_max} {
-  puts [format "note: groups lie outside %.0f to %.0f um2" $group_min $group_max]
+puts [format "spares: groups of %.2f to %.2f um2" $smallest $largest]
+if {$outside} {
+  fail [format "%d groups lie outside %.0f to %.0f um2" $outside $group_min $group_max]
 }
 
 # ============================================================================
@@ -196,6 +208,70 @@ foreach inst $logic {
 puts [format "spares: worst distance %.1f um, from %s to %s" $worst $worst_cell $worst_group]
 if {$beyond} {
   fail [format "%d logic cells lie over %.0f um from a group, the worst %.1f um" $beyond $reach $worst]
+}
+
+# ============================================================================
+# Row reach
+# ============================================================================
+
+# Every cell centre lies on the centre line of its row, so the rows are held
+# to the reach as well, and a cell that a later stage puts anywhere on them
+# stays in reach. A group reaches the part of a centre line within a circle
+# around it, and the radius that just covers every line is the worst
+# distance, found by bisection.
+set lines {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend lines [list [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+}
+if {![llength $lines]} {
+  puts "FAIL no rows in $spares_odb"
+  exit 1
+}
+
+proc first_gap {radius} {
+  global lines group_centres
+  foreach line $lines {
+    lassign $line y left right
+    set spans {}
+    foreach point $group_centres {
+      lassign $point group_x group_y
+      set dy [expr {abs($group_y - $y)}]
+      if {$dy > $radius} continue
+      set half [expr {sqrt($radius * $radius - $dy * $dy)}]
+      lappend spans [list [expr {$group_x - $half}] [expr {$group_x + $half}]]
+    }
+    set reached $left
+    foreach span [lsort -real -index 0 $spans] {
+      lassign $span low high
+      if {$low > $reached} break
+      set reached [expr {max($reached, $high)}]
+    }
+    if {$reached < $right} {
+      return [list $reached $y]
+    }
+  }
+  return {}
+}
+
+set die   [$block getDieArea]
+set low   0.0
+set high  [expr {hypot([$die dx], [$die dy]) / $dbu}]
+set gap   [first_gap $low]
+while {$high - $low > 0.05} {
+  set middle [expr {($low + $high) / 2}]
+  set found  [first_gap $middle]
+  if {[llength $found]} {
+    set low $middle
+    set gap $found
+  } else {
+    set high $middle
+  }
+}
+puts [format "spares: worst row distance %.1f um, at (%.1f, %.1f) um" $high {*}$gap]
+if {$high > $reach} {
+  fail [format "a row point lies %.1f um from the nearest group, over %.0f um" $high $reach]
 }
 
 # ============================================================================
