@@ -201,25 +201,27 @@ values of the RTL must equal the model's.
 
 All widths follow from the state-metric width W, which is one package
 parameter (``STATE_METRIC_WIDTH`` in ``rtl/tdec_pkg.sv``). The accepted values
-are 9, 10 and 11, and W is set to 11. The throughput does not depend on it.
+are 9, 10 and 11, and W is set to 10. The throughput does not depend on it.
 
-W was chosen by synthesizing the RTL of commit 5d3f10f with only the width
-changed (``runs/03_width_trial.rst``). The flow settings are those of
-``flow/config.mk`` (``read_slang``, slow corner, ``ABC_AREA = 1``,
-``REMOVE_ABC_BUFFERS = 1``). W = 11 comes nearest the estimate of 31,000
-cells. The measured results are listed below.
+W was chosen by synthesizing the RTL with the 16-entry state register file,
+the register clock gates and the four-stage extrinsic unit, with only the
+width changed (``scripts/width_trial.sh``, ``runs/17_width_trial.rst``). The
+flow settings are those of ``flow/config.mk`` (``read_slang``, slow corner,
+``ABC_AREA = 1``, ``REMOVE_ABC_BUFFERS = 1``). W = 10 comes nearest the
+estimate of 31,000 cells. The measured results are listed below. Cells are
+counted without the SRAM macros.
 
 ===== ================================ ========== =========================== =======
 W     Cells without buffers and ties   All cells  Cell area without buffers   Flops
 ===== ================================ ========== =========================== =======
-9     27,530                           34,543     401,469 µm²                 3,775
-10    29,230                           36,698     421,136 µm²                 3,879
-11    30,938                           38,922     443,531 µm²                 3,991
+9     28,571                           34,967     466,495 µm²                 5,237
+10    30,704                           37,577     496,335 µm²                 5,475
+11    33,115                           40,583     528,645 µm²                 5,721
 ===== ================================ ========== =========================== =======
 
 The derived widths are listed below for the three accepted values. At
-W = 11, A is 8 bits (sys plus a-priori saturates at -128 to 127), P is
-7 bits (parity -64 to 63) and D is 192.
+W = 10, A is 7 bits (sys plus a-priori saturates at -64 to 63), P is
+6 bits (parity -32 to 31) and D is 96.
 
 ============================================= ============ ======= ======= =======
 Quantity                                      Formula      W = 9   W = 10  W = 11
@@ -402,13 +404,13 @@ The bound is derived as follows.
   ±2D, so Lam lies within ±8D = ±0.75·2^W and L0 and L1 within ±16D =
   ±1.5·2^W. Both fit in W + 3 bits.
 
-At W = 11 the candidates span at most 5D = 960 against a wrap limit of
-1,024. The reference model asserts the spread of alpha, of beta and of the
+At W = 10 the candidates span at most 5D = 480 against a wrap limit of
+512. The reference model asserts the spread of alpha, of beta and of the
 four candidates of each state at each step, and stops with an error where one
-of them reaches 2^(W-1). On the test blocks at W = 11 its largest spans are
-366 for alpha, 353 for beta and 574 for the candidates (measured). The test
-vectors use LLR = round(16 · 2y / sigma²), saturated to 8 bits, at an Es/N0
-of -4.2 dB (``model/gen_cases.py``).
+of them reaches 2^(W-1). On the test blocks at W = 10 its largest spans are
+183 for alpha, 176 for beta and 286 for the candidates (measured by
+``make cases``). The test vectors use LLR = round(8 · 2y / sigma²), saturated
+to 8 bits, at an Es/N0 of -4.2 dB (``model/gen_cases.py``).
 
 
 3.6 State register file
@@ -1243,7 +1245,7 @@ measured.
      - Testbench, ``test=workload``
    * - Size
      - Near the estimate of 31,000 cells, counted without the buffers added
-       by ABC (30,938 measured at W = 11). The sign-off size check allows 1.5
+       by ABC (30,704 measured at W = 10). The sign-off size check allows 1.5
        times the planned 62,000 cells.
      - Width trial, then each synthesis
    * - Utilization
