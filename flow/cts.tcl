@@ -6,6 +6,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] repair.tcl]
+source [file join [file dirname [info script]] reports.tcl]
 
 define_corners slow fast
 foreach library $slow_libraries {
@@ -17,14 +18,17 @@ foreach library $fast_libraries {
 read_db $::env(FLOW_BUILD)/scan.odb
 read_constraints $::env(FUNC_SDC)
 
-source $kit_dir/setRC.tcl
+set_estimate_rc placement
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 set reports $::env(FLOW_BUILD)/reports
 file mkdir $reports
 
-unset_case_analysis [get_ports test_mode]
+# The scan enable is left free, so that shift paths are repaired with the
+# functional ones. The test mode stays off, since with it free the reset
+# pins' bypass of their synchronizers is timed against the functional bound,
+# a path that neither mode has.
 unset_case_analysis [get_ports scan_en]
 
 # ============================================================================
@@ -167,10 +171,11 @@ utl::teeFileEnd
 
 detailed_placement
 
-# Port budgets now count from the mean arrival of the built tree
+# Port budgets now count from the mean arrival of the built tree, measured
+# on the legal placement
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
-unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
@@ -187,8 +192,9 @@ utl::teeFileEnd
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-remove_buffer_chains $buffer_chain_limit
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
+if {[remove_buffer_chains $buffer_chain_limit]} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
@@ -208,7 +214,6 @@ require_connected_supplies
 # Reports
 # ============================================================================
 
-set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 

@@ -17,10 +17,6 @@ foreach library $fast_libraries {
 }
 read_db $::env(FLOW_BUILD)/decap.odb
 
-set ::clock_tree_built 1
-read_constraints $::env(FUNC_SDC)
-
-source $kit_dir/setRC.tcl
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 
 set reports $::env(FLOW_BUILD)/reports
@@ -69,4 +65,5 @@ write_db $::env(FLOW_BUILD)/route.odb
 write_def $::env(FLOW_BUILD)/route.def
 
 extract_corners route
+constrain_extracted route {slow fast}
 report_slack route

@@ -21,10 +21,7 @@ set eco_from $::env(ECO_FROM)
 set eco_to   $::env(ECO_TO)
 read_db $::env(FLOW_BUILD)/$eco_from.odb
 
-set ::clock_tree_built 1
-read_constraints $::env(FUNC_SDC)
-
-source $kit_dir/setRC.tcl
+set_estimate_rc placement
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -37,8 +34,17 @@ file mkdir $reports
 # Parasitics of the routed wires
 # ============================================================================
 
-read_spef -corner slow $::env(FLOW_BUILD)/${eco_from}_slow.spef
-read_spef -corner fast $::env(FLOW_BUILD)/${eco_from}_fast.spef
+remove_fillers
+global_route -start_incremental
+
+# The placement estimate is made first only so that the repair has an
+# estimate for each net that it changes. Without one, a new or split net is
+# timed with no wire at all (EST-0027), so the repair passed buffers and
+# sizes that missed once routed. The extracted parasitics then replace the
+# estimate on every routed net. The estimate must follow the start of the
+# incremental route (EST-0104 otherwise).
+estimate_parasitics -placement
+constrain_extracted $eco_from {slow fast}
 report_slack ${eco_to}_start
 
 # ============================================================================
@@ -69,19 +75,25 @@ foreach net [$block getNets] {
 # Repair
 # ============================================================================
 
-remove_fillers
-global_route -start_incremental
+# The scan enable is left free, so that the repair covers the shift mode's
+# paths with the functional ones. The test mode stays off, since with it free
+# the reset pins' bypass of their synchronizers is timed against the
+# functional bound, a path that neither mode has.
+unset_case_analysis [get_ports scan_en]
 
 # The first sign-off run found nets that this repair had left over the slew
 # limit once rerouted, so it keeps a margin on slew and capacitance.
 set electrical_margin 20
+set masters [placed_masters]
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
-remove_buffer_chains $buffer_chain_limit
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering
+if {[remove_buffer_chains $buffer_chain_limit]} {
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering
+}
 repair_timing -hold -hold_margin $eco_hold_margin
-detailed_placement
-check_placement -verbose
+place_repaired_cells $masters
+
+set_case_analysis 0 [get_ports scan_en]
 
 set rerouted 0
 foreach net [$block getNets] {
@@ -140,4 +152,5 @@ require_connected_supplies
 write_db $::env(FLOW_BUILD)/$eco_to.odb
 
 extract_corners $eco_to
+annotate_corners $eco_to {slow fast}
 report_slack $eco_to

@@ -13,6 +13,7 @@ ifndef RTL_FILES
 RTL_FILES   := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
 endif
 FUNC_SDC    ?= $(PROJECT_DIR)/constraints/tdec_func.sdc
+SHIFT_SDC   ?= $(PROJECT_DIR)/constraints/tdec_shift.sdc
 NUM_CORES   ?= 4
 
 ORFS_HOME   := $(FLOW_BUILD)/orfs
@@ -23,10 +24,11 @@ SYNTH_V     := $(ORFS_HOME)/results/ihp-sg13g2/tdec/base/1_2_yosys.v
 
 STAMPS      := $(FLOW_BUILD)/stamps
 LOGS        := $(FLOW_BUILD)/logs
-STAGE_ENV   := FLOW_BUILD=$(FLOW_BUILD) SYNTH_ODB=$(SYNTH_ODB) FUNC_SDC=$(FUNC_SDC)
+STAGE_ENV   := FLOW_BUILD=$(FLOW_BUILD) SYNTH_ODB=$(SYNTH_ODB) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) NUM_CORES=$(NUM_CORES)
 OPENROAD    := openroad -exit -no_init -threads $(NUM_CORES)
 
-STAGE_TCL   := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/rows.tcl $(FLOW_DIR)/repair.tcl
+STAGE_TCL   := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/rows.tcl $(FLOW_DIR)/repair.tcl \
+               $(FLOW_DIR)/timing.tcl
 
 # ============================================================================
 # Content stamps
@@ -138,28 +140,19 @@ $(FLOW_BUILD)/route.odb: $(STAMPS)/droute.hash
 	@grep -E "^route:" $(LOGS)/droute.log
 	@cat $(FLOW_BUILD)/reports/route_summary.rpt
 
-# Two ECO rounds, each on the extracted parasitics of the one before
-define run_eco
-	@mkdir -p $(LOGS)
-	@rm -f $@
-	@echo "flow: $(2)"
-	@ECO_FROM=$(1) ECO_TO=$(2) $(STAGE_ENV) $(OPENROAD) $(FLOW_DIR)/eco.tcl > $(LOGS)/$(2).log 2>&1 \
-	  || { tail -n 25 $(LOGS)/$(2).log; echo "flow: $(2) failed, see $(LOGS)/$(2).log"; exit 1; }
-	@grep -E "^eco:" $(LOGS)/$(2).log
-	@cat $(FLOW_BUILD)/reports/$(2)_summary.rpt
-endef
-
-$(STAMPS)/eco_first.hash: $(FLOW_BUILD)/route.odb flow_force
-	$(call content_stamp,$(STAMPS)/droute.hash $(FUNC_SDC) $(FLOW_DIR)/eco.tcl $(STAGE_TCL))
-
-$(FLOW_BUILD)/eco_first.odb: $(STAMPS)/eco_first.hash
-	$(call run_eco,route,eco_first)
-
-$(STAMPS)/eco.hash: $(FLOW_BUILD)/eco_first.odb flow_force
-	$(call content_stamp,$(STAMPS)/eco_first.hash $(FUNC_SDC) $(FLOW_DIR)/eco.tcl $(STAGE_TCL))
+# ECO rounds until one does not improve, each on the extracted parasitics
+# of the best database so far
+$(STAMPS)/eco.hash: $(FLOW_BUILD)/route.odb flow_force
+	$(call content_stamp,$(STAMPS)/droute.hash $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_rounds.tcl $(STAGE_TCL))
 
 $(FLOW_BUILD)/eco.odb: $(STAMPS)/eco.hash
-	$(call run_eco,eco_first,eco)
+	@mkdir -p $(LOGS)
+	@rm -f $@
+	@echo "flow: eco"
+	@$(STAGE_ENV) openroad -exit -no_init $(FLOW_DIR)/eco_rounds.tcl > $(LOGS)/eco.log 2>&1 \
+	  || { tail -n 25 $(LOGS)/eco.log; echo "flow: eco failed, see $(LOGS)/eco.log"; exit 1; }
+	@grep -E "^eco:" $(LOGS)/eco.log
+	@cat $(FLOW_BUILD)/reports/eco_modes.rpt
 
 $(STAMPS)/final.hash: $(FLOW_BUILD)/eco.odb flow_force
 	$(call content_stamp,$(STAMPS)/eco.hash $(FLOW_DIR)/final.tcl $(STAGE_TCL))

@@ -17,10 +17,7 @@ foreach library $fast_libraries {
 }
 read_db $::env(FLOW_BUILD)/cts.odb
 
-set ::clock_tree_built 1
-read_constraints $::env(FUNC_SDC)
-
-source $kit_dir/setRC.tcl
+set_estimate_rc global_routing
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -42,6 +39,10 @@ global_route \
   -congestion_report_file $reports/route_congestion.rpt \
   -verbose
 
+# The SDC takes its port references from the tree's arrivals on the routes
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
 estimate_parasitics -global_routing
 report_slack global_route
 
@@ -50,16 +51,24 @@ report_slack global_route
 # ============================================================================
 
 # Routes around the macros come out far longer than the placement estimate,
-# so slew, setup and hold are repaired once more on the global routes.
+# so slew, setup and hold are repaired once more on the global routes, with
+# the scan enable free as in the tree stage.
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
-remove_buffer_chains $buffer_chain_limit
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering
+unset_case_analysis [get_ports scan_en]
+set masters [placed_masters]
+
+# Nets over 200 fF came out of detailed routing with a median 1.7 times the
+# capacitance of their global routes (run 14), so electrical repair keeps a
+# margin here as in the ECO.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+if {[remove_buffer_chains $buffer_chain_limit]} {
+  repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_buffering
+}
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement -verbose
+place_repaired_cells $masters
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
+set_case_analysis 0 [get_ports scan_en]
 
 estimate_parasitics -global_routing
 report_slack global_route_repaired

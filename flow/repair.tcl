@@ -6,7 +6,7 @@
 # Setup repair can string dozens of rebuffer cells in series on a side path
 # and then fail on it. Every run of at least min_length such buffers, each
 # driving only the next, is removed, and the repair that follows may size
-# but not buffer.
+# but not buffer. The count removed is returned.
 proc remove_buffer_chains {min_length} {
   set block  [ord::get_db_block]
   set chains {}
@@ -29,6 +29,7 @@ proc remove_buffer_chains {min_length} {
   if {[llength $names]} {
     remove_buffers {*}$names
   }
+  return [llength $names]
 }
 
 proc chain_driver {inst} {
@@ -57,4 +58,39 @@ proc chain_next {inst} {
     return NULL
   }
   return [lindex $loads 0]
+}
+
+# ============================================================================
+# Legalization of repaired cells only
+# ============================================================================
+
+# Master of every placed cell before a repair
+proc placed_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  return $masters
+}
+
+# Legalizing after a repair moved neighbours up to 170 um and rerouted their
+# nets, clock nets too. Cells that the repair left as they were are locked,
+# so only new and resized cells move.
+proc place_repaired_cells {masters} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  puts "repair: [llength $locked] unchanged cells held in place"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 }

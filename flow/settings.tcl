@@ -121,13 +121,18 @@ set clock_root_buffer    sg13g2_buf_16
 set clock_cluster_size   8
 set clock_cluster_reach  60
 set clock_buffer_spacing 200
-set setup_margin         0.10
+set setup_margin         0.20
 set hold_margin          0.05
 set buffer_chain_limit   4
 
 set fast_libraries [list $kit_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 foreach master $sram_masters {
   lappend fast_libraries $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+}
+
+set typ_libraries [list $kit_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+foreach master $sram_masters {
+  lappend typ_libraries $sram_dir/lib/${master}_typ_1p20V_25C.lib
 }
 
 # ============================================================================
@@ -149,6 +154,27 @@ set route_adjustments {
 }
 set diode_cell         sg13g2_antennanp
 set antenna_iterations 5
+set route_setup_margin 0.00
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+
+# The extraction rules are nominal only. Each corner takes their capacitance
+# times its factor, as the sign-off timing does.
+set corner_cap_factors {
+  slow 1.12
+  typ  1.00
+  fast 0.88
+}
+
+# Against the nominal extraction of the routed block (run 14), the kit's
+# layer values estimate 6% less capacitance from placement and 6% more from
+# global routes, so each estimate takes the corner's factor corrected by that.
+set estimate_cap_factors {
+  placement      {slow 1.19 fast 0.93}
+  global_routing {slow 1.06 fast 0.83}
+}
 
 # ============================================================================
 # ECO
@@ -156,3 +182,5 @@ set antenna_iterations 5
 
 set eco_setup_margin 0.05
 set eco_hold_margin  0.03
+set eco_max_rounds   3
+set eco_min_gain     0.005

@@ -145,6 +145,16 @@ recorded.
      - 0
      - 670,619
      - 43,348
+   * - `14 Correlation with sign-off <14_correlation.rst>`_
+     - Run 13 database (d4d1251), flow and sign-off timing
+     - Detailed route
+     - -0.78
+     - -14.39
+     - -0.16
+     - 0
+     - 0
+     - 672,016
+     - 43,492
 
 The cell area of a synthesis row is the area without buffers, and its cell
 count covers all cells. The cell area of a placement row is that of the
@@ -157,4 +167,5 @@ runs 07 and 09 is after extraction; the hold of run 07 is at the fast
 corner, that of run 09 the worse of both corners. Runs 10 and 12 give the
 sign-off command's own timing (slow corner setup, worst hold of all
 corners), run 11 the flow's figures after the clock tree with the overflow
-of a trial global route.
+of a trial global route. Run 14 gives the sign-off timing of run 13's
+database, which the flow's own timing reproduces since that run.

@@ -1,0 +1,64 @@
+# ============================================================================
+# eco_rounds.tcl
+# ECO rounds on the routed block, keeping the best database
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+
+set build   $::env(FLOW_BUILD)
+set reports $build/reports
+set logs    $build/logs
+file mkdir $reports $logs
+
+# ============================================================================
+# Rounds
+# ============================================================================
+
+# Each round repairs the best database so far, on its own extracted
+# parasitics, and is judged by every mode at every sign-off corner. The
+# rounds stop at the first one that does not lower the penalty, since a
+# repair on the same parasitics then only moves the misses around.
+set best    route
+set figures [report_modes route $build/route.odb $build/route]
+set penalty [timing_penalty $figures]
+set history [list [list route $penalty kept]]
+puts [format "eco: route penalty %.3f" $penalty]
+
+for {set round 1} {$round <= $eco_max_rounds} {incr round} {
+  set name eco_$round
+  puts "eco: round $round from $best"
+  if {[catch {exec env ECO_FROM=$best ECO_TO=$name openroad -exit -no_init -threads $::env(NUM_CORES) \
+                 $flow_dir/eco.tcl > $logs/$name.log 2>@1}]} {
+    error "eco: round $round failed, see $logs/$name.log"
+  }
+  set round_figures [report_modes $name $build/$name.odb $build/$name]
+  set round_penalty [timing_penalty $round_figures]
+  puts [format "eco: %s penalty %.3f" $name $round_penalty]
+  if {$round_penalty > $penalty - $eco_min_gain} {
+    lappend history [list $name $round_penalty dropped]
+    break
+  }
+  set best    $name
+  set penalty $round_penalty
+  lappend history [list $name $round_penalty kept]
+}
+
+# ============================================================================
+# Best database
+# ============================================================================
+
+file copy -force $build/$best.odb $build/eco.odb
+foreach corner {slow typ fast} {
+  file copy -force $build/${best}_$corner.spef $build/eco_$corner.spef
+}
+file copy -force $reports/${best}_modes.rpt $reports/eco_modes.rpt
+
+set summary [open $reports/eco_summary.rpt w]
+foreach entry $history {
+  puts $summary [format "eco: %-6s penalty %8.3f  %s" {*}$entry]
+}
+puts $summary "eco: $best is the ECO database"
+close $summary
+puts "eco: $best is the ECO database"
