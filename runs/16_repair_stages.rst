@@ -120,12 +120,12 @@ setup, hold at each corner, on the stage's own estimates).
 
    * - Stage and figure
      - Run 13
-     - Run 15
+     - Run 16
      - Note
    * - Tree, setup
      - +0.11 ns
      - +0.18 ns
-     - Run 15 on the scaled estimate
+     - Run 16 on the scaled estimate
    * - Tree, hold slow and fast
      - +0.08, +0.04 ns
      - +0.02, +0.04 ns
