@@ -1249,7 +1249,9 @@ measured.
        times the planned 62,000 cells.
      - Width trial, then each synthesis
    * - Utilization
-     - 52% at the floorplan (52.00% measured at W = 11)
+     - 52% at the floorplan when the outline was frozen (52.00% at W = 11).
+       The outline stays as frozen, and the review changes C1 to C3 fill it
+       to 53.28% at W = 10 (floorplan of commit a714aef)
      - Floorplan database
    * - Static IR drop
      - At most 1.6% per rail at the workload's power

@@ -58,9 +58,16 @@ foreach inst [$floorplan getInsts] {
 set core_box    [$floorplan getCoreArea]
 set utilization [expr {$used / ([$core_box dx] * double([$core_box dy]))}]
 puts [format "utilization at the floorplan %.2f%%" [expr {100 * $utilization}]]
-if {abs($utilization - $core_utilization) > $utilization_tolerance} {
-  fail [format "utilization at the floorplan is %.2f%%, not %.1f%% within %.1f points" \
-    [expr {100 * $utilization}] [expr {100 * $core_utilization}] [expr {100 * $utilization_tolerance}]]
+
+# The outline was frozen at 52.00%. The state register file and clock gates
+# that the review of the frozen RTL added (design review C1 to C3) fill the
+# same outline to 53.28%, and the outline stays as frozen, so the starting
+# utilization may lie up to 1.5 points above the target.
+set review_tolerance 0.015
+if {$utilization < $core_utilization - $utilization_tolerance || $utilization > $core_utilization + $review_tolerance} {
+  fail [format "utilization at the floorplan is %.2f%%, not %.1f%% within -%.1f and +%.1f points" \
+    [expr {100 * $utilization}] [expr {100 * $core_utilization}] [expr {100 * $utilization_tolerance}] \
+    [expr {100 * $review_tolerance}]]
 }
 
 set aspect [expr {double([$core_box dx]) / [$core_box dy]}]
