@@ -125,15 +125,18 @@ set detailed_arguments [list \
 
 detailed_route {*}$detailed_arguments
 
-if {[check_antennas]} {
-  remove_fillers
-  if {[repair_antennas $diode_cell -iterations $antenna_iterations]} {
-    detailed_placement
-    fill_free_rows
-    detailed_route {*}$detailed_arguments
-  } else {
-    fill_free_rows
+# Rerouted long nets can break the antenna rule again after a repair, so
+# repair and routing alternate until the check is clean
+set antenna_passes 0
+while {[check_antennas]} {
+  if {[incr antenna_passes] > 3} {
+    error "eco: antenna violations remain after three repairs"
   }
+  remove_fillers
+  repair_antennas $diode_cell -iterations $antenna_iterations
+  detailed_placement
+  fill_free_rows
+  detailed_route {*}$detailed_arguments
 }
 
 # ============================================================================

@@ -29,9 +29,13 @@ puts [format "eco: route penalty %.3f" $penalty]
 for {set round 1} {$round <= $eco_max_rounds} {incr round} {
   set name eco_$round
   puts "eco: round $round from $best"
+  # A round that stops, for example on antenna violations left after its
+  # repairs, is dropped like one that does not improve
   if {[catch {exec env ECO_FROM=$best ECO_TO=$name openroad -exit -no_init -threads $::env(NUM_CORES) \
                  $flow_dir/eco.tcl > $logs/$name.log 2>@1}]} {
-    error "eco: round $round failed, see $logs/$name.log"
+    puts "eco: round $round stopped, see $logs/$name.log"
+    lappend history [list $name 0.0 "stopped, see $logs/$name.log"]
+    break
   }
   set round_figures [report_modes $name $build/$name.odb $build/$name]
   set round_penalty [timing_penalty $round_figures]
