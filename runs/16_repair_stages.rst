@@ -165,3 +165,68 @@ setup, hold at each corner, on the stage's own estimates).
 
 The repaired global route of this run legalized 556 new and resized cells
 (largest move 251 µm) with 42,787 held in place.
+
+The ECO stage was judged on run 13's routed database, where its first round
+compares directly with run 13's. The sign-off command (``--only
+timing,electrical`` on a copy of ``signoff/tdec.toml`` pointing at the
+round's database) gave the same figures as the stage's own five sessions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure (sign-off)
+     - Run 13, two rounds
+     - New ECO, one round
+     - Note
+   * - Setup, slow
+     - -0.779 ns, 58 ends
+     - -0.047 ns, 1 end
+     -
+   * - Hold, worst of all views
+     - -0.162 ns, 4 ends
+     - +0.029 ns
+     - Scan-in ports repaired
+   * - Slew pins, slow, typical, fast
+     - 44, 8, 4
+     - 29, 8, 4
+     -
+   * - Capacitance pins, slow
+     - 12
+     - 2
+     - ``W2`` read registers
+   * - Routing violations
+     - 0
+     - 0
+     -
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.046824 ns, core.decode.window_buffer.read_word[0]$_DFF_P_/Q to core.decode.extrinsic_unit.g_reduce[1].candidate[14]$_DFF_PN0_/D; 1 of 9933 endpoints miss
+   figures: period_ns=10 setup_slack_ns=-0.046824 hold_slack_ns=0.029448
+
+5. Open points
+==============
+
+The remaining slew pins are the ``W2`` next-address nets and the inputs of
+the window-buffer memories, the same nets as in run 13. They are single
+loads whose routes are far longer than their span, for example
+``core.W2.addr[0]`` (an ``o21ai_1``, 301 µm between pins, 258 fF of wire) and
+``net6079`` to ``core.W0.memory/A_DIN[29]`` (a ``buf_4`` that the repair
+inserted, 685 µm, 376 fF). Electrical repair sizes each stage by its
+estimate, which holds such nets at half their routed capacitance, so a
+wire-length bound on the nets into the west-column memories is the next
+step. It was not tried.
+
+In that round, one antenna violation was left after the single repair and
+reroute of the ECO stage, and the final stage stops on it. The stage should
+alternate antenna repair and detailed routing until the check is clean.
+
+The full ECO of the rebuilt block (four threads) was in the routing of its
+first round when this record was written and was stopped. The test round
+on run 13's database wrote its database and SPEFs but stopped in its last
+report, because the stage script was edited while it ran, so its figures
+were taken by the five sessions and the sign-off command afterwards. The rebuilt
+block's route was judged only on its own five sessions. Typical-corner hold
+is not repaired, only checked. Shift mode is repaired through the
+functional SDC with the scan enable free and checked in its own sessions.

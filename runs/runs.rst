@@ -165,6 +165,16 @@ recorded.
      - 0
      - 672,016
      - 43,492
+   * - `16 Repair on correlated timing <16_repair_stages.rst>`_
+     - Run 13 route, new ECO stage, one round
+     - ECO
+     - -0.05
+     - -0.05
+     - 0.03
+     - 0
+     - 0
+     - Not recorded
+     - Not recorded
 
 The cell area of a synthesis row is the area without buffers, and its cell
 count covers all cells. The cell area of a placement row is that of the
