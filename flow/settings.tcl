@@ -139,7 +139,7 @@ foreach master $sram_masters {
 # Placement and routing
 # ============================================================================
 
-set place_density    0.60
+set place_density    0.50
 set signal_layer_min Metal2
 set signal_layer_max Metal5
 set supply_layer_max TopMetal1
