@@ -175,6 +175,26 @@ recorded.
      - 0
      - Not recorded
      - Not recorded
+   * - `17 Width trial, W = 10 <17_width_trial.rst>`_
+     - 1f7f838
+     - Synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 496,335
+     - 37,577
+   * - `18 First build at W = 10 <18_congestion.rst>`_
+     - a714aef, density 0.60
+     - Global route, stopped
+     - -0.13
+     - -0.75
+     - -0.66
+     - Not cleared
+     - \-
+     - Not recorded
+     - 33,907
 
 The cell area of a synthesis row is the area without buffers, and its cell
 count covers all cells. The cell area of a placement row is that of the
