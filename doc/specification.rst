@@ -872,16 +872,11 @@ cycles, 3,072 of which carry a forward step and 3,072 a backward step.
      - Various
      - Not gated, a gate would outweigh its group
 
-In the synthesized netlist of this revision (``make synth``), 1,969 of the
-4,113 flops (47.9%) are clocked by one of 44 register gates, against 563 of
-4,031 flops (14.0%) behind 12 register gates before. A flop is counted when
-its clock pin is driven by the output of a gate other than the root gate. The
-census counts 4,393 flops, 1,989 of them behind register gates and 596 still
-behind an enable multiplexer, against 1,953 before. These counts hold the
-state register file as its present single 88-bit backward start register,
-which is not gated. Its 15 gated entries add up to 1,320 flops in the
-census, and the share is counted again in the same way on the design that
-contains them.
+At W = 10, ``make census`` on commit aa5a053 counts 5,763 flop bits. Of
+these, 3,444 (59.8%) are clocked by one of the 66 register gates, 472 remain
+behind an enable multiplexer in groups of fewer than eight bits or in the
+ungated groups of the table, and the rest load in every cycle of their clock.
+Before the census, 563 of 4,031 flops (14.0%) sat behind 12 register gates.
 
 
 8. Modes

@@ -153,7 +153,62 @@ This run, main bench alone (binds at release)   26 of 30       17 of 20
    PASS  mutants      2 of 2 items passed, 385 s
            note: all: 86.7% by the design's own bench alone, which is what binds at a release
 
-5. Not checked
+5. Draw at W = 10
+=================
+
+The register file, the clock gates, the four-stage extrinsic unit and W = 10
+changed the RTL, so ``make mutants`` drew again on commit 1f7f838:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 383 s
+           note: all: 83.3% by the design's own bench alone, which is what binds at a release
+           note: control: 85.0% by the design's own bench alone, which is what binds at a release
+
+The main bench alone catches 25 of 30 in the all-modules draw, one below
+the bar of 26 that binds at a release, and 17 of 20 in control logic. The
+all-modules survivors of the main bench are mutants 4, 14, 19, 20 and 30
+(``core.W2.bist_enable`` stuck at 0, which only the faulty-macro bench
+catches). Each of 4, 14, 19 and 20 was applied to a copy of the RTL and run
+through all twelve bench runs with a monitor on every output, and the port
+traces equalled those of the unmutated RTL in every run. The proofs below
+use ``formal/prove_mutant.sh`` with the harnesses in ``formal/harness/``
+(patches ``formal/mutants/w10_*.patch``). Each harness was first seen to
+fail on a change that its reader must see (``w10_b14``, ``w10_b19``,
+``w10_b20``: SEEN).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - No.
+     - Change
+     - Outcome
+   * - 4
+     - ``core.llr_load.g_tail_metrics[0].entry`` is never reset
+     - Open. Every read of the entry, by the tail write of the register
+       file, follows its write by a tail beat of the same load. The proof
+       at ``harness_tail`` had no verdict after 540 s.
+   * - 14
+     - ``~rst_n`` inverted in the enable of ``core.E0.capture_gate``
+     - Proved at ``harness_bank`` (``w10_w14``): the capture register
+       differs only between reset and the first read, when nothing reads
+       it. The harness keeps functional reads and BIST three cycles apart.
+   * - 19
+     - Bit 0 of ``sum - modulus`` stuck at 0 in the forward QPP generator
+     - Proved for both lanes at ``harness_qpp`` (``w10_q19_lane0``,
+       ``w10_q19_lane1``), with an even block size and even steps as every
+       accepted configuration gives. No reader takes position bit 0.
+   * - 20
+     - ``window_buffer.valid_delay[0]`` stuck at 1
+     - Proved at ``harness_window`` (``w10_w20``) with the read data free:
+       the word is read only five edges after its request.
+
+These proofs are at unit level under the stated conditions, not at the
+block's ports, and they do not change the sign-off count. The all-modules
+bar therefore stays one mutant short at a release.
+
+6. Not checked
 ==============
 
 Six survivors stay open, and the reasons of run 04 for them remain
