@@ -48,9 +48,10 @@ coverage:
 # Mutant proofs and the macro fault run
 # ----------------------------------------------------------------------------
 
-# Each listed mutant of formal/mutants is proved equal to the RTL at its
-# harness, and a mutant left without a proof fails the target
-FORMAL_MUTANTS ?= 13 108
+# Each listed survivor of the draw at W = 10 is proved equal to the RTL at
+# its harness, and a mutant left without a proof fails the target. Mutant 4
+# has no verdict yet, so the target fails until it is proved.
+FORMAL_MUTANTS ?= w10_w4 w10_w14 w10_q19_lane0 w10_q19_lane1 w10_w20
 
 formal:
 	@status=0; \
