@@ -5,163 +5,247 @@ Faille-TDEC Tapeout Checklist
 1. Status
 =========
 
-``tdec`` is not signed off. The figures below come from run 13, the clean
-``make signoff`` of commit f01d936 (``runs/13_make_signoff.rst``), which
-ended SIGNOFF FAIL with 26 checks passed. Sign-off figures are read from the
-run's report (``build/signoff/tdec/report.json``) and the own checks from
-their logs in ``build/own/``. Each miss stands in ``signoff/pending`` with
-its figure. The checklist is filled by hand from these reports, and every
-row is refreshed from the run that will be released.
+``tdec`` is not signed off. The RTL was reopened after run 13, the clean
+``make signoff`` of the frozen RTL (commit f01d936), by design review rows C1
+to C3 and F1 to F4. The present RTL holds the 16-entry state register file,
+register clock gating throughout, a four-stage extrinsic unit and a
+state-metric width of 10 bits. The RTL and the testbench are unchanged since
+commit 1f7f838, and the flow settings since commit aa5a053.
+
+The functional and size figures of Section 2 are those of the present RTL.
+No physical figure of the present netlist exists yet. Run 19, the build of
+commit aa5a053 through ``make signoff``, will give them, and until its record
+is written every row of Section 3 reads "open: run 19". Run 13's figure is
+kept beside it for reference only. It was measured on the frozen RTL
+(W = 11, 4,031 flops, no state register file) and does not describe the
+present netlist. The same holds for Sections 4 to 6.
+
+Sign-off figures are read from the run's report
+(``build/signoff/tdec/report.json``) and the own checks from their logs in
+``build/own/``. Each miss of run 13 stands in ``signoff/pending`` with its
+figure, and these rows are replaced from run 19.
 
 
-2. Targets
-==========
+2. Functional and size targets
+==============================
 
-Every target of the Faille-TDEC Specification, Section 15, and of the timing
-sign-off is listed below with its limit and the figure of run 13 (commit
-f01d936).
+The targets that the RTL and its synthesis decide are listed below with the
+figures of the present RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 24 34 10 14
+   :widths: 16 22 30 20 12
 
    * - Target
      - Limit
      - Measured
-     - Run
+     - Run and commit
      - Result
    * - Decode time
      - At most 38,400 cycles, K = 6,144, six iterations
-     - 38,028 cycles (``test=workload``)
-     - 13
+     - 38,040 cycles (``test=workload``)
+     - ``make bench``, 1f7f838
+     - pass
+   * - Testbench on the RTL
+     - Every run passes
+     - 16 of 16 items, 12 runs including ``test=rf``
+     - ``make bench``, 1f7f838
+     - pass
+   * - Mutants, all modules
+     - 26 of 30 caught by the main bench, which binds at a release
+     - 25 of 30 by the main bench alone, 26 of 30 with the faulty-macro
+       bench
+     - ``runs/15_mutant_survivors.rst``, Section 5, 1f7f838
+     - miss
+   * - Mutants, control logic
+     - 14 of 20
+     - 17 of 20, by the main bench alone and with the faulty-macro bench
+     - ``runs/15_mutant_survivors.rst``, Section 5, 1f7f838
+     - pass
+   * - Coverage
+     - 90% of lines and of branches
+     - 99.3% of lines, 98.6% of branches
+     - ``make coverage``, 1f7f838
      - pass
    * - Size
      - Near the estimate of 31,000 cells; sign-off allows 93,000
-     - 32,014 logic cells, buffers and ties aside
-     - 13
+     - 30,704 cells without buffers, ties and macros at W = 10
+     - Width trial, ``runs/17_width_trial.rst``, 1f7f838
+     - pass
+   * - Clock gating
+     - Every register group of eight bits or more with a common enable is
+       gated, or its reason is given (Specification, Section 7.2)
+     - 3,444 of 5,763 flop bits (59.8%) behind 66 register gates
+     - ``make census``, aa5a053
      - pass
    * - Utilization
-     - 52% at the floorplan
-     - 52.00% (``make floorplan-check``)
-     - 13
-     - pass
+     - 52% at the floorplan, outline fixed at RTL freeze
+     - 53.28% in the frozen outline (52.00% at freeze)
+     - Floorplan of run 18, ``runs/18_congestion.rst``, a714aef
+     - above target
+
+The survivors of the main bench in the all-modules draw are mutants 4, 14,
+19, 20 and 30. Mutant 30 holds macro ``W2`` out of BIST and is caught only by
+the faulty-macro bench, which does not count at a release. Mutants 14, 19
+and 20 are proved equivalent at unit level under stated conditions, which
+does not change the count, and the proof of mutant 4 had no verdict. The
+release bar is therefore missed by one mutant.
+
+The outline was sized for 52% on the RTL at freeze and stays as frozen. The
+register file and the clock gates of review rows C1 and C2 fill it to
+53.28%. The floorplan check accepts up to 1.5 points above the target, so it
+does not flag this figure.
+
+
+3. Physical targets
+===================
+
+The physical targets are listed below. The present netlist has no figure yet.
+The last two columns hold run 13's figure and result on the frozen RTL
+(commit f01d936), which run 19 will replace.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 16 36 12
+
+   * - Target
+     - Limit
+     - Present netlist
+     - Run 13, frozen RTL, f01d936 (to be replaced)
+     - Run 13 result
    * - Setup
      - No negative slack, both modes, slow corner, 5% OCV
+     - open: run 19
      - -0.779 ns at ``func`` slow, 58 of 9,933 endpoints, TNS -14.39 ns
-     - 13
      - miss
    * - Hold
      - No negative slack, both modes, every corner
+     - open: run 19
      - -0.162 ns at fast, ``scan_in[0]`` to the first flop of chain 0, 4
        endpoints
-     - 13
      - miss
    * - Slew and capacitance
      - Liberty and SDC limits
+     - open: run 19
      - 44 slew and 12 capacitance pins over at slow (worst 3.83 ns against
        2.51 ns, 450.5 fF against 300 fF)
-     - 13
      - miss
    * - Clock tree
      - Clock slew at most 150 ps at typical, port skew at most 0.5 ns
+     - open: run 19
      - 66.6 ps, 0.449 ns
-     - 13
      - pass
    * - Clock-domain crossings
      - Every crossing has its scheme
+     - open: run 19
      - Failed on a shift-mode reset entry that matched nothing. The entry
-       was removed after the run and ``--only crossings`` then passed on the
-       same build, which is not a whole run.
-     - 13
+       was removed after the run, and ``--only crossings`` then passed on
+       the same build, which is not a whole run.
      - miss
    * - Static IR drop
-     - At most 2% per rail at 1.25 times the workload power (Section 3)
-     - 0.867% VSS, 0.822% VDD at 1.25 times 73.31 mW
-     - 13
+     - At most 2% per rail at 1.25 times the workload power
+     - open: run 19
+     - 0.867% VSS, 0.822% VDD at 1.25 times 73.31 mW (Section 4)
      - pass
    * - Idle power
      - Standard-cell idle power at most 15% of busy, typical corner
+     - open: run 19
      - 3.45% (1.830 mW idle against 53.047 mW busy, ``make idle-final``)
-     - 13
      - pass
    * - Antenna
      - Zero violations
+     - open: run 19
      - 0
-     - 13
      - pass
    * - Fill
      - SG13G2 density rules on every layer
-     - Met on every layer (Section 4)
-     - 13
+     - open: run 19
+     - Met on every layer (Section 5)
      - pass
    * - DRC
      - Clean on the final filled GDS, no waiver
+     - open: run 19
      - 0 markers of 862 rules with density
-     - 13
      - pass
    * - LVS
      - Clean on the final filled GDS
+     - open: run 19
      - 193,740 instances, 44,140 nets and 180 ports compared, no fault
-     - 13
      - pass
    * - Spare cells, share
-     - About 1.5% of cell area, inputs tied
+     - 1.25 to 1.75% of cell area, inputs tied (Specification,
+       Section 11.4)
+     - open: run 19
      - 1.49% (97 groups, 9,855.8 µm²); all 970 inputs but the flops'
-       clocks on tie nets (spare-cell map)
-     - 13
+       clocks on tie nets
      - pass
-   * - Spare cells, reach
-     - Every logic cell within 120 µm of a group
-     - 6 cells over, worst 238.2 µm (``wire8720`` to ``spare_16_3``)
-     - 13
-     - miss
    * - Spare cells, groups
-     - About 150 to 250 µm² a group (Specification, Section 15)
-     - 101.6 µm² each
-     - 13
+     - 70 to 90 µm² a group (Specification, Section 11.4)
+     - open: run 19
+     - 101.6 µm² each, on the earlier grid of run 13
+     - miss
+   * - Spare cells, reach
+     - Every logic cell and row within 120 µm of a group
+     - open: run 19
+     - 6 cells over, worst 238.2 µm (``wire8720`` to ``spare_16_3``)
      - miss
    * - Decap
      - All row space free after spare cells, fill only in gaps narrower
        than ``sg13g2_decap_4``
+     - open: run 19
      - 0.00 µm of row left empty, widest fill gap 1.44 µm against 1.92 µm
-     - 13
      - pass
    * - Memory BIST
      - Passes on all 13 macros in simulation of the final netlist
-     - ``test=bist`` passes on the final netlist from four start states.
-       ``bist_fail`` reports the 13 macros together, and mutant 29 (macro
-       ``W2`` held out of BIST) survived, so a pass does not show that
-       ``W2`` is tested.
-     - 13
-     - open
+     - open: run 19
+     - ``test=bist`` passed on the final netlist from four start states,
+       and ``make bist-fault-final`` failed every macro under its fault
+       and passed with the fault released
+       (``runs/15_mutant_survivors.rst``)
+     - pass
    * - Scan
      - 8 chains shift through on the final netlist
+     - open: run 19
      - 8 of 8 (lengths 510 × 6, 511, 460)
-     - 13
      - pass
    * - Reset
      - No control output unknown after reset
-     - Passes on the RTL and the final netlist
-     - 13
+     - open: run 19
+     - Passed on the RTL and the final netlist
      - pass
    * - Sign-off
      - SIGNOFF PASS on the final GDS, both corners
+     - open: run 19
      - SIGNOFF FAIL, 26 checks passed
-     - 13
      - miss
 
+The stages of run 18 (commit a714aef, placement density 0.60) reached global
+routing and give the figures below for the present RTL. They come before the
+final database and judge no target.
 
-3. Static IR drop
-=================
+.. code-block:: text
 
-The specification's limit is 2% per rail at 1.25 times the power of the
-back-to-back decode workload. A static drop is a resistive network driven by
-currents that are proportional to power, so it scales linearly, and the
-locked limit at the workload's power is 2% / 1.25 = 1.6%. Sign-off measures
-at the workload's power (73.31 mW at ``typ_1p20V_25C``, ``test=workload``,
-busy window), with the grid fed only at the ten TopMetal1 taps. The worst
-point of each rail, and the drop scaled to 1.25 times that power, are listed
-below.
+   spares: 126 groups (126 on the grid, 0 added) of 5 cells, 78.02 um2 each
+   spares: 9830.4 um2, 1.51% of 652845 um2 of placed logic
+   scan: chain lengths 716 717 716 717 716 717 716 460
+
+The spare grid is laid out so that every point of every row lies within
+114 µm of a group (Specification, Section 11.4). The reach on the final
+database is measured by the spare-cell check of run 19.
+
+
+4. Static IR drop, run 13 of the frozen RTL
+===========================================
+
+The figures of this section were measured in run 13 on the frozen RTL
+(commit f01d936) and will be replaced from run 19. The specification's limit
+is 2% per rail at 1.25 times the power of the back-to-back decode workload.
+A static drop is a resistive network driven by currents that are
+proportional to power, so it scales linearly, and the locked limit at the
+workload's power is 2% / 1.25 = 1.6%. Sign-off measures at the workload's
+power (73.31 mW at ``typ_1p20V_25C``, ``test=workload``, busy window in run
+13), with the grid fed only at the ten TopMetal1 taps. The worst point of
+each rail, and the drop scaled to 1.25 times that power, are listed below.
 
 ====== ========================================= ============ ============ ============
 Rail   Worst point (µm)                          At 73.31 mW  At 91.63 mW  Limit
@@ -176,12 +260,13 @@ The drop of the chip grid up to the taps adds to these figures and is
 budgeted at chip level.
 
 
-4. Fill density
-===============
+5. Fill density, run 13 of the frozen RTL
+=========================================
 
-The density figures of the kit's deck on the final filled GDS (sign-off DRC,
-run 13) are listed below. The deck also checks the density in windows, and
-it found no violation.
+The density figures of the kit's deck on the final filled GDS of run 13
+(frozen RTL, commit f01d936, sign-off DRC) are listed below and will be
+replaced from run 19. The deck also checks the density in windows, and it
+found no violation in run 13.
 
 =========== ========== ==================
 Layer       Density    Rule
@@ -198,13 +283,15 @@ TopMetal2   36.66%     25% to 70%
 =========== ========== ==================
 
 
-5. Hand-off views
-=================
+6. Hand-off views, run 13 of the frozen RTL
+===========================================
 
 The views of ``make views`` and their checks (``make view-checks``) were
 added after run 13. They were run on the final database of run 13
-(``final.odb`` sha256 19985f1c…) in a build folder of their own, without a
-rebuild, and every check passed. The results are listed below.
+(``final.odb`` sha256 19985f1c…, frozen RTL, commit f01d936) in a build
+folder of their own, without a rebuild, and every check passed. No view of
+the present netlist has been built yet. The results of run 13's database
+are listed below and will be replaced from run 19.
 
 =================== ===================================================== ==========================
 View                Read back against                                     Result

@@ -6,10 +6,11 @@ Faille-TDEC Integration Notes
 ========
 
 ``tdec`` is a hardened flat block in IHP SG13G2 with 13 SRAM macros and
-32,014 logic cells without buffers and ties, as counted by sign-off on the
-synthesized netlist of run 13. Its outline is fixed at RTL freeze, with a die
-of 2658.24 µm × 2063.88 µm. The block runs on ``clk`` (100 MHz) and ``llr_clk`` (61.44 MHz), which
-are asynchronous to each other. The operation and LLR streams, clocks and
+30,704 logic cells without buffers, ties and macros at a state-metric width
+of 10 bits (width trial, ``runs/17_width_trial.rst``, commit 1f7f838). Its
+outline is fixed at RTL freeze, with a die of 2658.24 µm × 2063.88 µm. The
+block runs on ``clk`` (100 MHz) and ``llr_clk`` (61.44 MHz), which are
+asynchronous to each other. The operation and LLR streams, clocks and
 resets enter on the west edge, the hard decisions leave on the east edge, and
 the test and BIST pins lie on the south edge. Signals route on Metal2 to
 Metal5 inside the block, and the block grid uses Metal1, Metal5 and
@@ -17,10 +18,21 @@ TopMetal1. TopMetal2 over the block holds only metal fill, which the chip may
 replace, and the fill leaves corridors over the supply taps free for the chip
 grid (Section 3.2).
 
-The block is not yet signed off. Figures below come from run 13, the clean
-``make signoff`` of commit f01d936, unless another run is named. The
-checklist of the Faille-TDEC Tapeout Checklist gives every target with its
-figure.
+The block is not yet signed off. The RTL was reopened after run 13, the
+clean ``make signoff`` of the frozen RTL (commit f01d936), and now holds a
+16-entry state register file, register clock gating throughout, a four-stage
+extrinsic unit and a state-metric width of 10 bits. Run 19, the build of
+commit aa5a053, gives the first physical figures of the present netlist.
+Until its record is written, the physical figures below (pin and tap
+positions, fill, IR drop, clock insertion delay and the view checks) are run
+13 figures of the frozen RTL, marked as such, and must not be taken for the
+present netlist. The Faille-TDEC Tapeout Checklist gives every target with
+its figure.
+
+The state register file is internal and needs no action at the chip top. Its
+entries are named by BUNDLE words, and the loop buffer returns to the
+standard program after ``rst_n`` (Faille-TDEC Interface Specification,
+Section 3.4), so a sequencer that sends no BUNDLE word decodes as before.
 
 
 2. Hand-off views
@@ -107,7 +119,8 @@ sign-off report of the final run (``build/signoff/tdec/report.json``).
 Every signal pin lies on the die edge with its side given by its data flow.
 West and east pins are 0.72 µm × 0.20 µm on Metal3, and south pins are
 0.20 µm × 0.72 µm on Metal2. The pins are listed below by side, with the
-range of their centres along the edge.
+range of their centres along the edge in the final database of run 13
+(frozen RTL), which run 19 will replace.
 
 ====== ========= =================================================== =====================
 Side   Layer     Pins                                                Centres (µm)
@@ -135,7 +148,8 @@ the north and south edges. Each pin is a 10 µm × 10 µm square at the die
 edge, at one end of a 10 µm TopMetal1 strap of its rail that runs from die
 edge to die edge. Each position near a sixth of the die width carries one
 strap of each rail, 2 µm apart, so a pin lies 1 to 11 µm off its sixth. The
-pin centres of the final database are listed below.
+pin centres of run 13's final database (frozen RTL) are listed below and
+will be replaced from run 19.
 
 ====== ====== ============= =============================
 Rail   Edge   Position      x of the pin centre (µm)
@@ -164,7 +178,8 @@ each side, the fill's own space to TopMetal2 (the layout rules ask 3 µm for
 TopMetal2 fill, rule TM2Fil.c). Every corridor is therefore 30 µm wide, and
 it holds the chip's two straps of its position at the width of their pins,
 2 µm apart. The fill script finds the pins in the layout and derives the
-corridors from them. The corridors of the run 13 layout are listed below.
+corridors from them. The corridors of the run 13 layout (frozen RTL) are
+listed below and will be replaced from run 19.
 
 ======== ============================
 Position x of the corridor (µm)
@@ -180,8 +195,8 @@ The chip's fill flow may remove the block's TopMetal2 fill and fill the
 block's area again with its own, provided it keeps the corridors that its
 straps need and meets the TopMetal2 density rules. With the block's fill,
 TopMetal2 covers 33.97% of the die against the minimum of 25% (rule TM2.c),
-as read by the kit's density check on the run 13 layout filled again by the
-present fill script.
+as read by the kit's density check on the run 13 layout (frozen RTL) filled
+again by the present fill script.
 
 3.3 Static IR drop
 ------------------
@@ -190,7 +205,10 @@ The specification allows a static drop of 2% per rail at 1.25 times the
 power of the sustained decode workload. The drop of a resistive grid scales
 with its current, so the block holds 2% / 1.25 = 1.6% at the workload's
 power, and sign-off checks that figure with the grid fed at the ten taps.
-Run 13 measured 73.31 mW and the drops listed below.
+The drops listed below were measured in run 13 on the frozen RTL at
+73.31 mW. The present netlist differs in its register file, clock gates and
+width, so its power and drop come from run 19, which will replace these
+figures.
 
 ====== ============ ============ =====================
 Rail   Drop         Drop         At 1.25 times power
@@ -202,7 +220,8 @@ VDD    7.89 mV      0.658%       0.822%
 The drop of the chip grid up to the taps adds to the block's drop, so the 2%
 is shared between the two levels. The block's limit of 1.6% takes the whole
 of it, and the chip's share is what the block leaves. With the figures of
-run 13 that is 2% − 0.87% = 1.13% at 1.25 times the workload's power.
+run 13 (frozen RTL) that is 2% − 0.87% = 1.13% at 1.25 times the workload's
+power, to be derived again from run 19.
 
 
 4. Clocks
@@ -211,7 +230,9 @@ run 13 that is 2% − 0.87% = 1.13% at 1.25 times the workload's power.
 The block has two clocks, asynchronous to each other. Their periods and the
 insertion delay of the block's tree are listed below. The insertion delay is
 the mean clock arrival at the registers of each clock at each corner, as
-sign-off measured it in run 13.
+sign-off measured it in run 13 on the frozen RTL. The present RTL places 66
+register clock gates in the tree (Faille-TDEC Specification, Section 7.2),
+so these delays will be replaced from run 19.
 
 ============= ============ ============ =========== =========== ===========
 Clock         ``func``     ``shift``    Slow        Typical     Fast
@@ -220,7 +241,8 @@ Clock         ``func``     ``shift``    Slow        Typical     Fast
 ``llr_clk``   16.276 ns    40 ns        0.962 ns    0.618 ns    0.414 ns
 ============= ============ ============ =========== =========== ===========
 
-Port registers lie within 0.45 ns of the mean arrival (0.449 ns at slow).
+Port registers lie within 0.45 ns of the mean arrival (0.449 ns at slow,
+run 13).
 The Liberty models give each clock pin its minimum and maximum tree delay
 (``min_clock_tree_path`` and ``max_clock_tree_path``), and a chip tree that
 balances to the block's port registers must use the model of the corner that
@@ -267,8 +289,9 @@ differs from corner to corner. Each mode therefore has one SDC view for each
 corner, written in a session of that corner with the functional or shift
 constraints of ``constraints/``. Each view names its reference pins and
 every exception explicitly and sources nothing. Read into a fresh session with
-the final database and the SPEF of its corner, each view gives the sign-off
-slack of run 13 within 0.02 ps, as ``make view-checks`` shows.
+the final database and the SPEF of its corner, each view gave the sign-off
+slack of run 13 (frozen RTL) within 0.02 ps, as ``make view-checks`` showed
+on that database. The views of the present netlist are checked in run 19.
 
 5.3 Timing models
 -----------------
@@ -369,15 +392,20 @@ tied low. The flow swaps the scan flops in at the floorplan and stitches the
 chains by placement after the spare cells are placed. The flow writes the
 chains, flop by flop, to ``scan_chains.txt``, and ``make scan-shift``
 shifts a pseudo-random sequence through every chain of the final netlist.
-The chain lengths of run 13 are listed below.
+The chain lengths that the scan stage of run 18 (commit a714aef) stitched
+for the present RTL are listed below, 5,475 scan flops in all. The shift
+simulation on the final netlist of the present RTL is made in run 19.
 
 ================= ============= ========
 Chains            Clock         Flops
 ================= ============= ========
-0 to 2, 4 to 6    ``clk``       510 each
-3                 ``clk``       511
+0, 2, 4, 6        ``clk``       716 each
+1, 3, 5           ``clk``       717 each
 7                 ``llr_clk``   460
 ================= ============= ========
+
+The frozen RTL of run 13 had 4,031 scan flops, in chains of 510 (six), 511
+and 460.
 
 For shift, ``test_mode`` and ``scan_en`` are held at 1, ``rst_n`` and
 ``llr_rst_n`` at 1, ``bist_start`` at 0, and both clocks run at up to
@@ -394,8 +422,8 @@ BIST is run from the chip top as follows.
 
 1. Raise ``bist_start`` for at least 20 ns, then lower it.
 2. Wait for ``bist_done`` to rise. A run takes 10,259 to 10,260 ``clk``
-   cycles (measured by the testbench, ``test=bist``) after any block in flight
-   has completed.
+   cycles (measured by the testbench, ``test=bist``, commit 1f7f838) after
+   any block in flight has completed.
 3. Read ``bist_fail``, which is 1 when any macro failed.
 
 ``op_ready`` is low while BIST is pending or running, so the sequencer cannot
@@ -411,27 +439,32 @@ channels beside the macros included, so that every point of every row lies
 within 114 µm of a group and every cell within the 120 µm reach. A group is
 one run of five cells on one row: one ``sg13g2_dfrbpq_1``, one
 ``sg13g2_nand2_1``, one ``sg13g2_nor2_1`` and two ``sg13g2_tielo`` cells,
-78.03 µm² in all. Every input is tied low, and the spare flop takes the
-clock of the nearest flop, so that the clock tree gives it a leaf. The groups
-are fixed in place, and the gates and their ties are marked ``dont_touch``. A
-group is named ``spare_X_Y`` after the position of its centre in µm. The grid
-and the group size are derived in the Faille-TDEC Specification, Section 11.4.
+78.02 µm² in all (run 18). Every input is tied low, and the spare flop takes
+the clock of the nearest flop, so that the clock tree gives it a leaf. The
+groups are fixed in place, and the gates and their ties are marked
+``dont_touch``. A group is named ``spare_X_Y`` after the position of its
+centre in µm. The grid and the group size are derived in the Faille-TDEC
+Specification, Section 11.4.
 
 The flow writes the spare-cell map (``spare_map.txt``), listing each cell with
-its master, group and position. The spares stage run on the placement of run
-13 gave the figures below.
+its master, group and position. The spares stage of run 18 placed the groups
+for the present RTL. The same stage, as of commit 71ac7e2, was run earlier
+on the placement of run 13 (frozen RTL) and measured the distances. The
+figures are listed below.
 
-=============================== ==========================================
-Item                            Placement of run 13
-=============================== ==========================================
-Groups                          126, all on the grid
-Spare area                      9,830 µm², 1.70% of the placed logic
-Worst row point to a group      112.9 µm
-Worst logic cell to a group     112.6 µm
-=============================== ==========================================
+=============================== ========================== ==========================
+Item                            Run 18, a714aef            Run 13 placement, 71ac7e2
+=============================== ========================== ==========================
+Groups                          126, all on the grid       126, all on the grid
+Spare area                      9,830.4 µm²                9,830 µm²
+Share of the placed logic       1.51% of 652,845 µm²       1.70%
+Worst row point to a group      Not reported               112.9 µm
+Worst logic cell to a group     Not reported               112.6 µm
+=============================== ========================== ==========================
 
-The share on the final database and its worst distance are given in the
-README.
+The share and reach on the final database of the present RTL are measured
+by the spare-cell check of run 19. Run 13's own final database, built before
+this grid, missed the reach (Section 11).
 
 
 10.1 Spare-cell map
@@ -454,8 +487,9 @@ Line      Fields
 A pin whose net is ``-`` is unconnected. The inputs of a spare cell are on
 one of the group's tie nets (``spare_X_Y_low_1`` and ``spare_X_Y_low_2``),
 the flop's ``CLK`` is on the nearest clock-tree leaf, and the outputs are
-unconnected while the cell is unused. Run 13 holds 97 groups of seven cells,
-679 cells in all. An example follows.
+unconnected while the cell is unused. The present grid gives 126 groups of
+five cells, 630 cells in all. The example below is taken from the map of run
+13, whose earlier groups held seven cells, and shows the format only.
 
 .. code-block:: text
 
@@ -471,7 +505,7 @@ The cells stay where they are, so only the wiring changes. The spare gates
 and their tie nets are marked dont-touch in the database, and the ECO clears
 the mark first. The spare flops are not marked, because the clock-tree
 builder stops on a dont-touch flop. The Tcl below, run in
-OpenROAD on the final database, takes the free ``sg13g2_nand2_2`` nearest to
+OpenROAD on the final database, takes the free ``sg13g2_nand2_1`` nearest to
 (1200, 800) µm and connects it to the nets ``fix_a``, ``fix_b`` and
 ``fix_y`` of the change.
 
@@ -483,7 +517,7 @@ OpenROAD on the final database, takes the free ``sg13g2_nand2_2`` nearest to
    set best {}
    set stream [open views/spare_map.txt]
    while {[gets $stream line] >= 0} {
-     if {[lindex $line 0] ne "cell" || [lindex $line 3] ne "sg13g2_nand2_2"} continue
+     if {[lindex $line 0] ne "cell" || [lindex $line 3] ne "sg13g2_nand2_1"} continue
      if {[lsearch [lrange $line 7 end] Y=-] < 0} continue
      set distance [expr {hypot([lindex $line 4] - 1200.0, [lindex $line 5] - 800.0)}]
      if {$best eq "" || $distance < [lindex $best 0]} {
@@ -516,11 +550,13 @@ that net.
 
 The limits and caveats known at this stage are listed below.
 
-* The block is not yet signed off. Run 13 misses setup by 0.779 ns at the
-  slow corner (58 endpoints), hold by 0.162 ns at the fast corner on the
-  ``scan_in[0]`` port path, 44 slew and 12 capacitance limits at the slow
-  corner, and the spare-cell reach (6 cells over 120 µm, worst 238.2 µm).
-  The views of this build carry these misses.
+* The block is not yet signed off, and the present netlist has no physical
+  sign-off figure until run 19. Run 13, on the frozen RTL, missed setup by
+  0.779 ns at the slow corner (58 endpoints), hold by 0.162 ns at the fast
+  corner on the ``scan_in[0]`` port path, 44 slew and 12 capacitance limits
+  at the slow corner, and the spare-cell reach (6 cells over 120 µm, worst
+  238.2 µm). The views of that build carry these misses and do not describe
+  the present netlist.
 * The fast corner is ``fast_1p32V_m40C``, but the kit's SRAM views go to
   ``fast_1p32V_m55C`` only, so the fast timing and the fast model use the
   m55C SRAM views beside the m40C cells. Only the nominal extraction rules
@@ -533,15 +569,19 @@ The limits and caveats known at this stage are listed below.
   fills every free area of them. TopMetal1 is obstructed only where its
   straps are drawn, but the GDS also holds TopMetal1 fill between them, so
   the chip must not route TopMetal1 over the block.
-* Load, decode and output run in series. The measured rate is 14.3 Mbit/s
-  for 6,144-bit blocks at six iterations, including the load (38,028 decode
-  cycles in the testbench).
+* Load, decode and output run in series. The rate is 14.3 Mbit/s for
+  6,144-bit blocks at six iterations, including the load, from 38,040
+  decode cycles measured by the testbench (``test=workload``, commit
+  1f7f838).
 * The hardware does not check that f1 and f2 form a QPP permutation. Invalid
   coefficients give undefined hard decisions with correct framing.
 * ``bist_fail`` covers all 13 macros together and does not name the failing
-  macro. A mutant that holds macro ``W2`` out of BIST survived the
-  testbench in run 13, so a passing BIST run does not show that every macro
-  was tested.
+  macro. A mutant that holds macro ``W2`` out of BIST survives the main
+  testbench. The faulty-macro run (``make bist-fault-final``) forces a read
+  fault into each macro in turn and catches it, and on run 13's final
+  netlist every macro failed BIST under its fault
+  (``runs/15_mutant_survivors.rst``). The run on the present netlist is made
+  in run 19.
 * The two-port macros are tested through port A. Their port B is exercised
   only in functional use.
 * Only shift is constrained as a test mode. Capture cycles are not

@@ -8,6 +8,13 @@ Faille-TDEC Release 1.0
 Release 1.0 hands ``tdec`` to chip integration. The entries below are filled
 when the release is made, from the run that builds it.
 
+No release has been made. The present commit cannot be released, because
+``signoff run --release`` requires that nothing is open. The present RTL
+(unchanged since commit 1f7f838) has no physical sign-off until run 19, the
+build of commit aa5a053, and its main testbench catches 25 of the 30
+mutants drawn over all modules against the release bar of 26
+(``runs/15_mutant_survivors.rst``, Section 5).
+
 =================================== ==========================================
 Item                                Entry
 =================================== ==========================================
@@ -60,11 +67,27 @@ Tapeout Checklist, which is refreshed from that run before the release.
 
 Every item that is open at release is listed here with its figure and
 reason, as it stands in ``signoff/pending``. The list is filled at release.
+The items open at the present commit are listed below.
 
 =========================== ================================================
 Item                        Figure and reason
 =========================== ================================================
-to be filled at release
+Physical sign-off           Open: run 19. Timing, electrical, IR drop,
+                            power, idle power, DRC, LVS, antenna, fill,
+                            spare cells, decap, scan shift, BIST and reset
+                            on the final netlist have no figure for the
+                            present RTL.
+Mutants at a release        25 of 30 by the main testbench, one below the
+                            bar of 26. Mutant 30 (macro ``W2`` held out of
+                            BIST) is caught only by the faulty-macro bench,
+                            which does not count at a release. The proof of
+                            mutant 4 had no verdict.
+Utilization                 53.28% at the floorplan against 52%, because the
+                            outline stays as frozen (run 18, a714aef).
+``signoff/pending`` rows    Setup, hold, slew, capacitance and spare-cell
+                            rows of run 13 on the frozen RTL (commit
+                            f01d936). They describe the frozen netlist and
+                            are replaced from run 19.
 =========================== ================================================
 
 
