@@ -37,6 +37,18 @@ The first ECO round repaired 137 slew, 91 capacitance and 7 fanout misses
 own session, and 273 hold endpoints with 24 buffers, then rerouted 792 nets.
 Its penalty fell from 3.442 to 0.633, so a second round followed.
 
+
+The second round read -0.386 ns (2 endpoints, TNS -0.47 ns) and 29 slew
+pins, a penalty of 0.701 against 0.633, so the stage stopped and kept the
+first round's database, as run 16 intended:
+
+.. code-block:: text
+
+   eco: eco_1 penalty 0.633
+   eco: round 2 from eco_1
+   eco: eco_2 penalty 0.701
+   eco: eco_1 is the ECO database
+
 3. Remaining paths
 ==================
 
@@ -61,6 +73,6 @@ window memories ``W2`` and ``W3`` (limit 0.60 ns) and the same select net
 4. Not checked
 ==============
 
-The later ECO rounds, the final stage, the GDS and the sign-off command
-were still running when this record was written. Their figures are added
+The final stage, the GDS and the sign-off command were still running when
+this record was written. Their figures are added
 below when they are in.

@@ -21,7 +21,11 @@ The targets are listed below with their measured results.
 | Logic cells | about 31,000 | 30,704 at W = 10 (33,115 at 11, 28,571 at 9) | width trial, runs/17 |
 | Flops behind a register clock gate | gating throughout | 3,444 of 5,763 flop bits (59.8%), 66 register gates | `make census`, aa5a053 |
 | Utilization, outline | 52%, about 1.3:1, outline fixed at freeze | 53.28% in the frozen outline (52.00% at freeze), core 1.30:1 | floorplan, runs/18 |
-| Whole sign-off | SIGNOFF PASS | see run 19 below; run 13 (frozen RTL): SIGNOFF FAIL, 26 passed | runs/13, runs/19 |
+| Setup, slow corner, 5% OCV | no negative slack | -0.297 ns, 2 endpoints (reset to one register gate's enable, window-buffer select); run 13: -0.779 ns | flow timing on sign-off settings after the ECO, run 19, aa5a053 |
+| Hold, both modes, all corners | no negative slack | met, worst +0.013 ns at fast; run 13: -0.162 ns | same, run 19 |
+| Slew and capacitance | Liberty limits | 31 slew and 2 capacitance pins over at slow; run 13: 44 and 12 | same, run 19 |
+| Routing | no violations, no overflow | 0 overflow after 15 congestion iterations, 0 routing violations | run 19 |
+| Whole sign-off | SIGNOFF PASS | not yet run on the new RTL; run 13 (frozen RTL): SIGNOFF FAIL, 26 passed | runs/13, runs/19 |
 
 ## Runs
 
