@@ -4,7 +4,7 @@ Faille-TDEC is a radix-4 max-log-MAP turbo decoder for LTE Cat-1 in IHP SG13G2 a
 
 ![Routed tdec](runs/tdec_final.png)
 
-The picture shows the routed block of run 13 (the frozen RTL before the review changes): the even extrinsic banks along the north edge, the odd banks along the south edge, the second-parity and window memories at the west end of the central band and the boundary memories at its east end. The die is 2658.24 µm × 2063.88 µm.
+The picture shows the routed block of run 19 (commit aa5a053, the W = 10 netlist with the state register file and the clock gates): the even extrinsic banks along the north edge, the odd banks along the south edge, the second-parity and window memories in the central band west of the decoder logic and the boundary memories at its east end. The die is 2658.24 µm × 2063.88 µm.
 
 ## Status
 
