@@ -70,9 +70,65 @@ The remaining slew misses are the next-address and data inputs of the
 window memories ``W2`` and ``W3`` (limit 0.60 ns) and the same select net
 (3.18 ns against 2.51 ns).
 
-4. Not checked
+4. Sign-off
+===========
+
+``make signoff`` then ran the sign-off command on the final database beside
+the own checks. Its verdicts read as follows.
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, bench (16 of 16), placement, antenna,
+         parasitics, corners, crossings, equiv, coverage, constrained,
+         exceptions, sdc, grid, gatesim (24 of 24), power, macros,
+         mutants, ir, rtl, lvs (13 of 13), routing
+   OPEN  electrical   11 of 19 items passed
+   FAIL  slack        35 of 37 items passed
+   FAIL  clocks       13 of 16 items passed
+   fail setup/func/slow_1p08V_125C: -0.2974 ns (at least 0), core_reset_sync.second_stage$_DFF_P_/Q
+        to core.W1.capture_gate.gate/GATE; 2 of 12842 endpoints miss, by 0.5362 ns in all
+   fail port_skew/func/slow_1p08V_125C/clk: 0.57744 ns (at most 0.5), op_decode.block_in_flight$_DFF_PN0_/CLK
+   fail slew/func/typ_1p20V_25C: 401.8 ps (at most 150), core.llr_load.odd_word[13]$_DFF_PN0_/CLK; 46 of 5601 pins over
+
+The setup figure equals the flow's own reading of the kept ECO round to the
+picosecond, as run 14 set out. Hold passes in both modes at every corner.
+Static IR drop reads 8.16 mV on VSS and 7.00 mV on VDD (0.68% and 0.58% of
+1.2 V). Two failures are new with the clock gates. The register gates drive
+their groups directly, so 46 clock pins behind them exceed the clock slew
+limit of 150 ps at typical, and four port registers on the ungated branch
+arrive 0.577 ns from the mean against 0.5 ns. The hold row that the
+configuration of this commit still listed failed as stale
+(``nothing fails under the pending row``) and was removed.
+
+The own checks read as follows.
+
+.. code-block:: text
+
+   PASS  floorplan-check   utilization at the floorplan 53.28%
+   OPEN  spares-check      1.22% of 807856 um2 of logic, outside 1.25 to 1.75%;
+                           worst distance 112.6 um, groups of 78.02 um2
+   PASS  decap-check
+   PASS  scan-shift        8 of 8 chains (716 x 4, 717 x 3, 460)
+   PASS  reset-final
+   PASS  idle-final        4.16% of busy, limit 15%
+   PASS  bist-fault-final
+
+The spare share misses because the spares stage sets it on the placed logic
+(1.51% of 652,845 µm²), and scan, the tree and the repairs add 24% after
+it.
+
+5. Next
+=======
+
+The register gates need a buffer tree behind each gate (the tree builder's
+``-clk_nets`` list, or gates of a stronger drive), and the reset term of
+their enables needs a launch that is not delayed by the balancing buffers,
+for example a copy of the synchronized reset on the gated branch. The
+window-buffer select needs duplicated drivers. The spares stage must size
+its share for the logic that follows it.
+
+6. Not checked
 ==============
 
-The final stage, the GDS and the sign-off command were still running when
-this record was written. Their figures are added
-below when they are in.
+The DRC result of the sign-off command is added when it is in. The run is
+not from a fresh clone with an empty build folder.

@@ -196,15 +196,15 @@ recorded.
      - Not recorded
      - 33,907
    * - `19 Build at W = 10, density 0.50 <19_build_w10.rst>`_
-     - aa5a053, first ECO round
-     - ECO
+     - aa5a053, first ECO round kept
+     - GDS and sign-off
      - -0.30
      - -0.54
      - 0.013
      - 0
      - 0
-     - Not recorded
-     - Not recorded
+     - 809,282
+     - 45,316
 
 The cell area of a synthesis row is the area without buffers, and its cell
 count covers all cells. The cell area of a placement row is that of the

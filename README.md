@@ -8,7 +8,7 @@ The picture shows the routed block of run 19 (commit aa5a053, the W = 10 netlist
 
 ## Status
 
-The design is **not signed off**. The RTL was reopened after its freeze by a review of the frozen RTL against the requirements (design review rows C1 to C3): the 16-entry state register file, register clock gating throughout, a four-stage extrinsic unit and a state-metric width of 10 bits, with the outline kept as frozen. The functional figures below come from commit aa5a053. The physical figures of the new RTL come from run 19, which is described under Runs. Figures of the frozen RTL (run 13, commit f01d936) are marked as such. Every miss stands in `signoff/pending` with its figure.
+The design is **not signed off**. The RTL was reopened after its freeze by a review of the frozen RTL against the requirements (design review rows C1 to C3): the 16-entry state register file, register clock gating throughout, a four-stage extrinsic unit and a state-metric width of 10 bits, with the outline kept as frozen. The functional figures below come from commit aa5a053. The physical figures of the new RTL come from run 19, a build of commit aa5a053 through `make signoff` in a work-tree build folder (not a fresh clone), which is described under Runs. Figures of the frozen RTL (run 13, commit f01d936) are marked as such. Every miss stands in `signoff/pending` with its figure.
 
 The targets are listed below with their measured results.
 
@@ -21,11 +21,17 @@ The targets are listed below with their measured results.
 | Logic cells | about 31,000 | 30,704 at W = 10 (33,115 at 11, 28,571 at 9) | width trial, runs/17 |
 | Flops behind a register clock gate | gating throughout | 3,444 of 5,763 flop bits (59.8%), 66 register gates | `make census`, aa5a053 |
 | Utilization, outline | 52%, about 1.3:1, outline fixed at freeze | 53.28% in the frozen outline (52.00% at freeze), core 1.30:1 | floorplan, runs/18 |
-| Setup, slow corner, 5% OCV | no negative slack | -0.297 ns, 2 endpoints (reset to one register gate's enable, window-buffer select); run 13: -0.779 ns | flow timing on sign-off settings after the ECO, run 19, aa5a053 |
-| Hold, both modes, all corners | no negative slack | met, worst +0.013 ns at fast; run 13: -0.162 ns | same, run 19 |
-| Slew and capacitance | Liberty limits | 31 slew and 2 capacitance pins over at slow; run 13: 44 and 12 | same, run 19 |
+| Setup, slow corner, 5% OCV | no negative slack | -0.297 ns, 2 of 12,842 endpoints (reset to one register gate's enable, window-buffer select); run 13: -0.779 ns | sign-off slack, run 19, aa5a053 |
+| Hold, both modes, all corners | no negative slack | met; run 13: -0.162 ns | sign-off slack, run 19 |
+| Slew and capacitance | Liberty limits | 31 slew and 2 capacitance pins over at slow; run 13: 44 and 12 | sign-off electrical, run 19 |
 | Routing | no violations, no overflow | 0 overflow after 15 congestion iterations, 0 routing violations | run 19 |
-| Whole sign-off | SIGNOFF PASS | not yet run on the new RTL; run 13 (frozen RTL): SIGNOFF FAIL, 26 passed | runs/13, runs/19 |
+| Clock slew and port skew | 150 ps at typical; port registers within 0.5 ns | 46 clock pins behind register gates up to 401.8 ps; 0.577 ns on 4 port registers | sign-off clocks, run 19 |
+| Static IR drop | at most 1.6% at the workload's power | 0.68% VSS, 0.58% VDD | sign-off ir, run 19 |
+| Idle power | at most 15% of full load | 4.16% | `make idle-final`, run 19 |
+| Antenna, LVS | zero violations, clean | pass, LVS 13 of 13 | sign-off, run 19 |
+| Spare cells | about 1.5%, every cell within 120 µm | 126 groups of 78.02 µm², worst 112.6 µm, but 1.22% of the final logic area | `make spares-check`, run 19 |
+| Scan, reset, BIST | chains shift; no unknown control output; BIST fault seen | 8 of 8 chains; pass; pass on the final netlist | own checks, run 19 |
+| Whole sign-off | SIGNOFF PASS | run 19: slack, clocks and electrical fail (see runs/19); run 13 (frozen RTL): SIGNOFF FAIL, 26 passed | runs/13, runs/19 |
 
 ## Runs
 
