@@ -13,17 +13,23 @@ state-metric width of 10 bits. The RTL and the testbench are unchanged since
 commit 1f7f838, and the flow settings since commit aa5a053.
 
 The functional and size figures of Section 2 are those of the present RTL.
-No physical figure of the present netlist exists yet. Run 19, the build of
-commit aa5a053 through ``make signoff``, will give them, and until its record
-is written every row of Section 3 reads "open: run 19". Run 13's figure is
-kept beside it for reference only. It was measured on the frozen RTL
-(W = 11, 4,031 flops, no state register file) and does not describe the
-present netlist. The same holds for Sections 4 to 6.
+The physical figures of Section 3 come from run 19, the build of commit
+aa5a053 through ``make signoff``. Run 19 was built in a work tree at that
+commit, and its synthesis and floorplan were taken over from an earlier build
+of the same content. It is not a run from a fresh clone with an empty build
+folder, so that rebuild is still owed. The sign-off DRC of run 19 was still
+running when these figures were taken, so the DRC row and the overall
+sign-off verdict are open, and the fill figures come from the density run of
+that DRC. Run 13's figure is kept beside each row for reference only. It was
+measured on the frozen RTL (W = 11, 4,031 flops, no state register file) and
+does not describe the present netlist. Sections 4 to 6 still hold run 13's
+figures.
 
-Sign-off figures are read from the run's report
-(``build/signoff/tdec/report.json``) and the own checks from their logs in
-``build/own/``. Each miss of run 13 stands in ``signoff/pending`` with its
-figure, and these rows are replaced from run 19.
+The figures of run 19 are read from the verdict lines of the sign-off command
+(``build/own/signoff.log``) and its reports in ``build/signoff/tdec/``, the
+own checks from their logs in ``build/own/``, and the flow's figures from
+``build/flow/tdec/reports/``. Each miss of run 19 stands in
+``signoff/pending`` with its figure.
 
 
 2. Functional and size targets
@@ -100,104 +106,134 @@ does not flag this figure.
 3. Physical targets
 ===================
 
-The physical targets are listed below. The present netlist has no figure yet.
-The last two columns hold run 13's figure and result on the frozen RTL
-(commit f01d936), which run 19 will replace.
+The physical targets are listed below with the figures of run 19 (commit
+aa5a053). The last two columns hold run 13's figure and result on the frozen
+RTL (commit f01d936) for reference.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 16 36 12
+   :widths: 12 18 28 8 26 8
 
    * - Target
      - Limit
-     - Present netlist
+     - Run 19, present netlist, aa5a053
+     - Run 19 result
      - Run 13, frozen RTL, f01d936 (to be replaced)
      - Run 13 result
    * - Setup
      - No negative slack, both modes, slow corner, 5% OCV
-     - open: run 19
+     - -0.2974 ns at ``func`` slow, 2 of 12,842 endpoints, 0.5362 ns in all
+       (``core_reset_sync.second_stage`` to the enable of
+       ``core.W1.capture_gate``)
+     - miss
      - -0.779 ns at ``func`` slow, 58 of 9,933 endpoints, TNS -14.39 ns
      - miss
    * - Hold
      - No negative slack, both modes, every corner
-     - open: run 19
+     - Met at every corner in both modes, worst 0.0133 ns at fast
+     - pass
      - -0.162 ns at fast, ``scan_in[0]`` to the first flop of chain 0, 4
        endpoints
      - miss
    * - Slew and capacitance
      - Liberty and SDC limits
-     - open: run 19
+     - 31 slew pins over at slow (worst 3.184 ns against 2.507 ns), 3 at
+       typical and 2 at fast on the data inputs of ``W2`` and ``W3``. Two
+       capacitance pins over at slow (worst 318.8 fF against 300 fF).
+     - miss
      - 44 slew and 12 capacitance pins over at slow (worst 3.83 ns against
        2.51 ns, 450.5 fF against 300 fF)
      - miss
    * - Clock tree
      - Clock slew at most 150 ps at typical, port skew at most 0.5 ns
-     - open: run 19
+     - 401.8 ps at typical (46 of 5,601 clock pins over), port skew 0.57744
+       ns for ``clk`` at slow (4 of 129 port registers over)
+     - miss
      - 66.6 ps, 0.449 ns
      - pass
    * - Clock-domain crossings
      - Every crossing has its scheme
-     - open: run 19
+     - 6 of 6 items passed (mode ``shift`` not searched)
+     - pass
      - Failed on a shift-mode reset entry that matched nothing. The entry
        was removed after the run, and ``--only crossings`` then passed on
        the same build, which is not a whole run.
      - miss
    * - Static IR drop
      - At most 2% per rail at 1.25 times the workload power
-     - open: run 19
+     - 8.16 mV (0.68%) VSS, 7.00 mV (0.58%) VDD at 71.5 mW, against 1.6% at
+       the workload's power (Section 4)
+     - pass
      - 0.867% VSS, 0.822% VDD at 1.25 times 73.31 mW (Section 4)
      - pass
    * - Idle power
      - Standard-cell idle power at most 15% of busy, typical corner
-     - open: run 19
+     - 4.16% (2.1241 mW idle against 51.0576 mW busy, ``make idle-final``)
+     - pass
      - 3.45% (1.830 mW idle against 53.047 mW busy, ``make idle-final``)
      - pass
    * - Antenna
      - Zero violations
-     - open: run 19
+     - 0 net and 0 pin violations
+     - pass
      - 0
      - pass
    * - Fill
      - SG13G2 density rules on every layer
-     - open: run 19
+     - Every layer within its rule over the die, but four windows of 800 µm ×
+       800 µm under the 25% minimum: Metal2 20.866% and 23.347% (M2Fil.h),
+       Metal3 22.727% and 24.298% (M3Fil.h). Read from the density run of the
+       sign-off DRC, whose verdict is open.
+     - miss
      - Met on every layer (Section 5)
      - pass
    * - DRC
      - Clean on the final filled GDS, no waiver
-     - open: run 19
+     - open: run 19 DRC still running
+     - open
      - 0 markers of 862 rules with density
      - pass
    * - LVS
      - Clean on the final filled GDS
-     - open: run 19
+     - 13 of 13 items passed, the kit's four memory macros as black boxes
+     - pass
      - 193,740 instances, 44,140 nets and 180 ports compared, no fault
      - pass
    * - Spare cells, share
-     - 1.25 to 1.75% of cell area, inputs tied (Specification,
-       Section 11.4)
-     - open: run 19
+     - 1.25 to 1.75% of cell area, inputs tied (Specification, Section 11.4)
+     - 1.22% (126 groups, 9,830.4 µm² of 807,856 µm² of logic). The log does
+       not report the tie of the inputs.
+     - miss
      - 1.49% (97 groups, 9,855.8 µm²); all 970 inputs but the flops'
        clocks on tie nets
      - pass
    * - Spare cells, groups
      - 70 to 90 µm² a group (Specification, Section 11.4)
-     - open: run 19
+     - 78.02 µm² each, 126 groups
+     - pass
      - 101.6 µm² each, on the earlier grid of run 13
      - miss
    * - Spare cells, reach
      - Every logic cell and row within 120 µm of a group
-     - open: run 19
+     - Worst cell 112.6 µm (``_62452_`` to ``spare_1544_1438``), worst row
+       point 112.9 µm
+     - pass
      - 6 cells over, worst 238.2 µm (``wire8720`` to ``spare_16_3``)
      - miss
    * - Decap
-     - All row space free after spare cells, fill only in gaps narrower
-       than ``sg13g2_decap_4``
-     - open: run 19
+     - All row space free after spare cells, fill only in gaps narrower than
+       ``sg13g2_decap_4``
+     - 0.00 µm of row left empty, widest fill gap 1.44 µm against 1.92 µm
+     - pass
      - 0.00 µm of row left empty, widest fill gap 1.44 µm against 1.92 µm
      - pass
    * - Memory BIST
      - Passes on all 13 macros in simulation of the final netlist
-     - open: run 19
+     - ``test=bist`` passed on the final netlist from four start states in
+       the sign-off simulation, and ``make bist-fault-final`` failed every
+       macro under its fault and passed with the fault released, from both
+       start states
+     - pass
      - ``test=bist`` passed on the final netlist from four start states,
        and ``make bist-fault-final`` failed every macro under its fault
        and passed with the fault released
@@ -205,17 +241,22 @@ The last two columns hold run 13's figure and result on the frozen RTL
      - pass
    * - Scan
      - 8 chains shift through on the final netlist
-     - open: run 19
+     - 8 of 8 (lengths 716 × 4, 717 × 3, 460)
+     - pass
      - 8 of 8 (lengths 510 × 6, 511, 460)
      - pass
    * - Reset
      - No control output unknown after reset
-     - open: run 19
+     - Passed on the final netlist (``make reset-final``), every control
+       output known in every sample
+     - pass
      - Passed on the RTL and the final netlist
      - pass
    * - Sign-off
      - SIGNOFF PASS on the final GDS, both corners
-     - open: run 19
+     - No verdict yet, DRC still running. FAIL in slack (setup, and a stale
+       pending hold row) and in clocks, OPEN in electrical, 24 checks passed.
+     - miss
      - SIGNOFF FAIL, 26 checks passed
      - miss
 
