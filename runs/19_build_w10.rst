@@ -81,10 +81,16 @@ the own checks. Its verdicts read as follows.
    PASS  lock, design, size, structure, bench (16 of 16), placement, antenna,
          parasitics, corners, crossings, equiv, coverage, constrained,
          exceptions, sdc, grid, gatesim (24 of 24), power, macros,
-         mutants, ir, rtl, lvs (13 of 13), routing
+         mutants, ir, rtl, lvs (13 of 13), routing, goals
    OPEN  electrical   11 of 19 items passed
    FAIL  slack        35 of 37 items passed
    FAIL  clocks       13 of 16 items passed
+   FAIL  drc          3 of 5 items passed, 2669 s
+   OPEN  record       0 of 1 items passed
+   SIGNOFF FAIL tdec (not signed off): 25 passed; failed: drc, slack, clocks; open: electrical, record
+   fail rule/M2Fil.h: 2 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any
+        800.0 x 800.0 µm2 chip area [%]: 25.00' at (1600.00, 800.00) in tdec, (1600.00, 1200.00) in tdec
+   fail rule/M3Fil.h: 2 of ... at (1600.00, 800.00) in tdec, (1600.00, 1200.00) in tdec
    fail setup/func/slow_1p08V_125C: -0.2974 ns (at least 0), core_reset_sync.second_stage$_DFF_P_/Q
         to core.W1.capture_gate.gate/GATE; 2 of 12842 endpoints miss, by 0.5362 ns in all
    fail port_skew/func/slow_1p08V_125C/clk: 0.57744 ns (at most 0.5), op_decode.block_in_flight$_DFF_PN0_/CLK
@@ -92,6 +98,11 @@ the own checks. Its verdicts read as follows.
 
 The setup figure equals the flow's own reading of the kept ECO round to the
 picosecond, as run 14 set out. Hold passes in both modes at every corner.
+The density deck finds Metal2 at 20.9% and 23.3% and Metal3 at 22.7% and
+24.3% in two 800 µm windows over the decoder logic, against 25%. The lower
+placement density spreads the logic, so less Metal2 and Metal3 routing lies
+there, and the fill's shapes with their 0.6 µm keep-out do not reach the
+gaps between the routes. Run 13 passed the same rule at a density of 0.60.
 Static IR drop reads 8.16 mV on VSS and 7.00 mV on VDD (0.68% and 0.58% of
 1.2 V). Two failures are new with the clock gates. The register gates drive
 their groups directly, so 46 clock pins behind them exceed the clock slew
@@ -112,6 +123,7 @@ The own checks read as follows.
    PASS  reset-final
    PASS  idle-final        4.16% of busy, limit 15%
    PASS  bist-fault-final
+   PASS  view-checks       pins, netlists, Liberty and SDC views against the database
 
 The spare share misses because the spares stage sets it on the placed logic
 (1.51% of 652,845 µm²), and scan, the tree and the repairs add 24% after
@@ -125,10 +137,13 @@ The register gates need a buffer tree behind each gate (the tree builder's
 their enables needs a launch that is not delayed by the balancing buffers,
 for example a copy of the synchronized reset on the gated branch. The
 window-buffer select needs duplicated drivers. The spares stage must size
-its share for the logic that follows it.
+its share for the logic that follows it. The Metal2 and Metal3 fill needs
+smaller shapes or a keep-out nearer the rule's 0.42 µm in the logic area.
+``make signoff`` took 2 h 26 min from detailed routing on twelve threads,
+with a peak of 13 GB.
 
 6. Not checked
 ==============
 
-The DRC result of the sign-off command is added when it is in. The run is
-not from a fresh clone with an empty build folder.
+The run is not from a fresh clone with an empty build folder, so the clean
+rebuild of commit aa5a053 is still owed.

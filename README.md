@@ -8,7 +8,7 @@ The picture shows the routed block of run 19 (commit aa5a053, the W = 10 netlist
 
 ## Status
 
-The design is **not signed off**. The RTL was reopened after its freeze by a review of the frozen RTL against the requirements (design review rows C1 to C3): the 16-entry state register file, register clock gating throughout, a four-stage extrinsic unit and a state-metric width of 10 bits, with the outline kept as frozen. The functional figures below come from commit aa5a053. The physical figures of the new RTL come from run 19, a build of commit aa5a053 through `make signoff` in a work-tree build folder (not a fresh clone), which is described under Runs. Figures of the frozen RTL (run 13, commit f01d936) are marked as such. Every miss stands in `signoff/pending` with its figure.
+The design is **not signed off**. The figures come from commit aa5a053 (functional figures, and the physical build of run 19); the commits after it change documents only. The RTL was reopened after its freeze by a review of the frozen RTL against the requirements (design review rows C1 to C3): the 16-entry state register file, register clock gating throughout, a four-stage extrinsic unit and a state-metric width of 10 bits, with the outline kept as frozen. The functional figures below come from commit aa5a053. The physical figures of the new RTL come from run 19, a build of commit aa5a053 through `make signoff` in a work-tree build folder (not a fresh clone), which is described under Runs. Figures of the frozen RTL (run 13, commit f01d936) are marked as such. Every miss stands in `signoff/pending` with its figure.
 
 The targets are listed below with their measured results.
 
@@ -29,9 +29,10 @@ The targets are listed below with their measured results.
 | Static IR drop | at most 1.6% at the workload's power | 0.68% VSS, 0.58% VDD | sign-off ir, run 19 |
 | Idle power | at most 15% of full load | 4.16% | `make idle-final`, run 19 |
 | Antenna, LVS | zero violations, clean | pass, LVS 13 of 13 | sign-off, run 19 |
+| DRC and fill density | clean on the filled GDS | 3 of 5 items: Metal2 and Metal3 density 20.9% to 24.3% in two 800 µm windows against 25% | sign-off drc, run 19 |
 | Spare cells | about 1.5%, every cell within 120 µm | 126 groups of 78.02 µm², worst 112.6 µm, but 1.22% of the final logic area | `make spares-check`, run 19 |
 | Scan, reset, BIST | chains shift; no unknown control output; BIST fault seen | 8 of 8 chains; pass; pass on the final netlist | own checks, run 19 |
-| Whole sign-off | SIGNOFF PASS | run 19: slack, clocks and electrical fail (see runs/19); run 13 (frozen RTL): SIGNOFF FAIL, 26 passed | runs/13, runs/19 |
+| Whole sign-off | SIGNOFF PASS | run 19: SIGNOFF FAIL, 25 passed; drc, slack and clocks failed, electrical and record open; run 13 (frozen RTL): SIGNOFF FAIL, 26 passed | runs/13, runs/19 |
 
 ## Runs
 
