@@ -183,14 +183,15 @@ RTL (commit f01d936) for reference.
      - Every layer within its rule over the die, but four windows of 800 µm ×
        800 µm under the 25% minimum: Metal2 20.866% and 23.347% (M2Fil.h),
        Metal3 22.727% and 24.298% (M3Fil.h). Read from the density run of the
-       sign-off DRC, whose verdict is open.
+       sign-off DRC, which fails on them.
      - miss
      - Met on every layer (Section 5)
      - pass
    * - DRC
      - Clean on the final filled GDS, no waiver
-     - open: run 19 DRC still running
-     - open
+     - 3 of 5 items passed; rules M2Fil.h and M3Fil.h fail in two windows
+       each, every other rule clean
+     - miss
      - 0 markers of 862 rules with density
      - pass
    * - LVS
@@ -254,8 +255,9 @@ RTL (commit f01d936) for reference.
      - pass
    * - Sign-off
      - SIGNOFF PASS on the final GDS, both corners
-     - No verdict yet, DRC still running. FAIL in slack (setup, and a stale
-       pending hold row) and in clocks, OPEN in electrical, 24 checks passed.
+     - SIGNOFF FAIL, 25 checks passed. FAIL in drc (density), slack (setup,
+       and a stale pending hold row) and clocks, OPEN in electrical and
+       record.
      - miss
      - SIGNOFF FAIL, 26 checks passed
      - miss

@@ -8,7 +8,7 @@ The picture shows the routed block of run 19 (commit aa5a053, the W = 10 netlist
 
 ## Status
 
-The design is **not signed off**. The figures come from commit aa5a053 (functional figures, and the physical build of run 19); the commits after it change documents only. The RTL was reopened after its freeze by a review of the frozen RTL against the requirements (design review rows C1 to C3): the 16-entry state register file, register clock gating throughout, a four-stage extrinsic unit and a state-metric width of 10 bits, with the outline kept as frozen. The functional figures below come from commit aa5a053. The physical figures of the new RTL come from run 19, a build of commit aa5a053 through `make signoff` in a work-tree build folder (not a fresh clone), which is described under Runs. Figures of the frozen RTL (run 13, commit f01d936) are marked as such. Every miss stands in `signoff/pending` with its figure.
+The design is **not signed off**. The figures come from commit aa5a053 (functional figures, and the physical build of run 19); the commits after it change documents, the CI command line, the mutant proof list and the pending list only. The RTL was reopened after its freeze by a review of the frozen RTL against the requirements (design review rows C1 to C3): the 16-entry state register file, register clock gating throughout, a four-stage extrinsic unit and a state-metric width of 10 bits, with the outline kept as frozen. The functional figures below come from commit aa5a053. The physical figures of the new RTL come from run 19, a build of commit aa5a053 through `make signoff` in a work-tree build folder (not a fresh clone), which is described under Runs. Figures of the frozen RTL (run 13, commit f01d936) are marked as such. Every miss stands in `signoff/pending` with its figure.
 
 The targets are listed below with their measured results.
 
