@@ -17,10 +17,8 @@ The physical figures of Section 3 come from run 19, the build of commit
 aa5a053 through ``make signoff``. Run 19 was built in a work tree at that
 commit, and its synthesis and floorplan were taken over from an earlier build
 of the same content. It is not a run from a fresh clone with an empty build
-folder, so that rebuild is still owed. The sign-off DRC of run 19 was still
-running when these figures were taken, so the DRC row and the overall
-sign-off verdict are open, and the fill figures come from the density run of
-that DRC. Run 13's figure is kept beside each row for reference only. It was
+folder, so that rebuild is still owed. Run 19 ended SIGNOFF FAIL with 25
+checks passed. Run 13's figure is kept beside each row for reference only. It was
 measured on the frozen RTL (W = 11, 4,031 flops, no state register file) and
 does not describe the present netlist. Sections 4 to 6 still hold run 13's
 figures.
