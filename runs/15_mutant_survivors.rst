@@ -218,3 +218,108 @@ The extra bench repeats the main bench's file list, so a file added there
 must be added to it too. The force sticks bit 0 of port A's
 read data only. The proofs start from zeros, as the mutant draw's own
 proofs do, and not from an arbitrary state common to both copies.
+
+7. Port-level stimuli at W = 10
+===============================
+
+The survivors of the main bench were attacked once more from the ports,
+with stimuli whose outcome the Faille-TDEC Interface Specification defines.
+A copy of the testbench in the build folder, which is not kept, took one
+more sequence and printed every output on each ``clk`` edge where one
+changed. It was built on the mutated netlist of the mutants check and run
+without a mutant and with each survivor selected by ``+signoff_mutant``. The
+sequence held the following stimuli:
+
+* ``rst_n`` at 12 points spread over a K = 40, 8-iteration decode, and a
+  K = 512 block after each reset
+* ``rst_n`` at 7 points around the first tail beat of a K = 40 load, and a
+  block with other tail LLRs (``k40_tails``) after each reset
+* a LOAD with no configuration after the reset
+* BIST after functional traffic, and a block after BIST
+* 27 BIST runs, each with a second rising edge of ``bist_start`` placed from
+  23 cycles before the end of the run to 3 cycles after it
+* a BIST request right after ``bist_done``, then a block
+* ``llr_rst_n`` during BIST, then a block
+
+The 510 trace lines of every survivor (4, 14, 19, 20, 30, 92, 100 and 111)
+equalled those of the unmutated netlist. The trace was seen to differ for
+mutant 0, which the bench catches. The reasons found for each survivor are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - No.
+     - Why no port stimulus shows it
+   * - 4
+     - The entry's clock gate is open during reset and the tail beat resets to
+       zero, whose tail metrics are all zero, so the entry takes its reset
+       value at the first gated edge of every reset. Every decoded block also
+       writes it at its first tail beat before the tail write reads it.
+   * - 14
+     - The extra captures repeat the macro's output, which changes only on a
+       port A read. Between reset and the first read no unit reads the
+       capture register.
+   * - 19
+     - Bit 0 of the difference is 0 for every accepted configuration. A
+       configuration that is not accepted is never decoded.
+   * - 20
+     - The window word is taken only three edges after its read request (the
+       proof of Section 5).
+   * - 30
+     - W2 leaves BIST, which a macro without faults cannot show. The bench
+       would have to reach inside the design to plant a fault (Section 2).
+   * - 92
+     - An extra read of W1 in the cycle after a real one is captured at the
+       edge that takes the real read's word, so the word taken is unchanged.
+   * - 100
+     - The mutant completes one O0 write in flight when ``rst_n`` falls.
+       After ``rst_n`` the configuration is invalid, every decoded block
+       first loads all positions that its decode reads, and BIST writes
+       before it reads, so the word is never read.
+   * - 111
+     - The early ``draining`` flag in the last March element could end the
+       run early only with ``drain_count`` at 1. The count is 0 at every
+       start, because a new request is taken only after ``finish``, and the
+       sequencer does not count while ``running`` is set.
+
+The joining of BIST requests, which none of the bench runs tested, was
+added to ``test=bist``. In the first run a second request arrives 3,000
+cycles into the run and a third during the drain of the last compares,
+10 cycles before ``bist_done`` rises. In the run behind a decode a second
+request arrives while the first is pending. The scoreboard counts a rising
+edge during a pending or running run as joined, and the test checks that
+no further run follows. The runs take no extra time. The check was seen to
+fail on a copy of the RTL in which a joining request was kept pending until
+the run ended:
+
+.. code-block:: text
+
+   tb: error at 103045.000 ns (bist): a BIST request that joined a run started another one
+   BENCH FAIL
+
+On the unmutated RTL the bench passed, and the mutants check drew again
+with the new bench, with the same verdict for every mutant as before.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 26 s
+   PASS  mutants      2 of 2 items passed, 394 s
+           note: all: 83.3% by the design's own bench alone, which is what binds at a release
+           note: control: 85.0% by the design's own bench alone, which is what binds at a release
+
+The counts of the main bench alone are listed below.
+
+=============================================== ============== ==============
+Bench                                           All modules    Control logic
+=============================================== ============== ==============
+Section 5, main bench alone                     25 of 30       17 of 20
+This section, main bench alone                  25 of 30       17 of 20
+This section, main and fault benches            26 of 30       17 of 20
+=============================================== ============== ==============
+
+The all-modules bar of 26 therefore stays one mutant short at a release.
+The reasons above were worked out by reading the RTL and the kit's macro
+models, and only those of Section 5 rest on a proof. The trace comparison
+covers the stimuli listed here and no other traffic.

@@ -380,6 +380,22 @@ module tdec_tb;
     bist_start = 1'b0;
   endtask
 
+  // Until the given number of cycles after the sampled edge of the last new request
+  task automatic wait_bist_cycles(input int cycles);
+    while (u_scoreboard.clk_edges < u_scoreboard.bist_request + cycles)
+      @(posedge clk);
+  endtask
+
+  // Nothing may follow a run that a second request joined
+  task automatic check_single_run(input int runs, input int joins);
+    wait_bist_runs(runs);
+    wait_cycles(30);
+    if (u_scoreboard.bist_joins != joins)
+      report_error($sformatf("%0d BIST requests joined a run, the test made %0d", u_scoreboard.bist_joins, joins));
+    if (u_scoreboard.bist_runs != runs || bist_done !== 1'b1 || op_ready !== 1'b1)
+      report_error("a BIST request that joined a run started another one");
+  endtask
+
   // After a reset the next load takes whatever is left of a block cut by it.
   task automatic load_after_reset(input int block);
     if (u_scoreboard.fragment_pending()) begin
@@ -601,9 +617,14 @@ module tdec_tb;
 
   task automatic test_bist();
     int leads[2] = '{5, 3};
-    // BIST alone
+    // BIST alone, joined by a request early in the run and by one during
+    // the drain of its last compares, 9 to 10 cycles before bist_done rises
     request_bist();
-    wait_bist_runs(1);
+    wait_bist_cycles(3000);
+    request_bist();
+    wait_bist_cycles(10247);
+    request_bist();
+    check_single_run(1, 2);
 
     // A LOAD offered while BIST is pending waits for it
     u_sequencer.push(config_word(K40_I1));
@@ -622,8 +643,10 @@ module tdec_tb;
     expect_block(K512_I4);
     wait_output_beats(0);
     request_bist();
+    wait_cycles(20);
+    request_bist();
     wait_quiet(400_000.0);
-    wait_bist_runs(3);
+    check_single_run(3, 3);
 
     // rst_n stops a BIST run
     request_bist();

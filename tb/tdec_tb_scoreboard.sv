@@ -106,6 +106,7 @@ module tdec_tb_scoreboard
   bit          bist_cleared     = 0;
   logic        bist_done_before = 1'b0;
   int          bist_runs        = 0;
+  int          bist_joins       = 0;
   logic        bist_fail_wanted = 1'b0;
 
   function automatic bit busy();
@@ -398,7 +399,13 @@ module tdec_tb_scoreboard
 
       // Memory BIST
       if (!core_in_reset) begin
-        if (bist_start === 1'b1 && bist_pin_before === 1'b0) begin
+        // A rising edge while a run is pending or running joins that run.
+        // Within two edges of its end the pin's sampling decides, so the
+        // tests keep a joining edge away from there.
+        if (bist_start === 1'b1 && bist_pin_before === 1'b0 && bist_requested) begin
+          bist_joins++;
+          note($sformatf("BIST request joins the run requested %0d cycles ago", clk_edges - bist_request));
+        end else if (bist_start === 1'b1 && bist_pin_before === 1'b0) begin
           bist_requested = 1;
           bist_blocking  = 0;
           bist_cleared   = 0;
