@@ -1077,8 +1077,9 @@ Cell                Count Area (µm²)  Inputs
                                       clock of the nearest flop
 ``sg13g2_nand2_1``  1     7.26        Tied low
 ``sg13g2_nor2_1``   1     7.26        Tied low
+``sg13g2_mux2_1``   1     18.14       Tied low
 ``sg13g2_tielo``    2     14.52       One for the flop and one for the gates
-**Group**           5     **78.03**
+**Group**           6     **96.17**
 =================== ===== =========== ==============================================
 
 The reach of a group is measured from a cell's centre to the mean of the
@@ -1110,19 +1111,19 @@ Item                                       Value
 Row area free of macros and keep-outs      2,342,568 µm²
 Squares of 160 µm holding a row            126
 Squares that the row area alone would fill 91.5
-Cell area of the final database, run 13    660,609 µm²
-Spare area at 1.5%                         9,909 µm²
-Group size, 9,909 µm² / 126                78.6 µm²
+Cell area of the final database, run 19    807,856 µm²
+Spare area at 1.5%                         12,118 µm²
+Group size, 12,118 µm² / 126               96.2 µm²
 ========================================== ====================================
 
 The squares along the west stripe, the channels and the band's edges hold
 rows only in part, which is why 126 groups are needed rather than 92. The
 earlier estimate of 150 to 250 µm² a group would take 2.9 to 4.8% of the cell
-area on this grid. The group above, a flop and two gates with their ties,
-comes within 1% of 78.6 µm². The share falls as later
-stages add clock and repair cells (run 13 grew from 579,547 µm² placed to
-660,609 µm² final), so groups that take 1.70% of the placed logic end near
-1.5%.
+area on this grid. The group above, a flop and three gates with their ties,
+comes within 0.1% of 96.2 µm². The share falls as later stages add scan,
+clock and repair cells (run 19 grew from 652,845 µm² placed to 807,856 µm²
+final, and a group of 78 µm² ended at 1.22%), so the groups take about 1.86%
+of the placed logic and end near 1.5%.
 
 The spare-cell check reads the final database and holds the limits below.
 Cells of a group whose output an ECO has connected count as logic, but they
@@ -1134,7 +1135,7 @@ Item                            Limit
 Share                           1.25 to 1.75% of the cell area, counting every
                                 standard cell except spare, decap, fill and
                                 antenna cells
-Group size                      70 to 90 µm², one smallest cell more or less
+Group size                      88 to 104 µm², about one small gate more or less
                                 than the group above
 Inputs                          Every input on a tie cell, except a flop's
                                 clock, which must be on a driven net

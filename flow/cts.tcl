@@ -9,10 +9,10 @@ source [file join [file dirname [info script]] repair.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 
 define_corners slow fast
-foreach library $slow_libraries {
+foreach library [repair_libraries slow] {
   read_liberty -corner slow $library
 }
-foreach library $fast_libraries {
+foreach library [repair_libraries fast] {
   read_liberty -corner fast $library
 }
 read_db $::env(FLOW_BUILD)/scan.odb
@@ -93,6 +93,136 @@ proc split_clock_fanout {limit} {
 
 split_clock_fanout $clock_cluster_size
 
+# The tree builder moves branch buffers that fall on a macro out along the
+# channels, which left the last buffers ahead of some registers up to
+# 1,300 um from them (run 19: 402 ps of slew at the typical corner). Every
+# buffer that drives registers and lies farther than the reach from the
+# middle of its loads moves there, with its dummy loads, so that the long
+# wire is driven ahead of the buffer instead of behind it. Buffers that
+# drive only registers go first, so that the next level sees them in place.
+# Trunk buffers stay where the builder put them, since without its
+# obstruction-aware mode the trunks crossed the macros and global routing
+# could not clear the congestion over them.
+proc centre_register_buffers {reach} {
+  set block [ord::get_db_block]
+  set limit [expr {round($reach * [$block getDbUnitsPerMicron])}]
+  set moved 0
+  foreach pass {leaf mixed} {
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf* [$inst getName]]} continue
+      set loads     {}
+      set dummies   {}
+      set registers 0
+      set buffers   0
+      foreach term [[[$inst findITerm X] getNet] getITerms] {
+        if {[$term getIoType] ne "INPUT"} continue
+        set load [$term getInst]
+        if {[string match clkload* [$load getName]]} {
+          lappend dummies $load
+          continue
+        }
+        lappend loads $load
+        if {[[$load getMaster] getName] in $::clock_buffers} {
+          incr buffers
+        } else {
+          incr registers
+        }
+      }
+      if {!$registers || ($pass eq "leaf") != ($buffers == 0)} continue
+      set xs {}
+      set ys {}
+      foreach load $loads {
+        lassign [$load getOrigin] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set xs [lsort -integer $xs]
+      set ys [lsort -integer $ys]
+      set centre_x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+      set centre_y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+      lassign [$inst getOrigin] x y
+      if {abs($x - $centre_x) + abs($y - $centre_y) <= $limit} continue
+      foreach cell [concat [list $inst] $dummies] {
+        $cell setLocation $centre_x $centre_y
+        $cell setPlacementStatus PLACED
+      }
+      incr moved
+    }
+  }
+  puts "cts: $moved buffers moved to the registers that they drive"
+}
+
+# The spare flops sit alone on the spare grid, so the tree gathered them on
+# branches that spanned several hundred microns. Each spare flop moves to the
+# clock net of the nearest register whose net has room under the fanout
+# limit, and a clock buffer left without loads is removed.
+proc rehang_spare_flops {limit} {
+  set block   [ord::get_db_block]
+  set targets {}
+  foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$inst findITerm Q] eq "NULL" || [string match spare_* [$inst getName]]} continue
+    if {[$clock getNet] eq "NULL"} continue
+    lappend targets [concat [$inst getOrigin] [list [$clock getNet]]]
+  }
+  set emptied {}
+  set moved   0
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
+    lassign [$inst getOrigin] x y
+    set nearest Inf
+    set best    NULL
+    foreach target $targets {
+      lassign $target target_x target_y net
+      set distance [expr {abs($target_x - $x) + abs($target_y - $y)}]
+      if {$distance >= $nearest} continue
+      set loads 0
+      foreach term [$net getITerms] {
+        if {[$term getIoType] eq "INPUT"} {
+          incr loads
+        }
+      }
+      if {$loads < $limit} {
+        set nearest $distance
+        set best    $net
+      }
+    }
+    if {$best eq "NULL"} {
+      error "cts: no clock net with room near [$inst getName]"
+    }
+    set term [$inst findITerm CLK]
+    set old  [$term getNet]
+    if {$old eq $best} continue
+    $term connect $best
+    lappend emptied $old
+    incr moved
+  }
+  set unloaded {}
+  foreach net [lsort -unique $emptied] {
+    set loads  0
+    set driver NULL
+    foreach term [$net getITerms] {
+      if {[$term getIoType] eq "INPUT"} {
+        incr loads
+      } else {
+        set driver [$term getInst]
+      }
+    }
+    if {!$loads && $driver ne "NULL" && [[$driver getMaster] getName] in $::clock_buffers} {
+      lappend unloaded [list $driver $net]
+    }
+  }
+  puts "cts: $moved spare flops moved to nearby clock nets, [llength $unloaded] buffers left unloaded"
+  foreach pair $unloaded {
+    lassign $pair driver net
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+}
+
+centre_register_buffers $clock_leaf_reach
+rehang_spare_flops $clock_cluster_size
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -169,6 +299,69 @@ foreach buffer [macro_trunk_delays] {
 }
 utl::teeFileEnd
 
+# The tree builder also delays the ungated register branch of each clock,
+# which holds the synchronizers and most port registers, to about the
+# registers' latest latency rather than their mean (run 19: 0.577 ns late at
+# the slow corner against a port skew limit of 0.5). The delay buffers ahead
+# of that branch come off one at a time, root side first, until its
+# registers are no later than the limit above the mean of all registers of
+# their clock.
+proc clock_drivers {inst pin} {
+  set drivers {}
+  set term [$inst findITerm $pin]
+  while {$term ne "NULL"} {
+    set driver NULL
+    foreach other [[$term getNet] getITerms] {
+      if {[$other getIoType] eq "OUTPUT"} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL"} break
+    set drivers [linsert $drivers 0 [$driver getName]]
+    set term [$driver findITerm A]
+    if {$term eq "NULL"} {
+      set term [$driver findITerm CLK]
+    }
+  }
+  return $drivers
+}
+
+proc branch_lateness {clock root} {
+  set all_sum      0.0
+  set all_count    0
+  set branch_sum   0.0
+  set branch_count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_name [get_property $pin clocks]] ne $clock} continue
+    set arrival [get_property $pin arrival_max_rise]
+    set all_sum [expr {$all_sum + $arrival}]
+    incr all_count
+    if {$root in [clock_drivers [sta::sta_to_db_inst [get_cells -of_objects $pin]] CLK]} {
+      set branch_sum [expr {$branch_sum + $arrival}]
+      incr branch_count
+    }
+  }
+  if {!$branch_count} {
+    return 0.0
+  }
+  return [expr {$branch_sum / $branch_count - $all_sum / $all_count}]
+}
+
+utl::teeFileBegin $reports/cts_branch_balance.rpt
+foreach clock {clk llr_clk} {
+  set root [[ord::get_db_block] findInst clkbuf_regs_0_$clock]
+  if {$root eq "NULL"} continue
+  while 1 {
+    set lateness [branch_lateness $clock [$root getName]]
+    set delays   [lsearch -all -inline [clock_drivers $root A] delaybuf*]
+    puts [format "cts: %s register branch behind %d delay buffers, %.3f ns after the register mean" $clock [llength $delays] $lateness]
+    if {$lateness <= $branch_lateness_limit || ![llength $delays]} break
+    remove_buffers [lindex $delays 0]
+    estimate_parasitics -placement
+  }
+}
+utl::teeFileEnd
+
 detailed_placement
 
 # Port budgets now count from the mean arrival of the built tree, measured
@@ -176,6 +369,7 @@ detailed_placement
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
+constrain_repair
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 

@@ -10,10 +10,10 @@ source [file join [file dirname [info script]] rows.tcl]
 source [file join [file dirname [info script]] repair.tcl]
 
 define_corners slow fast
-foreach library $slow_libraries {
+foreach library [repair_libraries slow] {
   read_liberty -corner slow $library
 }
-foreach library $fast_libraries {
+foreach library [repair_libraries fast] {
   read_liberty -corner fast $library
 }
 # Each round reads the database and corner SPEFs of the one before
@@ -45,6 +45,7 @@ global_route -start_incremental
 # incremental route (EST-0104 otherwise).
 estimate_parasitics -placement
 constrain_extracted $eco_from {slow fast}
+constrain_repair
 report_slack ${eco_to}_start
 
 # ============================================================================

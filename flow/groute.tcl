@@ -9,10 +9,10 @@ source [file join [file dirname [info script]] reports.tcl]
 source [file join [file dirname [info script]] repair.tcl]
 
 define_corners slow fast
-foreach library $slow_libraries {
+foreach library [repair_libraries slow] {
   read_liberty -corner slow $library
 }
-foreach library $fast_libraries {
+foreach library [repair_libraries fast] {
   read_liberty -corner fast $library
 }
 read_db $::env(FLOW_BUILD)/cts.odb
@@ -43,6 +43,7 @@ global_route \
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
+constrain_repair
 estimate_parasitics -global_routing
 report_slack global_route
 

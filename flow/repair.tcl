@@ -94,3 +94,52 @@ proc place_repaired_cells {masters} {
   }
   check_placement -verbose
 }
+
+# ============================================================================
+# Repair constraints
+# ============================================================================
+
+# Sign-off times clock-gating and recovery checks, which OpenSTA leaves off
+# by default, so the repair stages turn them on too. Run 19 missed setup on a
+# gate's enable that no stage had timed. The kit's 2.5 ns slew limit let
+# repair leave single-drive buffers on 240 fF, so repair works to a tighter
+# limit than sign-off checks.
+proc constrain_repair {} {
+  global repair_max_slew
+  sta::set_gated_clk_checks_enabled 1
+  sta::set_recovery_removal_checks_enabled 1
+  set_max_transition $repair_max_slew [current_design]
+}
+
+# Routes to the W2 and W3 data pins came out up to 40% slower than repair had
+# left them (run 19), and set_max_transition takes no pins. The repair stages
+# therefore read run-time copies of the SRAM views whose slew limits are
+# scaled by macro_slew_factor.
+proc repair_libraries {corner} {
+  global macro_slew_factor
+  set folder $::env(FLOW_BUILD)/libraries
+  file mkdir $folder
+  set result {}
+  foreach library [set ::${corner}_libraries] {
+    if {![string match RM_IHPSG13_* [file tail $library]]} {
+      lappend result $library
+      continue
+    }
+    set source [open $library]
+    set lines  [split [read $source] \n]
+    close $source
+    set scaled {}
+    foreach line $lines {
+      if {[regexp {^(\s*max_transition\s*:\s*")([0-9.]+)(".*)$} $line -> head value tail]} {
+        set line $head[format %.4f [expr {$value * $macro_slew_factor}]]$tail
+      }
+      lappend scaled $line
+    }
+    set copy $folder/[file tail $library]
+    set target [open $copy w]
+    puts -nonewline $target [join $scaled \n]
+    close $target
+    lappend result $copy
+  }
+  return $result
+}

@@ -121,9 +121,13 @@ set clock_root_buffer    sg13g2_buf_16
 set clock_cluster_size   8
 set clock_cluster_reach  60
 set clock_buffer_spacing 200
+set clock_leaf_reach     60
+set branch_lateness_limit 0.10
 set setup_margin         0.20
 set hold_margin          0.05
 set buffer_chain_limit   4
+set repair_max_slew      1.5
+set macro_slew_factor    0.75
 
 set fast_libraries [list $kit_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 foreach master $sram_masters {

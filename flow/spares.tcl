@@ -30,6 +30,7 @@ set spare_tie_fanout  8
 set spare_gates {
   sg13g2_nand2_1
   sg13g2_nor2_1
+  sg13g2_mux2_1
 }
 set spare_flops {
   sg13g2_dfrbpq_1

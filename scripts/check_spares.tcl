@@ -8,8 +8,8 @@ set spares_odb [expr {[info exists ::env(SPARES_ODB)] ? $::env(SPARES_ODB) : "$:
 set share_min  1.25
 set share_max  1.75
 set reach      120.0
-set group_min  70.0
-set group_max  90.0
+set group_min  88.0
+set group_max  104.0
 set tie_cells  {sg13g2_tielo sg13g2_tiehi}
 
 set failures {}
