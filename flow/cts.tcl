@@ -35,7 +35,10 @@ unset_case_analysis [get_ports scan_en]
 # Clock tree
 # ============================================================================
 
-# Clusters of eight meet the kit's fanout limit, which binds clock nets too
+# Clusters of eight meet the kit's fanout limit, which binds clock nets too.
+# The tree's default non-default rule, double spacing, took global routing
+# from 12 to 62 congestion iterations once the buffers below moved into the
+# logic (runs/20), so the tree is routed on default rules.
 clock_tree_synthesis \
   -root_buf                     $clock_root_buffer \
   -buf_list                     $clock_buffers \
@@ -43,7 +46,8 @@ clock_tree_synthesis \
   -sink_clustering_size         $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_reach \
   -distance_between_buffers     $clock_buffer_spacing \
-  -repair_clock_nets
+  -repair_clock_nets \
+  -apply_ndr                    none
 
 # Where short H-tree segments collapse, the tree builder can leave a branch
 # buffer with more loads than the fanout limit. Each further group of loads

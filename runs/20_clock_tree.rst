@@ -89,8 +89,10 @@ Mode off, no non-default rule on the      0          115 ps       stalled
 tree
 Mode on, leaf buffers moved               40         516 ps       not run
 Mode on, register buffers moved           14         294 ps       not run
-Mode on, register buffers moved, spare    1          166 ps       see
-flops on nearby nets                                              below
+Mode on, register buffers moved, spare    1          166 ps       62 extra
+flops on nearby nets                                              iterations
+The same, no non-default rule on the      1          166 ps       12 extra
+tree                                                              iterations
 ========================================= ========== ============ ==========
 
 With the obstruction-aware mode off, the first global route took 25 extra
@@ -100,7 +102,10 @@ dropped one net at a time), so both trials were stopped. With the mode on,
 the slew misses that remained after the leaf buffers moved were upper-level
 buffers that drive registers and leaf buffers together, and then only the
 spare flops, which the tree had gathered on branches of several hundred
-microns. One spare flop in the south-west corner of the west stripe remains
+microns. With the buffers moved into the logic, the tree's default non-default rule
+(double spacing) took the first global route to 62 extra iterations and
+10:52 min, against 12 and 1:05 min on default rules, so the tree is built
+with ``-apply_ndr none``. One spare flop in the south-west corner of the west stripe remains
 166 ps at the estimate, since the nearest register with room on its net lies
 800 µm away.
 
