@@ -31,6 +31,7 @@ BOUNDARY        = (189, 4)
 TAP_PIN         = (126, 2)
 STDCELL_PREFIX  = "sg13g2_"
 TILE_SIZE       = 200.0
+GRID            = 0.005
 TOPMETAL2_SPACE = 4.0
 
 for layer_index in layout.layer_indexes():
@@ -105,10 +106,18 @@ for box in corridor_boxes:
 # ============================================================================
 
 # Each pattern places one cell of fill shapes on a raster. Keep-out distances
-# are in um, count from the largest shape of the cell and lie 0.1 um or more
-# over the kit's rules. The largest of them is also kept from macros and from
-# the die's edge, where the next block's shapes may stand. The first pass
-# places the large shapes; the second fills what is left with small squares.
+# are in um, count from the largest shape of the cell and never lie below the
+# kit's rules. The largest of them is also kept from macros and from the die's
+# edge, where the next block's shapes may stand. The first pass places the
+# large shapes, and each later pass fills what the pass before left, gaps
+# without any shape included.
+#
+# Metal2 and Metal3 keep 0.5 um from drawn metal (the kit asks 0.42). Their
+# later passes lay 1 um bars along the routing direction, then squares. The
+# gaps between routes over the spread logic are too narrow for one fixed
+# raster of 1 um shapes, so each of these passes runs six times, its raster
+# moved diagonally by a sixth of the pitch (rounded to the 5 nm grid) each
+# time, on what the runs before it left.
 #
 # Activ and GatPoly fill are stacked, GatPoly enclosing Activ by 0.3 um (the
 # kit asks 0.18), so that one raster and one keep-out serve both.
@@ -138,17 +147,18 @@ def metal_shapes(layer, width, height):
     return [(layer, pya.DBox(0, 0, width, height))]
 
 
+# Later passes are given as width, height and raster shifts per pitch.
 PATTERNS = [
-    # name        shapes                                                    step          space  keep-out                             outlines         small
+    # name        shapes                                                    step          space  keep-out                             outlines  later passes
     ("Activ",     [(1, pya.DBox(0.3, 0.3, 4.5, 4.5)),
-                   (5, pya.DBox(0.0, 0.0, 4.8, 4.8))],                     (5.8, 5.8),   1.0,   ACTIV_KEEPOUT,                       "cells",         None),
-    ("Metal1",    metal_shapes(8, 4.8, 1.0),                                (5.3, 1.5),   0.5,   metal_keepout(8, 0.6),               "cells",         1.0),
-    ("Metal2",    metal_shapes(10, 2.0, 4.8),                               (2.5, 5.3),   0.5,   metal_keepout(10, 0.6),              "macros",        1.0),
-    ("Metal3",    metal_shapes(30, 4.8, 2.0),                               (5.3, 2.5),   0.5,   metal_keepout(30, 0.6),              "macros",        1.0),
-    ("Metal4",    metal_shapes(50, 2.0, 4.8),                               (2.5, 5.3),   0.5,   metal_keepout(50, 0.6),              "macros",        1.0),
-    ("Metal5",    metal_shapes(67, 4.8, 2.0),                               (5.3, 2.5),   0.5,   metal_keepout(67, 0.6),              None,            1.0),
-    ("TopMetal1", metal_shapes(126, 6.0, 9.0),                              (10.0, 13.0), 4.0,   metal_keepout(126, 4.0),             None,            None),
-    ("TopMetal2", metal_shapes(134, 9.0, 6.0),                              (13.0, 10.0), 4.0,   metal_keepout(134, TOPMETAL2_SPACE), None,            None),
+                   (5, pya.DBox(0.0, 0.0, 4.8, 4.8))],                     (5.8, 5.8),   1.0,   ACTIV_KEEPOUT,                       "cells",  []),
+    ("Metal1",    metal_shapes(8, 4.8, 1.0),                                (5.3, 1.5),   0.5,   metal_keepout(8, 0.6),               "cells",  [(1.0, 1.0, 1)]),
+    ("Metal2",    metal_shapes(10, 2.0, 4.8),                               (2.5, 5.3),   0.5,   metal_keepout(10, 0.5),              "macros", [(1.0, 4.8, 6), (1.0, 2.4, 6), (1.0, 1.0, 6)]),
+    ("Metal3",    metal_shapes(30, 4.8, 2.0),                               (5.3, 2.5),   0.5,   metal_keepout(30, 0.5),              "macros", [(4.8, 1.0, 6), (2.4, 1.0, 6), (1.0, 1.0, 6)]),
+    ("Metal4",    metal_shapes(50, 2.0, 4.8),                               (2.5, 5.3),   0.5,   metal_keepout(50, 0.6),              "macros", [(1.0, 1.0, 1)]),
+    ("Metal5",    metal_shapes(67, 4.8, 2.0),                               (5.3, 2.5),   0.5,   metal_keepout(67, 0.6),              None,     [(1.0, 1.0, 1)]),
+    ("TopMetal1", metal_shapes(126, 6.0, 9.0),                              (10.0, 13.0), 4.0,   metal_keepout(126, 4.0),             None,     []),
+    ("TopMetal2", metal_shapes(134, 9.0, 6.0),                              (13.0, 10.0), 4.0,   metal_keepout(134, TOPMETAL2_SPACE), None,     []),
 ]
 
 # ============================================================================
@@ -158,62 +168,63 @@ PATTERNS = [
 
 class FillReceiver(pya.TileOutputReceiver):
 
-    def __init__(self, holder, fill_cell, fill_box, step, space, small_cell, small_box):
+    def __init__(self, holder, passes, space):
         self.origin = die.p1
         self.holder = holder
-        self.fill_cell = fill_cell
-        self.fill_box = fill_box
-        self.row_step = pya.Vector(step[0], 0)
-        self.column_step = pya.Vector(0, step[1])
+        self.passes = passes
         self.margin = pya.Vector(space, space)
-        self.small_cell = small_cell
-        self.small_box = small_box
         self.areas = {}
 
-    # Half the fill space is kept from the tile's edge, so that small squares
-    # keep their space to large shapes across a tile line without a border.
+    # Half the fill space is kept from the tile's edge, so that shapes of
+    # two tiles keep their space across a tile line without a border.
     # Tiles arrive in the order in which the threads finish them, so they
     # are filled after the run in a fixed order, and the GDS comes out the
     # same from run to run.
     def put(self, ix, iy, tile, obj, dbu, clip):
         self.areas[(ix, iy)] = obj & pya.Region(tile).sized(-self.margin.x // 2)
 
-    # Both passes use one raster from the die's corner. Rasters chosen for
-    # each polygon fill better but can come closer than the fill space where
-    # two polygons touch.
+    # Rasters chosen for each polygon would fill better but can come closer
+    # than the fill space where two polygons nearly touch, so every raster
+    # is a shifted copy of the one at the die's corner.
     def fill(self):
         for key in sorted(self.areas):
             area = self.areas[key]
-            if area.is_empty():
-                continue
-            leftover = pya.Region()
-            self.holder.fill_region(area, self.fill_cell.cell_index(), self.fill_box,
-                                    self.row_step, self.column_step, self.origin,
-                                    leftover, self.margin, None)
-            if self.small_cell is None or leftover.is_empty():
-                continue
-            small_step = self.small_box.width() + self.margin.x
-            self.holder.fill_region(leftover, self.small_cell.cell_index(), self.small_box,
-                                    pya.Vector(small_step, 0), pya.Vector(0, small_step), self.origin,
-                                    None, self.margin, None)
+            for cell_index, box, step, shifts in self.passes:
+                for shift in shifts:
+                    if area.is_empty():
+                        break
+                    remainder = pya.Region()
+                    unfilled = pya.Region()
+                    self.holder.fill_region(area, cell_index, box, pya.Vector(step.x, 0), pya.Vector(0, step.y),
+                                            self.origin + shift, remainder, self.margin, unfilled)
+                    area = remainder + unfilled
 
 
-def fill_pattern(name, shapes, step, space, keepout, outlines, small):
+def fill_cell(name, shapes):
+    cell = layout.create_cell(name)
+    for layer, box in shapes:
+        cell.shapes(layout.layer(layer, FILL_DATATYPE)).insert(box)
+    return cell
+
+
+def fill_pattern(name, shapes, step, space, keepout, outlines, later_passes):
     started = time.time()
     holder = layout.create_cell(f"{top_cell}_{name}_fill")
+    space_dbu = round(space / dbu)
+    grid = round(GRID / dbu)
 
-    fill_cell = layout.create_cell(f"{top_cell}_{name}_fill_shape")
-    for layer, box in shapes:
-        fill_cell.shapes(layout.layer(layer, FILL_DATATYPE)).insert(box)
-    fill_box = fill_cell.bbox()
+    # Raster passes
+    cells = [fill_cell(f"{top_cell}_{name}_fill_shape", shapes)]
+    passes = [(cells[0].cell_index(), cells[0].bbox(), pya.DVector(*step).to_itype(dbu), [pya.Vector(0, 0)])]
+    for width, height, shift_count in later_passes:
+        cell = fill_cell(f"{top_cell}_{name}_fill_{width:g}x{height:g}", [(shapes[0][0], pya.DBox(0, 0, width, height))])
+        cells.append(cell)
+        box = cell.bbox()
+        pitch = pya.Vector(box.width() + space_dbu, box.height() + space_dbu)
+        shift = pya.Vector(pitch.x // shift_count // grid * grid, pitch.y // shift_count // grid * grid)
+        passes.append((cell.cell_index(), box, pitch, [shift * index for index in range(shift_count)]))
 
-    small_cell = None
-    small_box = None
-    if small is not None:
-        small_cell = layout.create_cell(f"{top_cell}_{name}_fill_small")
-        small_box = pya.DBox(0, 0, small, small).to_itype(dbu)
-        small_cell.shapes(layout.layer(shapes[0][0], FILL_DATATYPE)).insert(small_box)
-
+    # Fill area
     processor = pya.TilingProcessor()
     processor.dbu = dbu
     processor.threads = thread_count
@@ -246,15 +257,14 @@ def fill_pattern(name, shapes, step, space, keepout, outlines, small):
         blocked.append("corridors")
 
     processor.input("die", die_region)
-    receiver = FillReceiver(holder, fill_cell, fill_box,
-                            (round(step[0] / dbu), round(step[1] / dbu)), round(space / dbu),
-                            small_cell, small_box)
+    receiver = FillReceiver(holder, passes, space_dbu)
     processor.output("fill", receiver)
     keepout_expression = " + ".join(blocked) if blocked else "Region.new"
     processor.queue(f"_output(fill, (_tile & die.sized(-{round(reach / dbu)})) - ({keepout_expression}))")
     processor.execute(f"{name} fill")
     receiver.fill()
 
+    # Flat fill in the top cell
     holder.flatten(False)
     counts = []
     for layer, _ in shapes:
@@ -264,9 +274,8 @@ def fill_pattern(name, shapes, step, space, keepout, outlines, small):
         counts.append(f"{layer}/{FILL_DATATYPE} {holder.shapes(layer_index).size()} shapes "
                       f"{fill_area / (die.area() * dbu * dbu) * 100:.2f}%")
     holder.delete()
-    fill_cell.delete()
-    if small_cell is not None:
-        small_cell.delete()
+    for cell in cells:
+        cell.delete()
     print(f"fill: {name:10s} {', '.join(counts)}, {time.time() - started:.0f} s")
 
 
