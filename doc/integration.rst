@@ -437,10 +437,11 @@ and the next block decodes normally without a new CONFIG.
 The flow places spare-cell groups on a 160 µm grid over every cell row, the
 channels beside the macros included, so that every point of every row lies
 within 114 µm of a group and every cell within the 120 µm reach. A group is
-one run of five cells on one row: one ``sg13g2_dfrbpq_1``, one
-``sg13g2_nand2_1``, one ``sg13g2_nor2_1`` and two ``sg13g2_tielo`` cells,
-78.02 µm² in all (run 18). Every input is tied low, and the spare flop takes
-the clock of the nearest flop, so that the clock tree gives it a leaf. The
+one run of six cells on one row: one ``sg13g2_dfrbpq_1``, one
+``sg13g2_nand2_1``, one ``sg13g2_nor2_1``, one ``sg13g2_mux2_1`` and two
+``sg13g2_tielo`` cells, 96.16 µm² in all. Every input is tied low. After the
+clock tree is built, the spare flop's clock moves to the leaf net of the
+nearest register whose leaf has room under the fanout limit of 8. The
 groups are fixed in place, and the gates and their ties are marked
 ``dont_touch``. A group is named ``spare_X_Y`` after the position of its
 centre in µm. The grid and the group size are derived in the Faille-TDEC
@@ -488,7 +489,7 @@ A pin whose net is ``-`` is unconnected. The inputs of a spare cell are on
 one of the group's tie nets (``spare_X_Y_low_1`` and ``spare_X_Y_low_2``),
 the flop's ``CLK`` is on the nearest clock-tree leaf, and the outputs are
 unconnected while the cell is unused. The present grid gives 126 groups of
-five cells, 630 cells in all. The example below is taken from the map of run
+six cells, 756 cells in all. The example below is taken from the map of run
 13, whose earlier groups held seven cells, and shows the format only.
 
 .. code-block:: text

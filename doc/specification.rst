@@ -1048,7 +1048,7 @@ B1 (MX). P faces the north row, and the other macros face each other in
 pairs across a common pin channel. Keep-outs of 40 µm surround every macro,
 and the macro channels carry soft placement blockages. At the W = 11
 floorplan the pin channels are 140.6 µm in the west column and 333.0 µm in
-the east column. Logic is placed at a target density of 60% around the data
+the east column. Logic is placed at a target density of 50% around the data
 flow instead of being spread over all free rows. Pins are placed by script
 on the edges given in the Faille-TDEC Interface Specification, Section 2.
 
@@ -1064,6 +1064,14 @@ tree is built so that a macro's clock arrives no later than its capture
 register's clock. ``llr_clk`` also enters on the west edge and drives only the
 FIFO write side and its synchronizers in the west stripe.
 
+The tree builder's buffers that drive registers are moved to the middle of
+their loads once the tree is built, since the builder moves buffers that
+fall on a macro out along the channels, away from the registers behind them.
+The ungated register branch, which holds the synchronizers and most port
+registers, is kept within 0.10 ns of the mean register latency of its clock
+at the slow corner, so that the port budgets taken at the mean arrival hold
+for it. The tree is routed on default rules.
+
 11.4 Spare cells
 ----------------
 
@@ -1074,7 +1082,7 @@ stitching. A group is one run of cells on one row, as listed below.
 Cell                Count Area (µm²)  Inputs
 =================== ===== =========== ==============================================
 ``sg13g2_dfrbpq_1`` 1     48.99       ``D`` and ``RESET_B`` tied low, ``CLK`` on the
-                                      clock of the nearest flop
+                                      leaf of the nearest register with room
 ``sg13g2_nand2_1``  1     7.26        Tied low
 ``sg13g2_nor2_1``   1     7.26        Tied low
 ``sg13g2_mux2_1``   1     18.14       Tied low

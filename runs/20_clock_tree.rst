@@ -115,9 +115,27 @@ run 19, and the incremental route finished as in run 19. The worst path left
 was the window-buffer select, whose ``a21oi_2`` still drove 383 fF with
 2.48 ns of slew on the global routes after the repair.
 
-The chosen tree ended the tree stage at +0.03 ns of setup slack with its
+The chosen tree (register buffers moved, spare flops on nearby nets, no
+non-default rule) ended the tree stage at +0.03 ns of setup slack with its
 0.2 ns margin and met hold. The ungated branch ended 0.080 ns after the
-register mean at the slow corner, after three delay buffers came off.
+register mean at the slow corner, after two delay buffers came off. Its
+global-route stage finished, the incremental route included, with the
+figures below (``reports/global_route*_summary.rpt``, flow estimates on the
+global routes).
+
+=============================== ============ ============
+Global route                    Run 19       This run
+=============================== ============ ============
+Setup before repair (slow)      -2.25 ns     -1.27 ns
+Setup after repair (slow)       -1.38 ns     -0.23 ns
+Setup TNS after repair          -3.01 ns     -1.68 ns
+Hold after repair (slow, fast)  0.02, -0.13  -0.31, -0.10
+Hold buffers of the repair      261          265
+=============================== ============ ============
+
+The worst setup path is still the window-buffer select. The hold misses
+left on the global routes are repaired in the ECO on extracted parasitics
+at both corners.
 
 5. Not checked
 ==============
@@ -125,5 +143,5 @@ register mean at the slow corner, after three delay buffers came off.
 This run did not route in detail or reach sign-off, and the probe's slews
 come from placement estimates, not from extraction. The port skew figure is
 the stage's own measure against the mean of all ``clk`` registers, not the
-sign-off check's. The chosen tree's global routing ran beside the clean
-build that follows.
+sign-off check's. The trials used run 19's scan database, whose spare
+groups still held five cells.

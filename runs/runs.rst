@@ -205,6 +205,16 @@ recorded.
      - 0
      - 809,282
      - 45,316
+   * - `20 Clock tree placement and repair constraints <20_clock_tree.rst>`_
+     - baa67bc, on run 19's scan database
+     - Global route
+     - -0.23
+     - -1.68
+     - -0.31
+     - 0
+     - \-
+     - Not recorded
+     - Not recorded
 
 The cell area of a synthesis row is the area without buffers, and its cell
 count covers all cells. The cell area of a placement row is that of the
