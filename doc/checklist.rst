@@ -5,29 +5,17 @@ Faille-TDEC Tapeout Checklist
 1. Status
 =========
 
-``tdec`` is not signed off. The RTL was reopened after run 13, the clean
-``make signoff`` of the frozen RTL (commit f01d936), by design review rows C1
-to C3 and F1 to F4. The present RTL holds the 16-entry state register file,
-register clock gating throughout, a four-stage extrinsic unit and a
-state-metric width of 10 bits. The RTL and the testbench are unchanged since
-commit 1f7f838, and the flow settings since commit aa5a053.
+``tdec`` is not signed off. The figures of this checklist come from run 21,
+a clean ``make signoff`` of commit 18f1ba1 in a fresh clone with an empty
+build folder (``runs/21_make_signoff.rst``). The RTL and the testbench's
+stimuli are those of commit 1f7f838, with the BIST join check of commit
+0f007cd. Run 21 ended SIGNOFF FAIL with 25 checks passed (failed: drc, slack, clocks, electrical; open: record).
 
-The functional and size figures of Section 2 are those of the present RTL.
-The physical figures of Section 3 come from run 19, the build of commit
-aa5a053 through ``make signoff``. Run 19 was built in a work tree at that
-commit, and its synthesis and floorplan were taken over from an earlier build
-of the same content. It is not a run from a fresh clone with an empty build
-folder, so that rebuild is still owed. Run 19 ended SIGNOFF FAIL with 25
-checks passed. Run 13's figure is kept beside each row for reference only. It was
-measured on the frozen RTL (W = 11, 4,031 flops, no state register file) and
-does not describe the present netlist. Sections 4 to 6 still hold run 13's
-figures.
-
-The figures of run 19 are read from the verdict lines of the sign-off command
+The figures are read from the verdict lines of the sign-off command
 (``build/own/signoff.log``) and its reports in ``build/signoff/tdec/``, the
 own checks from their logs in ``build/own/``, and the flow's figures from
-``build/flow/tdec/reports/``. Each miss of run 19 stands in
-``signoff/pending`` with its figure.
+``build/flow/tdec/reports/``. Each miss stands in ``signoff/pending`` with
+its figure and cause.
 
 
 2. Functional and size targets
@@ -48,18 +36,18 @@ figures of the present RTL.
    * - Decode time
      - At most 38,400 cycles, K = 6,144, six iterations
      - 38,040 cycles (``test=workload``)
-     - ``make bench``, 1f7f838
+     - Sign-off bench, run 21
      - pass
    * - Testbench on the RTL
      - Every run passes
      - 16 of 16 items, 12 runs including ``test=rf``
-     - ``make bench``, 1f7f838
+     - Sign-off bench, run 21
      - pass
    * - Mutants, all modules
      - 26 of 30 caught by the main bench, which binds at a release
      - 25 of 30 by the main bench alone, 26 of 30 with the faulty-macro
        bench
-     - ``runs/15_mutant_survivors.rst``, Section 5, 1f7f838
+     - Sign-off mutants, run 21; ``runs/15_mutant_survivors.rst``
      - miss
    * - Mutants, control logic
      - 14 of 20
@@ -69,7 +57,7 @@ figures of the present RTL.
    * - Coverage
      - 90% of lines and of branches
      - 99.3% of lines, 98.6% of branches
-     - ``make coverage``, 1f7f838
+     - Sign-off coverage, run 21
      - pass
    * - Size
      - Near the estimate of 31,000 cells; sign-off allows 93,000
@@ -104,253 +92,179 @@ does not flag this figure.
 3. Physical targets
 ===================
 
-The physical targets are listed below with the figures of run 19 (commit
-aa5a053). The last two columns hold run 13's figure and result on the frozen
-RTL (commit f01d936) for reference.
+The physical targets are listed below with the figures of run 21.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 18 28 8 26 8
+   :widths: 14 22 48 10
 
    * - Target
      - Limit
-     - Run 19, present netlist, aa5a053
-     - Run 19 result
-     - Run 13, frozen RTL, f01d936 (to be replaced)
-     - Run 13 result
+     - Run 21, commit 18f1ba1
+     - Result
    * - Setup
      - No negative slack, both modes, slow corner, 5% OCV
-     - -0.2974 ns at ``func`` slow, 2 of 12,842 endpoints, 0.5362 ns in all
-       (``core_reset_sync.second_stage`` to the enable of
-       ``core.W1.capture_gate``)
-     - miss
-     - -0.779 ns at ``func`` slow, 58 of 9,933 endpoints, TNS -14.39 ns
-     - miss
+     - Met in both modes at every corner (the flow's own reading of the kept ECO round: +0.025 ns at slow)
+     - pass
    * - Hold
      - No negative slack, both modes, every corner
-     - Met at every corner in both modes, worst 0.0133 ns at fast
-     - pass
-     - -0.162 ns at fast, ``scan_in[0]`` to the first flop of chain 0, 4
-       endpoints
+     - -0.004074 ns at ``func`` fast (-0.00411 ns in ``shift``), 1 of 12,827
+       endpoints, ``core.E0.read_address[4]`` to
+       ``core.E2.memory/A_ADDR[4]``. Met at slow and typical.
      - miss
    * - Slew and capacitance
-     - Liberty and SDC limits
-     - 31 slew pins over at slow (worst 3.184 ns against 2.507 ns), 3 at
-       typical and 2 at fast on the data inputs of ``W2`` and ``W3``. Two
-       capacitance pins over at slow (worst 318.8 fF against 300 fF).
-     - miss
-     - 44 slew and 12 capacitance pins over at slow (worst 3.83 ns against
-       2.51 ns, 450.5 fF against 300 fF)
+     - Liberty limits
+     - 8 slew pins over at slow, worst ``core.W3.memory/A_DIN[12]`` 1.231 ns
+       and ``core.W2.memory/A_DIN[30]`` 0.909 ns against 0.595 ns, and 3 at
+       typical and at fast on the same pins. 2 capacitance pins over at
+       slow, ``core.W1.memory/A_DOUT[25]`` 86.0 fF and
+       ``core.W2.memory/A_DOUT[13]`` 65.9 fF against 64 fF. Fanout within
+       its limit.
      - miss
    * - Clock tree
      - Clock slew at most 150 ps at typical, port skew at most 0.5 ns
-     - 401.8 ps at typical (46 of 5,601 clock pins over), port skew 0.57744
-       ns for ``clk`` at slow (4 of 129 port registers over)
+     - 1 of 5,601 clock pins over, 316.97 ps at
+       ``core.W1.write_data[26]``. Port skew within 0.5 ns for ``clk`` and
+       ``llr_clk`` at every corner.
      - miss
-     - 66.6 ps, 0.449 ns
-     - pass
    * - Clock-domain crossings
      - Every crossing has its scheme
-     - 6 of 6 items passed (mode ``shift`` not searched)
+     - 6 of 6 items passed
      - pass
-     - Failed on a shift-mode reset entry that matched nothing. The entry
-       was removed after the run, and ``--only crossings`` then passed on
-       the same build, which is not a whole run.
-     - miss
    * - Static IR drop
      - At most 2% per rail at 1.25 times the workload power
-     - 8.16 mV (0.68%) VSS, 7.00 mV (0.58%) VDD at 71.5 mW, against 1.6% at
-       the workload's power (Section 4)
-     - pass
-     - 0.867% VSS, 0.822% VDD at 1.25 times 73.31 mW (Section 4)
+     - 8.11 mV (0.676%) VSS, 6.91 mV (0.576%) VDD at 71.6 mW, against 1.6% at the workload's power (Section 4)
      - pass
    * - Idle power
      - Standard-cell idle power at most 15% of busy, typical corner
-     - 4.16% (2.1241 mW idle against 51.0576 mW busy, ``make idle-final``)
-     - pass
-     - 3.45% (1.830 mW idle against 53.047 mW busy, ``make idle-final``)
+     - 4.13% (2.1105 mW idle against 51.1100 mW busy, ``make idle-final``)
      - pass
    * - Antenna
      - Zero violations
-     - 0 net and 0 pin violations
-     - pass
-     - 0
+     - 0 nets break an antenna rule
      - pass
    * - Fill
      - SG13G2 density rules on every layer
-     - Every layer within its rule over the die, but four windows of 800 µm ×
-       800 µm under the 25% minimum: Metal2 20.866% and 23.347% (M2Fil.h),
-       Metal3 22.727% and 24.298% (M3Fil.h). Read from the density run of the
-       sign-off DRC, which fails on them.
-     - miss
-     - Met on every layer (Section 5)
+     - Every layer within its rule over the die and in every 800 µm window (Section 5)
      - pass
    * - DRC
      - Clean on the final filled GDS, no waiver
-     - 3 of 5 items passed; rules M2Fil.h and M3Fil.h fail in two windows
-       each, every other rule clean
+     - 3 of 4 items passed. Rule M2Fil.b (Metal2 fill space 0.42 µm) fires at one spot, (2175.62, 966.62) µm, two markers. Every other rule of the 862 clean.
      - miss
-     - 0 markers of 862 rules with density
-     - pass
    * - LVS
      - Clean on the final filled GDS
      - 13 of 13 items passed, the kit's four memory macros as black boxes
      - pass
-     - 193,740 instances, 44,140 nets and 180 ports compared, no fault
-     - pass
    * - Spare cells, share
      - 1.25 to 1.75% of cell area, inputs tied (Specification, Section 11.4)
-     - 1.22% (126 groups, 9,830.4 µm² of 807,856 µm² of logic). The log does
-       not report the tie of the inputs.
-     - miss
-     - 1.49% (97 groups, 9,855.8 µm²); all 970 inputs but the flops'
-       clocks on tie nets
+     - 1.48% (126 groups, 12,116.6 µm² of 818,933 µm² of logic), no spare
+       cell in use
      - pass
    * - Spare cells, groups
-     - 70 to 90 µm² a group (Specification, Section 11.4)
-     - 78.02 µm² each, 126 groups
+     - 88 to 104 µm² a group (Specification, Section 11.4)
+     - 96.16 µm² each, 126 groups
      - pass
-     - 101.6 µm² each, on the earlier grid of run 13
-     - miss
    * - Spare cells, reach
      - Every logic cell and row within 120 µm of a group
-     - Worst cell 112.6 µm (``_62452_`` to ``spare_1544_1438``), worst row
-       point 112.9 µm
+     - Worst cell 112.7 µm (``_53945_`` to ``spare_1864_796``), worst row
+       point 112.8 µm
      - pass
-     - 6 cells over, worst 238.2 µm (``wire8720`` to ``spare_16_3``)
-     - miss
    * - Decap
      - All row space free after spare cells, fill only in gaps narrower than
        ``sg13g2_decap_4``
-     - 0.00 µm of row left empty, widest fill gap 1.44 µm against 1.92 µm
-     - pass
-     - 0.00 µm of row left empty, widest fill gap 1.44 µm against 1.92 µm
+     - 0.00 µm of row left empty
      - pass
    * - Memory BIST
      - Passes on all 13 macros in simulation of the final netlist
-     - ``test=bist`` passed on the final netlist from four start states in
-       the sign-off simulation, and ``make bist-fault-final`` failed every
-       macro under its fault and passed with the fault released, from both
-       start states
-     - pass
-     - ``test=bist`` passed on the final netlist from four start states,
-       and ``make bist-fault-final`` failed every macro under its fault
-       and passed with the fault released
-       (``runs/15_mutant_survivors.rst``)
+     - ``test=bist`` passed on the final netlist in the sign-off simulation
+       (gatesim 24 of 24), and ``make bist-fault-final`` failed every macro
+       under its fault and passed with the fault released, from both start
+       states
      - pass
    * - Scan
      - 8 chains shift through on the final netlist
      - 8 of 8 (lengths 716 × 4, 717 × 3, 460)
      - pass
-     - 8 of 8 (lengths 510 × 6, 511, 460)
-     - pass
    * - Reset
      - No control output unknown after reset
-     - Passed on the final netlist (``make reset-final``), every control
-       output known in every sample
-     - pass
-     - Passed on the RTL and the final netlist
+     - Passed on the final netlist (``make reset-final``)
      - pass
    * - Sign-off
      - SIGNOFF PASS on the final GDS, both corners
-     - SIGNOFF FAIL, 25 checks passed. FAIL in drc (density), slack (setup,
-       and a stale pending hold row) and clocks, OPEN in electrical and
-       record.
-     - miss
-     - SIGNOFF FAIL, 26 checks passed
+     - SIGNOFF FAIL, 25 passed; failed drc (one Metal2 fill spacing spot), slack (hold -0.004 ns), clocks (1 pin), electrical; open record
      - miss
 
-The stages of run 18 (commit a714aef, placement density 0.60) reached global
-routing and give the figures below for the present RTL. They come before the
-final database and judge no target.
 
-.. code-block:: text
+4. Static IR drop
+=================
 
-   spares: 126 groups (126 on the grid, 0 added) of 5 cells, 78.02 um2 each
-   spares: 9830.4 um2, 1.51% of 652845 um2 of placed logic
-   scan: chain lengths 716 717 716 717 716 717 716 460
-
-The spare grid is laid out so that every point of every row lies within
-114 µm of a group (Specification, Section 11.4). The reach on the final
-database is measured by the spare-cell check of run 19.
-
-
-4. Static IR drop, run 13 of the frozen RTL
-===========================================
-
-The figures of this section were measured in run 13 on the frozen RTL
-(commit f01d936) and will be replaced from run 19. The specification's limit
-is 2% per rail at 1.25 times the power of the back-to-back decode workload.
-A static drop is a resistive network driven by currents that are
-proportional to power, so it scales linearly, and the locked limit at the
-workload's power is 2% / 1.25 = 1.6%. Sign-off measures at the workload's
-power (73.31 mW at ``typ_1p20V_25C``, ``test=workload``, busy window in run
-13), with the grid fed only at the ten TopMetal1 taps. The worst point of
-each rail, and the drop scaled to 1.25 times that power, are listed below.
+The specification's limit is 2% per rail at 1.25 times the power of the
+back-to-back decode workload. A static drop is a resistive network driven by
+currents that are proportional to power, so it scales linearly, and the
+locked limit at the workload's power is 2% / 1.25 = 1.6%. Sign-off measures
+at the workload's power (71.6 mW at ``typ_1p20V_25C``, ``test=workload``)
+with the grid fed only at the ten TopMetal1 taps. The worst point of each
+rail in run 21, and the drop scaled to 1.25 times that power, are listed
+below.
 
 ====== ========================================= ============ ============ ============
-Rail   Worst point (µm)                          At 73.31 mW  At 91.63 mW  Limit
+Rail   Worst point (µm)                          At 71.6 mW   At 89.5 mW   Limit
 ====== ========================================= ============ ============ ============
-VSS    ``clkbuf_1_0_1_bist.clk_regs``            8.32 mV      10.41 mV     24.0 mV
-       (1032.72, 714.81)                         0.694%       0.867%       2%
-VDD    ``clkbuf_5_15_0_bist.clk_regs``           7.89 mV      9.87 mV      24.0 mV
-       (1348.56, 891.57)                         0.658%       0.822%       2%
+VSS    ``clkbuf_1_1_0_core.W1.capture_clk``      8.11 mV      10.14 mV     24.0 mV
+       (1019.28, 714.81)                         0.676%       0.845%       2%
+VDD    ``hold10227`` (657.80, 983.12)            6.91 mV      8.64 mV      24.0 mV
+                                                 0.576%       0.720%       2%
 ====== ========================================= ============ ============ ============
 
 The drop of the chip grid up to the taps adds to these figures and is
 budgeted at chip level.
 
 
-5. Fill density, run 13 of the frozen RTL
-=========================================
+5. Fill density
+===============
 
-The density figures of the kit's deck on the final filled GDS of run 13
-(frozen RTL, commit f01d936, sign-off DRC) are listed below and will be
-replaced from run 19. The deck also checks the density in windows, and it
-found no violation in run 13.
+The density figures of the kit's deck on the final filled GDS of run 21
+(sign-off DRC) are listed below. The deck also checks the density in
+800 µm windows, and it found no violation. On run 19's layout the same fill
+script gave at least 28.7% on Metal2 and Metal3 in every window, against
+20.9% before its change (``runs/21_make_signoff.rst``).
 
 =========== ========== ==================
 Layer       Density    Rule
 =========== ========== ==================
-Activ       40.40%     35% to 55%
-GatPoly     30.72%     at least 15%
-Metal1      42.69%     35% to 60%
-Metal2      40.06%     35% to 60%
-Metal3      42.07%     35% to 60%
-Metal4      47.71%     35% to 60%
-Metal5      45.77%     35% to 60%
+Activ       40.44%     35% to 55%
+GatPoly     30.09%     at least 15%
+Metal1      42.59%     35% to 60%
+Metal2      41.71%     35% to 60%
+Metal3      43.75%     35% to 60%
+Metal4      46.95%     35% to 60%
+Metal5      46.46%     35% to 60%
 TopMetal1   35.45%     25% to 70%
-TopMetal2   36.66%     25% to 70%
+TopMetal2   33.97%     25% to 70%
 =========== ========== ==================
 
 
-6. Hand-off views, run 13 of the frozen RTL
-===========================================
+6. Hand-off views
+=================
 
-The views of ``make views`` and their checks (``make view-checks``) were
-added after run 13. They were run on the final database of run 13
-(``final.odb`` sha256 19985f1c…, frozen RTL, commit f01d936) in a build
-folder of their own, without a rebuild, and every check passed. No view of
-the present netlist has been built yet. The results of run 13's database
-are listed below and will be replaced from run 19.
+The views of ``make views`` were built from the final database of run 21,
+and ``make view-checks`` read each back against it in the same run. The
+results are listed below.
 
 =================== ===================================================== ==========================
 View                Read back against                                     Result
 =================== ===================================================== ==========================
-LEF                 DEF pins: name, direction, layer, rectangle, side;    180 pins, pass
+LEF                 DEF pins: name, direction, layer, rectangle, side;    pass
                     die size; TopMetal1 pins clear of obstructions
-GDS                 DEF pins and sides by label and pin shape; outline;   180 pins, 188 labels, pass
+GDS                 DEF pins and sides by label and pin shape; outline;   pass
                     ``final.gds`` beyond the library name
 Liberty             Setup and hold of every input at its corner against   496 arcs at each corner,
-                    the timer on the final database                       within 0.01 ps, pass
-SDC                 Worst setup and hold slack of each mode at each       12 figures within 0.02 ps,
-                    corner against the sign-off report of run 13          pass
-Netlists, CDL       Instance and net counts of the database               193,740 instances, pass
-SPEF                Routed signal nets, capacitance scale of the corner   43,098 nets, 609.7, 544.4
-                                                                          and 479.0 pF, pass
+                    the timer on the final database                       pass
+SDC                 Worst setup and hold slack of each mode at each       pass
+                    corner against the sign-off report of run 21
+Netlists, CDL       Instance and net counts of the database               pass
+SPEF                Routed signal nets, capacitance scale of the corner   pass
 =================== ===================================================== ==========================
 
-The SPEF totals equal the wire capacitance that sign-off extracted at the
-three corners. The paths from ``rst_n``, ``llr_rst_n`` and ``bist_start`` are
-bounded by set_max_delay, and their Liberty arcs are checked for presence
-only.
+The paths from ``rst_n``, ``llr_rst_n`` and ``bist_start`` are bounded by
+set_max_delay, and their Liberty arcs are checked for presence only.

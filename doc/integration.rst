@@ -18,16 +18,10 @@ TopMetal1. TopMetal2 over the block holds only metal fill, which the chip may
 replace, and the fill leaves corridors over the supply taps free for the chip
 grid (Section 3.2).
 
-The block is not yet signed off. The RTL was reopened after run 13, the
-clean ``make signoff`` of the frozen RTL (commit f01d936), and now holds a
-16-entry state register file, register clock gating throughout, a four-stage
-extrinsic unit and a state-metric width of 10 bits. Run 19, the build of
-commit aa5a053, gives the first physical figures of the present netlist.
-Until its record is written, the physical figures below (pin and tap
-positions, fill, IR drop, clock insertion delay and the view checks) are run
-13 figures of the frozen RTL, marked as such, and must not be taken for the
-present netlist. The Faille-TDEC Tapeout Checklist gives every target with
-its figure.
+The block is not yet signed off. The physical figures below come from run
+21, the clean ``make signoff`` of commit 18f1ba1, unless a figure names
+another run. The Faille-TDEC Tapeout Checklist gives every target with its
+figure and lists what is still open.
 
 The state register file is internal and needs no action at the chip top. Its
 entries are named by BUNDLE words, and the loop buffer returns to the
@@ -119,8 +113,7 @@ sign-off report of the final run (``build/signoff/tdec/report.json``).
 Every signal pin lies on the die edge with its side given by its data flow.
 West and east pins are 0.72 µm × 0.20 µm on Metal3, and south pins are
 0.20 µm × 0.72 µm on Metal2. The pins are listed below by side, with the
-range of their centres along the edge in the final database of run 13
-(frozen RTL), which run 19 will replace.
+range of their centres along the edge in the final database of run 21.
 
 ====== ========= =================================================== =====================
 Side   Layer     Pins                                                Centres (µm)
@@ -148,8 +141,7 @@ the north and south edges. Each pin is a 10 µm × 10 µm square at the die
 edge, at one end of a 10 µm TopMetal1 strap of its rail that runs from die
 edge to die edge. Each position near a sixth of the die width carries one
 strap of each rail, 2 µm apart, so a pin lies 1 to 11 µm off its sixth. The
-pin centres of run 13's final database (frozen RTL) are listed below and
-will be replaced from run 19.
+pin centres of run 21's final database are listed below.
 
 ====== ====== ============= =============================
 Rail   Edge   Position      x of the pin centre (µm)
@@ -178,8 +170,7 @@ each side, the fill's own space to TopMetal2 (the layout rules ask 3 µm for
 TopMetal2 fill, rule TM2Fil.c). Every corridor is therefore 30 µm wide, and
 it holds the chip's two straps of its position at the width of their pins,
 2 µm apart. The fill script finds the pins in the layout and derives the
-corridors from them. The corridors of the run 13 layout (frozen RTL) are
-listed below and will be replaced from run 19.
+corridors from them. The corridors of the run 21 layout are listed below.
 
 ======== ============================
 Position x of the corridor (µm)
@@ -195,8 +186,7 @@ The chip's fill flow may remove the block's TopMetal2 fill and fill the
 block's area again with its own, provided it keeps the corridors that its
 straps need and meets the TopMetal2 density rules. With the block's fill,
 TopMetal2 covers 33.97% of the die against the minimum of 25% (rule TM2.c),
-as read by the kit's density check on the run 13 layout (frozen RTL) filled
-again by the present fill script.
+as read by the sign-off density check on the layout of run 21.
 
 3.3 Static IR drop
 ------------------
@@ -205,23 +195,20 @@ The specification allows a static drop of 2% per rail at 1.25 times the
 power of the sustained decode workload. The drop of a resistive grid scales
 with its current, so the block holds 2% / 1.25 = 1.6% at the workload's
 power, and sign-off checks that figure with the grid fed at the ten taps.
-The drops listed below were measured in run 13 on the frozen RTL at
-73.31 mW. The present netlist differs in its register file, clock gates and
-width, so its power and drop come from run 19, which will replace these
-figures.
+The drops listed below were measured in run 21 at the workload's power of
+71.6 mW.
 
 ====== ============ ============ =====================
 Rail   Drop         Drop         At 1.25 times power
 ====== ============ ============ =====================
-VSS    8.32 mV      0.694%       0.867%
-VDD    7.89 mV      0.658%       0.822%
+VSS    8.11 mV      0.676%       0.845%
+VDD    6.91 mV      0.576%       0.720%
 ====== ============ ============ =====================
 
 The drop of the chip grid up to the taps adds to the block's drop, so the 2%
 is shared between the two levels. The block's limit of 1.6% takes the whole
 of it, and the chip's share is what the block leaves. With the figures of
-run 13 (frozen RTL) that is 2% − 0.87% = 1.13% at 1.25 times the workload's
-power, to be derived again from run 19.
+run 21 that is 2% − 0.85% = 1.15% at 1.25 times the workload's power.
 
 
 4. Clocks
@@ -230,19 +217,18 @@ power, to be derived again from run 19.
 The block has two clocks, asynchronous to each other. Their periods and the
 insertion delay of the block's tree are listed below. The insertion delay is
 the mean clock arrival at the registers of each clock at each corner, as
-sign-off measured it in run 13 on the frozen RTL. The present RTL places 66
-register clock gates in the tree (Faille-TDEC Specification, Section 7.2),
-so these delays will be replaced from run 19.
+sign-off measured it in run 21. The tree holds 66 register clock gates
+(Faille-TDEC Specification, Section 7.2).
 
 ============= ============ ============ =========== =========== ===========
 Clock         ``func``     ``shift``    Slow        Typical     Fast
 ============= ============ ============ =========== =========== ===========
-``clk``       10.000 ns    40 ns        3.177 ns    2.055 ns    1.411 ns
-``llr_clk``   16.276 ns    40 ns        0.962 ns    0.618 ns    0.414 ns
+``clk``       10.000 ns    40 ns        3.450 ns    2.193 ns    1.487 ns
+``llr_clk``   16.276 ns    40 ns        1.010 ns    0.645 ns    0.434 ns
 ============= ============ ============ =========== =========== ===========
 
-Port registers lie within 0.45 ns of the mean arrival (0.449 ns at slow,
-run 13).
+Port registers lie within 0.33 ns of the mean arrival (0.322 ns for ``clk``
+at slow, run 21).
 The Liberty models give each clock pin its minimum and maximum tree delay
 (``min_clock_tree_path`` and ``max_clock_tree_path``), and a chip tree that
 balances to the block's port registers must use the model of the corner that
@@ -290,8 +276,8 @@ corner, written in a session of that corner with the functional or shift
 constraints of ``constraints/``. Each view names its reference pins and
 every exception explicitly and sources nothing. Read into a fresh session with
 the final database and the SPEF of its corner, each view gave the sign-off
-slack of run 13 (frozen RTL) within 0.02 ps, as ``make view-checks`` showed
-on that database. The views of the present netlist are checked in run 19.
+slack of run 21 within 0.02 ps, as ``make view-checks`` showed on that
+database.
 
 5.3 Timing models
 -----------------
@@ -392,9 +378,9 @@ tied low. The flow swaps the scan flops in at the floorplan and stitches the
 chains by placement after the spare cells are placed. The flow writes the
 chains, flop by flop, to ``scan_chains.txt``, and ``make scan-shift``
 shifts a pseudo-random sequence through every chain of the final netlist.
-The chain lengths that the scan stage of run 18 (commit a714aef) stitched
-for the present RTL are listed below, 5,475 scan flops in all. The shift
-simulation on the final netlist of the present RTL is made in run 19.
+The chain lengths that the scan stage of run 21 stitched are listed below,
+5,475 scan flops in all, and every chain shifted through on the final
+netlist of that run (``make scan-shift``).
 
 ================= ============= ========
 Chains            Clock         Flops
@@ -403,9 +389,6 @@ Chains            Clock         Flops
 1, 3, 5           ``clk``       717 each
 7                 ``llr_clk``   460
 ================= ============= ========
-
-The frozen RTL of run 13 had 4,031 scan flops, in chains of 510 (six), 511
-and 460.
 
 For shift, ``test_mode`` and ``scan_en`` are held at 1, ``rst_n`` and
 ``llr_rst_n`` at 1, ``bist_start`` at 0, and both clocks run at up to
@@ -448,24 +431,18 @@ centre in µm. The grid and the group size are derived in the Faille-TDEC
 Specification, Section 11.4.
 
 The flow writes the spare-cell map (``spare_map.txt``), listing each cell with
-its master, group and position. The spares stage of run 18 placed the groups
-for the present RTL. The same stage, as of commit 71ac7e2, was run earlier
-on the placement of run 13 (frozen RTL) and measured the distances. The
-figures are listed below.
+its master, group and position. The figures of the spare-cell check on the
+final database of run 21 are listed below.
 
-=============================== ========================== ==========================
-Item                            Run 18, a714aef            Run 13 placement, 71ac7e2
-=============================== ========================== ==========================
-Groups                          126, all on the grid       126, all on the grid
-Spare area                      9,830.4 µm²                9,830 µm²
-Share of the placed logic       1.51% of 652,845 µm²       1.70%
-Worst row point to a group      Not reported               112.9 µm
-Worst logic cell to a group     Not reported               112.6 µm
-=============================== ========================== ==========================
-
-The share and reach on the final database of the present RTL are measured
-by the spare-cell check of run 19. Run 13's own final database, built before
-this grid, missed the reach (Section 11).
+=============================== ================================
+Item                            Run 21
+=============================== ================================
+Groups                          126, all on the grid, 96.16 µm²
+Spare area                      12,116.6 µm²
+Share of the final logic        1.48% of 818,933 µm²
+Worst row point to a group      112.8 µm
+Worst logic cell to a group     112.7 µm
+=============================== ================================
 
 
 10.1 Spare-cell map
@@ -551,13 +528,13 @@ that net.
 
 The limits and caveats known at this stage are listed below.
 
-* The block is not yet signed off, and the present netlist has no physical
-  sign-off figure until run 19. Run 13, on the frozen RTL, missed setup by
-  0.779 ns at the slow corner (58 endpoints), hold by 0.162 ns at the fast
-  corner on the ``scan_in[0]`` port path, 44 slew and 12 capacitance limits
-  at the slow corner, and the spare-cell reach (6 cells over 120 µm, worst
-  238.2 µm). The views of that build carry these misses and do not describe
-  the present netlist.
+* The block is not yet signed off. Run 21 misses hold by 0.004 ns at the
+  fast corner on one endpoint (``core.E0.read_address[4]`` to
+  ``core.E2.memory/A_ADDR[4]``), the input slew limit on eight data pins of
+  ``W2`` and ``W3`` (worst 1.231 ns against 0.595 ns at slow), the output
+  load limit on two read-data pins of ``W1`` and ``W2`` (worst 86.0 fF
+  against 64 fF), and the clock slew limit on one clock pin (317 ps against
+  150 ps at typical). The views of that build carry these misses.
 * The fast corner is ``fast_1p32V_m40C``, but the kit's SRAM views go to
   ``fast_1p32V_m55C`` only, so the fast timing and the fast model use the
   m55C SRAM views beside the m40C cells. Only the nominal extraction rules
@@ -579,10 +556,8 @@ The limits and caveats known at this stage are listed below.
 * ``bist_fail`` covers all 13 macros together and does not name the failing
   macro. A mutant that holds macro ``W2`` out of BIST survives the main
   testbench. The faulty-macro run (``make bist-fault-final``) forces a read
-  fault into each macro in turn and catches it, and on run 13's final
-  netlist every macro failed BIST under its fault
-  (``runs/15_mutant_survivors.rst``). The run on the present netlist is made
-  in run 19.
+  fault into each macro in turn and catches it, and on run 21's final
+  netlist every macro failed BIST under its fault.
 * The two-port macros are tested through port A. Their port B is exercised
   only in functional use.
 * Only shift is constrained as a test mode. Capture cycles are not

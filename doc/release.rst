@@ -5,26 +5,26 @@ Faille-TDEC Release 1.0
 1. Release
 ==========
 
-Release 1.0 hands ``tdec`` to chip integration. The entries below are filled
-when the release is made, from the run that builds it.
-
-No release has been made. The present commit cannot be released, because
-``signoff run --release`` requires that nothing is open. The present RTL
-(unchanged since commit 1f7f838) has no physical sign-off until run 19, the
-build of commit aa5a053, and its main testbench catches 25 of the 30
-mutants drawn over all modules against the release bar of 26
-(``runs/15_mutant_survivors.rst``, Section 5).
+Release 1.0 hands ``tdec`` to chip integration. It has not been made,
+because the block is not signed off. The candidate for it is the build of
+run 21, listed below. Its views can be used for integration work, but the
+misses of Section 4 stand against it, and ``signoff run --release`` has not
+been run. That run cannot pass while the main testbench catches 25 of the
+30 mutants drawn over all modules against the release bar of 26
+(``runs/15_mutant_survivors.rst``, Sections 5 and 7).
 
 =================================== ==========================================
 Item                                Entry
 =================================== ==========================================
-Commit                              to be filled at release
-Run                                 to be filled at release (``runs/``)
-Sign-off verdict                    to be filled at release
-``final.odb`` sha256                to be filled at release
-``tdec.gds`` sha256                 to be filled at release
-Tools                               to be filled at release (OpenROAD,
-                                    Yosys, KLayout, ``signoff`` versions)
+Candidate commit                    18f1ba1 (documents and the pending list
+                                    changed after it)
+Run                                 Run 21, clean ``make signoff``
+                                    (``runs/21_make_signoff.rst``)
+Sign-off verdict                    SIGNOFF FAIL, 25 passed; failed drc (one Metal2 fill spacing spot), slack (hold -0.004 ns), clocks (1 pin), electrical; open record
+``final.odb`` sha256                2025b70e467e66ae2f89dd7626293e5415b2b470eaa307d08aa33847d64d7513
+``final.gds`` sha256                9a5df52770fd0edbe9ed8c1d14d65a53b442a7411daaacfd8129888290bcca12
+Tools                               OpenROAD 26Q2, Yosys 0.69+post,
+                                    KLayout 0.30.8, ``signoff`` 1.6d
 =================================== ==========================================
 
 
@@ -65,29 +65,33 @@ Tapeout Checklist, which is refreshed from that run before the release.
 4. Open items
 =============
 
-Every item that is open at release is listed here with its figure and
-reason, as it stands in ``signoff/pending``. The list is filled at release.
-The items open at the present commit are listed below.
+Every item that is open at the candidate commit is listed below with its
+figure, as it stands in ``signoff/pending``.
 
 =========================== ================================================
 Item                        Figure and reason
 =========================== ================================================
-Physical sign-off           Open: run 19. Timing, electrical, IR drop,
-                            power, idle power, DRC, LVS, antenna, fill,
-                            spare cells, decap, scan shift, BIST and reset
-                            on the final netlist have no figure for the
-                            present RTL.
+Hold                        -0.004 ns at the fast corner on one endpoint,
+                            ``core.E0.read_address[4]`` to
+                            ``core.E2.memory/A_ADDR[4]`` (run 21)
+Slew                        8 pins over at slow, the data inputs of the
+                            window memories ``W2`` and ``W3`` (worst 1.231 ns
+                            against 0.595 ns), whose drivers sit outside the
+                            pins' channels, so that the last wire detours
+                            around the macros (run 21)
+Capacitance                 2 read-data outputs of ``W1`` and ``W2`` over
+                            64 fF (worst 86.0 fF, run 21)
+Clock slew                  1 of 5,601 clock pins, 317 ps at typical, behind
+                            a buffer that repair placed on a clock net
+                            (run 21)
+Record                      ``runs/signoff.csv`` is written by a run that
+                            passes
 Mutants at a release        25 of 30 by the main testbench, one below the
                             bar of 26. Mutant 30 (macro ``W2`` held out of
                             BIST) is caught only by the faulty-macro bench,
-                            which does not count at a release. The proof of
-                            mutant 4 had no verdict.
+                            which does not count at a release.
 Utilization                 53.28% at the floorplan against 52%, because the
                             outline stays as frozen (run 18, a714aef).
-``signoff/pending`` rows    Setup, hold, slew, capacitance and spare-cell
-                            rows of run 13 on the frozen RTL (commit
-                            f01d936). They describe the frozen netlist and
-                            are replaced from run 19.
 =========================== ================================================
 
 

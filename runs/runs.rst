@@ -215,6 +215,16 @@ recorded.
      - \-
      - Not recorded
      - Not recorded
+   * - `21 Clean make signoff <21_make_signoff.rst>`_
+     - 18f1ba1, fresh clone, ECO round 2 kept
+     - GDS and sign-off
+     - 0.025
+     - 0
+     - -0.004
+     - 0
+     - 2
+     - 820,430
+     - 45,975
 
 The cell area of a synthesis row is the area without buffers, and its cell
 count covers all cells. The cell area of a placement row is that of the
