@@ -111,9 +111,12 @@ Checks passed                    25                       25
   ``wire8257``, a buffer that the tree stage's electrical repair put on a
   clock net 600 µm from its loads, after the pass that moves clock buffers
   to their registers.
-* DRC: one spot of Metal2 fill lies closer than 0.42 µm to other fill. The
-  fill's later passes on shifted rasters are new in commit 0601ab1, and on
-  run 19's layout they met this rule. The spot has not been traced.
+* DRC: one spot of Metal2 fill lies closer than 0.42 µm to other fill. Two
+  1 µm squares of the later passes, at (2174.5, 965.5) to (2175.5, 966.5)
+  and (2175.75, 966.75) to (2176.75, 967.75) µm, are 0.25 µm apart in x and
+  in y, so they meet corner to corner at 0.35 µm. The area that a later pass
+  receives keeps the fill space along each axis but not across a corner. On
+  run 19's layout the same passes met the rule.
 * Detailed routing's antenna repair put 8 and 10 diodes on two clock nets,
   which the flow's own report counts as fanout over 8. Sign-off's fanout
   check passed.
@@ -121,7 +124,8 @@ Checks passed                    25                       25
 Next fixes, none of them tried yet: let the repair legalize buffers for a
 macro pin inside that pin's channel, move clock-net buffers of the tree
 stage's repair to their loads as well, repair hold with a larger margin at
-macro address pins, and trace the fill spot.
+macro address pins, and keep the fill space across corners between the
+fill's passes.
 
 5. Not checked
 ==============
