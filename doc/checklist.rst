@@ -149,7 +149,7 @@ The physical targets are listed below with the figures of run 21.
      - pass
    * - DRC
      - Clean on the final filled GDS, no waiver
-     - 3 of 4 items passed. Rule M2Fil.b (Metal2 fill space 0.42 µm) fires at one spot, (2175.62, 966.62) µm, two markers, where two fill squares of different passes meet corner to corner at 0.35 µm. Every other rule of the 862 clean.
+     - 3 of 4 items passed. Rule M2Fil.b (Metal2 fill space 0.42 µm) fires at one spot, (2175.62, 966.62) µm, two markers, where two fill squares of different passes meet corner to corner at 0.35 µm. The fill script after the run drops such pairs; refilled, run 21's layout gave no M2Fil.b marker in a probe of the fill rules, but sign-off's DRC has not read it. Every other rule of the 862 clean.
      - miss
    * - LVS
      - Clean on the final filled GDS

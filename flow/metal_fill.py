@@ -266,6 +266,21 @@ def fill_pattern(name, shapes, step, space, keepout, outlines, later_passes):
 
     # Flat fill in the top cell
     holder.flatten(False)
+
+    # Squares of two passes can still meet across a corner (run 21), so both
+    # shapes of any pair closer than the fill space are dropped
+    dropped = 0
+    if later_passes:
+        layer_index = layout.layer(shapes[0][0], FILL_DATATYPE)
+        fill = pya.Region(holder.shapes(layer_index))
+        fill.merged_semantics = False
+        too_close = fill.space_check(space_dbu, False, pya.Metrics.Euclidian)
+        if not too_close.is_empty():
+            kept = fill.not_interacting(too_close.polygons(1))
+            dropped = fill.count() - kept.count()
+            holder.shapes(layer_index).clear()
+            holder.shapes(layer_index).insert(kept)
+
     counts = []
     for layer, _ in shapes:
         layer_index = layout.layer(layer, FILL_DATATYPE)
@@ -276,7 +291,7 @@ def fill_pattern(name, shapes, step, space, keepout, outlines, later_passes):
     holder.delete()
     for cell in cells:
         cell.delete()
-    print(f"fill: {name:10s} {', '.join(counts)}, {time.time() - started:.0f} s")
+    print(f"fill: {name:10s} {', '.join(counts)}, {dropped} dropped too close, {time.time() - started:.0f} s")
 
 
 for pattern in PATTERNS:

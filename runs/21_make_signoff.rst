@@ -117,15 +117,24 @@ Checks passed                    25                       25
   in y, so they meet corner to corner at 0.35 µm. The area that a later pass
   receives keeps the fill space along each axis but not across a corner. On
   run 19's layout the same passes met the rule.
+
+  After the run, the fill drops both shapes of any pair closer than the fill
+  space (commit after 28a1ee4). Run 21's unfilled stream filled again with
+  it lost those two Metal2 squares (``fill: Metal2 ... 2 dropped too
+  close``). A probe of the kit's Metal1 to Metal5 fill rules (width, the
+  0.42 µm Euclidean space, space to drawn metal and to TRANS, size, grid)
+  gave 2 M2Fil.b markers on run 21's ``final.gds`` and none on the refilled
+  one. The lowest 800 µm windows of the refilled layout read 28.48% on
+  Metal2 and 29.31% on Metal3. The kit's whole deck and sign-off's DRC were
+  not run on the refilled layout.
 * Detailed routing's antenna repair put 8 and 10 diodes on two clock nets,
   which the flow's own report counts as fanout over 8. Sign-off's fanout
   check passed.
 
-Next fixes, none of them tried yet: let the repair legalize buffers for a
+Next fixes, none of them tried yet except the fill's: let the repair legalize buffers for a
 macro pin inside that pin's channel, move clock-net buffers of the tree
-stage's repair to their loads as well, repair hold with a larger margin at
-macro address pins, and keep the fill space across corners between the
-fill's passes.
+stage's repair to their loads as well, and repair hold with a larger margin at
+macro address pins.
 
 5. Not checked
 ==============
