@@ -84,6 +84,10 @@ Capacitance                 2 read-data outputs of ``W1`` and ``W2`` over
 Clock slew                  1 of 5,601 clock pins, 317 ps at typical, behind
                             a buffer that repair placed on a clock net
                             (run 21)
+DRC                         One Metal2 fill spacing spot in run 21
+                            (M2Fil.b). The fill script of commit 0fb19a7
+                            removes it on run 21's layout, but sign-off has
+                            not read a layout filled by it.
 Record                      ``runs/signoff.csv`` is written by a run that
                             passes
 Mutants at a release        25 of 30 by the main testbench, one below the

@@ -119,7 +119,7 @@ Checks passed                    25                       25
   run 19's layout the same passes met the rule.
 
   After the run, the fill drops both shapes of any pair closer than the fill
-  space (commit after 28a1ee4). Run 21's unfilled stream filled again with
+  space (commit 0fb19a7). Run 21's unfilled stream filled again with
   it lost those two Metal2 squares (``fill: Metal2 ... 2 dropped too
   close``). A probe of the kit's Metal1 to Metal5 fill rules (width, the
   0.42 µm Euclidean space, space to drawn metal and to TRANS, size, grid)
