@@ -94,6 +94,15 @@ if {[remove_buffer_chains $buffer_chain_limit]} {
 repair_timing -hold -hold_margin $eco_hold_margin
 place_repaired_cells $masters
 
+# Macro pins still over their limits get guard buffers, and endpoints still
+# short of the hold margin get delay cells
+set masters [placed_masters]
+report_check_types -max_slew -max_capacitance -violators > $reports/${eco_to}_repaired_electrical.rpt
+guard_macro_pins $reports/${eco_to}_repaired_electrical.rpt $eco_to
+pad_hold_endpoints $eco_hold_margin $hold_setup_reserve $eco_to
+place_added_cells $masters $guard_reach
+guard_displacement $eco_to
+
 set_case_analysis 0 [get_ports scan_en]
 
 set rerouted 0

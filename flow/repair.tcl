@@ -143,3 +143,295 @@ proc repair_libraries {corner} {
   }
   return $result
 }
+
+# ============================================================================
+# Guard buffers at macro pins
+# ============================================================================
+
+# Run 21 left eight SRAM data inputs over their slew limit and two read-data
+# outputs over their load limit after three ECO rounds. The repair had put
+# the last buffer of each net where its Steiner tree ran, which for a pin
+# behind another macro lay in the next channel (load_slew6429 at (653, 971)
+# um for a pin of W3 on y = 618 um) or at the channel's mouth, so the last
+# wire detoured around the macros. Each macro pin that the electrical check
+# still reports gets a buffer of its own in front of it, just outside the
+# keep-out: an input is driven from there, and an output drives only that
+# buffer. The long wire then ends on a standard cell, whose limit is the
+# library's.
+set guard_buffer sg13g2_buf_4
+
+# Pins over their slew and capacitance limits, read from the electrical
+# check's report in the given file
+proc electrical_violators {file} {
+  set source [open $file]
+  set lines  [split [read $source] \n]
+  close $source
+  set section ""
+  set result [dict create slew {} capacitance {}]
+  foreach line $lines {
+    if {[regexp {^max slew} $line]} {
+      set section slew
+    } elseif {[regexp {^max capacitance} $line]} {
+      set section capacitance
+    } elseif {[regexp {^max fanout} $line]} {
+      set section ""
+    } elseif {$section ne "" && [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      dict lappend result $section $pin
+    }
+  }
+  return $result
+}
+
+# The point in front of a macro pin, the given distance outside the macro's
+# edge on the side where the pin lies, in microns
+proc macro_pin_front {term distance} {
+  set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
+  set box   [[$term getInst] getBBox]
+  set pin   [$term getBBox]
+  set x     [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+  set y     [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+  set edges [list \
+    south [expr {abs($y - [$box yMin] / double($dbu))}] \
+    north [expr {abs($y - [$box yMax] / double($dbu))}] \
+    west  [expr {abs($x - [$box xMin] / double($dbu))}] \
+    east  [expr {abs($x - [$box xMax] / double($dbu))}]]
+  set side  [lindex [lsort -real -stride 2 -index 1 $edges] 0]
+  switch $side {
+    south { set y [expr {[$box yMin] / double($dbu) - $distance}] }
+    north { set y [expr {[$box yMax] / double($dbu) + $distance}] }
+    west  { set x [expr {[$box xMin] / double($dbu) - $distance}] }
+    east  { set x [expr {[$box xMax] / double($dbu) + $distance}] }
+  }
+  return [list $x $y]
+}
+
+# Guard buffers for the macro pins that the electrical check reports in the
+# given file. Returns the number inserted.
+proc guard_macro_pins {file prefix} {
+  global guard_buffer macro_keepout
+  set block    [ord::get_db_block]
+  set distance [expr {$macro_keepout + 4.0}]
+  set inserted 0
+  set violators [electrical_violators $file]
+  foreach kind {slew capacitance} {
+    foreach name [lsort -unique [dict get $violators $kind]] {
+      if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} continue
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+      set term [$inst findITerm $pin_name]
+      if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+      set front [macro_pin_front $term $distance]
+      set buffer ${prefix}_guard_$inserted
+      if {$kind eq "slew" && [$term getIoType] eq "INPUT"} {
+        insert_buffer -buffer_cell $guard_buffer -load_pins [get_pins $name] -location $front \
+          -buffer_name $buffer -net_name ${buffer}_net
+      } elseif {$kind eq "capacitance" && [$term getIoType] eq "OUTPUT"} {
+        insert_buffer -buffer_cell $guard_buffer -net [get_nets -of_objects [get_pins $name]] -location $front \
+          -buffer_name $buffer -net_name ${buffer}_net
+      } else {
+        continue
+      }
+      puts [format "repair: guard buffer %s for %s (%s) at (%.1f, %.1f) um" $buffer $name $kind {*}$front]
+      incr inserted
+    }
+  }
+  puts "repair: $inserted guard buffers at macro pins"
+  return $inserted
+}
+
+# Distance of each guard buffer from the point that it was asked for, after
+# legalization, in microns. Returns the largest.
+proc guard_displacement {prefix} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set worst 0.0
+  foreach inst [$block getInsts] {
+    if {![string match ${prefix}_guard_* [$inst getName]]} continue
+    # A slew guard drives its macro pin, a load guard is driven by it
+    set term NULL
+    foreach {pin type} {X INPUT A OUTPUT} {
+      foreach other [[[$inst findITerm $pin] getNet] getITerms] {
+        if {[[[$other getInst] getMaster] isBlock] && [$other getIoType] eq $type} {
+          set term $other
+        }
+      }
+      if {$term ne "NULL"} break
+    }
+    if {$term eq "NULL"} continue
+    lassign [macro_pin_front $term [expr {$::macro_keepout + 4.0}]] x y
+    set box [$inst getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 / $dbu - $y)}]
+    set worst [expr {max($worst, $distance)}]
+    if {$distance > 20.0} {
+      puts [format "repair: guard buffer %s lies %.1f um from its place, at %s" [$inst getName] $distance [$inst getOrigin]]
+    }
+  }
+  puts [format "repair: guard buffers lie up to %.1f um from their places" $worst]
+  return $worst
+}
+
+# Guard and hold cells are legalized after the repair's own cells, one at a
+# time with every other cell held, and first within the given reach of
+# their places, so that they stay in the rows of their pin's channel and
+# move along it. The channels at the window memories are nearly full (run
+# 21: 90% of the rows in front of W1's pins), so a cell with no such place
+# free takes the place of the nearest cell at least as wide that drives or
+# loads no macro and no clock and has setup slack to spare, and that cell
+# goes to the nearest free sites instead.
+proc place_added_cells {masters reach} {
+  set locked {}
+  set added  {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $masters [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    } else {
+      lappend added $inst
+    }
+  }
+  foreach inst $added {
+    $inst setPlacementStatus LOCKED
+  }
+  foreach inst $added {
+    set place [$inst getOrigin]
+    $inst setPlacementStatus PLACED
+    if {[catch {detailed_placement -max_displacement $reach} message]} {
+      $inst setLocation {*}$place
+      set victim [evictable_cell $inst $reach]
+      if {$victim eq "NULL"} {
+        puts "repair: [$inst getName] not placed within $reach um, placed at the nearest free sites"
+        detailed_placement
+      } else {
+        lassign [$victim getOrigin] x y
+        $inst setOrient [$victim getOrient]
+        $inst setLocation $x $y
+        $inst setPlacementStatus LOCKED
+        $victim setPlacementStatus PLACED
+        detailed_placement
+        puts [format "repair: %s takes the place of %s, which moves %.1f um" [$inst getName] [$victim getName] \
+          [expr {(abs([lindex [$victim getOrigin] 0] - $x) + abs([lindex [$victim getOrigin] 1] - $y)) / 1000.0}]]
+        lappend locked $victim
+        $victim setPlacementStatus LOCKED
+      }
+    }
+    $inst setPlacementStatus LOCKED
+  }
+  foreach inst [concat $locked $added] {
+    $inst setPlacementStatus PLACED
+  }
+  puts "repair: [llength $added] added cells placed"
+  check_placement -verbose
+}
+
+# The nearest standard cell to the given one's place within the reach, as
+# wide as it or wider and of its height, that touches no macro, clock or
+# port and keeps the hold padding's setup reserve at its outputs, or NULL
+proc evictable_cell {inst reach} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  lassign $reach reach_x reach_y
+  lassign [$inst getOrigin] x y
+  set width  [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set candidates {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst || [$other getPlacementStatus] ne "LOCKED"} continue
+    if {![regexp {^(_[0-9]+_|(hold|wire|rebuffer|fanout|split|load_slew|max_cap|max_length)[0-9]+)$} [$other getName]]} continue
+    set master [$other getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    if {[$master getWidth] < $width || [$master getHeight] != $height} continue
+    lassign [$other getOrigin] other_x other_y
+    set dx [expr {abs($other_x - $x)}]
+    set dy [expr {abs($other_y - $y)}]
+    if {$dx > $reach_x * $dbu || $dy > $reach_y * $dbu} continue
+    if {[string match spare_* [$other getName]] || [$other findITerm CLK] ne "NULL"} continue
+    set free 1
+    foreach term [$other getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL"} continue
+      if {[$net getSigType] ni {SIGNAL}} {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set free 0
+        break
+      }
+      if {[llength [$net getBTerms]]} {
+        set free 0
+        break
+      }
+      foreach pin [$net getITerms] {
+        if {[[[$pin getInst] getMaster] isBlock]} {
+          set free 0
+          break
+        }
+      }
+      if {!$free} break
+    }
+    if {$free} {
+      lappend candidates [list [expr {$dx + $dy}] $other]
+    }
+  }
+  # The nearest candidate whose outputs keep the hold padding's setup reserve
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    set other [lindex $candidate 1]
+    set slack Inf
+    foreach pin [get_pins -of_objects [get_cells [$other getName]] -filter "direction == output"] {
+      set slack [expr {min($slack, [get_property $pin slack_max])}]
+    }
+    if {$slack >= $::hold_setup_reserve} {
+      return $other
+    }
+  }
+  return NULL
+}
+
+# ============================================================================
+# Hold padding
+# ============================================================================
+
+# Hold repair left one SRAM address input 4 ps short at the fast corner in
+# two ECO rounds of run 21 (RSZ-0064 in kind: the repair reported the
+# endpoint met and added no buffer to it). Every endpoint still under the
+# margin at the fast corner gets a delay cell ahead of its pin, where its
+# setup slack at every corner keeps the given reserve. Returns the number
+# inserted.
+proc pad_hold_endpoints {margin reserve prefix} {
+  set block    [ord::get_db_block]
+  set inserted 0
+  # Paths and pins are read before any change, since a change to the
+  # netlist ends their validity
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
+    set pin  [get_property $path endpoint]
+    set name [get_full_name $pin]
+    if {[dict exists $endpoints $name]} continue
+    dict set endpoints $name [get_property $path slack]
+  }
+  dict for {name slack} $endpoints {
+    set setup [get_property [get_pins $name] slack_max]
+    if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} continue
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} continue
+    set need  [expr {$margin - $slack}]
+    set cell  [expr {$need < 0.10 ? "sg13g2_dlygate4sd1_1" : "sg13g2_dlygate4sd3_1"}]
+    if {$setup < $reserve} {
+      puts [format "repair: hold %.3f ns at %s left, setup slack %.3f ns under the reserve" $slack $name $setup]
+      continue
+    }
+    set term [$inst findITerm $pin_name]
+    if {[[$inst getMaster] isBlock]} {
+      set location [macro_pin_front $term [expr {$::macro_keepout + 4.0}]]
+    } else {
+      set dbu [$block getDbUnitsPerMicron]
+      lassign [$inst getOrigin] x y
+      set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    set buffer ${prefix}_hold_$inserted
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -location $location \
+      -buffer_name $buffer -net_name ${buffer}_net
+    puts [format "repair: hold %.3f ns at %s, %s %s ahead of it (setup slack %.3f ns)" $slack $name $cell $buffer $setup]
+    incr inserted
+  }
+  puts "repair: $inserted hold endpoints padded"
+  return $inserted
+}

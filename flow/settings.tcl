@@ -188,3 +188,9 @@ set eco_setup_margin 0.05
 set eco_hold_margin  0.03
 set eco_max_rounds   3
 set eco_min_gain     0.005
+
+# Guard buffers at macro pins and hold delay cells are first placed within
+# this reach of their places, in um along and across the rows, and the hold
+# padding needs this much setup slack at the endpoint, in ns
+set guard_reach        {60 12}
+set hold_setup_reserve 1.0
