@@ -68,13 +68,6 @@ if {[remove_buffer_chains $buffer_chain_limit]} {
 }
 repair_timing -hold -hold_margin $hold_margin
 place_repaired_cells $masters
-
-# Macro pins still over their limits on the global routes get guard buffers
-set masters [placed_masters]
-report_check_types -max_slew -max_capacitance -violators > $reports/global_route_guard_electrical.rpt
-guard_macro_pins $reports/global_route_guard_electrical.rpt groute
-place_added_cells $masters $guard_reach
-guard_displacement groute
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
 set_case_analysis 0 [get_ports scan_en]
 
