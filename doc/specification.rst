@@ -1052,6 +1052,16 @@ the east column. Logic is placed at a target density of 50% around the data
 flow instead of being spread over all free rows. Pins are placed by script
 on the edges given in the Faille-TDEC Interface Specification, Section 2.
 
+The rows in front of the window memories' pins fill up as the tree, hold
+and electrical repairs add cells (run 21: 90% of the rows in front of W1's
+pins). A macro pin that is still over its slew or load limit after an ECO
+round's repair therefore gets a guard buffer of its own, placed in the first
+rows in front of the pin: an input is driven from there, and an output
+drives only that buffer, so the long wire ends on a standard cell. A guard
+that finds no free site within 60 µm along the rows and 12 µm across them
+takes the place of the nearest cell that touches no macro, clock or port
+and has 1 ns of setup slack, and that cell moves to the nearest free sites.
+
 11.3 Clock structure
 --------------------
 
@@ -1070,7 +1080,10 @@ fall on a macro out along the channels, away from the registers behind them.
 The ungated register branch, which holds the synchronizers and most port
 registers, is kept within 0.10 ns of the mean register latency of its clock
 at the slow corner, so that the port budgets taken at the mean arrival hold
-for it. The tree is routed on default rules.
+for it. A register that the tree leaves on a net that also drives clock
+buffers, more than 120 µm from that net's driver, moves to the nearest leaf
+of the same clock source whose driver lies within 120 µm of it. The tree is
+routed on default rules.
 
 11.4 Spare cells
 ----------------

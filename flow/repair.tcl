@@ -435,3 +435,109 @@ proc pad_hold_endpoints {margin reserve prefix} {
   puts "repair: $inserted hold endpoints padded"
   return $inserted
 }
+
+# ============================================================================
+# Registers on clock trunks
+# ============================================================================
+
+# The tree's own repair of long clock wires (-repair_clock_nets) puts buffers
+# on trunk nets that the tree stage's moves leave, and one such net clocked a
+# register 780 um from its driver (run 21: core.W1.write_data[26] behind
+# wire8257, 317 ps of slew at the typical corner). In each ECO round, a
+# register on a net that also drives clock buffers, farther than twice the
+# leaf reach from its driver, moves to the nearest leaf net of the same
+# clock source with room under the fanout limit, if that leaf's driver lies
+# within the same distance; the round then routes both nets again. The tree
+# stage leaves the tree as built, since moving these registers there (16 on
+# run 21's netlist) was followed by an incremental global route that had not
+# ended after 35 minutes. A clock source is the first cell above the net
+# that is not a clock buffer, or the clock port.
+proc clock_net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term getIoType] eq "OUTPUT"} {
+      return [$term getInst]
+    }
+  }
+  return NULL
+}
+
+proc clock_source {net} {
+  while 1 {
+    set driver [clock_net_driver $net]
+    if {$driver eq "NULL"} {
+      return port:[$net getName]
+    }
+    if {[[$driver getMaster] getName] ni $::clock_buffers} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc rehang_trunk_registers {reach limit} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set leaves {}
+  set movers {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [clock_net_driver $net]
+    if {$driver eq "NULL" || [[$driver getMaster] getName] ni $::clock_buffers} continue
+    set buffers 0
+    set sinks   {}
+    foreach term [$net getITerms] {
+      if {[$term getIoType] ne "INPUT"} continue
+      set load [$term getInst]
+      if {[[$load getMaster] getName] in $::clock_buffers} {
+        incr buffers
+      } else {
+        lappend sinks $load
+      }
+    }
+    if {!$buffers} {
+      if {[llength $sinks] < $limit} {
+        lappend leaves [concat [$driver getOrigin] [list $net [clock_source $net] [llength $sinks]]]
+      }
+      continue
+    }
+    lassign [$driver getOrigin] driver_x driver_y
+    foreach sink $sinks {
+      if {[$sink findITerm Q] eq "NULL" || [[$sink getMaster] isBlock] || [string match spare_* [$sink getName]]} continue
+      lassign [$sink getOrigin] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > 2 * $reach * $dbu} {
+        lappend movers [list $sink $net]
+      }
+    }
+  }
+  set moved 0
+  foreach mover $movers {
+    lassign $mover sink net
+    set source [clock_source $net]
+    lassign [$sink getOrigin] x y
+    set nearest Inf
+    set best    -1
+    set index   0
+    foreach leaf $leaves {
+      lassign $leaf leaf_x leaf_y leaf_net leaf_source loads
+      if {$leaf_source eq $source && $loads < $limit} {
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $nearest} {
+          set nearest $distance
+          set best    $index
+        }
+      }
+      incr index
+    }
+    if {$best < 0 || $nearest > 2 * $reach * $dbu} {
+      puts "eco: no leaf of $source with room within [expr {2 * $reach}] um of [$sink getName], left on [$net getName]"
+      continue
+    }
+    set leaf [lindex $leaves $best]
+    [$sink findITerm CLK] connect [lindex $leaf 2]
+    lset leaves $best 4 [expr {[lindex $leaf 4] + 1}]
+    puts [format "eco: %s moved from %s to %s, %.0f um from its driver" [$sink getName] [$net getName] \
+      [[lindex $leaf 2] getName] [expr {double($nearest) / $dbu}]]
+    incr moved
+  }
+  puts "eco: $moved registers moved from trunk nets to leaves"
+}
