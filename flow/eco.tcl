@@ -92,15 +92,20 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 if {[remove_buffer_chains $buffer_chain_limit]} {
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering
 }
+
+# The electrical misses and the hold endpoints are read here, on the
+# extracted parasitics. Hold repair then reports endpoints met without
+# changing the netlist (on run 21's first ECO database, from -0.048 ns to
+# +0.369 ns at W0's data input with no buffer added or cell resized), so
+# the endpoints still short of the hold margin get delay cells ahead of it.
+report_check_types -max_slew -max_capacitance -violators > $reports/${eco_to}_repaired_electrical.rpt
+pad_hold_endpoints $eco_hold_margin $hold_setup_reserve $eco_to
 repair_timing -hold -hold_margin $eco_hold_margin
 place_repaired_cells $masters
 
-# Macro pins still over their limits get guard buffers, and endpoints still
-# short of the hold margin get delay cells
+# Macro pins still over their limits get guard buffers
 set masters [placed_masters]
-report_check_types -max_slew -max_capacitance -violators > $reports/${eco_to}_repaired_electrical.rpt
 guard_macro_pins $reports/${eco_to}_repaired_electrical.rpt $eco_to
-pad_hold_endpoints $eco_hold_margin $hold_setup_reserve $eco_to
 place_added_cells $masters $guard_reach
 guard_displacement $eco_to
 

@@ -392,7 +392,7 @@ proc evictable_cell {inst reach} {
 # Hold repair left one SRAM address input 4 ps short at the fast corner in
 # two ECO rounds of run 21 (RSZ-0064 in kind: the repair reported the
 # endpoint met and added no buffer to it). Every endpoint still under the
-# margin at the fast corner gets a delay cell ahead of its pin, where its
+# margin at a loaded corner gets a delay cell ahead of its pin, where its
 # setup slack at every corner keeps the given reserve. Returns the number
 # inserted.
 proc pad_hold_endpoints {margin reserve prefix} {
@@ -401,7 +401,7 @@ proc pad_hold_endpoints {margin reserve prefix} {
   # Paths and pins are read before any change, since a change to the
   # netlist ends their validity
   set endpoints {}
-  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
     set pin  [get_property $path endpoint]
     set name [get_full_name $pin]
     if {[dict exists $endpoints $name]} continue
