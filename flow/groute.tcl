@@ -54,7 +54,6 @@ report_slack global_route
 # Routes around the macros come out far longer than the placement estimate,
 # so slew, setup and hold are repaired once more on the global routes, with
 # the scan enable free as in the tree stage.
-global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 set masters [placed_masters]
 
@@ -68,8 +67,31 @@ if {[remove_buffer_chains $buffer_chain_limit]} {
 }
 repair_timing -hold -hold_margin $hold_margin
 place_repaired_cells $masters
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
 set_case_analysis 0 [get_ports scan_en]
+
+# The repair and its legalization can leave a few global cells just over
+# capacity at the mouths of the window memories' channels: on two trees
+# after run 21, three cells one track over on Metal3 and Metal5 at the east
+# end of the W0 to W1 channel. The incremental route then kept trying to
+# clear them (more than 35 minutes in its maze router, one thread), so the
+# repaired placement is routed again in full, which ends with them, and the
+# stage stops only if more than route_overflow_limit cells stay over.
+file delete -force $reports/route_congestion_repaired.rpt
+global_route \
+  -congestion_iterations  50 \
+  -congestion_report_file $reports/route_congestion_repaired.rpt \
+  -allow_congestion \
+  -verbose
+set overflow 0
+if {[file exists $reports/route_congestion_repaired.rpt]} {
+  set source [open $reports/route_congestion_repaired.rpt]
+  set overflow [llength [regexp -all -inline {violation type} [read $source]]]
+  close $source
+}
+puts "groute: $overflow global cells over capacity after the repair"
+if {$overflow > $route_overflow_limit} {
+  error "groute: $overflow global cells over capacity after the repair, more than $route_overflow_limit"
+}
 
 estimate_parasitics -global_routing
 report_slack global_route_repaired

@@ -160,6 +160,10 @@ set diode_cell         sg13g2_antennanp
 set antenna_iterations 5
 set route_setup_margin 0.00
 
+# Global cells that may stay over capacity after the repair on global
+# routes, for detailed routing to clear
+set route_overflow_limit 20
+
 # ============================================================================
 # Parasitics
 # ============================================================================
