@@ -86,7 +86,6 @@ unset_case_analysis [get_ports scan_en]
 # limit once rerouted, so it keeps a margin on slew and capacitance.
 set electrical_margin 20
 set masters [placed_masters]
-rehang_trunk_registers $clock_leaf_reach $clock_cluster_size
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 if {[remove_buffer_chains $buffer_chain_limit]} {

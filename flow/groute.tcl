@@ -17,6 +17,10 @@ foreach library [repair_libraries fast] {
 }
 read_db $::env(FLOW_BUILD)/cts.odb
 
+# Registers that the tree left on far trunk nets move to nearby leaves
+# before anything is routed (repair.tcl)
+rehang_trunk_registers $clock_leaf_reach $clock_cluster_size
+
 set_estimate_rc global_routing
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}

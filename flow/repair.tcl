@@ -443,15 +443,15 @@ proc pad_hold_endpoints {margin reserve prefix} {
 # The tree's own repair of long clock wires (-repair_clock_nets) puts buffers
 # on trunk nets that the tree stage's moves leave, and one such net clocked a
 # register 780 um from its driver (run 21: core.W1.write_data[26] behind
-# wire8257, 317 ps of slew at the typical corner). In each ECO round, a
-# register on a net that also drives clock buffers, farther than twice the
-# leaf reach from its driver, moves to the nearest leaf net of the same
-# clock source with room under the fanout limit, if that leaf's driver lies
-# within the same distance; the round then routes both nets again. The tree
-# stage leaves the tree as built, since moving these registers there (16 on
-# run 21's netlist) was followed by an incremental global route that had not
-# ended after 35 minutes. A clock source is the first cell above the net
-# that is not a clock buffer, or the clock port.
+# wire8257, 317 ps of slew at the typical corner). At the start of the
+# global-route stage, before anything is routed, a register on a net that
+# also drives clock buffers, farther than twice the leaf reach from its
+# driver, moves to the nearest leaf net of the same clock source with room
+# under the fanout limit, if that leaf's driver lies within the same
+# distance (17 registers on run 21's tree). In an ECO round the move broke
+# the parasitics state of the incremental route (EST-0104). A clock source
+# is the first cell above the net that is not a clock buffer, or the clock
+# port.
 proc clock_net_driver {net} {
   foreach term [$net getITerms] {
     if {[$term getIoType] eq "OUTPUT"} {
@@ -529,15 +529,15 @@ proc rehang_trunk_registers {reach limit} {
       incr index
     }
     if {$best < 0 || $nearest > 2 * $reach * $dbu} {
-      puts "eco: no leaf of $source with room within [expr {2 * $reach}] um of [$sink getName], left on [$net getName]"
+      puts "groute: no leaf of $source with room within [expr {2 * $reach}] um of [$sink getName], left on [$net getName]"
       continue
     }
     set leaf [lindex $leaves $best]
     [$sink findITerm CLK] connect [lindex $leaf 2]
     lset leaves $best 4 [expr {[lindex $leaf 4] + 1}]
-    puts [format "eco: %s moved from %s to %s, %.0f um from its driver" [$sink getName] [$net getName] \
+    puts [format "groute: %s moved from %s to %s, %.0f um from its driver" [$sink getName] [$net getName] \
       [[lindex $leaf 2] getName] [expr {double($nearest) / $dbu}]]
     incr moved
   }
-  puts "eco: $moved registers moved from trunk nets to leaves"
+  puts "groute: $moved registers moved from trunk nets to leaves"
 }
