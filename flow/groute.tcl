@@ -36,36 +36,6 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The mouths of the west column's pin channels carry every signal of two
-# macros to the logic beside them. After the repair on global routes, three
-# global cells at the east end of the W0 to W1 channel stayed one track over
-# capacity on Metal3 and Metal5, and every incremental route after it (the
-# antenna repair's too) kept trying to clear them for more than 15 minutes.
-# Within 60 um of the column's east and west edges, across the height of
-# the column, the horizontal layers keep their full capacity.
-set column_lx 1e30
-set column_ux -1e30
-set column_ly 1e30
-set column_uy -1e30
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  if {![regexp {\.(P|W[0-3])\.} [$inst getName]]} continue
-  set box [$inst getBBox]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set column_lx [expr {min($column_lx, [$box xMin] / double($dbu))}]
-  set column_ux [expr {max($column_ux, [$box xMax] / double($dbu))}]
-  set column_ly [expr {min($column_ly, [$box yMin] / double($dbu))}]
-  set column_uy [expr {max($column_uy, [$box yMax] / double($dbu))}]
-}
-foreach edge [list $column_lx $column_ux] {
-  foreach layer {Metal3 Metal5} {
-    set_global_routing_region_adjustment [list [expr {$edge - 60}] $column_ly [expr {$edge + 60}] $column_uy] \
-      -layer $layer -adjustment 0.0
-  }
-}
-puts [format "groute: full capacity at the column mouths x = %.1f and %.1f um, y = %.1f to %.1f um" \
-  $column_lx $column_ux $column_ly $column_uy]
-
 # Without -allow_congestion the stage stops here on overflow, before the
 # detailed router spends an hour on a placement that cannot route.
 global_route \
@@ -134,7 +104,15 @@ report_slack global_route_repaired
 # Antenna repair
 # ============================================================================
 
-repair_antennas $diode_cell -iterations $antenna_iterations
+# The antenna repair routes the nets of its diodes incrementally, and with
+# cells left over capacity that route kept trying to clear them (more than
+# 15 minutes in the maze router, one thread). The repair then waits for
+# detailed routing, whose stage repairs antennas on the detailed routes.
+if {$overflow == 0} {
+  repair_antennas $diode_cell -iterations $antenna_iterations
+} else {
+  puts "groute: antenna repair left to detailed routing, $overflow global cells over capacity"
+}
 check_placement -verbose
 global_connect
 require_connected_supplies
