@@ -95,10 +95,17 @@ if {[remove_buffer_chains $buffer_chain_limit]} {
 # The electrical misses and the hold endpoints are read here, on the
 # extracted parasitics. Hold repair then reports endpoints met without
 # changing the netlist (on run 21's first ECO database, from -0.048 ns to
-# +0.369 ns at W0's data input with no buffer added or cell resized), so
-# the endpoints still short of the hold margin get delay cells ahead of it.
+# +0.369 ns at W0's data input with no buffer added or cell resized), so in
+# the rounds after the first the endpoints still short of the hold margin
+# get delay cells ahead of it. The first round starts from the routed
+# database with about a hundred misses, and padding them all there put 109
+# delay cells into the full channels (one of them 1.87 ns of slew at W0's
+# data input after routing, penalty 0.240 against 0.129 without), so there
+# hold repair alone takes them.
 report_check_types -max_slew -max_capacitance -violators > $reports/${eco_to}_repaired_electrical.rpt
-pad_hold_endpoints $eco_hold_margin $hold_setup_reserve $eco_to
+if {$eco_from ne "route"} {
+  pad_hold_endpoints $eco_hold_margin $hold_setup_reserve $eco_to
+}
 repair_timing -hold -hold_margin $eco_hold_margin
 place_repaired_cells $masters
 
