@@ -86,7 +86,13 @@ unset_case_analysis [get_ports scan_en]
 # limit once rerouted, so it keeps a margin on slew and capacitance.
 set electrical_margin 20
 set masters [placed_masters]
+# The electrical repair is not timing-driven, so it runs with the test mode
+# free as well: held at 0, the test_mode net (net3327, seven loads over
+# 1.1 mm behind input3328) was never buffered and left eight pins over the
+# library's slew limit in run 22. Timing repair keeps the mode held.
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 if {[remove_buffer_chains $buffer_chain_limit]} {
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering

@@ -294,7 +294,7 @@ proc place_added_cells {masters reach} {
     $inst setPlacementStatus LOCKED
   }
   foreach inst $added {
-    set place [$inst getOrigin]
+    set place [$inst getLocation]
     $inst setPlacementStatus PLACED
     if {[catch {detailed_placement -max_displacement $reach} message]} {
       $inst setLocation {*}$place
@@ -303,14 +303,17 @@ proc place_added_cells {masters reach} {
         puts "repair: [$inst getName] not placed within $reach um, placed at the nearest free sites"
         detailed_placement
       } else {
-        lassign [$victim getOrigin] x y
+        lassign [$victim getLocation] x y
         $inst setOrient [$victim getOrient]
         $inst setLocation $x $y
         $inst setPlacementStatus LOCKED
+        # The displaced cell starts from the guard's place, where it
+        # overlaps held cells, so that legalization must move it
         $victim setPlacementStatus PLACED
+        $victim setLocation {*}$place
         detailed_placement
         puts [format "repair: %s takes the place of %s, which moves %.1f um" [$inst getName] [$victim getName] \
-          [expr {(abs([lindex [$victim getOrigin] 0] - $x) + abs([lindex [$victim getOrigin] 1] - $y)) / 1000.0}]]
+          [expr {(abs([lindex [$victim getLocation] 0] - $x) + abs([lindex [$victim getLocation] 1] - $y)) / 1000.0}]]
         lappend locked $victim
         $victim setPlacementStatus LOCKED
       }
