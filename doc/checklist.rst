@@ -5,11 +5,11 @@ Faille-TDEC Tapeout Checklist
 1. Status
 =========
 
-``tdec`` is not signed off. The figures of this checklist come from run 21,
-a clean ``make signoff`` of commit 18f1ba1 in a fresh clone with an empty
-build folder (``runs/21_make_signoff.rst``). The RTL and the testbench's
+``tdec`` is not signed off. The figures of this checklist come from run 22,
+a clean ``make signoff`` of commit c651370 in a fresh clone with an empty
+build folder (``runs/22_guard_buffers.rst``). The RTL and the testbench's
 stimuli are those of commit 1f7f838, with the BIST join check of commit
-0f007cd. Run 21 ended SIGNOFF FAIL with 25 checks passed (failed: drc, slack, clocks, electrical; open: record).
+0f007cd. Run 22 ended SIGNOFF FAIL with 26 checks passed; failed: slack, only because the pending row of run 21's hold miss no longer fails (the row is removed after the run); open: clocks, electrical, record.
 
 The figures are read from the verdict lines of the sign-off command
 (``build/own/signoff.log``) and its reports in ``build/signoff/tdec/``, the
@@ -36,18 +36,18 @@ figures of the present RTL.
    * - Decode time
      - At most 38,400 cycles, K = 6,144, six iterations
      - 38,040 cycles (``test=workload``)
-     - Sign-off bench, run 21
+     - Sign-off bench, run 22
      - pass
    * - Testbench on the RTL
      - Every run passes
      - 16 of 16 items, 12 runs including ``test=rf``
-     - Sign-off bench, run 21
+     - Sign-off bench, run 22
      - pass
    * - Mutants, all modules
      - 26 of 30 caught by the main bench, which binds at a release
      - 25 of 30 by the main bench alone, 26 of 30 with the faulty-macro
        bench
-     - Sign-off mutants, run 21; ``runs/15_mutant_survivors.rst``
+     - Sign-off mutants, run 22; ``runs/15_mutant_survivors.rst``
      - miss
    * - Mutants, control logic
      - 14 of 20
@@ -57,7 +57,7 @@ figures of the present RTL.
    * - Coverage
      - 90% of lines and of branches
      - 99.3% of lines, 98.6% of branches
-     - Sign-off coverage, run 21
+     - Sign-off coverage, run 22
      - pass
    * - Size
      - Near the estimate of 31,000 cells; sign-off allows 93,000
@@ -92,7 +92,7 @@ does not flag this figure.
 3. Physical targets
 ===================
 
-The physical targets are listed below with the figures of run 21.
+The physical targets are listed below with the figures of run 22.
 
 .. list-table::
    :header-rows: 1
@@ -100,32 +100,33 @@ The physical targets are listed below with the figures of run 21.
 
    * - Target
      - Limit
-     - Run 21, commit 18f1ba1
+     - Run 22, commit c651370
      - Result
    * - Setup
      - No negative slack, both modes, slow corner, 5% OCV
-     - Met in both modes at every corner (the flow's own reading of the kept ECO round: +0.025 ns at slow)
+     - Met in both modes at every corner (the flow's own reading of the kept ECO round: +0.021 ns at slow)
      - pass
    * - Hold
      - No negative slack, both modes, every corner
-     - -0.004074 ns at ``func`` fast (-0.00411 ns in ``shift``), 1 of 12,827
-       endpoints, ``core.E0.read_address[4]`` to
-       ``core.E2.memory/A_ADDR[4]``. Met at slow and typical.
-     - miss
+     - Met in both modes at every corner (the flow's own reading of the
+       kept ECO round: +0.047 ns at slow, +0.053 ns at typical, +0.001 ns at
+       fast)
+     - pass
    * - Slew and capacitance
      - Liberty limits
-     - 8 slew pins over at slow, worst ``core.W3.memory/A_DIN[12]`` 1.231 ns
-       and ``core.W2.memory/A_DIN[30]`` 0.909 ns against 0.595 ns, and 3 at
-       typical and at fast on the same pins. 2 capacitance pins over at
-       slow, ``core.W1.memory/A_DOUT[25]`` 86.0 fF and
-       ``core.W2.memory/A_DOUT[13]`` 65.9 fF against 64 fF. Fanout within
+     - 10 slew pins over at slow, all standard-cell pins against the
+       library's 2.507 ns (worst ``root_gate.gate/SCE`` 2.673 ns, eight of
+       them on the ``test_mode`` net ``net3327``); none at typical or fast,
+       and no macro pin over its limit. 4 capacitance pins over at slow and
+       typical and 3 at fast, read-data outputs of W0 and W1 (worst
+       ``core.W0.memory/A_DOUT[29]`` 235.3 fF against 64 fF). Fanout within
        its limit.
      - miss
    * - Clock tree
      - Clock slew at most 150 ps at typical, port skew at most 0.5 ns
-     - 1 of 5,601 clock pins over, 316.97 ps at
-       ``core.W1.write_data[26]``. Port skew within 0.5 ns for ``clk`` and
-       ``llr_clk`` at every corner.
+     - 1 of 5,601 clock pins over, 214.27 ps at ``core.W0.rdata[29]``,
+       which the second ECO round legalized 460 µm from its leaf. Port skew
+       within 0.5 ns for ``clk`` and ``llr_clk`` at every corner.
      - miss
    * - Clock-domain crossings
      - Every crossing has its scheme
@@ -133,11 +134,11 @@ The physical targets are listed below with the figures of run 21.
      - pass
    * - Static IR drop
      - At most 2% per rail at 1.25 times the workload power
-     - 8.11 mV (0.676%) VSS, 6.91 mV (0.576%) VDD at 71.6 mW, against 1.6% at the workload's power (Section 4)
+     - 8.06 mV (0.672%) VSS, 9.42 mV (0.785%) VDD at 71.63 mW, against 1.6% at the workload's power (Section 4)
      - pass
    * - Idle power
      - Standard-cell idle power at most 15% of busy, typical corner
-     - 4.13% (2.1105 mW idle against 51.1100 mW busy, ``make idle-final``)
+     - 4.12% (2.1087 mW idle against 51.1357 mW busy, ``make idle-final``)
      - pass
    * - Antenna
      - Zero violations
@@ -149,15 +150,16 @@ The physical targets are listed below with the figures of run 21.
      - pass
    * - DRC
      - Clean on the final filled GDS, no waiver
-     - 3 of 4 items passed. Rule M2Fil.b (Metal2 fill space 0.42 µm) fires at one spot, (2175.62, 966.62) µm, two markers, where two fill squares of different passes meet corner to corner at 0.35 µm. The fill script after the run drops such pairs; refilled, run 21's layout gave no M2Fil.b marker in a probe of the fill rules, but sign-off's DRC has not read it. Every other rule of the 862 clean.
-     - miss
+     - 3 of 3 items passed: 862 rules of the kit's deck and its density
+       rules, 0 markers; the GDS holds every shape and cell of the database
+     - pass
    * - LVS
      - Clean on the final filled GDS
      - 13 of 13 items passed, the kit's four memory macros as black boxes
      - pass
    * - Spare cells, share
      - 1.25 to 1.75% of cell area, inputs tied (Specification, Section 11.4)
-     - 1.48% (126 groups, 12,116.6 µm² of 818,933 µm² of logic), no spare
+     - 1.48% (126 groups, 12,116.6 µm² of 819,711 µm² of logic), no spare
        cell in use
      - pass
    * - Spare cells, groups
@@ -191,7 +193,9 @@ The physical targets are listed below with the figures of run 21.
      - pass
    * - Sign-off
      - SIGNOFF PASS on the final GDS, both corners
-     - SIGNOFF FAIL, 25 passed; failed drc (one Metal2 fill spacing spot), slack (hold -0.004 ns), clocks (1 pin), electrical; open record
+     - SIGNOFF FAIL, 26 passed; failed slack (only the pending row of run
+       21's hold miss, which no longer fails); open clocks (1 pin),
+       electrical (10 slew pins, 4 capacitance pins), record
      - miss
 
 
@@ -204,16 +208,16 @@ currents that are proportional to power, so it scales linearly, and the
 locked limit at the workload's power is 2% / 1.25 = 1.6%. Sign-off measures
 at the workload's power (71.6 mW at ``typ_1p20V_25C``, ``test=workload``)
 with the grid fed only at the ten TopMetal1 taps. The worst point of each
-rail in run 21, and the drop scaled to 1.25 times that power, are listed
+rail in run 22, and the drop scaled to 1.25 times that power, are listed
 below.
 
 ====== ========================================= ============ ============ ============
-Rail   Worst point (µm)                          At 71.6 mW   At 89.5 mW   Limit
+Rail   Worst point (µm)                          At 71.63 mW  At 89.5 mW   Limit
 ====== ========================================= ============ ============ ============
-VSS    ``clkbuf_1_1_0_core.W1.capture_clk``      8.11 mV      10.14 mV     24.0 mV
-       (1019.28, 714.81)                         0.676%       0.845%       2%
-VDD    ``hold10227`` (657.80, 983.12)            6.91 mV      8.64 mV      24.0 mV
-                                                 0.576%       0.720%       2%
+VSS    ``eco_1_guard_1012653``                   8.06 mV      10.08 mV     24.0 mV
+       (1036.68, 714.04)                         0.672%       0.839%       2%
+VDD    ``wire11616`` (1350.70, 937.93)           9.42 mV      11.78 mV     24.0 mV
+                                                 0.785%       0.981%       2%
 ====== ========================================= ============ ============ ============
 
 The drop of the chip grid up to the taps adds to these figures and is
@@ -224,7 +228,9 @@ budgeted at chip level.
 ===============
 
 The density figures of the kit's deck on the final filled GDS of run 21
-(sign-off DRC) are listed below. The deck also checks the density in
+(sign-off DRC) are listed below; in run 22 the same deck passed every
+density rule again on a layout filled by the changed script (commit
+0fb19a7), and its per-layer figures were not copied here. The deck also checks the density in
 800 µm windows, and it found no violation. On run 19's layout the same fill
 script gave at least 28.7% on Metal2 and Metal3 in every window, against
 20.9% before its change (``runs/21_make_signoff.rst``).
@@ -247,7 +253,7 @@ TopMetal2   33.97%     25% to 70%
 6. Hand-off views
 =================
 
-The views of ``make views`` were built from the final database of run 21,
+The views of ``make views`` were built from the final database of run 22,
 and ``make view-checks`` read each back against it in the same run. The
 results are listed below.
 
@@ -261,7 +267,7 @@ GDS                 DEF pins and sides by label and pin shape; outline;   pass
 Liberty             Setup and hold of every input at its corner against   496 arcs at each corner,
                     the timer on the final database                       pass
 SDC                 Worst setup and hold slack of each mode at each       pass
-                    corner against the sign-off report of run 21
+                    corner against the sign-off report of run 22
 Netlists, CDL       Instance and net counts of the database               pass
 SPEF                Routed signal nets, capacitance scale of the corner   pass
 =================== ===================================================== ==========================

@@ -225,6 +225,16 @@ recorded.
      - 2
      - 820,430
      - 45,975
+   * - `22 Guard buffers and hold padding <22_guard_buffers.rst>`_
+     - c651370, fresh clone, ECO round 2 kept
+     - GDS and sign-off
+     - 0.021
+     - 0
+     - 0.001
+     - 3 (global route after repair)
+     - 0
+     - 823,065
+     - 46,393
 
 The cell area of a synthesis row is the area without buffers, and its cell
 count covers all cells. The cell area of a placement row is that of the
