@@ -140,12 +140,15 @@ placement, spare and scan databases equal run 21's byte for byte; the tree
 stage's log differs from run 21's only in the count of its final mirroring
 pass (18,769 cells mirrored against 18,770), and its database differs.
 
-Four earlier starts in the same clone were stopped, each in the
-global-route stage, and their fixes make up commits a8ff184 to 073a916
-(Section 3): at 04:23 (34ba122, 14 threads) and 04:44 (a8ff184) in the
-incremental route after the repair, at 06:16 (3992193) and 06:47 (92641e7)
-in the antenna repair's incremental route and in the first global route
-with the region capacity setting.
+Earlier starts were stopped, and their fixes make up commits a8ff184 to
+073a916 (Section 3). Two starts in a first clone, at 04:23 (34ba122, 14
+threads) and 04:44 (a8ff184), stopped in the incremental route after the
+global-route repair, and that clone was replaced by the one above. In it,
+the start of 05:20 (bf82fe0) stopped there too; the start of 06:10
+(3c6207d) was stopped as its global-route stage began, to take 3992193; the
+start of 06:16 (3992193) stopped in the antenna repair's incremental route,
+and that of 06:47 (92641e7) in the first global route with the region
+capacity setting.
 
 The global-route stage moved 17 registers from trunk nets to leaves,
 repaired on the global routes, routed the repaired placement again in full
