@@ -7,7 +7,7 @@ Faille-TDEC Release 1.0
 
 Release 1.0 hands ``tdec`` to chip integration. It has not been made,
 because the block is not signed off. The candidate for it is the build of
-run 21, listed below. Its views can be used for integration work, but the
+run 22, listed below. Its views can be used for integration work, but the
 misses of Section 4 stand against it, and ``signoff run --release`` has not
 been run. That run cannot pass while the main testbench catches 25 of the
 30 mutants drawn over all modules against the release bar of 26
@@ -16,13 +16,16 @@ been run. That run cannot pass while the main testbench catches 25 of the
 =================================== ==========================================
 Item                                Entry
 =================================== ==========================================
-Candidate commit                    18f1ba1 (documents and the pending list
-                                    changed after it)
-Run                                 Run 21, clean ``make signoff``
-                                    (``runs/21_make_signoff.rst``)
-Sign-off verdict                    SIGNOFF FAIL, 25 passed; failed drc (one Metal2 fill spacing spot), slack (hold -0.004 ns), clocks (1 pin), electrical; open record
-``final.odb`` sha256                2025b70e467e66ae2f89dd7626293e5415b2b470eaa307d08aa33847d64d7513
-``final.gds`` sha256                9a5df52770fd0edbe9ed8c1d14d65a53b442a7411daaacfd8129888290bcca12
+Candidate commit                    c651370 (documents, the pending list and
+                                    the ECO script changed after it)
+Run                                 Run 22, clean ``make signoff``
+                                    (``runs/22_guard_buffers.rst``)
+Sign-off verdict                    SIGNOFF FAIL, 26 passed; failed slack (only
+                                    the pending row of run 21's hold miss, since
+                                    removed); open clocks (1 pin), electrical,
+                                    record
+``final.odb`` sha256                5b82d3907dfd1f30d1e975781b2495225a2e7b8aabca373da05ce154c30b0738
+``final.gds`` sha256                46f90afefa5af8b8b6a06912df051f263c15a3e99a13881bc019dc6028b09fbc
 Tools                               OpenROAD 26Q2, Yosys 0.69+post,
                                     KLayout 0.30.8, ``signoff`` 1.6d
 =================================== ==========================================
@@ -71,23 +74,17 @@ figure, as it stands in ``signoff/pending``.
 =========================== ================================================
 Item                        Figure and reason
 =========================== ================================================
-Hold                        -0.004 ns at the fast corner on one endpoint,
-                            ``core.E0.read_address[4]`` to
-                            ``core.E2.memory/A_ADDR[4]`` (run 21)
-Slew                        8 pins over at slow, the data inputs of the
-                            window memories ``W2`` and ``W3`` (worst 1.231 ns
-                            against 0.595 ns), whose drivers sit outside the
-                            pins' channels, so that the last wire detours
-                            around the macros (run 21)
-Capacitance                 2 read-data outputs of ``W1`` and ``W2`` over
-                            64 fF (worst 86.0 fF, run 21)
-Clock slew                  1 of 5,601 clock pins, 317 ps at typical, behind
-                            a buffer that repair placed on a clock net
-                            (run 21)
-DRC                         One Metal2 fill spacing spot in run 21
-                            (M2Fil.b). The fill script of commit 0fb19a7
-                            removes it on run 21's layout, but sign-off has
-                            not read a layout filled by it.
+Slew                        10 standard-cell pins over the library's
+                            2.507 ns at slow, eight of them on the
+                            ``test_mode`` net that the ECO's electrical
+                            repair did not see; no macro pin over (run 22)
+Capacitance                 4 read-data outputs of ``W0`` and ``W1`` over
+                            64 fF (worst 235.3 fF at
+                            ``core.W0.memory/A_DOUT[29]``, whose capture
+                            register the second ECO round legalized 460 µm
+                            away; run 22)
+Clock slew                  1 of 5,601 clock pins, 214.3 ps at typical, the
+                            same register (run 22)
 Record                      ``runs/signoff.csv`` is written by a run that
                             passes
 Mutants at a release        25 of 30 by the main testbench, one below the
