@@ -86,6 +86,14 @@ unset_case_analysis [get_ports scan_en]
 # limit once rerouted, so it keeps a margin on slew and capacitance.
 set electrical_margin 20
 set masters [placed_masters]
+# Macro pins over their limits on the extracted parasitics of the round's
+# start get guard buffers before the repair. Made from the misses after the
+# repair, they missed read-data loads that the repair's estimate had met
+# (run 22: four W0 and W1 outputs over 64 fF after routing).
+guard_macro_pins $reports/${eco_to}_start_electrical.rpt $eco_to
+place_added_cells $masters $guard_reach
+guard_displacement $eco_to
+set masters [placed_masters]
 # The electrical repair is not timing-driven, so it runs with the test mode
 # free as well: held at 0, the test_mode net (net3327, seven loads over
 # 1.1 mm behind input3328) was never buffered and left eight pins over the
@@ -114,12 +122,6 @@ if {$eco_from ne "route"} {
 }
 repair_timing -hold -hold_margin $eco_hold_margin
 place_repaired_cells $masters
-
-# Macro pins still over their limits get guard buffers
-set masters [placed_masters]
-guard_macro_pins $reports/${eco_to}_repaired_electrical.rpt $eco_to
-place_added_cells $masters $guard_reach
-guard_displacement $eco_to
 
 set_case_analysis 0 [get_ports scan_en]
 

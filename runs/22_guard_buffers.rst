@@ -272,10 +272,14 @@ Idle power                       4.13%                    4.12%
 * Load at W1's read-data outputs. The guards are made from the misses read
   after the round's electrical repair, whose estimate had these met.
   Making the guards from the misses read at the start of the round, on the
-  extracted parasitics, was tried on run 22's second ECO database (4 load
-  guards, all placed by taking another cell's place); that trial had not
-  finished routing when this record was written, and the change is not
-  committed.
+  extracted parasitics, was tried on run 22's second ECO database together
+  with ``test_mode`` free during electrical repair and the fixed exchange
+  below (4 load guards, all placed by taking another cell's place, the
+  displaced cells moving 58 to 204 µm). After routing, the flow read setup
+  +0.094 ns, hold -0.001 ns at fast on 1 endpoint, 3 slew pins at slow
+  (``core.W1.memory/A_BIST_ADDR[3]`` 0.69 ns against 0.60, and the
+  ``_61604_`` pair) and no capacitance pin over, penalty 0.071 against
+  0.180.
 * The exchange of places had a fault: it took the victim's origin, which
   for a mirrored row is not its lower left corner, and set the guard's
   location from it, so a guard could overlap its neighbour, and a victim
@@ -285,8 +289,10 @@ Idle power                       4.13%                    4.12%
   guard's place.
 
 The release of ``test_mode`` for the electrical repair and the fixed
-exchange are committed after the run (commit aa46549; Section 4 names the
-run's commit), and no full run has used them.
+exchange (commit aa46549) and the guards made at the start of each round
+(the commit after it) follow the run (Section 4 names the run's commit);
+no full run has used them, and the trials' hold figure at fast (-0.001 ns)
+shows that one round alone does not close them.
 
 7. Not checked
 ==============

@@ -8,7 +8,7 @@ The picture shows the routed block of run 22 (commit c651370): the even extrinsi
 
 ## Status
 
-The design is **not signed off**. The figures below come from run 22, a clean `make signoff` of commit c651370 in a fresh clone with an empty build folder (runs/22, which says how the clone was moved forward to that commit before the stages that read the changed files ran). Run 22 ended SIGNOFF FAIL with 26 checks passed; failed: slack, only because the pending row of run 21's hold miss no longer fails (the row is removed after the run); open: clocks, electrical, record. Against run 21, hold is met at every corner in both modes, no macro pin is over its slew limit, the DRC deck is clean on the filled GDS, and setup stays met. Still open are ten standard-cell pins over the library's slew limit (eight of them on the `test_mode` net, which the ECO's electrical repair does not see while the mode is held off), four read-data outputs of W0 and W1 over their load limit and one clock pin over 150 ps, the last two caused by a capture register that the second ECO round legalized into the channel on the other side of two macros, the record of a passing run, and the release bar of the mutants. Every miss stands in `signoff/pending` with its figure and cause. The commits after c651370 change documents, the pending list (the hold row removed) and the ECO script (`test_mode` free during electrical repair, and a fix to the exchange of places), which no full run has used yet (runs/22, Section 6).
+The design is **not signed off**. The figures below come from run 22, a clean `make signoff` of commit c651370 in a fresh clone with an empty build folder (runs/22, which says how the clone was moved forward to that commit before the stages that read the changed files ran). Run 22 ended SIGNOFF FAIL with 26 checks passed; failed: slack, only because the pending row of run 21's hold miss no longer fails (the row is removed after the run); open: clocks, electrical, record. Against run 21, hold is met at every corner in both modes, no macro pin is over its slew limit, the DRC deck is clean on the filled GDS, and setup stays met. Still open are ten standard-cell pins over the library's slew limit (eight of them on the `test_mode` net, which the ECO's electrical repair does not see while the mode is held off), four read-data outputs of W0 and W1 over their load limit and one clock pin over 150 ps, the last two caused by a capture register that the second ECO round legalized into the channel on the other side of two macros, the record of a passing run, and the release bar of the mutants. Every miss stands in `signoff/pending` with its figure and cause. The commits after c651370 change documents, the pending list (the hold row removed) and the ECO script (guards made at the start of each round, `test_mode` free during electrical repair, and a fix to the exchange of places; one trial round on run 22's database read no capacitance pin over and 3 slew pins), which no full run has used yet (runs/22, Section 6).
 
 The targets are listed below with their measured results.
 
