@@ -1057,10 +1057,23 @@ and electrical repairs add cells (run 21: 90% of the rows in front of W1's
 pins). A macro pin that is still over its slew or load limit after an ECO
 round's repair therefore gets a guard buffer of its own, placed in the first
 rows in front of the pin: an input is driven from there, and an output
-drives only that buffer, so the long wire ends on a standard cell. A guard
-that finds no free site within 60 µm along the rows and 12 µm across them
-takes the place of the nearest cell that touches no macro, clock or port
-and has 1 ns of setup slack, and that cell moves to the nearest free sites.
+drives only that buffer, so the long wire ends on a standard cell.
+
+An ECO round legalizes its guard buffers, and then the cells that its repair
+adds or resizes, together with the unchanged logic cells within 60 µm along
+the rows and 12 µm across them of one of those cells, and no cell moves
+further than that, so that the neighbours shift to make room. Legalized
+alone, with every other cell held, a repaired cell that found no free site
+beside it went to the nearest free sites however far: in run 22 a capture
+register of W0's read data, resized by the second ECO round, moved 454 µm
+across W1 and W2. Registers, clock cells, spare cells and cells on a macro
+pin or a port stay in place. A cell that the repair put on a macro or in its
+keep-out starts from the nearest point outside. If no legal placement
+exists within the reach, those cells are legalized first on their own and
+the rest within the reach, then within twice the reach, and last every
+repaired cell is legalized alone; the stage log lists each repaired cell
+that moved beyond the reach. The global-route stage still legalizes its
+repaired cells alone.
 
 11.3 Clock structure
 --------------------

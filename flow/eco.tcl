@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 source [file join [file dirname [info script]] rows.tcl]
 source [file join [file dirname [info script]] repair.tcl]
+source [file join [file dirname [info script]] eco_place.tcl]
 
 define_corners slow fast
 foreach library [repair_libraries slow] {
@@ -91,7 +92,7 @@ set masters [placed_masters]
 # repair, they missed read-data loads that the repair's estimate had met
 # (run 22: four W0 and W1 outputs over 64 fF after routing).
 guard_macro_pins $reports/${eco_to}_start_electrical.rpt $eco_to
-place_added_cells $masters $guard_reach
+place_eco_cells $masters $guard_reach
 guard_displacement $eco_to
 set masters [placed_masters]
 # The electrical repair is not timing-driven, so it runs with the test mode
@@ -121,7 +122,7 @@ if {$eco_from ne "route"} {
   pad_hold_endpoints $eco_hold_margin $hold_setup_reserve $eco_to
 }
 repair_timing -hold -hold_margin $eco_hold_margin
-place_repaired_cells $masters
+place_eco_cells $masters $guard_reach
 
 set_case_analysis 0 [get_ports scan_en]
 

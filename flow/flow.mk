@@ -143,7 +143,7 @@ $(FLOW_BUILD)/route.odb: $(STAMPS)/droute.hash
 # ECO rounds until one does not improve, each on the extracted parasitics
 # of the best database so far
 $(STAMPS)/eco.hash: $(FLOW_BUILD)/route.odb flow_force
-	$(call content_stamp,$(STAMPS)/droute.hash $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_rounds.tcl $(STAGE_TCL))
+	$(call content_stamp,$(STAMPS)/droute.hash $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_place.tcl $(FLOW_DIR)/eco_rounds.tcl $(STAGE_TCL))
 
 $(FLOW_BUILD)/eco.odb: $(STAMPS)/eco.hash
 	@mkdir -p $(LOGS)

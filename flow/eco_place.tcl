@@ -1,0 +1,270 @@
+# ============================================================================
+# eco_place.tcl
+# Legalization of the cells that an ECO round adds or resizes
+# ============================================================================
+
+# With every unchanged cell held, a repaired cell that finds no free sites
+# beside it goes to the nearest free ones, however far: run 22's first ECO
+# round moved its repaired cells by 10,046 um in all and up to 301 um, and
+# the second moved a capture register of W0's read data (core.W0.rdata[29],
+# resized to sdfrbpq_2) 454 um across W1 and W2, which left 235 fF on the
+# macro's output and 214 ps on the register's clock pin. Here the repaired
+# cells and the unchanged logic cells within the reach of one of them are
+# legalized together, none further than the reach, so that the neighbours
+# shift to make room. Registers, clock cells, spare cells, physical cells
+# and cells on a macro pin or a port stay held, so that the clock tree and
+# the macro channels keep what they were timed with. A repaired cell that
+# the repair put on a macro or in its keepout, where no row is, starts from
+# the nearest point outside. If no legal placement exists within the reach,
+# those cells are legalized first and alone, then the reach is doubled, and
+# last the repaired cells are legalized alone as before. The stage log lists
+# every repaired cell moved beyond the reach.
+
+# True if the cell may shift to make room for a repaired neighbour
+proc eco_shiftable {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    return 0
+  }
+  if {[string match spare_* [$inst getName]] || [$inst findITerm CLK] ne "NULL"} {
+    return 0
+  }
+  set signal 0
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL"} continue
+    set type [$net getSigType]
+    if {$type in {POWER GROUND}} continue
+    # Clock nets are of type CLOCK after clock tree synthesis, so clock
+    # buffers stay where the tree builder put them
+    if {$type ne "SIGNAL" || [llength [$net getBTerms]]} {
+      return 0
+    }
+    foreach pin [$net getITerms] {
+      if {[[[$pin getInst] getMaster] isBlock]} {
+        return 0
+      }
+    }
+    set signal 1
+  }
+  return $signal
+}
+
+# Manhattan distance between two locations in database units, in microns
+proc eco_distance {a b dbu} {
+  expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / double($dbu)}
+}
+
+# The box of a macro with its keepout that holds the location, where no row
+# is, or an empty list
+proc eco_blocking_box {place macros} {
+  lassign $place x y
+  foreach box $macros {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return $box
+    }
+  }
+  return {}
+}
+
+# The nearest location outside every macro and keepout reached by moving
+# straight out of the given box, inside the core, or an empty list
+proc eco_outside {inst box macros core} {
+  lassign [$inst getLocation] x y
+  lassign $box x0 y0 x1 y1
+  lassign $core cx0 cy0 cx1 cy1
+  set master [$inst getMaster]
+  set w [$master getWidth]
+  set h [$master getHeight]
+  set best {}
+  foreach place [list [list [expr {$x0 - $w - 1}] $y] [list [expr {$x1 + 1}] $y] \
+                      [list $x [expr {$y0 - $h - 1}]] [list $x [expr {$y1 + 1}]]] {
+    lassign $place px py
+    if {$px < $cx0 || $py < $cy0 || $px + $w > $cx1 || $py + $h > $cy1} continue
+    if {[llength [eco_blocking_box $place $macros]]} continue
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance $place]
+    }
+  }
+  if {![llength $best]} {
+    return {}
+  }
+  return [lindex $best 1]
+}
+
+# Unchanged cells within the reach of the given locations that may shift
+proc eco_neighbours {held places bin_x bin_y} {
+  array set bins {}
+  foreach place $places {
+    lappend bins([expr {[lindex $place 0] / $bin_x}],[expr {[lindex $place 1] / $bin_y}]) $place
+  }
+  set shifted {}
+  foreach entry $held {
+    lassign $entry inst place
+    lassign $place x y
+    set bx [expr {$x / $bin_x}]
+    set by [expr {$y / $bin_y}]
+    set near 0
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        if {![info exists bins([expr {$bx + $dx}],[expr {$by + $dy}])]} continue
+        foreach other $bins([expr {$bx + $dx}],[expr {$by + $dy}]) {
+          if {abs([lindex $other 0] - $x) <= $bin_x && abs([lindex $other 1] - $y) <= $bin_y} {
+            set near 1
+            break
+          }
+        }
+        if {$near} break
+      }
+      if {$near} break
+    }
+    if {$near && [eco_shiftable $inst]} {
+      lappend shifted $entry
+    }
+  }
+  return $shifted
+}
+
+proc place_eco_cells {masters reach} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  lassign $reach reach_x reach_y
+  set keepout [expr {round($::macro_keepout * $dbu)}]
+  set core_box [$block getCoreArea]
+  set core [list [$core_box xMin] [$core_box yMin] [$core_box xMax] [$core_box yMax]]
+
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [expr {[$box xMin] - $keepout}] [expr {[$box yMin] - $keepout}] \
+                           [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]]
+    }
+  }
+
+  # Repaired cells, new or of a new master, and the unchanged cells, with
+  # their places. A repaired cell that the repair put on a macro or in its
+  # keepout, where no row is, keeps the nearest point outside, if any.
+  set repaired {}
+  set held     {}
+  array set outside {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name  [$inst getName]
+    set place [$inst getLocation]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      lappend held [list $inst $place [$inst getOrient]]
+      continue
+    }
+    lappend repaired [list $inst $place [$inst getOrient]]
+    set box [eco_blocking_box $place $macros]
+    if {[llength $box]} {
+      set outside($name) [eco_outside $inst $box $macros $core]
+    }
+  }
+
+  # First the cells from the macros and keepouts start at the nearest point
+  # outside and are legalized with the others within the reach; if that
+  # finds no legal placement, they go first and alone to the nearest free
+  # sites and the others are legalized within the reach, then within twice
+  # the reach; if that fails too, every repaired cell goes alone to the
+  # nearest free sites. Each attempt starts from the repair's places and
+  # orientations, since the outcome of legalization depends on both.
+  set placed_by ""
+  set twice [list [expr {2 * $reach_x}] [expr {2 * $reach_y}]]
+  foreach {strategy attempt_reach} [list outside $reach alone $reach alone $twice unbounded {}] {
+    set bin_x [expr {round([lindex $attempt_reach 0] * $dbu)}]
+    set bin_y [expr {round([lindex $attempt_reach 1] * $dbu)}]
+    foreach entry [concat $held $repaired] {
+      lassign $entry inst place orient
+      $inst setPlacementStatus PLACED
+      $inst setLocation {*}$place
+      $inst setOrient $orient
+      $inst setPlacementStatus LOCKED
+    }
+    set bounded {}
+    set first   {}
+    foreach entry $repaired {
+      lassign $entry inst place
+      set name [$inst getName]
+      if {$strategy eq "unbounded"} {
+        lappend first $inst
+      } elseif {![info exists outside($name)]} {
+        lappend bounded $inst
+      } elseif {$strategy eq "outside" && [llength $outside($name)]} {
+        $inst setPlacementStatus PLACED
+        $inst setLocation {*}$outside($name)
+        lappend bounded $inst
+      } else {
+        lappend first $inst
+      }
+    }
+    if {[llength $first]} {
+      foreach inst $first {
+        $inst setPlacementStatus PLACED
+      }
+      if {[catch {detailed_placement} message]} {
+        error "eco: repaired cells not legalized ($message)"
+      }
+      foreach inst $first {
+        $inst setPlacementStatus LOCKED
+      }
+    }
+    if {$strategy eq "unbounded"} {
+      set shifted {}
+      set placed_by $strategy
+      break
+    }
+    set places {}
+    foreach inst $bounded {
+      lappend places [$inst getLocation]
+      $inst setPlacementStatus PLACED
+    }
+    set shifted [eco_neighbours $held $places $bin_x $bin_y]
+    foreach entry $shifted {
+      [lindex $entry 0] setPlacementStatus PLACED
+    }
+    puts "repair: $strategy: [llength $bounded] repaired cells legalized within $attempt_reach um with [llength $shifted] neighbours free to shift,\
+      [llength $first] alone first"
+    if {![llength $bounded] || ![catch {detailed_placement -max_displacement $attempt_reach} message]} {
+      set placed_by "$strategy within $attempt_reach um"
+      break
+    }
+    puts "repair: $strategy: no legal placement within the reach ($message)"
+  }
+  foreach entry [concat $held $repaired] {
+    [lindex $entry 0] setPlacementStatus PLACED
+  }
+
+  # Displacements from the places that the repair gave
+  set worst 0.0
+  set total 0.0
+  set far   0
+  foreach entry $repaired {
+    lassign $entry inst place
+    set distance [eco_distance $place [$inst getLocation] $dbu]
+    set total [expr {$total + $distance}]
+    set worst [expr {max($worst, $distance)}]
+    if {$distance > $reach_x + $reach_y} {
+      incr far
+      set where [expr {[info exists outside([$inst getName])] ? " from a macro or keepout" : ""}]
+      puts [format "repair: %s (%s) moved %.1f um%s" [$inst getName] [[$inst getMaster] getName] $distance $where]
+    }
+  }
+  set moved 0
+  set neighbour_worst 0.0
+  foreach entry $shifted {
+    lassign $entry inst place
+    set distance [eco_distance $place [$inst getLocation] $dbu]
+    if {$distance > 0.0} {
+      incr moved
+      set neighbour_worst [expr {max($neighbour_worst, $distance)}]
+    }
+  }
+  puts [format "repair: placed by '%s': %d repaired cells moved %.1f um in all, up to %.1f um, %d beyond the reach; %d neighbours shifted, up to %.1f um" \
+    $placed_by [llength $repaired] $total $worst $far $moved $neighbour_worst]
+  check_placement -verbose
+  return $far
+}
