@@ -127,6 +127,36 @@ proc eco_neighbours {held places bin_x bin_y} {
   return $shifted
 }
 
+# Legalization keeps a cell's location and orientation together. An attempt
+# that had moved a cell to a row of the other orientation and was undone by
+# location alone left it flipped in its own row; the antenna pass's full
+# legalization then flipped it back under its routed wires, and detailed
+# routing stopped on pins no longer reached (DRT-0206, in a trial round on
+# run 22's first ECO database). Every placed standard cell must match the
+# orientation of its row or its mirror about the vertical axis.
+proc eco_check_orientations {} {
+  set block [ord::get_db_block]
+  array set row_orient {}
+  foreach row [$block getRows] {
+    set row_orient([[$row getBBox] yMin]) [$row getOrient]
+  }
+  set wrong 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {PLACED LOCKED}} continue
+    if {[[$inst getMaster] isBlock]} continue
+    set y [lindex [$inst getLocation] 1]
+    if {![info exists row_orient($y)]} continue
+    set allowed [expr {$row_orient($y) eq "R0" ? {R0 MY} : {MX R180}}]
+    if {[$inst getOrient] ni $allowed} {
+      puts "repair: [$inst getName] is [$inst getOrient] in a row of $row_orient($y)"
+      incr wrong
+    }
+  }
+  if {$wrong} {
+    error "eco: $wrong cells not in the orientation of their rows"
+  }
+}
+
 proc place_eco_cells {masters reach} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -263,6 +293,7 @@ proc place_eco_cells {masters reach} {
       set neighbour_worst [expr {max($neighbour_worst, $distance)}]
     }
   }
+  eco_check_orientations
   puts [format "repair: placed by '%s': %d repaired cells moved %.1f um in all, up to %.1f um, %d beyond the reach; %d neighbours shifted, up to %.1f um" \
     $placed_by [llength $repaired] $total $worst $far $moved $neighbour_worst]
   check_placement -verbose
