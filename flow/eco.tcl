@@ -92,7 +92,7 @@ set masters [placed_masters]
 # repair, they missed read-data loads that the repair's estimate had met
 # (run 22: four W0 and W1 outputs over 64 fF after routing).
 guard_macro_pins $reports/${eco_to}_start_electrical.rpt $eco_to
-place_eco_cells $masters $guard_reach
+place_eco_cells $masters $guard_reach exchange
 guard_displacement $eco_to
 set masters [placed_masters]
 # The electrical repair is not timing-driven, so it runs with the test mode

@@ -157,7 +157,7 @@ proc eco_check_orientations {} {
   }
 }
 
-proc place_eco_cells {masters reach} {
+proc place_eco_cells {masters reach {last alone}} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   lassign $reach reach_x reach_y
@@ -199,19 +199,22 @@ proc place_eco_cells {masters reach} {
   # outside and are legalized with the others within the reach; if that
   # finds no legal placement, they go first and alone to the nearest free
   # sites and the others are legalized within the reach, then within twice
-  # the reach; if that fails too, every repaired cell goes alone to the
-  # nearest free sites. Each attempt starts from the repair's places and
-  # orientations, since the outcome of legalization depends on both.
+  # the reach. If that fails too, every repaired cell goes alone to the
+  # nearest free sites, or, with the last method 'exchange' (guard buffers),
+  # each new cell is placed by place_added_cells, which lets it take the
+  # place of a cell with setup slack to spare. Each attempt starts from the
+  # repair's places and orientations, since the outcome of legalization
+  # depends on both.
   set placed_by ""
   set twice [list [expr {2 * $reach_x}] [expr {2 * $reach_y}]]
-  foreach {strategy attempt_reach} [list outside $reach alone $reach alone $twice unbounded {}] {
-    set bin_x [expr {round([lindex $attempt_reach 0] * $dbu)}]
-    set bin_y [expr {round([lindex $attempt_reach 1] * $dbu)}]
+  foreach {strategy attempt_reach} [list outside $reach alone $reach alone $twice last {}] {
     foreach entry [concat $held $repaired] {
       lassign $entry inst place orient
+      # The orientation goes first, since setting it keeps the origin and
+      # moves the cell's box, while the location is the box's corner
       $inst setPlacementStatus PLACED
-      $inst setLocation {*}$place
       $inst setOrient $orient
+      $inst setLocation {*}$place
       $inst setPlacementStatus LOCKED
     }
     set bounded {}
@@ -219,7 +222,7 @@ proc place_eco_cells {masters reach} {
     foreach entry $repaired {
       lassign $entry inst place
       set name [$inst getName]
-      if {$strategy eq "unbounded"} {
+      if {$strategy eq "last"} {
         lappend first $inst
       } elseif {![info exists outside($name)]} {
         lappend bounded $inst
@@ -230,6 +233,15 @@ proc place_eco_cells {masters reach} {
       } else {
         lappend first $inst
       }
+    }
+    if {$strategy eq "last" && $last eq "exchange"} {
+      foreach entry [concat $held $repaired] {
+        [lindex $entry 0] setPlacementStatus PLACED
+      }
+      place_added_cells $masters $reach
+      set shifted {}
+      set placed_by $last
+      break
     }
     if {[llength $first]} {
       foreach inst $first {
@@ -242,11 +254,13 @@ proc place_eco_cells {masters reach} {
         $inst setPlacementStatus LOCKED
       }
     }
-    if {$strategy eq "unbounded"} {
+    if {$strategy eq "last"} {
       set shifted {}
-      set placed_by $strategy
+      set placed_by $last
       break
     }
+    set bin_x [expr {round([lindex $attempt_reach 0] * $dbu)}]
+    set bin_y [expr {round([lindex $attempt_reach 1] * $dbu)}]
     set places {}
     foreach inst $bounded {
       lappend places [$inst getLocation]
