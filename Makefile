@@ -126,10 +126,11 @@ own-checks: $(FINAL)/final.odb
 # ----------------------------------------------------------------------------
 
 # The sign-off command and the own checks run side by side on the final
-# database and GDS, and each ends with its verdict
+# database and GDS, and each ends with its verdict. SIGNOFF_FLAGS=--record
+# writes runs/signoff.csv from the run.
 signoff: $(FINAL)/final.odb $(FINAL)/final.gds views
 	@mkdir -p $(OWN_LOGS)
-	@signoff run $(CONFIG) -j $(NUM_CORES) > $(OWN_LOGS)/signoff.log 2>&1 & command=$$!; \
+	@signoff run $(CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) > $(OWN_LOGS)/signoff.log 2>&1 & command=$$!; \
 	$(MAKE) --no-print-directory own-checks; own=$$?; \
 	wait $$command; run=$$?; \
 	grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF" $(OWN_LOGS)/signoff.log; \

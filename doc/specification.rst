@@ -1059,6 +1059,13 @@ round's repair therefore gets a guard buffer of its own, placed in the first
 rows in front of the pin: an input is driven from there, and an output
 drives only that buffer, so the long wire ends on a standard cell.
 
+The electrical repair times a net that it may change on a straight estimate
+of its wire, which misses the detour of a net routed round the macros. In
+the ECO rounds after the first, every standard-cell net that the extracted
+parasitics of the round's start put over a slew or load limit therefore gets
+an ``sg13g2_buf_8`` beside its driver, which no later repair may remove or
+resize. Clock nets, port nets and macro nets are left out.
+
 An ECO round legalizes its guard buffers, and then the cells that its repair
 adds or resizes, together with the unchanged logic cells within 60 µm along
 the rows and 12 µm across them of one of those cells, and no cell moves
@@ -1070,10 +1077,14 @@ across W1 and W2. Registers, clock cells, spare cells and cells on a macro
 pin or a port stay in place. A cell that the repair put on a macro or in its
 keep-out starts from the nearest point outside. If no legal placement
 exists within the reach, those cells are legalized first on their own and
-the rest within the reach, then within twice the reach, and last every
-repaired cell is legalized alone; the stage log lists each repaired cell
-that moved beyond the reach. The global-route stage still legalizes its
-repaired cells alone.
+the rest within the reach, then within twice the reach. Last, every
+repaired cell is legalized alone, while a guard buffer takes the place of
+the nearest cell that touches no macro, clock or port and has 1 ns of setup
+slack, and that cell moves to the nearest free sites. The stage log lists
+each repaired cell that moved beyond the reach. Every attempt starts again
+from the repair's places and orientations, and the round stops if a cell is
+left out of its row's orientation. The global-route stage still legalizes
+its repaired cells alone.
 
 11.3 Clock structure
 --------------------

@@ -50,6 +50,74 @@ constrain_repair
 report_slack ${eco_to}_start
 
 # ============================================================================
+# Driver buffers on routed nets over their limits
+# ============================================================================
+
+# The electrical repair times a net that it may change on its own estimate
+# of the wire, a straight tree between the pins. A net routed round the
+# macros is much longer: _26795_, from _61604_ (a21oi_2) across the column
+# of window memories to _61605_, carried 390 fF of wire and 2.59 ns of slew
+# on the extracted parasitics after run 22, and the repair left it as it
+# was. In the rounds after the first, every standard-cell net that the
+# extracted parasitics of the round's start put over a slew or load limit
+# therefore gets a strong buffer beside its driver, held against removal
+# and resizing. The first round leaves the misses of the detailed route to
+# the repair, which sees most of them (run 23: 17 slew pins at slow after
+# routing, 2 after the first round). Clock nets, nets of ports and nets of macro pins (which get
+# guard buffers) are left out. Returns the number inserted.
+proc drive_routed_nets {file prefix} {
+  set block    [ord::get_db_block]
+  set dbu      [$block getDbUnitsPerMicron]
+  set inserted 0
+  set drivers  {}
+  set violators [electrical_violators $file]
+  foreach name [lsort -unique [concat [dict get $violators slew] [dict get $violators capacitance]]] {
+    if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} continue
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    set term [$inst findITerm $pin_name]
+    if {$term eq "NULL"} continue
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    set driver NULL
+    set macro  0
+    foreach pin [$net getITerms] {
+      if {[[[$pin getInst] getMaster] isBlock]} {
+        set macro 1
+      }
+      if {[$pin getIoType] eq "OUTPUT"} {
+        set driver $pin
+      }
+    }
+    if {$macro || $driver eq "NULL"} continue
+    # A driver and its load on one net are both reported, and the first
+    # buffer already serves both
+    set driver_name [[$driver getInst] getName]
+    if {$driver_name in $drivers || [string match ${prefix}_drive_* $driver_name]} continue
+    lappend drivers $driver_name
+    lassign [[$driver getInst] getLocation] x y
+    set buffer ${prefix}_drive_$inserted
+    insert_buffer -buffer_cell $::drive_buffer -net [get_nets -of_objects [get_pins $name]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name $buffer -net_name ${buffer}_net
+    # Supplies are connected before the buffer is held, since the global
+    # connection leaves held cells alone
+    global_connect
+    foreach pin [[$driver getNet] getITerms] {
+      if {$pin ne $driver} {
+        set buffer [[$pin getInst] getName]
+        set_dont_touch [get_cells $buffer]
+      }
+    }
+    puts "repair: driver buffer $buffer on [$net getName] behind $driver_name for $name"
+    incr inserted
+  }
+  puts "repair: $inserted driver buffers on routed nets"
+  return $inserted
+}
+set drive_buffer sg13g2_buf_8
+
+# ============================================================================
 # Net connections before the repair
 # ============================================================================
 
@@ -92,6 +160,9 @@ set masters [placed_masters]
 # repair, they missed read-data loads that the repair's estimate had met
 # (run 22: four W0 and W1 outputs over 64 fF after routing).
 guard_macro_pins $reports/${eco_to}_start_electrical.rpt $eco_to
+if {$eco_from ne "route"} {
+  drive_routed_nets $reports/${eco_to}_start_electrical.rpt $eco_to
+}
 place_eco_cells $masters $guard_reach exchange
 guard_displacement $eco_to
 set masters [placed_masters]
