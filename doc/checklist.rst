@@ -5,11 +5,15 @@ Faille-TDEC Tapeout Checklist
 1. Status
 =========
 
-``tdec`` is not signed off. The figures of this checklist come from run 22,
-a clean ``make signoff`` of commit c651370 in a fresh clone with an empty
-build folder (``runs/22_guard_buffers.rst``). The RTL and the testbench's
-stimuli are those of commit 1f7f838, with the BIST join check of commit
-0f007cd. Run 22 ended SIGNOFF FAIL with 26 checks passed; failed: slack, only because the pending row of run 21's hold miss no longer fails (the row is removed after the run); open: clocks, electrical, record.
+``tdec`` is not signed off. The figures of this checklist come from run 23,
+a ``make signoff`` of commit 241057e in a fresh clone with an empty build
+folder, moved forward to that commit before the ECO stage
+(``runs/23_eco_legalization.rst``). The RTL and the testbench's stimuli are
+those of commit 1f7f838, with the BIST join check of commit 0f007cd. Run 23
+ended SIGNOFF FAIL with 27 checks passed. Electrical failed on two
+standard-cell slew pins, and electrical and clocks also failed on pending
+rows of run 22's misses that no longer fail (removed after the run). The
+record is open.
 
 The figures are read from the verdict lines of the sign-off command
 (``build/own/signoff.log``) and its reports in ``build/signoff/tdec/``, the
@@ -36,18 +40,18 @@ figures of the present RTL.
    * - Decode time
      - At most 38,400 cycles, K = 6,144, six iterations
      - 38,040 cycles (``test=workload``)
-     - Sign-off bench, run 22
+     - Sign-off bench, run 23
      - pass
    * - Testbench on the RTL
      - Every run passes
      - 16 of 16 items, 12 runs including ``test=rf``
-     - Sign-off bench, run 22
+     - Sign-off bench, run 23
      - pass
    * - Mutants, all modules
      - 26 of 30 caught by the main bench, which binds at a release
      - 25 of 30 by the main bench alone, 26 of 30 with the faulty-macro
        bench
-     - Sign-off mutants, run 22; ``runs/15_mutant_survivors.rst``
+     - Sign-off mutants, run 23; ``runs/15_mutant_survivors.rst``
      - miss
    * - Mutants, control logic
      - 14 of 20
@@ -57,7 +61,7 @@ figures of the present RTL.
    * - Coverage
      - 90% of lines and of branches
      - 99.3% of lines, 98.6% of branches
-     - Sign-off coverage, run 22
+     - Sign-off coverage, run 23
      - pass
    * - Size
      - Near the estimate of 31,000 cells; sign-off allows 93,000
@@ -92,7 +96,7 @@ does not flag this figure.
 3. Physical targets
 ===================
 
-The physical targets are listed below with the figures of run 22.
+The physical targets are listed below with the figures of run 23.
 
 .. list-table::
    :header-rows: 1
@@ -100,45 +104,43 @@ The physical targets are listed below with the figures of run 22.
 
    * - Target
      - Limit
-     - Run 22, commit c651370
+     - Run 23, commit 241057e
      - Result
    * - Setup
      - No negative slack, both modes, slow corner, 5% OCV
-     - Met in both modes at every corner (the flow's own reading of the kept ECO round: +0.021 ns at slow)
+     - Met in both modes at every corner, +0.113 ns at slow
      - pass
    * - Hold
      - No negative slack, both modes, every corner
-     - Met in both modes at every corner (the flow's own reading of the
-       kept ECO round: +0.047 ns at slow, +0.053 ns at typical, +0.001 ns at
-       fast)
+     - Met in both modes at every corner: +0.011 ns at slow, +0.003 ns at
+       typical and at fast
      - pass
    * - Slew and capacitance
      - Liberty limits
-     - 10 slew pins over at slow, all standard-cell pins against the
-       library's 2.507 ns (worst ``root_gate.gate/SCE`` 2.673 ns, eight of
-       them on the ``test_mode`` net ``net3327``); none at typical or fast,
-       and no macro pin over its limit. 4 capacitance pins over at slow and
-       typical and 3 at fast, read-data outputs of W0 and W1 (worst
-       ``core.W0.memory/A_DOUT[29]`` 235.3 fF against 64 fF). Fanout within
-       its limit.
+     - 2 slew pins over at slow in both modes, the output and load of
+       ``_26791_`` (``_61600_/B2`` 2.724 ns and ``_61599_/Y`` 2.672 ns
+       against the library's 2.507 ns), a net routed round the window
+       memories; none at typical or fast, and no macro pin over its limit.
+       No capacitance pin over. Fanout within its limit.
      - miss
    * - Clock tree
      - Clock slew at most 150 ps at typical, port skew at most 0.5 ns
-     - 1 of 5,601 clock pins over, 214.27 ps at ``core.W0.rdata[29]``,
-       which the second ECO round legalized 460 µm from its leaf. Port skew
-       within 0.5 ns for ``clk`` and ``llr_clk`` at every corner.
-     - miss
+     - 0 of 5,601 clock pins over, worst 77.7 ps at
+       ``core.hd_output.read_half``. Port skew 0.352 ns for ``clk`` and
+       0.041 ns for ``llr_clk`` at slow, less at the other corners. The
+       class failed only on run 22's pending row.
+     - pass
    * - Clock-domain crossings
      - Every crossing has its scheme
      - 6 of 6 items passed
      - pass
    * - Static IR drop
      - At most 2% per rail at 1.25 times the workload power
-     - 8.06 mV (0.672%) VSS, 9.42 mV (0.785%) VDD at 71.63 mW, against 1.6% at the workload's power (Section 4)
+     - 8.06 mV (0.672%) VSS, 9.38 mV (0.781%) VDD at 71.57 mW, against 1.6% at the workload's power (Section 4)
      - pass
    * - Idle power
      - Standard-cell idle power at most 15% of busy, typical corner
-     - 4.12% (2.1087 mW idle against 51.1357 mW busy, ``make idle-final``)
+     - 4.12% (2.1054 mW idle against 51.0792 mW busy, ``make idle-final``)
      - pass
    * - Antenna
      - Zero violations
@@ -159,7 +161,7 @@ The physical targets are listed below with the figures of run 22.
      - pass
    * - Spare cells, share
      - 1.25 to 1.75% of cell area, inputs tied (Specification, Section 11.4)
-     - 1.48% (126 groups, 12,116.6 µm² of 819,711 µm² of logic), no spare
+     - 1.48% (126 groups, 12,116.6 µm² of 819,991 µm² of logic), no spare
        cell in use
      - pass
    * - Spare cells, groups
@@ -193,9 +195,8 @@ The physical targets are listed below with the figures of run 22.
      - pass
    * - Sign-off
      - SIGNOFF PASS on the final GDS, both corners
-     - SIGNOFF FAIL, 26 passed; failed slack (only the pending row of run
-       21's hold miss, which no longer fails); open clocks (1 pin),
-       electrical (10 slew pins, 4 capacitance pins), record
+     - SIGNOFF FAIL, 27 passed; failed electrical (2 slew pins) and clocks
+       (only run 22's pending row); open record
      - miss
 
 
@@ -208,16 +209,16 @@ currents that are proportional to power, so it scales linearly, and the
 locked limit at the workload's power is 2% / 1.25 = 1.6%. Sign-off measures
 at the workload's power (71.6 mW at ``typ_1p20V_25C``, ``test=workload``)
 with the grid fed only at the ten TopMetal1 taps. The worst point of each
-rail in run 22, and the drop scaled to 1.25 times that power, are listed
+rail in run 23, and the drop scaled to 1.25 times that power, are listed
 below.
 
 ====== ========================================= ============ ============ ============
-Rail   Worst point (µm)                          At 71.63 mW  At 89.5 mW   Limit
+Rail   Worst point (µm)                          At 71.57 mW  At 89.5 mW   Limit
 ====== ========================================= ============ ============ ============
-VSS    ``eco_1_guard_1012653``                   8.06 mV      10.08 mV     24.0 mV
-       (1036.68, 714.04)                         0.672%       0.839%       2%
-VDD    ``wire11616`` (1350.70, 937.93)           9.42 mV      11.78 mV     24.0 mV
-                                                 0.785%       0.981%       2%
+VSS    ``clkload429`` (1029.23, 714.17)          8.06 mV      10.08 mV     24.0 mV
+                                                 0.672%       0.840%       2%
+VDD    ``clkbuf_7_12__f_bist.clk_regs``          9.38 mV      11.73 mV     24.0 mV
+       (1348.56, 936.93)                         0.781%       0.977%       2%
 ====== ========================================= ============ ============ ============
 
 The drop of the chip grid up to the taps adds to these figures and is
@@ -228,9 +229,9 @@ budgeted at chip level.
 ===============
 
 The density figures of the kit's deck on the final filled GDS of run 21
-(sign-off DRC) are listed below; in run 22 the same deck passed every
-density rule again on a layout filled by the changed script (commit
-0fb19a7), and its per-layer figures were not copied here. The deck also checks the density in
+(sign-off DRC) are listed below. In runs 22 and 23 the same deck passed
+every density rule again on layouts filled by the changed script (commit
+0fb19a7), and their per-layer figures were not copied here. The deck also checks the density in
 800 µm windows, and it found no violation. On run 19's layout the same fill
 script gave at least 28.7% on Metal2 and Metal3 in every window, against
 20.9% before its change (``runs/21_make_signoff.rst``).
@@ -253,7 +254,7 @@ TopMetal2   33.97%     25% to 70%
 6. Hand-off views
 =================
 
-The views of ``make views`` were built from the final database of run 22,
+The views of ``make views`` were built from the final database of run 23,
 and ``make view-checks`` read each back against it in the same run. The
 results are listed below.
 
@@ -267,7 +268,7 @@ GDS                 DEF pins and sides by label and pin shape; outline;   pass
 Liberty             Setup and hold of every input at its corner against   496 arcs at each corner,
                     the timer on the final database                       pass
 SDC                 Worst setup and hold slack of each mode at each       pass
-                    corner against the sign-off report of run 22
+                    corner against the sign-off report of run 23
 Netlists, CDL       Instance and net counts of the database               pass
 SPEF                Routed signal nets, capacitance scale of the corner   pass
 =================== ===================================================== ==========================

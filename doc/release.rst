@@ -7,7 +7,7 @@ Faille-TDEC Release 1.0
 
 Release 1.0 hands ``tdec`` to chip integration. It has not been made,
 because the block is not signed off. The candidate for it is the build of
-run 22, listed below. Its views can be used for integration work, but the
+run 23, listed below. Its views can be used for integration work, but the
 misses of Section 4 stand against it, and ``signoff run --release`` has not
 been run. That run cannot pass while the main testbench catches 25 of the
 30 mutants drawn over all modules against the release bar of 26
@@ -16,16 +16,15 @@ been run. That run cannot pass while the main testbench catches 25 of the
 =================================== ==========================================
 Item                                Entry
 =================================== ==========================================
-Candidate commit                    c651370 (documents, the pending list and
+Candidate commit                    241057e (documents, the pending list and
                                     the ECO script changed after it)
-Run                                 Run 22, clean ``make signoff``
-                                    (``runs/22_guard_buffers.rst``)
-Sign-off verdict                    SIGNOFF FAIL, 26 passed; failed slack (only
-                                    the pending row of run 21's hold miss, since
-                                    removed); open clocks (1 pin), electrical,
-                                    record
-``final.odb`` sha256                5b82d3907dfd1f30d1e975781b2495225a2e7b8aabca373da05ce154c30b0738
-``final.gds`` sha256                46f90afefa5af8b8b6a06912df051f263c15a3e99a13881bc019dc6028b09fbc
+Run                                 Run 23, ``make signoff`` in a fresh clone
+                                    (``runs/23_eco_legalization.rst``)
+Sign-off verdict                    SIGNOFF FAIL, 27 passed; failed electrical
+                                    (2 slew pins) and clocks (only run 22's
+                                    pending row, since removed); open record
+``final.odb`` sha256                0996ac4c37aae071666e54eb181ff87c13aa6ce6d46ad9039a479ff19554b94f
+``final.gds`` sha256                9d970c2d3785f7ba4d450b02eadff42de9ab170761bc6168c91bb981bd9dbf5c
 Tools                               OpenROAD 26Q2, Yosys 0.69+post,
                                     KLayout 0.30.8, ``signoff`` 1.6d
 =================================== ==========================================
@@ -74,17 +73,11 @@ figure, as it stands in ``signoff/pending``.
 =========================== ================================================
 Item                        Figure and reason
 =========================== ================================================
-Slew                        10 standard-cell pins over the library's
-                            2.507 ns at slow, eight of them on the
-                            ``test_mode`` net that the ECO's electrical
-                            repair did not see; no macro pin over (run 22)
-Capacitance                 4 read-data outputs of ``W0`` and ``W1`` over
-                            64 fF (worst 235.3 fF at
-                            ``core.W0.memory/A_DOUT[29]``, whose capture
-                            register the second ECO round legalized 460 µm
-                            away; run 22)
-Clock slew                  1 of 5,601 clock pins, 214.3 ps at typical, the
-                            same register (run 22)
+Slew                        2 standard-cell pins over the library's
+                            2.507 ns at slow (worst 2.724 ns), on a net
+                            routed round the window memories that the ECO's
+                            electrical repair estimates as a straight
+                            wire; no macro pin over (run 23)
 Record                      ``runs/signoff.csv`` is written by a run that
                             passes
 Mutants at a release        25 of 30 by the main testbench, one below the

@@ -235,6 +235,16 @@ recorded.
      - 0
      - 823,065
      - 46,393
+   * - `23 Legalization of the ECO's cells <23_eco_legalization.rst>`_
+     - 241057e, fresh clone, ECO round 2 kept
+     - GDS and sign-off
+     - 0.113
+     - 0
+     - 0.003
+     - 0 (global route after repair)
+     - 0
+     - 821,852
+     - 46,128
 
 The cell area of a synthesis row is the area without buffers, and its cell
 count covers all cells. The cell area of a placement row is that of the
