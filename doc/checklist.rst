@@ -8,7 +8,14 @@ Faille-TDEC Tapeout Checklist
 ``tdec`` is not signed off. The figures of this checklist come from run 23,
 a ``make signoff`` of commit 241057e in a fresh clone with an empty build
 folder, moved forward to that commit before the ECO stage
-(``runs/23_eco_legalization.rst``). The RTL and the testbench's stimuli are
+(``runs/23_eco_legalization.rst``). Run 24 ran the ECO stage and the
+sign-off again on run 23's routed database with the driver buffers of
+commit 9c7d925 (``runs/24_driver_buffers.rst``). It ended SIGNOFF FAIL with
+28 checks passed and electrical failed on one capacitance pin
+(``core.W0.memory/A_DOUT[13]`` 64.76 fF against 64 at slow), with no slew
+pin over, setup +0.113 ns and hold met at every corner (+0.003 ns at fast).
+Its other figures differ from run 23's by less than the rounding below,
+except hold at slow and typical (+0.041 and +0.052 ns). The RTL and the testbench's stimuli are
 those of commit 1f7f838, with the BIST join check of commit 0f007cd. Run 23
 ended SIGNOFF FAIL with 27 checks passed. Electrical failed on two
 standard-cell slew pins, and electrical and clocks also failed on pending

@@ -7,7 +7,7 @@ Faille-TDEC Release 1.0
 
 Release 1.0 hands ``tdec`` to chip integration. It has not been made,
 because the block is not signed off. The candidate for it is the build of
-run 23, listed below. Its views can be used for integration work, but the
+run 24, listed below. Its views can be used for integration work, but the
 misses of Section 4 stand against it, and ``signoff run --release`` has not
 been run. That run cannot pass while the main testbench catches 25 of the
 30 mutants drawn over all modules against the release bar of 26
@@ -16,15 +16,15 @@ been run. That run cannot pass while the main testbench catches 25 of the
 =================================== ==========================================
 Item                                Entry
 =================================== ==========================================
-Candidate commit                    241057e (documents, the pending list and
-                                    the ECO script changed after it)
-Run                                 Run 23, ``make signoff`` in a fresh clone
-                                    (``runs/23_eco_legalization.rst``)
-Sign-off verdict                    SIGNOFF FAIL, 27 passed; failed electrical
-                                    (2 slew pins) and clocks (only run 22's
-                                    pending row, since removed); open record
-``final.odb`` sha256                0996ac4c37aae071666e54eb181ff87c13aa6ce6d46ad9039a479ff19554b94f
-``final.gds`` sha256                9d970c2d3785f7ba4d450b02eadff42de9ab170761bc6168c91bb981bd9dbf5c
+Candidate commit                    9c7d925 (documents and the pending list
+                                    changed after it)
+Run                                 Run 24, the ECO stage and sign-off again on
+                                    run 23's routed database
+                                    (``runs/24_driver_buffers.rst``)
+Sign-off verdict                    SIGNOFF FAIL, 28 passed; failed electrical
+                                    (1 capacitance pin, 0.76 fF over)
+``final.odb`` sha256                f794d53d59351e8b32026a94f72680a91c34d9a06ae9eb0b934e2f9d7cfa87a8
+``final.gds`` sha256                e5c1e04def1ae1a85485edcc74a6ed5c685eafe73eef955e132f60b5decff5c0
 Tools                               OpenROAD 26Q2, Yosys 0.69+post,
                                     KLayout 0.30.8, ``signoff`` 1.6d
 =================================== ==========================================
@@ -73,11 +73,9 @@ figure, as it stands in ``signoff/pending``.
 =========================== ================================================
 Item                        Figure and reason
 =========================== ================================================
-Slew                        2 standard-cell pins over the library's
-                            2.507 ns at slow (worst 2.724 ns), on a net
-                            routed round the window memories that the ECO's
-                            electrical repair estimates as a straight
-                            wire; no macro pin over (run 23)
+Capacitance                 ``core.W0.memory/A_DOUT[13]`` 64.76 fF against
+                            64 fF at slow, which the flow's own reading
+                            had under its limit (run 24)
 Record                      ``runs/signoff.csv`` is written by a run that
                             passes
 Mutants at a release        25 of 30 by the main testbench, one below the

@@ -245,6 +245,16 @@ recorded.
      - 0
      - 821,852
      - 46,128
+   * - `24 Driver buffers on long routed nets <24_driver_buffers.rst>`_
+     - 9c7d925, run 23's routed database, ECO round 3 kept
+     - GDS and sign-off
+     - 0.113
+     - 0
+     - 0.003
+     - 0 (global route after repair)
+     - 0
+     - 822,146
+     - 46,150
 
 The cell area of a synthesis row is the area without buffers, and its cell
 count covers all cells. The cell area of a placement row is that of the
