@@ -123,8 +123,8 @@ a file that the later commits change. The clone was then moved forward,
 and ``make signoff NUM_CORES=10`` ran the ECO stage and everything after
 it three times.
 
-* 702fb94, at 11:07: stopped by hand in the first ECO round, after the
-  trial of Section 3 showed the orientation fault.
+* 702fb94, at 11:07: stopped in the first ECO round, once the trial of
+  Section 3 had shown the orientation fault.
 * ade3766, at 11:12: the first round gave a penalty of 0.214, the second
   stopped in its guard placement (Section 3), and the ECO stage kept the
   first round. The build was stopped after the hand-off views.
@@ -210,7 +210,7 @@ reset, idle power 4.12%, BIST fault on the final netlist, view checks).
 
 The two slew pins are the misses of the driver buffers added after the run
 (commit 9c7d925), which one trial round on this run's second ECO database
-removed. The global-route stage still legalizes its repaired cells alone,
+removed, and run 24 on this run's routed database too. The global-route stage still legalizes its repaired cells alone,
 and the W1 capture gate still drives a long net with 1.6 ns of slew at
 slow, which the later rounds' hold padding covers. Why hold repair in the
 ECO session reports endpoints met with no netlist change (run 22) was not
