@@ -118,6 +118,68 @@ proc drive_routed_nets {file prefix} {
 set drive_buffer sg13g2_buf_8
 
 # ============================================================================
+# Macro pins near their limits
+# ============================================================================
+
+# Every macro input over (100 - slew margin)% of its slew limit and every
+# macro output over (100 - capacitance margin)% of its capacitance limit, on
+# the parasitics loaded now, written in the form of the violators report
+# against the limits less the margins, so that guard_macro_pins reads it.
+# Each pin's figure is read from the full report of its net (the worst
+# corner loaded), compared as a number, and a net whose report has no line
+# for the pin stops the round. Clock nets are left out. Returns the number
+# of pins written.
+proc report_macro_margins {file slew_margin capacitance_margin} {
+  set block [ord::get_db_block]
+  set found [dict create slew {} capacitance {}]
+  set share [dict create slew [expr {1.0 - $slew_margin / 100.0}] capacitance [expr {1.0 - $capacitance_margin / 100.0}]]
+  set nets  0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      switch [$term getIoType] {
+        INPUT   { set kind slew;        set flag -max_slew }
+        OUTPUT  { set kind capacitance; set flag -max_capacitance }
+        default { continue }
+      }
+      set name [$inst getName]/[[$term getMTerm] getName]
+      sta::redirect_string_begin
+      report_check_types $flag -net [get_nets -of_objects [get_pins $name]] -max_count 1000 -digits 6 -no_line_splits
+      set text [sta::redirect_string_end]
+      incr nets
+      set read 0
+      foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+([-0-9.e]+) \((MET|VIOLATED)\)} $line -> pin limit value]} continue
+        if {$pin ne $name} continue
+        set read 1
+        set bound [expr {[dict get $share $kind] * $limit}]
+        if {$value > $bound} {
+          dict lappend found $kind [format "%-40s %.6f %.6f %.6f (VIOLATED)" $name $bound $value [expr {$bound - $value}]]
+        }
+      }
+      if {!$read} {
+        error "eco: no $kind figure for $name in its net's report"
+      }
+    }
+  }
+  set output [open $file w]
+  puts $output "# Macro inputs over [expr {100 - $slew_margin}]% of their slew limits and outputs over [expr {100 - $capacitance_margin}]% of their capacitance limits; the limit column holds that share"
+  set count 0
+  foreach kind {slew capacitance} {
+    puts $output "max $kind"
+    foreach line [dict get $found $kind] {
+      puts $output $line
+      incr count
+    }
+  }
+  close $output
+  puts "repair: $count pins on $nets macro nets over their shares of their limits ([expr {100 - $slew_margin}]% slew, [expr {100 - $capacitance_margin}]% capacitance)"
+  return $count
+}
+
+# ============================================================================
 # Net connections before the repair
 # ============================================================================
 
@@ -156,10 +218,21 @@ unset_case_analysis [get_ports scan_en]
 set electrical_margin 20
 set masters [placed_masters]
 # Macro pins over their limits on the extracted parasitics of the round's
-# start get guard buffers before the repair. Made from the misses after the
-# repair, they missed read-data loads that the repair's estimate had met
-# (run 22: four W0 and W1 outputs over 64 fF after routing).
-guard_macro_pins $reports/${eco_to}_start_electrical.rpt $eco_to
+# start, and macro outputs within the repair's margin of their capacitance
+# limits, get guard buffers before the repair. Made from the misses after
+# the repair, they missed read-data loads that the repair's estimate had met
+# (run 22: four W0 and W1 outputs over 64 fF after routing). Made from the
+# misses at the round's start alone, they left the outputs between the
+# margin and the limit to the repair, which buffers such a net again on its
+# estimate of the wire: in run 24 the third round put a new buffer on W0's
+# A_DOUT[13] (56.1 fF at the round's start) and the pin ended at 64.76 fF
+# against 64, a miss that the violators report of the flow did not list,
+# since it takes a capacitance slack within 1 fF of zero as met. A macro
+# input's slew is set by a standard cell that the repair can resize, so
+# slew guards stay with the misses (a 20% slew margin would have put 21
+# more guards into the W2 and W3 channels at run 24's third round).
+report_macro_margins $reports/${eco_to}_start_macro_margins.rpt 0 $electrical_margin
+guard_macro_pins $reports/${eco_to}_start_macro_margins.rpt $eco_to
 if {$eco_from ne "route"} {
   drive_routed_nets $reports/${eco_to}_start_electrical.rpt $eco_to
 }
