@@ -76,7 +76,7 @@ proc fanout_over {line} {
   return [expr {$loads > $limit}]
 }
 
-# Violators by section of the electrical report
+# Fanout violators by section of the electrical report
 array set over {slew 0 cap 0 fanout 0}
 set section ""
 set source [open $folder/electrical.rpt]
@@ -89,13 +89,48 @@ foreach line [split [read $source] \n] {
       if {$section eq ""} {
         error "timing: violation outside a section of $folder/electrical.rpt"
       }
-      if {$section ne "fanout" || [fanout_over $line]} {
+      if {$section eq "fanout" && [fanout_over $line]} {
         incr over($section)
       }
     }
   }
 }
 close $source
+
+# The violators report takes a slack within 1e-15 of zero as met, which for
+# capacitance is 1 fF: run 24's W0 A_DOUT[13] at 64.76 fF against 64 was not
+# listed, and sign-off failed on it. Slew and capacitance pins are counted
+# from the report of the worst pins instead, each slack read as a number.
+# A section whose last listed pin is still over its limit may have more
+# pins over than listed, and stops the view.
+set worst_count 2000
+report_check_types -max_slew -max_capacitance -max_count $worst_count -digits 6 -no_line_splits > $folder/electrical_worst.rpt
+set section ""
+array set listed {slew 0 cap 0}
+array set last   {slew 0.0 cap 0.0}
+set source [open $folder/electrical_worst.rpt]
+foreach line [split [read $source] \n] {
+  if {[regexp {^max slew} $line]} {
+    set section slew
+  } elseif {[regexp {^max capacitance} $line]} {
+    set section cap
+  } elseif {[regexp {\((MET|VIOLATED)\)\s*$} $line]} {
+    if {$section eq "" || ![regexp {^\S+\s+[-0-9.e]+\s+[-0-9.e]+\s+([-0-9.e]+) \((MET|VIOLATED)\)\s*$} $line -> slack]} {
+      error "timing: cannot read the line '$line' of $folder/electrical_worst.rpt"
+    }
+    incr listed($section)
+    set last($section) $slack
+    if {$slack < 0.0} {
+      incr over($section)
+    }
+  }
+}
+close $source
+foreach section {slew cap} {
+  if {$listed($section) >= $worst_count && $last($section) < 0.0} {
+    error "timing: more than $worst_count $section pins over their limits in $folder/electrical_worst.rpt"
+  }
+}
 
 puts [format "timing: %s %s setup_wns %.4f setup_tns %.4f setup_ends %d hold_wns %.4f hold_tns %.4f hold_ends %d slew %d cap %d fanout %d" \
   $mode $corner $setup_wns $setup_tns $setup_ends $hold_wns $hold_tns $hold_ends $over(slew) $over(cap) $over(fanout)]
