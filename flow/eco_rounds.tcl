@@ -17,9 +17,14 @@ file mkdir $reports $logs
 # ============================================================================
 
 # Each round repairs the best database so far, on its own extracted
-# parasitics, and is judged by every mode at every sign-off corner. The
-# rounds stop at the first one that does not lower the penalty, since a
-# repair on the same parasitics then only moves the misses around.
+# parasitics, and is judged by every mode at every sign-off corner. A round
+# with a lower penalty becomes the best database, however small the gain,
+# and the rounds stop at the first one that does not lower the penalty by
+# the minimum gain, since a repair on the same parasitics then only moves
+# the misses around. Dropping a round for a gain below the minimum threw
+# away a better database: in run 25 the third round met hold at every
+# corner (penalty 0.010) and was dropped for the second (0.011), which
+# missed hold at typical by 0.001 ns.
 set best    route
 set figures [report_modes route $build/route.odb $build/route]
 set penalty [timing_penalty $figures]
@@ -40,12 +45,17 @@ for {set round 1} {$round <= $eco_max_rounds} {incr round} {
   set round_figures [report_modes $name $build/$name.odb $build/$name]
   set round_penalty [timing_penalty $round_figures]
   puts [format "eco: %s penalty %.3f" $name $round_penalty]
-  if {$round_penalty > $penalty - $eco_min_gain} {
+  if {$round_penalty >= $penalty} {
     lappend history [list $name $round_penalty dropped]
     break
   }
+  set gain    [expr {$penalty - $round_penalty}]
   set best    $name
   set penalty $round_penalty
+  if {$gain < $eco_min_gain} {
+    lappend history [list $name $round_penalty "kept, gain below [format %.3f $eco_min_gain], last round"]
+    break
+  }
   lappend history [list $name $round_penalty kept]
 }
 
