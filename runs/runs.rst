@@ -255,6 +255,16 @@ recorded.
      - 0
      - 822,146
      - 46,150
+   * - `25 Guards at the repair's margin <25_guard_margin.rst>`_
+     - 96f66b2, run 23's routed database, ECO round 2 kept; stopped in the fill stage
+     - ECO
+     - 0.049
+     - 0
+     - -0.001
+     - 0 (global route after repair)
+     - 0
+     - not read
+     - not read
 
 The cell area of a synthesis row is the area without buffers, and its cell
 count covers all cells. The cell area of a placement row is that of the
