@@ -127,11 +127,13 @@ set drive_buffer sg13g2_buf_8
 # against the limits less the margins, so that guard_macro_pins reads it.
 # Each pin's figure is read from the full report of its net (the worst
 # corner loaded), compared as a number, and a net whose report has no line
-# for the pin stops the round. Clock nets are left out. Returns the number
-# of pins written.
-proc report_macro_margins {file slew_margin capacitance_margin} {
+# for the pin stops the round. Clock nets are left out. Returns the pins
+# that are within those shares but over the repair's share of their limits
+# (100 - repair margin)%.
+proc report_macro_margins {file slew_margin capacitance_margin repair_margin} {
   set block [ord::get_db_block]
   set found [dict create slew {} capacitance {}]
+  set band  {}
   set share [dict create slew [expr {1.0 - $slew_margin / 100.0}] capacitance [expr {1.0 - $capacitance_margin / 100.0}]]
   set nets  0
   foreach inst [$block getInsts] {
@@ -157,6 +159,8 @@ proc report_macro_margins {file slew_margin capacitance_margin} {
         set bound [expr {[dict get $share $kind] * $limit}]
         if {$value > $bound} {
           dict lappend found $kind [format "%-40s %.6f %.6f %.6f (VIOLATED)" $name $bound $value [expr {$bound - $value}]]
+        } elseif {$value > (1.0 - $repair_margin / 100.0) * $limit} {
+          lappend band $name
         }
       }
       if {!$read} {
@@ -175,8 +179,9 @@ proc report_macro_margins {file slew_margin capacitance_margin} {
     }
   }
   close $output
-  puts "repair: $count pins on $nets macro nets over their shares of their limits ([expr {100 - $slew_margin}]% slew, [expr {100 - $capacitance_margin}]% capacitance)"
-  return $count
+  puts "repair: $count pins on $nets macro nets over their shares of their limits ([expr {100 - $slew_margin}]% slew, [expr {100 - $capacitance_margin}]% capacitance),\
+    [llength $band] more over [expr {100 - $repair_margin}]%"
+  return $band
 }
 
 # ============================================================================
@@ -227,11 +232,11 @@ set masters [placed_masters]
 # estimate of the wire: in run 24 the third round put a new buffer on W0's
 # A_DOUT[13] (56.1 fF at the round's start) and the pin ended at 64.76 fF
 # against 64, a miss that the violators report of the flow did not list,
-# since it takes a capacitance slack within 1 fF of zero as met. A macro
-# input's slew is set by a standard cell that the repair can resize, so
-# slew guards stay with the misses (a 20% slew margin would have put 21
-# more guards into the W2 and W3 channels at run 24's third round).
-report_macro_margins $reports/${eco_to}_start_macro_margins.rpt 0 $electrical_margin
+# since it takes a capacitance slack within 1 fF of zero as met. Slew
+# guards stay with the misses (a 20% slew margin would have put 21 more
+# guards into the W2 and W3 channels at run 24's third round), and the
+# macro inputs within the margin have their nets held below instead.
+set macro_band [report_macro_margins $reports/${eco_to}_start_macro_margins.rpt 0 $electrical_margin $electrical_margin]
 guard_macro_pins $reports/${eco_to}_start_macro_margins.rpt $eco_to
 if {$eco_from ne "route"} {
   drive_routed_nets $reports/${eco_to}_start_electrical.rpt $eco_to
@@ -239,6 +244,24 @@ if {$eco_from ne "route"} {
 place_eco_cells $masters $guard_reach exchange
 guard_displacement $eco_to
 set masters [placed_masters]
+# The nets of macro pins that meet their limits on the extracted parasitics
+# but lie within the repair's margin of them are held against buffering
+# during the electrical and setup repairs, which would otherwise buffer them
+# again on their estimates of the wire: in run 26 the second round gave the
+# BIST address nets of W1 (A_BIST_ADDR[3]) and P (A_BIST_ADDR[0]) new
+# drivers (wire12686, wire12689) farther away, and the rerouted nets left
+# 0.73 and 0.61 ns at the pins against 0.60 at slow. Their drivers may still
+# be resized. Hold repair, which pads macro data inputs, sees them free.
+set held_nets {}
+set held_names {}
+foreach pin $macro_band {
+  set net [get_nets -of_objects [get_pins $pin]]
+  if {[get_full_name $net] in $held_names} continue
+  set_dont_touch $net
+  lappend held_nets $net
+  lappend held_names [get_full_name $net]
+}
+puts "repair: [llength $held_nets] macro-pin nets held within the repair's margin: $held_names"
 # The electrical repair is not timing-driven, so it runs with the test mode
 # free as well: held at 0, the test_mode net (net3327, seven loads over
 # 1.1 mm behind input3328) was never buffered and left eight pins over the
@@ -249,6 +272,9 @@ set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 if {[remove_buffer_chains $buffer_chain_limit]} {
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering
+}
+foreach net $held_nets {
+  unset_dont_touch $net
 }
 
 # The electrical misses and the hold endpoints are read here, on the

@@ -16,27 +16,34 @@ file mkdir $reports $logs
 # Rounds
 # ============================================================================
 
-# Each round repairs the best database so far, on its own extracted
+# Each round repairs the database of the round before, on its own extracted
 # parasitics, and is judged by every mode at every sign-off corner. A round
-# with a lower penalty becomes the best database, however small the gain,
-# and the rounds stop at the first one that does not lower the penalty by
-# the minimum gain, since a repair on the same parasitics then only moves
-# the misses around. Dropping a round for a gain below the minimum threw
-# away a better database: in run 25 the third round met hold at every
-# corner (penalty 0.010) and was dropped for the second (0.011), which
-# missed hold at typical by 0.001 ns.
+# with a lower penalty becomes the best database, however small the gain.
+# Dropping a round for a gain below the minimum threw away a better
+# database: in run 25 the third round met hold at every corner (penalty
+# 0.010) and was dropped for the second (0.011), which missed hold at
+# typical by 0.001 ns. The rounds stop after a round that gains less than
+# the minimum, and after one that is worse than the best by more than the
+# retry band. A round that is worse by less has traded misses for others
+# rather than added them (run 26: the second round met setup and removed
+# two slew pins, and missed hold at W1's capture registers and slew at two
+# BIST address pins, penalty 0.111 against 0.109), so the next round starts
+# from it. The rounds are repeatable at a fixed thread count, so a round
+# started again from the best database would give the same result.
+set eco_retry_band 0.05
 set best    route
 set figures [report_modes route $build/route.odb $build/route]
 set penalty [timing_penalty $figures]
 set history [list [list route $penalty kept]]
 puts [format "eco: route penalty %.3f" $penalty]
 
+set start   route
 for {set round 1} {$round <= $eco_max_rounds} {incr round} {
   set name eco_$round
-  puts "eco: round $round from $best"
+  puts "eco: round $round from $start"
   # A round that stops, for example on antenna violations left after its
   # repairs, is dropped like one that does not improve
-  if {[catch {exec env ECO_FROM=$best ECO_TO=$name openroad -exit -no_init -threads $::env(NUM_CORES) \
+  if {[catch {exec env ECO_FROM=$start ECO_TO=$name openroad -exit -no_init -threads $::env(NUM_CORES) \
                  $flow_dir/eco.tcl > $logs/$name.log 2>@1}]} {
     puts "eco: round $round stopped, see $logs/$name.log"
     lappend history [list $name 0.0 "stopped, see $logs/$name.log"]
@@ -46,11 +53,17 @@ for {set round 1} {$round <= $eco_max_rounds} {incr round} {
   set round_penalty [timing_penalty $round_figures]
   puts [format "eco: %s penalty %.3f" $name $round_penalty]
   if {$round_penalty >= $penalty} {
-    lappend history [list $name $round_penalty dropped]
-    break
+    if {$round_penalty > $penalty + $eco_retry_band} {
+      lappend history [list $name $round_penalty "dropped, last round"]
+      break
+    }
+    lappend history [list $name $round_penalty "dropped, next round starts from it"]
+    set start $name
+    continue
   }
   set gain    [expr {$penalty - $round_penalty}]
   set best    $name
+  set start   $name
   set penalty $round_penalty
   if {$gain < $eco_min_gain} {
     lappend history [list $name $round_penalty "kept, gain below [format %.3f $eco_min_gain], last round"]
