@@ -265,6 +265,16 @@ recorded.
      - 0
      - not read
      - not read
+   * - `26 Clean build with the margin guards <26_clean_build.rst>`_
+     - 60c0d18 (1bae603 from synthesis, 193b384 from the ECO), fresh clone; ECO round 1 kept; stopped in the fill stage
+     - ECO
+     - -0.044
+     - -0.069
+     - -0.004
+     - 3 global cells over capacity after the global-route repair
+     - 0
+     - not read
+     - not read
 
 The cell area of a synthesis row is the area without buffers, and its cell
 count covers all cells. The cell area of a placement row is that of the
