@@ -1054,10 +1054,17 @@ on the edges given in the Faille-TDEC Interface Specification, Section 2.
 
 The rows in front of the window memories' pins fill up as the tree, hold
 and electrical repairs add cells (run 21: 90% of the rows in front of W1's
-pins). A macro pin that is still over its slew or load limit after an ECO
-round's repair therefore gets a guard buffer of its own, placed in the first
-rows in front of the pin: an input is driven from there, and an output
-drives only that buffer, so the long wire ends on a standard cell.
+pins). At the start of each ECO round, a macro input over its slew limit
+and a macro output over 80% of its load limit on the extracted parasitics
+(the electrical repair's own margin) therefore get a guard buffer of their
+own, placed in the first rows in front of the pin: an input is driven from
+there, and an output drives only that buffer, so the long wire ends on a
+standard cell. The nets of the other macro inputs over 80% of their slew
+limits are held against buffering during the round's electrical and setup
+repairs, which would otherwise buffer them again on their estimates of the
+wire. Each pin's figure is read from its net's full check report as a
+number, since the violators report takes a load slack within 1 fF of zero
+as met.
 
 The electrical repair times a net that it may change on a straight estimate
 of its wire, which misses the detour of a net routed round the macros. In
@@ -1085,6 +1092,14 @@ each repaired cell that moved beyond the reach. Every attempt starts again
 from the repair's places and orientations, and the round stops if a cell is
 left out of its row's orientation. The global-route stage still legalizes
 its repaired cells alone.
+
+The ECO stage runs at most three rounds, each from the database of the round
+before, and judges each round by both modes at every sign-off corner
+(setup and hold slack, negative slack totals and pins over their slew, load
+and fanout limits, in one penalty). A round with a lower penalty than the
+best so far becomes the best, however small the gain. The rounds stop after
+a round that gains less than 0.005, and after one that is worse than the
+best by more than 0.05. The best round is the ECO database.
 
 11.3 Clock structure
 --------------------
