@@ -275,6 +275,16 @@ recorded.
      - 0
      - not read
      - not read
+   * - `27 Held macro-pin nets <27_held_macro_nets.rst>`_
+     - 7f86f95, run 26's routed database, ECO round 2 kept
+     - GDS and sign-off
+     - 0.139
+     - 0
+     - 0.001
+     - 3 global cells over capacity after the global-route repair (run 26)
+     - 0
+     - 823,309
+     - 46,431
 
 The cell area of a synthesis row is the area without buffers, and its cell
 count covers all cells. The cell area of a placement row is that of the
