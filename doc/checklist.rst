@@ -5,22 +5,19 @@ Faille-TDEC Tapeout Checklist
 1. Status
 =========
 
-``tdec`` is not signed off. The figures of this checklist come from run 23,
-a ``make signoff`` of commit 241057e in a fresh clone with an empty build
-folder, moved forward to that commit before the ECO stage
-(``runs/23_eco_legalization.rst``). Run 24 ran the ECO stage and the
-sign-off again on run 23's routed database with the driver buffers of
-commit 9c7d925 (``runs/24_driver_buffers.rst``). It ended SIGNOFF FAIL with
-28 checks passed and electrical failed on one capacitance pin
-(``core.W0.memory/A_DOUT[13]`` 64.76 fF against 64 at slow), with no slew
-pin over, setup +0.113 ns and hold met at every corner (+0.003 ns at fast).
-Its other figures differ from run 23's by less than the rounding below,
-except hold at slow and typical (+0.041 and +0.052 ns). The RTL and the testbench's stimuli are
-those of commit 1f7f838, with the BIST join check of commit 0f007cd. Run 23
-ended SIGNOFF FAIL with 27 checks passed. Electrical failed on two
-standard-cell slew pins, and electrical and clocks also failed on pending
-rows of run 22's misses that no longer fail (removed after the run). The
-record is open.
+``tdec`` is not signed off. The figures of this checklist come from run 27,
+``make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record`` of commit 7f86f95
+(``runs/27_held_macro_nets.rst``). Its ECO stage and everything after it ran
+on the routed database of run 26, a ``make signoff`` in a fresh clone with
+an empty build folder whose stages before the ECO have the same inputs at
+commit 7f86f95 (``runs/26_clean_build.rst``). Run 27 ended SIGNOFF FAIL with
+28 checks passed. Electrical failed on one load pin at slow in both modes,
+``core.W1.capture_gate.gate/GCLK`` at 300.2 fF against 300, the output of
+W1's capture clock gate, which drives a 261 µm wire to the root buffer of its
+tree. Setup (+0.139 ns) and hold (+0.001 ns at fast) are met at every corner
+in both modes, and no slew pin is over. The RTL and the testbench's stimuli
+are those of commit 1f7f838, with the BIST join check of commit 0f007cd. The
+record is open: ``runs/signoff.csv`` is committed from a run that passes.
 
 The figures are read from the verdict lines of the sign-off command
 (``build/own/signoff.log``) and its reports in ``build/signoff/tdec/``, the
@@ -47,18 +44,18 @@ figures of the present RTL.
    * - Decode time
      - At most 38,400 cycles, K = 6,144, six iterations
      - 38,040 cycles (``test=workload``)
-     - Sign-off bench, run 23
+     - Sign-off bench, run 27
      - pass
    * - Testbench on the RTL
      - Every run passes
      - 16 of 16 items, 12 runs including ``test=rf``
-     - Sign-off bench, run 23
+     - Sign-off bench, run 27
      - pass
    * - Mutants, all modules
      - 26 of 30 caught by the main bench, which binds at a release
      - 25 of 30 by the main bench alone, 26 of 30 with the faulty-macro
        bench
-     - Sign-off mutants, run 23; ``runs/15_mutant_survivors.rst``
+     - Sign-off mutants, run 27; ``runs/15_mutant_survivors.rst``
      - miss
    * - Mutants, control logic
      - 14 of 20
@@ -68,7 +65,7 @@ figures of the present RTL.
    * - Coverage
      - 90% of lines and of branches
      - 99.3% of lines, 98.6% of branches
-     - Sign-off coverage, run 23
+     - Sign-off coverage, run 27
      - pass
    * - Size
      - Near the estimate of 31,000 cells; sign-off allows 93,000
@@ -103,7 +100,7 @@ does not flag this figure.
 3. Physical targets
 ===================
 
-The physical targets are listed below with the figures of run 23.
+The physical targets are listed below with the figures of run 27.
 
 .. list-table::
    :header-rows: 1
@@ -111,31 +108,30 @@ The physical targets are listed below with the figures of run 23.
 
    * - Target
      - Limit
-     - Run 23, commit 241057e
+     - Run 27, commit 7f86f95
      - Result
    * - Setup
      - No negative slack, both modes, slow corner, 5% OCV
-     - Met in both modes at every corner, +0.113 ns at slow
+     - Met in both modes at every corner, +0.139 ns at slow
      - pass
    * - Hold
      - No negative slack, both modes, every corner
-     - Met in both modes at every corner: +0.011 ns at slow, +0.003 ns at
-       typical and at fast
+     - Met in both modes at every corner: +0.045 ns at slow, +0.051 ns at
+       typical, +0.001 ns at fast
      - pass
    * - Slew and capacitance
      - Liberty limits
-     - 2 slew pins over at slow in both modes, the output and load of
-       ``_26791_`` (``_61600_/B2`` 2.724 ns and ``_61599_/Y`` 2.672 ns
-       against the library's 2.507 ns), a net routed round the window
-       memories; none at typical or fast, and no macro pin over its limit.
-       No capacitance pin over. Fanout within its limit.
+     - No slew pin over at any corner. 1 load pin over at slow in both
+       modes: ``core.W1.capture_gate.gate/GCLK`` (``sg13g2_slgcp_1``)
+       300.2 fF against 300, a clock gate whose root buffer the tree builder
+       put 261 µm away among W1's capture registers. No macro pin over its
+       limit. Fanout within its limit.
      - miss
    * - Clock tree
      - Clock slew at most 150 ps at typical, port skew at most 0.5 ns
-     - 0 of 5,601 clock pins over, worst 77.7 ps at
-       ``core.hd_output.read_half``. Port skew 0.352 ns for ``clk`` and
-       0.041 ns for ``llr_clk`` at slow, less at the other corners. The
-       class failed only on run 22's pending row.
+     - 0 of 5,601 clock pins over, worst 83.8 ps at
+       ``spare_104_28_dfrbpq_1``. Port skew 0.338 ns for ``clk`` and
+       0.040 ns for ``llr_clk`` at slow, less at the other corners.
      - pass
    * - Clock-domain crossings
      - Every crossing has its scheme
@@ -143,7 +139,7 @@ The physical targets are listed below with the figures of run 23.
      - pass
    * - Static IR drop
      - At most 2% per rail at 1.25 times the workload power
-     - 8.06 mV (0.672%) VSS, 9.38 mV (0.781%) VDD at 71.57 mW, against 1.6% at the workload's power (Section 4)
+     - 8.03 mV (0.669%) VSS, 9.38 mV (0.782%) VDD at 71.54 mW, against 1.6% at the workload's power (Section 4)
      - pass
    * - Idle power
      - Standard-cell idle power at most 15% of busy, typical corner
@@ -153,6 +149,16 @@ The physical targets are listed below with the figures of run 23.
      - Zero violations
      - 0 nets break an antenna rule
      - pass
+   * - Routing
+     - No violations
+     - 0 violations, no open and no short (sign-off routing 6 of 6),
+       3.95 m of wire
+     - pass
+   * - Global-route overflow
+     - No overflow
+     - 3 global cells over capacity after the global-route repair of run 26
+       (Metal3 2, Metal5 1); detailed routing cleared them
+     - miss
    * - Fill
      - SG13G2 density rules on every layer
      - Every layer within its rule over the die and in every 800 µm window (Section 5)
@@ -168,7 +174,7 @@ The physical targets are listed below with the figures of run 23.
      - pass
    * - Spare cells, share
      - 1.25 to 1.75% of cell area, inputs tied (Specification, Section 11.4)
-     - 1.48% (126 groups, 12,116.6 µm² of 819,991 µm² of logic), no spare
+     - 1.48% (126 groups, 12,116.6 µm² of 819,760 µm² of logic), no spare
        cell in use
      - pass
    * - Spare cells, groups
@@ -202,8 +208,8 @@ The physical targets are listed below with the figures of run 23.
      - pass
    * - Sign-off
      - SIGNOFF PASS on the final GDS, both corners
-     - SIGNOFF FAIL, 27 passed; failed electrical (2 slew pins) and clocks
-       (only run 22's pending row); open record
+     - SIGNOFF FAIL, 28 passed; failed electrical (1 load pin, 0.2 fF over);
+       open record
      - miss
 
 
@@ -214,18 +220,18 @@ The specification's limit is 2% per rail at 1.25 times the power of the
 back-to-back decode workload. A static drop is a resistive network driven by
 currents that are proportional to power, so it scales linearly, and the
 locked limit at the workload's power is 2% / 1.25 = 1.6%. Sign-off measures
-at the workload's power (71.6 mW at ``typ_1p20V_25C``, ``test=workload``)
+at the workload's power (71.5 mW at ``typ_1p20V_25C``, ``test=workload``)
 with the grid fed only at the ten TopMetal1 taps. The worst point of each
-rail in run 23, and the drop scaled to 1.25 times that power, are listed
+rail in run 27, and the drop scaled to 1.25 times that power, are listed
 below.
 
 ====== ========================================= ============ ============ ============
-Rail   Worst point (µm)                          At 71.57 mW  At 89.5 mW   Limit
+Rail   Worst point (µm)                          At 71.54 mW  At 89.4 mW   Limit
 ====== ========================================= ============ ============ ============
-VSS    ``clkload429`` (1029.23, 714.17)          8.06 mV      10.08 mV     24.0 mV
-                                                 0.672%       0.840%       2%
-VDD    ``clkbuf_7_12__f_bist.clk_regs``          9.38 mV      11.73 mV     24.0 mV
-       (1348.56, 936.93)                         0.781%       0.977%       2%
+VSS    ``eco_1_guard_1212358`` (1036.68, 714.04) 8.03 mV      10.04 mV     24.0 mV
+                                                 0.669%       0.836%       2%
+VDD    ``wire11616`` (1350.70, 937.93)           9.38 mV      11.73 mV     24.0 mV
+                                                 0.782%       0.978%       2%
 ====== ========================================= ============ ============ ============
 
 The drop of the chip grid up to the taps adds to these figures and is
@@ -238,7 +244,8 @@ budgeted at chip level.
 The density figures of the kit's deck on the final filled GDS of run 21
 (sign-off DRC) are listed below. In runs 22 and 23 the same deck passed
 every density rule again on layouts filled by the changed script (commit
-0fb19a7), and their per-layer figures were not copied here. The deck also checks the density in
+0fb19a7), and so did runs 24 and 27; their per-layer figures were not
+copied here. The deck also checks the density in
 800 µm windows, and it found no violation. On run 19's layout the same fill
 script gave at least 28.7% on Metal2 and Metal3 in every window, against
 20.9% before its change (``runs/21_make_signoff.rst``).
@@ -261,7 +268,7 @@ TopMetal2   33.97%     25% to 70%
 6. Hand-off views
 =================
 
-The views of ``make views`` were built from the final database of run 23,
+The views of ``make views`` were built from the final database of run 27,
 and ``make view-checks`` read each back against it in the same run. The
 results are listed below.
 
@@ -275,7 +282,7 @@ GDS                 DEF pins and sides by label and pin shape; outline;   pass
 Liberty             Setup and hold of every input at its corner against   496 arcs at each corner,
                     the timer on the final database                       pass
 SDC                 Worst setup and hold slack of each mode at each       pass
-                    corner against the sign-off report of run 23
+                    corner against the sign-off report of run 27
 Netlists, CDL       Instance and net counts of the database               pass
 SPEF                Routed signal nets, capacitance scale of the corner   pass
 =================== ===================================================== ==========================
