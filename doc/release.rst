@@ -7,7 +7,7 @@ Faille-TDEC Release 1.0
 
 Release 1.0 hands ``tdec`` to chip integration. It has not been made,
 because the block is not signed off. The candidate for it is the build of
-run 24, listed below. Its views can be used for integration work, but the
+run 27, listed below. Its views can be used for integration work, but the
 misses of Section 4 stand against it, and ``signoff run --release`` has not
 been run. That run cannot pass while the main testbench catches 25 of the
 30 mutants drawn over all modules against the release bar of 26
@@ -16,15 +16,16 @@ been run. That run cannot pass while the main testbench catches 25 of the
 =================================== ==========================================
 Item                                Entry
 =================================== ==========================================
-Candidate commit                    9c7d925 (documents and the pending list
+Candidate commit                    7f86f95 (documents and the pending list
                                     changed after it)
-Run                                 Run 24, the ECO stage and sign-off again on
-                                    run 23's routed database
-                                    (``runs/24_driver_buffers.rst``)
+Run                                 Run 27, the ECO stage and sign-off on the
+                                    routed database of run 26's clean build
+                                    (``runs/27_held_macro_nets.rst``,
+                                    ``runs/26_clean_build.rst``)
 Sign-off verdict                    SIGNOFF FAIL, 28 passed; failed electrical
-                                    (1 capacitance pin, 0.76 fF over)
-``final.odb`` sha256                f794d53d59351e8b32026a94f72680a91c34d9a06ae9eb0b934e2f9d7cfa87a8
-``final.gds`` sha256                e5c1e04def1ae1a85485edcc74a6ed5c685eafe73eef955e132f60b5decff5c0
+                                    (1 load pin, 0.2 fF over)
+``final.odb`` sha256                0dc67a1dad3834612d218ac10221f441c06608fb5d9e5d168a3bc7e0481a3da4
+``final.gds`` sha256                0dd85341b227fd9f8fa8c3ac573b225fd2b6e6cef19bbf5c9d502aae4e4f7213
 Tools                               OpenROAD 26Q2, Yosys 0.69+post,
                                     KLayout 0.30.8, ``signoff`` 1.6d
 =================================== ==========================================
@@ -73,9 +74,14 @@ figure, as it stands in ``signoff/pending``.
 =========================== ================================================
 Item                        Figure and reason
 =========================== ================================================
-Capacitance                 ``core.W0.memory/A_DOUT[13]`` 64.76 fF against
-                            64 fF at slow, which the flow's own reading
-                            had under its limit (run 24)
+Capacitance                 ``core.W1.capture_gate.gate/GCLK`` 300.2 fF
+                            against 300 fF at slow: W1's capture clock gate
+                            drives a 261 µm wire to its tree's root buffer,
+                            placed among W1's capture registers in the W2
+                            to W3 channel (run 27)
+Global-route overflow       3 global cells over capacity after the
+                            global-route repair (run 26); detailed routing
+                            cleared them
 Record                      ``runs/signoff.csv`` is written by a run that
                             passes
 Mutants at a release        25 of 30 by the main testbench, one below the
