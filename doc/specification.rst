@@ -1108,9 +1108,13 @@ best by more than 0.05. The best round is the ECO database.
 stripe beside the operation pins, and the root gate sits between the front
 end and the datapath, so that the gated tree fans out from one point to the
 bank rows, the band's macros and the datapath. Every SRAM clock pin lies
-behind the root gate. Capture registers are placed at the macro pins, and the
-tree is built so that a macro's clock arrives no later than its capture
-register's clock. ``llr_clk`` also enters on the west edge and drives only the
+behind the root gate. The capture registers are meant to sit at the macro
+pins, and the tree is built so that a macro's clock arrives no later than its
+capture register's clock. No stage places the capture registers; the global
+placer pulls them toward their loads, and in the placement of run 26 most of
+W1's 64 capture registers lie in the W2 to W3 channel and not at W1's pins,
+so W1's capture clock gate drives a 261 µm wire to the root buffer of its
+tree (300.2 fF against its 300 fF limit at slow, runs/27). This is open. ``llr_clk`` also enters on the west edge and drives only the
 FIFO write side and its synchronizers in the west stripe.
 
 The tree builder's buffers that drive registers are moved to the middle of
