@@ -184,6 +184,59 @@ proc report_macro_margins {file slew_margin capacitance_margin repair_margin} {
   return $band
 }
 
+# A clock buffer (sg13g2_buf_16) beside every clock gate whose output net
+# carries more than (100 - margin)% of the gate's load limit on the
+# parasitics loaded now. The kit's clock gates have one drive strength, the
+# tree stage leaves a gate's output net as the placement makes it, and the
+# repairs leave clock nets alone: in run 27, W1's capture clock gate
+# (sg13g2_slgcp_1) drove a 261 um wire to the root buffer of its tree,
+# 300.2 fF against 300 at slow, since most of W1's capture registers lie in
+# the W2 to W3 channel. The buffer and both its nets are clock objects, and
+# the buffer is held. Returns the number inserted.
+proc drive_clock_gates {margin prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inserted 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
+    set term [$inst findITerm GCLK]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+    set name [$inst getName]/GCLK
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -net [get_nets -of_objects [get_pins $name]] -max_count 100 -digits 6 -no_line_splits
+    set text [sta::redirect_string_end]
+    set read 0
+    foreach line [split $text \n] {
+      if {![regexp {^(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+([-0-9.e]+) \((MET|VIOLATED)\)} $line -> pin limit value]} continue
+      # The report prints bus brackets without the escapes of the name
+      if {$pin ne [string map {\\ {}} $name]} continue
+      set read 1
+      if {$value <= (1.0 - $margin / 100.0) * $limit} continue
+      lassign [$inst getLocation] x y
+      set buffer ${prefix}_clock_$inserted
+      insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets -of_objects [get_pins $name]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $buffer -net_name ${buffer}_net
+      global_connect
+      set binst NULL
+      foreach bt [[$term getNet] getITerms] {
+        if {[$bt getInst] ne $inst} { set binst [$bt getInst] }
+      }
+      foreach bt [$binst getITerms] {
+        set n [$bt getNet]
+        if {$n ne "NULL" && [$n getSigType] eq "SIGNAL"} { $n setSigType CLOCK }
+      }
+      set_dont_touch [get_cells [$binst getName]]
+      puts "repair: clock buffer [$binst getName] behind $name ($value of $limit)"
+      incr inserted
+    }
+    if {!$read} {
+      error "eco: no load figure for $name in its net's report"
+    }
+  }
+  puts "repair: $inserted clock buffers at clock gates"
+  return $inserted
+}
+
 # ============================================================================
 # Net connections before the repair
 # ============================================================================
@@ -238,6 +291,7 @@ set masters [placed_masters]
 # macro inputs within the margin have their nets held below instead.
 set macro_band [report_macro_margins $reports/${eco_to}_start_macro_margins.rpt 0 $electrical_margin $electrical_margin]
 guard_macro_pins $reports/${eco_to}_start_macro_margins.rpt $eco_to
+drive_clock_gates $electrical_margin $eco_to
 if {$eco_from ne "route"} {
   drive_routed_nets $reports/${eco_to}_start_electrical.rpt $eco_to
 }
