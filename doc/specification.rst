@@ -1064,7 +1064,10 @@ limits are held against buffering during the round's electrical and setup
 repairs, which would otherwise buffer them again on their estimates of the
 wire. Each pin's figure is read from its net's full check report as a
 number, since the violators report takes a load slack within 1 fF of zero
-as met.
+as met. A clock gate whose output net carries more than 80% of its load
+limit at a round's start gets an ``sg13g2_buf_16`` beside it, held, since
+the kit's clock gates have one drive strength and no repair changes a clock
+net.
 
 The electrical repair times a net that it may change on a straight estimate
 of its wire, which misses the detour of a net routed round the macros. In

@@ -102,20 +102,43 @@ wrong, the choice of ``eco_2`` follows the rule.
 4. Trial: a clock buffer at the gate
 ====================================
 
-One trial round on this run's second ECO database, with a copy of
+One trial round ran on this run's second ECO database with a copy of
 ``flow/eco.tcl`` in the build folder that puts an ``sg13g2_buf_16`` beside
 every clock gate whose output net carries more than 80% of the gate's load
-limit, found only W1's capture gate (300.24 fF). The rows in front of the
-gate were full: the legalization fell back to the exchange of places and
-moved the buffer 227.4 µm from the gate, which defeats its purpose. The
-change was not committed.
+limit (``ECO_FROM=eco_2``, 3 threads). It found only W1's capture gate
+(300.24 fF). The rows in front of the gate were full, so the legalization
+fell back to the exchange of places and put the buffer at (1047.8, 979.0)
+µm, 220 µm east of the gate along the W0 to W1 channel. The gate then drove
+70.0 fF, and the buffer the wire round W1 to the root buffer. The flow's
+views of the trial round:
+
+.. code-block:: text
+
+   mode   corner     setup       tns   ends      hold       tns   ends  slew   cap fanout
+   func   slow      0.134     0.000      0     0.048     0.000      0     0     0      4
+   func   typ       2.698     0.000      0     0.049     0.000      0     0     0      4
+   func   fast      3.442     0.000      0     0.001     0.000      0     0     0      4
+   shift  slow      6.092     0.000      0     0.048     0.000      0     0     0      4
+   shift  fast      8.501     0.000      0     0.001     0.000      0     0     0      4
+   penalty 0.040
+
+The whole penalty is the four fanout pins that the views misread. The
+largest macro-output load was 57.59 fF (W2 ``A_DOUT[13]``). The copy
+skipped, unread, the gates whose names hold bus brackets, since the check
+report prints those names without escapes. Commit 0eb2ad1 puts the step
+into ``flow/eco.tcl`` with the names compared unescaped, so that it reads
+all 67 gates, and with a stop on a gate whose figure it cannot read (seen
+with a stub of the report). On this run's second ECO database it inserts
+the same single buffer. Sign-off was not run on the trial, and the step
+has not been in a full run.
 
 5. Next and not checked
 =======================
 
-The fix belongs in the stages that place the registers and build the tree:
-W1's capture registers in front of W1's pins, or the root buffer of each
-gated capture tree beside its gate, where the tree stage still has room.
-Both change every stage from placement or from the tree on, and were not
-tried. The first round's hold misses at W1's capture registers come from the
-same wire.
+The next run is a clean ``make signoff`` of the commit with the clock-gate
+step. The cause of the long gate net lies in the stages that place the
+registers and build the tree: W1's capture registers in front of W1's
+pins, or the root buffer of each gated capture tree beside its gate. Both
+change every stage from placement or from the tree on, and were not
+tried. The first round's hold misses at W1's capture registers come from
+the same wire.

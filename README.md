@@ -8,7 +8,7 @@ The picture shows the routed block of run 27 (commit 7f86f95): the even extrinsi
 
 ## Status
 
-The design is **not signed off**. The figures below come from run 27, `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record` of commit 7f86f95 in the clone of run 26. Run 26 is a `make signoff` in a fresh clone with an empty build folder (commit 60c0d18, moved to 1bae603 during synthesis and to 193b384 before the ECO stage, changes that no earlier stage reads), stopped after its ECO stage kept a round that missed setup. Run 27 kept the stamps of every stage before the ECO, so its ECO stage and everything after it ran on run 26's routed database (runs/26, runs/27). Run 27 ended SIGNOFF FAIL with 28 checks passed and one failed: electrical, on one load pin at slow in both modes, `core.W1.capture_gate.gate/GCLK` 300.2 fF against 300 (0.08% over). The gate drives a 261 µm wire to the root buffer of its clock tree, which the tree builder placed among W1's capture registers, most of which lie in the W2 to W3 channel rather than at W1's pins; the repairs after the tree leave clock nets alone. Setup and hold are met at every corner, no slew pin and no clock pin is over its limit, and DRC, LVS, IR, antenna and every own check pass. The run wrote `runs/signoff.csv`, which is not committed, since the run did not pass. The commits after 7f86f95 change documents and the pending list only.
+The design is **not signed off**. The figures below come from run 27, `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record` of commit 7f86f95 in the clone of run 26. Run 26 is a `make signoff` in a fresh clone with an empty build folder (commit 60c0d18, moved to 1bae603 during synthesis and to 193b384 before the ECO stage, changes that no earlier stage reads), stopped after its ECO stage kept a round that missed setup. Run 27 kept the stamps of every stage before the ECO, so its ECO stage and everything after it ran on run 26's routed database (runs/26, runs/27). Run 27 ended SIGNOFF FAIL with 28 checks passed and one failed: electrical, on one load pin at slow in both modes, `core.W1.capture_gate.gate/GCLK` 300.2 fF against 300 (0.08% over). The gate drives a 261 µm wire to the root buffer of its clock tree, which the tree builder placed among W1's capture registers, most of which lie in the W2 to W3 channel rather than at W1's pins; the repairs after the tree leave clock nets alone. Setup and hold are met at every corner, no slew pin and no clock pin is over its limit, and DRC, LVS, IR, antenna and every own check pass. The run wrote `runs/signoff.csv`, which is not committed, since the run did not pass. Of the commits after 7f86f95, 0eb2ad1 adds a clock buffer at clock gates whose output nets come near their load limits to the ECO rounds, which one trial round on run 27's second ECO database showed to remove the miss with no other miss in the flow's views (runs/27, Section 4); it has not been in a full run, so no figure below comes from it. The other commits change documents and the pending list only.
 
 The targets are listed below with their measured results.
 
