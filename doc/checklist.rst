@@ -5,19 +5,21 @@ Faille-TDEC Tapeout Checklist
 1. Status
 =========
 
-``tdec`` is not signed off. The figures of this checklist come from run 27,
-``make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record`` of commit 7f86f95
-(``runs/27_held_macro_nets.rst``). Its ECO stage and everything after it ran
-on the routed database of run 26, a ``make signoff`` in a fresh clone with
-an empty build folder whose stages before the ECO have the same inputs at
-commit 7f86f95 (``runs/26_clean_build.rst``). Run 27 ended SIGNOFF FAIL with
-28 checks passed. Electrical failed on one load pin at slow in both modes,
-``core.W1.capture_gate.gate/GCLK`` at 300.2 fF against 300, the output of
-W1's capture clock gate, which drives a 261 µm wire to the root buffer of its
-tree. Setup (+0.139 ns) and hold (+0.001 ns at fast) are met at every corner
-in both modes, and no slew pin is over. The RTL and the testbench's stimuli
-are those of commit 1f7f838, with the BIST join check of commit 0f007cd. The
-record is open: ``runs/signoff.csv`` is committed from a run that passes.
+``tdec`` passed sign-off in run 28 (SIGNOFF PASS, 29 checks passed), a
+``make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record`` of commit f81c77a, whose
+flow is that of commit 0eb2ad1 (``runs/28_clock_gate_buffer.rst``). Its ECO
+stage and everything after it ran on the routed database of run 26, a
+``make signoff`` in a fresh clone with an empty build folder whose stages
+before the ECO have the same inputs (``runs/26_clean_build.rst``), so it is
+not one uninterrupted clean run. The physical figures below are run 27's
+(commit 7f86f95, SIGNOFF FAIL on one load pin at W1's capture clock gate,
+300.2 fF against 300); run 28's differ as follows: setup +0.184 ns, hold
++0.031 / +0.044 / +0.013 ns at slow / typical / fast, no slew or load pin
+over, port skew 0.358 ns for ``clk`` at slow, IR drop 0.669% VSS and 0.782%
+VDD at 71.49 mW, and the same own-check results. The RTL and the
+testbench's stimuli are those of commit 1f7f838, with the BIST join check
+of commit 0f007cd. ``runs/signoff.csv`` holds run 28's record. Release 1.0
+is not made (``doc/release.rst``).
 
 The figures are read from the verdict lines of the sign-off command
 (``build/own/signoff.log``) and its reports in ``build/signoff/tdec/``, the
@@ -125,8 +127,9 @@ The physical targets are listed below with the figures of run 27.
        modes: ``core.W1.capture_gate.gate/GCLK`` (``sg13g2_slgcp_1``)
        300.2 fF against 300, a clock gate whose root buffer the tree builder
        put 261 µm away among W1's capture registers. No macro pin over its
-       limit. Fanout within its limit.
-     - miss
+       limit. Fanout within its limit. Run 28, with a clock buffer beside the
+       gate: no slew or load pin over.
+     - pass in run 28
    * - Clock tree
      - Clock slew at most 150 ps at typical, port skew at most 0.5 ns
      - 0 of 5,601 clock pins over, worst 83.8 ps at
@@ -208,9 +211,10 @@ The physical targets are listed below with the figures of run 27.
      - pass
    * - Sign-off
      - SIGNOFF PASS on the final GDS, both corners
-     - SIGNOFF FAIL, 28 passed; failed electrical (1 load pin, 0.2 fF over);
-       open record
-     - miss
+     - Run 28: SIGNOFF PASS, 29 passed, on run 26's routed database. Run
+       27: SIGNOFF FAIL, 28 passed; failed electrical (1 load pin, 0.2 fF
+       over)
+     - pass
 
 
 4. Static IR drop

@@ -6,8 +6,9 @@ Faille-TDEC Release 1.0
 ==========
 
 Release 1.0 hands ``tdec`` to chip integration. It has not been made,
-because the block is not signed off. The candidate for it is the build of
-run 27, listed below. Its views can be used for integration work, but the
+although ``tdec`` passed sign-off in run 28, because the release bar on
+mutants is missed (Section 4). The candidate for it is the build of run 28,
+listed below. Its views can be used for integration work, but the
 misses of Section 4 stand against it, and ``signoff run --release`` has not
 been run. That run cannot pass while the main testbench catches 25 of the
 30 mutants drawn over all modules against the release bar of 26
@@ -16,16 +17,15 @@ been run. That run cannot pass while the main testbench catches 25 of the
 =================================== ==========================================
 Item                                Entry
 =================================== ==========================================
-Candidate commit                    7f86f95 (documents and the pending list
-                                    changed after it)
-Run                                 Run 27, the ECO stage and sign-off on the
+Candidate commit                    6148b16 (flow of 0eb2ad1; documents and
+                                    the record changed after it)
+Run                                 Run 28, the ECO stage and sign-off on the
                                     routed database of run 26's clean build
-                                    (``runs/27_held_macro_nets.rst``,
+                                    (``runs/28_clock_gate_buffer.rst``,
                                     ``runs/26_clean_build.rst``)
-Sign-off verdict                    SIGNOFF FAIL, 28 passed; failed electrical
-                                    (1 load pin, 0.2 fF over)
-``final.odb`` sha256                0dc67a1dad3834612d218ac10221f441c06608fb5d9e5d168a3bc7e0481a3da4
-``final.gds`` sha256                0dd85341b227fd9f8fa8c3ac573b225fd2b6e6cef19bbf5c9d502aae4e4f7213
+Sign-off verdict                    SIGNOFF PASS, 29 passed
+``final.odb`` sha256                dd28c74859ecb93b6a9ff9399ace56e1c0305d5cf900808ae075cab398720c14
+``final.gds`` sha256                74b7e72b6712e6e21f7c74e7c4ff6f002ecda8585b6a518ba526e356d2ed45c3
 Tools                               OpenROAD 26Q2, Yosys 0.69+post,
                                     KLayout 0.30.8, ``signoff`` 1.6d
 =================================== ==========================================
@@ -69,21 +69,14 @@ Tapeout Checklist, which is refreshed from that run before the release.
 =============
 
 Every item that is open at the candidate commit is listed below with its
-figure, as it stands in ``signoff/pending``.
+figure; the mutants and utilization items stand in ``signoff/pending``.
 
 =========================== ================================================
 Item                        Figure and reason
 =========================== ================================================
-Capacitance                 ``core.W1.capture_gate.gate/GCLK`` 300.2 fF
-                            against 300 fF at slow: W1's capture clock gate
-                            drives a 261 µm wire to its tree's root buffer,
-                            placed among W1's capture registers in the W2
-                            to W3 channel (run 27)
 Global-route overflow       3 global cells over capacity after the
                             global-route repair (run 26); detailed routing
                             cleared them
-Record                      ``runs/signoff.csv`` is written by a run that
-                            passes
 Mutants at a release        25 of 30 by the main testbench, one below the
                             bar of 26. Mutant 30 (macro ``W2`` held out of
                             BIST) is caught only by the faulty-macro bench,

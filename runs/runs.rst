@@ -285,6 +285,16 @@ recorded.
      - 0
      - 823,309
      - 46,431
+   * - `28 Clock buffer at W1's capture clock gate <28_clock_gate_buffer.rst>`_
+     - f81c77a (flow of 0eb2ad1; pending of 6148b16), run 26's routed database, ECO round 2 kept; SIGNOFF PASS
+     - GDS and sign-off
+     - 0.184
+     - 0
+     - 0.013
+     - 3 global cells over capacity after the global-route repair (run 26)
+     - 0
+     - 822,789
+     - 46,385
 
 The cell area of a synthesis row is the area without buffers, and its cell
 count covers all cells. The cell area of a placement row is that of the

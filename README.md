@@ -4,42 +4,42 @@ Faille-TDEC is a radix-4 max-log-MAP turbo decoder for LTE Cat-1 in IHP SG13G2 a
 
 ![Routed tdec](runs/tdec_final.png)
 
-The picture shows the routed block of run 27 (commit 7f86f95): the even extrinsic banks along the north edge, the odd banks along the south edge, the second-parity and window memories in the central band west of the decoder logic and the boundary memories at its east end. The die is 2658.24 µm × 2063.88 µm.
+The picture shows the routed block of run 28 (flow of commit 0eb2ad1): the even extrinsic banks along the north edge, the odd banks along the south edge, the second-parity and window memories in the central band west of the decoder logic and the boundary memories at its east end. The die is 2658.24 µm × 2063.88 µm.
 
 ## Status
 
-The design is **not signed off**. The figures below come from run 27, `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record` of commit 7f86f95 in the clone of run 26. Run 26 is a `make signoff` in a fresh clone with an empty build folder (commit 60c0d18, moved to 1bae603 during synthesis and to 193b384 before the ECO stage, changes that no earlier stage reads), stopped after its ECO stage kept a round that missed setup. Run 27 kept the stamps of every stage before the ECO, so its ECO stage and everything after it ran on run 26's routed database (runs/26, runs/27). Run 27 ended SIGNOFF FAIL with 28 checks passed and one failed: electrical, on one load pin at slow in both modes, `core.W1.capture_gate.gate/GCLK` 300.2 fF against 300 (0.08% over). The gate drives a 261 µm wire to the root buffer of its clock tree, which the tree builder placed among W1's capture registers, most of which lie in the W2 to W3 channel rather than at W1's pins; the repairs after the tree leave clock nets alone. Setup and hold are met at every corner, no slew pin and no clock pin is over its limit, and DRC, LVS, IR, antenna and every own check pass. The run wrote `runs/signoff.csv`, which is not committed, since the run did not pass. Of the commits after 7f86f95, 0eb2ad1 adds a clock buffer at clock gates whose output nets come near their load limits to the ECO rounds, which one trial round on run 27's second ECO database showed to remove the miss with no other miss in the flow's views (runs/27, Section 4); it has not been in a full run, so no figure below comes from it. The other commits change documents and the pending list only.
+`tdec` passed sign-off in run 28: **SIGNOFF PASS, 29 checks passed**, with every own check passing. The run is `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record` of commit f81c77a (whose flow is that of 0eb2ad1; the clone took the pending list of 6148b16 before the sign-off step) in the clone of run 26. Run 26 is a `make signoff` in a fresh clone with an empty build folder, and every stage before the ECO has the same inputs at 0eb2ad1, so run 28 kept their stamps and ran the ECO stage and everything after it on run 26's routed database (runs/26, runs/27, runs/28). It is therefore not one uninterrupted `make signoff` from an empty folder, and a clean run of the commit builds another routed database, since the tree stage's last mirroring pass is not repeatable. Release 1.0 is not made: at a release the main bench catches 25 of 30 mutants against the bar of 26, and the utilization is 53.28% against 52% (doc/release.rst). The figures below come from run 28 unless the source names another run; `runs/signoff.csv` is run 28's record. The commits after 6148b16 change documents and the record only.
 
 The targets are listed below with their measured results.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Decode time, K = 6,144, 6 iterations | at most 38,400 cycles | 38,040 cycles | bench `test=workload`, run 27 |
-| Bench on RTL | every run passes | 16 of 16 items, 12 runs including `test=rf` | sign-off bench, run 27 |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30 and 17 of 20 with the faulty-macro bench; 25 of 30 by the main bench alone, one short of the release bar | sign-off mutants, run 27; runs/15 |
-| Coverage | 90% of lines and branches | 99.3% lines, 98.6% branches | sign-off coverage, run 27 |
-| Logic cells | about 31,000 | 30,700 at W = 10 (33,115 at 11, 28,571 at 9) | sign-off size, run 27; width trial, runs/17 |
+| Decode time, K = 6,144, 6 iterations | at most 38,400 cycles | 38,040 cycles | bench `test=workload`, run 28 |
+| Bench on RTL | every run passes | 16 of 16 items, 12 runs including `test=rf` | sign-off bench, run 28 |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30 and 17 of 20 with the faulty-macro bench; 25 of 30 by the main bench alone, one short of the release bar | sign-off mutants, run 28; runs/15 |
+| Coverage | 90% of lines and branches | 99.3% lines, 98.6% branches | sign-off coverage, run 28 |
+| Logic cells | about 31,000 | 30,700 at W = 10 (33,115 at 11, 28,571 at 9) | sign-off size, run 28; width trial, runs/17 |
 | Flops behind a register clock gate | gating throughout | 3,444 of 5,763 flop bits (59.8%), 66 register gates | `make census`, aa5a053 (RTL unchanged since) |
-| Utilization, outline | 52%, about 1.3:1, outline fixed at freeze | 53.28% in the frozen outline (52.00% at freeze), core 1.30:1 | floorplan check, run 27 |
-| Setup, slow corner, 5% OCV | no negative slack | met in both modes at every corner, +0.139 ns at slow | sign-off slack, run 27 |
-| Hold, both modes, all corners | no negative slack | met in both modes at every corner, +0.001 ns at fast | sign-off slack, run 27 |
-| Slew and capacitance | Liberty limits | no slew pin over; 1 load pin over at slow (`core.W1.capture_gate.gate/GCLK` 300.2 fF against 300) | sign-off electrical, run 27 |
-| Routing | no violations, no overflow | 0 routing violations, 3.95 m of wire; 3 global cells over capacity after the global-route repair (run 26), which detailed routing cleared | runs 26 and 27 |
-| Clock slew and port skew | 150 ps at typical; port registers within 0.5 ns | 0 of 5,601 clock pins over (worst 83.8 ps); port skew 0.338 ns for `clk` at slow | sign-off clocks, run 27 |
-| Static IR drop | at most 1.6% at the workload's power | 0.669% VSS (8.03 mV), 0.782% VDD (9.38 mV) at 71.54 mW | sign-off ir, run 27 |
-| Idle power | at most 15% of full load | 4.12% | `make idle-final`, run 27 |
-| Antenna, LVS | zero violations, clean | antenna 0 nets; LVS 13 of 13 items | sign-off, run 27 |
-| DRC and fill density | clean on the filled GDS | clean: 862 rules of the kit's deck, density included | sign-off drc, run 27 |
-| Spare cells | about 1.5%, every cell within 120 µm | 1.48% of the final logic, 126 groups of 96.16 µm², worst 112.7 µm | `make spares-check`, run 27 |
-| Scan, reset, BIST | chains shift; no unknown control output; BIST fault seen | 8 of 8 chains (716 × 4, 717 × 3, 460); pass; pass on the final netlist | own checks, run 27 |
-| Hand-off views | each read back against the final database | pins, netlists, Liberty at three corners and SDC views pass | `make view-checks`, run 27 |
-| Whole sign-off | SIGNOFF PASS | run 27: SIGNOFF FAIL, 28 passed; failed electrical (1 load pin, 0.2 fF over); run 24: SIGNOFF FAIL, 28 passed (1 load pin, 0.76 fF over) | runs/27, runs/24 |
+| Utilization, outline | 52%, about 1.3:1, outline fixed at freeze | 53.28% in the frozen outline (52.00% at freeze), core 1.30:1 | floorplan check, run 28 |
+| Setup, slow corner, 5% OCV | no negative slack | met in both modes at every corner, +0.184 ns at slow | sign-off slack, run 28 |
+| Hold, both modes, all corners | no negative slack | met in both modes at every corner, +0.013 ns at fast | sign-off slack, run 28 |
+| Slew and capacitance | Liberty limits | no slew or load pin over at any corner | sign-off electrical, run 28 |
+| Routing | no violations, no overflow | 0 routing violations, 3.94 m of wire; 3 global cells over capacity after the global-route repair (run 26), which detailed routing cleared | runs 26 and 28 |
+| Clock slew and port skew | 150 ps at typical; port registers within 0.5 ns | 0 of 5,601 clock pins over (worst 83.8 ps); port skew 0.358 ns for `clk` at slow | sign-off clocks, run 28 |
+| Static IR drop | at most 1.6% at the workload's power | 0.669% VSS (8.02 mV), 0.782% VDD (9.38 mV) at 71.49 mW | sign-off ir, run 28 |
+| Idle power | at most 15% of full load | 4.12% | `make idle-final`, run 28 |
+| Antenna, LVS | zero violations, clean | antenna 0 nets; LVS 13 of 13 items | sign-off, run 28 |
+| DRC and fill density | clean on the filled GDS | clean: 862 rules of the kit's deck, density included | sign-off drc, run 28 |
+| Spare cells | about 1.5%, every cell within 120 µm | 1.48% of the final logic, 126 groups of 96.16 µm², worst 112.7 µm | `make spares-check`, run 28 |
+| Scan, reset, BIST | chains shift; no unknown control output; BIST fault seen | 8 of 8 chains (716 × 4, 717 × 3, 460); pass; pass on the final netlist | own checks, run 28 |
+| Hand-off views | each read back against the final database | pins, netlists, Liberty at three corners and SDC views pass | `make view-checks`, run 28 |
+| Whole sign-off | SIGNOFF PASS | run 28: SIGNOFF PASS, 29 passed, on run 26's routed database; run 27: SIGNOFF FAIL, 28 passed (1 load pin, 0.2 fF over) | runs/28, runs/27 |
 
-The record check compares a run's figures with `runs/signoff.csv`. That file is written by `make signoff SIGNOFF_FLAGS=--record` (or `signoff run signoff/tdec.toml --record`), under which the record check is not applicable, and it is committed from a run that passes. No run has passed yet, so the file is not in the repository.
+The record check compares a run's figures with `runs/signoff.csv`. That file is written by `make signoff SIGNOFF_FLAGS=--record` (or `signoff run signoff/tdec.toml --record`), under which the record check is not applicable, and it is committed from a run that passes. Run 28 passed and wrote it, and it is committed.
 
 ## Runs
 
-The runs that decided something are listed in `runs/runs.rst`, each with a short record. Run 13 is the last whole sign-off of the frozen RTL. Run 14 correlates the flow's timing with the sign-off command's on run 13's database, and run 16 records the repair stages that followed from it (every repair reads the SDC on its own parasitics, corner capacitance scaled as sign-off reads it, ECO rounds that keep the best database). Run 18 is the first build of the new RTL, stopped in global routing by congestion, which the lower placement density of commit aa5a053 removes. Run 19 is the build of commit aa5a053 through the sign-off command. Run 20 traces run 19's clock-slew, port-skew and setup misses to the tree builder's placement of buffers around the macros and to checks that the repair stages did not time, and run 21 is the clean `make signoff` of the fixes. Run 22 traces run 21's misses, adds guard buffers at macro pins, hold padding in the later ECO rounds and a full global route of the repaired placement, and is the clean `make signoff` of them. Run 23 legalizes the ECO's cells with their neighbours free to shift, which removed run 22's clock and capacitance misses, and run 24 adds driver buffers on long routed nets, which removed run 23's slew misses. Run 25 guards macro outputs within the repair's margin of their load limits, which removed run 24's capacitance miss, and changes the rule that keeps an ECO round; run 26 is a clean build with those changes, whose second ECO round moved misses to BIST address pins that the repair had buffered again; run 27 holds such nets during the repair and lets a round that trades misses start the next one, and leaves one load pin at W1's capture clock gate.
+The runs that decided something are listed in `runs/runs.rst`, each with a short record. Run 13 is the last whole sign-off of the frozen RTL. Run 14 correlates the flow's timing with the sign-off command's on run 13's database, and run 16 records the repair stages that followed from it (every repair reads the SDC on its own parasitics, corner capacitance scaled as sign-off reads it, ECO rounds that keep the best database). Run 18 is the first build of the new RTL, stopped in global routing by congestion, which the lower placement density of commit aa5a053 removes. Run 19 is the build of commit aa5a053 through the sign-off command. Run 20 traces run 19's clock-slew, port-skew and setup misses to the tree builder's placement of buffers around the macros and to checks that the repair stages did not time, and run 21 is the clean `make signoff` of the fixes. Run 22 traces run 21's misses, adds guard buffers at macro pins, hold padding in the later ECO rounds and a full global route of the repaired placement, and is the clean `make signoff` of them. Run 23 legalizes the ECO's cells with their neighbours free to shift, which removed run 22's clock and capacitance misses, and run 24 adds driver buffers on long routed nets, which removed run 23's slew misses. Run 25 guards macro outputs within the repair's margin of their load limits, which removed run 24's capacitance miss, and changes the rule that keeps an ECO round; run 26 is a clean build with those changes, whose second ECO round moved misses to BIST address pins that the repair had buffered again; run 27 holds such nets during the repair and lets a round that trades misses start the next one, and leaves one load pin at W1's capture clock gate; run 28 adds a clock buffer beside that gate and passes sign-off.
 
 ## Tools
 
