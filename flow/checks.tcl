@@ -3,6 +3,18 @@
 # Stage checks that stop the flow on a fault
 # ============================================================================
 
+# The database keeps a bracket in an instance name escaped (the scan flops'
+# core.x.g_entry\[3\]...), while timing reports and get_full_name print it
+# plain. Looks an instance up by either form; NULL if neither exists.
+proc db_inst {name} {
+  set block [ord::get_db_block]
+  set inst  [$block findInst $name]
+  if {$inst eq "NULL" && [regexp {[][]} $name]} {
+    set inst [$block findInst [regsub -all {(?:\\)?([][])} $name {\\\1}]]
+  }
+  return $inst
+}
+
 # Every pattern of the SDC must match, so its warnings stop the stage
 proc read_constraints {sdc} {
   utl::teeStringBegin

@@ -256,7 +256,7 @@ proc macro_trunk_delays {} {
   set first 1
   foreach inst [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
     set path {}
-    set net [[[ord::get_db_block] findInst [get_full_name $inst]] findITerm A_CLK]
+    set net [[db_inst [get_full_name $inst]] findITerm A_CLK]
     set net [$net getNet]
     while 1 {
       set driver NULL

@@ -73,7 +73,7 @@ proc drive_routed_nets {file prefix} {
   set violators [electrical_violators $file]
   foreach name [lsort -unique [concat [dict get $violators slew] [dict get $violators capacitance]]] {
     if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} continue
-    set inst [$block findInst $inst_name]
+    set inst [db_inst $inst_name]
     if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
     set term [$inst findITerm $pin_name]
     if {$term eq "NULL"} continue

@@ -28,7 +28,8 @@ file mkdir $reports $logs
 # rather than added them (run 26: the second round met setup and removed
 # two slew pins, and missed hold at W1's capture registers and slew at two
 # BIST address pins, penalty 0.111 against 0.109), so the next round starts
-# from it. The rounds are repeatable at a fixed thread count, so a round
+# from it. Since no round can go below a penalty of zero, the rounds also
+# stop once one reaches it, and none runs on a route that has no miss. The rounds are repeatable at a fixed thread count, so a round
 # started again from the best database would give the same result.
 set eco_retry_band 0.05
 set best    route
@@ -38,6 +39,10 @@ set history [list [list route $penalty kept]]
 puts [format "eco: route penalty %.3f" $penalty]
 
 set start   route
+# A route with no miss in any view needs no round
+if {$penalty == 0.0} {
+  set eco_max_rounds 0
+}
 for {set round 1} {$round <= $eco_max_rounds} {incr round} {
   set name eco_$round
   puts "eco: round $round from $start"
@@ -57,6 +62,10 @@ for {set round 1} {$round <= $eco_max_rounds} {incr round} {
       lappend history [list $name $round_penalty "dropped, last round"]
       break
     }
+    if {$round == $eco_max_rounds} {
+      lappend history [list $name $round_penalty "dropped, last round"]
+      break
+    }
     lappend history [list $name $round_penalty "dropped, next round starts from it"]
     set start $name
     continue
@@ -65,6 +74,10 @@ for {set round 1} {$round <= $eco_max_rounds} {incr round} {
   set best    $name
   set start   $name
   set penalty $round_penalty
+  if {$penalty == 0.0} {
+    lappend history [list $name $round_penalty "kept, no miss left, last round"]
+    break
+  }
   if {$gain < $eco_min_gain} {
     lappend history [list $name $round_penalty "kept, gain below [format %.3f $eco_min_gain], last round"]
     break

@@ -216,7 +216,7 @@ proc guard_macro_pins {file prefix} {
   foreach kind {slew capacitance} {
     foreach name [lsort -unique [dict get $violators $kind]] {
       if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} continue
-      set inst [$block findInst $inst_name]
+      set inst [db_inst $inst_name]
       if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
       set term [$inst findITerm $pin_name]
       if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
@@ -413,8 +413,11 @@ proc pad_hold_endpoints {margin reserve prefix} {
   dict for {name slack} $endpoints {
     set setup [get_property [get_pins $name] slack_max]
     if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} continue
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} continue
+    set inst [db_inst $inst_name]
+    if {$inst eq "NULL"} {
+      puts "repair: hold endpoint $name is not in the database, left unpadded"
+      continue
+    }
     set need  [expr {$margin - $slack}]
     set cell  [expr {$need < 0.10 ? "sg13g2_dlygate4sd1_1" : "sg13g2_dlygate4sd3_1"}]
     if {$setup < $reserve} {

@@ -63,8 +63,9 @@ proc fanout_over {line} {
   if {![regexp {^(\S+)/(\S+)\s+(\d+)\s+(\d+)} $line -> inst_name pin limit fanout]} {
     error "timing: cannot read the fanout line '$line'"
   }
-  set inst [[ord::get_db_block] findInst $inst_name]
+  set inst [db_inst $inst_name]
   if {$inst eq "NULL"} {
+    puts "timing: fanout pin $inst_name/$pin is not in the database, counted as over"
     return 1
   }
   set loads 0
