@@ -128,10 +128,13 @@ own-checks: $(FINAL)/final.odb
 # The sign-off command and the own checks run side by side on the final
 # database and GDS, and each ends with its verdict. SIGNOFF_FLAGS=--record
 # writes runs/signoff.csv from the run.
+# The own checks are made through OWN_MAKE, which names make indirectly, so
+# that a dry run (make -n signoff) does not start the sign-off command.
+OWN_MAKE = $(MAKE)
 signoff: $(FINAL)/final.odb $(FINAL)/final.gds views
 	@mkdir -p $(OWN_LOGS)
 	@signoff run $(CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) > $(OWN_LOGS)/signoff.log 2>&1 & command=$$!; \
-	$(MAKE) --no-print-directory own-checks; own=$$?; \
+	$(OWN_MAKE) --no-print-directory own-checks; own=$$?; \
 	wait $$command; run=$$?; \
 	grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF" $(OWN_LOGS)/signoff.log; \
 	test $$own -eq 0 -a $$run -eq 0
