@@ -195,7 +195,7 @@ before its RTL was written.
      - Low
      - The cell count is measured again at W = 9, 10 and 11 with the flow's
        synthesis settings, and W is set to the width nearest 31,000 cells.
-     - ``runs/16_width_trial.rst``
+     - ``runs/17_width_trial.rst``
    * - F1
      - The per-word rule read as rejecting every BUNDLE word, because the
        standard program has BD = ED = TD = 0 in its prologue slots while

@@ -5,9 +5,10 @@ Faille-TDEC Runs
 1. Runs
 =======
 
-The synthesis and physical runs of ``tdec`` are listed below. Timing is
-taken at ``slow_1p08V_125C`` with 5% OCV and ideal clocks. Hold is the worst
-hold slack before the clock tree. A dash marks a figure that the stage
+The synthesis and physical runs of ``tdec`` are listed below. For a run
+that stops at placement, timing is taken at ``slow_1p08V_125C`` with 5% OCV
+and ideal clocks, and hold is the worst hold slack before the clock tree.
+The notes below the table give the basis of the later rows. A dash marks a figure that the stage
 reached does not produce, and the last row is filled when its run is
 recorded.
 
@@ -302,10 +303,15 @@ placed standard cells, and its count is that of the placed cells.
 
 The bench and the mutants check are recorded in ``04_bench_mutants.rst``, the
 fault in Yosys's reading of indexed writes in ``05_yosys_part_select.rst``,
-and the spare-cell and decap stages in ``08_spares_decap.rst``. The timing of
+the spare-cell and decap stages in ``08_spares_decap.rst``, and the
+answers to the mutants check's survivors in ``15_mutant_survivors.rst``. The timing of
 runs 07 and 09 is after extraction; the hold of run 07 is at the fast
 corner, that of run 09 the worse of both corners. Runs 10 and 12 give the
 sign-off command's own timing (slow corner setup, worst hold of all
 corners), run 11 the flow's figures after the clock tree with the overflow
 of a trial global route. Run 14 gives the sign-off timing of run 13's
-database, which the flow's own timing reproduces since that run.
+database, which the flow's own timing reproduces since that run. From run
+19 on, each row gives the setup slack at ``slow_1p08V_125C`` and the worst
+hold slack of the database that the run kept, as its record quotes them;
+the record names their source (the flow's timing views of the kept ECO
+round, or the sign-off command).
