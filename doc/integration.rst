@@ -6,9 +6,10 @@ Faille-TDEC Integration Notes
 ========
 
 ``tdec`` is a hardened flat block in IHP SG13G2 with 13 SRAM macros and
-30,704 logic cells without buffers, ties and macros at a state-metric width
-of 10 bits (width trial, ``runs/17_width_trial.rst``, commit 1f7f838). Its
-outline is fixed at RTL freeze, with a die of 2658.24 µm × 2063.88 µm. The
+30,700 logic cells without buffers, ties and macros (sign-off size check,
+run 28) at a state-metric width of 10 bits, the width chosen by the width
+trial (``runs/17_width_trial.rst``). Its outline is fixed at RTL freeze,
+with a die of 2658.24 µm × 2063.88 µm. The
 block runs on ``clk`` (100 MHz) and ``llr_clk`` (61.44 MHz), which are
 asynchronous to each other. The operation and LLR streams, clocks and
 resets enter on the west edge, the hard decisions leave on the east edge, and
@@ -18,10 +19,33 @@ TopMetal1. TopMetal2 over the block holds only metal fill, which the chip may
 replace, and the fill leaves corridors over the supply taps free for the chip
 grid (Section 3.2).
 
-The block is not yet signed off. The physical figures below come from run
-21, the clean ``make signoff`` of commit 18f1ba1, unless a figure names
-another run. The Faille-TDEC Tapeout Checklist gives every target with its
-figure and lists what is still open.
+The block passed sign-off in run 28 (SIGNOFF PASS, 29 checks passed), a
+``make signoff`` of commit f81c77a with the flow of commit 0eb2ad1
+(``runs/28_clock_gate_buffer.rst``). Run 28 kept the stamps of every stage
+before the ECO, so its ECO stage and every later step ran on the routed
+database of run 26, which was built from an empty build folder in a fresh
+clone (``runs/26_clean_build.rst``). Run 28 is therefore not one
+uninterrupted clean run, and a clean run of the same commit builds another
+routed database, because the last mirroring pass of the clock-tree stage is
+not repeatable. The figures below come from the build of run 28 unless a
+figure names another run. Release 1.0 has not been made (Section 11). The
+Faille-TDEC Tapeout Checklist gives every target with its figure.
+
+The sign-off of run 28 judged five checks not applicable. They are listed
+below with the reason that the report gives for each.
+
+=========== ==============================================================
+Check       Reason given in the sign-off report of run 28
+=========== ==============================================================
+frozen      The configuration freezes nothing
+rebuilt     No ``[[rebuilt]]`` view is listed
+levels      No macro is a hardened block with a GDS and no netlist
+faults      No ``[[fault]]`` is listed for this run
+record      18 figures were written to ``runs/signoff.csv``, not compared
+=========== ==============================================================
+
+The record check is not applicable because run 28 was started with
+``--record`` and wrote the record that later runs are compared with.
 
 The state register file is internal and needs no action at the chip top. Its
 entries are named by BUNDLE words, and the loop buffer returns to the
@@ -35,7 +59,9 @@ Section 3.4), so a sequencer that sends no BUNDLE word decodes as before.
 ``make views`` builds every view from the final routed database and the
 filled GDS and places them in ``build/flow/tdec/views/``. The first line of
 each view names the database by its SHA-256 hash, and the GDS carries the
-same text as its library name. The views are listed below.
+same text as its library name. The views of run 28 name ``final.odb``
+``dd28c748…0c14``, whose full hash is given in Faille-TDEC Release 1.0,
+Section 1. The views are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +139,8 @@ sign-off report of the final run (``build/signoff/tdec/report.json``).
 Every signal pin lies on the die edge with its side given by its data flow.
 West and east pins are 0.72 µm × 0.20 µm on Metal3, and south pins are
 0.20 µm × 0.72 µm on Metal2. The pins are listed below by side, with the
-range of their centres along the edge in the final database of run 21.
+range of their centres along the edge, as read from the LEF view and the
+final DEF of run 28.
 
 ====== ========= =================================================== =====================
 Side   Layer     Pins                                                Centres (µm)
@@ -141,7 +168,8 @@ the north and south edges. Each pin is a 10 µm × 10 µm square at the die
 edge, at one end of a 10 µm TopMetal1 strap of its rail that runs from die
 edge to die edge. Each position near a sixth of the die width carries one
 strap of each rail, 2 µm apart, so a pin lies 1 to 11 µm off its sixth. The
-pin centres of run 21's final database are listed below.
+pin centres, as read from the LEF view and the final DEF of run 28, are
+listed below.
 
 ====== ====== ============= =============================
 Rail   Edge   Position      x of the pin centre (µm)
@@ -170,7 +198,8 @@ each side, the fill's own space to TopMetal2 (the layout rules ask 3 µm for
 TopMetal2 fill, rule TM2Fil.c). Every corridor is therefore 30 µm wide, and
 it holds the chip's two straps of its position at the width of their pins,
 2 µm apart. The fill script finds the pins in the layout and derives the
-corridors from them. The corridors of the run 21 layout are listed below.
+corridors from them. The corridors that the fill step of run 28 derived
+(its log in ``build/flow/tdec/logs/fill.log``) are listed below.
 
 ======== ============================
 Position x of the corridor (µm)
@@ -186,7 +215,7 @@ The chip's fill flow may remove the block's TopMetal2 fill and fill the
 block's area again with its own, provided it keeps the corridors that its
 straps need and meets the TopMetal2 density rules. With the block's fill,
 TopMetal2 covers 33.97% of the die against the minimum of 25% (rule TM2.c),
-as read by the sign-off density check on the layout of run 21.
+as read by the sign-off density check on the filled layout of run 28.
 
 3.3 Static IR drop
 ------------------
@@ -195,20 +224,60 @@ The specification allows a static drop of 2% per rail at 1.25 times the
 power of the sustained decode workload. The drop of a resistive grid scales
 with its current, so the block holds 2% / 1.25 = 1.6% at the workload's
 power, and sign-off checks that figure with the grid fed at the ten taps.
-The drops listed below were measured in run 21 at the workload's power of
-71.6 mW.
+The drops listed below were measured by the sign-off of run 28 at the
+workload's power of 71.49 mW (Section 3.4), as a share of 1.20 V. The drop
+at 1.25 times that power (89.36 mW) is the measured drop scaled by 1.25.
 
-====== ============ ============ =====================
-Rail   Drop         Drop         At 1.25 times power
-====== ============ ============ =====================
-VSS    8.11 mV      0.676%       0.845%
-VDD    6.91 mV      0.576%       0.720%
-====== ============ ============ =====================
+====== ============ ============ ===================== =========================================
+Rail   Drop         Drop         At 1.25 times power   Worst point (µm)
+====== ============ ============ ===================== =========================================
+VSS    8.02 mV      0.669%       0.836% (10.03 mV)     ``eco_1_guard_1212358`` (1036.68, 714.04)
+VDD    9.38 mV      0.782%       0.978% (11.73 mV)     ``wire11616`` (1350.70, 937.93)
+====== ============ ============ ===================== =========================================
 
 The drop of the chip grid up to the taps adds to the block's drop, so the 2%
 is shared between the two levels. The block's limit of 1.6% takes the whole
-of it, and the chip's share is what the block leaves. With the figures of
-run 21 that is 2% − 0.85% = 1.15% at 1.25 times the workload's power.
+of it, and the chip's share is what the block leaves, that is 2% less the
+block's drop at 1.25 times the workload's power. With the figures of run 28
+that is 2% − 0.98% = 1.02% on VDD and 2% − 0.84% = 1.16% on VSS.
+
+3.4 Power
+---------
+
+The power of the block at ``typ_1p20V_25C`` is listed below. The busy
+figures take the activity of the testbench's sustained decode run
+(``test=workload``, two 6,144-bit blocks at six iterations) from 50,158 ns
+to 860,935 ns. The idle window runs from 862,135 ns to 867,135 ns, with the
+block configured and no block in flight. The activity comes from a
+simulation without cell delays, so glitch power is left out.
+
+========================== ========== ============================================================
+Figure                     Run 28     Source
+========================== ========== ============================================================
+Busy power, whole block    71.49 mW   Sign-off power check, final database and typical parasitics
+Internal power             52.54 mW   Sign-off power check
+Switching power            18.83 mW   Sign-off power check
+Leakage power              0.108 mW   Sign-off power check (0.090 mW of it in the decap
+                                      and other physical cells, 0.013 mW in logic and
+                                      0.005 mW in the macros, from its instance table)
+Clock network              23.55 mW   Sign-off power check
+Sequential cells           13.45 mW   Sign-off power check
+Combinational cells        13.69 mW   Sign-off power check
+Macros                     20.79 mW   Sign-off power check
+Energy of the busy window  57.96 µJ   Sign-off power check, over 810,777 ns
+Busy power, standard cells 50.99 mW   ``make idle-final``, macros excluded
+Idle power, standard cells 2.10 mW    ``make idle-final``, of which 1.96 mW is clock
+Idle against busy          4.12%      ``make idle-final``, against the specification's
+                                      15%
+========================== ========== ============================================================
+
+Sign-off reports no current per rail. Both rails carry the whole supply
+current, which follows from the busy power as 71.49 mW / 1.20 V = 59.6 mA.
+The IR analysis of run 28 gives the largest current in one resistor of the
+grid, 13.7 mA on VSS and 14.8 mA on VDD. The idle figures cover the standard
+cells, as the specification's idle-power target does. The analysis of
+``make idle-final`` gives the macros 0.005 mW in the idle window, which is
+their leakage alone.
 
 
 4. Clocks
@@ -216,19 +285,33 @@ run 21 that is 2% − 0.85% = 1.15% at 1.25 times the workload's power.
 
 The block has two clocks, asynchronous to each other. Their periods and the
 insertion delay of the block's tree are listed below. The insertion delay is
-the mean clock arrival at the registers of each clock at each corner, as
-sign-off measured it in run 21. The tree holds 66 register clock gates
-(Faille-TDEC Specification, Section 7.2).
+the mean clock arrival at the registers of each clock at each corner
+(``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``), as the
+sign-off of run 28 measured it. It is the same in both modes. The tree holds
+66 register clock gates (Faille-TDEC Specification, Section 7.2).
 
 ============= ============ ============ =========== =========== ===========
 Clock         ``func``     ``shift``    Slow        Typical     Fast
 ============= ============ ============ =========== =========== ===========
-``clk``       10.000 ns    40 ns        3.450 ns    2.193 ns    1.487 ns
-``llr_clk``   16.276 ns    40 ns        1.010 ns    0.645 ns    0.434 ns
+``clk``       10.000 ns    40 ns        3.365 ns    2.144 ns    1.461 ns
+``llr_clk``   16.276 ns    40 ns        1.023 ns    0.653 ns    0.439 ns
 ============= ============ ============ =========== =========== ===========
 
-Port registers lie within 0.33 ns of the mean arrival (0.322 ns for ``clk``
-at slow, run 21).
+The port registers' clock arrivals measured by the same sign-off are listed
+below as their largest distance from the mean arrival. The specification
+allows 0.5 ns in functional mode, and none of the 129 port registers of
+``clk`` or the 53 of ``llr_clk`` is over at any corner.
+
+============= =========== =========== ===========
+Clock         Slow        Typical     Fast
+============= =========== =========== ===========
+``clk``       0.358 ns    0.214 ns    0.166 ns
+``llr_clk``   0.040 ns    0.022 ns    0.026 ns
+============= =========== =========== ===========
+
+The worst clock slew is 83.8 ps at ``typ_1p20V_25C`` against 150 ps, with
+none of the 5,601 clock pins over (run 28).
+
 The Liberty models give each clock pin its minimum and maximum tree delay
 (``min_clock_tree_path`` and ``max_clock_tree_path``), and a chip tree that
 balances to the block's port registers must use the model of the corner that
@@ -264,6 +347,8 @@ shift leaves every flop in an arbitrary state.
 shift also fixes the resets and ``bist_start``. Setup uncertainty is 0.3 ns
 and hold uncertainty 0.05 ns. Timing is signed off at ``slow_1p08V_125C``
 for setup and hold with 5% OCV, and at ``fast_1p32V_m40C`` for hold. The
+typical corner ``typ_1p20V_25C`` is timed as well, and it is the corner of
+the clock-slew limit, the power and the IR drop. The
 clock-domain crossings are bounded by a maximum delay of at most 10 ns that
 ignores clock latency, with the hold check removed. The two clocks are not
 placed in clock groups, because a clock group would remove these bounds. The
@@ -275,9 +360,10 @@ differs from corner to corner. Each mode therefore has one SDC view for each
 corner, written in a session of that corner with the functional or shift
 constraints of ``constraints/``. Each view names its reference pins and
 every exception explicitly and sources nothing. Read into a fresh session with
-the final database and the SPEF of its corner, each view gave the sign-off
-slack of run 21 within 0.02 ps, as ``make view-checks`` showed on that
-database.
+the final database and the SPEF of its corner, each view gave the worst
+setup and hold slack of the sign-off report of run 28 within 0.05 ps, as
+``make view-checks`` showed on that database. The report prints five
+significant digits, and the check allows 1 ps.
 
 5.3 Timing models
 -----------------
@@ -378,9 +464,9 @@ tied low. The flow swaps the scan flops in at the floorplan and stitches the
 chains by placement after the spare cells are placed. The flow writes the
 chains, flop by flop, to ``scan_chains.txt``, and ``make scan-shift``
 shifts a pseudo-random sequence through every chain of the final netlist.
-The chain lengths that the scan stage of run 21 stitched are listed below,
-5,475 scan flops in all, and every chain shifted through on the final
-netlist of that run (``make scan-shift``).
+The chain lengths that the scan stage of run 26 stitched, whose database
+run 28 kept, are listed below, 5,475 scan flops in all. Every chain shifted
+through on the final netlist of run 28 (``make scan-shift``).
 
 ================= ============= ========
 Chains            Clock         Flops
@@ -405,8 +491,8 @@ BIST is run from the chip top as follows.
 
 1. Raise ``bist_start`` for at least 20 ns, then lower it.
 2. Wait for ``bist_done`` to rise. A run takes 10,259 to 10,260 ``clk``
-   cycles (measured by the testbench, ``test=bist``, commit 1f7f838) after
-   any block in flight has completed.
+   cycles after any block in flight has completed (measured by the
+   testbench, ``test=bist``, in the sign-off of run 28).
 3. Read ``bist_fail``, which is 1 when any macro failed.
 
 ``op_ready`` is low while BIST is pending or running, so the sequencer cannot
@@ -432,16 +518,17 @@ Specification, Section 11.4.
 
 The flow writes the spare-cell map (``spare_map.txt``), listing each cell with
 its master, group and position. The figures of the spare-cell check on the
-final database of run 21 are listed below.
+final database of run 28 (``make spares-check``) are listed below.
 
 =============================== ================================
-Item                            Run 21
+Item                            Run 28
 =============================== ================================
 Groups                          126, all on the grid, 96.16 µm²
 Spare area                      12,116.6 µm²
-Share of the final logic        1.48% of 818,933 µm²
+Share of the final logic        1.48% of 819,300 µm²
 Worst row point to a group      112.8 µm
 Worst logic cell to a group     112.7 µm
+Spare cells in use              0
 =============================== ================================
 
 
@@ -466,13 +553,20 @@ A pin whose net is ``-`` is unconnected. The inputs of a spare cell are on
 one of the group's tie nets (``spare_X_Y_low_1`` and ``spare_X_Y_low_2``),
 the flop's ``CLK`` is on the nearest clock-tree leaf, and the outputs are
 unconnected while the cell is unused. The present grid gives 126 groups of
-six cells, 756 cells in all. The example below is taken from the map of run
-13, whose earlier groups held seven cells, and shows the format only.
+six cells, 756 cells in all, and the map of run 28 holds 126 ``group``
+lines and 756 ``cell`` lines. The tie cells drive the group's tie nets. Net
+names are written as the database holds them, with escaped brackets. The
+lines of one group of the run 28 map are shown below.
 
 .. code-block:: text
 
-   group spare_0_0        45.463     33.210   7
-   cell  spare_0_0    spare_0_0_nand2_2        sg13g2_nand2_2       46.080     30.240 MX  A=spare_0_0_low_2 B=spare_0_0_low_2 Y=-
+   group spare_104_28    104.040     28.350   6
+   cell  spare_104_28 spare_104_28_dfrbpq_1    sg13g2_dfrbpq_1      91.680     26.460 R0  CLK=clknet_3_1__leaf_llr_fifo.g_entry\[6\].entry_gate.gated_clk D=spare_104_28_low_1 Q=- RESET_B=spare_104_28_low_1
+   cell  spare_104_28 spare_104_28_mux2_1      sg13g2_mux2_1       110.400     26.460 R0  A0=spare_104_28_low_2 A1=spare_104_28_low_2 S=spare_104_28_low_2 X=-
+   cell  spare_104_28 spare_104_28_nand2_1     sg13g2_nand2_1      106.560     26.460 R0  A=spare_104_28_low_2 B=spare_104_28_low_2 Y=-
+   cell  spare_104_28 spare_104_28_nor2_1      sg13g2_nor2_1       108.480     26.460 R0  A=spare_104_28_low_2 B=spare_104_28_low_2 Y=-
+   cell  spare_104_28 spare_104_28_tie_1       sg13g2_tielo         89.760     26.460 R0  L_LO=spare_104_28_low_1
+   cell  spare_104_28 spare_104_28_tie_2       sg13g2_tielo        104.640     26.460 R0  L_LO=spare_104_28_low_2
 
 10.2 Use in an ECO
 ------------------
@@ -528,13 +622,19 @@ that net.
 
 The limits and caveats known at this stage are listed below.
 
-* The block is not yet signed off. Run 21 misses hold by 0.004 ns at the
-  fast corner on one endpoint (``core.E0.read_address[4]`` to
-  ``core.E2.memory/A_ADDR[4]``), the input slew limit on eight data pins of
-  ``W2`` and ``W3`` (worst 1.231 ns against 0.595 ns at slow), the output
-  load limit on two read-data pins of ``W1`` and ``W2`` (worst 86.0 fF
-  against 64 fF), and the clock slew limit on one clock pin (317 ps against
-  150 ps at typical). The views of that build carry these misses.
+* Release 1.0 has not been made, although the block passed sign-off in
+  run 28. At a release the main testbench catches 25 of the 30 mutants
+  against the bar of 26, and the utilization at the floorplan is 53.28%
+  against the specification's 52%, because the outline stays as frozen.
+  Global routing of run 26 also left 3 global cells over capacity after its
+  repair (Metal3 2, Metal5 1), which detailed routing cleared (Faille-TDEC
+  Release 1.0, Section 4). The views of run 28 are the release candidate.
+* The sign-off of run 28 ran on run 26's routed database and is not one
+  uninterrupted clean run (Section 1). Its DRC and LVS treat the kit's four
+  SRAM masters as black boxes and do not check inside them. Its
+  equivalence checks compare the netlists with ``scan_en`` and
+  ``test_mode`` at 0 only, and shift is covered by the scan-shift
+  simulation on the final netlist (Section 8).
 * The fast corner is ``fast_1p32V_m40C``, but the kit's SRAM views go to
   ``fast_1p32V_m55C`` only, so the fast timing and the fast model use the
   m55C SRAM views beside the m40C cells. Only the nominal extraction rules
@@ -549,15 +649,16 @@ The limits and caveats known at this stage are listed below.
   the chip must not route TopMetal1 over the block.
 * Load, decode and output run in series. The rate is 14.3 Mbit/s for
   6,144-bit blocks at six iterations, including the load, from 38,040
-  decode cycles measured by the testbench (``test=workload``, commit
-  1f7f838).
+  decode cycles measured by the testbench (``test=workload``, in the
+  sign-off of run 28).
 * The hardware does not check that f1 and f2 form a QPP permutation. Invalid
   coefficients give undefined hard decisions with correct framing.
 * ``bist_fail`` covers all 13 macros together and does not name the failing
   macro. A mutant that holds macro ``W2`` out of BIST survives the main
   testbench. The faulty-macro run (``make bist-fault-final``) forces a read
-  fault into each macro in turn and catches it, and on run 21's final
-  netlist every macro failed BIST under its fault.
+  fault into each macro in turn and catches it. On the final netlist of
+  run 28 every one of the 13 macros failed BIST under its fault, and BIST
+  passed with the fault released, from both start states.
 * The two-port macros are tested through port A. Their port B is exercised
   only in functional use.
 * Only shift is constrained as a test mode. Capture cycles are not
