@@ -966,7 +966,7 @@ uncertainty, with scan flops and clock gates included.
    * - QPP update
      - One cycle, a 13-bit modular addition for each of the two positions.
    * - Ports
-     - The budgets of the Faille-TDEC Integration Notes, Section 4, measured
+     - The budgets of the Faille-TDEC Integration Notes, Section 6, measured
        from the mean clock arrival at the port registers.
 
 Placed timing at the slow corner must be within 0.5 ns of the period before
@@ -1222,7 +1222,7 @@ to the followpins, and the grid tool rejects them (PDN-0179), so the rows
 connect to TopMetal1 directly. Signals route on Metal2 to Metal5.
 TopMetal2 holds only metal fill, which leaves a corridor over each tap
 position free for the chip's straps (Faille-TDEC Integration Notes,
-Section 5).
+Section 3.2).
 
 The supply enters at five taps per rail from the chip's TopMetal2, on block
 pins on TopMetal1 along the north and south edges. The taps lie near one
