@@ -296,6 +296,16 @@ recorded.
      - 0
      - 822,789
      - 46,385
+   * - `29 Clean make signoff of the release <29_clean_release_run.rst>`_
+     - 631baaa, fresh clone, empty build folder, uninterrupted; ECO round 3 kept; SIGNOFF PASS
+     - GDS and sign-off
+     - 0.199
+     - 0
+     - 0.031
+     - 0
+     - 0
+     - 821,825
+     - 46,133
 
 The cell area of a synthesis row is the area without buffers, and its cell
 count covers all cells. The cell area of a placement row is that of the
