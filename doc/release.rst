@@ -5,38 +5,57 @@ Faille-TDEC Release 1.0
 1. Release
 ==========
 
-Release 1.0 hands ``tdec`` to chip integration. It has not been made,
-although ``tdec`` passed sign-off in run 28, because the release bar on
-mutants is missed (Section 4). The candidate for it is the build of run 28,
-listed below. Its views can be used for integration work, but the
-misses of Section 4 stand against it, and ``signoff run --release`` has not
-been run. That run cannot pass while the main testbench catches 25 of the
-30 mutants drawn over all modules against the release bar of 26
-(``runs/15_mutant_survivors.rst``, Sections 5 and 7).
+Release 1.0 hands ``tdec`` to chip integration. It is the design of commit
+631baaa as run 29 built it: one uninterrupted ``make signoff NUM_CORES=14
+SIGNOFF_FLAGS=--record`` of that commit in a fresh clone with an empty
+build folder, which gave SIGNOFF PASS with 29 checks passed and every own
+check passing (``runs/29_clean_release_run.rst``). The block is signed off.
+Two release bars are missed and listed in Section 4: the main testbench
+catches 25 of the 30 mutants drawn over all modules against the bar of 26,
+and the utilization at the floorplan is 53.28% against 52%. The mutant
+survivors were answered by new tests, equivalence proofs and port-level
+stimuli (``runs/15_mutant_survivors.rst``), and the utilization follows
+from the outline frozen at 52% and the review changes C1 and C2, which
+added the state register file and the clock gates
+(``runs/17_width_trial.rst``, ``runs/18_congestion.rst``). The release goes
+on with both open.
+
+The commits after 631baaa change documents, the run record
+(``runs/signoff.csv``, the layout pictures), ``.ci/run``, the wording of one
+reason in ``signoff/pending``, and the Makefile's sign-off recipe, which now
+makes the own checks through ``OWN_MAKE`` so that ``make -n signoff`` does
+not start the sign-off command. No flow stage, constraint, RTL file or
+sign-off configuration key changed after 631baaa.
 
 =================================== ==========================================
 Item                                Entry
 =================================== ==========================================
-Candidate commit                    6148b16 (flow of 0eb2ad1; documents and
-                                    the record changed after it)
-Run                                 Run 28, the ECO stage and sign-off on the
-                                    routed database of run 26's clean build
-                                    (``runs/28_clock_gate_buffer.rst``,
-                                    ``runs/26_clean_build.rst``)
-Sign-off verdict                    SIGNOFF PASS, 29 passed
-``final.odb`` sha256                dd28c74859ecb93b6a9ff9399ace56e1c0305d5cf900808ae075cab398720c14
-``final.gds`` sha256                74b7e72b6712e6e21f7c74e7c4ff6f002ecda8585b6a518ba526e356d2ed45c3
+Release commit                      631baaa (design, flow, constraints and
+                                    sign-off configuration)
+Run                                 Run 29 (``runs/29_clean_release_run.rst``)
+Sign-off verdict                    SIGNOFF PASS, 29 passed; not applicable:
+                                    frozen, rebuilt, levels, faults, record
+Release bars                        RELEASE_VERDICT
+``final.odb`` sha256                eba4f5a8388d768b3c4a5b5c1f526301a7d42355b352ce0226b01320e89d0574
+``final.gds`` sha256                48bf1e1ea4b4abcd8934a7da00860e81dd94b80678d3b3733cc608c409e28271
 Tools                               OpenROAD 26Q2, Yosys 0.69+post,
-                                    KLayout 0.30.8, ``signoff`` 1.6d
+                                    KLayout 0.30.8, Verilator 5.046,
+                                    Icarus Verilog 13.0, SBY 0.68,
+                                    ``signoff`` 1.6d
 =================================== ==========================================
+
+The tree stage's last mirroring pass is not repeatable, so ``make`` of the
+release commit on another machine or thread count builds a layout that
+passes the same checks but is not bit-identical. The files of run 29 are
+identified by the hashes of Section 2.
 
 
 2. Delivered views
 ==================
 
-The views of ``make views`` are delivered as built by the release run. Each
-names ``final.odb`` by its hash in its first line (the GDS in its library
-name), and ``make view-checks`` has read each back against that database.
+The views of ``make views`` are delivered as run 29 built them. Each names
+``final.odb`` by its hash in its first line (the GDS in its library name),
+and ``make view-checks`` read each back against that database in run 29.
 The delivered files are listed below.
 
 ==================================== ====================================
@@ -57,30 +76,56 @@ IR and checklist results             Faille-TDEC Tapeout Checklist,
                                      sign-off ``report.json``
 ==================================== ====================================
 
+The sha256 of each file of run 29's ``build/flow/tdec/views/`` is listed
+below. ``tdec.gds`` carries the database's hash as its library name and so
+differs from ``final.gds``.
+
+======================= ================================================================
+File                    sha256
+======================= ================================================================
+``spare_map.txt``       71514054d22640c2d731439b6e8b2f16424f4c46be132b511039d9b7fbb7b540
+``tdec.cdl``            7b63a16b7dc2b0e59cf49c97509578b26797740f7fafc9f875d6558f034581f4
+``tdec.gds``            5d27b316abca209c056fbf1e88b7903c32f022296f45bb5bab0c2b9212844e41
+``tdec.lef``            716db70d1fcc6e279d83a7011a0e6fe563a2407903d68a65ff9651490bfb484a
+``tdec.v``              2c3319a8fecedb98e1cb729a1b7748556436402d99502baa07c763afbcd060ad
+``tdec_fast.lib``       1dca8223abc270ae9b07ccd6cd5ebfec5b8042c90a458d18bd7cf1e4ee563e8d
+``tdec_fast.spef``      b7d118cd54bfdb2f55b251a6a3ec0e094bfad0302127609f6eb3f87c34ece54b
+``tdec_func_fast.sdc``  3eda93ef00f1b8e67ce51df20c15a3c17051d3f112e7655e8602ae10011ae65d
+``tdec_func_slow.sdc``  8e19f645a81091d685eb5b0930b2c2478290c3ae9c2ed86fc4362c95f9cf9301
+``tdec_func_typ.sdc``   5625325eae7e5096e8bfc96cfd224467f555d903b1dbc961b5d96dab179c91a7
+``tdec_pg.v``           0a808dbc59d099c086880f44f696c9c8038df92c74e55b604bc50600d40283c8
+``tdec_shift_fast.sdc`` 408ff542ed188c65bde0e9891fcbee1f2ed63fa90bd532c2c73af3b98dbefb96
+``tdec_shift_slow.sdc`` 25ddc6ad068e83ad36ecb716befa8020cce8f56e98c0aae5af74ea9b2781a2ac
+``tdec_shift_typ.sdc``  9a4f21e67a627fa5be3d8c0622306aea67797fa0d7ba5d62f425cec888c06c04
+``tdec_slow.lib``       d7b10afed84a0f93b917e46e586b65e6d66a940941d393d64935d09d5f1d9d51
+``tdec_slow.spef``      f3a20c09a402de9e275b6ee973d7318a4c32c03e5bd854d08d5aae9c2eb737bb
+``tdec_typ.lib``        d0ec9fb9c4363b8a7b411980b4c9fc0094a1c26102d366a7820f97c96825854d
+``tdec_typ.spef``       7eca8f471193433da0b968a92914da2742f03469cf5a6ad524a8acd4c0f97c3e
+======================= ================================================================
+
 
 3. Results
 ==========
 
-The release run's figure for every target is given in the Faille-TDEC
-Tapeout Checklist, which is refreshed from that run before the release.
+Run 29's figure for every target is given in the Faille-TDEC Tapeout
+Checklist, and the main ones in the README's table of targets.
 
 
 4. Open items
 =============
 
-Every item that is open at the candidate commit is listed below with its
-figure; the mutants and utilization items stand in ``signoff/pending``.
+Every item that is open at the release is listed below with its figure;
+the mutants and utilization items stand in ``signoff/pending``.
 
 =========================== ================================================
 Item                        Figure and reason
 =========================== ================================================
-Global-route overflow       3 global cells over capacity after the
-                            global-route repair (run 26); detailed routing
-                            cleared them
 Mutants at a release        25 of 30 by the main testbench, one below the
                             bar of 26. Mutant 30 (macro ``W2`` held out of
                             BIST) is caught only by the faulty-macro bench,
-                            which does not count at a release.
+                            which does not count at a release. Mutants 14,
+                            19 and 20 are proved unobservable at unit level,
+                            and mutant 4's proof has no verdict.
 Utilization                 53.28% at the floorplan against 52%, because the
                             outline stays as frozen (run 18, a714aef).
 =========================== ================================================

@@ -128,7 +128,9 @@ shift 8 of 8 chains, four-state reset on the final netlist, idle power
 13 macros, and the view checks. ``final.odb`` has the sha256
 eba4f5a8…0574 and ``final.gds`` 48bf1e1e…8271 (full hashes in Faille-TDEC
 Release 1.0, Section 1). The run wrote ``runs/signoff.csv``, which is
-committed, and ``make layout_image`` in the same clone drew
+committed. In the same clone, ``make census`` counted 3,444 of 5,763 flop
+bits behind a register clock gate (59.8%), with 66 register gates, and
+``make layout_image`` drew
 ``runs/tdec_final.png`` and ``runs/tdec_placed.png`` from its databases.
 
 4. Mutants with more time

@@ -4,54 +4,65 @@ Faille-TDEC is a radix-4 max-log-MAP turbo decoder for LTE Cat-1 in IHP SG13G2 a
 
 ![Routed tdec](runs/tdec_final.png)
 
-The picture shows the routed block of run 28 (flow of commit 0eb2ad1): the even extrinsic banks along the north edge, the odd banks along the south edge, the second-parity and window memories in the central band west of the decoder logic and the boundary memories at its east end. The die is 2658.24 µm × 2063.88 µm.
+The picture shows the routed block of run 29 (commit 631baaa), drawn by `make layout_image`: the even extrinsic banks along the north edge, the odd banks along the south edge, the second-parity and window memories in the central band west of the decoder logic and the boundary memories at its east end. The die is 2658.24 µm × 2063.88 µm.
 
 ## Status
 
-`tdec` passed sign-off in run 28: **SIGNOFF PASS, 29 checks passed**, with every own check passing. The run is `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record` of commit f81c77a (whose flow is that of 0eb2ad1; the clone took the pending list of 6148b16 before the sign-off step) in the clone of run 26. Run 26 is a `make signoff` in a fresh clone with an empty build folder, and every stage before the ECO has the same inputs at 0eb2ad1, so run 28 kept their stamps and ran the ECO stage and everything after it on run 26's routed database (runs/26, runs/27, runs/28). It is therefore not one uninterrupted `make signoff` from an empty folder, and a clean run of the commit builds another routed database, since the tree stage's last mirroring pass is not repeatable. Release 1.0 is not made: at a release the main bench catches 25 of 30 mutants against the bar of 26, and the utilization is 53.28% against 52% (doc/release.rst). The figures below come from run 28 unless the source names another run; `runs/signoff.csv` is run 28's record. The commits after 6148b16 change documents and the record only.
+`tdec` is signed off. Run 29, one uninterrupted `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record` of commit 631baaa in a fresh clone with an empty build folder, gave **SIGNOFF PASS, 29 checks passed** (not applicable: frozen, rebuilt, levels, faults, record), and every own check passed (runs/29_clean_release_run.rst). It took 2 h 16 min on 14 threads: 43 minutes to the routed database, 46 for the ECO rounds, 6 for the GDS, fill and views, and 41 for the own checks and the sign-off command side by side. Every figure below comes from run 29 unless its source names another run, and `runs/signoff.csv` is run 29's record.
+
+Release 1.0 is the design of commit 631baaa as run 29 built it (doc/release.rst). Two release bars are missed and stay open: at a release only the main testbench counts, and it catches 25 of the 30 mutants drawn over all modules against the bar of 26; and the utilization at the floorplan is 53.28% against 52%, because the outline stays as frozen. The commits after 631baaa change documents, the run record, `.ci/run`, the wording of `signoff/pending`, and the sign-off recipe of the Makefile so that `make -n signoff` no longer starts the sign-off command; no stage of the flow reads any of them.
 
 The targets are listed below with their measured results.
 
-| Target | Requirement | Measured | Source |
-|---|---|---|---|
-| Decode time, K = 6,144, 6 iterations | at most 38,400 cycles | 38,040 cycles | bench `test=workload`, run 28 |
-| Bench on RTL | every run passes | 16 of 16 items, 12 runs including `test=rf` | sign-off bench, run 28 |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30 and 17 of 20 with the faulty-macro bench; 25 of 30 by the main bench alone, one short of the release bar | sign-off mutants, run 28; runs/15 |
-| Coverage | 90% of lines and branches | 99.3% lines, 98.6% branches | sign-off coverage, run 28 |
-| Logic cells | about 31,000 | 30,700 at W = 10 (33,115 at 11, 28,571 at 9) | sign-off size, run 28; width trial, runs/17 |
-| Flops behind a register clock gate | gating throughout | 3,444 of 5,763 flop bits (59.8%), 66 register gates | `make census`, aa5a053 (RTL unchanged since) |
-| Utilization, outline | 52%, about 1.3:1, outline fixed at freeze | 53.28% in the frozen outline (52.00% at freeze), core 1.30:1 | floorplan check, run 28 |
-| Setup, slow corner, 5% OCV | no negative slack | met in both modes at every corner, +0.184 ns at slow | sign-off slack, run 28 |
-| Hold, both modes, all corners | no negative slack | met in both modes at every corner, +0.013 ns at fast | sign-off slack, run 28 |
-| Slew and capacitance | Liberty limits | no slew or load pin over at any corner | sign-off electrical, run 28 |
-| Routing | no violations, no overflow | 0 routing violations, 3.94 m of wire; 3 global cells over capacity after the global-route repair (run 26), which detailed routing cleared | runs 26 and 28 |
-| Clock slew and port skew | 150 ps at typical; port registers within 0.5 ns | 0 of 5,601 clock pins over (worst 83.8 ps); port skew 0.358 ns for `clk` at slow | sign-off clocks, run 28 |
-| Static IR drop | at most 1.6% at the workload's power | 0.669% VSS (8.02 mV), 0.782% VDD (9.38 mV) at 71.49 mW | sign-off ir, run 28 |
-| Idle power | at most 15% of full load | 4.12% | `make idle-final`, run 28 |
-| Antenna, LVS | zero violations, clean | antenna 0 nets; LVS 13 of 13 items | sign-off, run 28 |
-| DRC and fill density | clean on the filled GDS | clean: 862 rules of the kit's deck, density included | sign-off drc, run 28 |
-| Spare cells | about 1.5%, every cell within 120 µm | 1.48% of the final logic, 126 groups of 96.16 µm², worst 112.7 µm | `make spares-check`, run 28 |
-| Scan, reset, BIST | chains shift; no unknown control output; BIST fault seen | 8 of 8 chains (716 × 4, 717 × 3, 460); pass; pass on the final netlist | own checks, run 28 |
-| Hand-off views | each read back against the final database | pins, netlists, Liberty at three corners and SDC views pass | `make view-checks`, run 28 |
-| Whole sign-off | SIGNOFF PASS | run 28: SIGNOFF PASS, 29 passed, on run 26's routed database; run 27: SIGNOFF FAIL, 28 passed (1 load pin, 0.2 fF over) | runs/28, runs/27 |
+| Target | Requirement | Measured | Result | Source |
+|---|---|---|---|---|
+| Decode time, K = 6,144, 6 iterations | at most 38,400 cycles | 38,040 cycles | pass | bench `test=workload`, run 29 |
+| Bench on RTL | every run passes | 16 of 16 items, 12 runs including `test=rf` | pass | sign-off bench, run 29 |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30 and 17 of 20 with the faulty-macro bench; 25 of 30 (83.3%) by the main bench alone | pass; miss at a release | sign-off mutants, run 29; runs/15_mutant_survivors.rst |
+| Coverage | 90% of lines and branches | 99.3% lines, 98.6% branches | pass | sign-off coverage, run 29 |
+| Logic cells | about 31,000 | 30,700 at W = 10 (33,115 at 11, 28,571 at 9) | pass | sign-off size, run 29; width trial, runs/17_width_trial.rst |
+| Flops behind a register clock gate | gating throughout | 3,444 of 5,763 flop bits (59.8%), 66 register gates | pass | `make census`, run 29's clone |
+| Utilization, outline | 52%, about 1.3:1, outline fixed at freeze | 53.28% in the frozen outline (52.00% at freeze), core 1.30:1 | miss (listed) | floorplan check, run 29 |
+| Setup, slow corner, 5% OCV | no negative slack | +0.199 ns at slow; met in both modes at every corner | pass | sign-off slack, run 29 |
+| Hold, both modes, all corners | no negative slack | +0.048 ns slow, +0.047 ns typical, +0.031 ns fast | pass | sign-off slack, run 29 |
+| Slew and capacitance | Liberty limits | no slew or load pin over at any corner | pass | sign-off electrical, run 29 |
+| Routing | no violations, no overflow | 0 routing violations, 3.94 m of wire; 0 global cells over capacity | pass | sign-off routing; `groute.log`, run 29 |
+| Clock slew and port skew | 150 ps at typical; port registers within 0.5 ns | worst 77.7 ps, 0 of 5,601 clock pins over; port skew 0.379 ns for `clk` at slow | pass | sign-off clocks, run 29 |
+| Static IR drop | at most 1.6% at the workload's power | 0.675% VSS (8.09 mV), 0.783% VDD (9.40 mV) at 71.53 mW | pass | sign-off ir, run 29 |
+| Idle power | at most 15% of full load | 4.12% (2.10 mW against 51.05 mW, standard cells) | pass | `make idle-final`, run 29 |
+| Antenna, LVS | zero violations, clean | antenna 0 nets; LVS 13 of 13 items | pass | sign-off, run 29 |
+| DRC and fill density | clean on the filled GDS | clean: 862 rules of the kit's deck, density included | pass | sign-off drc, run 29 |
+| Spare cells | about 1.5%, every cell within 120 µm | 1.48% of the final logic, 126 groups of 96.16 µm², worst 112.7 µm | pass | `make spares-check`, run 29 |
+| Scan, reset, BIST | chains shift; no unknown control output; BIST fault seen | 8 of 8 chains (716 × 4, 717 × 3, 460); pass; all 13 macros fail BIST under a fault on the final netlist | pass | own checks, run 29 |
+| Hand-off views | each read back against the final database | pins, netlists, Liberty at three corners and SDC views pass | pass | `make view-checks`, run 29 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | pass | run 29 |
 
-The record check compares a run's figures with `runs/signoff.csv`. That file is written by `make signoff SIGNOFF_FLAGS=--record` (or `signoff run signoff/tdec.toml --record`), under which the record check is not applicable, and it is committed from a run that passes. Run 28 passed and wrote it, and it is committed.
+Open items:
+
+- Mutants at a release: 25 of 30 by the main bench against 26. Survivors 14, 19 and 20 are proved unobservable at unit level, mutant 4 is argued unobservable with an undecided proof, and mutant 30 (W2 out of BIST) is caught only by the faulty-macro bench, which the design check keeps out of the main bench (runs/15_mutant_survivors.rst; `signoff/pending`).
+- Utilization: 53.28% against 52% in the frozen outline (`signoff/pending`).
+- `make formal` fails by design while mutant 4's proof has no verdict.
+- W1's capture registers lie away from W1's pins, so W1's capture clock gate drives a long net (232 fF in run 29); run 29 met hold there with hold buffers (runs/29_clean_release_run.rst, Section 2).
+- The clock-tree stage's last mirroring pass is not repeatable, and the ECO rounds repeat only at a fixed thread count, so another clean run gives another routed database.
+- The sign-off's DRC and LVS do not look inside the kit's four SRAM masters.
+
+The record check compares a run's figures with `runs/signoff.csv`. That file is written by `make signoff SIGNOFF_FLAGS=--record` (or `signoff run signoff/tdec.toml --record`), under which the record check is not applicable, and it is committed from a run that passes. A plain `make signoff` compares its figures with run 29's within 2%.
 
 ## Runs
 
-The runs that decided something are listed in `runs/runs.rst`, each with a short record. Run 13 is the last whole sign-off of the frozen RTL. Run 14 correlates the flow's timing with the sign-off command's on run 13's database, and run 16 records the repair stages that followed from it (every repair reads the SDC on its own parasitics, corner capacitance scaled as sign-off reads it, ECO rounds that keep the best database). Run 18 is the first build of the new RTL, stopped in global routing by congestion, which the lower placement density of commit aa5a053 removes. Run 19 is the build of commit aa5a053 through the sign-off command. Run 20 traces run 19's clock-slew, port-skew and setup misses to the tree builder's placement of buffers around the macros and to checks that the repair stages did not time, and run 21 is the clean `make signoff` of the fixes. Run 22 traces run 21's misses, adds guard buffers at macro pins, hold padding in the later ECO rounds and a full global route of the repaired placement, and is the clean `make signoff` of them. Run 23 legalizes the ECO's cells with their neighbours free to shift, which removed run 22's clock and capacitance misses, and run 24 adds driver buffers on long routed nets, which removed run 23's slew misses. Run 25 guards macro outputs within the repair's margin of their load limits, which removed run 24's capacitance miss, and changes the rule that keeps an ECO round; run 26 is a clean build with those changes, whose second ECO round moved misses to BIST address pins that the repair had buffered again; run 27 holds such nets during the repair and lets a round that trades misses start the next one, and leaves one load pin at W1's capture clock gate; run 28 adds a clock buffer beside that gate and passes sign-off.
+The runs that decided something are listed in `runs/runs.rst`, each with a short record. Run 13 is the last whole sign-off of the frozen RTL. Run 14 correlates the flow's timing with the sign-off command's on run 13's database, and run 16 records the repair stages that followed from it (every repair reads the SDC on its own parasitics, corner capacitance scaled as sign-off reads it, ECO rounds that keep the best database). Run 18 is the first build of the new RTL, stopped in global routing by congestion, which the lower placement density of commit aa5a053 removes. Run 19 is the build of commit aa5a053 through the sign-off command. Run 20 traces run 19's clock-slew, port-skew and setup misses to the tree builder's placement of buffers around the macros and to checks that the repair stages did not time, and run 21 is the clean `make signoff` of the fixes. Run 22 traces run 21's misses, adds guard buffers at macro pins, hold padding in the later ECO rounds and a full global route of the repaired placement, and is the clean `make signoff` of them. Run 23 legalizes the ECO's cells with their neighbours free to shift, which removed run 22's clock and capacitance misses, and run 24 adds driver buffers on long routed nets, which removed run 23's slew misses. Run 25 guards macro outputs within the repair's margin of their load limits, which removed run 24's capacitance miss, and changes the rule that keeps an ECO round; run 26 is a clean build with those changes, whose second ECO round moved misses to BIST address pins that the repair had buffered again; run 27 holds such nets during the repair and lets a round that trades misses start the next one, and leaves one load pin at W1's capture clock gate; run 28 adds a clock buffer beside that gate and passes sign-off on run 26's routed database. Run 29 is the clean, uninterrupted `make signoff` of commit 631baaa, which reads bracketed instance names as the database holds them, and passes sign-off.
 
 ## Tools
 
-The project needs these installed tools: the `signoff` command (the project's sign-off; `signoff help` documents it), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, SBY with ABC for the mutant proofs, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`. The flow reads the kit's cells and SRAM views where they lie and copies none of them.
+The project needs these installed tools: the `signoff` command (the project's sign-off; `signoff help` documents it), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, SBY with ABC for the mutant proofs, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, a Python with the `klayout` module in `$PYTHON_EXE` for the GDS stream and fill, and the IHP SG13G2 PDK in `$PDK_ROOT`. Run 29 used OpenROAD 26Q2, Yosys 0.69+post, KLayout 0.30.8, Verilator 5.046, Icarus Verilog 13.0, SBY 0.68 and `signoff` 1.6d. The flow reads the kit's cells and SRAM views where they lie and copies none of them.
 
 ## Use
 
 The test command, which CI runs through `.ci/run`, is:
 
-    make ci
+    make -j2 ci NUM_CORES=8
 
-It runs the lock, design and bench checks, the mutants, the coverage, the four-state reset check, the flow through placement, the early sign-off on the placed database and the floorplan check. `.ci/run` runs it as `make -j2 ci NUM_CORES=8`, so the functional checks run beside the flow. Other targets:
+It runs the lock, design and bench checks, the mutants, the coverage, the four-state reset check, the flow through placement, the early sign-off on the placed database and the floorplan check, with the functional checks beside the flow; the last CI run took 805 s. The lock check compares the locked limits in `signoff/` with the specification's copy where the sign-off command finds one. `make signoff` takes about two and a quarter hours on 14 threads (`NUM_CORES=14`, run 29). Other targets:
 
 | Target | What it does |
 |---|---|
