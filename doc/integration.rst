@@ -7,7 +7,7 @@ Faille-TDEC Integration Notes
 
 ``tdec`` is a hardened flat block in IHP SG13G2 with 13 SRAM macros and
 30,700 logic cells without buffers, ties and macros (sign-off size check,
-run 28) at a state-metric width of 10 bits, the width chosen by the width
+run 29) at a state-metric width of 10 bits, the width chosen by the width
 trial (``runs/17_width_trial.rst``). Its outline is fixed at RTL freeze,
 with a die of 2658.24 µm × 2063.88 µm. The
 block runs on ``clk`` (100 MHz) and ``llr_clk`` (61.44 MHz), which are
@@ -19,23 +19,20 @@ TopMetal1. TopMetal2 over the block holds only metal fill, which the chip may
 replace, and the fill leaves corridors over the supply taps free for the chip
 grid (Section 3.2).
 
-The block passed sign-off in run 28 (SIGNOFF PASS, 29 checks passed), a
-``make signoff`` of commit f81c77a with the flow of commit 0eb2ad1
-(``runs/28_clock_gate_buffer.rst``). Run 28 kept the stamps of every stage
-before the ECO, so its ECO stage and every later step ran on the routed
-database of run 26, which was built from an empty build folder in a fresh
-clone (``runs/26_clean_build.rst``). Run 28 is therefore not one
-uninterrupted clean run, and a clean run of the same commit builds another
-routed database, because the last mirroring pass of the clock-tree stage is
-not repeatable. The figures below come from the build of run 28 unless a
-figure names another run. Release 1.0 has not been made (Section 11). The
-Faille-TDEC Tapeout Checklist gives every target with its figure.
+The block passed sign-off in run 29 (SIGNOFF PASS, 29 checks passed), one
+uninterrupted ``make signoff`` of commit 631baaa from an empty build folder
+in a fresh clone (``runs/29_clean_release_run.rst``). Every stage from
+synthesis to the sign-off ran in that run, and every own check of
+``make signoff`` passed. The figures below come from the build of run 29
+unless a figure names another run. Release 1.0 is made from run 29 with two
+release bars missed (Section 11). The Faille-TDEC Tapeout Checklist gives
+every target with its figure.
 
-The sign-off of run 28 judged five checks not applicable. They are listed
-below with the reason that the report gives for each.
+The sign-off of run 29 judged five checks not applicable. They are listed
+below with the reason that its output gives for each.
 
 =========== ==============================================================
-Check       Reason given in the sign-off report of run 28
+Check       Reason given by the sign-off of run 29
 =========== ==============================================================
 frozen      The configuration freezes nothing
 rebuilt     No ``[[rebuilt]]`` view is listed
@@ -44,7 +41,7 @@ faults      No ``[[fault]]`` is listed for this run
 record      18 figures were written to ``runs/signoff.csv``, not compared
 =========== ==============================================================
 
-The record check is not applicable because run 28 was started with
+The record check is not applicable because run 29 was started with
 ``--record`` and wrote the record that later runs are compared with.
 
 The state register file is internal and needs no action at the chip top. Its
@@ -59,8 +56,8 @@ Section 3.4), so a sequencer that sends no BUNDLE word decodes as before.
 ``make views`` builds every view from the final routed database and the
 filled GDS and places them in ``build/flow/tdec/views/``. The first line of
 each view names the database by its SHA-256 hash, and the GDS carries the
-same text as its library name. The views of run 28 name ``final.odb``
-``dd28c748…0c14``, whose full hash is given in Faille-TDEC Release 1.0,
+same text as its library name. The views of run 29 name ``final.odb``
+``eba4f5a8…0574``, whose full hash is given in Faille-TDEC Release 1.0,
 Section 1. The views are listed below.
 
 .. list-table::
@@ -140,7 +137,7 @@ Every signal pin lies on the die edge with its side given by its data flow.
 West and east pins are 0.72 µm × 0.20 µm on Metal3, and south pins are
 0.20 µm × 0.72 µm on Metal2. The pins are listed below by side, with the
 range of their centres along the edge, as read from the LEF view and the
-final DEF of run 28.
+final DEF of run 29.
 
 ====== ========= =================================================== =====================
 Side   Layer     Pins                                                Centres (µm)
@@ -168,7 +165,7 @@ the north and south edges. Each pin is a 10 µm × 10 µm square at the die
 edge, at one end of a 10 µm TopMetal1 strap of its rail that runs from die
 edge to die edge. Each position near a sixth of the die width carries one
 strap of each rail, 2 µm apart, so a pin lies 1 to 11 µm off its sixth. The
-pin centres, as read from the LEF view and the final DEF of run 28, are
+pin centres, as read from the LEF view and the final DEF of run 29, are
 listed below.
 
 ====== ====== ============= =============================
@@ -198,7 +195,7 @@ each side, the fill's own space to TopMetal2 (the layout rules ask 3 µm for
 TopMetal2 fill, rule TM2Fil.c). Every corridor is therefore 30 µm wide, and
 it holds the chip's two straps of its position at the width of their pins,
 2 µm apart. The fill script finds the pins in the layout and derives the
-corridors from them. The corridors that the fill step of run 28 derived
+corridors from them. The corridors that the fill step of run 29 derived
 (its log in ``build/flow/tdec/logs/fill.log``) are listed below.
 
 ======== ============================
@@ -215,7 +212,7 @@ The chip's fill flow may remove the block's TopMetal2 fill and fill the
 block's area again with its own, provided it keeps the corridors that its
 straps need and meets the TopMetal2 density rules. With the block's fill,
 TopMetal2 covers 33.97% of the die against the minimum of 25% (rule TM2.c),
-as read by the sign-off density check on the filled layout of run 28.
+as read by the sign-off density check on the filled layout of run 29.
 
 3.3 Static IR drop
 ------------------
@@ -224,21 +221,21 @@ The specification allows a static drop of 2% per rail at 1.25 times the
 power of the sustained decode workload. The drop of a resistive grid scales
 with its current, so the block holds 2% / 1.25 = 1.6% at the workload's
 power, and sign-off checks that figure with the grid fed at the ten taps.
-The drops listed below were measured by the sign-off of run 28 at the
-workload's power of 71.49 mW (Section 3.4), as a share of 1.20 V. The drop
-at 1.25 times that power (89.36 mW) is the measured drop scaled by 1.25.
+The drops listed below were measured by the sign-off of run 29 at the
+workload's power of 71.53 mW (Section 3.4), as a share of 1.20 V. The drop
+at 1.25 times that power (89.42 mW) is the measured drop scaled by 1.25.
 
-====== ============ ============ ===================== =========================================
+====== ============ ============ ===================== ===================================================
 Rail   Drop         Drop         At 1.25 times power   Worst point (µm)
-====== ============ ============ ===================== =========================================
-VSS    8.02 mV      0.669%       0.836% (10.03 mV)     ``eco_1_guard_1212358`` (1036.68, 714.04)
-VDD    9.38 mV      0.782%       0.978% (11.73 mV)     ``wire11616`` (1350.70, 937.93)
-====== ============ ============ ===================== =========================================
+====== ============ ============ ===================== ===================================================
+VSS    8.09 mV      0.675%       0.843% (10.12 mV)     ``ANTENNA_347`` (1099.44, 714.42)
+VDD    9.40 mV      0.783%       0.979% (11.75 mV)     ``clkbuf_7_12__f_bist.clk_regs`` (1348.56, 936.93)
+====== ============ ============ ===================== ===================================================
 
 The drop of the chip grid up to the taps adds to the block's drop, so the 2%
 is shared between the two levels. The block's limit of 1.6% takes the whole
 of it, and the chip's share is what the block leaves, that is 2% less the
-block's drop at 1.25 times the workload's power. With the figures of run 28
+block's drop at 1.25 times the workload's power. With the figures of run 29
 that is 2% − 0.98% = 1.02% on VDD and 2% − 0.84% = 1.16% on VSS.
 
 3.4 Power
@@ -252,28 +249,28 @@ block configured and no block in flight. The activity comes from a
 simulation without cell delays, so glitch power is left out.
 
 ========================== ========== ============================================================
-Figure                     Run 28     Source
+Figure                     Run 29     Source
 ========================== ========== ============================================================
-Busy power, whole block    71.49 mW   Sign-off power check, final database and typical parasitics
+Busy power, whole block    71.53 mW   Sign-off power check, final database and typical parasitics
 Internal power             52.54 mW   Sign-off power check
-Switching power            18.83 mW   Sign-off power check
+Switching power            18.88 mW   Sign-off power check
 Leakage power              0.108 mW   Sign-off power check (0.090 mW of it in the decap
                                       and other physical cells, 0.013 mW in logic and
                                       0.005 mW in the macros, from its instance table)
-Clock network              23.55 mW   Sign-off power check
-Sequential cells           13.45 mW   Sign-off power check
-Combinational cells        13.69 mW   Sign-off power check
+Clock network              23.56 mW   Sign-off power check
+Sequential cells           13.43 mW   Sign-off power check
+Combinational cells        13.75 mW   Sign-off power check
 Macros                     20.79 mW   Sign-off power check
-Energy of the busy window  57.96 µJ   Sign-off power check, over 810,777 ns
-Busy power, standard cells 50.99 mW   ``make idle-final``, macros excluded
+Energy of the busy window  58.00 µJ   Sign-off power check, over 810,777 ns
+Busy power, standard cells 51.05 mW   ``make idle-final``, macros excluded
 Idle power, standard cells 2.10 mW    ``make idle-final``, of which 1.96 mW is clock
 Idle against busy          4.12%      ``make idle-final``, against the specification's
                                       15%
 ========================== ========== ============================================================
 
 Sign-off reports no current per rail. Both rails carry the whole supply
-current, which follows from the busy power as 71.49 mW / 1.20 V = 59.6 mA.
-The IR analysis of run 28 gives the largest current in one resistor of the
+current, which follows from the busy power as 71.53 mW / 1.20 V = 59.6 mA.
+The IR analysis of run 29 gives the largest current in one resistor of the
 grid, 13.7 mA on VSS and 14.8 mA on VDD. The idle figures cover the standard
 cells, as the specification's idle-power target does. The analysis of
 ``make idle-final`` gives the macros 0.005 mW in the idle window, which is
@@ -287,14 +284,14 @@ The block has two clocks, asynchronous to each other. Their periods and the
 insertion delay of the block's tree are listed below. The insertion delay is
 the mean clock arrival at the registers of each clock at each corner
 (``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``), as the
-sign-off of run 28 measured it. It is the same in both modes. The tree holds
+sign-off of run 29 measured it. It is the same in both modes. The tree holds
 66 register clock gates (Faille-TDEC Specification, Section 7.2).
 
 ============= ============ ============ =========== =========== ===========
 Clock         ``func``     ``shift``    Slow        Typical     Fast
 ============= ============ ============ =========== =========== ===========
-``clk``       10.000 ns    40 ns        3.365 ns    2.144 ns    1.461 ns
-``llr_clk``   16.276 ns    40 ns        1.023 ns    0.653 ns    0.439 ns
+``clk``       10.000 ns    40 ns        3.321 ns    2.114 ns    1.434 ns
+``llr_clk``   16.276 ns    40 ns        1.017 ns    0.649 ns    0.436 ns
 ============= ============ ============ =========== =========== ===========
 
 The port registers' clock arrivals measured by the same sign-off are listed
@@ -305,12 +302,12 @@ allows 0.5 ns in functional mode, and none of the 129 port registers of
 ============= =========== =========== ===========
 Clock         Slow        Typical     Fast
 ============= =========== =========== ===========
-``clk``       0.358 ns    0.214 ns    0.166 ns
-``llr_clk``   0.040 ns    0.022 ns    0.026 ns
+``clk``       0.379 ns    0.227 ns    0.187 ns
+``llr_clk``   0.042 ns    0.021 ns    0.024 ns
 ============= =========== =========== ===========
 
-The worst clock slew is 83.8 ps at ``typ_1p20V_25C`` against 150 ps, with
-none of the 5,601 clock pins over (run 28).
+The worst clock slew is 77.7 ps at ``typ_1p20V_25C`` against 150 ps, with
+none of the 5,601 clock pins over (run 29).
 
 The Liberty models give each clock pin its minimum and maximum tree delay
 (``min_clock_tree_path`` and ``max_clock_tree_path``), and a chip tree that
@@ -361,7 +358,7 @@ corner, written in a session of that corner with the functional or shift
 constraints of ``constraints/``. Each view names its reference pins and
 every exception explicitly and sources nothing. Read into a fresh session with
 the final database and the SPEF of its corner, each view gave the worst
-setup and hold slack of the sign-off report of run 28 within 0.05 ps, as
+setup and hold slack of the sign-off report of run 29 within 0.05 ps, as
 ``make view-checks`` showed on that database. The report prints five
 significant digits, and the check allows 1 ps.
 
@@ -464,9 +461,10 @@ tied low. The flow swaps the scan flops in at the floorplan and stitches the
 chains by placement after the spare cells are placed. The flow writes the
 chains, flop by flop, to ``scan_chains.txt``, and ``make scan-shift``
 shifts a pseudo-random sequence through every chain of the final netlist.
-The chain lengths that the scan stage of run 26 stitched, whose database
-run 28 kept, are listed below, 5,475 scan flops in all. Every chain shifted
-through on the final netlist of run 28 (``make scan-shift``).
+The chain lengths that the scan stage of run 29 stitched (its log in
+``build/flow/tdec/logs/scan.log``) are listed below, 5,475 scan flops in
+all. Every chain shifted through on the final netlist of run 29
+(``make scan-shift``).
 
 ================= ============= ========
 Chains            Clock         Flops
@@ -492,7 +490,7 @@ BIST is run from the chip top as follows.
 1. Raise ``bist_start`` for at least 20 ns, then lower it.
 2. Wait for ``bist_done`` to rise. A run takes 10,259 to 10,260 ``clk``
    cycles after any block in flight has completed (measured by the
-   testbench, ``test=bist``, in the sign-off of run 28).
+   testbench, ``test=bist``, in the sign-off of run 29).
 3. Read ``bist_fail``, which is 1 when any macro failed.
 
 ``op_ready`` is low while BIST is pending or running, so the sequencer cannot
@@ -518,14 +516,14 @@ Specification, Section 11.4.
 
 The flow writes the spare-cell map (``spare_map.txt``), listing each cell with
 its master, group and position. The figures of the spare-cell check on the
-final database of run 28 (``make spares-check``) are listed below.
+final database of run 29 (``make spares-check``) are listed below.
 
 =============================== ================================
-Item                            Run 28
+Item                            Run 29
 =============================== ================================
 Groups                          126, all on the grid, 96.16 µm²
 Spare area                      12,116.6 µm²
-Share of the final logic        1.48% of 819,300 µm²
+Share of the final logic        1.48% of 819,898 µm²
 Worst row point to a group      112.8 µm
 Worst logic cell to a group     112.7 µm
 Spare cells in use              0
@@ -553,10 +551,10 @@ A pin whose net is ``-`` is unconnected. The inputs of a spare cell are on
 one of the group's tie nets (``spare_X_Y_low_1`` and ``spare_X_Y_low_2``),
 the flop's ``CLK`` is on the nearest clock-tree leaf, and the outputs are
 unconnected while the cell is unused. The present grid gives 126 groups of
-six cells, 756 cells in all, and the map of run 28 holds 126 ``group``
+six cells, 756 cells in all, and the map of run 29 holds 126 ``group``
 lines and 756 ``cell`` lines. The tie cells drive the group's tie nets. Net
 names are written as the database holds them, with escaped brackets. The
-lines of one group of the run 28 map are shown below.
+lines of one group of the run 29 map are shown below.
 
 .. code-block:: text
 
@@ -622,19 +620,22 @@ that net.
 
 The limits and caveats known at this stage are listed below.
 
-* Release 1.0 has not been made, although the block passed sign-off in
-  run 28. At a release the main testbench catches 25 of the 30 mutants
-  against the bar of 26, and the utilization at the floorplan is 53.28%
-  against the specification's 52%, because the outline stays as frozen.
-  Global routing of run 26 also left 3 global cells over capacity after its
-  repair (Metal3 2, Metal5 1), which detailed routing cleared (Faille-TDEC
-  Release 1.0, Section 4). The views of run 28 are the release candidate.
-* The sign-off of run 28 ran on run 26's routed database and is not one
-  uninterrupted clean run (Section 1). Its DRC and LVS treat the kit's four
-  SRAM masters as black boxes and do not check inside them. Its
-  equivalence checks compare the netlists with ``scan_en`` and
-  ``test_mode`` at 0 only, and shift is covered by the scan-shift
-  simulation on the final netlist (Section 8).
+* Release 1.0 is made from run 29 with two release bars missed
+  (Faille-TDEC Release 1.0, Section 4). In run 29 the main testbench
+  catches 25 of the 30 mutants against the bar of 26, and the utilization
+  at the floorplan is 53.28% against the specification's 52%, because the
+  outline stays as frozen.
+* The sign-off of run 29 treats the kit's four SRAM masters as black
+  boxes in DRC and LVS and does not check inside them. Its equivalence
+  checks compare the netlists with ``scan_en`` and ``test_mode`` at 0 only,
+  and shift is covered by the scan-shift simulation on the final netlist
+  (Section 8).
+* The views are those of run 29 and are identified by their hashes
+  (Faille-TDEC Release 1.0, Section 2). The clock-tree stage's last
+  mirroring pass is not repeatable, and the ECO rounds repeat only at a
+  fixed thread count, so ``make`` of the release commit elsewhere builds a
+  layout that passes the same checks but is not identical. Views from such
+  a build replace all of run 29's together, never one by one.
 * The fast corner is ``fast_1p32V_m40C``, but the kit's SRAM views go to
   ``fast_1p32V_m55C`` only, so the fast timing and the fast model use the
   m55C SRAM views beside the m40C cells. Only the nominal extraction rules
@@ -650,14 +651,14 @@ The limits and caveats known at this stage are listed below.
 * Load, decode and output run in series. The rate is 14.3 Mbit/s for
   6,144-bit blocks at six iterations, including the load, from 38,040
   decode cycles measured by the testbench (``test=workload``, in the
-  sign-off of run 28).
+  sign-off of run 29).
 * The hardware does not check that f1 and f2 form a QPP permutation. Invalid
   coefficients give undefined hard decisions with correct framing.
 * ``bist_fail`` covers all 13 macros together and does not name the failing
   macro. A mutant that holds macro ``W2`` out of BIST survives the main
   testbench. The faulty-macro run (``make bist-fault-final``) forces a read
   fault into each macro in turn and catches it. On the final netlist of
-  run 28 every one of the 13 macros failed BIST under its fault, and BIST
+  run 29 every one of the 13 macros failed BIST under its fault, and BIST
   passed with the fault released, from both start states.
 * The two-port macros are tested through port A. Their port B is exercised
   only in functional use.
