@@ -103,8 +103,8 @@ read no miss in any view, and ended the rounds.
 Figure                      Run 28                 Run 29
 =========================== ====================== ======================
 Setup, slow                 +0.184 ns              +0.199 ns
-Hold, slow / typical / fast +0.031 / +0.044 /      +0.048 / +0.047 /
-                            +0.013 ns              +0.031 ns
+Hold, slow / typical / fast +0.031 / +0.044 /      +0.047 / +0.047 /
+                            +0.013 ns              +0.030 ns
 Slew and load pins over     0                      0
 Clock slew, typical         83.8 ps, 0 of 5,601    77.7 ps, 0 of 5,601
                             over                   over

@@ -301,7 +301,7 @@ recorded.
      - GDS and sign-off
      - 0.199
      - 0
-     - 0.031
+     - 0.030
      - 0
      - 0
      - 821,825

@@ -24,7 +24,7 @@ The targets are listed below with their measured results.
 | Flops behind a register clock gate | gating throughout | 3,444 of 5,763 flop bits (59.8%), 66 register gates | pass | `make census`, run 29's clone |
 | Utilization, outline | 52%, about 1.3:1, outline fixed at freeze | 53.28% in the frozen outline (52.00% at freeze), core 1.30:1 | miss (listed) | floorplan check, run 29 |
 | Setup, slow corner, 5% OCV | no negative slack | +0.199 ns at slow; met in both modes at every corner | pass | sign-off slack, run 29 |
-| Hold, both modes, all corners | no negative slack | +0.048 ns slow, +0.047 ns typical, +0.031 ns fast | pass | sign-off slack, run 29 |
+| Hold, both modes, all corners | no negative slack | +0.047 ns slow, +0.047 ns typical, +0.030 ns fast | pass | sign-off slack, run 29 |
 | Slew and capacitance | Liberty limits | no slew or load pin over at any corner | pass | sign-off electrical, run 29 |
 | Routing | no violations, no overflow | 0 routing violations, 3.94 m of wire; 0 global cells over capacity | pass | sign-off routing; `groute.log`, run 29 |
 | Clock slew and port skew | 150 ps at typical; port registers within 0.5 ns | worst 77.7 ps, 0 of 5,601 clock pins over; port skew 0.379 ns for `clk` at slow | pass | sign-off clocks, run 29 |
