@@ -1117,7 +1117,12 @@ capture register's clock. No stage places the capture registers; the global
 placer pulls them toward their loads, and in the placement of run 26 most of
 W1's 64 capture registers lie in the W2 to W3 channel and not at W1's pins,
 so W1's capture clock gate drives a 261 µm wire to the root buffer of its
-tree (300.2 fF against its 300 fF limit at slow, runs/27). This is open. ``llr_clk`` also enters on the west edge and drives only the
+tree (300.2 fF against its 300 fF limit at slow, runs/27). The ECO puts a
+clock buffer beside a clock gate whose output carries more than 80% of its
+load limit (run 28). In run 29 the gate drove 232 fF, under that trigger,
+and its capture registers were clocked about 1.7 ns after their scan-chain
+neighbours, which the first ECO round's hold repair covered. The placement
+of the capture registers is open. ``llr_clk`` also enters on the west edge and drives only the
 FIFO write side and its synchronizers in the west stripe.
 
 The tree builder's buffers that drive registers are moved to the middle of
