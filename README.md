@@ -46,7 +46,7 @@ Open items:
 - The clock-tree stage's last mirroring pass is not repeatable, and the ECO rounds repeat only at a fixed thread count, so another clean run gives another routed database.
 - The sign-off's DRC and LVS do not look inside the kit's four SRAM masters.
 
-The record check compares a run's figures with `runs/signoff.csv`. That file is written by `make signoff SIGNOFF_FLAGS=--record` (or `signoff run signoff/tdec.toml --record`), under which the record check is not applicable, and it is committed from a run that passes. A plain `make signoff` compares its figures with run 29's within 2%.
+The record check compares a run's figures with `runs/signoff.csv`. That file is written by `make signoff SIGNOFF_FLAGS=--record` (or `signoff run signoff/tdec.toml --record`), under which the record check is not applicable, and it is committed from a run that passes. A plain `make signoff` compares its main figures with run 29's: each within 2%, and a slack within 2% of the period.
 
 ## Runs
 
