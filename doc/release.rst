@@ -35,7 +35,10 @@ Release commit                      631baaa (design, flow, constraints and
 Run                                 Run 29 (``runs/29_clean_release_run.rst``)
 Sign-off verdict                    SIGNOFF PASS, 29 passed; not applicable:
                                     frozen, rebuilt, levels, faults, record
-Release bars                        RELEASE_VERDICT
+Release bars                        ``signoff run signoff/tdec.toml --release``
+                                    on run 29's build: SIGNOFF FAIL, 29
+                                    passed; failed: mutants (25 of 30 by the
+                                    main bench, 83.3% against 85%)
 ``final.odb`` sha256                eba4f5a8388d768b3c4a5b5c1f526301a7d42355b352ce0226b01320e89d0574
 ``final.gds`` sha256                48bf1e1ea4b4abcd8934a7da00860e81dd94b80678d3b3733cc608c409e28271
 Tools                               OpenROAD 26Q2, Yosys 0.69+post,

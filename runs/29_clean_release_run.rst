@@ -133,7 +133,22 @@ bits behind a register clock gate (59.8%), with 66 register gates, and
 ``make layout_image`` drew
 ``runs/tdec_final.png`` and ``runs/tdec_placed.png`` from its databases.
 
-4. Mutants with more time
+4. Release bars
+================
+
+After the run, ``signoff run signoff/tdec.toml --release -j 12`` read the
+same build, in the same clone, into a folder of its own. It failed on the
+mutants bar alone, and its record check compared run 29's figures with
+``runs/signoff.csv`` as run 29 had written it.
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 650 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 2 set aside)
+           note: survivor 30 (all): rtl/tdec_sram_1p_64x64.sv:68: core.W2.bist_enable stuck at 0
+   SIGNOFF FAIL tdec (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+5. Mutants with more time
 =========================
 
 Before the run, the mutants check was run once more with ``patience = 6``
@@ -145,7 +160,7 @@ proof logs), and mutant 14's proof finds a difference at frame 0 with the
 macros cut out. The check gave the same verdicts and survivors (83.3% by
 the main bench), so the setting was not kept.
 
-5. Not checked
+6. Not checked
 ==============
 
 The tree stage's last mirroring pass is not repeatable, so a second clean
