@@ -49,14 +49,21 @@ coverage:
 # ----------------------------------------------------------------------------
 
 # Each listed survivor of the draw at W = 10 is proved equal to the RTL at
-# its harness, and a mutant left without a proof fails the target. Mutant 4
-# has no verdict yet, so the target fails until it is proved.
-FORMAL_MUTANTS ?= w10_w4 w10_w14 w10_q19_lane0 w10_q19_lane1 w10_w20
+# its harness, and a mutant left without a proof fails the target. Each
+# check patch changes what its harness's readers must see, so the proof
+# script must find a counterexample for it (exit 1); a proof or no verdict
+# fails the target.
+FORMAL_MUTANTS ?= w10_w4 w10_w4s w10_w14 w10_q19_lane0 w10_q19_lane1 w10_w20
+FORMAL_CHECKS  ?= w10_r4 w10_b4 w10_b4s w10_b14 w10_b19 w10_b20 bist_we
 
 formal:
 	@status=0; \
 	for mutant in $(FORMAL_MUTANTS); do \
 	  bash formal/prove_mutant.sh $$mutant || status=1; \
+	done; \
+	for check in $(FORMAL_CHECKS); do \
+	  bash formal/prove_mutant.sh $$check; result=$$?; \
+	  if [ $$result -ne 1 ]; then echo "formal: check $$check was not seen"; status=1; fi; \
 	done; \
 	exit $$status
 

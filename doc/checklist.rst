@@ -93,10 +93,10 @@ The survivors of the main bench in run 29's all-modules draw are mutants 4,
 ``runs/15_mutant_survivors.rst``. Mutants 16 and 18 were proved equivalent
 by the sign-off command, and 15 and 26 were set aside by its rule and
 redrawn. Mutant 30 holds macro ``W2`` out of BIST and is caught only by the
-faulty-macro bench, which does not count at a release. Mutants 14, 19 and 20
+faulty-macro bench, which does not count at a release. Mutants 4, 14, 19 and 20
 are proved equivalent at unit level under stated conditions
-(``runs/15_mutant_survivors.rst``), which does not change the count, and the
-proof of mutant 4 had no verdict. The release bar is therefore missed by one
+(``runs/15_mutant_survivors.rst``, and ``runs/30_mutant_proofs.rst`` with
+the corrected miter), which does not change the count. The release bar is therefore missed by one
 mutant. The sign-off mutants check itself passed, because it counts the
 faulty-macro bench against its bar of 85%.
 

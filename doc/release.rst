@@ -24,8 +24,10 @@ The commits after 631baaa change documents, the run record
 (``runs/signoff.csv``, the layout pictures), ``.ci/run``, the wording of one
 reason in ``signoff/pending``, and the Makefile's sign-off recipe, which now
 makes the own checks through ``OWN_MAKE`` so that ``make -n signoff`` does
-not start the sign-off command. No flow stage, constraint, RTL file or
-sign-off configuration key changed after 631baaa.
+not start the sign-off command, and the mutant proofs in ``formal/`` with
+the ``make formal`` target, whose miter run 30 corrected
+(``runs/30_mutant_proofs.rst``). No flow stage, constraint, RTL file,
+testbench or sign-off configuration key changed after 631baaa.
 
 =================================== ==========================================
 Item                                Entry
@@ -126,9 +128,9 @@ Item                        Figure and reason
 Mutants at a release        25 of 30 by the main testbench, one below the
                             bar of 26. Mutant 30 (macro ``W2`` held out of
                             BIST) is caught only by the faulty-macro bench,
-                            which does not count at a release. Mutants 14,
-                            19 and 20 are proved unobservable at unit level,
-                            and mutant 4's proof has no verdict.
+                            which does not count at a release. Mutants 4,
+                            14, 19 and 20 are proved unobservable at unit
+                            level (``runs/30_mutant_proofs.rst``).
 Utilization                 53.28% at the floorplan against 52%, because the
                             outline stays as frozen (run 18, a714aef).
 =========================== ================================================

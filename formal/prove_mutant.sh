@@ -125,7 +125,10 @@ read_copy() {
   read_copy gate "${gate[@]}"
   echo "design -copy-from gold -as gold gold"
   echo "design -copy-from gate -as gate gate"
-  echo "miter -equiv -flatten -make_assert -ignore_gold_x gold gate miter"
+  # No -ignore_gold_x: setundef below turns its x constant into 0, and the
+  # miter then ignores every bit where the RTL is 0. A mutant that changes a
+  # compared register in every cycle (w10_r4) was proved in 2 s that way.
+  echo "miter -equiv -flatten -make_assert gold gate miter"
   echo "hierarchy -top miter"
   echo "setundef -zero -init"
   echo "opt_clean"

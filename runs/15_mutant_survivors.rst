@@ -156,6 +156,11 @@ This run, main bench alone (binds at release)   26 of 30       17 of 20
 5. Draw at W = 10
 =================
 
+Note: the proofs of this section used a miter that ignored every output
+bit where the RTL gave 0 (``-ignore_gold_x`` ahead of ``setundef -zero``).
+Run 30 (``30_mutant_proofs.rst``) corrected it and ran them again: the
+proofs of mutants 14, 19 and 20 hold, and mutant 4 is proved too.
+
 The register file, the clock gates, the four-stage extrinsic unit and W = 10
 changed the RTL, so ``make mutants`` drew again on commit 1f7f838:
 

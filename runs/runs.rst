@@ -314,7 +314,8 @@ placed standard cells, and its count is that of the placed cells.
 The bench and the mutants check are recorded in ``04_bench_mutants.rst``, the
 fault in Yosys's reading of indexed writes in ``05_yosys_part_select.rst``,
 the spare-cell and decap stages in ``08_spares_decap.rst``, and the
-answers to the mutants check's survivors in ``15_mutant_survivors.rst``. The timing of
+answers to the mutants check's survivors in ``15_mutant_survivors.rst``,
+and their proofs again with a corrected miter in ``30_mutant_proofs.rst``. The timing of
 runs 07 and 09 is after extraction; the hold of run 07 is at the fast
 corner, that of run 09 the worse of both corners. Runs 10 and 12 give the
 sign-off command's own timing (slow corner setup, worst hold of all

@@ -10,7 +10,7 @@ The picture shows the routed block of run 29 (commit 631baaa), drawn by `make la
 
 `tdec` is signed off. Run 29, one uninterrupted `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record` of commit 631baaa in a fresh clone with an empty build folder, gave **SIGNOFF PASS, 29 checks passed** (not applicable: frozen, rebuilt, levels, faults, record), and every own check passed (runs/29_clean_release_run.rst). It took 2 h 16 min on 14 threads: 43 minutes to the routed database, 46 for the ECO rounds, 6 for the GDS, fill and views, and 41 for the own checks and the sign-off command side by side. Every figure below comes from run 29 unless its source names another run, and `runs/signoff.csv` is run 29's record.
 
-Release 1.0 is the design of commit 631baaa as run 29 built it (doc/release.rst). Two targets are missed at the release and stay open: at a release only the main testbench counts, and it catches 25 of the 30 mutants drawn over all modules against the bar of 26, so `signoff run signoff/tdec.toml --release` on run 29's build gives SIGNOFF FAIL with 29 passed and the mutants check failed; and the utilization at the floorplan is 53.28% against the specification's 52%, because the outline stays as frozen. The commits after 631baaa change documents, the run record, `.ci/run`, the wording of `signoff/pending`, and the sign-off recipe of the Makefile so that `make -n signoff` no longer starts the sign-off command; no stage of the flow reads any of them.
+Release 1.0 is the design of commit 631baaa as run 29 built it (doc/release.rst). Two targets are missed at the release and stay open: at a release only the main testbench counts, and it catches 25 of the 30 mutants drawn over all modules against the bar of 26, so `signoff run signoff/tdec.toml --release` on run 29's build gives SIGNOFF FAIL with 29 passed and the mutants check failed; and the utilization at the floorplan is 53.28% against the specification's 52%, because the outline stays as frozen. The commits after 631baaa change documents, the run record, `.ci/run`, the wording of `signoff/pending`, the sign-off recipe of the Makefile so that `make -n signoff` no longer starts the sign-off command, and the mutant proofs in `formal/` with the `make formal` target (run 30); no stage of the flow and no check of the sign-off command reads any of them.
 
 The targets are listed below with their measured results.
 
@@ -39,9 +39,9 @@ The targets are listed below with their measured results.
 
 Open items:
 
-- Mutants at a release: 25 of 30 by the main bench against 26. Survivors 14, 19 and 20 are proved unobservable at unit level, mutant 4 is argued unobservable with an undecided proof, and mutant 30 (W2 out of BIST) is caught only by the faulty-macro bench, which the design check keeps out of the main bench (runs/15_mutant_survivors.rst; `signoff/pending`).
+- Mutants at a release: 25 of 30 by the main bench against 26. Survivors 4, 14, 19 and 20 are proved unobservable at unit level (runs/30_mutant_proofs.rst), which does not change the count, and mutant 30 (W2 out of BIST) is caught only by the faulty-macro bench, which the design check keeps out of the main bench (runs/15_mutant_survivors.rst; `signoff/pending`).
 - Utilization: 53.28% against 52% in the frozen outline (`signoff/pending`).
-- `make formal` fails by design while mutant 4's proof has no verdict.
+- The mutant proofs before run 30 used a miter that ignored every output bit where the RTL gave 0; run 30 corrected it and ran every proof and check again, and `make formal` now also fails when a check patch is not seen.
 - W1's capture registers lie away from W1's pins, so W1's capture clock gate drives a long net (232 fF in run 29); run 29 met hold there with hold buffers (runs/29_clean_release_run.rst, Section 2).
 - The clock-tree stage's last mirroring pass is not repeatable, and the ECO rounds repeat only at a fixed thread count, so another clean run gives another routed database.
 - The sign-off's DRC and LVS do not look inside the kit's four SRAM masters.
@@ -72,7 +72,7 @@ It runs the lock, design and bench checks, the mutants, the coverage, the four-s
 | `make cases`, `model-test` | the test vectors in `tests/cases/` from the reference model, and the model's self-test |
 | `make unit` | the unit, core, memory, BIST, decode, FIFO and register-file benches in `tests/unit/` |
 | `make census` | the register census: flops grouped by clock and enable |
-| `make formal` | the equivalence proofs of surviving mutants in `formal/` |
+| `make formal` | the equivalence proofs of surviving mutants in `formal/`, and the check patches that each proof harness must see |
 | `make bist-fault`, `bist-fault-final` | the faulty-macro BIST runs on the RTL and on the final netlist |
 | `make reset-check [NETLIST=file.v]` | the four-state reset simulation of the RTL or of a netlist |
 | `make synth`, `floorplan`, `pdn`, `place`, `spares`, `scan`, `cts`, `groute`, `decap`, `route`, `eco`, `final`, `gds` | the flow stages in order; each reruns when the content of its inputs changes |
