@@ -24,8 +24,8 @@ uninterrupted ``make signoff`` of commit 631baaa from an empty build folder
 in a fresh clone (``runs/29_clean_release_run.rst``). Every stage from
 synthesis to the sign-off ran in that run, and every own check of
 ``make signoff`` passed. The figures below come from the build of run 29
-unless a figure names another run. Release 1.0 is made from run 29 with two
-release bars missed (Section 11). The Faille-TDEC Tapeout Checklist gives
+unless a figure names another run. Release 1.0 is made from run 29 with one
+release bar (mutants) and one target (utilization) missed (Section 11). The Faille-TDEC Tapeout Checklist gives
 every target with its figure.
 
 The sign-off of run 29 judged five checks not applicable. They are listed
@@ -620,9 +620,10 @@ that net.
 
 The limits and caveats known at this stage are listed below.
 
-* Release 1.0 is made from run 29 with two release bars missed
-  (Faille-TDEC Release 1.0, Section 4). In run 29 the main testbench
-  catches 25 of the 30 mutants against the bar of 26, and the utilization
+* Release 1.0 is made from run 29 with one release bar and one target
+  missed (Faille-TDEC Release 1.0, Section 4). In run 29 the main testbench
+  catches 25 of the 30 mutants against the bar of 26, so
+  ``signoff run --release`` fails on the mutants check, and the utilization
   at the floorplan is 53.28% against the specification's 52%, because the
   outline stays as frozen.
 * The sign-off of run 29 treats the kit's four SRAM masters as black

@@ -9,10 +9,12 @@ Release 1.0 hands ``tdec`` to chip integration. It is the design of commit
 631baaa as run 29 built it: one uninterrupted ``make signoff NUM_CORES=14
 SIGNOFF_FLAGS=--record`` of that commit in a fresh clone with an empty
 build folder, which gave SIGNOFF PASS with 29 checks passed and every own
-check passing (``runs/29_clean_release_run.rst``). The block is signed off.
-Two release bars are missed and listed in Section 4: the main testbench
-catches 25 of the 30 mutants drawn over all modules against the bar of 26,
-and the utilization at the floorplan is 53.28% against 52%. The mutant
+check passing (``runs/29_clean_release_run.rst``). The block is not signed
+off for release: one release bar and one target are missed and listed in
+Section 4. The main testbench catches 25 of the 30 mutants drawn over all
+modules against the bar of 26, so ``signoff run --release`` fails on the
+mutants check, and the utilization at the floorplan is 53.28% against the
+specification's 52%. The mutant
 survivors were answered by new tests, equivalence proofs and port-level
 stimuli (``runs/15_mutant_survivors.rst``), and the utilization follows
 from the outline frozen at 52% and the review changes C1 and C2, which
@@ -119,8 +121,9 @@ Checklist, and the main ones in the README's table of targets.
 4. Open items
 =============
 
-Every item that is open at the release is listed below with its figure;
-the mutants and utilization items stand in ``signoff/pending``.
+Every missed target and every open design item at the release is listed
+below with its figure; the mutants and utilization items stand in
+``signoff/pending``. The caveats of Section 5 come on top.
 
 =========================== ================================================
 Item                        Figure and reason
@@ -133,6 +136,11 @@ Mutants at a release        25 of 30 by the main testbench, one below the
                             level (``runs/30_mutant_proofs.rst``).
 Utilization                 53.28% at the floorplan against 52%, because the
                             outline stays as frozen (run 18, a714aef).
+Capture-register placement  W1's capture registers lie away from W1's pins,
+                            so its capture clock gate drives 232 fF (run
+                            29); hold there is met by hold buffers, not by
+                            placement (Faille-TDEC Specification, Section
+                            11.3).
 =========================== ================================================
 
 

@@ -1151,8 +1151,11 @@ Cell                Count Area (µm²)  Inputs
 ``sg13g2_nor2_1``   1     7.26        Tied low
 ``sg13g2_mux2_1``   1     18.14       Tied low
 ``sg13g2_tielo``    2     14.52       One for the flop and one for the gates
-**Group**           6     **96.17**
+**Group**           6     **96.16**
 =================== ===== =========== ==============================================
+
+The group's area, 96.16 µm², is the sum of the cells' exact areas; the
+rounded figures in the table add to 96.17 µm².
 
 The reach of a group is measured from a cell's centre to the mean of the
 centres of the group's cells, and it must not exceed 120 µm. Every cell
@@ -1255,9 +1258,9 @@ length and stitched in placement order. Chain 7 holds the ``llr_clk`` flops.
 No chain crosses a clock domain or ends on the first stage of a synchronizer.
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The scan ports are
 present in the RTL, with ``scan_out`` tied low until the chains are inserted
-by the flow. The flow swaps the scan flops in at the floorplan. In the
-placement at W = 11 the chains are not yet stitched. A shift simulation
-through all chains runs on the final netlist.
+by the flow. The flow swaps the scan flops in at the floorplan and stitches
+the chains after the spare cells are placed. A shift simulation through all
+chains runs on the final netlist.
 
 
 14. Memory BIST
@@ -1296,9 +1299,9 @@ memories. A BIST run of the testbench is simulated on the final netlist.
 15. Targets
 ===========
 
-The targets are listed below with the means of measurement. Decode time,
-size and utilization have been measured, and the others are not yet
-measured.
+The targets are listed below with the means of measurement. Run 29
+measured every one of them; the Faille-TDEC Tapeout Checklist gives each
+figure with its run and result.
 
 .. list-table::
    :header-rows: 1
@@ -1318,7 +1321,7 @@ measured.
      - Width trial, then each synthesis
    * - Utilization
      - 52% at the floorplan when the outline was frozen (52.00% at W = 11).
-       The outline stays as frozen, and the review changes C1 to C3 fill it
+       The outline stays as frozen, and the review changes C1 and C2 fill it
        to 53.28% at W = 10 (floorplan of commit a714aef)
      - Floorplan database
    * - Static IR drop

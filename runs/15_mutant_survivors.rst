@@ -191,7 +191,7 @@ fail on a change that its reader must see (``w10_b14``, ``w10_b19``,
      - Outcome
    * - 4
      - ``core.llr_load.g_tail_metrics[0].entry`` is never reset
-     - Open. Every read of the entry, by the tail write of the register
+     - Open here; proved in run 30. Every read of the entry, by the tail write of the register
        file, follows its write by a tail beat of the same load. The proof
        at ``harness_tail`` had no verdict after 540 s.
    * - 14

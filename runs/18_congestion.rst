@@ -9,8 +9,8 @@ Run 18: First build of the W = 10 netlist, stopped in global routing
 an empty build folder: the first physical build of the RTL with the
 16-entry state register file, the register clock gates and the four-stage
 extrinsic unit, at W = 10. Synthesis to the clock tree passed. The global
-route of the ``groute`` stage was stopped by hand after 181 congestion
-iterations, because it had not cleared its overflow.
+route of the ``groute`` stage was stopped after 181 congestion iterations,
+because it had not cleared its overflow.
 
 2. Result
 =========

@@ -10,7 +10,7 @@ The run is ``make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record`` of commit
 started at 22:09 UTC and not interrupted: every stage from synthesis to the
 sign-off command ran in this one run, and nothing in the clone changed
 while it ran. Commit 631baaa differs from the flow of run 28 (0eb2ad1) in
-one change, which reruns every stage:
+two changes, which rerun every stage:
 
 * Instance lookups from report names take the database's escaped brackets
   (``db_inst`` in ``flow/checks.tcl``). The database holds 7,328 instance
@@ -32,7 +32,7 @@ The stage times are listed below (end of each stage's log, UTC).
 
    synth 22:18  floorplan 22:18  pdn 22:18  place 22:20  spares 22:20  scan 22:20  cts 22:23
    groute 22:34  decap 22:34  droute 22:52  eco 23:38 (rounds 23:11, 23:25, 23:37)
-   final 23:38  gds 23:39  fill 23:42  views 23:44  own checks 23:53  sign-off 00:25
+   final 23:38  gds 23:39  fill 23:42  views 23:44  sign-off 00:19  own checks 00:21
 
 2. Flow
 =======
@@ -147,6 +147,10 @@ mutants bar alone, and its record check compared run 29's figures with
            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 2 set aside)
            note: survivor 30 (all): rtl/tdec_sram_1p_64x64.sv:68: core.W2.bist_enable stuck at 0
    SIGNOFF FAIL tdec (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The release run's DRC left out the kit's extra rule decks ("note: the
+kit's extra rules were not run: this is a release of over 10,000 cells");
+the DRC of run 29's own sign-off ran them with no marker.
 
 5. Mutants with more time
 =========================

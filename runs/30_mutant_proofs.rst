@@ -91,4 +91,5 @@ stated conditions; ``harness_tail_sync`` does not cover scan shift. They do
 not change the sign-off count: the mutants check of run 29 keeps mutant 4
 as a survivor, since its own proof stops at its frame limit. The proofs of
 the run 04 draw (``formal/mutants/13.patch`` and the others without a
-``w10_`` prefix) were not run again.
+``w10_`` prefix) and ``w10_c4.patch`` (mutant 4 with the tail unit cut
+out) were not run again.

@@ -309,7 +309,10 @@ recorded.
 
 The cell area of a synthesis row is the area without buffers, and its cell
 count covers all cells. The cell area of a placement row is that of the
-placed standard cells, and its count is that of the placed cells.
+placed standard cells, and its count is that of the placed cells. For runs
+28 and 29 the area is that of the logic cells, spare, decap and fill cells
+aside (the sign-off report's cell area less the spare cells), and the count
+is the sign-off report's placed cells less the 756 spare cells.
 
 The bench and the mutants check are recorded in ``04_bench_mutants.rst``, the
 fault in Yosys's reading of indexed writes in ``05_yosys_part_select.rst``,

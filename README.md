@@ -8,7 +8,7 @@ The picture shows the routed block of run 29 (commit 631baaa), drawn by `make la
 
 ## Status
 
-`tdec` is signed off. Run 29, one uninterrupted `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record` of commit 631baaa in a fresh clone with an empty build folder, gave **SIGNOFF PASS, 29 checks passed** (not applicable: frozen, rebuilt, levels, faults, record), and every own check passed (runs/29_clean_release_run.rst). It took 2 h 16 min on 14 threads: 43 minutes to the routed database, 46 for the ECO rounds, 6 for the GDS, fill and views, and 41 for the own checks and the sign-off command side by side. Every figure below comes from run 29 unless its source names another run, and `runs/signoff.csv` is run 29's record.
+`tdec` passed sign-off, and it is not signed off for release (below). Run 29, one uninterrupted `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record` of commit 631baaa in a fresh clone with an empty build folder, gave **SIGNOFF PASS, 29 checks passed** (not applicable: frozen, rebuilt, levels, faults, record), and every own check passed (runs/29_clean_release_run.rst). It took 2 h 11 min on 14 threads, by its logs: 43 minutes to the routed database, 46 for the ECO rounds, 6 for the GDS, fill and views, and 36 for the own checks and the sign-off command side by side. Every figure below comes from run 29 unless its source names another run, and `runs/signoff.csv` is run 29's record.
 
 Release 1.0 is the design of commit 631baaa as run 29 built it (doc/release.rst). Two targets are missed at the release and stay open: at a release only the main testbench counts, and it catches 25 of the 30 mutants drawn over all modules against the bar of 26, so `signoff run signoff/tdec.toml --release` on run 29's build gives SIGNOFF FAIL with 29 passed and the mutants check failed; and the utilization at the floorplan is 53.28% against the specification's 52%, because the outline stays as frozen. The commits after 631baaa change documents, the run record, `.ci/run`, the wording of `signoff/pending`, the sign-off recipe of the Makefile so that `make -n signoff` no longer starts the sign-off command, and the mutant proofs in `formal/` with the `make formal` target (run 30); no stage of the flow and no check of the sign-off command reads any of them.
 
@@ -41,7 +41,6 @@ Open items:
 
 - Mutants at a release: 25 of 30 by the main bench against 26. Survivors 4, 14, 19 and 20 are proved unobservable at unit level (runs/30_mutant_proofs.rst), which does not change the count, and mutant 30 (W2 out of BIST) is caught only by the faulty-macro bench, which the design check keeps out of the main bench (runs/15_mutant_survivors.rst; `signoff/pending`).
 - Utilization: 53.28% against 52% in the frozen outline (`signoff/pending`).
-- The mutant proofs before run 30 used a miter that ignored every output bit where the RTL gave 0; run 30 corrected it and ran every proof and check again, and `make formal` now also fails when a check patch is not seen.
 - W1's capture registers lie away from W1's pins, so W1's capture clock gate drives a long net (232 fF in run 29); run 29 met hold there with hold buffers (runs/29_clean_release_run.rst, Section 2).
 - The clock-tree stage's last mirroring pass is not repeatable, and the ECO rounds repeat only at a fixed thread count, so another clean run gives another routed database.
 - The sign-off's DRC and LVS do not look inside the kit's four SRAM masters.
@@ -50,7 +49,7 @@ The record check compares a run's figures with `runs/signoff.csv`. That file is 
 
 ## Runs
 
-The runs that decided something are listed in `runs/runs.rst`, each with a short record. Run 13 is the last whole sign-off of the frozen RTL. Run 14 correlates the flow's timing with the sign-off command's on run 13's database, and run 16 records the repair stages that followed from it (every repair reads the SDC on its own parasitics, corner capacitance scaled as sign-off reads it, ECO rounds that keep the best database). Run 18 is the first build of the new RTL, stopped in global routing by congestion, which the lower placement density of commit aa5a053 removes. Run 19 is the build of commit aa5a053 through the sign-off command. Run 20 traces run 19's clock-slew, port-skew and setup misses to the tree builder's placement of buffers around the macros and to checks that the repair stages did not time, and run 21 is the clean `make signoff` of the fixes. Run 22 traces run 21's misses, adds guard buffers at macro pins, hold padding in the later ECO rounds and a full global route of the repaired placement, and is the clean `make signoff` of them. Run 23 legalizes the ECO's cells with their neighbours free to shift, which removed run 22's clock and capacitance misses, and run 24 adds driver buffers on long routed nets, which removed run 23's slew misses. Run 25 guards macro outputs within the repair's margin of their load limits, which removed run 24's capacitance miss, and changes the rule that keeps an ECO round; run 26 is a clean build with those changes, whose second ECO round moved misses to BIST address pins that the repair had buffered again; run 27 holds such nets during the repair and lets a round that trades misses start the next one, and leaves one load pin at W1's capture clock gate; run 28 adds a clock buffer beside that gate and passes sign-off on run 26's routed database. Run 29 is the clean, uninterrupted `make signoff` of commit 631baaa, which reads bracketed instance names as the database holds them, and passes sign-off.
+The runs that decided something are listed in `runs/runs.rst`, each with a short record. Run 13 is the last whole sign-off of the frozen RTL. Run 14 correlates the flow's timing with the sign-off command's on run 13's database, and run 16 records the repair stages that followed from it (every repair reads the SDC on its own parasitics, corner capacitance scaled as sign-off reads it, ECO rounds that keep the best database). Run 18 is the first build of the new RTL, stopped in global routing by congestion, which the lower placement density of commit aa5a053 removes. Run 19 is the build of commit aa5a053 through the sign-off command. Run 20 traces run 19's clock-slew, port-skew and setup misses to the tree builder's placement of buffers around the macros and to checks that the repair stages did not time, and run 21 is the clean `make signoff` of the fixes. Run 22 traces run 21's misses, adds guard buffers at macro pins, hold padding in the later ECO rounds and a full global route of the repaired placement, and is the clean `make signoff` of them. Run 23 legalizes the ECO's cells with their neighbours free to shift, which removed run 22's clock and capacitance misses, and run 24 adds driver buffers on long routed nets, which removed run 23's slew misses. Run 25 guards macro outputs within the repair's margin of their load limits, which removed run 24's capacitance miss, and changes the rule that keeps an ECO round; run 26 is a clean build with those changes, whose second ECO round moved misses to BIST address pins that the repair had buffered again; run 27 holds such nets during the repair and lets a round that trades misses start the next one, and leaves one load pin at W1's capture clock gate; run 28 adds a clock buffer beside that gate and passes sign-off on run 26's routed database. Run 29 is the clean, uninterrupted `make signoff` of commit 631baaa, which reads bracketed instance names as the database holds them, and passes sign-off. Run 30 corrects the miter of the mutant proofs, which had ignored every output bit where the RTL gave 0, and runs every proof and check again: mutant 4 is now proved at unit level.
 
 ## Tools
 
@@ -62,7 +61,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make -j2 ci NUM_CORES=8
 
-It runs the lock, design and bench checks, the mutants, the coverage, the four-state reset check, the flow through placement, the early sign-off on the placed database and the floorplan check, with the functional checks beside the flow; the last CI run took 805 s. The lock check compares the locked limits in `signoff/` with the specification's copy where the sign-off command finds one. `make signoff` takes about two and a quarter hours on 14 threads (`NUM_CORES=14`, run 29). Other targets:
+It runs the lock, design and bench checks, the mutants, the coverage, the four-state reset check, the flow through placement, the early sign-off on the placed database and the floorplan check, with the functional checks beside the flow; the last CI run took 805 s. The lock check compares the locked limits in `signoff/` with the specification's copy where the sign-off command finds one. `make signoff` takes a little over two hours on 14 threads (`NUM_CORES=14`, run 29). Other targets:
 
 | Target | What it does |
 |---|---|
