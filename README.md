@@ -10,7 +10,7 @@ The picture shows the routed block of run 29 (commit 631baaa), drawn by `make la
 
 `tdec` passed sign-off, and it is not signed off for release (below). Run 29, one uninterrupted `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record` of commit 631baaa in a fresh clone with an empty build folder, gave **SIGNOFF PASS, 29 checks passed** (not applicable: frozen, rebuilt, levels, faults, record), and every own check passed (runs/29_clean_release_run.rst). It took 2 h 11 min on 14 threads, by its logs: 43 minutes to the routed database, 46 for the ECO rounds, 6 for the GDS, fill and views, and 36 for the own checks and the sign-off command side by side. Every figure below comes from run 29 unless its source names another run, and `runs/signoff.csv` is run 29's record.
 
-Release 1.0 is the design of commit 631baaa as run 29 built it (doc/release.rst). Two targets are missed at the release and stay open: at a release only the main testbench counts, and it catches 25 of the 30 mutants drawn over all modules against the bar of 26, so `signoff run signoff/tdec.toml --release` on run 29's build gives SIGNOFF FAIL with 29 passed and the mutants check failed; and the utilization at the floorplan is 53.28% against the specification's 52%, because the outline stays as frozen. The commits after 631baaa change documents, the run record, `.ci/run`, the wording of `signoff/pending`, the sign-off recipe of the Makefile so that `make -n signoff` no longer starts the sign-off command, and the mutant proofs in `formal/` with the `make formal` target (run 30); no stage of the flow reads any of them, and the sign-off command reads only the pending list, whose rows are unchanged.
+Release 1.0 is the design of commit 631baaa as run 29 built it (doc/release.rst). Two targets are missed at the release and stay open: at a release only the main testbench counts, and it catches 25 of the 30 mutants drawn over all modules against the bar of 26, so `signoff run signoff/tdec.toml --release` on run 29's build gives SIGNOFF FAIL with 29 passed and the mutants check failed; and the utilization at the floorplan is 53.28% against the specification's 52%, because the outline stays as frozen. The commits after 631baaa change documents, the run record, `.ci/run`, the wording of `signoff/pending`, the sign-off recipe of the Makefile so that `make -n signoff` no longer starts the sign-off command, and the mutant proofs in `formal/` with the `make formal` target (run 30); no stage of the flow reads any of them, and the sign-off command reads only the pending list, whose row keys are unchanged.
 
 The targets are listed below with their measured results.
 
