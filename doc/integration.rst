@@ -632,11 +632,11 @@ The limits and caveats known at this stage are listed below.
   and shift is covered by the scan-shift simulation on the final netlist
   (Section 8).
 * The views are those of run 29 and are identified by their hashes
-  (Faille-TDEC Release 1.0, Section 2). The clock-tree stage's last
-  mirroring pass is not repeatable, and the ECO rounds repeat only at a
-  fixed thread count, so ``make`` of the release commit elsewhere builds a
-  layout that passes the same checks but is not identical. Views from such
-  a build replace all of run 29's together, never one by one.
+  (Faille-TDEC Release 1.0, Section 2). The ECO stage is not repeatable:
+  run 31, a second clean ``make signoff`` of the release's flow at the same
+  thread count, built another final database, which passed sign-off too
+  (``runs/31_second_clean_run.rst``). Views from such a build replace all
+  of run 29's together, never one by one.
 * The fast corner is ``fast_1p32V_m40C``, but the kit's SRAM views go to
   ``fast_1p32V_m55C`` only, so the fast timing and the fast model use the
   m55C SRAM views beside the m40C cells. Only the nominal extraction rules

@@ -51,10 +51,13 @@ Tools                               OpenROAD 26Q2, Yosys 0.69+post,
                                     ``signoff`` 1.6d
 =================================== ==========================================
 
-The tree stage's last mirroring pass is not repeatable, so ``make`` of the
-release commit on another machine or thread count builds a layout that
-passes the same checks but is not bit-identical. The files of run 29 are
-identified by the hashes of Section 2.
+The ECO stage is not repeatable, so ``make`` of the release commit builds
+another final layout. Run 31, a second clean ``make signoff`` at the same
+thread count, built run 29's routed database byte for byte, and its ECO
+rounds then differed; it passed sign-off (30 passed, the record check
+against run 29 included) with setup +0.041 ns
+(``runs/31_second_clean_run.rst``). The files of run 29 are identified by
+the hashes of Section 2.
 
 
 2. Delivered views

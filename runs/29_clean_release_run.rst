@@ -167,9 +167,9 @@ the main bench), so the setting was not kept.
 6. Not checked
 ==============
 
-The tree stage's last mirroring pass is not repeatable, so a second clean
-run of the same commit can give another routed database and other ECO
-rounds. The ECO rounds repeat only at 14 threads. W1's capture registers
+Run 31, a second clean run of the same flow at 14 threads, built this
+run's routed database byte for byte, but not its ECO rounds
+(``31_second_clean_run.rst``). W1's capture registers
 still lie away from W1's pins, and the W1 capture gate's 232 fF stayed
 under the clock buffer's trigger, so this run met hold there by hold
 buffers alone. The DRC and LVS of the sign-off treat the kit's four SRAM

@@ -306,11 +306,21 @@ recorded.
      - 0
      - 821,825
      - 46,133
+   * - `31 Second clean make signoff <31_second_clean_run.rst>`_
+     - 25a675e (flow of 631baaa), fresh clone, empty build folder, uninterrupted; ECO round 2 kept; SIGNOFF PASS
+     - GDS and sign-off
+     - 0.041
+     - 0
+     - 0.026
+     - 0
+     - 0
+     - 821,894
+     - 46,152
 
 The cell area of a synthesis row is the area without buffers, and its cell
 count covers all cells. The cell area of a placement row is that of the
 placed standard cells, and its count is that of the placed cells. For runs
-28 and 29 the area is that of the logic cells, spare, decap and fill cells
+28, 29 and 31 the area is that of the logic cells, spare, decap and fill cells
 aside (the sign-off report's cell area less the spare cells), and the count
 is the sign-off report's placed cells less the 756 spare cells.
 
