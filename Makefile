@@ -147,6 +147,32 @@ signoff: $(FINAL)/final.odb $(FINAL)/final.gds views
 	test $$own -eq 0 -a $$run -eq 0
 
 # ----------------------------------------------------------------------------
+# Release files
+# ----------------------------------------------------------------------------
+
+# The released layout and views, by sha256, and the released abstracts that
+# chip integration reads (LEF and the Liberty of each corner). The sign-off
+# command compares the abstracts with a rebuild ([[rebuilt]] in
+# signoff/tdec.toml); release-check compares every file of the list.
+RELEASE_DIR   := release
+RELEASE_FILES := final.odb final.gds final.def final.v final.spef \
+                 $(addprefix views/,tdec.lef tdec.v tdec_pg.v tdec.cdl tdec.gds spare_map.txt \
+                   $(foreach corner,slow typ fast,tdec_$(corner).lib tdec_$(corner).spef) \
+                   $(foreach mode,func shift,$(foreach corner,slow typ fast,tdec_$(mode)_$(corner).sdc)))
+
+.PHONY: release-check release-files
+
+# Fails on a missing or different file
+release-check: $(FINAL)/final.odb $(FINAL)/final.gds views
+	cd $(FINAL) && sha256sum --strict -c $(CURDIR)/$(RELEASE_DIR)/tdec.sha256
+
+# Writes the list and the abstracts from this build, for a release commit
+release-files: $(FINAL)/final.odb $(FINAL)/final.gds views
+	@mkdir -p $(RELEASE_DIR)/abstracts
+	cd $(FINAL) && sha256sum $(RELEASE_FILES) > $(CURDIR)/$(RELEASE_DIR)/tdec.sha256
+	cp $(FINAL)/views/tdec.lef $(foreach corner,slow typ fast,$(FINAL)/views/tdec_$(corner).lib) $(RELEASE_DIR)/abstracts/
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 

@@ -86,3 +86,98 @@ proc require_connected_supplies {} {
     error "supplies: $open supply pins are not connected"
   }
 }
+
+# ============================================================================
+# Legalization in a fresh session
+# ============================================================================
+
+# The detailed placer's result depends on the history of the session that
+# runs it. The first ECO round from run 29's routed database, run eight times
+# in sessions of 14 threads, reached identical repaired netlists and places
+# every time, and its second legalization (the rip-up and replace after the
+# diamond search) then ended two ways, which gave two placements of the
+# round (run 32); legalization on one thread inside such a session did the
+# same, and run 31's ECO differed from run 29's there. The database written
+# just before that legalization, legalized in fresh sessions of one thread,
+# gave one placement six times of six. Every legalization of the flow
+# therefore writes the database, legalizes it in a fresh session of one
+# thread (legalize_session.tcl) and moves the cells of this session to the
+# places and orientations found there. The placer's failure and message are
+# passed on, and its places are taken on a failure too, as in the session.
+proc legalize {args} {
+  set block  [ord::get_db_block]
+  set folder [file join $::env(FLOW_BUILD) legalize]
+  file mkdir $folder
+  set database  $folder/input.odb
+  set placement $folder/placement.txt
+  file delete -force $placement
+  write_db $database
+  if {![info exists ::legalize_script]} {
+    error "legalize: legalize_session.tcl not located"
+  }
+  set failed [catch {exec env LEGALIZE_ODB=$database LEGALIZE_ARGS=$args LEGALIZE_OUT=$placement \
+    openroad -exit -no_init -no_splash -threads 1 $::legalize_script 2>@1} log]
+  puts $log
+  if {![file exists $placement]} {
+    error "legalize: the legalization session wrote no placement"
+  }
+  set source [open $placement]
+  set lines [split [string trim [read $source]] \n]
+  close $source
+  set status [lindex $lines 0]
+  set moved 0
+  foreach line [lrange $lines 1 end] {
+    lassign $line name x y orient
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "legalize: $name of the legalization session is not in this session"
+    }
+    lassign [$inst getLocation] x0 y0
+    if {$x0 == $x && $y0 == $y && [$inst getOrient] eq $orient} continue
+    set kept [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus $kept
+    incr moved
+  }
+  puts "legalize: $moved cells moved by the legalization session"
+  file delete -force $database $placement
+  if {[lindex $status 0] ne "legalized"} {
+    error "[lrange $status 1 end]"
+  }
+  return ""
+}
+set ::legalize_script [file join [file dirname [file normalize [info script]]] legalize_session.tcl]
+
+# ============================================================================
+# Undated files
+# ============================================================================
+
+# The extractor writes the time of day into the SPEF header, the one part of
+# it that differs between two builds of one database. The line is replaced
+# by the flow's fixed date line (spef_date in settings.tcl).
+proc undate_spef {path} {
+  set source [open $path r]
+  set target [open $path.partial w]
+  fconfigure $source -translation binary
+  fconfigure $target -translation binary
+  set found 0
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\*DATE } $line]} {
+      puts $target $::spef_date
+      set found 1
+      break
+    }
+    puts $target $line
+    if {[regexp {^\*NAME_MAP|^\*D_NET} $line]} break
+  }
+  fcopy $source $target
+  close $source
+  close $target
+  if {!$found} {
+    file delete $path.partial
+    error "parasitics: $path has no *DATE line in its header"
+  }
+  file rename -force $path.partial $path
+}

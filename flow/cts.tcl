@@ -366,7 +366,7 @@ foreach clock {clk llr_clk} {
 }
 utl::teeFileEnd
 
-detailed_placement
+legalize
 
 # Port budgets now count from the mean arrival of the built tree, measured
 # on the legal placement
@@ -388,20 +388,26 @@ utl::teeFileEnd
 # Timing repair
 # ============================================================================
 
+# The electrical repair is not timing-driven, so it runs with the test mode
+# free as in the placement and ECO stages: held at 0, the test_mode net has
+# no transition, and run 29 routed it from input3328 (sg13g2_buf_1) to eight
+# loads over 1.1 mm at 3.24 ns of slew. Timing repair keeps the mode held.
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 if {[remove_buffer_chains $buffer_chain_limit]} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
 }
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+legalize
 
 # Legalizing a thousand hold buffers moves cells on critical paths, so both
 # repairs run once more on the legal placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 

@@ -40,7 +40,7 @@ detailed_route {*}$detailed_arguments
 if {[check_antennas]} {
   remove_fillers
   if {[repair_antennas $diode_cell -iterations $antenna_iterations]} {
-    detailed_placement
+    legalize
     fill_free_rows
     detailed_route {*}$detailed_arguments
   } else {

@@ -37,6 +37,7 @@ file mkdir $reports
 
 remove_fillers
 global_route -start_incremental
+set round_start [placed_masters]
 
 # The placement estimate is made first only so that the repair has an
 # estimate for each net that it changes. Without one, a new or split net is
@@ -389,7 +390,7 @@ while {[check_antennas]} {
   }
   remove_fillers
   repair_antennas $diode_cell -iterations $antenna_iterations
-  detailed_placement
+  legalize
   fill_free_rows
   detailed_route {*}$detailed_arguments
 }
@@ -406,6 +407,43 @@ if {[file exists $drc_report]} {
 puts "eco: $violations routing violations"
 
 require_connected_supplies
+
+# The round's work against the database that it started from: cells added,
+# by kind of name, removed and resized
+set work [dict create hold 0 guard 0 drive 0 clock 0 antenna 0 repair 0]
+set now  [placed_masters]
+set resized 0
+dict for {name master} $now {
+  if {[dict exists $round_start $name]} {
+    if {[dict get $round_start $name] ne $master} {
+      incr resized
+    }
+    continue
+  }
+  if {[string match FILLER_* $name]} continue
+  switch -glob -- $name {
+    hold* -
+    ${eco_to}_hold_*    { dict incr work hold }
+    ${eco_to}_guard_*   { dict incr work guard }
+    ${eco_to}_drive_*   { dict incr work drive }
+    ${eco_to}_clock_*   { dict incr work clock }
+    ANTENNA*            { dict incr work antenna }
+    default             { dict incr work repair }
+  }
+}
+set removed 0
+dict for {name master} $round_start {
+  if {![dict exists $now $name]} {
+    incr removed
+  }
+}
+set added [tcl::mathop::+ {*}[dict values $work]]
+set file [open $reports/${eco_to}_work.rpt w]
+puts $file [format "eco: %-6s added %4d (hold %d, guard %d, driver %d, clock %d, antenna %d, repair %d), removed %d, resized %d" \
+  $eco_to $added {*}[dict values $work] $removed $resized]
+close $file
+puts [string trim [read [set source [open $reports/${eco_to}_work.rpt]]]]
+close $source
 
 write_db $::env(FLOW_BUILD)/$eco_to.odb
 

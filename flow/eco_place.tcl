@@ -247,7 +247,7 @@ proc place_eco_cells {masters reach {last alone}} {
       foreach inst $first {
         $inst setPlacementStatus PLACED
       }
-      if {[catch {detailed_placement} message]} {
+      if {[catch {legalize} message]} {
         error "eco: repaired cells not legalized ($message)"
       }
       foreach inst $first {
@@ -272,7 +272,7 @@ proc place_eco_cells {masters reach {last alone}} {
     }
     puts "repair: $strategy: [llength $bounded] repaired cells legalized within $attempt_reach um with [llength $shifted] neighbours free to shift,\
       [llength $first] alone first"
-    if {![llength $bounded] || ![catch {detailed_placement -max_displacement $attempt_reach} message]} {
+    if {![llength $bounded] || ![catch {legalize -max_displacement $attempt_reach} message]} {
       set placed_by "$strategy within $attempt_reach um"
       break
     }

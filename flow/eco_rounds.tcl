@@ -28,13 +28,15 @@ file mkdir $reports $logs
 # rather than added them (run 26: the second round met setup and removed
 # two slew pins, and missed hold at W1's capture registers and slew at two
 # BIST address pins, penalty 0.111 against 0.109), so the next round starts
-# from it. Since no round can go below a penalty of zero, the rounds also
-# stop once one reaches it, and none runs on a route that has no miss. The rounds are repeatable at a fixed thread count, so a round
-# started again from the best database would give the same result.
+# from it. The penalty counts setup and hold slack below the ECO margins
+# (eco_stop_setup_margin, eco_stop_hold_margin) as misses, so a round that
+# meets every view by only a few picoseconds is not the end. Since no round
+# can go below a penalty of zero, the rounds stop once one reaches it, and
+# none runs on a route that keeps the margins with no electrical miss.
 set eco_retry_band 0.05
 set best    route
 set figures [report_modes route $build/route.odb $build/route]
-set penalty [timing_penalty $figures]
+set penalty [timing_penalty $figures $eco_stop_setup_margin $eco_stop_hold_margin]
 set history [list [list route $penalty kept]]
 puts [format "eco: route penalty %.3f" $penalty]
 
@@ -55,7 +57,7 @@ for {set round 1} {$round <= $eco_max_rounds} {incr round} {
     break
   }
   set round_figures [report_modes $name $build/$name.odb $build/$name]
-  set round_penalty [timing_penalty $round_figures]
+  set round_penalty [timing_penalty $round_figures $eco_stop_setup_margin $eco_stop_hold_margin]
   puts [format "eco: %s penalty %.3f" $name $round_penalty]
   if {$round_penalty >= $penalty} {
     if {$round_penalty > $penalty + $eco_retry_band} {
@@ -75,7 +77,7 @@ for {set round 1} {$round <= $eco_max_rounds} {incr round} {
   set start   $name
   set penalty $round_penalty
   if {$penalty == 0.0} {
-    lappend history [list $name $round_penalty "kept, no miss left, last round"]
+    lappend history [list $name $round_penalty "kept, every view within the margins, last round"]
     break
   }
   if {$gain < $eco_min_gain} {
@@ -96,8 +98,17 @@ foreach corner {slow typ fast} {
 file copy -force $reports/${best}_modes.rpt $reports/eco_modes.rpt
 
 set summary [open $reports/eco_summary.rpt w]
+puts $summary [format "eco: penalties count setup slack below %.3f ns and hold slack below %.3f ns" $eco_stop_setup_margin $eco_stop_hold_margin]
 foreach entry $history {
   puts $summary [format "eco: %-6s penalty %8.3f  %s" {*}$entry]
+}
+# The work of each round, as its stage wrote it
+foreach entry $history {
+  set name [lindex $entry 0]
+  if {$name eq "route" || ![file exists $reports/${name}_work.rpt]} continue
+  set source [open $reports/${name}_work.rpt]
+  puts -nonewline $summary [read $source]
+  close $source
 }
 puts $summary "eco: $best is the ECO database"
 close $summary

@@ -57,6 +57,7 @@ write_verilog -remove_cells $physical_masters $::env(FLOW_BUILD)/final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/IHP_rcx_patterns.rules
 write_spef $::env(FLOW_BUILD)/final.spef
+undate_spef $::env(FLOW_BUILD)/final.spef
 
 # ============================================================================
 # Summary

@@ -16,19 +16,25 @@ FUNC_SDC    ?= $(PROJECT_DIR)/constraints/tdec_func.sdc
 SHIFT_SDC   ?= $(PROJECT_DIR)/constraints/tdec_shift.sdc
 NUM_CORES   ?= 4
 
+# Every stage runs on this many threads, whatever NUM_CORES says, since a
+# release is a build that repeats byte for byte and that was shown only at
+# one thread count (runs/33). NUM_CORES sets the sign-off command's and the
+# own checks' parallel jobs.
+FLOW_THREADS ?= 7
+
 ORFS_HOME   := $(FLOW_BUILD)/orfs
-ORFS_ARGS   := DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(ORFS_HOME) NUM_CORES=$(NUM_CORES) \
+ORFS_ARGS   := DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(ORFS_HOME) NUM_CORES=$(FLOW_THREADS) \
                VERILOG_FILES="$(RTL_FILES)" SDC_FILE=$(FUNC_SDC)
 SYNTH_ODB   := $(ORFS_HOME)/results/ihp-sg13g2/tdec/base/1_synth.odb
 SYNTH_V     := $(ORFS_HOME)/results/ihp-sg13g2/tdec/base/1_2_yosys.v
 
 STAMPS      := $(FLOW_BUILD)/stamps
 LOGS        := $(FLOW_BUILD)/logs
-STAGE_ENV   := FLOW_BUILD=$(FLOW_BUILD) SYNTH_ODB=$(SYNTH_ODB) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) NUM_CORES=$(NUM_CORES)
-OPENROAD    := openroad -exit -no_init -threads $(NUM_CORES)
+STAGE_ENV   := FLOW_BUILD=$(FLOW_BUILD) SYNTH_ODB=$(SYNTH_ODB) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) NUM_CORES=$(FLOW_THREADS)
+OPENROAD    := openroad -exit -no_init -threads $(FLOW_THREADS)
 
 STAGE_TCL   := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/rows.tcl $(FLOW_DIR)/repair.tcl \
-               $(FLOW_DIR)/timing.tcl
+               $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/capture.tcl $(FLOW_DIR)/legalize_session.tcl
 
 # ============================================================================
 # Content stamps
@@ -59,7 +65,7 @@ flow_force:
 # ============================================================================
 
 $(STAMPS)/synth.hash: flow_force
-	$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) $(FLOW_DIR)/config.mk,$(notdir $(RTL_FILES)) $(SYNTH_ARGS))
+	$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) $(FLOW_DIR)/config.mk,$(notdir $(RTL_FILES)) $(SYNTH_ARGS) threads $(FLOW_THREADS))
 
 $(SYNTH_ODB): $(STAMPS)/synth.hash
 	@mkdir -p $(LOGS)
@@ -75,7 +81,7 @@ $(SYNTH_ODB): $(STAMPS)/synth.hash
 # ============================================================================
 
 $(STAMPS)/floorplan.hash: $(SYNTH_ODB) flow_force
-	$(call content_stamp,$(SYNTH_V) $(FUNC_SDC) $(FLOW_DIR)/floorplan.tcl $(STAGE_TCL))
+	$(call content_stamp,$(SYNTH_V) $(FUNC_SDC) $(FLOW_DIR)/floorplan.tcl $(STAGE_TCL),threads $(FLOW_THREADS))
 
 $(FLOW_BUILD)/floorplan.odb: $(STAMPS)/floorplan.hash
 	$(call run_stage,floorplan)

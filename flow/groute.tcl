@@ -36,12 +36,28 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Without -allow_congestion the stage stops here on overflow, before the
-# detailed router spends an hour on a placement that cannot route.
+# The stage stops here if more than route_overflow_limit global cells stay
+# over capacity, before the detailed router spends an hour on a placement
+# that cannot route. In a trial with every macro's capture group in front
+# of its pins (capture.tcl) the first route left 10 cells one track over at
+# the ends of the W0 to W1 channel; the repair and the full route below
+# route the block again.
+file delete -force $reports/route_congestion.rpt
 global_route \
   -congestion_iterations  50 \
   -congestion_report_file $reports/route_congestion.rpt \
+  -allow_congestion \
   -verbose
+set overflow 0
+if {[file exists $reports/route_congestion.rpt]} {
+  set source [open $reports/route_congestion.rpt]
+  set overflow [llength [regexp -all -inline {violation type} [read $source]]]
+  close $source
+}
+puts "groute: $overflow global cells over capacity on the first routes"
+if {$overflow > $route_overflow_limit} {
+  error "groute: $overflow global cells over capacity on the first routes, more than $route_overflow_limit"
+}
 
 # The SDC takes its port references from the tree's arrivals on the routes
 estimate_parasitics -global_routing
@@ -64,7 +80,12 @@ set masters [placed_masters]
 # Nets over 200 fF came out of detailed routing with a median 1.7 times the
 # capacitance of their global routes (run 14), so electrical repair keeps a
 # margin here as in the ECO.
+# The electrical repair runs with the test mode free, as in the other
+# stages: held at 0, the test_mode net has no transition, and run 29 left it
+# at 3.24 ns of slew from input3328 (sg13g2_buf_1) to eight loads.
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 if {[remove_buffer_chains $buffer_chain_limit]} {
   repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_buffering

@@ -5,6 +5,8 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] repair.tcl]
+source [file join [file dirname [info script]] capture.tcl]
 
 foreach library $slow_libraries {
   read_liberty $library
@@ -40,6 +42,13 @@ unset_case_analysis [get_ports scan_en]
 
 global_placement -density $place_density
 
+# The capture registers of a macro whose group lies mostly away from its
+# pins go in front of them with their clock gate, held there while the
+# placement is made again (capture.tcl)
+set capture_fixed [fix_capture_groups $reports/place_capture.rpt]
+global_placement -density $place_density
+release_capture_groups $capture_fixed
+
 estimate_parasitics -placement
 report_tns
 report_wns
@@ -69,9 +78,10 @@ repair_timing -setup -setup_margin 0.0
 # Legalization
 # ============================================================================
 
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
+report_capture_groups $reports/place_capture.rpt
 
 global_connect
 require_connected_supplies

@@ -88,7 +88,7 @@ proc place_repaired_cells {masters} {
     lappend locked $inst
   }
   puts "repair: [llength $locked] unchanged cells held in place"
-  detailed_placement
+  legalize
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -296,12 +296,12 @@ proc place_added_cells {masters reach} {
   foreach inst $added {
     set place [$inst getLocation]
     $inst setPlacementStatus PLACED
-    if {[catch {detailed_placement -max_displacement $reach} message]} {
+    if {[catch {legalize -max_displacement $reach} message]} {
       $inst setLocation {*}$place
       set victim [evictable_cell $inst $reach]
       if {$victim eq "NULL"} {
         puts "repair: [$inst getName] not placed within $reach um, placed at the nearest free sites"
-        detailed_placement
+        legalize
       } else {
         lassign [$victim getLocation] x y
         $inst setOrient [$victim getOrient]
@@ -311,7 +311,7 @@ proc place_added_cells {masters reach} {
         # overlaps held cells, so that legalization must move it
         $victim setPlacementStatus PLACED
         $victim setLocation {*}$place
-        detailed_placement
+        legalize
         puts [format "repair: %s takes the place of %s, which moves %.1f um" [$inst getName] [$victim getName] \
           [expr {(abs([lindex [$victim getLocation] 0] - $x) + abs([lindex [$victim getLocation] 1] - $y)) / 1000.0}]]
         lappend locked $victim

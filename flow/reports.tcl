@@ -66,6 +66,11 @@ proc scale_spef {source target factor} {
   set output [open $target w]
   set found  0
   while {[gets $input line] >= 0} {
+    # The extractor dates its SPEF, and the date is the only part of it that
+    # differs between two builds of one database
+    if {[regexp {^\*DATE } $line]} {
+      set line $::spef_date
+    }
     if {[regexp {^\*C_UNIT 1 PF\s*$} $line]} {
       puts $output "*C_UNIT $factor PF"
       set found 1
@@ -149,22 +154,25 @@ proc report_modes {stage odb spef} {
     }
   }
   puts $file [format "penalty %.3f" [timing_penalty $figures]]
+  puts $file [format "penalty at the ECO margins (setup %.3f, hold %.3f ns) %.3f" $::eco_stop_setup_margin $::eco_stop_hold_margin \
+    [timing_penalty $figures $::eco_stop_setup_margin $::eco_stop_hold_margin]]
   close $file
   return $figures
 }
 
 # One figure to rank databases by: the worst setup and hold slack, a
 # hundredth of the summed negative slack of the worst view, and 10 ps for
-# each pin over a slew, capacitance or fanout limit in the worst view
-proc timing_penalty {figures} {
+# each pin over a slew, capacitance or fanout limit in the worst view. With
+# margins, setup and hold slack count as short by what they lack of them.
+proc timing_penalty {figures {setup_margin 0.0} {hold_margin 0.0}} {
   set setup 0.0
   set hold  0.0
   set total 0.0
   set pins  0
   dict for {view values} $figures {
     dict with values {
-      set setup [expr {min($setup, $setup_wns)}]
-      set hold  [expr {min($hold, $hold_wns)}]
+      set setup [expr {min($setup, $setup_wns - $setup_margin)}]
+      set hold  [expr {min($hold, $hold_wns - $hold_margin)}]
       set total [expr {max($total, -$setup_tns - $hold_tns)}]
       set pins  [expr {max($pins, $slew + $cap + $fanout)}]
     }

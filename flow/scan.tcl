@@ -325,7 +325,7 @@ unset_case_analysis [get_ports scan_en]
 
 estimate_parasitics -placement
 repair_design
-detailed_placement
+legalize
 check_placement -verbose
 
 global_connect

@@ -144,6 +144,12 @@ foreach master $sram_masters {
 # ============================================================================
 
 set place_density    0.50
+
+# Share of a capture group's registers that must lie beyond 100 um of their
+# macro pins after global placement for the group to be moved in front of
+# them (capture.tcl)
+set capture_far_share 0.5
+
 set signal_layer_min Metal2
 set signal_layer_max Metal5
 set supply_layer_max TopMetal1
@@ -193,8 +199,24 @@ set eco_hold_margin  0.03
 set eco_max_rounds   3
 set eco_min_gain     0.005
 
+# The rounds stop once every view keeps these margins of setup and hold
+# slack, in ns, rather than at zero (specification, timing closure): the
+# flow's views read the sign-off figures to within 0.001 ns in runs 29 and
+# 31, and the largest difference that run 14's correlation table names
+# for a setting the views still could differ in is 5 to 10 ps
+set eco_stop_setup_margin 0.020
+set eco_stop_hold_margin  0.020
+
 # Guard buffers at macro pins and hold delay cells are first placed within
 # this reach of their places, in um along and across the rows, and the hold
 # padding needs this much setup slack at the endpoint, in ns
 set guard_reach        {60 12}
 set hold_setup_reserve 1.0
+
+# ============================================================================
+# Written files
+# ============================================================================
+
+# The date line of every SPEF that the flow writes, so that two builds of
+# one database give the same files
+set spef_date {*DATE "00:00:00 Thursday January 1, 1970"}

@@ -364,7 +364,7 @@ foreach site [lsort -real -index 1 [lsort -real -index 0 $sites]] {
 # Legalization
 # ============================================================================
 
-detailed_placement
+legalize
 check_placement -verbose
 
 global_connect

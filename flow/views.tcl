@@ -274,6 +274,7 @@ if {$step in {slow typ fast}} {
   extract_parasitics -ext_model_file $kit_dir/IHP_rcx_patterns.rules
   adjust_rc -res_factor 1.0 -cc_factor $rc_scale -gndc_factor $rc_scale
   write_spef $views/tdec_$corner.spef
+  undate_spef $views/tdec_$corner.spef
 }
 
 # ============================================================================
