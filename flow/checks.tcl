@@ -125,6 +125,12 @@ proc legalize {args} {
   set lines [split [string trim [read $source]] \n]
   close $source
   set status [lindex $lines 0]
+  # Orientations that each row allows: its own and its mirror about the
+  # vertical axis
+  array set allowed {}
+  foreach row [$block getRows] {
+    set allowed([[$row getBBox] yMin]) [expr {[$row getOrient] eq "R0" ? {R0 MY} : {MX R180}}]
+  }
   set moved 0
   foreach line [lrange $lines 1 end] {
     lassign $line name x y orient
@@ -133,7 +139,16 @@ proc legalize {args} {
       error "legalize: $name of the legalization session is not in this session"
     }
     lassign [$inst getLocation] x0 y0
-    if {$x0 == $x && $y0 == $y && [$inst getOrient] eq $orient} continue
+    if {$x0 == $x && $y0 == $y} {
+      # The fresh session turns every cell that it leaves in place to its
+      # row's own orientation, where the stage's session keeps a mirrored
+      # one: on run 34's first detailed route that turned 18,593 cells
+      # (flipped by optimize_mirroring) under their wires, and the second
+      # detailed route stopped (DRT-1231). A cell left in place therefore
+      # keeps its orientation unless its row does not allow it.
+      if {[$inst getOrient] eq $orient} continue
+      if {[info exists allowed($y)] && [$inst getOrient] in $allowed($y)} continue
+    }
     set kept [$inst getPlacementStatus]
     $inst setPlacementStatus PLACED
     $inst setOrient $orient

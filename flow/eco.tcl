@@ -421,14 +421,18 @@ dict for {name master} $now {
     continue
   }
   if {[string match FILLER_* $name]} continue
-  switch -glob -- $name {
-    hold* -
-    ${eco_to}_hold_*    { dict incr work hold }
-    ${eco_to}_guard_*   { dict incr work guard }
-    ${eco_to}_drive_*   { dict incr work drive }
-    ${eco_to}_clock_*   { dict incr work clock }
-    ANTENNA*            { dict incr work antenna }
-    default             { dict incr work repair }
+  if {[string match hold* $name] || [string match ${eco_to}_hold_* $name]} {
+    dict incr work hold
+  } elseif {[string match ${eco_to}_guard_* $name]} {
+    dict incr work guard
+  } elseif {[string match ${eco_to}_drive_* $name]} {
+    dict incr work drive
+  } elseif {[string match ${eco_to}_clock_* $name]} {
+    dict incr work clock
+  } elseif {[string match ANTENNA* $name]} {
+    dict incr work antenna
+  } else {
+    dict incr work repair
   }
 }
 set removed 0
