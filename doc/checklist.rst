@@ -19,7 +19,10 @@ Two targets of Section 2 are missed. The main testbench alone catches 25
 of the 30 mutants drawn over all modules, against the bar of 26 that binds
 at a release, and the utilization at the floorplan is 53.28% against 52%.
 
-Release run: see Faille-TDEC Release 1.0, Section 1.
+Release run: see Faille-TDEC Releases, Section 2.1. The flow changed after
+release 1.0 (commits b8221bf, 6db4c99 and later); its build of run 34 did
+not reach the GDS or the sign-off command, so no figure below comes from
+it, and release 1.1 is not made (Faille-TDEC Releases, Section 1).
 
 The figures are read from the verdict lines of the sign-off command
 (``build/own/signoff.log``) and from its report and logs in

@@ -57,8 +57,8 @@ Section 3.4), so a sequencer that sends no BUNDLE word decodes as before.
 filled GDS and places them in ``build/flow/tdec/views/``. The first line of
 each view names the database by its SHA-256 hash, and the GDS carries the
 same text as its library name. The views of run 29 name ``final.odb``
-``eba4f5a8…0574``, whose full hash is given in Faille-TDEC Release 1.0,
-Section 1. The views are listed below.
+``eba4f5a8…0574``, whose full hash is given in Faille-TDEC Releases,
+Section 2.1. The views are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -125,6 +125,22 @@ Script                              Compares
 (``tests/views/view_faults.sh``) and fails unless every check catches its
 fault. The IR-drop figures and the checklist results are taken from the
 sign-off report of the final run (``build/signoff/tdec/report.json``).
+
+The released abstracts are the files that chip integration reads to place
+and time the block: ``tdec.lef`` and ``tdec_slow.lib``, ``tdec_typ.lib`` and
+``tdec_fast.lib``. Release 1.0's are identified by their sha256 in
+Faille-TDEC Releases, Section 2.2, and are not in the repository. From the
+next release on, they are committed in ``release/abstracts/`` as the release
+build wrote them, and ``[[rebuilt]]`` in ``signoff/tdec.toml`` names them,
+so that the sign-off command fails when a rebuild no longer gives the LEF
+byte for byte or the Liberty figures within 1%. GDS, netlists and SPEF stay
+out of the repository. ``release/tdec.sha256`` then lists the sha256 of
+``final.odb``, ``final.gds``, ``final.def``, ``final.v``, ``final.spef`` and
+every view of the release build; ``make release-check`` compares a build
+with that list (``sha256sum -c``) and fails on a missing or different file,
+and ``make release-files`` writes the list and the abstracts from a build.
+Neither is committed yet, since release 1.1 is not made (Faille-TDEC
+Releases, Section 1).
 
 
 3. Pins and supply taps
@@ -621,7 +637,7 @@ that net.
 The limits and caveats known at this stage are listed below.
 
 * Release 1.0 is made from run 29 with one release bar and one target
-  missed (Faille-TDEC Release 1.0, Section 4). In run 29 the main testbench
+  missed (Faille-TDEC Releases, Section 2.4). In run 29 the main testbench
   catches 25 of the 30 mutants against the bar of 26, so
   ``signoff run --release`` fails on the mutants check, and the utilization
   at the floorplan is 53.28% against the specification's 52%, because the
@@ -632,11 +648,14 @@ The limits and caveats known at this stage are listed below.
   and shift is covered by the scan-shift simulation on the final netlist
   (Section 8).
 * The views are those of run 29 and are identified by their hashes
-  (Faille-TDEC Release 1.0, Section 2). The ECO stage is not repeatable:
+  (Faille-TDEC Releases, Section 2.2). The ECO stage is not repeatable:
   run 31, a second clean ``make signoff`` of the release's flow at the same
   thread count, built another final database, which passed sign-off too
   (``runs/31_second_clean_run.rst``). Views from such a build replace all
-  of run 29's together, never one by one.
+  of run 29's together, never one by one. The flow after release 1.0
+  repeats its build byte for byte (run 34, through the first ECO round),
+  but its build does not yet pass sign-off, so no views come from it
+  (Faille-TDEC Releases, Section 1).
 * The fast corner is ``fast_1p32V_m40C``, but the kit's SRAM views go to
   ``fast_1p32V_m55C`` only, so the fast timing and the fast model use the
   m55C SRAM views beside the m40C cells. Only the nominal extraction rules

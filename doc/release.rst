@@ -1,9 +1,53 @@
 =============================================================================
-Faille-TDEC Release 1.0
+Faille-TDEC Releases
 =============================================================================
 
-1. Release
-==========
+Each release of ``tdec`` to chip integration is recorded here: release 1.1
+in Section 1 and release 1.0, as it was recorded at its release, in
+Section 2.
+
+
+1. Release 1.1
+==============
+
+Release 1.1 is not made. It was to be release 1.0's design rebuilt by a
+flow that repeats byte for byte, with the largest misses of the routed
+database removed before the ECO rounds, released with committed abstracts
+and a list of hashes. Release 1.0 (Section 2) stays the released design.
+
+Commit 6db4c99 makes the build repeat: run 34 built it twice, side by side
+in two fresh clones with empty build folders on 7 flow threads, and every
+database the two builds wrote, from the synthesized netlist through the
+routed database, its corner SPEFs and the first ECO round, has the same
+sha256 (``runs/34_two_clean_builds.rst``). Both builds then stopped in the
+final stage on one antenna net (``core.W1.rdata[0]``) that the routing
+stage had left, after the first ECO round had been dropped for a setup
+miss of 2.3 ns that its own repair made. So no GDS, views or sign-off
+came out of run 34, and nothing of it is released.
+
+What a release 1.1 needs, in the order found:
+
+- the routing stage repeats its antenna repair until the check is clean,
+  as the ECO rounds do;
+- the global-route stage legalizes its repaired cells with their
+  neighbours free to shift, as the ECO rounds do, so that a resized
+  capture register stays in front of its macro pin (run 34 moved six of
+  W0's and W1's about 290 µm into the W2 to W3 channel);
+- the cause of the first ECO round's 0.443 pF net is found;
+- two clean builds of the release commit give equal hashes through the
+  views and SIGNOFF PASS; ``make release-files`` then writes
+  ``release/tdec.sha256`` and ``release/abstracts/``, and ``[[rebuilt]]``
+  names the abstracts in ``signoff/tdec.toml``.
+
+The two misses of release 1.0 (mutants at a release, utilization in the
+frozen outline) stand as in Section 2.4.
+
+
+2. Release 1.0
+==============
+
+2.1 Release
+-----------
 
 Release 1.0 hands ``tdec`` to chip integration. It is the design of commit
 631baaa as run 29 built it: one uninterrupted ``make signoff NUM_CORES=14
@@ -11,7 +55,7 @@ SIGNOFF_FLAGS=--record`` of that commit in a fresh clone with an empty
 build folder, which gave SIGNOFF PASS with 29 checks passed and every own
 check passing (``runs/29_clean_release_run.rst``). The block is not signed
 off for release: one release bar and one target are missed and listed in
-Section 4. The main testbench catches 25 of the 30 mutants drawn over all
+Section 2.4. The main testbench catches 25 of the 30 mutants drawn over all
 modules against the bar of 26, so ``signoff run --release`` fails on the
 mutants check, and the utilization at the floorplan is 53.28% against the
 specification's 52%. The mutant
@@ -57,11 +101,11 @@ thread count, built run 29's routed database byte for byte, and its ECO
 rounds then differed; it passed sign-off (30 passed, the record check
 against run 29 included) with setup +0.041 ns
 (``runs/31_second_clean_run.rst``). The files of run 29 are identified by
-the hashes of Section 2.
+the hashes of Section 2.2.
 
 
-2. Delivered views
-==================
+2.2 Delivered views
+-------------------
 
 The views of ``make views`` are delivered as run 29 built them. Each names
 ``final.odb`` by its hash in its first line (the GDS in its library name),
@@ -114,19 +158,19 @@ File                    sha256
 ======================= ================================================================
 
 
-3. Results
-==========
+2.3 Results
+-----------
 
 Run 29's figure for every target is given in the Faille-TDEC Tapeout
 Checklist, and the main ones in the README's table of targets.
 
 
-4. Open items
-=============
+2.4 Open items
+--------------
 
 Every missed target and every open design item at the release is listed
 below with its figure; the mutants and utilization items stand in
-``signoff/pending``. The caveats of Section 5 come on top.
+``signoff/pending``. The caveats of Section 2.5 come on top.
 
 =========================== ================================================
 Item                        Figure and reason
@@ -147,8 +191,8 @@ Capture-register placement  W1's capture registers lie away from W1's pins,
 =========================== ================================================
 
 
-5. Caveats
-==========
+2.5 Caveats
+-----------
 
 The caveats for integration are those of the Faille-TDEC Integration Notes,
 Section 11, as they stand at the release commit.

@@ -954,7 +954,15 @@ uncertainty, with scan flops and clock gates included.
      - The 1024-word macros take 7.3 to 7.5 ns from clock to data (64x64 and
        256x48 about 5.2 ns), which leaves about 1.5 ns. The capture register
        sits at the macro pins, and the macro clock arrives no later than the
-       capture register's clock.
+       capture register's clock. A capture group whose registers lie mostly
+       more than 100 µm from their pins after global placement (W1 and O0
+       at the present netlist) is placed in front of the pins with its clock
+       gate before the placement is made again (Section 11.2); the other
+       groups stay where the placer puts them, at a mean of 60 to 105 µm
+       from their pins after placement (run 34). Repairs after placement
+       may still move a capture register: in run 34 the global-route
+       stage resized six of W0's and W1's and legalized them alone, about
+       290 µm away in the W2 to W3 channel (Section 11.2).
    * - A-priori read
      - 4 cycles from the QPP address register to the branch-metric unit's
        input register (Section 2.3). The strip select spans a bank row of
@@ -1052,6 +1060,18 @@ the east column. Logic is placed at a target density of 50% around the data
 flow instead of being spread over all free rows. Pins are placed by script
 on the edges given in the Faille-TDEC Interface Specification, Section 2.
 
+The capture registers of a macro are the registers whose data input is the
+only load of one of its outputs, and its capture clock gate the gate that
+clocks most of them; both are found by query on the netlist. After global
+placement, a group with more than half of its registers beyond 100 µm of
+their pins gets a place for each register just outside the keep-out in
+front of its pin, alternating between the first two rows, and one for the
+gate in the third row in front of the group's mean. The group is fixed
+while the placement is made again and released for legalization. At the
+present netlist this applies to W1 (49 of 64 registers beyond 100 µm, a
+mean of 221.6 µm) and O0 (22 of 32, 243.6 µm); moving all thirteen groups
+overfilled the ends of the W0 to W1 channel (run 33).
+
 The rows in front of the window memories' pins fill up as the tree, hold
 and electrical repairs add cells (run 21: 90% of the rows in front of W1's
 pins). At the start of each ECO round, a macro input over its slew limit
@@ -1094,15 +1114,40 @@ slack, and that cell moves to the nearest free sites. The stage log lists
 each repaired cell that moved beyond the reach. Every attempt starts again
 from the repair's places and orientations, and the round stops if a cell is
 left out of its row's orientation. The global-route stage still legalizes
-its repaired cells alone.
+its repaired cells alone, with every other cell held: in run 34 it resized
+W1's capture registers of bits 28 to 31 and W0's of bits 28 and 31, found
+no free site in the rows in front of the pins, and put them about 290 µm
+away in the W2 to W3 channel, which left those six outputs at 230 to 350 fF
+against 64 fF after detailed routing, for the ECO's guard buffers.
 
 The ECO stage runs at most three rounds, each from the database of the round
 before, and judges each round by both modes at every sign-off corner
 (setup and hold slack, negative slack totals and pins over their slew, load
 and fanout limits, in one penalty). A round with a lower penalty than the
 best so far becomes the best, however small the gain. The rounds stop after
-a round that gains less than 0.005, and after one that is worse than the
-best by more than 0.05. The best round is the ECO database.
+a round that gains less than 0.005, after one that is worse than the best
+by more than 0.05, and after one that reaches a penalty of zero. The best
+round is the ECO database.
+
+The penalty counts setup and hold slack below an ECO margin of 0.020 ns in
+every view as a miss, so the rounds stop on that margin rather than on
+zero. The margin covers the difference between the flow's views and the
+sign-off timing. Run 14's correlation table named the settings in which
+they differed; once the views were timed as the sign-off does (one mode and
+one corner a session, the SDC read on the extracted parasitics, the corner
+capacitance in the SPEF header), the views gave the sign-off figures
+exactly on run 13's database. On runs 29 and 31 the views of the ECO
+database and the sign-off figures of the final database differed by at most
+0.001 ns in setup and hold at every corner. The largest effect in run 14's
+table that the views could still carry, a second corner loaded in one
+session, was 5 to 10 ps; the margin is twice its upper end. The repairs
+themselves aim higher: 0.05 ns of setup and 0.03 ns of hold.
+
+Each legalization of the flow runs in a fresh session of one thread on
+the database written just before it, and the stage's session takes the
+places found there. Inside a session, the detailed placer gave two
+different placements of identical databases (run 32), which made two
+builds of one commit part in the ECO rounds.
 
 11.3 Clock structure
 --------------------
@@ -1113,16 +1158,22 @@ end and the datapath, so that the gated tree fans out from one point to the
 bank rows, the band's macros and the datapath. Every SRAM clock pin lies
 behind the root gate. The capture registers are meant to sit at the macro
 pins, and the tree is built so that a macro's clock arrives no later than its
-capture register's clock. No stage places the capture registers; the global
-placer pulls them toward their loads, and in the placement of run 26 most of
+capture register's clock. Up to release 1.0 no stage placed the capture
+registers; the global placer pulls them toward their loads, and in the
+placement of run 26 most of
 W1's 64 capture registers lie in the W2 to W3 channel and not at W1's pins,
 so W1's capture clock gate drives a 261 µm wire to the root buffer of its
 tree (300.2 fF against its 300 fF limit at slow, runs/27). The ECO puts a
 clock buffer beside a clock gate whose output carries more than 80% of its
 load limit (run 28). In run 29 the gate drove 232 fF, under that trigger,
 and its capture registers were clocked about 1.7 ns after their scan-chain
-neighbours, which the first ECO round's hold repair covered. The placement
-of the capture registers is open. ``llr_clk`` also enters on the west edge and drives only the
+neighbours, which the first ECO round's hold repair covered. Since commit
+b8221bf the placement stage puts W1's and O0's capture groups with their
+clock gates in front of their pins (Section 11.2); in run 34 the first ECO
+round found every capture clock gate's output under 80% of its load limit
+on the routed database, while the global-route stage had moved four of
+W1's registers away again (Section 10), and no build of that flow has
+passed sign-off yet. ``llr_clk`` also enters on the west edge and drives only the
 FIFO write side and its synchronizers in the west stripe.
 
 The tree builder's buffers that drive registers are moved to the middle of

@@ -18,7 +18,7 @@ NUM_CORES   ?= 4
 
 # Every stage runs on this many threads, whatever NUM_CORES says, since a
 # release is a build that repeats byte for byte and that was shown only at
-# one thread count (runs/33). NUM_CORES sets the sign-off command's and the
+# one thread count (runs/34). NUM_CORES sets the sign-off command's and the
 # own checks' parallel jobs.
 FLOW_THREADS ?= 7
 

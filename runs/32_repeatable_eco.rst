@@ -52,8 +52,9 @@ each, from 06:39 to 07:06 UTC on 2026-12-26.
      - One placement in all four
    * - 14 threads, every legalization in a fresh session (the change below)
      - 1
-     - Dumps as above, the last legalization as in run 29; each
-       legalization took 2 to 8 s longer
+     - Dumps as above, the last legalization as in run 29; the round's
+       two placement steps took 1 and 8 s longer than in a session that
+       legalized inside itself
 
 Three more 14-thread sessions with one-thread legalization gave run 29's
 result; they are left out of the table, since they ran while other
@@ -80,7 +81,12 @@ zero).
   writes the database, runs ``detailed_placement`` in a fresh session of
   one thread (``flow/legalize_session.tcl``) and moves the cells of the
   stage's session to the places and orientations found there. Failures
-  and messages are passed on as before.
+  and messages are passed on as before. In this first version a cell
+  that the fresh session left in place but turned to its row's own
+  orientation was turned in the stage's session too, which flipped
+  18,593 mirrored cells under their wires in run 34's routing stage;
+  since 6db4c99 such a cell keeps its orientation unless its row forbids
+  it.
 - Every SPEF that the flow writes carries one fixed ``*DATE`` line
   (``spef_date`` in ``flow/settings.tcl``).
 - The flow runs on ``FLOW_THREADS`` threads (7), whatever ``NUM_CORES``
@@ -93,4 +99,4 @@ zero).
 Whether the placer's in-session difference is caused by memory order was
 not confirmed. Whether a build at another thread count gives the same
 layout was not tried. The two builds of one commit that this change is
-meant to make equal are run 33.
+meant to make equal are run 34.

@@ -316,6 +316,36 @@ recorded.
      - 0
      - 821,894
      - 46,152
+   * - `32 Where two builds part: the ECO's legalization <32_repeatable_eco.rst>`_
+     - e5d7cce with probe copies of ``eco.tcl``, run 29's routed database, first ECO round to its last legalization
+     - ECO round 1, before routing
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `33 Capture groups and repair trials <33_placement_trials.rst>`_
+     - Working tree before b8221bf, run 29's power-grid database, four trials
+     - Global route
+     - -0.11 (v2, placed)
+     - -0.95 (v2, placed)
+     - -
+     - 0 first routes, 9 after the repair (v2)
+     - -
+     - -
+     - -
+   * - `34 Two clean builds of one commit <34_two_clean_builds.rst>`_
+     - 6db4c99, two fresh clones side by side, empty build folders, 7 flow threads; every database equal in both; ECO round 1 dropped; stopped in the final stage on one antenna net
+     - ECO (routed database kept)
+     - -0.321
+     - -3.273
+     - -0.105
+     - 0
+     - 0
+     - -
+     - -
 
 The cell area of a synthesis row is the area without buffers, and its cell
 count covers all cells. The cell area of a placement row is that of the
