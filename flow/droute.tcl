@@ -37,16 +37,25 @@ detailed_route {*}$detailed_arguments
 
 # Wires that the detailed router lengthened can break the ratio again. The
 # rows are full of decap by now, so the diodes need the row space back.
-if {[check_antennas]} {
-  remove_fillers
-  if {[repair_antennas $diode_cell -iterations $antenna_iterations]} {
-    legalize
-    fill_free_rows
-    detailed_route {*}$detailed_arguments
-  } else {
-    fill_free_rows
+# Repair and routing alternate until the check is clean, as in the ECO
+# rounds: in run 34 one pass left core.W1.rdata[0] at a cumulative ratio of
+# 335 against 200 after the second detailed route, and the final stage
+# stopped on it.
+set antenna_passes 0
+while {[check_antennas]} {
+  if {[incr antenna_passes] > 3} {
+    error "route: antenna violations remain after three repairs"
   }
+  remove_fillers
+  if {![repair_antennas $diode_cell -iterations $antenna_iterations]} {
+    fill_free_rows
+    error "route: the antenna repair inserted no diode for the violations left"
+  }
+  legalize
+  fill_free_rows
+  detailed_route {*}$detailed_arguments
 }
+puts "route: $antenna_passes antenna repair passes"
 
 # ============================================================================
 # Reports

@@ -200,10 +200,10 @@ set eco_max_rounds   3
 set eco_min_gain     0.005
 
 # The rounds stop once every view keeps these margins of setup and hold
-# slack, in ns, rather than at zero (specification, timing closure): the
-# flow's views read the sign-off figures to within 0.001 ns in runs 29 and
-# 31, and the largest difference that run 14's correlation table names
-# for a setting the views still could differ in is 5 to 10 ps
+# slack, in ns, rather than at zero (Faille-TDEC Specification, Section
+# 11.2): the flow's views read the sign-off figures to within 0.001 ns in
+# runs 29 and 31, and the largest difference that run 14's correlation
+# table names for a setting the views could still differ in is 5 to 10 ps
 set eco_stop_setup_margin 0.020
 set eco_stop_hold_margin  0.020
 

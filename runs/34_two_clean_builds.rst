@@ -127,12 +127,23 @@ slew on the paths from ``core.decode.read_path.branch_first`` to
 traced. The round was worse than the routed database by more than the
 retry band, so the rounds stopped and kept the routed database.
 
-5. Not checked
+5. The routing stage's antenna loop
+===================================
+
+The commit after 4a9c137 makes the routing stage repeat its antenna repair
+and detailed route until the check is clean, at most three times. That
+stage alone was run again on build A's ``decap.odb`` (14 threads, 11:17 to
+11:49 UTC): the first pass repaired 26 nets as before, the second found
+``core.W1.rdata[0]`` again (1 net) and repaired it, and the stage ended
+with no antenna violation and no routing violation after two passes. No
+later stage was run on that database.
+
+6. Not checked
 ==============
 
 Neither build reached a GDS, views or the sign-off command, so the
 release's abstracts, ``release/tdec.sha256`` and release 1.1 were not
-made. The cause of the ECO round's 0.443 pF net was not traced. The
-routing stage's single antenna pass and the global-route stage's
-legalization of repaired cells alone are the next fixes (README, open
-items); neither was tried here.
+made. The cause of the ECO round's 0.443 pF net was not traced. The global-route
+stage's legalization of repaired cells alone is the next fix (README, open
+items) and was not tried. The routing stage's antenna loop was run on one
+database only (Section 5).
