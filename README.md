@@ -65,12 +65,12 @@ The test command, which CI runs through `.ci/run`, is:
 
     make -j2 ci NUM_CORES=8
 
-It runs the lock, design and bench checks, the mutants, the coverage, the four-state reset check, the flow through placement, the early sign-off on the placed database and the floorplan check, with the functional checks beside the flow; the last CI run took 805 s. The lock check compares the locked limits in `signoff/` with the specification's copy where the sign-off command finds one. `make signoff` of release 1.0's commit took a little over two hours on 14 threads (`NUM_CORES=14`, run 29). At the head every flow stage runs on `FLOW_THREADS` = 7 threads whatever `NUM_CORES` says, since a repeatable build was shown at that count only (run 34); `NUM_CORES` sets the sign-off command's and the own checks' jobs. Run 34 reached the final stage in 106 minutes. Other targets:
+It runs the lock, design and bench checks, the mutants, the coverage, the four-state reset check, the flow through placement, the early sign-off on the placed database and the floorplan check, with the functional checks beside the flow; a local run of `.ci/run` with an empty HOME in a fresh clone of 6db4c99 passed in 19 min. The lock check compares the locked limits in `signoff/` with the specification's copy where the sign-off command finds one. `make signoff` of release 1.0's commit took a little over two hours on 14 threads (`NUM_CORES=14`, run 29). At the head every flow stage runs on `FLOW_THREADS` = 7 threads whatever `NUM_CORES` says, since a repeatable build was shown at that count only (run 34); `NUM_CORES` sets the sign-off command's and the own checks' jobs. Run 34 reached the final stage in 106 minutes. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make` | the whole flow to the filled GDS and the hand-off views, every stage on `FLOW_THREADS` = 7 threads |
-| `make release-check` | compares the build's final database, GDS, netlist, SPEF and every view with the release's sha256 list, `release/tdec.sha256`, and fails on a missing or different file |
+| `make release-check` | compares the build's final database, GDS, netlist, SPEF and every view with the release's sha256 list, `release/tdec.sha256`, and fails on a missing or different file; no list is committed until a release build passes (seen to pass on a list of run 29's build and to fail with one hash changed) |
 | `make release-files` | writes that list and the released abstracts (`release/abstracts/`) from the build, for a release commit |
 | `make signoff` | rebuilds everything, then runs the sign-off command beside the own checks and ends with their verdicts |
 | `make bench`, `mutants`, `coverage` | the functional sign-off groups |
