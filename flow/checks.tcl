@@ -118,6 +118,11 @@ proc legalize {args} {
   set failed [catch {exec env LEGALIZE_ODB=$database LEGALIZE_ARGS=$args LEGALIZE_OUT=$placement \
     openroad -exit -no_init -no_splash -threads 1 $::legalize_script 2>@1} log]
   puts $log
+  # The cells that the placer could not place, which it names on a failure
+  set ::legalize_failed {}
+  foreach {-> name} [regexp -all -inline -line {^\[INFO DPL-0035\]\s+(\S+)\s*$} $log] {
+    lappend ::legalize_failed $name
+  }
   if {![file exists $placement]} {
     error "legalize: the legalization session wrote no placement"
   }

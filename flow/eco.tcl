@@ -296,7 +296,7 @@ drive_clock_gates $electrical_margin $eco_to
 if {$eco_from ne "route"} {
   drive_routed_nets $reports/${eco_to}_start_electrical.rpt $eco_to
 }
-place_eco_cells $masters $guard_reach exchange
+place_eco_cells $masters $guard_reach exchange $eco_shift_net_limit
 guard_displacement $eco_to
 set masters [placed_masters]
 # The nets of macro pins that meet their limits on the extracted parasitics
@@ -347,7 +347,7 @@ if {$eco_from ne "route"} {
   pad_hold_endpoints $eco_hold_margin $hold_setup_reserve $eco_to
 }
 repair_timing -hold -hold_margin $eco_hold_margin
-place_eco_cells $masters $guard_reach
+place_eco_cells $masters $guard_reach alone $eco_shift_net_limit
 
 set_case_analysis 0 [get_ports scan_en]
 

@@ -20,8 +20,15 @@
 # last the repaired cells are legalized alone as before. The stage log lists
 # every repaired cell moved beyond the reach.
 
-# True if the cell may shift to make room for a repaired neighbour
-proc eco_shiftable {inst} {
+# True if the cell may shift to make room for a repaired neighbour. With a
+# net limit, a cell on a net whose pins span more than the limit (half
+# perimeter, in um) stays held: a shifted cell's nets are routed again, and
+# a long one rerouted through a full channel can come back far longer. In
+# run 34's first ECO round the shifted _46419_ (sg13g2_nand2b_1, 19 um up)
+# had its 563 um net _12554_ rerouted to 1,907 um, east round W0, and the
+# net went from 0.110 to 0.393 pF at slow: 4.1 ns of slew and a setup miss
+# of 2.3 ns, for which the round was dropped.
+proc eco_shiftable {inst {net_limit {}}} {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] ne "CORE"} {
     return 0
@@ -45,9 +52,28 @@ proc eco_shiftable {inst} {
         return 0
       }
     }
+    if {$net_limit ne "" && [eco_net_span $net] > $net_limit} {
+      return 0
+    }
     set signal 1
   }
   return $signal
+}
+
+# Half perimeter of the box round a net's instance origins, in um
+proc eco_net_span {net} {
+  set xs {}
+  set ys {}
+  foreach pin [$net getITerms] {
+    lassign [[$pin getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}
 }
 
 # Manhattan distance between two locations in database units, in microns
@@ -95,7 +121,7 @@ proc eco_outside {inst box macros core} {
 }
 
 # Unchanged cells within the reach of the given locations that may shift
-proc eco_neighbours {held places bin_x bin_y} {
+proc eco_neighbours {held places bin_x bin_y {net_limit {}}} {
   array set bins {}
   foreach place $places {
     lappend bins([expr {[lindex $place 0] / $bin_x}],[expr {[lindex $place 1] / $bin_y}]) $place
@@ -120,7 +146,7 @@ proc eco_neighbours {held places bin_x bin_y} {
       }
       if {$near} break
     }
-    if {$near && [eco_shiftable $inst]} {
+    if {$near && [eco_shiftable $inst $net_limit]} {
       lappend shifted $entry
     }
   }
@@ -157,7 +183,10 @@ proc eco_check_orientations {} {
   }
 }
 
-proc place_eco_cells {masters reach {last alone}} {
+# The net limit (um, or empty for none) holds the cells on long nets, as in
+# eco_shiftable: the ECO rounds give it, on routed nets, and the global
+# route stage, whose nets are all routed again, does not.
+proc place_eco_cells {masters reach {last alone} {net_limit {}}} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   lassign $reach reach_x reach_y
@@ -196,18 +225,33 @@ proc place_eco_cells {masters reach {last alone}} {
   }
 
   # First the cells from the macros and keepouts start at the nearest point
-  # outside and are legalized with the others within the reach; if that
+  # outside and are legalized with the others within the reach. If that
   # finds no legal placement, they go first and alone to the nearest free
-  # sites and the others are legalized within the reach, then within twice
-  # the reach. If that fails too, every repaired cell goes alone to the
-  # nearest free sites, or, with the last method 'exchange' (guard buffers),
-  # each new cell is placed by place_added_cells, which lets it take the
-  # place of a cell with setup slack to spare. Each attempt starts from the
-  # repair's places and orientations, since the outcome of legalization
-  # depends on both.
+  # sites, and so do the repaired cells that the placer named as not placed
+  # within the reach, while the neighbours that it named stay held; the
+  # others are legalized within the reach again, for as long as the placer
+  # names new cells, up to four times, and then within twice the reach. In
+  # a trial of this legalization in the global-route stage on run 34's tree
+  # (run 35), one attempt within the reach failed on 17 of 999 repaired
+  # cells and neighbours; before, every repaired cell then went alone to the
+  # nearest free sites, up to 358 um away. If every attempt
+  # fails, every repaired cell goes alone to the nearest free sites, or,
+  # with the last method 'exchange' (guard buffers), each new cell is placed
+  # by place_added_cells, which lets it take the place of a cell with setup
+  # slack to spare. Each attempt starts from the repair's places and
+  # orientations, since the outcome of legalization depends on both.
   set placed_by ""
   set twice [list [expr {2 * $reach_x}] [expr {2 * $reach_y}]]
-  foreach {strategy attempt_reach} [list outside $reach alone $reach alone $twice last {}] {
+  set failed_repaired   {}
+  set failed_neighbours {}
+  set reverted {}
+  set new_failures 1
+  set previous {}
+  foreach {strategy attempt_reach} [list outside $reach alone $reach alone $reach alone $reach alone $reach alone $twice last {}] {
+    # An attempt that would repeat the one before with no new failures is
+    # skipped
+    if {$strategy eq "alone" && $previous eq [list $strategy $attempt_reach] && !$new_failures} continue
+    set previous [list $strategy $attempt_reach]
     foreach entry [concat $held $repaired] {
       lassign $entry inst place orient
       # The orientation goes first, since setting it keeps the origin and
@@ -222,7 +266,7 @@ proc place_eco_cells {masters reach {last alone}} {
     foreach entry $repaired {
       lassign $entry inst place
       set name [$inst getName]
-      if {$strategy eq "last"} {
+      if {$strategy eq "last" || ($strategy eq "alone" && $name in $failed_repaired)} {
         lappend first $inst
       } elseif {![info exists outside($name)]} {
         lappend bounded $inst
@@ -266,8 +310,10 @@ proc place_eco_cells {masters reach {last alone}} {
       lappend places [$inst getLocation]
       $inst setPlacementStatus PLACED
     }
-    set shifted [eco_neighbours $held $places $bin_x $bin_y]
-    foreach entry $shifted {
+    set shifted {}
+    foreach entry [eco_neighbours $held $places $bin_x $bin_y $net_limit] {
+      if {[[lindex $entry 0] getName] in $failed_neighbours} continue
+      lappend shifted $entry
       [lindex $entry 0] setPlacementStatus PLACED
     }
     puts "repair: $strategy: [llength $bounded] repaired cells legalized within $attempt_reach um with [llength $shifted] neighbours free to shift,\
@@ -276,7 +322,30 @@ proc place_eco_cells {masters reach {last alone}} {
       set placed_by "$strategy within $attempt_reach um"
       break
     }
-    puts "repair: $strategy: no legal placement within the reach ($message)"
+    set new_failures 0
+    foreach name $::legalize_failed {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} continue
+      if {$inst in $bounded && [dict exists $masters $name] && $name ni $reverted} {
+        # A resized cell that has no room within the reach goes back to its
+        # former master at its place, where it was legal: placed far away it
+        # costs more than the resize gained (run 34: six of W0's and W1's
+        # capture registers, resized to sg13g2_sdfrbpq_2, went about 290 um
+        # from their macro pins)
+        $inst swapMaster [[ord::get_db] findMaster [dict get $masters $name]]
+        lappend reverted $name
+        incr new_failures
+      } elseif {$inst in $bounded} {
+        if {$name ni $failed_repaired} {
+          lappend failed_repaired $name
+          incr new_failures
+        }
+      } elseif {$name ni $failed_neighbours} {
+        lappend failed_neighbours $name
+        incr new_failures
+      }
+    }
+    puts "repair: $strategy: no legal placement within the reach ($message), $new_failures more cells named as not placed"
   }
   foreach entry [concat $held $repaired] {
     [lindex $entry 0] setPlacementStatus PLACED
@@ -308,8 +377,11 @@ proc place_eco_cells {masters reach {last alone}} {
     }
   }
   eco_check_orientations
-  puts [format "repair: placed by '%s': %d repaired cells moved %.1f um in all, up to %.1f um, %d beyond the reach; %d neighbours shifted, up to %.1f um" \
-    $placed_by [llength $repaired] $total $worst $far $moved $neighbour_worst]
+  foreach name $reverted {
+    puts "repair: $name back to [dict get $masters $name], with no room within the reach"
+  }
+  puts [format "repair: placed by '%s': %d repaired cells moved %.1f um in all, up to %.1f um, %d beyond the reach; %d neighbours shifted, up to %.1f um; %d resized cells back to their masters" \
+    $placed_by [llength $repaired] $total $worst $far $moved $neighbour_worst [llength $reverted]]
   check_placement -verbose
   return $far
 }

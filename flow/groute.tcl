@@ -91,7 +91,7 @@ if {[remove_buffer_chains $buffer_chain_limit]} {
   repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_buffering
 }
 repair_timing -hold -hold_margin $hold_margin
-place_repaired_cells $masters
+place_repaired_cells $masters $guard_reach
 set_case_analysis 0 [get_ports scan_en]
 
 # The repair and its legalization can leave a few global cells just over

@@ -76,23 +76,67 @@ proc placed_masters {} {
 }
 
 # Legalizing after a repair moved neighbours up to 170 um and rerouted their
-# nets, clock nets too. Cells that the repair left as they were are locked,
-# so only new and resized cells move.
-proc place_repaired_cells {masters} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
+# nets, clock nets too, and legalizing with the neighbours within a reach
+# free to shift (place_eco_cells), tried in this stage on run 34's tree (run
+# 35), shifted 1,501 of them up to 95.5 um and left setup at -0.71 ns
+# against -0.32. Cells that the
+# repair left as they were are therefore locked, so only new and resized
+# cells move. A resized cell that this moves further than the reach (um
+# along and across the rows) goes back to its former master at its place,
+# where it was legal, since placed far away it costs more than the resize
+# gained: run 34's stage resized six of W0's and W1's capture registers to
+# sg13g2_sdfrbpq_2 and moved them about 290 um from their macro pins, which
+# left those outputs at 230 to 350 fF against 64 fF after routing. The other
+# repaired cells are then legalized again from the repair's places.
+proc place_repaired_cells {masters reach} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  lassign $reach reach_x reach_y
+  set locked   {}
+  set repaired {}
+  foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
-    if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    } else {
+      lappend repaired [list $inst [$inst getLocation] [$inst getOrient]]
+    }
   }
-  puts "repair: [llength $locked] unchanged cells held in place"
+  puts "repair: [llength $locked] unchanged cells held in place, [llength $repaired] repaired cells to legalize"
   legalize
+  set reverted {}
+  foreach entry $repaired {
+    lassign $entry inst place orient
+    set name [$inst getName]
+    if {![dict exists $masters $name]} continue
+    lassign [$inst getLocation] x y
+    if {abs($x - [lindex $place 0]) <= $reach_x * $dbu && abs($y - [lindex $place 1]) <= $reach_y * $dbu} continue
+    puts [format "repair: %s back to %s at its place, %.1f um from it as %s" $name [dict get $masters $name] \
+      [expr {(abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])) / double($dbu)}] [[$inst getMaster] getName]]
+    lappend reverted $inst
+  }
+  if {[llength $reverted]} {
+    foreach entry $repaired {
+      lassign $entry inst place orient
+      $inst setPlacementStatus PLACED
+      $inst setOrient $orient
+      $inst setLocation {*}$place
+    }
+    foreach inst $reverted {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $masters [$inst getName]]]
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+    legalize
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  puts "repair: [llength $reverted] resized cells back to their masters"
   check_placement -verbose
+  return [llength $reverted]
 }
 
 # ============================================================================

@@ -213,6 +213,11 @@ set eco_stop_hold_margin  0.020
 set guard_reach        {60 12}
 set hold_setup_reserve 1.0
 
+# In an ECO round, neighbours of repaired cells shift to make room only if
+# none of their nets spans more than this half perimeter, in um, since a
+# shifted cell's nets are routed again (eco_shiftable in eco_place.tcl)
+set eco_shift_net_limit 150.0
+
 # ============================================================================
 # Written files
 # ============================================================================
