@@ -383,10 +383,14 @@ detailed_route {*}$detailed_arguments
 
 # Rerouted long nets can break the antenna rule again after a repair, so
 # repair and routing alternate until the check is clean
+# A trial round on run 34's routed database left 31, 3, 2 and 1 nets after
+# its first four detailed routes (run 35) and stopped at three repairs, so
+# up to five are made
+set antenna_pass_limit 5
 set antenna_passes 0
 while {[check_antennas]} {
-  if {[incr antenna_passes] > 3} {
-    error "eco: antenna violations remain after three repairs"
+  if {[incr antenna_passes] > $antenna_pass_limit} {
+    error "eco: antenna violations remain after $antenna_pass_limit repairs"
   }
   remove_fillers
   repair_antennas $diode_cell -iterations $antenna_iterations
