@@ -653,8 +653,8 @@ The limits and caveats known at this stage are listed below.
   thread count, built another final database, which passed sign-off too
   (``runs/31_second_clean_run.rst``). Views from such a build replace all
   of run 29's together, never one by one. The flow after release 1.0
-  repeats its build byte for byte (run 34, through the first ECO round),
-  but its build does not yet pass sign-off, so no views come from it
+  repeats its build byte for byte through the views (run 35), but its
+  build fails sign-off on the clocks check, so no views come from it
   (Faille-TDEC Releases, Section 1).
 * The fast corner is ``fast_1p32V_m40C``, but the kit's SRAM views go to
   ``fast_1p32V_m55C`` only, so the fast timing and the fast model use the

@@ -15,25 +15,37 @@ flow that repeats byte for byte, with the largest misses of the routed
 database removed before the ECO rounds, released with committed abstracts
 and a list of hashes. Release 1.0 (Section 2) stays the released design.
 
-Commit 6db4c99 makes the build repeat: run 34 built it twice, side by side
-in two fresh clones with empty build folders on 7 flow threads, and every
-database the two builds wrote, from the synthesized netlist through the
-routed database, its corner SPEFs and the first ECO round, has the same
-sha256 (``runs/34_two_clean_builds.rst``). Both builds then stopped in the
-final stage on one antenna net (``core.W1.rdata[0]``) that the routing
-stage had left, after the first ECO round had been dropped for a setup
-miss of 2.3 ns that its own repair made. So no GDS, views or sign-off
-came out of run 34, and nothing of it is released.
+Run 35 built the flow of commit e544ae5 twice, side by side in two fresh
+clones with empty build folders on 7 flow threads (8028bc4 through the
+routed database, whose inputs are equal to e544ae5's, and e544ae5 from the
+ECO stage on; ``runs/35_release_build.rst``). Every file the two builds
+wrote, from the synthesized netlist through ``final.odb``, ``final.gds``
+and every view, has the same sha256. The ECO rounds reached every view
+within their margins with no slew or load pin over (setup +0.099 ns, hold
++0.030 ns at fast, by the sign-off command too). The sign-off command gave
+SIGNOFF FAIL with 28 checks passed and the clocks check failed, on two
+items: the port skew of ``clk`` at slow in the functional mode, 0.657 ns
+against 0.5, at ``core.O0.rd_data[8]``, a capture register of O0 that ends
+scan chain 1; and the slew of one clock pin at typical, 167.5 ps against
+150, at ``core.decode.backward[67]``, which the tree left on a trunk net.
+Every own check passed. So nothing of run 35 is released, and no release
+list, abstracts or ``[[rebuilt]]`` entries are committed.
 
-What a release 1.1 needs, in the order found:
+Run 34 (6db4c99) had stopped before the views. Since then, the routing
+stage repeats its antenna repair until the check is clean, the
+global-route stage puts a resized cell that it cannot legalize within the
+reach back to its former master (the capture registers of W0 and W1 stay
+in front of their pins), and the ECO rounds keep neighbours on long nets
+in place, which removed the 0.443 pF net of run 34's first round (cause in
+``runs/35_release_build.rst``, Section 1).
 
-- the routing stage repeats its antenna repair until the check is clean,
-  as the ECO rounds do;
-- the global-route stage legalizes its repaired cells with their
-  neighbours free to shift, as the ECO rounds do, so that a resized
-  capture register stays in front of its macro pin (run 34 moved six of
-  W0's and W1's about 290 µm into the W2 to W3 channel);
-- the cause of the first ECO round's 0.443 pF net is found;
+What a release 1.1 needs now:
+
+- no scan chain ends on a capture register whose clock gate stands in
+  front of its macro, or the tree balances those gated branches to the
+  mean, so that the port registers of ``clk`` lie within 0.5 ns;
+- the global-route stage gives a register left on a trunk net a clock
+  buffer of its own, or the tree leaves none there;
 - two clean builds of the release commit give equal hashes through the
   views and SIGNOFF PASS; ``make release-files`` then writes
   ``release/tdec.sha256`` and ``release/abstracts/``, and ``[[rebuilt]]``

@@ -959,10 +959,11 @@ uncertainty, with scan flops and clock gates included.
        at the present netlist) is placed in front of the pins with its clock
        gate before the placement is made again (Section 11.2); the other
        groups stay where the placer puts them, at a mean of 60 to 105 µm
-       from their pins after placement (run 34). Repairs after placement
-       may still move a capture register: in run 34 the global-route
-       stage resized six of W0's and W1's and legalized them alone, about
-       290 µm away in the W2 to W3 channel (Section 11.2).
+       from their pins after placement (run 34). A repair that resizes a
+       capture register where its larger cell finds no room within the
+       reach puts it back to its former master at its place (Section 11.2):
+       in run 34 the global-route stage had resized six of W0's and W1's
+       and legalized them alone, about 290 µm away in the W2 to W3 channel.
    * - A-priori read
      - 4 cycles from the QPP address register to the branch-metric unit's
        input register (Section 2.3). The strip select spans a bank row of
@@ -1104,21 +1105,36 @@ alone, with every other cell held, a repaired cell that found no free site
 beside it went to the nearest free sites however far: in run 22 a capture
 register of W0's read data, resized by the second ECO round, moved 454 µm
 across W1 and W2. Registers, clock cells, spare cells and cells on a macro
-pin or a port stay in place. A cell that the repair put on a macro or in its
+pin or a port stay in place, and so does a neighbour with a net whose pins'
+cells span more than 150 µm (half perimeter), since a shifted cell's nets
+are routed again: in run 34's first round a shifted ``sg13g2_nand2b_1``
+had its 563 µm net routed again to 1,907 µm, east round W0, at 0.443 pF and
+4.1 ns of slew (run 35). A cell that the repair put on a macro or in its
 keep-out starts from the nearest point outside. If no legal placement
-exists within the reach, those cells are legalized first on their own and
-the rest within the reach, then within twice the reach. Last, every
-repaired cell is legalized alone, while a guard buffer takes the place of
-the nearest cell that touches no macro, clock or port and has 1 ns of setup
-slack, and that cell moves to the nearest free sites. The stage log lists
-each repaired cell that moved beyond the reach. Every attempt starts again
-from the repair's places and orientations, and the round stops if a cell is
-left out of its row's orientation. The global-route stage still legalizes
-its repaired cells alone, with every other cell held: in run 34 it resized
-W1's capture registers of bits 28 to 31 and W0's of bits 28 and 31, found
-no free site in the rows in front of the pins, and put them about 290 µm
-away in the W2 to W3 channel, which left those six outputs at 230 to 350 fF
-against 64 fF after detailed routing, for the ECO's guard buffers.
+exists within the reach, those cells and the repaired cells that the
+placer names as not placed are legalized first on their own, the
+neighbours that it names stay held, and the rest are legalized within the
+reach again, up to four times while the placer names new cells, then
+within twice the reach. A resized cell that the placer names goes back to
+its former master at its place instead. Last, every repaired cell is
+legalized alone, while a guard buffer takes the place of the nearest cell
+that touches no macro, clock or port and has 1 ns of setup slack, and that
+cell moves to the nearest free sites. The stage log lists each repaired
+cell that moved beyond the reach and each resized cell put back. Every
+attempt starts again from the repair's places and orientations, and the
+round stops if a cell is left out of its row's orientation.
+
+The global-route stage legalizes its repaired cells alone, with every
+unchanged cell held, since neighbours free to shift there moved 1,501
+cells up to 95.5 µm and took setup from -0.24 to -0.71 ns in a trial
+(run 35). A resized cell that this moves further than the reach goes back
+to its former master at its place, and the other repaired cells are
+legalized again: in run 34 the stage had resized W1's capture registers of
+bits 28 to 31 and W0's of bits 28 and 31, found no free site in the rows in
+front of the pins, and put them about 290 µm away in the W2 to W3 channel,
+which left those six outputs at 230 to 350 fF against 64 fF after detailed
+routing. In run 35 it put 12 resized cells back, the ten capture
+registers among them.
 
 The ECO stage runs at most three rounds, each from the database of the round
 before, and judges each round by both modes at every sign-off corner

@@ -346,11 +346,21 @@ recorded.
      - 0
      - -
      - -
+   * - `35 Capture registers at their pins, ECO neighbours, two builds <35_release_build.rst>`_
+     - 8028bc4 to the routed database and e544ae5 from the ECO on, two fresh clones side by side, empty build folders, 7 flow threads; every file equal in both; ECO round 2 kept; SIGNOFF FAIL on clocks (port skew, one clock pin's slew)
+     - GDS and sign-off
+     - 0.099
+     - 0
+     - 0.030
+     - 0
+     - 0
+     - 807,698
+     - 45,461
 
 The cell area of a synthesis row is the area without buffers, and its cell
 count covers all cells. The cell area of a placement row is that of the
 placed standard cells, and its count is that of the placed cells. For runs
-28, 29 and 31 the area is that of the logic cells, spare, decap and fill cells
+28, 29, 31 and 35 the area is that of the logic cells, spare, decap and fill cells
 aside (the sign-off report's cell area less the spare cells), and the count
 is the sign-off report's placed cells less the 756 spare cells.
 

@@ -12,7 +12,7 @@ The picture shows the routed block of run 29 (commit 631baaa), drawn by `make la
 
 Release 1.0 is the design of commit 631baaa as run 29 built it (doc/release.rst). Two targets are missed at the release and stay open: at a release only the main testbench counts, and it catches 25 of the 30 mutants drawn over all modules against the bar of 26, so `signoff run signoff/tdec.toml --release` on run 29's build gives SIGNOFF FAIL with 29 passed and the mutants check failed; and the utilization at the floorplan is 53.28% against the specification's 52%, because the outline stays as frozen. The commits from 631baaa to e5d7cce change documents, the run record, `.ci/run`, the wording of `signoff/pending`, the sign-off recipe of the Makefile so that `make -n signoff` no longer starts the sign-off command, and the mutant proofs in `formal/` with the `make formal` target (run 30); no stage of the flow reads any of them. The commits after e5d7cce change the flow (below), and the design that they build is not signed off.
 
-**The flow at the head of `main` does not build a signed-off block.** Commits b8221bf and 6db4c99 change the flow after release 1.0 to make the build repeat byte for byte and to take the largest misses out of the routed database, and the commit after them makes the routing stage repeat its antenna repair until the check is clean. Run 34 built 6db4c99 twice, side by side in two fresh clones with empty build folders on 7 flow threads: every database the two builds wrote, from the synthesized netlist through the routed database, its SPEFs and the first ECO round, has the same sha256 (runs/34_two_clean_builds.rst). The routed database came out nearer to timing closure than run 29's (setup -0.321 ns against -1.094, hold -0.105 ns against -0.556, penalty 0.850 against 2.167), but with 19 slew and 20 load pins over; the first ECO round made a 2.3 ns setup miss and was dropped, and both builds stopped in the final stage on one antenna net that the routing stage had left. So `make signoff` of 6db4c99 gives no GDS and no sign-off verdict, and release 1.1 is not made (doc/release.rst, Section 1). The head with the routing stage's fix was not built through; only that stage was run again on run 34's database, where it ended clean after two antenna passes (runs/34_two_clean_builds.rst, Section 5). Release 1.0 below stays the released design, and every figure of the table comes from its run 29.
+**The flow at the head of `main` does not build a signed-off block.** Commits b8221bf to e544ae5 change the flow after release 1.0 to make the build repeat byte for byte and to take the largest misses out of the routed database. Run 35 built that flow twice, side by side in two fresh clones with empty build folders on 7 flow threads (commit 8028bc4 to the routed database and e544ae5, whose only change is in the ECO stage, from the ECO on): every file the two builds wrote, from the synthesized netlist through `final.odb`, `final.gds` and every view, has the same sha256 (runs/35_release_build.rst). The ECO rounds met every view within their margins with no slew or load pin over (setup +0.099 ns, hold +0.030 ns at fast), and every own check passed, but the sign-off command gave **SIGNOFF FAIL, 28 passed, clocks failed**: the port skew of `clk` at slow is 0.657 ns against 0.5 at `core.O0.rd_data[8]`, a capture register of O0 that ends scan chain 1, and one clock pin, `core.decode.backward[67]`, left on a trunk net of the tree, has 167.5 ps of slew at typical against 150. So release 1.1 is not made (doc/release.rst, Section 1), and release 1.0 below stays the released design; every figure of the table comes from its run 29.
 
 The targets are listed below with their measured results (release 1.0, run 29).
 
@@ -41,19 +41,19 @@ The targets are listed below with their measured results (release 1.0, run 29).
 
 Open items:
 
-- The head's build does not pass sign-off (above, runs/34_two_clean_builds.rst). Its first ECO round left `_46419_` (`sg13g2_nand2b_1`) driving 0.443 pF at 4.1 ns of slew and missed setup by 2.315 ns, and the cause was not traced. The global-route stage resized six of W0's and W1's capture registers (bits 28 to 31 of W1, 28 and 31 of W0) and, legalizing them with every other cell held, moved them about 290 µm into the W2 to W3 channel, which left those macro outputs at 230 to 350 fF against 64 fF after routing. The routing stage repaired antennas once and left one net; it now repeats the repair until the check is clean, which a rerun of that stage on run 34's database has exercised (clean after two passes), and no full build.
-- The routed database still carries slew and load misses for the ECO rounds (run 34: 19 slew and 20 load pins at slow). A second electrical repair on the final global routes was tried and overfilled the routes (runs/33_placement_trials.rst). The configuration copy's registers (`core.block_cfg`) still drive their loads from the edge of their loads' box nearest the front end (`core.block_cfg[3]` at 0.35 pF after routing); placing them at the centre of their loads was tried and not kept (run 33).
+- The head's build does not pass sign-off (above, runs/35_release_build.rst, Section 7): the clocks check fails on the port skew of `clk` (0.657 ns against 0.5 at slow; the chain end `core.O0.rd_data[8]` sits behind O0's capture clock gate, whose branch arrives 0.657 ns before the mean) and on the slew of `core.decode.backward[67]`'s clock pin (167.5 ps against 150 at typical), which the global-route stage found no leaf for within 120 µm and left on the trunk net. Both come from the scan, clock-tree and global-route stages; no fix was tried.
+- The routed database still carries misses for the ECO rounds (run 35: setup -0.371 ns, hold -0.090 ns, 14 slew and 20 load pins at slow; the load pins are capture-register outputs, no macro pin). Two ECO rounds closed them. The rows between W0 and W1 are 83% full at global route, with 63 of the tree's delay buffers among them, so repaired cells there find little room (runs/35_release_build.rst, Section 2). A second electrical repair on the final global routes was tried and overfilled the routes (runs/33_placement_trials.rst). The configuration copy's registers (`core.block_cfg`) still drive their loads from the edge of their loads' box nearest the front end; placing them at the centre of their loads was tried and not kept (run 33).
 - Mutants at a release: 25 of 30 by the main bench against 26. Survivors 4, 14, 19 and 20 are proved unobservable at unit level (runs/30_mutant_proofs.rst), which does not change the count, and mutant 30 (W2 out of BIST) is caught only by the faulty-macro bench, which the design check keeps out of the main bench (runs/15_mutant_survivors.rst; `signoff/pending`).
 - Utilization: 53.28% against 52% in the frozen outline (`signoff/pending`).
-- Capture registers: at the head, W1's and O0's capture groups and clock gates are placed in front of their pins (all within 49.4 µm in run 34, from a mean of 221.6 and 243.6 µm); the other eleven groups stay where the placer puts them (a mean of 60 to 105 µm). In release 1.0 W1's registers lay away from W1's pins, its capture clock gate drove 232 fF, and hold there was met by hold buffers.
-- Repeatable build: closed at the head through the first ECO round. Every legalization runs in a fresh session of one thread, since the detailed placer gave two placements of identical databases inside a session (runs/32_repeatable_eco.rst), and every SPEF has a fixed date line; run 34's two builds were equal in every file they wrote. Builds through the views and at other thread counts were not compared. Release 1.0's own build is not repeatable (run 31).
+- Capture registers: at the head, W1's and O0's capture groups and clock gates are placed in front of their pins (all within 49.4 µm in runs 34 and 35, from a mean of 221.6 and 243.6 µm); the other eleven groups stay where the placer puts them (a mean of 60 to 105 µm). A resized capture register that finds no room within the reach goes back to its former master at its place, in the global-route stage and in the ECO rounds, and its load is then left to the ECO's driver buffers (run 35). In release 1.0 W1's registers lay away from W1's pins, its capture clock gate drove 232 fF, and hold there was met by hold buffers.
+- Repeatable build: closed at the head through the views. Every legalization runs in a fresh session of one thread, since the detailed placer gave two placements of identical databases inside a session (runs/32_repeatable_eco.rst), and every SPEF has a fixed date line; run 35's two builds were equal in every file they wrote, through `final.odb`, `final.gds` and every view. Builds at other thread counts were not compared, and no build of e544ae5 ran wholly from an empty folder (its ECO and later stages ran in folders whose earlier stages 8028bc4 had built, by equal inputs). Release 1.0's own build is not repeatable (run 31).
 - The sign-off's DRC and LVS do not look inside the kit's four SRAM masters.
 
 The record check compares a run's figures with `runs/signoff.csv`. That file is written by `make signoff SIGNOFF_FLAGS=--record` (or `signoff run signoff/tdec.toml --record`), under which the record check is not applicable, and it is committed from a run that passes. A plain `make signoff` compares its main figures with run 29's: each within 2%, and a slack within 2% of the period.
 
 ## Runs
 
-The runs that decided something are listed in `runs/runs.rst`, each with a short record. Run 13 is the last whole sign-off of the frozen RTL. Run 14 correlates the flow's timing with the sign-off command's on run 13's database, and run 16 records the repair stages that followed from it (every repair reads the SDC on its own parasitics, corner capacitance scaled as sign-off reads it, ECO rounds that keep the best database). Run 18 is the first build of the new RTL, stopped in global routing by congestion, which the lower placement density of commit aa5a053 removes. Run 19 is the build of commit aa5a053 through the sign-off command. Run 20 traces run 19's clock-slew, port-skew and setup misses to the tree builder's placement of buffers around the macros and to checks that the repair stages did not time, and run 21 is the clean `make signoff` of the fixes. Run 22 traces run 21's misses, adds guard buffers at macro pins, hold padding in the later ECO rounds and a full global route of the repaired placement, and is the clean `make signoff` of them. Run 23 legalizes the ECO's cells with their neighbours free to shift, which removed run 22's clock and capacitance misses, and run 24 adds driver buffers on long routed nets, which removed run 23's slew misses. Run 25 guards macro outputs within the repair's margin of their load limits, which removed run 24's capacitance miss, and changes the rule that keeps an ECO round; run 26 is a clean build with those changes, whose second ECO round moved misses to BIST address pins that the repair had buffered again; run 27 holds such nets during the repair and lets a round that trades misses start the next one, and leaves one load pin at W1's capture clock gate; run 28 adds a clock buffer beside that gate and passes sign-off on run 26's routed database. Run 29 is the clean, uninterrupted `make signoff` of commit 631baaa, which reads bracketed instance names as the database holds them, and passes sign-off. Run 30 corrects the miter of the mutant proofs, which had ignored every output bit where the RTL gave 0, and runs every proof and check again: mutant 4 is now proved at unit level. Run 31 repeats run 29 as a plain `make signoff` of a fresh clone and passes sign-off and the record check with another ECO outcome. Run 32 finds where two builds of one commit part: the detailed placer's rip-up and replace in the ECO's legalization gives different placements of identical databases inside a session and one in a fresh session. Run 33 judges capture-group placement, the configuration copy and a second electrical repair at global route. Run 34 builds the head of that work twice side by side: every database is equal in both builds through the first ECO round, and both stop in the final stage.
+The runs that decided something are listed in `runs/runs.rst`, each with a short record. Run 13 is the last whole sign-off of the frozen RTL. Run 14 correlates the flow's timing with the sign-off command's on run 13's database, and run 16 records the repair stages that followed from it (every repair reads the SDC on its own parasitics, corner capacitance scaled as sign-off reads it, ECO rounds that keep the best database). Run 18 is the first build of the new RTL, stopped in global routing by congestion, which the lower placement density of commit aa5a053 removes. Run 19 is the build of commit aa5a053 through the sign-off command. Run 20 traces run 19's clock-slew, port-skew and setup misses to the tree builder's placement of buffers around the macros and to checks that the repair stages did not time, and run 21 is the clean `make signoff` of the fixes. Run 22 traces run 21's misses, adds guard buffers at macro pins, hold padding in the later ECO rounds and a full global route of the repaired placement, and is the clean `make signoff` of them. Run 23 legalizes the ECO's cells with their neighbours free to shift, which removed run 22's clock and capacitance misses, and run 24 adds driver buffers on long routed nets, which removed run 23's slew misses. Run 25 guards macro outputs within the repair's margin of their load limits, which removed run 24's capacitance miss, and changes the rule that keeps an ECO round; run 26 is a clean build with those changes, whose second ECO round moved misses to BIST address pins that the repair had buffered again; run 27 holds such nets during the repair and lets a round that trades misses start the next one, and leaves one load pin at W1's capture clock gate; run 28 adds a clock buffer beside that gate and passes sign-off on run 26's routed database. Run 29 is the clean, uninterrupted `make signoff` of commit 631baaa, which reads bracketed instance names as the database holds them, and passes sign-off. Run 30 corrects the miter of the mutant proofs, which had ignored every output bit where the RTL gave 0, and runs every proof and check again: mutant 4 is now proved at unit level. Run 31 repeats run 29 as a plain `make signoff` of a fresh clone and passes sign-off and the record check with another ECO outcome. Run 32 finds where two builds of one commit part: the detailed placer's rip-up and replace in the ECO's legalization gives different placements of identical databases inside a session and one in a fresh session. Run 33 judges capture-group placement, the configuration copy and a second electrical repair at global route. Run 34 builds the head of that work twice side by side: every database is equal in both builds through the first ECO round, and both stop in the final stage. Run 35 traces run 34's 0.443 pF net to a shifted neighbour whose long net was routed again, keeps such neighbours in place and resized capture registers at their pins, and builds the head twice: both builds are equal through every view, and the sign-off fails on the clock port skew and one clock pin's slew.
 
 ## Tools
 
@@ -65,7 +65,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make -j2 ci NUM_CORES=8
 
-It runs the lock, design and bench checks, the mutants, the coverage, the four-state reset check, the flow through placement, the early sign-off on the placed database and the floorplan check, with the functional checks beside the flow; a local run of `.ci/run` with an empty HOME in a fresh clone of 6db4c99 passed in 19 min. The lock check compares the locked limits in `signoff/` with the specification's copy where the sign-off command finds one. `make signoff` of release 1.0's commit took a little over two hours on 14 threads (`NUM_CORES=14`, run 29). At the head every flow stage runs on `FLOW_THREADS` = 7 threads whatever `NUM_CORES` says, since a repeatable build was shown at that count only (run 34); `NUM_CORES` sets the sign-off command's and the own checks' jobs. Run 34 reached the final stage in 106 minutes. Other targets:
+It runs the lock, design and bench checks, the mutants, the coverage, the four-state reset check, the flow through placement, the early sign-off on the placed database and the floorplan check, with the functional checks beside the flow; a local run of `.ci/run` with an empty HOME in a fresh clone of 6db4c99 passed in 19 min. The lock check compares the locked limits in `signoff/` with the specification's copy where the sign-off command finds one. `make signoff` of release 1.0's commit took a little over two hours on 14 threads (`NUM_CORES=14`, run 29). At the head every flow stage runs on `FLOW_THREADS` = 7 threads whatever `NUM_CORES` says, since a repeatable build was shown at that count only (run 34); `NUM_CORES` sets the sign-off command's and the own checks' jobs. In run 35 the flow took 2 h 53 min from the start to the views on 7 threads, its stop and restart at the ECO stage included, with two builds side by side (10 min synthesis, 49 detailed route, 84 the two ECO rounds, by build A's files), and the sign-off command another 41 min beside the own checks. Other targets:
 
 | Target | What it does |
 |---|---|
