@@ -1323,6 +1323,12 @@ adds to the block's drop and is budgeted at chip level.
 Full scan uses 8 chains. Chains 0 to 6 hold the core-domain flops, balanced in
 length and stitched in placement order. Chain 7 holds the ``llr_clk`` flops.
 No chain crosses a clock domain or ends on the first stage of a synchronizer.
+No chain begins or ends on a macro's capture register, since the registers
+at a chain's ends face the scan ports and their clock arrivals are bounded
+against the mean of the port registers (0.5 ns in the functional mode),
+while a capture clock gate's branch can come early: run 35's chains 1 and
+2 began and chain 1 ended on O0's capture registers, 0.657 ns before the
+mean at slow.
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The scan ports are
 present in the RTL, with ``scan_out`` tied low until the chains are inserted
 by the flow. The flow swaps the scan flops in at the floorplan and stitches

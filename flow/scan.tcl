@@ -170,11 +170,53 @@ proc chain_order {units} {
   foreach entry [lrange $by_x $half end] {
     lappend east [lindex $entry 1]
   }
+  set order [concat [walk $west] [lreverse [walk $east]]]
+  # The registers at the ends of a chain face the scan ports, and the
+  # sign-off bounds their clock arrivals against the mean of the port
+  # registers. A macro's capture registers sit behind its capture clock
+  # gate, whose branch can come early: in run 35 chain 1 ended, and chains 1
+  # and 2 began, on O0's capture registers in front of O0's pins, whose
+  # branch arrived 0.657 ns before the mean at slow against 0.5. Each end of
+  # a chain therefore takes the unit nearest to it whose registers no
+  # capture gate clocks.
+  set free {}
+  set index 0
+  foreach unit $order {
+    if {![capture_gated $unit]} {
+      lappend free $index
+    }
+    incr index
+  }
+  if {[llength $free]} {
+    set first [lindex $free 0]
+    if {$first > 0} {
+      set order [linsert [lreplace $order $first $first] 0 [lindex $order $first]]
+      set free [lsort -integer [lmap i $free {expr {$i == $first ? 0 : ($i < $first ? $i + 1 : $i)}}]]
+    }
+    set last [lindex $free end]
+    if {$last > 0 && $last < [llength $order] - 1} {
+      lappend order [lindex $order $last]
+      set order [lreplace $order $last $last]
+    }
+  }
   set flops {}
-  foreach unit [concat [walk $west] [lreverse [walk $east]]] {
+  foreach unit $order {
     lappend flops {*}$unit
   }
   return $flops
+}
+
+# True if a capture clock gate of a macro clocks a register of the unit
+proc capture_gated {unit} {
+  foreach inst $unit {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} continue
+    set driver [driver_of $net]
+    if {$driver ne "NULL" && [string match *capture_gate* [[$driver getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Core flops are cut into slabs from west to east with equal flop counts
