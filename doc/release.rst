@@ -41,11 +41,13 @@ in place, which removed the 0.443 pF net of run 34's first round (cause in
 
 What a release 1.1 needs now:
 
-- no scan chain ends on a capture register whose clock gate stands in
-  front of its macro, or the tree balances those gated branches to the
-  mean, so that the port registers of ``clk`` lie within 0.5 ns;
-- the global-route stage gives a register left on a trunk net a clock
-  buffer of its own, or the tree leaves none there;
+- no scan chain begins or ends on a capture register, so that the port
+  registers of ``clk`` lie within 0.5 ns: ``flow/scan.tcl`` does so since
+  commit 0dff08b, checked on the clock-tree stage's estimate
+  (``runs/35_release_build.rst``, Section 9) and not yet built through;
+- a register that the tree leaves on a trunk net with too much clock slew
+  gets a leaf of its own, picked by its slew (a trial that picked by
+  distance alone gave 14 registers a buffer where one had missed);
 - two clean builds of the release commit give equal hashes through the
   views and SIGNOFF PASS; ``make release-files`` then writes
   ``release/tdec.sha256`` and ``release/abstracts/``, and ``[[rebuilt]]``

@@ -298,3 +298,29 @@ within the reach (Section 2).
 
 The routed block of build B, drawn by ``make layout_image``, is
 ``runs/tdec_final_35.png``.
+
+9. Trials on the clock items
+============================
+
+Both clock items were tried after the builds, on build A's databases, in
+a build folder of their own on 7 threads (trial S1: the scan, clock-tree
+and global-route stages from build A's ``spares.odb``).
+
+Scan chain ends. ``flow/scan.tcl`` now moves to each end of a chain the
+unit nearest to that end whose registers no capture clock gate clocks.
+In S1 no chain begins or ends on a capture register. The clock arrivals of
+the chains' end registers of ``clk`` at slow, on the clock-tree stage's
+placement estimate, were 3.406 to 3.923 ns in build A (O0's capture
+registers 3.406, 3.484 and 3.597 ns, the rest 3.668 to 3.923) and 3.694 to
+4.028 ns in S1; the sign-off mean of the port registers was 3.705 ns after
+routing in build A. The change was not built through to the sign-off
+command.
+
+Registers left on trunk nets. A trial version of the global-route
+stage's move of registers from trunk nets gave each register with no leaf
+in reach a clock buffer of its own on its trunk net. It gave 14 registers
+such a buffer, of which only ``core.decode.backward[67]`` had missed the
+slew limit in build A; the distances of the 14 from their trunk drivers
+on build A's tree were 127 to 379 µm, ``core.decode.backward[67]`` the
+farthest at 379 µm. The trial is not kept: a rule that picks the registers
+by their clock slew, not by distance alone, is the next step.

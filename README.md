@@ -12,7 +12,7 @@ The picture shows the routed block of run 29 (commit 631baaa), drawn by `make la
 
 Release 1.0 is the design of commit 631baaa as run 29 built it (doc/release.rst). Two targets are missed at the release and stay open: at a release only the main testbench counts, and it catches 25 of the 30 mutants drawn over all modules against the bar of 26, so `signoff run signoff/tdec.toml --release` on run 29's build gives SIGNOFF FAIL with 29 passed and the mutants check failed; and the utilization at the floorplan is 53.28% against the specification's 52%, because the outline stays as frozen. The commits from 631baaa to e5d7cce change documents, the run record, `.ci/run`, the wording of `signoff/pending`, the sign-off recipe of the Makefile so that `make -n signoff` no longer starts the sign-off command, and the mutant proofs in `formal/` with the `make formal` target (run 30); no stage of the flow reads any of them. The commits after e5d7cce change the flow (below), and the design that they build is not signed off.
 
-**The flow at the head of `main` does not build a signed-off block.** Commits b8221bf to e544ae5 change the flow after release 1.0 to make the build repeat byte for byte and to take the largest misses out of the routed database. Run 35 built that flow twice, side by side in two fresh clones with empty build folders on 7 flow threads (commit 8028bc4 to the routed database and e544ae5, whose only change is in the ECO stage, from the ECO on): every file the two builds wrote, from the synthesized netlist through `final.odb`, `final.gds` and every view, has the same sha256 (runs/35_release_build.rst). The ECO rounds met every view within their margins with no slew or load pin over (setup +0.099 ns, hold +0.030 ns at fast), and every own check passed, but the sign-off command gave **SIGNOFF FAIL, 28 passed, clocks failed**: the port skew of `clk` at slow is 0.657 ns against 0.5 at `core.O0.rd_data[8]`, a capture register of O0 that ends scan chain 1, and one clock pin, `core.decode.backward[67]`, left on a trunk net of the tree, has 167.5 ps of slew at typical against 150. So release 1.1 is not made (doc/release.rst, Section 1), and release 1.0 below stays the released design; every figure of the table comes from its run 29.
+**The flow at the head of `main` does not build a signed-off block.** Commits b8221bf to e544ae5 change the flow after release 1.0 to make the build repeat byte for byte and to take the largest misses out of the routed database. Run 35 built that flow twice, side by side in two fresh clones with empty build folders on 7 flow threads (commit 8028bc4 to the routed database and e544ae5, whose only change is in the ECO stage, from the ECO on): every file the two builds wrote, from the synthesized netlist through `final.odb`, `final.gds` and every view, has the same sha256 (runs/35_release_build.rst). The ECO rounds met every view within their margins with no slew or load pin over (setup +0.099 ns, hold +0.030 ns at fast), and every own check passed, but the sign-off command gave **SIGNOFF FAIL, 28 passed, clocks failed**: the port skew of `clk` at slow is 0.657 ns against 0.5 at `core.O0.rd_data[8]`, a capture register of O0 that ends scan chain 1, and one clock pin, `core.decode.backward[67]`, left on a trunk net of the tree, has 167.5 ps of slew at typical against 150. So release 1.1 is not made (doc/release.rst, Section 1), and release 1.0 below stays the released design; every figure of the table comes from its run 29. Commit 0dff08b, after run 35, changes the scan stitching for the first clock item and has not been built through.
 
 The targets are listed below with their measured results (release 1.0, run 29).
 
@@ -41,7 +41,7 @@ The targets are listed below with their measured results (release 1.0, run 29).
 
 Open items:
 
-- The head's build does not pass sign-off (above, runs/35_release_build.rst, Section 7): the clocks check fails on the port skew of `clk` (0.657 ns against 0.5 at slow; the chain end `core.O0.rd_data[8]` sits behind O0's capture clock gate, whose branch arrives 0.657 ns before the mean) and on the slew of `core.decode.backward[67]`'s clock pin (167.5 ps against 150 at typical), which the global-route stage found no leaf for within 120 µm and left on the trunk net. Both come from the scan, clock-tree and global-route stages; no fix was tried.
+- The head's build does not pass sign-off (above, runs/35_release_build.rst, Section 7): the clocks check fails on the port skew of `clk` (0.657 ns against 0.5 at slow; the chain end `core.O0.rd_data[8]` sits behind O0's capture clock gate, whose branch arrives 0.657 ns before the mean) and on the slew of `core.decode.backward[67]`'s clock pin (167.5 ps against 150 at typical), which the global-route stage found no leaf for within 120 µm and left on the trunk net. Both come from the scan, clock-tree and global-route stages. Since commit 0dff08b no scan chain begins or ends on a capture register, which on the clock-tree stage's estimate put the ends of the `clk` chains at 3.694 to 4.028 ns against build A's 3.406 to 3.923 ns; that commit was not built through to sign-off. A clock buffer of its own for each register left on a trunk net was tried at global route and not kept, since it went to 14 registers where one had missed (runs/35_release_build.rst, Section 9).
 - The routed database still carries misses for the ECO rounds (run 35: setup -0.371 ns, hold -0.090 ns, 14 slew and 20 load pins at slow; the load pins are capture-register outputs, no macro pin). Two ECO rounds closed them. The rows between W0 and W1 are 83% full at global route, with 63 of the tree's delay buffers among them, so repaired cells there find little room (runs/35_release_build.rst, Section 2). A second electrical repair on the final global routes was tried and overfilled the routes (runs/33_placement_trials.rst). The configuration copy's registers (`core.block_cfg`) still drive their loads from the edge of their loads' box nearest the front end; placing them at the centre of their loads was tried and not kept (run 33).
 - Mutants at a release: 25 of 30 by the main bench against 26. Survivors 4, 14, 19 and 20 are proved unobservable at unit level (runs/30_mutant_proofs.rst), which does not change the count, and mutant 30 (W2 out of BIST) is caught only by the faulty-macro bench, which the design check keeps out of the main bench (runs/15_mutant_survivors.rst; `signoff/pending`).
 - Utilization: 53.28% against 52% in the frozen outline (`signoff/pending`).
