@@ -313,8 +313,13 @@ the chains' end registers of ``clk`` at slow, on the clock-tree stage's
 placement estimate, were 3.406 to 3.923 ns in build A (O0's capture
 registers 3.406, 3.484 and 3.597 ns, the rest 3.668 to 3.923) and 3.694 to
 4.028 ns in S1; the sign-off mean of the port registers was 3.705 ns after
-routing in build A. The change was not built through to the sign-off
-command.
+routing in build A. ``make groute`` of commit 0dff08b in the main
+checkout, whose build folder held build A's stages, ran the scan stage and
+the stages after it (its ``scan.odb`` and ``cts.odb`` equal S1's): at
+global route setup -0.17 ns, hold -0.15 ns at slow and -0.18 ns at fast
+(build A: -0.24, +0.01 and -0.09), no global cell over capacity, 10
+resized cells put back, and ``core.decode.backward[67]`` again left on its
+trunk net. The change was not built further, and no sign-off ran on it.
 
 Registers left on trunk nets. A trial version of the global-route
 stage's move of registers from trunk nets gave each register with no leaf
