@@ -1200,7 +1200,20 @@ registers, is kept within 0.10 ns of the mean register latency of its clock
 at the slow corner, so that the port budgets taken at the mean arrival hold
 for it. A register that the tree leaves on a net that also drives clock
 buffers, more than 120 µm from that net's driver, moves to the nearest leaf
-of the same clock source whose driver lies within 120 µm of it. The tree is
+of the same clock source whose driver lies within 120 µm of it. Where no such
+leaf has room, the register stays on the trunk net; run 35 left
+``core.decode.backward[67]`` there, 379 µm from the driver, with 167.5 ps of
+clock-pin slew at typical in sign-off against the 150 ps limit. The
+global-route stage therefore routes the block once in a session of its own
+before it changes anything, reads the clock-pin slew of every register at
+slow with the functional SDC, and gives each register over 140 ps a clock
+buffer of its own (``sg13g2_buf_2``) beside it on its clock net. The guard
+follows from that register: 131.6 ps at typical on the global routes gave
+167.5 ps in sign-off, a factor of 1.27, which puts the guard at 118 ps at
+typical, and the slow corner read 1.21 to 1.44 times typical on the global
+routes for the registers over 100 ps. On the tree of commit 0dff08b it
+picks two registers on the same trunk net, ``core.decode.backward[67]``
+(166.3 ps) and ``core.decode.state_rf.tail_second`` (153.6 ps). The tree is
 routed on default rules.
 
 11.4 Spare cells

@@ -34,7 +34,8 @@ STAGE_ENV   := FLOW_BUILD=$(FLOW_BUILD) SYNTH_ODB=$(SYNTH_ODB) FUNC_SDC=$(FUNC_S
 OPENROAD    := openroad -exit -no_init -threads $(FLOW_THREADS)
 
 STAGE_TCL   := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/rows.tcl $(FLOW_DIR)/repair.tcl \
-               $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/capture.tcl $(FLOW_DIR)/legalize_session.tcl
+               $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/capture.tcl $(FLOW_DIR)/legalize_session.tcl \
+               $(FLOW_DIR)/clock_slew_session.tcl
 
 # ============================================================================
 # Content stamps

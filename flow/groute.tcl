@@ -21,6 +21,10 @@ read_db $::env(FLOW_BUILD)/cts.odb
 # before anything is routed (repair.tcl)
 rehang_trunk_registers $clock_leaf_reach $clock_cluster_size
 
+# Registers whose clock pins a global route gives more slew than the guard
+# get clock buffers of their own (repair.tcl)
+buffer_slow_clock_pins $clock_pin_slew_guard
+
 set_estimate_rc global_routing
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}

@@ -591,3 +591,84 @@ proc rehang_trunk_registers {reach limit} {
   }
   puts "groute: $moved registers moved from trunk nets to leaves"
 }
+
+# ============================================================================
+# Registers with slow clock edges
+# ============================================================================
+
+# A register left on a trunk net far from its driver, with no leaf in reach
+# (rehang_trunk_registers), had 167.5 ps of clock slew at typical against
+# the sign-off limit of 150 in run 35 (core.decode.backward[67], 379 um from
+# its trunk driver). A rule by distance alone would have given 14 registers
+# a buffer, of which only that one missed. So the registers are picked by
+# their clock-pin slew at slow on global routes with the SDC read, measured
+# in a session of its own (clock_slew_session.tcl) before this stage
+# estimates anything: each register over the guard gets a clock buffer of
+# its own (the smallest master of the tree) beside it on its clock net, and
+# the new buffers are legalized with every other cell held. The count of
+# buffers is returned.
+proc buffer_slow_clock_pins {guard} {
+  set block  [ord::get_db_block]
+  set folder [file join $::env(FLOW_BUILD) clock_slew]
+  file mkdir $folder
+  set database $folder/input.odb
+  set listing  $folder/slow_pins.txt
+  file delete -force $listing
+  write_db $database
+  set script [file join [file dirname $::legalize_script] clock_slew_session.tcl]
+  set failed [catch {exec env CLOCK_SLEW_ODB=$database CLOCK_SLEW_GUARD=$guard CLOCK_SLEW_OUT=$listing \
+    openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) $script 2>@1} log]
+  if {$failed || ![file exists $listing]} {
+    puts $log
+    error "groute: the clock slew session wrote no listing"
+  }
+  set source [open $listing]
+  set lines [split [string trim [read $source]] \n]
+  close $source
+  if {![regexp {^measured ([0-9]+)$} [lindex $lines 0] -> measured] || $measured == 0} {
+    error "groute: the clock slew session measured no clock pin"
+  }
+  set master [[ord::get_db] findMaster [lindex $::clock_buffers 0]]
+  set own {}
+  foreach line [lrange $lines 1 end] {
+    if {[llength $line] != 3} {
+      error "groute: unparsed line in the clock slew listing: $line"
+    }
+    lassign $line name net_name slew
+    set sink [$block findInst $name]
+    set net  [$block findNet $net_name]
+    if {$sink eq "NULL" || $net eq "NULL" || [[$sink findITerm CLK] getNet] ne $net} {
+      error "groute: $name on $net_name of the clock slew listing is not in the database"
+    }
+    set buffer_name "clkbuf_own_[expr {[llength $own] + 1}]"
+    set buffer   [odb::dbInst_create $block $master $buffer_name]
+    set leaf_net [odb::dbNet_create $block ${buffer_name}_net]
+    $leaf_net setSigType CLOCK
+    [$sink findITerm CLK] disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf_net
+    [$sink findITerm CLK] connect $leaf_net
+    lassign [$sink getOrigin] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend own $buffer
+    puts [format "groute: %s had %.1f ps of clock slew on %s, given its own clock buffer %s" \
+      $name [expr {$slew * 1e3}] $net_name $buffer_name]
+  }
+  puts "groute: [llength $own] registers over [expr {$guard * 1e3}] ps of clock slew given their own clock buffers"
+  if {[llength $own]} {
+    set held {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $own} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    legalize
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+    global_connect
+  }
+  return [llength $own]
+}

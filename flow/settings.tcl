@@ -122,6 +122,16 @@ set clock_cluster_size   8
 set clock_cluster_reach  60
 set clock_buffer_spacing 200
 set clock_leaf_reach     60
+# A register whose clock pin has more slew than this at slow on the first
+# global routes of its stage gets a clock buffer of its own beside it
+# (buffer_slow_clock_pins in repair.tcl), in ns. The sign-off limit is
+# 150 ps at typical on the detailed routes. On the tree of commit 0dff08b,
+# core.decode.backward[67] read 131.6 ps at typical and 159.6 ps at slow on
+# the global routes, and the same register on the same trunk net read
+# 167.5 ps at typical in run 35's sign-off: 1.27 times its typical global
+# figure, which puts the typical guard at 118 ps, and slow read 1.21 to
+# 1.44 times typical on the global routes for the registers over 100 ps.
+set clock_pin_slew_guard 0.140
 set branch_lateness_limit 0.10
 set setup_margin         0.20
 set hold_margin          0.05
