@@ -324,9 +324,16 @@ puts "repair: [llength $held_nets] macro-pin nets held within the repair's margi
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+# The setup repair removes no buffer: on the routed database of commit
+# 019cce7 the first round's repair stopped the session after its 13th
+# reported iteration with GRT-0703 (no segment of the routing connects to the
+# pin position), and on the same database it ran on with buffer removal
+# skipped, while skipping buffering, pin swaps or gate cloning each stopped
+# it the same way, as did a full global route at the round's start (trials
+# of run 36).
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
 if {[remove_buffer_chains $buffer_chain_limit]} {
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal
 }
 foreach net $held_nets {
   unset_dont_touch $net
