@@ -20,11 +20,13 @@ of the 30 mutants drawn over all modules, against the bar of 26 that binds
 at a release, and the utilization at the floorplan is 53.28% against 52%.
 
 Release run: see Faille-TDEC Releases, Section 2.1. The flow changed after
-release 1.0 (commits b8221bf to e544ae5); its build of run 35 reached the
-GDS and the views and failed sign-off on the clocks check (port skew and
-one clock pin's slew, ``runs/35_release_build.rst``), so no figure below
-comes from it, and release 1.1 is not made (Faille-TDEC Releases,
-Section 1).
+release 1.0 (commits b8221bf to 9bce962). Release 1.1, commit 9bce962 as
+run 36 built it, passed sign-off (SIGNOFF PASS, 29 checks passed) with
+every own check passing (``runs/36_release_build.rst``; Faille-TDEC
+Releases, Section 1), with the same two targets missed. The rows below
+were not read again on run 36's build and stay run 29's; the README's
+table of targets gives run 36's figures. ``runs/signoff.csv`` now holds
+run 36's recorded figures.
 
 The figures are read from the verdict lines of the sign-off command
 (``build/own/signoff.log``) and from its report and logs in

@@ -19,13 +19,18 @@ TopMetal1. TopMetal2 over the block holds only metal fill, which the chip may
 replace, and the fill leaves corridors over the supply taps free for the chip
 grid (Section 3.2).
 
-The block passed sign-off in run 29 (SIGNOFF PASS, 29 checks passed), one
-uninterrupted ``make signoff`` of commit 631baaa from an empty build folder
-in a fresh clone (``runs/29_clean_release_run.rst``). Every stage from
-synthesis to the sign-off ran in that run, and every own check of
-``make signoff`` passed. The figures below come from the build of run 29
-unless a figure names another run. Release 1.0 is made from run 29 with one
-release bar (mutants) and one target (utilization) missed (Section 11). The Faille-TDEC Tapeout Checklist gives
+The released block is release 1.1, commit 9bce962 as run 36 built it
+(Faille-TDEC Releases, Section 1; ``runs/36_release_build.rst``): two
+builds side by side in fresh clones on 7 flow threads, equal in every file
+through the views, and SIGNOFF PASS with 29 checks passed and every own
+check of ``make signoff`` passing. Release 1.0 passed sign-off in run 29
+(SIGNOFF PASS, 29 checks passed), one uninterrupted ``make signoff`` of
+commit 631baaa from an empty build folder in a fresh clone
+(``runs/29_clean_release_run.rst``). The figures below come from the build
+of run 29 unless a figure names another run; they were not all read again
+on run 36's build, whose sign-off figures Faille-TDEC Releases, Section 1
+gives. Both releases are made with one release bar (mutants) and one
+target (utilization) missed (Section 11). The Faille-TDEC Tapeout Checklist gives
 every target with its figure.
 
 The sign-off of run 29 judged five checks not applicable. They are listed
@@ -129,9 +134,9 @@ sign-off report of the final run (``build/signoff/tdec/report.json``).
 The released abstracts are the files that chip integration reads to place
 and time the block: ``tdec.lef`` and ``tdec_slow.lib``, ``tdec_typ.lib`` and
 ``tdec_fast.lib``. Release 1.0's are identified by their sha256 in
-Faille-TDEC Releases, Section 2.2, and are not in the repository. From the
-next release on, they are committed in ``release/abstracts/`` as the release
-build wrote them, and ``[[rebuilt]]`` in ``signoff/tdec.toml`` names them,
+Faille-TDEC Releases, Section 2.2, and are not in the repository. Release
+1.1's are committed in ``release/abstracts/`` as run 36's build B wrote
+them, and ``[[rebuilt]]`` in ``signoff/tdec.toml`` names them,
 so that the sign-off command fails when a rebuild no longer gives the LEF
 byte for byte or the Liberty figures within 1%. GDS, netlists and SPEF stay
 out of the repository. ``release/tdec.sha256`` then lists the sha256 of
@@ -139,8 +144,7 @@ out of the repository. ``release/tdec.sha256`` then lists the sha256 of
 every view of the release build; ``make release-check`` compares a build
 with that list (``sha256sum -c``) and fails on a missing or different file,
 and ``make release-files`` writes the list and the abstracts from a build.
-Neither is committed yet, since release 1.1 is not made (Faille-TDEC
-Releases, Section 1).
+Both are committed for release 1.1 (Faille-TDEC Releases, Section 1).
 
 
 3. Pins and supply taps
@@ -636,8 +640,8 @@ that net.
 
 The limits and caveats known at this stage are listed below.
 
-* Release 1.0 is made from run 29 with one release bar and one target
-  missed (Faille-TDEC Releases, Section 2.4). In run 29 the main testbench
+* Releases 1.0 and 1.1 are made with one release bar and one target
+  missed (Faille-TDEC Releases, Sections 1.4 and 2.4). In run 29 the main testbench
   catches 25 of the 30 mutants against the bar of 26, so
   ``signoff run --release`` fails on the mutants check, and the utilization
   at the floorplan is 53.28% against the specification's 52%, because the
@@ -647,15 +651,14 @@ The limits and caveats known at this stage are listed below.
   checks compare the netlists with ``scan_en`` and ``test_mode`` at 0 only,
   and shift is covered by the scan-shift simulation on the final netlist
   (Section 8).
-* The views are those of run 29 and are identified by their hashes
-  (Faille-TDEC Releases, Section 2.2). The ECO stage is not repeatable:
-  run 31, a second clean ``make signoff`` of the release's flow at the same
-  thread count, built another final database, which passed sign-off too
-  (``runs/31_second_clean_run.rst``). Views from such a build replace all
-  of run 29's together, never one by one. The flow after release 1.0
-  repeats its build byte for byte through the views (run 35), but its
-  build fails sign-off on the clocks check, so no views come from it
-  (Faille-TDEC Releases, Section 1).
+* The views of release 1.1 are those of run 36 and are identified by
+  their hashes in ``release/tdec.sha256`` (Faille-TDEC Releases, Section
+  1.2); ``make release-check`` compares a build with them. Release 1.1's
+  flow repeats its build byte for byte through the views at 7 flow
+  threads (run 36, two builds); other thread counts were not compared.
+  Release 1.0's views are those of run 29 (Faille-TDEC Releases, Section
+  2.2), whose ECO stage is not repeatable (run 31). Views of one release
+  replace those of the other all together, never one by one.
 * The fast corner is ``fast_1p32V_m40C``, but the kit's SRAM views go to
   ``fast_1p32V_m55C`` only, so the fast timing and the fast model use the
   m55C SRAM views beside the m40C cells. Only the nominal extraction rules

@@ -2,59 +2,170 @@
 Faille-TDEC Releases
 =============================================================================
 
-Each release of ``tdec`` to chip integration is recorded here: release 1.1
-in Section 1 and release 1.0, as it was recorded at its release, in
-Section 2.
+Each release of ``tdec`` to chip integration is recorded here: release 1.1,
+the current release, in Section 1 and release 1.0, as it was recorded at
+its release, in Section 2.
 
 
 1. Release 1.1
 ==============
 
-Release 1.1 is not made. It was to be release 1.0's design rebuilt by a
-flow that repeats byte for byte, with the largest misses of the routed
-database removed before the ECO rounds, released with committed abstracts
-and a list of hashes. Release 1.0 (Section 2) stays the released design.
+1.1 Release
+-----------
 
-Run 35 built the flow of commit e544ae5 twice, side by side in two fresh
-clones with empty build folders on 7 flow threads (8028bc4 through the
-routed database, whose inputs are equal to e544ae5's, and e544ae5 from the
-ECO stage on; ``runs/35_release_build.rst``). Every file the two builds
-wrote, from the synthesized netlist through ``final.odb``, ``final.gds``
-and every view, has the same sha256. The ECO rounds reached every view
-within their margins with no slew or load pin over (setup +0.099 ns, hold
-+0.030 ns at fast, by the sign-off command too). The sign-off command gave
-SIGNOFF FAIL with 28 checks passed and the clocks check failed, on two
-items: the port skew of ``clk`` at slow in the functional mode, 0.657 ns
-against 0.5, at ``core.O0.rd_data[8]``, a capture register of O0 that ends
-scan chain 1; and the slew of one clock pin at typical, 167.5 ps against
-150, at ``core.decode.backward[67]``, which the tree left on a trunk net.
-Every own check passed. So nothing of run 35 is released, and no release
-list, abstracts or ``[[rebuilt]]`` entries are committed.
+Release 1.1 hands ``tdec`` to chip integration in place of release 1.0. It
+is the design of commit 9bce962 as run 36 built it
+(``runs/36_release_build.rst``): two fresh clones with empty build folders,
+built side by side on 7 flow threads, A by ``make signoff NUM_CORES=7
+SIGNOFF_FLAGS=--record`` and B by ``make NUM_CORES=7``. Both ran synthesis
+through detailed routing at commit 019cce7, whose stage inputs through
+detailed routing are equal to 9bce962's, and were started again in the
+same folders at the ECO stage at 9bce962, so no build of 9bce962 ran wholly
+from an empty folder. Every file that the two builds wrote, from the
+synthesized netlist through ``final.odb``, ``final.gds`` and every view, has
+the same sha256. Build A gave SIGNOFF PASS with 29 checks passed and every
+own check passing. The RTL, testbench, constraints and locked limits are
+those of release 1.0; the flow changed (Section 1.3).
 
-Run 34 (6db4c99) had stopped before the views. Since then, the routing
-stage repeats its antenna repair until the check is clean, the
-global-route stage puts a resized cell that it cannot legalize within the
-reach back to its former master (the capture registers of W0 and W1 stay
-in front of their pins), and the ECO rounds keep neighbours on long nets
-in place, which removed the 0.443 pF net of run 34's first round (cause in
-``runs/35_release_build.rst``, Section 1).
+The block is not signed off for release in one respect, as release 1.0:
+the release bar on mutants and the utilization target are missed
+(Section 1.4). ``signoff run --release`` was not run on run 36's build;
+the RTL and the benches are those of release 1.0, whose release run failed
+on the mutants check alone.
 
-What a release 1.1 needs now:
+=================================== ==========================================
+Item                                Entry
+=================================== ==========================================
+Release commit                      9bce962 (design, flow, constraints and
+                                    sign-off configuration); the commit after
+                                    it adds the release files, the
+                                    ``[[rebuilt]]`` entries and the record
+Run                                 Run 36 (``runs/36_release_build.rst``)
+Flow threads                        7 (``NUM_CORES=7``); builds at other
+                                    counts were not compared
+Sign-off verdict                    SIGNOFF PASS, 29 passed; not applicable:
+                                    frozen, rebuilt, levels, faults, record
+Rebuilt abstracts                   ``signoff run --only rebuilt`` on build B
+                                    with the committed abstracts: PASS, 4 of 4
+``final.odb`` sha256                c3bfbd09815bcd41f57937bbe7ca5c8ec42f2a28f7a4a9d882de655751f09538
+``final.gds`` sha256                bf8f97b3c7e04630437a24c87564ef570eb4c0b9c271536129e7097a421a79cc
+Tools                               OpenROAD 26Q2, Yosys 0.69+post,
+                                    KLayout 0.30.8, Verilator 5.046,
+                                    Icarus Verilog 13.0, SBY 0.68,
+                                    ``signoff`` 1.6d
+=================================== ==========================================
 
-- no scan chain begins or ends on a capture register, so that the port
-  registers of ``clk`` lie within 0.5 ns: ``flow/scan.tcl`` does so since
-  commit 0dff08b, checked on the clock-tree stage's estimate
-  (``runs/35_release_build.rst``, Section 9) and not yet built through;
-- a register that the tree leaves on a trunk net with too much clock slew
-  gets a leaf of its own, picked by its slew (a trial that picked by
-  distance alone gave 14 registers a buffer where one had missed);
-- two clean builds of the release commit give equal hashes through the
-  views and SIGNOFF PASS; ``make release-files`` then writes
-  ``release/tdec.sha256`` and ``release/abstracts/``, and ``[[rebuilt]]``
-  names the abstracts in ``signoff/tdec.toml``.
+The main figures of run 36's sign-off: setup +0.105 ns at slow, hold
++0.060 ns at slow and typical and +0.030 ns at fast, no slew, load or
+fanout pin over, worst clock-pin slew 88.5 ps, port skew of ``clk``
+0.393 ns at slow, IR drop 0.691% (VSS), 67.58 mW at the workload, DRC,
+antenna and LVS clean, 0 routing violations, 3.90 m of wire, 822,068 µm²
+of cell area and 30,700 logic cells. ``runs/signoff.csv`` is run 36's
+record (build A, ``--record``).
 
-The two misses of release 1.0 (mutants at a release, utilization in the
-frozen outline) stand as in Section 2.4.
+
+1.2 Delivered views
+-------------------
+
+The files of the release are listed with their sha256 in
+``release/tdec.sha256``, written by ``make release-files`` from build B,
+and ``make release-check`` compares a build with that list. The abstracts
+that chip integration reads, ``tdec.lef`` and the Liberty views of the
+three corners, are committed in ``release/abstracts/``, and ``[[rebuilt]]``
+in ``signoff/tdec.toml`` names them, so that the sign-off command fails
+when a rebuild no longer gives them. GDS, netlists and SPEF stay out of
+the repository. The views are those of Section 2.2 in kind; each names
+``final.odb`` by its hash in its first line (the GDS in its library name).
+
+============================ ================================================================
+File                         sha256
+============================ ================================================================
+``final.odb``               c3bfbd09815bcd41f57937bbe7ca5c8ec42f2a28f7a4a9d882de655751f09538
+``final.gds``               bf8f97b3c7e04630437a24c87564ef570eb4c0b9c271536129e7097a421a79cc
+``final.def``               5b28193753b231cf7cbce9899cd6b746ecef280725c636deafd242c6f56f2902
+``final.v``                 ed2a529bb2ad85adc0db4227a82e1a45c1076847f19168bd76115ef4fde22bc7
+``final.spef``              95aa43aba20d6aba92cda7909deb034a7c7f803f96d897d284b8729828aa1d0c
+``views/tdec.lef``          c568ce3ff8f37a22bfaa591e3bc6b841eaa4da6f36c025ec6a3d98449a9171dd
+``views/tdec.v``            7aeeed3117f305b54a0dbccdfa0dc6abc86fb74e7f6c55c004bd05507a3be99b
+``views/tdec_pg.v``         07288fb3d00c52e32e1248f75cf8fd4b1995df475f975e9736558c778ce77fbd
+``views/tdec.cdl``          4d53bf256dfcd7e377b69ae8d2b188c82df0a0d4db78337d9b4c097e63a4d7c3
+``views/tdec.gds``          00cb277071253070f99cdabeecfe4fe5b069b5931c04df50c9154b7bd247a096
+``views/spare_map.txt``     9fb29e93c9354fc018f643c47103eb68bc97563f688653c57681ccb629068030
+``views/tdec_slow.lib``     8d5f5399a608c34171e1a44bf4152fe926e88663a0d482f34d4fa5834950be0d
+``views/tdec_slow.spef``    ea1c5c3bd89167b6d94c43f9a0485a828db085669ea26d557fd6fe4138ba4e0d
+``views/tdec_typ.lib``      f7039be9cf9519d3b14752caf30f0b6a0e2d665febb02510c40c070a111cf24a
+``views/tdec_typ.spef``     6c69ea53c6a7542f8efb34057e094b706cbc0a479f84ba361be9163018eb8e1a
+``views/tdec_fast.lib``     1f8ac68eb82f20967623c8a1a38fb055743952e9746104b1e1d69a6fcdbcf8a1
+``views/tdec_fast.spef``    870cd8cf4c92d03c0988f56eeac69d87d984127b47a2e8113e086b3c5f295b5d
+``views/tdec_func_slow.sdc``ed996bcb12319cc5036c836641acdd1438024344db1d86fcc077969ef80be27f
+``views/tdec_func_typ.sdc`` 8d08f47d1abcae620f5066a1519d682321da24cbefadc3a55fff5e698f6746e3
+``views/tdec_func_fast.sdc``f99e93e4d8a8aeb27edb81bc821a8477dadb6df019bce6d18f94cd388576e6da
+``views/tdec_shift_slow.sdc``afc65dc831ff12a9492abd85981500a41581c031d127c74e5d8c4deda4a3c622
+``views/tdec_shift_typ.sdc``f261ada318b6316dbbdebd31c22a0dab90cc8b468ab5162e8999f32a1ee399de
+``views/tdec_shift_fast.sdc``3c6b4dda31d3c2d553d59fa4398a94fab41cf7be8bb9761622c2cbaa1aacf33b
+============================ ================================================================
+
+
+1.3 Changes from release 1.0
+----------------------------
+
+Release 1.0's build did not repeat: run 31 rebuilt its routed database byte
+for byte, and its ECO rounds then gave another final database, and a third
+build gave a third outcome. Its routed database carried 1.094 ns of setup
+and 0.556 ns of hold misses and 35 electrical pins into the ECO, W1's
+capture registers lay away from W1's pins, and the ECO rounds stopped on a
+penalty of zero, which left a passing build a few picoseconds. The flow
+changed as follows (commits b8221bf to 9bce962; runs 32 to 36):
+
+- every legalization runs in a fresh session of one thread, since the
+  detailed placer gave two placements of identical databases inside a
+  session (run 32), and a cell that it leaves in place keeps its
+  orientation; every SPEF has a fixed date line;
+- the placement stage puts W1's and O0's capture groups and clock gates in
+  front of their pins (runs 33 and 34);
+- the ECO rounds stop on a margin of 0.020 ns in every view, and each
+  round's work is reported (cells added by kind, resized, removed);
+- the routing stage repeats antenna repair and detailed routing until the
+  check is clean, and the ECO rounds make up to five antenna repairs
+  (runs 34 and 35);
+- the global-route stage puts a resized cell that it cannot legalize within
+  the reach back to its former master, and the ECO rounds keep neighbours
+  on nets over 150 µm in place (run 35);
+- no scan chain begins or ends on a capture register (0dff08b), which took
+  the port skew of ``clk`` from 0.657 ns in run 35 to 0.393 ns;
+- a register whose clock pin reads over 140 ps of slew at slow on a
+  global route gets a clock buffer of its own (019cce7), which took the
+  worst clock-pin slew from 167.5 ps in run 35 to 88.5 ps;
+- the ECO's setup repair removes no buffer (9bce962), since buffer removal
+  stopped the first round with GRT-0703 on run 36's routed database.
+
+
+1.4 Open items
+--------------
+
+=========================== ================================================
+Item                        Figure and reason
+=========================== ================================================
+Mutants at a release        25 of 30 by the main testbench, one below the
+                            bar of 26, as in release 1.0 (Section 2.4);
+                            26 of 30 with the faulty-macro bench in run 36.
+Utilization                 53.28% at the floorplan against 52%, because the
+                            outline stays as frozen.
+Routed database             Setup -0.774 ns, hold -0.266 ns at fast, 9 slew
+                            and 19 load pins at slow after detailed routing
+                            (run 36), closed by two ECO rounds; the
+                            routed database is not within trim range.
+Configuration copy          The ``core.block_cfg`` registers still drive
+                            their loads from the edge of their loads' box;
+                            its paths are closed by repair, not placement.
+W0 to W1 rows               83% full at global route in run 35, with 63 of
+                            the tree's delay buffers there, so that
+                            repaired cells there find little room.
+GRT-0703                    The net on which buffer removal stopped the
+                            ECO's repair was not found (run 36).
+SRAM masters                The sign-off's DRC and LVS treat them as black
+                            boxes.
+=========================== ================================================
 
 
 2. Release 1.0

@@ -1124,6 +1124,12 @@ cell that moved beyond the reach and each resized cell put back. Every
 attempt starts again from the repair's places and orientations, and the
 round stops if a cell is left out of its row's orientation.
 
+An ECO round's setup repair sizes, buffers, swaps pins and clones gates,
+and removes no buffer: on the routed database of commit 019cce7 the
+removal of a buffer stopped the first round in the router
+(GRT-0703, no segment of the routing connects to the pin position), and
+with buffer removal alone left out the repair ran through (run 36).
+
 The global-route stage legalizes its repaired cells alone, with every
 unchanged cell held, since neighbours free to shift there moved 1,501
 cells up to 95.5 µm and took setup from -0.24 to -0.71 ns in a trial

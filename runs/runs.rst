@@ -356,11 +356,21 @@ recorded.
      - 0
      - 807,698
      - 45,461
+   * - `36 Clock buffers for slow clock edges, release 1.1 <36_release_build.rst>`_
+     - 019cce7 to the routed database and 9bce962 from the ECO on, two fresh clones side by side, empty build folders, 7 flow threads; every file equal in both; ECO round 2 kept; SIGNOFF PASS, 29 passed; release 1.1
+     - GDS and sign-off
+     - 0.105
+     - 0
+     - 0.030
+     - 0
+     - 0
+     - 809,951
+     - 45,576
 
 The cell area of a synthesis row is the area without buffers, and its cell
 count covers all cells. The cell area of a placement row is that of the
 placed standard cells, and its count is that of the placed cells. For runs
-28, 29, 31 and 35 the area is that of the logic cells, spare, decap and fill cells
+28, 29, 31, 35 and 36 the area is that of the logic cells, spare, decap and fill cells
 aside (the sign-off report's cell area less the spare cells), and the count
 is the sign-off report's placed cells less the 756 spare cells.
 

@@ -4,16 +4,16 @@ tdec,bench_busy_start_ns,50158
 tdec,bench_decode_cycles,38040
 tdec,bench_idle_end_ns,867135
 tdec,bench_idle_start_ns,862135
-tdec,cell_area_um2,833942
+tdec,cell_area_um2,822068
 tdec,core_area_um2,5.24909e+06
 tdec,die_area_um2,5.48629e+06
 tdec,excepted_endpoints,642
 tdec,exceptions,22
-tdec,hold_slack_ns,0.03047
+tdec,hold_slack_ns,0.029873
 tdec,max_delays_ns,10
 tdec,period_ns,10
-tdec,power_mw,71.5328
-tdec,setup_slack_ns,0.198525
+tdec,power_mw,67.5781
+tdec,setup_slack_ns,0.10496
 tdec,synth_cells,37577
 tdec,timed_endpoints,29909
-tdec,wire_length_um,3.93735e+06
+tdec,wire_length_um,3.90042e+06

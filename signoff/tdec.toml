@@ -102,3 +102,17 @@ sources.VDD = [["TopMetal1",  444.04, 2058.88], ["TopMetal1",  887.08, 5.00], ["
                ["TopMetal1", 1773.16,    5.00], ["TopMetal1", 2216.20, 2058.88]]
 sources.VSS = [["TopMetal1",  432.04,    5.00], ["TopMetal1",  875.08, 2058.88], ["TopMetal1", 1318.12, 5.00],
                ["TopMetal1", 1761.16, 2058.88], ["TopMetal1", 2204.20, 5.00]]
+
+# ----------------------------------------------------------------------------
+# Released abstracts
+# ----------------------------------------------------------------------------
+
+# The abstracts of release 1.1 that chip integration reads (doc/release.rst,
+# Section 1): a rebuild must give them again
+[[rebuilt]]
+committed = "release/abstracts/tdec.lef"
+built     = "build/flow/tdec/views/tdec.lef"
+
+[[rebuilt]]
+committed = "release/abstracts/tdec_*.lib"
+built     = "build/flow/tdec/views/tdec_*.lib"
