@@ -27,9 +27,10 @@ the functional SDC):
    first global route, stage RC    slow      166.3 ps        153.6 ps
 
 The placement estimate does not see the long clock wires, so the pick
-needs a global route. The spare registers read up to 254.5 ps at typical;
-their clock pins are not on a clock net and the sign-off's clock-pin slew
-does not count them (run 35 reported 167.5 ps as its worst pin). The
+needs a global route. The spare registers read up to 254.5 ps at typical,
+and the sign-off's clock-pin slew check did not report them (run 35's
+worst pin was ``core.decode.backward[67]`` at 167.5 ps); the stage leaves
+them out, as the move of registers from trunk nets does. The
 register of run 35 read 131.6 ps at typical on the global routes and
 167.5 ps in sign-off, a factor of 1.27, which puts a guard at 118 ps at
 typical; the slow corner read 1.21 to 1.44 times the typical figure for the
