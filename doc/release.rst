@@ -20,10 +20,12 @@ built side by side on 7 flow threads, A by ``make signoff NUM_CORES=7
 SIGNOFF_FLAGS=--record`` and B by ``make NUM_CORES=7``. Both ran synthesis
 through detailed routing at commit 019cce7, whose stage inputs through
 detailed routing are equal to 9bce962's, and were started again in the
-same folders at the ECO stage at 9bce962, so no build of 9bce962 ran wholly
-from an empty folder. Every file that the two builds wrote, from the
-synthesized netlist through ``final.odb``, ``final.gds`` and every view, has
-the same sha256. Build A gave SIGNOFF PASS with 29 checks passed and every
+same folders at the ECO stage at 9bce962. Every file that the two builds
+wrote, from the synthesized netlist through ``final.odb``, ``final.gds``
+and every view, has the same sha256. A third clone, C, then ran ``make
+NUM_CORES=7`` of 9bce962 wholly from an empty folder and wrote the same 45
+files; the release list checks 23 of 23 against its build
+(``runs/36_release_build.rst``, Section 9). Build A gave SIGNOFF PASS with 29 checks passed and every
 own check passing. The RTL, testbench, constraints and locked limits are
 those of release 1.0; the flow changed (Section 1.3).
 

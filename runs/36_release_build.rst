@@ -305,12 +305,29 @@ Release 1.1 is made from it (Faille-TDEC Releases, Section 1).
 
 What the two builds do not show:
 
-- no build of 9bce962 ran wholly from an empty folder: both ran synthesis
-  through detailed routing at 019cce7, whose stage inputs through
-  detailed routing are equal to 9bce962's, and were started again at the
-  ECO stage (Section 3);
+- no build of 9bce962 among A and B ran wholly from an empty folder: both
+  ran synthesis through detailed routing at 019cce7, whose stage inputs
+  through detailed routing are equal to 9bce962's, and were started again
+  at the ECO stage (Section 3); build C (Section 9) did;
 - builds at thread counts other than 7 were not compared;
 - the routed database still carries misses that the ECO rounds close
   (setup -0.774 ns, 9 slew and 19 load pins at slow), so the routed
   database is not within trim range; the net behind the GRT-0703 stop was
   not found.
+
+9. A build of the release commit from an empty folder
+=====================================================
+
+A third fresh clone, C, with ``build/`` linked to an empty folder, ran
+``make NUM_CORES=7`` of commit 9bce962 in one go from 21:57 UTC, beside a
+fourth clone D (``make signoff NUM_CORES=7`` of the release commit bee31b6,
+started at 22:03 UTC). C finished its views at 00:29 UTC, 2 h 31 min
+later: routed database at 22:57, ECO database at 00:21, the two ECO rounds
+with the same penalties as A and B (1.587, 0.132, 0.000). All 45 files of
+the table of Section 5 are equal in A and C, and the release list checks
+against C's build:
+
+.. code-block:: text
+
+   cd build/flow/tdec && sha256sum --strict -c release/tdec.sha256
+     23 of 23 files OK, status 0

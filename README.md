@@ -8,7 +8,7 @@ The picture shows the routed block of run 36 (commit 9bce962, build B), drawn by
 
 ## Status
 
-`tdec` passed sign-off at release 1.1, commit 9bce962, and it is not signed off for release (below). Run 36 built that commit twice, side by side in two fresh clones on 7 flow threads: A by `make signoff NUM_CORES=7 SIGNOFF_FLAGS=--record`, B by `make NUM_CORES=7`. Build A gave **SIGNOFF PASS, 29 checks passed** (not applicable: frozen, rebuilt, levels, faults, record), and every own check passed; every file of the two builds, from the synthesized netlist through `final.odb`, `final.gds` and every view, has the same sha256 (runs/36_release_build.rst). Both builds ran synthesis through detailed routing at 019cce7, whose stage inputs there are equal to 9bce962's, and were started again at the ECO stage at 9bce962 after the first ECO round had stopped with GRT-0703; so no build of 9bce962 ran wholly from an empty folder. Build A took 58 min from synthesis to the routed database, 72 min for the two ECO rounds, 9 min for the GDS, fill and views, and 34 min for the sign-off command beside the own checks. Every figure below comes from run 36 unless its source names another run, and `runs/signoff.csv` is run 36's record.
+`tdec` passed sign-off at release 1.1, commit 9bce962, and it is not signed off for release (below). Run 36 built that commit twice, side by side in two fresh clones on 7 flow threads: A by `make signoff NUM_CORES=7 SIGNOFF_FLAGS=--record`, B by `make NUM_CORES=7`. Build A gave **SIGNOFF PASS, 29 checks passed** (not applicable: frozen, rebuilt, levels, faults, record), and every own check passed; every file of the two builds, from the synthesized netlist through `final.odb`, `final.gds` and every view, has the same sha256 (runs/36_release_build.rst). Both builds ran synthesis through detailed routing at 019cce7, whose stage inputs there are equal to 9bce962's, and were started again at the ECO stage at 9bce962 after the first ECO round had stopped with GRT-0703. A third fresh clone, C, then ran `make NUM_CORES=7` of 9bce962 wholly from an empty folder (2 h 31 min beside another build): all 45 files equal to A's, and the release list checks 23 of 23 against it (runs/36_release_build.rst, Section 9). Build A took 58 min from synthesis to the routed database, 72 min for the two ECO rounds, 9 min for the GDS, fill and views, and 34 min for the sign-off command beside the own checks. Every figure below comes from run 36 unless its source names another run, and `runs/signoff.csv` is run 36's record.
 
 Release 1.1 is the design of commit 9bce962 as run 36 built it (doc/release.rst, Section 1). Its list of release files with their sha256 is `release/tdec.sha256`, and its abstracts, `tdec.lef` and the Liberty views of the three corners, are committed in `release/abstracts/` and named in `[[rebuilt]]` of `signoff/tdec.toml`, so that a sign-off of a rebuild fails when the abstracts differ; on build B, `signoff run signoff/tdec.toml --only rebuilt` with them passed 4 of 4 items, and `make release-check` passed. The commit after 9bce962 adds those files and the record; no flow stage reads them. Two targets are missed at the release and stay open, as at release 1.0: at a release only the main testbench counts, and it catches 25 of the 30 mutants drawn over all modules against the bar of 26 (release 1.0's release run; the RTL and benches are unchanged, and `signoff run --release` was not run on run 36's build); and the utilization at the floorplan is 53.28% against the specification's 52%, because the outline stays as frozen. Release 1.0 (commit 631baaa, run 29) is recorded in doc/release.rst, Section 2.
 
@@ -35,12 +35,12 @@ The targets are listed below with their measured results (release 1.1, run 36).
 | Spare cells | about 1.5%, every cell within 120 µm | 1.50% of the final logic, 126 groups of 96.16 µm², worst 112.7 µm | pass | `make spares-check`, run 36 |
 | Scan, reset, BIST | chains shift; no unknown control output; BIST fault seen | 8 of 8 chains (716 × 4, 717 × 3, 460); pass; all 13 macros fail BIST under a fault on the final netlist | pass | own checks, run 36 |
 | Hand-off views | each read back against the final database | pins, netlists, Liberty at three corners and SDC views pass | pass | `make view-checks`, run 36 |
-| Repeatable build | `make` gives the released hashes | two builds equal in all 45 files through the views, 7 flow threads | pass, with the caveat above | run 36 |
+| Repeatable build | `make` gives the released hashes | three builds equal in all 45 files through the views, one wholly from an empty folder, 7 flow threads | pass | run 36 |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | pass | run 36 |
 
 Open items:
 
-- Repeatable build: two builds of 9bce962 side by side were equal in every file they wrote (run 36), but both were restarted at the ECO stage after running the stages before it at 019cce7, by equal stage inputs, so no build of the release commit ran wholly from an empty folder, and builds at other thread counts were not compared. Every legalization runs in a fresh session of one thread, since the detailed placer gave two placements of identical databases inside a session (runs/32_repeatable_eco.rst), and every SPEF has a fixed date line. Release 1.0's own build is not repeatable (run 31).
+- Repeatable build: three builds of 9bce962 were equal in every file they wrote (run 36): A and B were restarted at the ECO stage after running the stages before it at 019cce7, by equal stage inputs, and C ran wholly from an empty folder. Builds at other thread counts were not compared. The sign-off verdict comes from A; no sign-off of a build made wholly from an empty folder of the release is recorded here (build D, `make signoff` of bee31b6 from an empty folder, was still running when this was written). Every legalization runs in a fresh session of one thread, since the detailed placer gave two placements of identical databases inside a session (runs/32_repeatable_eco.rst), and every SPEF has a fixed date line. Release 1.0's own build is not repeatable (run 31).
 - The routed database still carries misses for the ECO rounds (run 36: setup -0.774 ns, hold -0.266 ns at fast, 9 slew and 19 load pins at slow; the slew pins are SRAM data inputs, the load pins are outputs of W0's and W1's capture registers (4), of `core.decode.qpp_setup` registers (8), of three hold buffers, three logic cells and one macro, P's `A_DOUT[55]`). Two ECO rounds closed them. The rows between W0 and W1 were 83% full at global route in run 35, with 63 of the tree's delay buffers among them, so repaired cells there find little room (runs/35_release_build.rst, Section 2). A second electrical repair on the final global routes was tried and overfilled the routes (runs/33_placement_trials.rst). The configuration copy's registers (`core.block_cfg`) still drive their loads from the edge of their loads' box nearest the front end; placing them at the centre of their loads was tried and not kept (run 33).
 - The ECO's setup repair removes no buffer since 9bce962: buffer removal stopped run 36's first ECO round with GRT-0703 (no segment of the routing connects to the pin position), and the net behind it was not found (runs/36_release_build.rst, Section 3).
 - Mutants at a release: 25 of 30 by the main bench against 26. Survivors 4, 14, 19 and 20 are proved unobservable at unit level (runs/30_mutant_proofs.rst), which does not change the count, and mutant 30 (W2 out of BIST) is caught only by the faulty-macro bench, which the design check keeps out of the main bench (runs/15_mutant_survivors.rst; `signoff/pending`).
