@@ -24,8 +24,11 @@ same folders at the ECO stage at 9bce962. Every file that the two builds
 wrote, from the synthesized netlist through ``final.odb``, ``final.gds``
 and every view, has the same sha256. A third clone, C, then ran ``make
 NUM_CORES=7`` of 9bce962 wholly from an empty folder and wrote the same 45
-files; the release list checks 23 of 23 against its build
-(``runs/36_release_build.rst``, Section 9). Build A gave SIGNOFF PASS with 29 checks passed and every
+files; the release list checks 23 of 23 against its build. A fourth
+clone, D, ran ``make signoff NUM_CORES=7`` of the release commit wholly
+from an empty folder: the same 45 files, and SIGNOFF PASS with 31 passed,
+the rebuilt and record checks included (``runs/36_release_build.rst``,
+Section 9). Build A gave SIGNOFF PASS with 29 checks passed and every
 own check passing. The RTL, testbench, constraints and locked limits are
 those of release 1.0; the flow changed (Section 1.3).
 

@@ -331,3 +331,14 @@ against C's build:
 
    cd build/flow/tdec && sha256sum --strict -c release/tdec.sha256
      23 of 23 files OK, status 0
+
+Build D, ``make signoff NUM_CORES=7`` of the release commit bee31b6 in a
+fresh clone with an empty build folder, finished its views at 00:39 UTC
+and its sign-off at 01:24 UTC. All 45 files of Section 5 are equal in A
+and D, and every own check passed (``make signoff`` status 0):
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS tdec: 31 passed; not applicable: frozen, levels, faults

@@ -40,7 +40,7 @@ The targets are listed below with their measured results (release 1.1, run 36).
 
 Open items:
 
-- Repeatable build: three builds of 9bce962 were equal in every file they wrote (run 36): A and B were restarted at the ECO stage after running the stages before it at 019cce7, by equal stage inputs, and C ran wholly from an empty folder. Builds at other thread counts were not compared. The sign-off verdict comes from A; no sign-off of a build made wholly from an empty folder of the release is recorded here (build D, `make signoff` of bee31b6 from an empty folder, was still running when this was written). Every legalization runs in a fresh session of one thread, since the detailed placer gave two placements of identical databases inside a session (runs/32_repeatable_eco.rst), and every SPEF has a fixed date line. Release 1.0's own build is not repeatable (run 31).
+- Repeatable build: three builds of 9bce962 were equal in every file they wrote (run 36): A and B were restarted at the ECO stage after running the stages before it at 019cce7, by equal stage inputs, and C ran wholly from an empty folder. Builds at other thread counts were not compared. Build D, `make signoff NUM_CORES=7` of the release commit bee31b6 wholly from an empty folder, wrote the same 45 files and gave SIGNOFF PASS with 31 passed, the rebuilt and record checks included, and every own check passed (runs/36_release_build.rst, Section 9). Every legalization runs in a fresh session of one thread, since the detailed placer gave two placements of identical databases inside a session (runs/32_repeatable_eco.rst), and every SPEF has a fixed date line. Release 1.0's own build is not repeatable (run 31).
 - The routed database still carries misses for the ECO rounds (run 36: setup -0.774 ns, hold -0.266 ns at fast, 9 slew and 19 load pins at slow; the slew pins are SRAM data inputs, the load pins are outputs of W0's and W1's capture registers (4), of `core.decode.qpp_setup` registers (8), of three hold buffers, three logic cells and one macro, P's `A_DOUT[55]`). Two ECO rounds closed them. The rows between W0 and W1 were 83% full at global route in run 35, with 63 of the tree's delay buffers among them, so repaired cells there find little room (runs/35_release_build.rst, Section 2). A second electrical repair on the final global routes was tried and overfilled the routes (runs/33_placement_trials.rst). The configuration copy's registers (`core.block_cfg`) still drive their loads from the edge of their loads' box nearest the front end; placing them at the centre of their loads was tried and not kept (run 33).
 - The ECO's setup repair removes no buffer since 9bce962: buffer removal stopped run 36's first ECO round with GRT-0703 (no segment of the routing connects to the pin position), and the net behind it was not found (runs/36_release_build.rst, Section 3).
 - Mutants at a release: 25 of 30 by the main bench against 26. Survivors 4, 14, 19 and 20 are proved unobservable at unit level (runs/30_mutant_proofs.rst), which does not change the count, and mutant 30 (W2 out of BIST) is caught only by the faulty-macro bench, which the design check keeps out of the main bench (runs/15_mutant_survivors.rst; `signoff/pending`).
