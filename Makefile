@@ -9,6 +9,7 @@ CONFIG       := signoff/tdec.toml
 NUM_CORES    ?= 8
 
 .PHONY: all cases model-test unit bench mutants coverage formal bist-fault reset-check idle-power census scan-shift reset-final idle-final bist-fault-final own-checks ci test signoff views clean
+.PHONY: eco eco-src eco-bench eco-signoff eco-release-check eco-release-files
 
 all: gds views
 
@@ -137,14 +138,17 @@ own-checks: $(FINAL)/final.odb
 # writes runs/signoff.csv from the run.
 # The own checks are made through OWN_MAKE, which names make indirectly, so
 # that a dry run (make -n signoff) does not start the sign-off command.
+# Release 1.1 is signed off first, then release 1.2 on its own build, each
+# with its own folder and record rows, and the target fails if either fails.
 OWN_MAKE = $(MAKE)
 signoff: $(FINAL)/final.odb $(FINAL)/final.gds views
 	@mkdir -p $(OWN_LOGS)
-	@signoff run $(CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) > $(OWN_LOGS)/signoff.log 2>&1 & command=$$!; \
+	@signoff run $(CONFIG) -j $(NUM_CORES) --out build/signoff/tdec $(SIGNOFF_FLAGS) > $(OWN_LOGS)/signoff.log 2>&1 & command=$$!; \
 	$(OWN_MAKE) --no-print-directory own-checks; own=$$?; \
 	wait $$command; run=$$?; \
 	grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF" $(OWN_LOGS)/signoff.log; \
-	test $$own -eq 0 -a $$run -eq 0
+	$(OWN_MAKE) --no-print-directory eco-signoff; eco=$$?; \
+	test $$own -eq 0 -a $$run -eq 0 -a $$eco -eq 0
 
 # ----------------------------------------------------------------------------
 # Release files
@@ -173,10 +177,42 @@ release-files: $(FINAL)/final.odb $(FINAL)/final.gds views
 	cp $(FINAL)/views/tdec.lef $(foreach corner,slow typ fast,$(FINAL)/views/tdec_$(corner).lib) $(RELEASE_DIR)/abstracts/
 
 # ----------------------------------------------------------------------------
+# Release 1.2: metal-only ECO of release 1.1
+# ----------------------------------------------------------------------------
+
+# The patches in eco/ apply to a copy of the sources in build/eco/src, and
+# eco/eco.mk builds release 1.2 from release 1.1's final database
+ECO_MAKE       = $(MAKE) --no-print-directory -f eco/eco.mk NUM_CORES=$(NUM_CORES)
+ECO_CONFIG    := signoff/tdec_eco.toml
+ECO_FINAL     := build/eco/flow/tdec
+ECO_RELEASE   := $(RELEASE_DIR)/1.2
+
+eco-src:
+	@$(ECO_MAKE) src
+
+eco: $(FINAL)/final.odb
+	@$(ECO_MAKE) all
+
+# The patched copy's bench alone, for continuous integration
+eco-bench: eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out build/signoff-eco-bench
+
+eco-signoff: $(FINAL)/final.odb
+	@$(ECO_MAKE) signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
+
+eco-release-check: eco
+	cd $(ECO_FINAL) && sha256sum --strict -c $(CURDIR)/$(ECO_RELEASE)/tdec.sha256
+
+eco-release-files: eco
+	@mkdir -p $(ECO_RELEASE)/abstracts
+	cd $(ECO_FINAL) && sha256sum $(RELEASE_FILES) > $(CURDIR)/$(ECO_RELEASE)/tdec.sha256
+	cp $(ECO_FINAL)/views/tdec.lef $(foreach corner,slow typ fast,$(ECO_FINAL)/views/tdec_$(corner).lib) $(ECO_RELEASE)/abstracts/
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench mutants coverage reset-check early floorplan-check
+ci: bench mutants coverage reset-check early floorplan-check eco-bench
 
 test: ci
 

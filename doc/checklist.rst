@@ -19,11 +19,13 @@ Two targets of Section 2 are missed. The main testbench alone catches 25
 of the 30 mutants drawn over all modules, against the bar of 26 that binds
 at a release, and the utilization at the floorplan is 53.28% against 52%.
 
-Release run: see Faille-TDEC Releases, Section 2.1. The flow changed after
+Release run: see Faille-TDEC Releases, Section 3.1. The flow changed after
 release 1.0 (commits b8221bf to 9bce962). Release 1.1, commit 9bce962 as
 run 36 built it, passed sign-off (SIGNOFF PASS, 29 checks passed) with
 every own check passing (``runs/36_release_build.rst``; Faille-TDEC
-Releases, Section 1), with the same two targets missed. The rows below
+Releases, Section 2), with the same two targets missed. Release 1.2, the
+cause code on the error beat as a metal-only ECO of release 1.1, is
+recorded in ``runs/37_cause_eco.rst`` and Faille-TDEC Releases, Section 1. The rows below
 were not read again on run 36's build and stay run 29's; the README's
 table of targets gives run 36's figures. ``runs/signoff.csv`` now holds
 run 36's recorded figures.

@@ -14,7 +14,9 @@ are not faults, and S1 to S3 are faults found by the second review. B1 is a
 fault found while the RTL was built. C1 to C3 are faults found by a review
 of the frozen RTL against the requirements, which reopened the RTL, and F1
 to F4 are faults that a fresh review found in the specification of C1
-before its RTL was written.
+before its RTL was written. E1 to E5 are faults that a review of the
+change request for release 1.2 (the cause code on the error beat, Section
+16 of the specification) found before the request was issued.
 
 .. list-table::
    :header-rows: 1
@@ -229,3 +231,52 @@ before its RTL was written.
      - Low
      - EXT = 1 in every steady and epilogue slot is part of the condition.
      - Specification text only. ``k512_ext0`` covers EXT = 0.
+   * - E1
+     - A reset during a discarding load had two codes. The first-cause rule
+       gave 01 or 10, and the code table gave 11 to every load that
+       ``llr_rst_n`` aborts.
+     - High
+     - A discarding load keeps 01 or 10 when ``llr_rst_n`` aborts it. Causes
+       at the same ``clk`` edge rank configuration, LLR-side reset, framing,
+       so an invalid configuration always gives 01.
+     - ``test=resets`` of the patched bench (reset during a configuration
+       discard, 01; during a framing discard, 10; LOAD while the core-side
+       copy is asserted, 11 with a valid and 01 with an invalid CONFIG).
+   * - E2
+     - The free-order window could not be seen at the ports. An early
+       ``llr_tlast`` is found 45 to 60 ns after its transfer, and "within
+       the synchronizer's uncertainty" gave the testbench no bound.
+     - Medium
+     - When ``llr_rst_n`` falls between the transfer of the misframing beat
+       and the rise of ``hd_tvalid`` for its error beat, 10 and 11 are both
+       accepted (Interface Specification, Section 9).
+     - ``test=reset_sweep`` of the patched bench (three sweeps of the
+       reset's fall, with and without beats queued ahead of the LOAD).
+   * - E3
+     - The spare flop, not the RTL, decides the new register's clock. A
+       spare flop takes the clock net of its nearest register at the spare
+       stage, and the kept clock tree forbids moving its clock pin.
+     - High
+     - The spare flops are chosen first by their clock, and the RTL
+       registers are written on those clocks with the core reset
+       (Section 16.2).
+     - Sign-off of release 1.2: ``frozen`` with the clock tree kept,
+       ``equiv`` and ``rtl`` (``runs/37_cause_eco.rst``).
+   * - E4
+     - The ECO route can disturb nets that cannot then be repaired, since a
+       new hold miss or antenna on an untouched net would need a cell.
+     - High
+     - The wiring of every untouched net is held as special wiring while
+       the patched nets are routed, and an antenna on a patched net is
+       mended by its route (Section 16.5).
+     - Sign-off of release 1.2 (timing, antenna, ``frozen``) and the
+       before-and-after table of ``runs/37_cause_eco.rst``.
+   * - E5
+     - CI and the two sign-offs had no room for the second design. Both
+       configurations would write one sign-off folder and one set of
+       record rows.
+     - Medium
+     - CI adds only the patched bench. The two sign-offs run one after the
+       other, each with its own folder and record rows.
+     - ``make ci`` (``eco-bench``) and ``make signoff``
+       (``runs/37_cause_eco.rst``).

@@ -20,7 +20,7 @@ replace, and the fill leaves corridors over the supply taps free for the chip
 grid (Section 3.2).
 
 The released block is release 1.1, commit 9bce962 as run 36 built it
-(Faille-TDEC Releases, Section 1; ``runs/36_release_build.rst``): two
+(Faille-TDEC Releases, Section 2; ``runs/36_release_build.rst``): two
 builds side by side in fresh clones on 7 flow threads, equal in every file
 through the views, and SIGNOFF PASS with 29 checks passed and every own
 check of ``make signoff`` passing. Release 1.0 passed sign-off in run 29
@@ -28,7 +28,7 @@ check of ``make signoff`` passing. Release 1.0 passed sign-off in run 29
 commit 631baaa from an empty build folder in a fresh clone
 (``runs/29_clean_release_run.rst``). The figures below come from the build
 of run 29 unless a figure names another run; they were not all read again
-on run 36's build, whose sign-off figures Faille-TDEC Releases, Section 1
+on run 36's build, whose sign-off figures Faille-TDEC Releases, Section 2
 gives. Both releases are made with one release bar (mutants) and one
 target (utilization) missed (Section 11). The Faille-TDEC Tapeout Checklist gives
 every target with its figure.
@@ -134,7 +134,7 @@ sign-off report of the final run (``build/signoff/tdec/report.json``).
 The released abstracts are the files that chip integration reads to place
 and time the block: ``tdec.lef`` and ``tdec_slow.lib``, ``tdec_typ.lib`` and
 ``tdec_fast.lib``. Release 1.0's are identified by their sha256 in
-Faille-TDEC Releases, Section 2.2, and are not in the repository. Release
+Faille-TDEC Releases, Section 3.2, and are not in the repository. Release
 1.1's are committed in ``release/abstracts/`` as run 36's build B wrote
 them, and ``[[rebuilt]]`` in ``signoff/tdec.toml`` names them,
 so that the sign-off command fails when a rebuild no longer gives the LEF
@@ -144,7 +144,7 @@ out of the repository. ``release/tdec.sha256`` then lists the sha256 of
 every view of the release build; ``make release-check`` compares a build
 with that list (``sha256sum -c``) and fails on a missing or different file,
 and ``make release-files`` writes the list and the abstracts from a build.
-Both are committed for release 1.1 (Faille-TDEC Releases, Section 1).
+Both are committed for release 1.1 (Faille-TDEC Releases, Section 2).
 
 
 3. Pins and supply taps
@@ -641,7 +641,7 @@ that net.
 The limits and caveats known at this stage are listed below.
 
 * Releases 1.0 and 1.1 are made with one release bar and one target
-  missed (Faille-TDEC Releases, Sections 1.4 and 2.4). In run 29 the main testbench
+  missed (Faille-TDEC Releases, Sections 2.4 and 3.4). In run 29 the main testbench
   catches 25 of the 30 mutants against the bar of 26, so
   ``signoff run --release`` fails on the mutants check, and the utilization
   at the floorplan is 53.28% against the specification's 52%, because the
@@ -653,11 +653,11 @@ The limits and caveats known at this stage are listed below.
   (Section 8).
 * The views of release 1.1 are those of run 36 and are identified by
   their hashes in ``release/tdec.sha256`` (Faille-TDEC Releases, Section
-  1.2); ``make release-check`` compares a build with them. Release 1.1's
+  2.2); ``make release-check`` compares a build with them. Release 1.1's
   flow repeats its build byte for byte through the views at 7 flow
   threads (run 36, two builds); other thread counts were not compared.
   Release 1.0's views are those of run 29 (Faille-TDEC Releases, Section
-  2.2), whose ECO stage is not repeatable (run 31). Views of one release
+  3.2), whose ECO stage is not repeatable (run 31). Views of one release
   replace those of the other all together, never one by one.
 * The fast corner is ``fast_1p32V_m40C``, but the kit's SRAM views go to
   ``fast_1p32V_m55C`` only, so the fast timing and the fast model use the
@@ -691,3 +691,37 @@ The limits and caveats known at this stage are listed below.
 * The ``llr_clk`` domain (the FIFO write side) is not behind the root clock
   gate, so it draws power while ``llr_clk`` runs. The idle-power target is
   judged at the typical corner only.
+
+
+12. Release 1.2
+===============
+
+Release 1.2 adds the cause code to the error beat (Faille-TDEC Interface
+Specification, Section 5.2) as a metal-only ECO of release 1.1 on its
+spare cells (Faille-TDEC Releases, Section 1). The CRC and HARQ block can
+then tell a block dropped for its configuration (01), which a second try
+only repeats, from one dropped for its framing (10) or an LLR-side reset
+(11). Release 1.1 sends 0, so a reader that must serve both releases can
+take 00 on an error beat as "cause not given".
+
+The table below says what chip integration takes again and what it keeps.
+
+============================== ===============================================
+View                           Release 1.2
+============================== ===============================================
+LEF abstract                   Kept. Release 1.2's equals release 1.1's below
+                               its first line, which names the database
+Pins, supply taps, floorplan   Kept, unchanged (frozen check)
+GDS                            Taken again. Base layers, TopMetal1 and
+                               TopMetal2 are equal to release 1.1's, and
+                               Metal1 to Metal5 differ in 50 nets and fill
+Liberty views                  Taken again, since the rerouted nets move
+                               some arcs by a few picoseconds
+Netlists, CDL, SPEF            Taken again (19 spare cells connected)
+SDC views                      Taken again; the constraints are unchanged
+Spare-cell map                 Taken again; 19 cells of 10 groups are used
+============================== ===============================================
+
+The port budgets, modes and resets of Sections 4 to 7 are unchanged. The
+timing of ``hd_tdata[1:0]`` is that of the other data bits: each is driven
+from its register.

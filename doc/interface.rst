@@ -302,9 +302,40 @@ of the second beat are 0.
 5.2 Error beat
 --------------
 
-A block that is dropped is answered with a single beat that has ``hd_tdata``
-= 0, ``hd_tuser`` = 1 and ``hd_tlast`` = 1. Every LOAD is answered by either a
-normal block or one error beat, unless ``rst_n`` aborts it.
+A block that is dropped is answered with a single beat that has ``hd_tuser``
+= 1 and ``hd_tlast`` = 1. Every LOAD is answered by either a normal block or
+one error beat, unless ``rst_n`` aborts it. The error beat carries the cause
+of the drop as a code in ``hd_tdata[1:0]``, and ``hd_tdata[31:2]`` is 0. The
+codes are listed below. Release 1.1 sends ``hd_tdata`` = 0 on every error
+beat, and the codes are sent from release 1.2 on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - ``hd_tdata[1:0]``
+     - Cause
+   * - 01
+     - Configuration. The LOAD was accepted before any configuration, or
+       after an invalid CONFIG (Section 9).
+   * - 10
+     - Framing. ``llr_tlast`` came early, or was late or missing on beat
+       K/2 + 2, which includes a K that differs from the demapper's block
+       (Section 4.2).
+   * - 11
+     - LLR-side reset. ``llr_rst_n`` was asserted during a load that had found
+       no other cause, or the LOAD was accepted while the core-side copy of
+       ``llr_rst_n`` was asserted (Section 7).
+
+Code 00 is never sent on an error beat. The beat carries the first cause
+found for its block, so a load that is already discarding beats for its
+configuration or its framing keeps 01 or 10 when ``llr_rst_n`` then aborts
+it. Causes found at the same ``clk`` edge are ranked configuration, then
+LLR-side reset, then framing, and a LOAD with an invalid configuration
+therefore always gives 01. An early ``llr_tlast`` is found only when its beat
+leaves the FIFO, some cycles after its transfer on the LLR side, so the
+order of an early ``llr_tlast`` and ``llr_rst_n`` is free within a window
+given in Section 9.
 
 5.3 Flow control
 ----------------
@@ -366,7 +397,8 @@ The outcome of each reset is listed below.
      - Clears both sides of the FIFO. A load in progress, including one that
        discards beats, is aborted and answered with one error beat after the
        core-side copy of ``llr_rst_n`` is released. A LOAD accepted while that
-       copy is asserted is answered in the same way. The configuration, the
+       copy is asserted is answered in the same way. The beat's code follows
+       Section 5.2. The configuration, the
        loop buffer, a decode or an output in progress and BIST are not
        affected, and ``op_ready`` stays as it was. ``llr_tready`` is low while
        the LLR side is in reset.
@@ -476,7 +508,22 @@ either order.
    * - ``rst_n`` during a load, decode or output
      - The block is aborted with no further output beat (Section 7).
    * - ``llr_rst_n`` during a load
-     - The load is aborted, and one error beat follows the release.
+     - The load is aborted, and one error beat follows the release. Its code
+       is 11 (Section 5.2).
+   * - ``llr_rst_n`` during a load that discards beats
+     - The load is aborted, and one error beat follows the release. It keeps
+       the code of the discard, 01 after a LOAD without a valid
+       configuration and 10 after a late or missing ``llr_tlast``.
+   * - LOAD without a valid configuration while the core-side copy of
+       ``llr_rst_n`` is asserted
+     - One error beat follows the release, with code 01. The configuration
+       ranks before the reset.
+   * - ``llr_rst_n`` and an early ``llr_tlast``
+     - When ``llr_rst_n`` falls between the transfer of the beat that carries
+       the early ``llr_tlast`` and the rise of ``hd_tvalid`` for the block's
+       error beat, the order is free, and the code is 10 or 11. When it falls
+       before that transfer, the beat is not taken and the code is 11. When
+       it falls after the rise of ``hd_tvalid``, the beat already holds 10.
    * - ``llr_rst_n`` during a decode or output
      - The FIFO is cleared, including beats of the next block. The running
        block completes normally.

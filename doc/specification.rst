@@ -1449,3 +1449,204 @@ figure with its run and result.
    * - Memory BIST
      - Passes on all 13 macros in simulation of the final netlist
      - Sign-off, ``test=bist``
+
+16. Release 1.2: cause code on the error beat
+=============================================
+
+16.1 Change
+-----------
+
+Release 1.2 sends the cause of a dropped block in ``hd_tdata[1:0]`` of its
+error beat (Faille-TDEC Interface Specification, Section 5.2). The base
+layers of release 1.1 are kept, so the change is a metal-only ECO on the
+spare cells of Section 11.4. The RTL of release 1.1 and its flow scripts
+stay as they are, and ``make`` still rebuilds release 1.1. The RTL, bench,
+model and check changes are patches in ``eco/`` that the build applies to a
+copy of the sources in ``build/eco/src``, and ``eco/eco.mk`` builds
+release 1.2 from release 1.1's final database.
+
+Two registers are added, each with the core reset. The high bit of the
+code is a copy of ``cfg_valid`` taken at the LOAD, ``block_cfg_valid``,
+beside the configuration copy on ``block_clk``. The low bit,
+``error_cause_low`` in the load unit on the core clock, is set by the LOAD
+and follows the inverted abort input while the load is in LOAD, so it
+holds 0 only when the load left LOAD on its framing. A discarding or
+aborting load keeps both bits, which gives the first-cause rule and the
+ranking of Section 5.2 of the interface. The output register of
+``hd_tdata`` loads ``{30'h0, block_cfg_valid, error_cause_low}`` on an error
+beat in place of 0.
+
+.. code-block:: text
+
+   block_cfg_valid  <= start ? cfg_valid : block_cfg_valid              (block_clk, enable start)
+   error_cause_low  <= start ? 1 : (state == LOAD ? !llr_abort_n : error_cause_low)
+   hd_tdata[1:0]    <= load_beat ? data[1:0] : {block_cfg_valid, error_cause_low}
+
+The three causes then give 01 (LOAD without a valid configuration: the load
+never enters LOAD), 10 (the load leaves LOAD on an early or late
+``llr_tlast`` while the abort input is high) and 11 (the load leaves LOAD
+on the abort input, or a LOAD with a valid configuration meets the
+asserted core-side copy of ``llr_rst_n``).
+
+16.2 Spare flops
+----------------
+
+Each spare flop keeps the clock net that it took at the spare stage, the
+net of the nearest register (Section 11.4), since the kept clock tree
+forbids moving a clock pin, and sign-off compares each register's clock and
+reset with the RTL. The flops were therefore chosen first, by their clock
+and their distance from the load unit, and the RTL registers were written
+on those clocks. Of the 126 spare flops, 40 sit on leaves of the root
+gate's output (the core clock) and 6 on ``core.block_gate``, whose enable
+is ``start`` (with reset). ``spare_424_1117`` on ``block_clk``, 62 µm from
+the load unit's state register, takes ``block_cfg_valid``, which needs no
+hold logic because its gate opens only at the LOAD. ``spare_424_1276`` on
+the core clock, 110 µm from it, takes ``error_cause_low`` with a spare
+multiplexer that holds its value, since a spare flop has no enable. Both
+take the core reset from a branch of its buffer tree beside them. The
+first build of the patch took it from the branch of the load unit's state
+register, which then drove 10 pins against the library's fanout limit of 8
+(run 37), so branches with four loads were taken instead.
+
+A spare flop that the patch uses is a register like any other, and the
+150 ps limit of the sign-off's clock-pin slew check applies to it. The
+clock-pin slew of every spare flop was read on release 1.1's final
+database with its extracted parasitics at each corner
+(``eco/spare_clock_slew.tcl``), as listed below.
+
+================ ============ ========== ============ =========================
+Corner           Worst (ps)   Mean (ps)  Under 120 ps Used flops (ps)
+================ ============ ========== ============ =========================
+Slow             99.5         45.7       126 of 126   32.7 and 49.3
+Typical          70.3         30.1       126 of 126   21.2 and 34.3
+Fast             53.2         21.0       126 of 126   14.6 and 25.2
+================ ============ ========== ============ =========================
+
+Every spare flop meets the limit by at least 79.7 ps at typical, the
+sign-off's corner for the check, and 120 ps leaves 20% for the difference
+between the flow's extraction and the sign-off's. The worst,
+``spare_104_28``, sits on a leaf of a FIFO entry gate at the west edge. The
+used flops are listed first and second in the last column
+(``spare_424_1117`` and ``spare_424_1276``). The 254.5 ps of run 36 were
+read on the global routes of the clock-slew session, before the tree's
+leaves were routed in detail.
+
+16.3 Cells and nets
+-------------------
+
+The patch uses 19 cells of 10 groups and adds 19 nets, as listed below.
+Every other input of a used cell stays on its tie. A multiplexer with its
+select tied low serves as a buffer and a NAND gate with both inputs joined
+as an inverter, so that each of the two code bits crosses the 2 mm from
+the load unit to the output register in seven stages of about 320 µm,
+one buffer and one inverter in each of six groups along the central band.
+
+=================== ================================================= ===================================================================
+Group               Cells used                                        Function
+=================== ================================================= ===================================================================
+``spare_424_1117``  ``dfrbpq_1``                                      ``block_cfg_valid`` on ``block_clk``
+``spare_424_1276``  ``dfrbpq_1``, ``mux2_1``, ``nor2_1``, ``nand2_1`` ``error_cause_low``, its hold multiplexer and its OR with ``start``
+``spare_584_973``   ``mux2_1``, ``nand2_1``                           Repeaters of the high and low code bits
+``spare_904_973``   ``mux2_1``, ``nand2_1``                           Repeaters
+``spare_1224_973``  ``mux2_1``, ``nand2_1``                           Repeaters
+``spare_1544_1117`` ``mux2_1``, ``nand2_1``                           Repeaters
+``spare_1864_1117`` ``mux2_1``, ``nand2_1``                           Repeaters
+``spare_2184_1117`` ``mux2_1``, ``nand2_1``                           Repeaters
+``spare_2504_1117`` ``mux2_1``                                        Next state of ``hd_tdata[1]``
+``spare_2504_958``  ``mux2_1``                                        Next state of ``hd_tdata[0]``
+=================== ================================================= ===================================================================
+
+The taps are existing nets of release 1.1, named by their drivers in
+``eco/patch_netlist.tcl``: ``cfg_valid``, the LOAD pulse after its hold
+delay cell, the load unit's LOAD state bit, the inverted core-side copy of
+``llr_rst_n``, two branches of the core reset tree, two buffered copies of
+the output unit's idle select (``load_beat`` inverted) and the next-state
+nets of ``hd_tdata[0]`` and ``hd_tdata[1]``. No tap drives more than 8 pins
+after the patch.
+
+After the patch, 116 of the 126 groups are whole. Of the used groups,
+``spare_424_1117`` keeps its three gates, the six repeater groups keep
+their flop and NOR gate, and the two output groups keep their flop, NAND
+and NOR gates, so 8 flops and 13 gates of those groups remain for later
+changes beside the whole groups.
+
+16.4 Layers
+-----------
+
+The base layers of release 1.1, every layer up to and including the
+contacts (Activ, GatPoly, the implants, wells and Cont), are fixed. The
+layers that the patch may change follow from what it touches, listed
+below. Everything above them must be equal to release 1.1, so the
+``[frozen]`` table of ``signoff/tdec_eco.toml`` names TopVia1, TopMetal1,
+TopVia2 and TopMetal2, whose wires, vias and fill the check compares, and
+keeps the base layers by its ``base_layers`` item.
+
+========================= ================================================
+Layer                     Reason the patch changes it
+========================= ================================================
+Metal1                    Cell pins and the access wires to them. A spare
+                          pin leaves its tie net and joins a patched net
+                          on Metal1. The fill script fills Metal1 again
+                          around the new wires.
+Via1                      Pin access from Metal1 to the routing layers
+Metal2 to Metal5          Signal routing (Section 11), and their fill
+Via2 to Via4              Vias between the routing layers
+========================= ================================================
+
+The Activ and GatPoly fill keeps out of the cells and base shapes only, so
+it is the same as release 1.1's. TopVia1 and TopMetal1 carry only the block
+grid, whose special wiring the patch holds, and TopMetal2 belongs to the
+chip.
+
+16.5 Route of the patched nets
+------------------------------
+
+A net whose pins the patch changes loses its wires: the 19 new nets, the
+tapped nets, which gain a load, the two next-state nets of ``hd_tdata``,
+which change their load, and the tie nets, which lose loads. Every other
+net keeps the wiring of release 1.1. The route runs in a session of its
+own from the patched DEF (``eco/held_route.py``), in which every other
+routed net is made a special net with its shapes as special wires, so that
+the router treats them as fixed and moves none of them. The database's
+wire iterator leaves out the router's minimum-area patches, so they are
+read from the DEF's routing statements and held as well; without them the
+first build of run 37 routed new wires across 15 patches of held nets. The new wires are then
+written net by net into the patched database, which keeps release 1.1's
+object order and library data (``eco/copy_wires.py``).
+
+A held wire can lie over a spare pin that the patch connects, or beside
+the new route of a tapped net, where the router then cannot clear the spot.
+The route therefore runs in rounds of up to eight iterations: a held net
+named in a violation of a round is released and routed again in the next,
+and a round without violations ends the route, at most five rounds. The
+nets released so are listed in ``build/eco/layout/released_nets.txt`` and
+in the run record. A diode is a cell, so an antenna on a patched net must
+be mended by its route, and the final database is checked for antennas
+before it is written.
+
+16.6 Scan
+---------
+
+The two registers of the patch are spare flops (``sg13g2_dfrbpq_1``) and
+are not on the scan chains, whose order and length stay as in release 1.1.
+Their faults are therefore not covered by scan: the two flops, the four
+multiplexers, the two gates near the load unit and the twelve repeaters of
+the two code bits, 19 cells, and the select of ``hd_tdata[1:0]``'s new
+multiplexers. Scan still observes ``hd_tdata[1:0]`` through their
+registers, which load the multiplexers' outputs in capture. The shift
+simulation of the final netlist runs on release 1.2 as on release 1.1.
+
+16.7 Build and sign-off
+-----------------------
+
+``make signoff`` rebuilds release 1.1, signs it off with
+``signoff/tdec.toml`` into ``build/signoff/tdec``, then builds release 1.2
+by ``eco/eco.mk`` (patched copy, its synthesis, the ECO layout, GDS and
+views) and signs it off with ``signoff/tdec_eco.toml`` into
+``build/signoff/tdec_eco``, each beside its own checks. The two sign-offs
+write their own record rows in ``runs/signoff.csv`` (names ``tdec`` and
+``tdec_eco``). ``signoff/tdec_eco.toml`` includes the locked limits
+unchanged, names the patched copy's description and synthesized netlist,
+keeps release 1.1's ports, placement, base layers, pins, pin order,
+outline and clock tree under ``[frozen]`` with the layers of Section 16.4,
+and holds cells added, removed, moved and resized at zero as goals.

@@ -301,7 +301,7 @@ The layout picture of build B, drawn by ``make layout_image``, is
 The flow of commit 9bce962 repeats byte for byte from the synthesized
 netlist to every view in two builds side by side on 7 threads, and its
 block passes sign-off with every own check: SIGNOFF PASS, 29 passed.
-Release 1.1 is made from it (Faille-TDEC Releases, Section 1).
+Release 1.1 is made from it (Faille-TDEC Releases, Section 2).
 
 What the two builds do not show:
 

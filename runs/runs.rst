@@ -366,6 +366,16 @@ recorded.
      - 0
      - 809,951
      - 45,576
+   * - `37 Cause code on the error beat, release 1.2 <37_cause_eco.rst>`_
+     - release 1.1 rebuilt from an empty folder at 0a1f7b5 (23 of 23 release files equal), then the metal-only ECO of eco/ on its final database, run twice with equal results; SIGNOFF PASS, 30 passed (tdec_eco) and 31 passed (tdec); release 1.2
+     - GDS and sign-off
+     - 0.099
+     - 0
+     - 0.027
+     - 0
+     - 0
+     - 810,271
+     - 45,595
 
 The cell area of a synthesis row is the area without buffers, and its cell
 count covers all cells. The cell area of a placement row is that of the

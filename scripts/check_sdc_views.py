@@ -66,6 +66,10 @@ def read_report(path, database_hash, wait_s):
         time.sleep(60)
     inputs = report.get("inputs", {})
     hashes = [value for key, value in inputs.items() if key.endswith("final.odb")]
+    # The report of an ECO also names its frozen start, so a report with
+    # several databases must name this one among them
+    if len(hashes) > 1 and database_hash in hashes:
+        hashes = [database_hash]
     if hashes != [database_hash]:
         cannot_run(f"{path} is the report of final.odb {hashes or 'unknown'}, not of {database_hash}")
     items = {}

@@ -1,18 +1,20 @@
 # Faille-TDEC
 
-Faille-TDEC is a radix-4 max-log-MAP turbo decoder for LTE Cat-1 in IHP SG13G2 at 100 MHz. The block `tdec` loads a code block of up to 6,144 bits from the demapper over an asynchronous LLR stream, decodes it in place on 13 SRAM macros with up to 8 iterations, and streams the hard decisions out on AXI4-Stream. The recursions run on a 16-entry state register file whose entries the operation bundles name, and every register group of eight bits or more with a common enable sits behind a clock gate unless its enable is high in nearly every busy cycle. It holds about 30,700 logic cells besides the macros at a state-metric width of 10 bits, and it is hardened flat.
+Faille-TDEC is a radix-4 max-log-MAP turbo decoder for LTE Cat-1 in IHP SG13G2 at 100 MHz. The block `tdec` loads a code block of up to 6,144 bits from the demapper over an asynchronous LLR stream, decodes it in place on 13 SRAM macros with up to 8 iterations, and streams the hard decisions out on AXI4-Stream. A dropped block is answered with one error beat, which from release 1.2 on carries its cause (configuration, framing or LLR-side reset) in `hd_tdata[1:0]`. The recursions run on a 16-entry state register file whose entries the operation bundles name, and every register group of eight bits or more with a common enable sits behind a clock gate unless its enable is high in nearly every busy cycle. It holds about 30,700 logic cells besides the macros at a state-metric width of 10 bits, and it is hardened flat.
 
 ![Routed tdec](runs/tdec_final_36.png)
 
-The picture shows the routed block of run 36 (commit 9bce962, build B), drawn by `make layout_image`: the even extrinsic banks along the north edge, the odd banks along the south edge, the second-parity and window memories in the central band west of the decoder logic and the boundary memories at its east end. The die is 2658.24 µm × 2063.88 µm.
+The picture shows the routed block of run 36 (commit 9bce962, build B), release 1.1, drawn by `make layout_image`; release 1.2 keeps its cells and changes wires of 50 nets only: the even extrinsic banks along the north edge, the odd banks along the south edge, the second-parity and window memories in the central band west of the decoder logic and the boundary memories at its east end. The die is 2658.24 µm × 2063.88 µm.
 
 ## Status
+
+Release 1.2 sends the cause of a dropped block on the error beat, as a metal-only ECO of release 1.1 on its spare cells (doc/release.rst, Section 1; Faille-TDEC Specification, Section 16). Run 37 rebuilt release 1.1 with `make NUM_CORES=7` in a fresh clone from an empty build folder (its 23 release files equal release 1.1's list) and built release 1.2 on that database with `eco/eco.mk`: 19 spare cells of 10 groups wired in metal, 0 cells added, removed, moved or resized, 50 nets routed again, of which 10 untouched nets were released from the held wiring. The sign-off of `signoff/tdec_eco.toml` gave **SIGNOFF PASS, 30 checks passed**, with `frozen` (0 cells added, removed, moved or resized), `equiv` and `rtl` passing, and every own check of the ECO build passed; the ECO stage run twice from one release 1.1 database gave the same sha256 in all 23 release files, and release 1.1's configuration on the rebuilt database gave SIGNOFF PASS with 31 passed (runs/37_cause_eco.rst). Its files are listed in `release/1.2/tdec.sha256` and its abstracts committed in `release/1.2/abstracts/`. No `make signoff` ran from an empty build folder at the release 1.2 commit, so that step of the release stays open; the two misses below stay listed.
 
 `tdec` passed sign-off at release 1.1, commit 9bce962, and it is not signed off for release (below). Run 36 built that commit twice, side by side in two fresh clones on 7 flow threads: A by `make signoff NUM_CORES=7 SIGNOFF_FLAGS=--record`, B by `make NUM_CORES=7`. Build A gave **SIGNOFF PASS, 29 checks passed** (not applicable: frozen, rebuilt, levels, faults, record), and every own check passed; every file of the two builds, from the synthesized netlist through `final.odb`, `final.gds` and every view, has the same sha256 (runs/36_release_build.rst). Both builds ran synthesis through detailed routing at 019cce7, whose stage inputs there are equal to 9bce962's, and were started again at the ECO stage at 9bce962 after the first ECO round had stopped with GRT-0703. A third fresh clone, C, then ran `make NUM_CORES=7` of 9bce962 wholly from an empty folder (2 h 31 min beside another build): all 45 files equal to A's, and the release list checks 23 of 23 against it (runs/36_release_build.rst, Section 9). Build A took 58 min from synthesis to the routed database, 72 min for the two ECO rounds, 9 min for the GDS, fill and views, and 34 min for the sign-off command beside the own checks. Every figure below comes from run 36 unless its source names another run, and `runs/signoff.csv` is run 36's record.
 
 Release 1.1 is the design of commit 9bce962 as run 36 built it (doc/release.rst, Section 1). Its list of release files with their sha256 is `release/tdec.sha256`, and its abstracts, `tdec.lef` and the Liberty views of the three corners, are committed in `release/abstracts/` and named in `[[rebuilt]]` of `signoff/tdec.toml`, so that a sign-off of a rebuild fails when the abstracts differ; on build B, `signoff run signoff/tdec.toml --only rebuilt` with them passed 4 of 4 items, and `make release-check` passed. The commit after 9bce962 adds those files and the record; no flow stage reads them. Two targets are missed at the release and stay open, as at release 1.0: at a release only the main testbench counts, and it catches 25 of the 30 mutants drawn over all modules against the bar of 26 (release 1.0's release run; the RTL and benches are unchanged, and `signoff run --release` was not run on run 36's build); and the utilization at the floorplan is 53.28% against the specification's 52%, because the outline stays as frozen. Release 1.0 (commit 631baaa, run 29) is recorded in doc/release.rst, Section 2.
 
-The targets are listed below with their measured results (release 1.1, run 36).
+The targets are listed below with their measured results for release 1.1 (run 36); release 1.2's figures (run 37) follow in the last rows and in runs/37_cause_eco.rst. Release 1.2 changes only wires, so the functional, size, floorplan and power targets hold as for release 1.1, measured again in run 37 where a row says so.
 
 | Target | Requirement | Measured | Result | Source |
 |---|---|---|---|---|
@@ -37,8 +39,14 @@ The targets are listed below with their measured results (release 1.1, run 36).
 | Hand-off views | each read back against the final database | pins, netlists, Liberty at three corners and SDC views pass | pass | `make view-checks`, run 36 |
 | Repeatable build | `make` gives the released hashes | three builds equal in all 45 files through the views, one wholly from an empty folder, 7 flow threads | pass | run 36 |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | pass | run 36 |
+| Release 1.2: error-beat cause | 01, 10, 11 per cause and ranking | every cause and meeting case in the patched bench (16 of 16 items), on the final netlist 6 of 6 cause runs | pass | sign-off bench, `eco/cause_final.sh`, run 37 |
+| Release 1.2: metal-only | no cell added, removed, moved or resized | 0, 0, 0, 0; 50 nets routed again; base layers, TopMetal1 and TopMetal2 unchanged | pass | sign-off frozen, run 37 |
+| Release 1.2: timing | no negative slack | setup +0.099 ns at slow, hold +0.027 ns at fast, no electrical pin over | pass | sign-off, run 37 |
+| Release 1.2: whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed, equiv and rtl included | pass | run 37 |
 
 Open items:
+
+- Release 1.2: no `make signoff` ran from an empty build folder at its commit; release 1.1 was rebuilt from empty and the ECO was built and signed off on that build (run 37). 10 untouched nets, one of them a clock leaf, were released from the held wiring and routed again; unpatched paths lost 6 ps of setup at slow and 3 ps of hold at fast; the 19 patch cells are outside the scan chains.
 
 - Repeatable build: three builds of 9bce962 were equal in every file they wrote (run 36): A and B were restarted at the ECO stage after running the stages before it at 019cce7, by equal stage inputs, and C ran wholly from an empty folder. Builds at other thread counts were not compared. Build D, `make signoff NUM_CORES=7` of the release commit bee31b6 wholly from an empty folder, wrote the same 45 files and gave SIGNOFF PASS with 31 passed, the rebuilt and record checks included, and every own check passed (runs/36_release_build.rst, Section 9). Every legalization runs in a fresh session of one thread, since the detailed placer gave two placements of identical databases inside a session (runs/32_repeatable_eco.rst), and every SPEF has a fixed date line. Release 1.0's own build is not repeatable (run 31).
 - The routed database still carries misses for the ECO rounds (run 36: setup -0.774 ns, hold -0.266 ns at fast, 9 slew and 19 load pins at slow; the slew pins are SRAM data inputs, the load pins are outputs of W0's and W1's capture registers (4), of `core.decode.qpp_setup` registers (8), of three hold buffers, three logic cells and one macro, P's `A_DOUT[55]`). Two ECO rounds closed them. The rows between W0 and W1 were 83% full at global route in run 35, with 63 of the tree's delay buffers among them, so repaired cells there find little room (runs/35_release_build.rst, Section 2). A second electrical repair on the final global routes was tried and overfilled the routes (runs/33_placement_trials.rst). The configuration copy's registers (`core.block_cfg`) still drive their loads from the edge of their loads' box nearest the front end; placing them at the centre of their loads was tried and not kept (run 33).
@@ -71,7 +79,10 @@ It runs the lock, design and bench checks, the mutants, the coverage, the four-s
 | `make` | the whole flow to the filled GDS and the hand-off views, every stage on `FLOW_THREADS` = 7 threads |
 | `make release-check` | compares the build's final database, GDS, netlist, SPEF and every view with the release's sha256 list, `release/tdec.sha256`, and fails on a missing or different file; the committed list is release 1.1's (run 36: passed on build B, and failed with one hash of a copy of the list changed) |
 | `make release-files` | writes that list and the released abstracts (`release/abstracts/`) from the build, for a release commit |
-| `make signoff` | rebuilds everything, then runs the sign-off command beside the own checks and ends with their verdicts |
+| `make signoff` | rebuilds everything, then runs the sign-off command beside the own checks for release 1.1 and then for release 1.2, and ends with their verdicts |
+| `make eco`, `eco-signoff` | release 1.2: the patched copy in `build/eco/src`, its synthesis, the ECO layout, GDS and views in `build/eco/flow/tdec` (`eco/eco.mk`), and its sign-off with `signoff/tdec_eco.toml` beside its own checks |
+| `make eco-bench` | the patched copy's bench (lock, design and bench checks), which CI runs |
+| `make eco-release-check`, `eco-release-files` | release 1.2's list `release/1.2/tdec.sha256` against an ECO build, and the list and abstracts written from one |
 | `make bench`, `mutants`, `coverage` | the functional sign-off groups |
 | `make cases`, `model-test` | the test vectors in `tests/cases/` from the reference model, and the model's self-test |
 | `make unit` | the unit, core, memory, BIST, decode, FIFO and register-file benches in `tests/unit/` |
@@ -97,6 +108,7 @@ Build results go to `build/`, which is never committed.
 | `model/` | the bit-exact reference model and the vector generator |
 | `tests/` | generated test vectors in `cases/`, unit benches in `unit/`, the benches of the reset, power, scan, BIST-fault and view checks |
 | `formal/` | mutant patches, proof harnesses and the proof script |
+| `eco/` | release 1.2: the RTL, bench and check patches, the ECO scripts and `eco.mk` |
 | `constraints/` | the SDC of the `func` and `shift` modes |
 | `flow/` | synthesis settings, the OpenROAD stages, the GDS stream and fill, the views |
 | `scripts/` | the project's own checks |
