@@ -22,7 +22,7 @@ base layers of release 1.1 are kept, and the LEF abstract is release 1.1's
 below its first line, so the block's footprint, pins and blockages at the
 chip top stay as they are.
 
-It is the design of the commit that adds this section, as run 37 built it
+It is the design of commit 57a1240 as run 37 built it
 (``runs/37_cause_eco.rst``): release 1.1 rebuilt by ``make NUM_CORES=7`` in
 a fresh clone from an empty build folder, whose 23 release files equal
 release 1.1's list, and the ECO build of ``eco/eco.mk`` on that database,

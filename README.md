@@ -8,7 +8,7 @@ The picture shows the routed block of run 36 (commit 9bce962, build B), release 
 
 ## Status
 
-Release 1.2 sends the cause of a dropped block on the error beat, as a metal-only ECO of release 1.1 on its spare cells (doc/release.rst, Section 1; Faille-TDEC Specification, Section 16). Run 37 rebuilt release 1.1 with `make NUM_CORES=7` in a fresh clone from an empty build folder (its 23 release files equal release 1.1's list) and built release 1.2 on that database with `eco/eco.mk`: 19 spare cells of 10 groups wired in metal, 0 cells added, removed, moved or resized, 50 nets routed again, of which 10 untouched nets were released from the held wiring. The sign-off of `signoff/tdec_eco.toml` gave **SIGNOFF PASS, 30 checks passed**, with `frozen` (0 cells added, removed, moved or resized), `equiv` and `rtl` passing, and every own check of the ECO build passed; the ECO stage run twice from one release 1.1 database gave the same sha256 in all 23 release files, and release 1.1's configuration on the rebuilt database gave SIGNOFF PASS with 31 passed (runs/37_cause_eco.rst). Its files are listed in `release/1.2/tdec.sha256` and its abstracts committed in `release/1.2/abstracts/`. No `make signoff` ran from an empty build folder at the release 1.2 commit, so that step of the release stays open; the two misses below stay listed.
+Release 1.2 sends the cause of a dropped block on the error beat, as a metal-only ECO of release 1.1 on its spare cells (doc/release.rst, Section 1; Faille-TDEC Specification, Section 16). It is commit 57a1240 as run 37 built it, and the release 1.2 figures below come from that run. Run 37 rebuilt release 1.1 with `make NUM_CORES=7` in a fresh clone from an empty build folder (its 23 release files equal release 1.1's list) and built release 1.2 on that database with `eco/eco.mk`: 19 spare cells of 10 groups wired in metal, 0 cells added, removed, moved or resized, 50 nets routed again, of which 10 untouched nets were released from the held wiring. The sign-off of `signoff/tdec_eco.toml` gave **SIGNOFF PASS, 30 checks passed**, with `frozen` (0 cells added, removed, moved or resized), `equiv` and `rtl` passing, and every own check of the ECO build passed; the ECO stage run twice from one release 1.1 database gave the same sha256 in all 23 release files, and release 1.1's configuration on the rebuilt database gave SIGNOFF PASS with 31 passed (runs/37_cause_eco.rst). Its files are listed in `release/1.2/tdec.sha256` and its abstracts committed in `release/1.2/abstracts/`. No `make signoff` ran from an empty build folder at the release 1.2 commit, so that step of the release stays open; the two misses below stay listed.
 
 `tdec` passed sign-off at release 1.1, commit 9bce962, and it is not signed off for release (below). Run 36 built that commit twice, side by side in two fresh clones on 7 flow threads: A by `make signoff NUM_CORES=7 SIGNOFF_FLAGS=--record`, B by `make NUM_CORES=7`. Build A gave **SIGNOFF PASS, 29 checks passed** (not applicable: frozen, rebuilt, levels, faults, record), and every own check passed; every file of the two builds, from the synthesized netlist through `final.odb`, `final.gds` and every view, has the same sha256 (runs/36_release_build.rst). Both builds ran synthesis through detailed routing at 019cce7, whose stage inputs there are equal to 9bce962's, and were started again at the ECO stage at 9bce962 after the first ECO round had stopped with GRT-0703. A third fresh clone, C, then ran `make NUM_CORES=7` of 9bce962 wholly from an empty folder (2 h 31 min beside another build): all 45 files equal to A's, and the release list checks 23 of 23 against it (runs/36_release_build.rst, Section 9). Build A took 58 min from synthesis to the routed database, 72 min for the two ECO rounds, 9 min for the GDS, fill and views, and 34 min for the sign-off command beside the own checks. Every figure below comes from run 36 unless its source names another run, and `runs/signoff.csv` is run 36's record.
 
