@@ -230,6 +230,9 @@ passed (pins, netlists, Liberty at three corners and the six SDC views).
 abstracts from build E; ``signoff run signoff/tdec_eco.toml --only
 rebuilt`` with them passed 4 of 4, ``sha256sum -c`` of the list in build F
 passed 23 of 23, and a copy of the list with one hash changed failed.
+After the release commit, ``make eco-release-check`` in build R's clone
+built the ECO stage a third time at 7 threads (its stamp had recorded 4)
+and passed 23 of 23.
 
 Release 1.1's configuration on build R (``signoff run signoff/tdec.toml -j
 7 --out build/signoff/tdec``, without ``--record``) gave SIGNOFF PASS with
