@@ -32,17 +32,25 @@ change request for release 1.2 (the cause code on the error beat, Section
        queued, ``rst_n`` alone clears them while the demapper goes on with
        beat 9, so the next load takes beats from two blocks, computes tail
        metrics from data, and every later block stays shifted. The same
-       follows from ``rst_n`` in mid-load, ``llr_rst_n`` alone, a K that
-       differs from the demapper's, or a load before any configuration.
+       follows from ``llr_rst_n`` alone, a K that differs from the
+       demapper's, a load before any configuration, or ``rst_n`` in mid-load
+       with the demapper going on with the block.
      - High
      - ``llr_tlast`` travels through the FIFO (49-bit entries) and must
        arrive on beat K/2 + 2. Otherwise the block is dropped, beats are
        discarded through the next ``llr_tlast``, and one error beat is sent.
        A load without a valid configuration is answered the same way.
+       Framing does not cover ``rst_n`` in mid-load, because the aborted
+       LOAD's remaining beats go to the next LOAD. The restart rule covers
+       it: after either reset the demapper must restart at the beginning of
+       a code block (Interface Specification, Section 7).
      - ``test=resets`` (``rst_n`` at 70 ns during block 1's decode with beats
        of block 2 queued, then blocks 3 and 4 against the model, and
        ``llr_rst_n`` alone in mid-load). ``test=framing`` (early and late
-       ``llr_tlast``, mismatched K, load before configuration).
+       ``llr_tlast``, mismatched K, load before configuration). The
+       testbench's demapper goes on with its block after each reset, and the
+       testbench adds a LOAD for the rest. No test runs a demapper that
+       restarts.
    * - R2
      - ``rst_n`` falling 0.3 ns before a rising ``llr_clk`` edge cleared the
        FIFO write side at once, but the fall of ``llr_tready`` reached the pin
@@ -67,7 +75,7 @@ change request for release 1.2 (the cause code on the error beat, Section
        W = 11), held within 128 by an elaboration-time assertion.
      - Elaboration at W = 9, 10 and 11 with the assertion
        (``runs/03_width_trial.rst``). ``test=workload`` and ``test=blocks``
-       pass at the chosen W = 11.
+       pass at the chosen W = 10.
    * - R4
      - With decap in all free rows, covering every instance within 120 µm
        of a spare-cell group needs at least 83 groups, about 99 µm² each at
@@ -98,8 +106,8 @@ change request for release 1.2 (the cause code on the error beat, Section
      - The limits keep a planned size of 62,000, so the check allows 93,000.
        The block's size figure is held to 31,000 without ABC's buffers,
        and ``STATE_METRIC_WIDTH`` is set to come nearest to it.
-     - Width trial at W = 9, 10 and 11 (``runs/03_width_trial.rst``).
-       W = 11 gives 30,938 cells without buffers and ties.
+     - Width trial at W = 9, 10 and 11 (``runs/17_width_trial.rst``).
+       W = 10 gives 30,704 cells without buffers and ties.
    * - N1
      - The window-buffer ping-pong has no slack, so a bubble must stall the
        forward and backward sides together.

@@ -463,8 +463,10 @@ The following points concern the chip top:
   CONFIG word before the first LOAD.
 * A LOAD whose block is aborted by ``rst_n`` receives no output at all, while
   one aborted by ``llr_rst_n`` receives one error beat.
-* After ``llr_rst_n`` the demapper must restart at the beginning of a code
-  block.
+* After either reset the demapper must restart at the beginning of a code
+  block. A LOAD aborted by either reset takes no beat after the release, and
+  the first LOAD that loads after the release takes the first block sent
+  after it.
 * ``op_ready`` rises within four ``clk`` edges after the release of
   ``rst_n``, and ``llr_tready`` within four ``llr_clk`` edges after the LLR
   side's release.

@@ -79,10 +79,11 @@ hold:
 * no block is in flight
 * BIST is neither pending nor running
 
-A block is in flight from the edge that accepts its LOAD until the edge that
-transfers its ``hd_tlast`` beat. Words are therefore held off from the edge
-after a LOAD's edge through the ``hd_tlast`` edge. BIST holds them off from
-the fifth ``clk`` edge after ``bist_start`` is sampled high until
+A block is in flight from the edge that accepts its LOAD until the edge after
+the one that transfers its ``hd_tlast`` beat. Words are therefore held off
+from the edge after a LOAD's edge through the edge after the ``hd_tlast``
+edge. BIST holds them off from the second ``clk`` edge after the edge at which
+``bist_start`` is sampled high, and ``op_ready`` rises one ``clk`` edge after
 ``bist_done`` rises (Section 6). Every word that arrives during a block or
 during BIST waits and takes effect for the next block. This holds for NOP and
 malformed words as well.
@@ -275,11 +276,12 @@ The block checks the framing against the configured K, counting beats from 1:
 
 Beats enter an eight-entry FIFO that stores each beat with its ``llr_tlast``.
 ``llr_tready`` is high when the FIFO is not full and the LLR side is out of
-reset. A beat transferred on the port is always stored. The block reads beats
-from the FIFO only while a load is active. Otherwise they wait, so the
-demapper may send up to eight beats of the next block while the current one
-is decoded, and is then held off by ``llr_tready``. The load reads at most one
-beat per ``clk`` cycle, which is faster than the ``llr_clk`` beat rate.
+reset. A beat transferred on the port is always stored, and only a reset
+clears it before it is read (Section 7). The block reads beats from the FIFO
+only while a load is active. Otherwise they wait, so the demapper may send up
+to eight beats of the next block while the current one is decoded, and is then
+held off by ``llr_tready``. The load reads at most one beat per ``clk`` cycle,
+which is faster than the ``llr_clk`` beat rate.
 
 The sequencer must send one LOAD for each code block that the demapper sends,
 because beats are taken from the FIFO only by a load.
@@ -352,17 +354,18 @@ of time.
 A rising edge of ``bist_start`` requests a BIST run on all 13 macros. The pin
 is asynchronous and is synchronized by two flops on ``clk``. It must stay high
 for at least 20 ns and then low for at least 20 ns before the next rising
-edge. The request is pending, and ``op_ready`` is low, from the fifth ``clk``
-edge after the edge at which ``bist_start`` is sampled high. A pending run
-starts when no block is in flight.
+edge. The request is pending, and ``op_ready`` is low, from the second
+``clk`` edge after the edge at which ``bist_start`` is sampled high. A pending
+run starts when no block is in flight.
 
-``bist_done`` falls when the request becomes pending and rises when the run
-completes. It then stays high until the next request. ``bist_fail`` is valid
-while ``bist_done`` is high and is 1 when any read compared wrong. After
-``rst_n`` both outputs are 0. A run takes 10,259 to 10,260 ``clk`` cycles
-(measured by the testbench, ``test=bist``), and the testbench allows at most
-10,342. BIST overwrites the memories but not the configuration or the loop
-buffer, and the next block decodes as if no run had taken place.
+``bist_done`` falls one ``clk`` edge after the request becomes pending and
+rises when the run completes. It then stays high until the next request.
+``bist_fail`` is valid while ``bist_done`` is high and is 1 when any read
+compared wrong. After ``rst_n`` both outputs are 0. A run takes 10,259 to
+10,260 ``clk`` cycles (measured by the testbench, ``test=bist``), and the
+testbench allows at most 10,342. BIST overwrites the memories but not the
+configuration or the loop buffer, and the next block decodes as if no run had
+taken place.
 
 A rising edge while a run is pending or running joins that run, and no second
 run follows. A ``bist_start`` held high through the release of
@@ -375,7 +378,8 @@ run follows. A ``bist_start`` held high through the release of
 Each reset pin must be held low for at least 70 ns, and both clocks must run
 while it is low. The derivation of this length is given in the Faille-TDEC
 Specification, Section 6. Each reset is taken on edges of the clock of the
-domain that it resets, two or three edges after the pin changes.
+domain that it resets, two or three edges after the pin changes. ``llr_clk``
+may stop at any time outside a reset.
 
 The outcome of each reset is listed below.
 
@@ -392,21 +396,27 @@ The outcome of each reset is listed below.
        no further beat, not even an error beat. A pending or running BIST is
        stopped, with ``bist_done`` and ``bist_fail`` at 0. ``op_ready`` and
        ``hd_tvalid`` are low while the core is in reset, and ``llr_tready`` is
-       low while the LLR side is in reset.
+       low while the LLR side is in reset. The demapper must restart at the
+       beginning of a code block.
    * - ``llr_rst_n`` alone
      - Clears both sides of the FIFO. A load in progress, including one that
        discards beats, is aborted and answered with one error beat after the
        core-side copy of ``llr_rst_n`` is released. A LOAD accepted while that
-       copy is asserted is answered in the same way. The beat's code follows
-       Section 5.2. The configuration, the
-       loop buffer, a decode or an output in progress and BIST are not
-       affected, and ``op_ready`` stays as it was. ``llr_tready`` is low while
-       the LLR side is in reset.
+       copy is asserted is answered in the same way. Counted from the release
+       of the pin, a LOAD accepted at the first ``clk`` edge is answered with
+       an error beat, one accepted at the second edge is answered with an
+       error beat or loads normally, and one accepted from the third edge on
+       loads normally. The beat's code follows Section 5.2. The
+       configuration, the loop buffer, a decode or an output in progress and
+       BIST are not affected, and ``op_ready`` stays as it was.
+       ``llr_tready`` is low while the LLR side is in reset.
    * - Both together
      - As ``rst_n`` alone. The pins may be released in either order. When
-       ``rst_n`` is released first, a LOAD accepted before the core-side copy
-       of ``llr_rst_n`` is released is answered with one error beat after
-       that release.
+       ``rst_n`` is released first, a LOAD accepted before the release of
+       ``llr_rst_n`` or at the first ``clk`` edge after it is answered with
+       one error beat after the core-side copy is released. One accepted at
+       the second edge is answered with an error beat or loads normally, and
+       one accepted from the third edge on loads normally.
    * - ``llr_rst_n`` while idle
      - Clears both sides of the FIFO, with no effect on the outputs other
        than ``llr_tready``. The gated core clock is kept running during the
@@ -418,13 +428,18 @@ After the release of ``rst_n``, ``op_ready`` rises at the third or fourth
 rises at the third or fourth ``llr_clk`` edge. A word or beat offered in the
 first cycle in which the ready output is high is transferred and takes effect
 as in normal operation. Nothing offered while a ready output is low is taken.
-A reset cannot make a port accept a transfer that is then lost, because the
-ready outputs and the logic behind them enter and leave reset on the same
-clock edge.
+A transfer accepted before the ready output falls is cleared by the reset with
+the rest of the state. No port accepts a transfer while the logic behind it
+is in reset, because the ready outputs and that logic enter and leave reset
+on the same clock edge.
 
-Because blocks are framed by ``llr_tlast``, a reset of one domain costs at
-most the block in flight. The demapper should restart at the beginning of a
-code block after ``llr_rst_n``. Blocks that follow are decoded normally.
+After either reset the demapper must restart at the beginning of a code
+block. A LOAD aborted by either reset takes no beat after the release, and
+neither does a LOAD accepted while the core-side copy of ``llr_rst_n`` is
+asserted (code 11, or 01 without a valid configuration). The first LOAD that
+loads after the release takes the first block sent after it. With this rule
+and the framing by ``llr_tlast``, a reset of one domain costs at most the
+block in flight, and the blocks that follow are decoded normally.
 
 
 8. Test ports
@@ -451,16 +466,16 @@ either order.
    * - Case
      - Outcome
    * - CONFIG or BUNDLE during a block
-     - Held by ``op_ready`` until the block's ``hd_tlast`` has been
-       transferred. The word then takes effect for the next block, and the
-       running block is not affected.
+     - Held by ``op_ready`` through the edge after the one that transfers the
+       block's ``hd_tlast`` (Section 3.1). The word then takes effect for the
+       next block, and the running block is not affected.
    * - Several CONFIG or BUNDLE words before a LOAD
      - Applied in order. The LOAD uses the last configuration and the last
        value of each slot.
    * - LOAD before any configuration, or after an invalid CONFIG
      - Accepted. The load discards LLR beats up to and including the next
        beat with ``llr_tlast``, and the block is answered with one error beat.
-       The block stays in flight until that beat has been transferred.
+       The block stays in flight as a decoded block does (Section 3.1).
    * - ``llr_tlast`` early
      - The block is dropped at that beat and answered with one error beat.
        The next block starts with the next beat.
@@ -483,19 +498,18 @@ either order.
        word during a block or BIST.
    * - BIST requested while a block is in flight
      - BIST stays pending until the block's ``hd_tlast`` has been
-       transferred, then runs. ``op_ready`` is low from the request until the
-       run completes.
+       transferred, then runs. ``op_ready`` stays low until one ``clk`` edge
+       after ``bist_done`` rises.
    * - LOAD while BIST is pending or running
-     - Held by ``op_ready`` until the run completes, then accepted.
-   * - LOAD accepted in the cycle in which the request becomes pending
-     - The block goes first and BIST runs after its ``hd_tlast``.
+     - Held by ``op_ready`` until one ``clk`` edge after ``bist_done`` rises,
+       then accepted.
    * - LOAD and a rising edge of ``bist_start`` close together
-     - A LOAD accepted before the fifth ``clk`` edge after ``bist_start`` is
-       sampled high goes first, and BIST follows its ``hd_tlast``. Otherwise
-       BIST runs first and the LOAD waits. The sampling edge of an
-       asynchronous pin may vary by one cycle, so near this boundary the
-       order is free. The hard decisions and the BIST result are the same in
-       both orders.
+     - A LOAD accepted at or before the second ``clk`` edge after the edge at
+       which ``bist_start`` is sampled high goes first, and BIST follows its
+       ``hd_tlast``. Otherwise BIST runs first and the LOAD waits. The
+       sampling edge of an asynchronous pin may vary by one cycle, so near
+       this boundary the order is free. The hard decisions and the BIST
+       result are the same in both orders.
    * - ``hd_tready`` low for a long time
      - The beat is held. The block stays in flight, so no CONFIG, BUNDLE or
        LOAD is accepted until ``hd_tlast`` has been transferred, and the
@@ -516,14 +530,18 @@ either order.
        configuration and 10 after a late or missing ``llr_tlast``.
    * - LOAD without a valid configuration while the core-side copy of
        ``llr_rst_n`` is asserted
-     - One error beat follows the release, with code 01. The configuration
-       ranks before the reset.
+     - One error beat follows the release, with code 01, and no beat is
+       taken. The configuration ranks before the reset.
    * - ``llr_rst_n`` and an early ``llr_tlast``
      - When ``llr_rst_n`` falls between the transfer of the beat that carries
        the early ``llr_tlast`` and the rise of ``hd_tvalid`` for the block's
        error beat, the order is free, and the code is 10 or 11. When it falls
        before that transfer, the beat is not taken and the code is 11. When
        it falls after the rise of ``hd_tvalid``, the beat already holds 10.
+   * - ``llr_rst_n`` at the end of a load
+     - When ``llr_rst_n`` falls less than 50 ns after the transfer of beat
+       K/2 + 2, the order is free. The load is aborted with code 11, or it
+       ends as without the reset.
    * - ``llr_rst_n`` during a decode or output
      - The FIFO is cleared, including beats of the next block. The running
        block completes normally.

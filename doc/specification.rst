@@ -30,25 +30,26 @@ decodes them and sends its hard decisions, and only after the last hard
 decision has been transferred does it accept the next word. Ports and word
 formats are specified in the Faille-TDEC Interface Specification.
 
-At the chosen width the block has 30,938 cell instances without buffers and
-ties, against an estimate of 31,000 (measured by synthesis), and 13 macros.
-It is hardened flat, so one database holds the whole design and there is no
-partition or abstract below it.
+At the chosen width W = 10 the block has 30,704 cell instances without
+buffers and ties, against an estimate of 31,000 (measured by the width trial,
+``runs/17_width_trial.rst``), and 13 macros. It is hardened flat, so one
+database holds the whole design and there is no partition or abstract below
+it.
 
 The main figures are listed below with their status.
 
-=============================== ========================================== ==========================
+=============================== ========================================== ==============================
 Item                            Figure                                     Status
-=============================== ========================================== ==========================
+=============================== ========================================== ==============================
 Block size K                    40 to 6,144, multiple of 8                 Specified
 Iterations                      1 to 8                                     Specified
 Decode time, K = 6,144, 6 it.   38,040 cycles (limit 38,400)               Measured, ``test=workload``
 Block rate, K = 6,144, 6 it.    14.3 Mbit/s including the load             From the measured time
-State-metric width W            11 (accepted 9 to 11)                      Chosen by the width trial
-Cell instances                  30,938 without buffers and ties            Measured, width trial
+State-metric width W            10 (accepted 9 to 11)                      Chosen by the width trial
+Cell instances                  30,704 without buffers and ties            Measured, width trial
 Macros                          13, 2.19 mm²                               Kit data
-Core                            2.61 mm × 2.01 mm, 52.00% utilization      Measured, run 06
-=============================== ========================================== ==========================
+Core                            2.61 mm × 2.01 mm, 53.28% utilization      Measured, floorplan of a714aef
+=============================== ========================================== ==============================
 
 
 2. Units and pipeline
@@ -631,8 +632,10 @@ domain that it resets, two edges after the pin (three when the first stage
 goes metastable). All other flops of the domain
 are reset asynchronously from the synchronizer's output. A handshake output
 and the logic behind it therefore enter and leave reset on the same edge, and
-no port accepts a transfer that the logic behind it drops. In test mode the
-synchronizer is bypassed and the pin drives the flops directly.
+no port accepts a transfer while the logic behind it is in reset. A transfer
+accepted before the ready output falls is cleared with the rest of the state.
+In test mode the synchronizer is bypassed and the pin drives the flops
+directly.
 
 The synchronized resets are listed below.
 
@@ -680,8 +683,13 @@ aborted, and the block is answered with one error beat, which is sent after
 the core-side copy of ``llr_rst_n`` has been released. The configuration, the
 bundles, a decode in progress and an output in progress are not affected.
 
-Blocks are framed by ``llr_tlast``, so a reset of either domain alone costs at
-most the block in flight and does not shift the blocks that follow.
+After either reset the demapper must restart at the beginning of a code
+block. A load aborted by either reset, or started while the core-side copy of
+``llr_rst_n`` is asserted, takes no beat after the release, and the first
+load that runs after the release takes the first block sent after it. With
+this rule and the framing by ``llr_tlast``, a reset of either domain alone
+costs at most the block in flight and does not shift the blocks that
+follow.
 
 
 7. Clock gating
@@ -928,6 +936,10 @@ Hard-decision output, 192 beats and latency                 206
 The bubbles occur where a boundary prefetch meets the hard-decision writes.
 The margin is 360 cycles (0.9%). The fill and drain per half-iteration must
 stay at 20 cycles or fewer.
+
+Other sizes take at most 2I((nw + 1)·64 + 20) + nw + ceil(K/32) + 14 cycles,
+counted the same way, where I is the iteration count and nw the window count.
+The testbench checks the limit only at K = 6,144 and six iterations.
 
 Load, decode and output run in series, because the next LOAD is accepted only
 after ``hd_tlast`` has been transferred. The decode and output take 380.4 µs,

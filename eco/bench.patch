@@ -750,12 +750,12 @@ index 265caf6..d446c77 100644
      #(0.1 * (next_random() % 170));
  
 -    // An llr_rst_n alone that meets a load's last beats, or a LOAD accepted during
--    // it, has no outcome defined at the ports, so such moments are skipped.
+-    // it, may end either way, and the scoreboard predicts one, so it is skipped.
 -    if (llr && !core && u_scoreboard.in_flight
 -        && u_scoreboard.clk_edges - u_scoreboard.last_tlast_edge < 80) begin
 +    // An llr_rst_n alone that meets the last beats of a block that decodes, or a
-+    // LOAD accepted during it, has no outcome defined at the ports, so such
-+    // moments are skipped.
++    // LOAD accepted during it, may end either way, and the scoreboard predicts
++    // one, so such moments are skipped.
 +    if (llr && !core && u_scoreboard.llr_reset_unpredictable()) begin
        u_sequencer.hold = 0;
        return;
@@ -886,8 +886,8 @@ index f90e728..58e2b5e 100644
 +    return 0;
 +  endfunction
 +
-+  // An llr_rst_n alone now could meet the end of a block that decodes, whose
-+  // outcome is then not defined at the ports
++  // An llr_rst_n alone now could meet the end of a block that decodes, which
++  // may then end either way
 +  function automatic bit llr_reset_unpredictable();
 +    if (!in_flight)
 +      return 0;

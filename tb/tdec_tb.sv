@@ -918,7 +918,7 @@ module tdec_tb;
     #(0.1 * (next_random() % 170));
 
     // An llr_rst_n alone that meets a load's last beats, or a LOAD accepted during
-    // it, has no outcome defined at the ports, so such moments are skipped.
+    // it, may end either way, and the scoreboard predicts one, so it is skipped.
     if (llr && !core && u_scoreboard.in_flight
         && u_scoreboard.clk_edges - u_scoreboard.last_tlast_edge < 80) begin
       u_sequencer.hold = 0;

@@ -55,6 +55,7 @@ Open items:
 - Utilization: 53.28% against 52% in the frozen outline (`signoff/pending`).
 - Capture registers: W1's and O0's capture groups and clock gates are placed in front of their pins; the other eleven groups stay where the placer puts them. A resized capture register that finds no room within the reach goes back to its former master at its place, in the global-route stage and in the ECO rounds, and its load is then left to the ECO's driver buffers (runs 35 and 36).
 - The sign-off's DRC and LVS do not look inside the kit's four SRAM masters.
+- Interface behaviour that no test checks: the main testbench checks that no word is accepted while a block or BIST holds `op_ready` low, but not the edges at which `op_ready` rises after a block's `hd_tlast` and after `bist_done`, or falls after a BIST request (Faille-TDEC Interface Specification, Sections 3.1 and 6). Its demapper goes on with its block after a reset and the testbench adds a LOAD for the rest, so no test runs a demapper that restarts at the beginning of a code block, as Section 7 requires of the demapper. The decode-time bound for sizes other than 6,144 bits at six iterations (Faille-TDEC Specification, Section 9) is not checked by a test.
 
 The record check compares a run's figures with `runs/signoff.csv`. That file is written by `make signoff SIGNOFF_FLAGS=--record` (or `signoff run signoff/tdec.toml --record`), under which the record check is not applicable, and it is committed from a run that passes. A plain `make signoff` compares its main figures with run 36's: each within 2%, and a slack within 2% of the period.
 
