@@ -456,8 +456,8 @@ pins drive the flops directly. Chain n runs from ``scan_in[n]`` to
 ===================
 
 The outcome is listed below wherever two requests meet on one resource or in
-time. Where the order is free, the table says so and the testbench accepts
-either order.
+time. Where the order is free, the table says so. The testbench accepts
+either order there, or leaves such moments out of its random resets.
 
 .. list-table::
    :header-rows: 1
