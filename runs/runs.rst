@@ -376,6 +376,16 @@ recorded.
      - 0
      - 810,271
      - 45,595
+   * - `38 Clean make signoff of 29ebc6a, stopped <38_clean_build_head.rst>`_
+     - 29ebc6a, fresh clone, empty build folder, 7 flow threads; every file through the views equal to run 36's, release 1.1's list 23 of 23; stopped in the sign-off of release 1.1, no ECO build
+     - views; sign-off stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 The cell area of a synthesis row is the area without buffers, and its cell
 count covers all cells. The cell area of a placement row is that of the

@@ -46,7 +46,7 @@ The targets are listed below with their measured results for release 1.1 (run 36
 
 Open items:
 
-- Release 1.2: no `make signoff` ran from an empty build folder at its commit; release 1.1 was rebuilt from empty and the ECO was built and signed off on that build (run 37). 10 untouched nets, one of them a clock leaf, were released from the held wiring and routed again; unpatched paths lost 6 ps of setup at slow and 3 ps of hold at fast; the 19 patch cells are outside the scan chains.
+- Release 1.2: no `make signoff` ran to its end from an empty build folder at a release 1.2 commit; release 1.1 was rebuilt from empty and the ECO was built and signed off on that build (run 37). Run 38, `make signoff NUM_CORES=7` of 29ebc6a in a fresh clone from an empty folder, wrote every file through the views equal to run 36's (release 1.1's list 23 of 23) and was stopped during release 1.1's sign-off, before the ECO build, because the flow ran at about half of run 36's speed (5 h 23 min to the views). 10 untouched nets, one of them a clock leaf, were released from the held wiring and routed again; unpatched paths lost 6 ps of setup at slow and 3 ps of hold at fast; the 19 patch cells are outside the scan chains.
 
 - Repeatable build: three builds of 9bce962 were equal in every file they wrote (run 36): A and B were restarted at the ECO stage after running the stages before it at 019cce7, by equal stage inputs, and C ran wholly from an empty folder. Builds at other thread counts were not compared. Build D, `make signoff NUM_CORES=7` of the release commit bee31b6 wholly from an empty folder, wrote the same 45 files and gave SIGNOFF PASS with 31 passed, the rebuilt and record checks included, and every own check passed (runs/36_release_build.rst, Section 9). Every legalization runs in a fresh session of one thread, since the detailed placer gave two placements of identical databases inside a session (runs/32_repeatable_eco.rst), and every SPEF has a fixed date line. Release 1.0's own build is not repeatable (run 31).
 - The routed database still carries misses for the ECO rounds (run 36: setup -0.774 ns, hold -0.266 ns at fast, 9 slew and 19 load pins at slow; the slew pins are SRAM data inputs, the load pins are outputs of W0's and W1's capture registers (4), of `core.decode.qpp_setup` registers (8), of three hold buffers, three logic cells and one macro, P's `A_DOUT[55]`). Two ECO rounds closed them. The rows between W0 and W1 were 83% full at global route in run 35, with 63 of the tree's delay buffers among them, so repaired cells there find little room (runs/35_release_build.rst, Section 2). A second electrical repair on the final global routes was tried and overfilled the routes (runs/33_placement_trials.rst). The configuration copy's registers (`core.block_cfg`) still drive their loads from the edge of their loads' box nearest the front end; placing them at the centre of their loads was tried and not kept (run 33).
