@@ -82,7 +82,7 @@ hold:
 A block is in flight from the edge that accepts its LOAD until the edge after
 the one that transfers its ``hd_tlast`` beat. Words are therefore held off
 from the edge after a LOAD's edge through the edge after the ``hd_tlast``
-edge. BIST holds them off from the second ``clk`` edge after the edge at which
+edge. BIST holds them off from the third ``clk`` edge after the edge at which
 ``bist_start`` is sampled high, and ``op_ready`` rises one ``clk`` edge after
 ``bist_done`` rises (Section 6). Every word that arrives during a block or
 during BIST waits and takes effect for the next block. This holds for NOP and
