@@ -8,7 +8,7 @@ PYTHON       ?= python3
 CONFIG       := signoff/tdec.toml
 NUM_CORES    ?= 8
 
-.PHONY: all cases model-test unit bench mutants coverage formal bist-fault reset-check idle-power census scan-shift reset-final idle-final bist-fault-final own-checks ci test signoff views clean
+.PHONY: all cases model-test unit bench mutants coverage formal bist-fault reset-check idle-power census scan-shift reset-final idle-final bist-fault-final antenna-gds antenna-gds-cases own-checks ci test signoff views clean
 .PHONY: eco eco-src eco-bench eco-signoff eco-release-check eco-release-files
 
 all: gds views
@@ -98,7 +98,7 @@ include flow/flow.mk
 # ----------------------------------------------------------------------------
 
 FINAL       := $(FLOW_BUILD)
-OWN_CHECKS  := floorplan-check spares-check decap-check scan-shift reset-final idle-final bist-fault-final view-checks
+OWN_CHECKS  := floorplan-check spares-check decap-check scan-shift reset-final idle-final bist-fault-final view-checks antenna-gds
 OWN_LOGS    := build/own
 
 scan-shift: $(FINAL)/final.v
@@ -112,6 +112,16 @@ idle-final: $(FINAL)/final.v
 
 bist-fault-final: $(FINAL)/final.v
 	BIST_FAULT_DIR=$(CURDIR)/build/bist_fault/final bash tests/bist_fault/bist_fault.sh $(FINAL)/final.v
+
+# Antenna ratios on the final GDS with the metal and gates inside the
+# macros, a diode counting only from the metal that joins it (about half an
+# hour on four threads)
+antenna-gds: $(FINAL)/final.gds
+	ANTENNA_THREADS=4 bash scripts/antenna_gds.sh $(FINAL)/final.gds tdec $(CURDIR)/build/antenna/final
+
+# The same check on three small layouts, two of which it must fail
+antenna-gds-cases:
+	bash tests/cases/antenna/run_cases.sh $(CURDIR)/build/antenna/cases
 
 # Each own check runs to its verdict, and one that fails counts as open only
 # where signoff/pending lists it under its own name
@@ -212,7 +222,7 @@ eco-release-files: eco
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench mutants coverage reset-check early floorplan-check eco-bench
+ci: bench mutants coverage reset-check early floorplan-check eco-bench antenna-gds-cases
 
 test: ci
 

@@ -87,7 +87,7 @@ synth: $(ECO_DIR)/design.json
 # ============================================================================
 
 ECO_LAYOUT_SCRIPTS := $(ECO_SCRIPTS)/patch_netlist.tcl $(ECO_SCRIPTS)/held_route.py $(ECO_SCRIPTS)/held_route_session.py $(ECO_SCRIPTS)/copy_wires.py \
-                      $(ECO_SCRIPTS)/eco_final.tcl $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/checks.tcl
+                      $(ECO_SCRIPTS)/eco_final.tcl $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/diodes.tcl
 
 $(STAMPS)/layout.hash: $(START_BUILD)/final.odb flow_force
 	$(call content_stamp,$(START_BUILD)/final.odb $(ECO_LAYOUT_SCRIPTS),threads $(FLOW_THREADS))
@@ -137,12 +137,16 @@ ECO_CONFIG     := signoff/tdec_eco.toml
 ECO_SIGNOFF    := $(PROJECT_DIR)/build/signoff/tdec_eco
 SIGNOFF_REPORT := $(ECO_SIGNOFF)/report.json
 OWN_CHECKS     := spares-check decap-check scan-shift reset-final idle-final bist-fault-final cause-final view-checks \
-                  lef-compare timing-table
+                  lef-compare timing-table antenna-gds
 OWN_LOGS       := $(PROJECT_DIR)/build/own-eco
 CHECK_DIR      := $(ECO_DIR)/checks
 
 .PHONY: spares-check decap-check scan-shift reset-final idle-final bist-fault-final cause-final lef-compare timing-table \
-        own-checks signoff
+        antenna-gds own-checks signoff
+
+# Antenna ratios on the patched GDS, as in the release build
+antenna-gds: $(FLOW_BUILD)/final.gds
+	@ANTENNA_THREADS=4 bash $(PROJECT_DIR)/scripts/antenna_gds.sh $(FLOW_BUILD)/final.gds tdec $(CHECK_DIR)/antenna
 
 spares-check: $(FLOW_BUILD)/final.odb
 	@FLOW_BUILD=$(FLOW_BUILD) SPARES_ODB=$(FLOW_BUILD)/final.odb $(OPENROAD) $(PROJECT_DIR)/scripts/check_spares.tcl

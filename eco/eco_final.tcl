@@ -5,6 +5,7 @@
 
 source $::env(PROJECT_DIR)/flow/settings.tcl
 source $::env(PROJECT_DIR)/flow/checks.tcl
+source $::env(PROJECT_DIR)/flow/diodes.tcl
 
 set eco_build  $::env(ECO_BUILD)
 set flow_build $::env(FLOW_BUILD)
@@ -27,6 +28,9 @@ require_connected_supplies
 # A diode is a cell, so an antenna on a patched net is mended by its route
 if {[check_antennas -report_file $reports/final_antennas.rpt]} {
   error "eco: antenna violations in the patched database"
+}
+if {[report_macro_diodes $reports/final_macro_diodes.rpt]} {
+  error "eco: macro pins or driven inputs without a diode beside them in the patched database"
 }
 
 set unrouted {}

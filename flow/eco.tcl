@@ -9,6 +9,7 @@ source [file join [file dirname [info script]] reports.tcl]
 source [file join [file dirname [info script]] rows.tcl]
 source [file join [file dirname [info script]] repair.tcl]
 source [file join [file dirname [info script]] eco_place.tcl]
+source [file join [file dirname [info script]] diodes.tcl]
 
 define_corners slow fast
 foreach library [repair_libraries slow] {
@@ -354,6 +355,9 @@ if {$eco_from ne "route"} {
   pad_hold_endpoints $eco_hold_margin $hold_setup_reserve $eco_to
 }
 repair_timing -hold -hold_margin $eco_hold_margin
+# A repair that buffers a macro's net leaves pins without a diode beside
+# them, which get one here on a free site
+add_macro_diodes free
 place_eco_cells $masters $guard_reach alone $eco_shift_net_limit
 
 set_case_analysis 0 [get_ports scan_en]
@@ -411,6 +415,7 @@ while {[check_antennas]} {
 # ============================================================================
 
 check_antennas -report_file $reports/${eco_to}_antennas.rpt
+report_macro_diodes $reports/${eco_to}_macro_diodes.rpt
 set violations 0
 if {[file exists $drc_report]} {
   set violations [llength [regexp -all -inline {violation type} [read [open $drc_report]]]]

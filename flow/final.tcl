@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] diodes.tcl]
 
 read_db $::env(FLOW_BUILD)/eco.odb
 
@@ -24,6 +25,9 @@ require_connected_supplies
 
 if {[check_antennas -report_file $reports/final_antennas.rpt]} {
   error "final: antenna violations in the ECO database"
+}
+if {[report_macro_diodes $reports/final_macro_diodes.rpt]} {
+  error "final: macro pins or driven inputs without a diode beside them"
 }
 
 set unplaced 0

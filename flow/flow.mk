@@ -124,7 +124,7 @@ $(FLOW_BUILD)/cts.odb: $(STAMPS)/cts.hash
 	@cat $(FLOW_BUILD)/reports/cts_summary.rpt
 
 $(STAMPS)/groute.hash: $(FLOW_BUILD)/cts.odb flow_force
-	$(call content_stamp,$(STAMPS)/cts.hash $(FUNC_SDC) $(FLOW_DIR)/groute.tcl $(STAGE_TCL))
+	$(call content_stamp,$(STAMPS)/cts.hash $(FUNC_SDC) $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/diodes.tcl $(STAGE_TCL))
 
 # Global routing stops on overflow, before the detailed router starts
 $(FLOW_BUILD)/global_route.odb: $(STAMPS)/groute.hash
@@ -150,7 +150,7 @@ $(FLOW_BUILD)/route.odb: $(STAMPS)/droute.hash
 # ECO rounds until one does not improve, each on the extracted parasitics
 # of the best database so far
 $(STAMPS)/eco.hash: $(FLOW_BUILD)/route.odb flow_force
-	$(call content_stamp,$(STAMPS)/droute.hash $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_place.tcl $(FLOW_DIR)/eco_rounds.tcl $(STAGE_TCL))
+	$(call content_stamp,$(STAMPS)/droute.hash $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_place.tcl $(FLOW_DIR)/eco_rounds.tcl $(FLOW_DIR)/diodes.tcl $(STAGE_TCL))
 
 $(FLOW_BUILD)/eco.odb: $(STAMPS)/eco.hash
 	@mkdir -p $(LOGS)
@@ -162,7 +162,7 @@ $(FLOW_BUILD)/eco.odb: $(STAMPS)/eco.hash
 	@cat $(FLOW_BUILD)/reports/eco_modes.rpt
 
 $(STAMPS)/final.hash: $(FLOW_BUILD)/eco.odb flow_force
-	$(call content_stamp,$(STAMPS)/eco.hash $(FLOW_DIR)/final.tcl $(STAGE_TCL))
+	$(call content_stamp,$(STAMPS)/eco.hash $(FLOW_DIR)/final.tcl $(FLOW_DIR)/diodes.tcl $(STAGE_TCL))
 
 $(FLOW_BUILD)/final.odb: $(STAMPS)/final.hash
 	$(call run_stage,final)

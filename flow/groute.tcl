@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 source [file join [file dirname [info script]] repair.tcl]
+source [file join [file dirname [info script]] diodes.tcl]
 
 define_corners slow fast
 foreach library [repair_libraries slow] {
@@ -97,6 +98,12 @@ if {[remove_buffer_chains $buffer_chain_limit]} {
 repair_timing -hold -hold_margin $hold_margin
 place_repaired_cells $masters $guard_reach
 set_case_analysis 0 [get_ports scan_en]
+
+# Diodes beside the macro pins and the gates that macros drive, once the
+# netlist on those nets is the one to be routed (diodes.tcl)
+add_macro_diodes
+check_placement -verbose
+report_macro_diodes $reports/groute_macro_diodes.rpt
 
 # The repair and its legalization can leave a few global cells just over
 # capacity at the mouths of the window memories' channels: on two trees
