@@ -19,6 +19,16 @@ Two targets of Section 2 are missed. The main testbench alone catches 25
 of the 30 mutants drawn over all modules, against the bar of 26 that binds
 at a release, and the utilization at the floorplan is 53.28% against 52%.
 
+The antenna target is missed on the GDS of the builds of commit 3ccfef9,
+whose flow and ECO inputs are release 1.1's and 1.2's: counted with the
+metal and gates inside the SRAMs, four SRAM input nets are over the limit
+(Section 2). Sign-off's antenna check does not see inside the macros. The
+flow now puts a diode beside every macro input, every input port and every
+cell input on a port's net (``flow/diodes.tcl``; Faille-TDEC
+Specification, Section 11.2), and ``make antenna-gds`` measures the filled
+GDS with the macros' own metal and gates; its results are in the README
+and in the run record.
+
 Release run: see Faille-TDEC Releases, Section 3.1. The flow changed after
 release 1.0 (commits b8221bf to 9bce962). Release 1.1, commit 9bce962 as
 run 36 built it, passed sign-off (SIGNOFF PASS, 29 checks passed) with
@@ -167,8 +177,16 @@ The physical targets are listed below with the figures of run 29.
      - pass
    * - Antenna
      - Zero violations
-     - 0 nets break an antenna rule
-     - pass
+     - 0 nets break an antenna rule in sign-off. Counted on the GDS with
+       the metal and gates inside the SRAMs, the builds of commit 3ccfef9,
+       whose flow and ECO inputs are release 1.1's and 1.2's, break it on
+       four SRAM inputs: O0 ``B_ADDR[9]`` 263 on Metal3, O0
+       ``A_BIST_ADDR[0]`` 241 on Metal3, B1 ``A_BIST_ADDR[7]`` 230 on
+       Metal4 and B0 ``A_BIST_ADDR[6]`` 224 on Metal4, against 200
+       (measured outside the project; ``runs/39_macro_diodes.rst``,
+       Section 1). Run 29's GDS was not measured so.
+     - miss at releases 1.1 and 1.2; the flow now adds diodes at the
+       macro inputs and input ports (Section 1)
    * - Routing
      - No violations
      - 0 violations, no open of 46,451 signal nets and no short (sign-off

@@ -174,8 +174,12 @@ South  Metal2    ``test_mode``, ``scan_en``, ``bist_start``,         x 467.52 to
                  ``bist_done``, ``bist_fail``
 ====== ========= =================================================== =====================
 
-The LEF carries no antenna values, so the top protects its own nets into
-these pins.
+The layouts of releases 1.1 and 1.2 have no antenna diode at the input
+pins. The flow at the head of the project puts one (``sg13g2_antennanp``,
+2.0154 µm² of diffusion) inside the block within 40 µm of each input pin
+and within 15 µm of each cell that an input pin drives (Faille-TDEC
+Specification, Section 11.2); no release has them yet. The LEF carries no
+antenna values, so the top protects its own nets into these pins.
 
 3.2 Supply taps
 ---------------

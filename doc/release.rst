@@ -107,6 +107,12 @@ Unpatched slack             Setup at slow lost 6 ps and hold at fast 3 ps
                             on unpatched paths.
 Scan                        The 19 cells of the patch are outside the scan
                             chains.
+Antenna on the GDS          The four SRAM input nets of release 1.1's
+                            layout (Section 2.4) are over the limit on the
+                            ECO build of commit 3ccfef9 too, with the same
+                            figures; a metal-only ECO cannot add the
+                            diodes, which the flow now adds
+                            (``flow/diodes.tcl``).
 =========================== ================================================
 
 
@@ -273,6 +279,21 @@ GRT-0703                    The net on which buffer removal stopped the
                             ECO's repair was not found (run 36).
 SRAM masters                The sign-off's DRC and LVS treat them as black
                             boxes.
+Antenna on the GDS          Counted with the metal and gates inside the
+                            SRAMs, a diode or driver counting only from
+                            the metal that joins it, four SRAM input nets
+                            are over the limit of 200 on the GDS of the
+                            build of commit 3ccfef9, whose flow inputs are
+                            this release's: O0 ``B_ADDR[9]`` 263 on Metal3,
+                            O0 ``A_BIST_ADDR[0]`` 241 on Metal3, B1
+                            ``A_BIST_ADDR[7]`` 230 on Metal4 and B0
+                            ``A_BIST_ADDR[6]`` 224 on Metal4, as
+                            measured outside the project (run 39,
+                            Section 1). Sign-off's antenna check passes
+                            them. The flow now puts
+                            diodes at the macro inputs and input ports
+                            (``flow/diodes.tcl``); this release does not
+                            have them.
 =========================== ================================================
 
 

@@ -1154,6 +1154,48 @@ which left those six outputs at 230 to 350 fF against 64 fF after detailed
 routing. In run 35 it put 12 resized cells back, the ten capture
 registers among them.
 
+A diode (``sg13g2_antennanp``) stands beside every signal input of a
+macro, beside every input port of the block and beside every cell input
+on an input port's net: within the 40 µm keep-out and 24 µm beyond it of a
+macro pin, within the 24 µm core margin and 16 µm beyond it of a port, and
+within 15 µm of a cell input. The tie cell of a constant macro input within
+that reach protects the gate as a diode does and takes its place. The
+router's antenna check sees neither the metal nor the gates inside an SRAM,
+whose own wire takes part of the limit on its inputs, so a net that it
+passes can still break the rule on the GDS; and the chip's route extends
+the block's input nets with metal that the block's checks never see.
+
+Before global placement, each macro input and each input port gets its
+protection on the free site nearest its pin, fixed there
+(``flow/diodes.tcl``): a constant input's tie cell is moved there, and any
+other pin gets a diode, so that the placer spreads the logic round them.
+Neighbouring constant inputs of one macro at one level, at most eight
+within 24 µm along its edge, share one tie cell, fixed beside the middle
+one; the floorplan stage gives every constant input its own, and the pin
+channel between W0 and W1 serves 280 constant inputs. The spare groups
+take no site that such a cell holds. Clock pins of the macros and the
+clock ports get their diodes in the global-route stage, after the tree,
+since the tree's latency balancing stopped the session on a diode on a
+clock net. That stage also gives a diode to each cell input on a port's
+net and to any pin that its repair left without one: each takes the empty
+site nearest its pin within the reach, and a pin without one takes the
+nearest site that no fixed cell, diode, driven cell or protecting tie cell
+holds, while the cells there are legalized around it. Each ECO round gives
+a diode on an empty site to any such pin that its repair left without one,
+and the final stage, of both release builds, stops on a pin without one.
+
+Run 39 tried two other ways. Added in the global-route stage alone, with
+the cells that they covered legalized around them, 2,298 diodes moved
+3,877 cells, and the route of the repaired placement left 1,237 global
+cells over capacity, most of them over and between the window memories
+W0 to W2. Fixed before placement with a tie cell for each constant input,
+they left 23 global cells one track over capacity at the two mouths of the
+W0 to W1 channel on the first route, against 0 without diodes.
+
+The own check ``make antenna-gds`` measures the antenna ratios on the
+filled GDS with the metal and gates inside the macros, a diode or driver
+counting only from the metal that joins it to the gate (Section 15).
+
 The ECO stage runs at most three rounds, each from the database of the round
 before, and judges each round by both modes at every sign-off corner
 (setup and hold slack, negative slack totals and pins over their slew, load
@@ -1453,7 +1495,9 @@ figure with its run and result.
    * - Antenna, fill, DRC, LVS
      - No antenna violation, SG13G2 density rules met on every layer, DRC
        and LVS clean on the final filled GDS
-     - Sign-off, with fill added by a tiled KLayout script
+     - Sign-off, with fill added by a tiled KLayout script; antenna also
+       by ``make antenna-gds`` on the filled GDS, with the macros' own
+       metal and gates
    * - Timing
      - Setup and hold met in both modes at both corners with extracted
        parasitics and 5% OCV
@@ -1633,8 +1677,9 @@ named in a violation of a round is released and routed again in the next,
 and a round without violations ends the route, at most five rounds. The
 nets released so are listed in ``build/eco/layout/released_nets.txt`` and
 in the run record. A diode is a cell, so an antenna on a patched net must
-be mended by its route, and the final database is checked for antennas
-before it is written.
+be mended by its route, and the final database is checked for antennas,
+and for a diode beside each macro input, each input port and each cell
+input on a port's net (Section 11.2), before it is written.
 
 16.6 Scan
 ---------

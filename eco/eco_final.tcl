@@ -30,7 +30,7 @@ if {[check_antennas -report_file $reports/final_antennas.rpt]} {
   error "eco: antenna violations in the patched database"
 }
 if {[report_macro_diodes $reports/final_macro_diodes.rpt]} {
-  error "eco: macro pins or driven inputs without a diode beside them in the patched database"
+  error "eco: macro inputs, input ports or their cells without a diode beside them in the patched database"
 }
 
 set unrouted {}

@@ -4,24 +4,29 @@
 # ============================================================================
 
 # The router's antenna check sees neither the metal nor the gates inside a
-# macro, and an SRAM's own wire takes up to 41% of the limit on its input
-# pins, so the routed metal that such a net holds before its driver joins it
-# can pass that check and still break the rule on the GDS (make antenna-gds).
-# Every macro input therefore gets a diode beside its pin, and every cell
-# input that a macro output drives gets one beside it, so that each of these
-# gates has a diode within a short wire, whatever the route above does.
+# macro, whose own wire takes part of the limit on its inputs, so the routed
+# metal that such a net holds before its driver joins it can pass that check
+# and still break the rule on the GDS (make antenna-gds).
+# The block is itself a hardened block, whose input nets the chip's route
+# extends with metal that this flow never sees. A diode therefore stands
+# beside every signal input of a macro, beside every input port of the
+# block and beside every cell input that an input port drives, so that each
+# of these gates has a diode within a short wire, whatever the route above
+# it does.
 #
 # A macro input is protected by a diode, or by the tie cell of a constant
-# input, whose diffusion protects the gate as a diode does, within the input
+# input, whose diffusion protects the gate as a diode does, within the macro
 # reach of its pin: the keep-out, where no row is, and 24 um beyond it, about
 # six rows, since the window memories W0 and W1, and W2 and W3, share one
-# channel between their pin edges. A cell input on a net that a macro drives
-# is protected by a diode within the output reach of its pin, about a flop's
-# width. A wire of 64 um on Metal2 (0.2 um wide) over an SRAM pin's gate of
-# 0.2 um2 is a ratio of 64, which with the SRAM's own wire (up to 82) stays
-# under the limit of 200 until the diode joins.
+# channel between their pin edges. A wire of 64 um on Metal2 (0.2 um wide)
+# over an SRAM pin's gate of 0.2 um2 (the LEF's figure for an address pin)
+# is a ratio of 64 against the limit of 200 until the diode joins.
+# An input port is protected by a diode within the core margin, where no
+# row is, and 16 um beyond it, and a cell input on an input port's net by a
+# diode within the cell reach of its pin, about a flop's width.
 set macro_diode_input_reach  [expr {$macro_keepout + 24.0}]
-set macro_diode_output_reach 15.0
+set macro_diode_port_reach   [expr {$core_margin + 16.0}]
+set macro_diode_cell_reach   15.0
 set macro_diode_prefix       ANTENNA_MACRO_
 
 # The place of a pin, or the centre of its cell where the pin has no shape
@@ -68,7 +73,8 @@ proc diode_distance {net x y} {
 }
 
 # Every pin that needs a diode, as {kind term net x y reach}: each signal
-# input of a macro, and each cell input on a net that a macro output drives
+# input of a macro ("macro"), each input port of the block ("port") and each
+# cell input on an input port's net ("cell")
 proc macro_diode_targets {} {
   set block   [ord::get_db_block]
   set targets {}
@@ -77,32 +83,39 @@ proc macro_diode_targets {} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      set io [[$iterm getMTerm] getIoType]
-      if {$io ne "OUTPUT"} {
-        lassign [diode_pin_xy $iterm] x y
-        lappend targets [list input $iterm $net $x $y $::macro_diode_input_reach]
-      }
-      if {$io ne "INPUT"} {
-        foreach sink [$net getITerms] {
-          set master [[$sink getInst] getMaster]
-          if {[$master isBlock] || [$master getType] eq "CORE_ANTENNACELL"} continue
-          if {![$sink isInputSignal]} continue
-          lassign [diode_pin_xy $sink] x y
-          lappend targets [list output $sink $net $x $y $::macro_diode_output_reach]
-        }
-      }
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} continue
+      lassign [diode_pin_xy $iterm] x y
+      lappend targets [list macro $iterm $net $x $y $::macro_diode_input_reach]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend targets [list port $bterm $net $x $y $::macro_diode_port_reach]
+    foreach sink [$net getITerms] {
+      set master [[$sink getInst] getMaster]
+      if {[$master isBlock] || [$master getType] eq "CORE_ANTENNACELL"} continue
+      if {![$sink isInputSignal]} continue
+      lassign [diode_pin_xy $sink] x y
+      lappend targets [list cell $sink $net $x $y $::macro_diode_cell_reach]
     }
   }
   return $targets
 }
 
-proc diode_term_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+proc diode_term_name {term} {
+  if {[string match *dbBTerm* $term]} {
+    return "port [$term getName]"
+  }
+  return "[[$term getInst] getName]/[[$term getMTerm] getName]"
 }
 
 # Free sites for the diodes: the rows by their lower edge, and the sites
-# that fixed cells hold. The diodes take their sites first and are held
-# there while the cells that they cover are legalized around them.
+# held by every placed cell ("all") or by the fixed cells only ("fixed")
 proc diode_site_map {taken} {
   set block [ord::get_db_block]
   set ::diode_rows [dict create]
@@ -133,6 +146,8 @@ proc diode_take {box} {
 # distance in database units from the point to the diode's centre, or an
 # empty list where none lies within the limit
 proc diode_free_site {px py width limit} {
+  # The reach is measured to the diode's pin, up to 1.5 um from its centre
+  set limit [expr {$limit - round(1.5 * [[ord::get_db_block] getDbUnitsPerMicron])}]
   set site  $::diode_site_width
   set sites [expr {($width + $site - 1) / $site}]
   set half  [expr {$::diode_row_height / 2}]
@@ -175,12 +190,68 @@ proc diode_free_site {px py width limit} {
   return $best
 }
 
-# A new diode on each unprotected target, on the free site nearest to the
-# target pin. Returns the count added. In a stage ("legalize") a site is
-# free unless a fixed cell holds it, and each diode is held on its site
-# while the cells that it covers are legalized around it. In an ECO round
-# ("free") a site is free only where no cell is, so that the round places
-# its own cells as it does without diodes.
+# A diode records the pin that it stands beside, as the property
+# "protects", so that it can follow the pin to a new net
+proc create_diode {master net place status {term {}}} {
+  set block [ord::get_db_block]
+  lassign $place x y orient
+  while {[$block findInst $::macro_diode_prefix$::macro_diode_index] ne "NULL"} {
+    incr ::macro_diode_index
+  }
+  set diode [odb::dbInst_create $block $master $::macro_diode_prefix$::macro_diode_index]
+  $diode setOrient $orient
+  $diode setLocation $x $y
+  $diode setPlacementStatus $status
+  [$diode findITerm A] connect $net
+  if {[llength $term]} {
+    odb::dbStringProperty_create $diode protects [diode_term_name $term]
+  }
+  return $diode
+}
+
+# A repair that buffers a net in front of a macro input or behind an input
+# port leaves the diode beside the pin on the other side of the buffer; the
+# diode is connected again to the net that the pin is on now. Returns the
+# count connected again.
+proc reattach_macro_diodes {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} continue
+    set property [odb::dbStringProperty_find $inst protects]
+    if {$property eq "NULL"} continue
+    set name [$property getValue]
+    if {[string match "port *" $name]} {
+      set term [$block findBTerm [string range $name 5 end]]
+    } else {
+      set slash [string last / $name]
+      set owner [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      set term  [expr {$owner eq "NULL" ? "NULL" : [$owner findITerm [string range $name [expr {$slash + 1}] end]]}]
+    }
+    if {$term eq "NULL"} {
+      error "diodes: [$inst getName] protects $name, which is not in the design"
+    }
+    set net [$term getNet]
+    set pin [$inst findITerm A]
+    if {$net eq "NULL" || [$pin getNet] eq $net} continue
+    $pin disconnect
+    $pin connect $net
+    incr moved
+  }
+  puts "diodes: $moved diodes connected again to the nets of the pins they stand beside"
+  return $moved
+}
+
+# A new diode on each unprotected target. Returns the count added.
+#
+# Each diode first takes the empty site nearest its pin within the target's
+# reach, so that no cell moves. In a stage ("legalize"), a target without
+# an empty site within its reach then takes the nearest site that no fixed
+# cell, diode, driven cell or protecting tie cell holds, and those are held
+# while the cells that such diodes cover are legalized around them. In an
+# ECO round ("free"), whose own cells are placed after it, such a target
+# takes the nearest empty site within four times its reach, and the round's
+# report names it.
 proc add_macro_diodes {{mode legalize}} {
   if {$mode ni {legalize free}} {
     error "diodes: mode $mode is neither legalize nor free"
@@ -192,82 +263,275 @@ proc add_macro_diodes {{mode legalize}} {
     error "diodes: $::diode_cell not found"
   }
   set width [$master getWidth]
-  diode_site_map [expr {$mode eq "legalize" ? "fixed" : "all"}]
-
-  # The cells that the diodes are to stay beside are held with them: the
-  # cell of each driven input, and the tie cell or diode that already
-  # protects a pin
+  set ::macro_diode_index 0
   set targets [macro_diode_targets]
-  set anchors [dict create]
-  foreach target $targets {
-    lassign $target kind iterm net x y reach
-    if {$kind eq "output"} {
-      dict set anchors [[$iterm getInst] getName] [$iterm getInst]
-    }
-    set protection [diode_nearest $net $x $y]
-    if {[llength $protection] && [lindex $protection 1] <= $reach} {
-      set inst [lindex $protection 0]
-      dict set anchors [$inst getName] $inst
-    }
-  }
-  set held {}
-  dict for {name inst} $anchors {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    diode_take [$inst getBBox]
-    lappend held $inst
-  }
 
-  set index  0
-  set added  {}
-  set far    0
+  # Empty sites within the reach
+  diode_site_map all
+  set added {}
+  set left  {}
   foreach target $targets {
-    lassign $target kind iterm net x y reach
+    lassign $target kind term net x y reach
     set distance [diode_distance $net $x $y]
     if {$distance >= 0 && $distance <= $reach} continue
     set place [diode_free_site $x $y $width [expr {round($reach * $dbu)}]]
     if {![llength $place]} {
-      set place [diode_free_site $x $y $width [expr {round(4 * $reach * $dbu)}]]
-      incr far
+      lappend left $target
+      continue
     }
-    if {![llength $place]} {
-      error "diodes: no free site within [expr {4 * $reach}] um of [diode_term_name $iterm]"
-    }
-    lassign $place px py orient
-    while {[$block findInst $::macro_diode_prefix$index] ne "NULL"} {
-      incr index
-    }
-    set diode [odb::dbInst_create $block $master $::macro_diode_prefix$index]
-    $diode setOrient $orient
-    $diode setLocation $px $py
-    $diode setPlacementStatus [expr {$mode eq "legalize" ? "LOCKED" : "PLACED"}]
-    [$diode findITerm A] connect $net
+    set diode [create_diode $master $net $place PLACED [expr {$kind eq "cell" ? "" : $term}]]
     diode_take [$diode getBBox]
     lappend added $diode
   }
-  global_connect
-  puts "diodes: [llength $added] diodes added beside macro pins and the gates that macros drive, $far of them beyond the reach"
-  if {$mode eq "legalize" && [llength $added]} {
-    foreach inst $held {
-      $inst setPlacementStatus LOCKED
+  set empty [llength $added]
+
+  set far 0
+  if {$mode eq "free"} {
+    foreach target $left {
+      lassign $target kind term net x y reach
+      set place [diode_free_site $x $y $width [expr {round(4 * $reach * $dbu)}]]
+      if {![llength $place]} {
+        error "diodes: no empty site within [expr {4 * $reach}] um of [diode_term_name $term]"
+      }
+      set diode [create_diode $master $net $place PLACED [expr {$kind eq "cell" ? "" : $term}]]
+      diode_take [$diode getBBox]
+      lappend added $diode
+      incr far
+    }
+  } elseif {[llength $left]} {
+    # Sites that fixed cells, the diodes, the driven cells and the
+    # protecting tie cells hold
+    diode_site_map fixed
+    set held [dict create]
+    foreach target $targets {
+      lassign $target kind term net x y reach
+      if {$kind eq "cell"} {
+        dict set held [[$term getInst] getName] [$term getInst]
+      }
+      set protection [diode_nearest $net $x $y]
+      if {[llength $protection] && [lindex $protection 1] <= $reach} {
+        set inst [lindex $protection 0]
+        dict set held [$inst getName] $inst
+      }
+    }
+    foreach diode $added {
+      dict set held [$diode getName] $diode
+    }
+    dict for {name inst} $held {
+      diode_take [$inst getBBox]
+    }
+    set covering {}
+    foreach target $left {
+      lassign $target kind term net x y reach
+      set place [diode_free_site $x $y $width [expr {round($reach * $dbu)}]]
+      if {![llength $place]} {
+        set place [diode_free_site $x $y $width [expr {round(4 * $reach * $dbu)}]]
+        incr far
+      }
+      if {![llength $place]} {
+        error "diodes: no free site within [expr {4 * $reach}] um of [diode_term_name $term]"
+      }
+      set diode [create_diode $master $net $place LOCKED [expr {$kind eq "cell" ? "" : $term}]]
+      diode_take [$diode getBBox]
+      lappend covering $diode
+      dict set held [$diode getName] $diode
+    }
+    set kept {}
+    dict for {name inst} $held {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend kept $inst
+      }
     }
     legalize
-    foreach inst [concat $held $added] {
+    foreach inst [concat $kept $covering] {
       $inst setPlacementStatus PLACED
     }
+    set added [concat $added $covering]
   }
+  global_connect
+  puts [format "diodes: %d diodes added, %d on empty sites, %d on sites whose cells were legalized around them, %d beyond the reach" \
+    [llength $added] $empty [expr {[llength $added] - $empty - ($mode eq "free" ? $far : 0)}] $far]
   return [llength $added]
+}
+
+# Whether a target is a clock pin of a macro or a clock port, whose net the
+# clock tree is to build: the tree's latency balancing stopped the session
+# (signal 11 in cts::LatencyBalancer::buildGraph) on a diode on such a net
+proc diode_on_clock {kind term} {
+  if {$kind eq "macro"} {
+    return [string match *_CLK [[$term getMTerm] getName]]
+  }
+  if {$kind eq "port"} {
+    foreach clock [all_clocks] {
+      foreach source [get_property $clock sources] {
+        if {[get_full_name $source] eq [$term getName]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# The tie cells of a macro's constant inputs, one for each input as the
+# floorplan stage leaves them, are shared before placement: neighbouring
+# inputs of one macro tied to the same level, at most eight (the library's
+# fanout limit) within 24 um along the edge, take one tie cell, fixed on the
+# free site nearest the middle one. The pin channels between the window
+# memories hold 280 constant inputs of W0 and W1, whose tie cells took as
+# much row as the diodes of their other inputs. Returns the count of tie
+# cells fixed.
+set macro_tie_span   24.0
+set macro_tie_fanout 8
+
+proc share_macro_ties {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set span  [expr {round($::macro_tie_span * $dbu)}]
+  set fixed 0
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    # The constant inputs whose tie cell drives that input alone
+    set tied {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT" || [diode_on_clock macro $iterm]} continue
+      if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} continue
+      foreach other [$net getITerms] {
+        if {$other eq $iterm} continue
+        set tie [$other getInst]
+        if {![string match sg13g2_tie* [[$tie getMaster] getName]] || ![$other isOutputSignal]} continue
+        if {[$tie getPlacementStatus] in {FIRM LOCKED FIXED}} continue
+        lassign [diode_pin_xy $iterm] x y
+        lappend tied [list $x $y $iterm $tie [[$tie getMaster] getName]]
+      }
+    }
+    # Runs along the edge of one level, within the span and the fanout
+    set groups {}
+    set group  {}
+    foreach entry [lsort -integer -index 0 $tied] {
+      lassign $entry x y iterm tie level
+      if {[llength $group]} {
+        lassign [lindex $group 0] first_x - - - first_level
+        if {$level ne $first_level || $x - $first_x > $span || [llength $group] >= $::macro_tie_fanout} {
+          lappend groups $group
+          set group {}
+        }
+      }
+      lappend group $entry
+    }
+    if {[llength $group]} {
+      lappend groups $group
+    }
+    foreach group $groups {
+      set middle [lindex $group [expr {[llength $group] / 2}]]
+      lassign $middle x y - kept
+      set net [[$kept findITerm [expr {[string match *tielo [[$kept getMaster] getName]] ? "L_LO" : "L_HI"}]] getNet]
+      foreach entry $group {
+        lassign $entry - - iterm tie
+        if {$tie eq $kept} continue
+        set old [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $old
+        incr removed
+      }
+      set width [[$kept getMaster] getWidth]
+      set place [diode_free_site $x $y $width [expr {round($::macro_diode_input_reach * $dbu)}]]
+      if {![llength $place]} {
+        error "diodes: no free site within $::macro_diode_input_reach um of [diode_term_name [lindex $middle 2]] for its tie cell"
+      }
+      lassign $place px py orient
+      $kept setOrient $orient
+      $kept setLocation $px $py
+      $kept setPlacementStatus FIRM
+      diode_take [$kept getBBox]
+      incr fixed
+    }
+  }
+  puts "diodes: constant macro inputs share $fixed tie cells, $removed tie cells removed"
+  return $fixed
+}
+
+# Before global placement: each macro input and each input port gets its
+# protection on the free site nearest its pin, fixed (FIRM), so that the
+# placer spreads the logic round it rather than a later legalization
+# pushing cells out of the full pin channels. A constant macro input's tie
+# cell is moved there; any other pin gets a diode. Clock pins and ports,
+# whose nets the tree is still to build, and cell inputs on the port nets,
+# whose port buffers are not yet placed, are left to the global-route
+# stage. Returns the count of cells placed.
+proc place_pin_protection {} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::diode_cell]
+  if {$master eq "NULL"} {
+    error "diodes: $::diode_cell not found"
+  }
+  set ::macro_diode_index 0
+  diode_site_map all
+  set ties   [share_macro_ties]
+  set diodes 0
+  foreach target [macro_diode_targets] {
+    lassign $target kind term net x y reach
+    if {$kind eq "cell" || [diode_on_clock $kind $term]} continue
+    set limit [expr {round($reach * $dbu)}]
+    # A fixed protection within the reach, or a tie cell that is not yet
+    # fixed, which the placer would otherwise place
+    set tie {}
+    set protected 0
+    foreach iterm [$net getITerms] {
+      if {![diode_protects $iterm]} continue
+      set inst [$iterm getInst]
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
+        if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+          set tie $inst
+        }
+        continue
+      }
+      lassign [diode_pin_xy $iterm] dx dy
+      if {abs($dx - $x) + abs($dy - $y) <= $limit} {
+        set protected 1
+      }
+    }
+    if {$protected} continue
+    set width [expr {[llength $tie] ? [[$tie getMaster] getWidth] : [$master getWidth]}]
+    set place [diode_free_site $x $y $width $limit]
+    if {![llength $place]} {
+      error "diodes: no free site within $reach um of [diode_term_name $term] before placement"
+    }
+    if {[llength $tie]} {
+      lassign $place px py orient
+      $tie setOrient $orient
+      $tie setLocation $px $py
+      $tie setPlacementStatus FIRM
+      diode_take [$tie getBBox]
+      incr ties
+    } else {
+      set diode [create_diode $master $net $place FIRM $term]
+      diode_take [$diode getBBox]
+      incr diodes
+    }
+  }
+  global_connect
+  puts "diodes: $diodes diodes and $ties tie cells fixed beside macro inputs and input ports before placement"
+  return [expr {$diodes + $ties}]
 }
 
 # Writes every target with its nearest protection and returns the count of
 # targets without one within their reach
 proc report_macro_diodes {file} {
-  set counts [dict create input 0 output 0]
+  set counts [dict create macro 0 port 0 cell 0]
   set missed 0
-  set worst  [dict create input 0.0 output 0.0]
+  set worst  [dict create macro 0.0 port 0.0 cell 0.0]
   set output [open $file w]
   puts $output [format "%-7s %-48s %-12s %10s %8s" kind pin net distance reach]
   foreach target [macro_diode_targets] {
-    lassign $target kind iterm net x y reach
+    lassign $target kind term net x y reach
     set distance [diode_distance $net $x $y]
     dict incr counts $kind
     set status ""
@@ -278,10 +542,11 @@ proc report_macro_diodes {file} {
     if {$distance > [dict get $worst $kind]} {
       dict set worst $kind $distance
     }
-    puts $output [format "%-7s %-48s %-12s %10.2f %8.2f%s" $kind [diode_term_name $iterm] [$net getName] $distance $reach $status]
+    puts $output [format "%-7s %-48s %-12s %10.2f %8.2f%s" $kind [diode_term_name $term] [$net getName] $distance $reach $status]
   }
-  set summary [format "diodes: %d macro inputs (worst %.2f um) and %d driven inputs (worst %.2f um), %d without a diode within reach" \
-    [dict get $counts input] [dict get $worst input] [dict get $counts output] [dict get $worst output] $missed]
+  set summary [format "diodes: %d macro inputs (worst %.2f um), %d input ports (worst %.2f um) and %d inputs on their nets (worst %.2f um), %d without a diode within reach" \
+    [dict get $counts macro] [dict get $worst macro] [dict get $counts port] [dict get $worst port] \
+    [dict get $counts cell] [dict get $worst cell] $missed]
   puts $output $summary
   close $output
   puts $summary

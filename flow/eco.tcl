@@ -355,8 +355,9 @@ if {$eco_from ne "route"} {
   pad_hold_endpoints $eco_hold_margin $hold_setup_reserve $eco_to
 }
 repair_timing -hold -hold_margin $eco_hold_margin
-# A repair that buffers a macro's net leaves pins without a diode beside
-# them, which get one here on a free site
+# A repair that buffers a macro's or a port's net can leave pins without a
+# diode beside them, which get one here on an empty site (diodes.tcl)
+reattach_macro_diodes
 add_macro_diodes free
 place_eco_cells $masters $guard_reach alone $eco_shift_net_limit
 

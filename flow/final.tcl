@@ -27,7 +27,7 @@ if {[check_antennas -report_file $reports/final_antennas.rpt]} {
   error "final: antenna violations in the ECO database"
 }
 if {[report_macro_diodes $reports/final_macro_diodes.rpt]} {
-  error "final: macro pins or driven inputs without a diode beside them"
+  error "final: macro inputs, input ports or their cells without a diode beside them"
 }
 
 set unplaced 0

@@ -94,7 +94,7 @@ $(FLOW_BUILD)/pdn.odb: $(STAMPS)/pdn.hash
 	$(call run_stage,pdn)
 
 $(STAMPS)/place.hash: $(FLOW_BUILD)/pdn.odb flow_force
-	$(call content_stamp,$(STAMPS)/pdn.hash $(FUNC_SDC) $(FLOW_DIR)/place.tcl $(STAGE_TCL))
+	$(call content_stamp,$(STAMPS)/pdn.hash $(FUNC_SDC) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/diodes.tcl $(STAGE_TCL))
 
 $(FLOW_BUILD)/place.odb: $(STAMPS)/place.hash
 	$(call run_stage,place)

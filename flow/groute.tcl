@@ -41,12 +41,17 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The stage stops here if more than route_overflow_limit global cells stay
-# over capacity, before the detailed router spends an hour on a placement
-# that cannot route. In a trial with every macro's capture group in front
-# of its pins (capture.tcl) the first route left 10 cells one track over at
-# the ends of the W0 to W1 channel; the repair and the full route below
-# route the block again.
+# The stage stops here if more than first_route_overflow_limit global cells
+# stay over capacity, before the repair and the detailed router spend their
+# time on a placement that cannot route. The full route of the repaired
+# placement below is held to route_overflow_limit. In a trial with every
+# macro's capture group in front of its pins (capture.tcl) the first route
+# left 10 cells one track over at the ends of the W0 to W1 channel, and
+# with the diodes and tie cells fixed in front of the macro inputs
+# (diodes.tcl) it left 25 cells one track over at the two mouths of that
+# channel (run 39); the repair and the full route below route the block
+# again.
+set first_route_overflow_limit 40
 file delete -force $reports/route_congestion.rpt
 global_route \
   -congestion_iterations  50 \
@@ -60,8 +65,8 @@ if {[file exists $reports/route_congestion.rpt]} {
   close $source
 }
 puts "groute: $overflow global cells over capacity on the first routes"
-if {$overflow > $route_overflow_limit} {
-  error "groute: $overflow global cells over capacity on the first routes, more than $route_overflow_limit"
+if {$overflow > $first_route_overflow_limit} {
+  error "groute: $overflow global cells over capacity on the first routes, more than $first_route_overflow_limit"
 }
 
 # The SDC takes its port references from the tree's arrivals on the routes
@@ -99,8 +104,10 @@ repair_timing -hold -hold_margin $hold_margin
 place_repaired_cells $masters $guard_reach
 set_case_analysis 0 [get_ports scan_en]
 
-# Diodes beside the macro pins and the gates that macros drive, once the
-# netlist on those nets is the one to be routed (diodes.tcl)
+# Diodes beside the macro inputs, the input ports and the cells that the
+# ports drive, once the netlist on those nets is the one to be routed
+# (diodes.tcl)
+reattach_macro_diodes
 add_macro_diodes
 check_placement -verbose
 report_macro_diodes $reports/groute_macro_diodes.rpt

@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] repair.tcl]
 source [file join [file dirname [info script]] capture.tcl]
+source [file join [file dirname [info script]] diodes.tcl]
 
 foreach library $slow_libraries {
   read_liberty $library
@@ -39,6 +40,11 @@ unset_case_analysis [get_ports scan_en]
 # ============================================================================
 # Global placement
 # ============================================================================
+
+# Diodes and the tie cells of constant inputs fixed in front of the macro
+# inputs and beside the input ports, before the placer spreads the logic
+# (diodes.tcl)
+place_pin_protection
 
 global_placement -density $place_density
 

@@ -175,7 +175,33 @@ proc run_site {segment x} {
   return [list [expr {$run_left + $run_centre}] $y $run_left $row]
 }
 
-# Each square takes the site nearest to its centre
+# Cells fixed before placement in front of the macro inputs and beside the
+# input ports (diodes.tcl), by row, which no run may cover
+set fixed_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "FIRM"} continue
+  set box [$inst getBBox]
+  dict lappend fixed_cells [$box yMin] [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+}
+
+proc run_clear {site} {
+  global fixed_cells run_width
+  lassign $site x y run_left row
+  set bottom [[$row getBBox] yMin]
+  if {![dict exists $fixed_cells $bottom]} {
+    return 1
+  }
+  foreach span [dict get $fixed_cells $bottom] {
+    lassign $span left right
+    if {$left < $run_left + $run_width && $right > $run_left} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Each square takes the site nearest to its centre whose run covers no
+# fixed cell
 set sites {}
 dict for {key square_segments} [grid_squares $grid_x $grid_y] {
   lassign [split $key ,] column row
@@ -185,7 +211,7 @@ dict for {key square_segments} [grid_squares $grid_x $grid_y] {
   set chosen  {}
   foreach segment $square_segments {
     set site [run_site $segment $centre_x]
-    if {![llength $site]} continue
+    if {![llength $site] || ![run_clear $site]} continue
     set distance [expr {hypot([lindex $site 0] - $centre_x, [lindex $site 1] - $centre_y)}]
     if {$distance < $nearest} {
       set nearest $distance
@@ -238,6 +264,14 @@ while {[llength [set pieces [uncovered $sites $design_reach]]]} {
   lassign [lindex $pieces 0] segment low high
   set x    [expr {$high - $low > 2 * $design_reach ? $low + $design_reach : ($low + $high) / 2}]
   set site [run_site $segment $x]
+  # A run that would cover a fixed cell moves along its row by run widths
+  for {set step 1} {[llength $site] && ![run_clear $site] && $step <= 40} {incr step} {
+    set shift [expr {($step % 2 ? 1 : -1) * (($step + 1) / 2) * $run_width}]
+    set site [run_site $segment [expr {$x + $shift}]]
+  }
+  if {[llength $site] && ![run_clear $site]} {
+    set site {}
+  }
   if {![llength $site] || [incr added] > [llength $segments]} {
     error [format "spares: no group reaches the row at y %.2f um, x %.2f to %.2f um" [lindex $segment 0] $low $high]
   }

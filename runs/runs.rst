@@ -386,6 +386,16 @@ recorded.
      - \-
      - \-
      - \-
+   * - `39 Antenna diodes at the macro inputs and input ports <39_macro_diodes.rst>`_
+     - the head's flow with ``flow/diodes.tcl``; trials A to E of where the diodes go, each stopped in global routing
+     - global route
+     - \-
+     - \-
+     - \-
+     - 25 (first route of C and D)
+     - \-
+     - \-
+     - \-
 
 The cell area of a synthesis row is the area without buffers, and its cell
 count covers all cells. The cell area of a placement row is that of the
