@@ -87,20 +87,40 @@ does, and takes the gate as protected from there. No GDS check of a
 layout without those diodes has run. Each cell input on an input port's
 net gets a diode instead, since the chip's route extends the port's net.
 
-From trial E on, each diode records the pin that it stands beside, and
+From trial F on, each diode records the pin that it stands beside, and
 the global-route stage and each ECO round first connect every diode again
 to the net its pin is on. The first route is held to 40 global cells over
 capacity and the full route after the repair to 20, as before.
 
-4. Build
-========
+4. Build of the head
+====================
 
-The build of the head from the placement stage on: see Section 5. No
-detailed route, ECO, GDS or sign-off of a layout with the diodes has
-finished in this run, and ``make antenna-gds`` has not run on such a
-layout.
+Trial F is ``make all NUM_CORES=8`` of the head's flow (commit 564c521)
+in the session's build folder, from the placement stage on, every stage on
+7 threads. It stopped in the global-route stage:
 
-5. Status at the record's commit
-================================
+.. code-block:: text
 
-See the README's open items.
+   groute: 22 global cells over capacity on the first routes
+   diodes: 1130 diodes connected again to the nets of the pins they stand beside
+   diodes: 88 diodes added, 54 on empty sites, 34 on sites whose cells were legalized around them, 0 beyond the reach
+   diodes: 3730 macro inputs (worst 63.96 um), 131 input ports (worst 29.88 um) and 141 inputs on their nets (worst 14.75 um), 0 without a diode within reach
+   groute: 58 global cells over capacity after the repair
+   Error: groute.tcl, 137 groute: 58 global cells over capacity after the repair, more than 20
+
+Every macro input, input port and port cell had its protection within
+reach. The 58 cells over capacity (25 on Metal3, 22 on Metal5, 7 on
+Metal4, 4 on Metal2) lie at the two mouths of the W0 to W1 channel, x near
+518 µm and 1,290 µm, y 900 to 1,070 µm, as in trials C and D; 336 nets
+crossed trial D's 25 cells, of which 56 carry a diode and 46 reach a
+macro, so most of the demand there is logic routed through the channel.
+Without the diodes the same stage left 0 cells over on its first route.
+
+5. Not run
+==========
+
+No detailed route, ECO round, GDS, view or sign-off of a layout with the
+diodes has run, and ``make antenna-gds`` has run only on its three cases.
+The head's flow stops in the global-route stage (Section 4), so ``make``
+does not build the layout at this record's commit. The release 1.2 ECO
+build on a layout with the diodes has not run.

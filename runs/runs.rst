@@ -387,12 +387,12 @@ recorded.
      - \-
      - \-
    * - `39 Antenna diodes at the macro inputs and input ports <39_macro_diodes.rst>`_
-     - the head's flow with ``flow/diodes.tcl``; trials A to E of where the diodes go, each stopped in global routing
+     - 564c521 and trials before it of where the diodes go, each stopped in global routing
      - global route
      - \-
      - \-
      - \-
-     - 25 (first route of C and D)
+     - 58 (after the repair, 564c521)
      - \-
      - \-
      - \-

@@ -8,7 +8,7 @@ The picture shows the routed block of run 36 (commit 9bce962, build B), release 
 
 ## Status
 
-At the head the flow puts an antenna diode beside every SRAM input, every input port and every cell input on a port's net (`flow/diodes.tcl`; Faille-TDEC Specification, Section 11.2), and `make antenna-gds` measures the filled GDS with the metal and gates inside the SRAMs, which the sign-off command's antenna check does not see. Measured so outside the project, the layouts of releases 1.1 and 1.2 (the builds of commit 3ccfef9) break the antenna rule on four SRAM input nets (O0 `B_ADDR[9]` 263 and `A_BIST_ADDR[0]` 241 on Metal3, B1 `A_BIST_ADDR[7]` 230 and B0 `A_BIST_ADDR[6]` 224 on Metal4, against 200). No build with the diodes has reached detailed routing yet: run 39 records the trials and where the build of the head stands (runs/39_macro_diodes.rst). Every other figure below comes from the release builds, without the diodes, as each row names.
+At the head the flow puts an antenna diode beside every SRAM input, every input port and every cell input on a port's net (`flow/diodes.tcl`; Faille-TDEC Specification, Section 11.2), and `make antenna-gds` measures the filled GDS with the metal and gates inside the SRAMs, which the sign-off command's antenna check does not see. Measured so outside the project, the layouts of releases 1.1 and 1.2 (the builds of commit 3ccfef9) break the antenna rule on four SRAM input nets (O0 `B_ADDR[9]` 263 and `A_BIST_ADDR[0]` 241 on Metal3, B1 `A_BIST_ADDR[7]` 230 and B0 `A_BIST_ADDR[6]` 224 on Metal4, against 200). The head's build with the diodes stops in global routing, 58 global cells over capacity at the mouths of the W0 to W1 channel against the stage's limit of 20, so no layout with the diodes exists yet (runs/39_macro_diodes.rst). Every other figure below comes from the release builds, without the diodes, as each row names.
 
 Release 1.2 sends the cause of a dropped block on the error beat, as a metal-only ECO of release 1.1 on its spare cells (doc/release.rst, Section 1; Faille-TDEC Specification, Section 16). It is commit 57a1240 as run 37 built it, and the release 1.2 figures below come from that run. Run 37 rebuilt release 1.1 with `make NUM_CORES=7` in a fresh clone from an empty build folder (its 23 release files equal release 1.1's list) and built release 1.2 on that database with `eco/eco.mk`: 19 spare cells of 10 groups wired in metal, 0 cells added, removed, moved or resized, 50 nets routed again, of which 10 untouched nets were released from the held wiring. The sign-off of `signoff/tdec_eco.toml` gave **SIGNOFF PASS, 30 checks passed**, with `frozen` (0 cells added, removed, moved or resized), `equiv` and `rtl` passing, and every own check of the ECO build passed; the ECO stage run twice from one release 1.1 database gave the same sha256 in all 23 release files, and release 1.1's configuration on the rebuilt database gave SIGNOFF PASS with 31 passed (runs/37_cause_eco.rst). Its files are listed in `release/1.2/tdec.sha256` and its abstracts committed in `release/1.2/abstracts/`. No `make signoff` ran from an empty build folder at the release 1.2 commit, so that step of the release stays open; the two misses below stay listed.
 
@@ -48,7 +48,7 @@ The targets are listed below with their measured results for release 1.1 (run 36
 
 Open items:
 
-- Antenna: the layouts of releases 1.1 and 1.2 break the antenna rule on four SRAM input nets when the GDS is measured with the SRAMs' own metal and gates (above); a metal-only ECO cannot add the diodes. The head's flow adds them, but no build with them has finished: in run 39 the global-route stage of the head was still running at this record's commit, after trials in which the route went over capacity at the mouths of the W0 to W1 channel. `make antenna-gds` has run only on its three small cases (`make antenna-gds-cases`, in `ci`), not on a layout with the diodes. The diodes on the clock pins of the macros and the clock ports are added after the clock tree, since the tree's latency balancing stopped on a diode on a clock net; the first global route is held to 40 global cells over capacity and the route after the repair to 20.
+- Antenna: the layouts of releases 1.1 and 1.2 break the antenna rule on four SRAM input nets when the GDS is measured with the SRAMs' own metal and gates (above); a metal-only ECO cannot add the diodes. The head's flow adds them, but its build stops in the global-route stage: with every macro input, input port and port cell protected, the route after the repair left 58 global cells over capacity at the two mouths of the W0 to W1 channel, against the limit of 20, so `make` does not build the layout at the head (run 39). The releases are rebuilt from their own commits. `make antenna-gds` has run only on its three small cases (`make antenna-gds-cases`, in `ci`), not on a layout with the diodes. The diodes on the clock pins of the macros and the clock ports are added after the clock tree, since the tree's latency balancing stopped on a diode on a clock net; the first global route is held to 40 global cells over capacity and the route after the repair to 20.
 - Release 1.2: no `make signoff` ran to its end from an empty build folder at a release 1.2 commit; release 1.1 was rebuilt from empty and the ECO was built and signed off on that build (run 37). Run 38, `make signoff NUM_CORES=7` of 29ebc6a in a fresh clone from an empty folder, wrote every file through the views equal to run 36's (release 1.1's list 23 of 23) and was stopped during release 1.1's sign-off, before the ECO build, because the flow ran at about half of run 36's speed (5 h 23 min to the views). 10 untouched nets, one of them a clock leaf, were released from the held wiring and routed again; unpatched paths lost 6 ps of setup at slow and 3 ps of hold at fast; the 19 patch cells are outside the scan chains.
 
 - Repeatable build: three builds of 9bce962 were equal in every file they wrote (run 36): A and B were restarted at the ECO stage after running the stages before it at 019cce7, by equal stage inputs, and C ran wholly from an empty folder. Builds at other thread counts were not compared. Build D, `make signoff NUM_CORES=7` of the release commit bee31b6 wholly from an empty folder, wrote the same 45 files and gave SIGNOFF PASS with 31 passed, the rebuilt and record checks included, and every own check passed (runs/36_release_build.rst, Section 9). Every legalization runs in a fresh session of one thread, since the detailed placer gave two placements of identical databases inside a session (runs/32_repeatable_eco.rst), and every SPEF has a fixed date line. Release 1.0's own build is not repeatable (run 31).
