@@ -116,6 +116,19 @@ crossed trial D's 25 cells, of which 56 carry a diode and 46 reach a
 macro, so most of the demand there is logic routed through the channel.
 Without the diodes the same stage left 0 cells over on its first route.
 
+The same stage run again on trial F's clock-tree database in a copy of
+the flow with the limit after the repair raised to 1,000, only to keep its
+database, gave the same figures. Of the 488 nets named in the 58 cells over
+capacity, 413 were found by name in that database: 347 join cells inside
+the W0 to W1 channel to cells outside it and touch neither a macro nor a
+diode, 41 join a macro pin and its diode to cells outside, 10 pass through
+the channel with no pin in it, 14 lie wholly inside it and 1 carries a
+diode only. The demand at the mouths is therefore mostly logic that the
+placer puts inside the channel, whose nets leave it through the mouths;
+the diodes and tie cells take row there and leave less room for the
+macro-side cells. Holding the channel's logic density down at placement
+is the next step to try; it was not tried in this run.
+
 5. Not run
 ==========
 
