@@ -41,32 +41,56 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The stage stops here if more than first_route_overflow_limit global cells
-# stay over capacity, before the repair and the detailed router spend their
-# time on a placement that cannot route. The full route of the repaired
-# placement below is held to route_overflow_limit. In a trial with every
-# macro's capture group in front of its pins (capture.tcl) the first route
-# left 10 cells one track over at the ends of the W0 to W1 channel, and
-# with the diodes and tie cells fixed in front of the macro inputs
-# (diodes.tcl) it left 25 cells one track over at the two mouths of that
-# channel (run 39); the repair and the full route below route the block
-# again.
-set first_route_overflow_limit 40
-file delete -force $reports/route_congestion.rpt
-global_route \
-  -congestion_iterations  50 \
-  -congestion_report_file $reports/route_congestion.rpt \
-  -allow_congestion \
-  -verbose
-set overflow 0
-if {[file exists $reports/route_congestion.rpt]} {
-  set source [open $reports/route_congestion.rpt]
-  set overflow [llength [regexp -all -inline {violation type} [read $source]]]
+# A global route counts the global cells that it leaves over capacity from
+# its congestion report. The router keeps its congestion as markers in the
+# database and, when a route ends with none, writes the markers that it
+# found there into the report (a copy of run 39's database gave the same 58
+# cells after a route that ended with none over), so the markers are
+# removed first. The count must agree with the overflow of the router's
+# final congestion table, which the route's log must hold.
+proc route_globally {report} {
+  set block [ord::get_db_block]
+  set category [$block findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+  file delete -force $report
+  set log [file rootname $report].log
+  file delete -force $log
+  utl::teeFileBegin $log
+  global_route \
+    -congestion_iterations  50 \
+    -congestion_report_file $report \
+    -allow_congestion \
+    -verbose
+  utl::teeFileEnd
+
+  set source [open $log]
+  set text [read $source]
   close $source
+  if {![regexp {Final congestion report:.*?\nTotal\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $text -> total]} {
+    error "groute: no final congestion table in $log"
+  }
+  set cells 0
+  if {[file exists $report]} {
+    set source [open $report]
+    set cells [llength [regexp -all -inline {violation type} [read $source]]]
+    close $source
+  }
+  if {($cells == 0) != ($total == 0)} {
+    error "groute: $cells global cells in $report against an overflow of $total in the final congestion table"
+  }
+  return $cells
 }
+
+# The stage stops here if more than route_overflow_limit global cells stay
+# over capacity, before the repair and the detailed router spend their time
+# on a placement that cannot route. The full route of the repaired
+# placement below is held to the same limit.
+set overflow [route_globally $reports/route_congestion.rpt]
 puts "groute: $overflow global cells over capacity on the first routes"
-if {$overflow > $first_route_overflow_limit} {
-  error "groute: $overflow global cells over capacity on the first routes, more than $first_route_overflow_limit"
+if {$overflow > $route_overflow_limit} {
+  error "groute: $overflow global cells over capacity on the first routes, more than $route_overflow_limit"
 }
 
 # The SDC takes its port references from the tree's arrivals on the routes
@@ -119,18 +143,7 @@ report_macro_diodes $reports/groute_macro_diodes.rpt
 # clear them (more than 35 minutes in its maze router, one thread), so the
 # repaired placement is routed again in full, which ends with them, and the
 # stage stops only if more than route_overflow_limit cells stay over.
-file delete -force $reports/route_congestion_repaired.rpt
-global_route \
-  -congestion_iterations  50 \
-  -congestion_report_file $reports/route_congestion_repaired.rpt \
-  -allow_congestion \
-  -verbose
-set overflow 0
-if {[file exists $reports/route_congestion_repaired.rpt]} {
-  set source [open $reports/route_congestion_repaired.rpt]
-  set overflow [llength [regexp -all -inline {violation type} [read $source]]]
-  close $source
-}
+set overflow [route_globally $reports/route_congestion_repaired.rpt]
 puts "groute: $overflow global cells over capacity after the repair"
 if {$overflow > $route_overflow_limit} {
   error "groute: $overflow global cells over capacity after the repair, more than $route_overflow_limit"

@@ -165,12 +165,17 @@ set signal_layer_max Metal5
 set supply_layer_max TopMetal1
 
 # Global-route capacity taken off each layer. Crowding Metal2 is what slows
-# detailed routing at this size, so it loses the most.
+# detailed routing at this size, so it loses the most. Metal5 holds no cell
+# pin and carries little (17% of its capacity on run 39's routes), and with
+# the W0 to W1 channel's logic and diodes its horizontal tracks are the
+# ones that the channel's two mouths lack: at 0.15 the repaired placement
+# of run 39 left 35 to 58 global cells over capacity there, at 0.05 none
+# (run 40).
 set route_adjustments {
   Metal2 0.65
   Metal3 0.50
   Metal4 0.15
-  Metal5 0.15
+  Metal5 0.05
 }
 set diode_cell         sg13g2_antennanp
 set antenna_iterations 5
