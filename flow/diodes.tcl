@@ -216,6 +216,7 @@ proc create_diode {master net place status {term {}}} {
 proc reattach_macro_diodes {} {
   set block [ord::get_db_block]
   set moved 0
+  set left_nets {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} continue
     set property [odb::dbStringProperty_find $inst protects]
@@ -234,12 +235,95 @@ proc reattach_macro_diodes {} {
     set net [$term getNet]
     set pin [$inst findITerm A]
     if {$net eq "NULL" || [$pin getNet] eq $net} continue
+    if {[$pin getNet] ne "NULL"} {
+      lappend left_nets [[$pin getNet] getName]
+    }
     $pin disconnect
     $pin connect $net
     incr moved
   }
   puts "diodes: $moved diodes connected again to the nets of the pins they stand beside"
+  remove_unloaded_buffers $left_nets
   return $moved
+}
+
+# A repair that splits a macro's net among buffers can give one buffer no
+# load but diodes, whose pins another buffer drives. Connected again to
+# their pins' nets, the diodes leave that buffer with no load, and a net
+# with a driver and no load stopped the detailed router with DRT-0222 (pin
+# not visited by any guide) on 36 such buffers, input buffers of ports
+# among them. On each net that a diode left, a buffer, inverter or delay
+# cell that now drives no cell input but diodes and no port is removed,
+# with the diodes on its output net and those that stood beside its input,
+# and its output net; the net that drove it is looked at in turn. Only the
+# nets that diodes or removed cells left are looked at, so that the clock
+# tree's dummy loads, whose outputs drive nothing, stay; spare and
+# dont_touch cells stay too. Returns the count of cells removed.
+proc remove_unloaded_buffers {left_nets} {
+  set block [ord::get_db_block]
+  set guarding [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} continue
+    set property [odb::dbStringProperty_find $inst protects]
+    if {$property ne "NULL"} {
+      dict lappend guarding [$property getValue] [$inst getName]
+    }
+  }
+  set removed 0
+  set diodes  0
+  set queue   [lsort -unique $left_nets]
+  while {[llength $queue]} {
+    set net_name [lindex $queue 0]
+    set queue    [lrange $queue 1 end]
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set drivers {}
+    set loads   {}
+    set loaded  0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $inst
+      } elseif {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+        lappend loads [$inst getName]
+      } else {
+        set loaded 1
+      }
+    }
+    if {$loaded || [llength $drivers] != 1} continue
+    set inst   [lindex $drivers 0]
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$inst isDoNotTouch]
+        || [string match spare_* [$inst getName]]
+        || ![regexp {^sg13g2_(buf|inv|clkbuf|clkinv|dlygate|dlyb)} [$master getName]]} continue
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[dict exists $guarding $name]} {
+        lappend loads {*}[dict get $guarding $name]
+        dict unset guarding $name
+      }
+      if {[$iterm getNet] ne "NULL"} {
+        lappend inputs [[$iterm getNet] getName]
+      }
+    }
+    foreach diode_name [lsort -unique $loads] {
+      set diode [$block findInst $diode_name]
+      if {$diode ne "NULL"} {
+        odb::dbInst_destroy $diode
+        incr diodes
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+    if {[llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+    lappend queue {*}$inputs
+  }
+  puts "diodes: $removed buffers left without a load removed, with $diodes diodes"
+  return $removed
 }
 
 # A new diode on each unprotected target. Returns the count added.
