@@ -1183,6 +1183,11 @@ nearest site that no fixed cell, diode, driven cell or protecting tie cell
 holds, while the cells there are legalized around it. Each ECO round gives
 a diode on an empty site to any such pin that its repair left without one,
 and the final stage, of both release builds, stops on a pin without one.
+A repair that splits a protected net among buffers can leave one buffer
+driving only diodes whose pins another buffer drives; once the diodes are
+connected again to their pins' nets, such a buffer and the chain of
+buffers behind it are removed, since a net with a driver and no load
+stops the detailed router (run 40).
 
 Run 39 tried two other ways. Added in the global-route stage alone, with
 the cells that they covered legalized around them, 2,298 diodes moved
@@ -1190,7 +1195,12 @@ the cells that they covered legalized around them, 2,298 diodes moved
 cells over capacity, most of them over and between the window memories
 W0 to W2. Fixed before placement with a tie cell for each constant input,
 they left 23 global cells one track over capacity at the two mouths of the
-W0 to W1 channel on the first route, against 0 without diodes.
+W0 to W1 channel on the first route, against 0 without diodes. That
+channel opens only at its ends, and the nets of its cells leave it on
+Metal3 and Metal5. The global router takes 0.05 of Metal5's capacity off,
+which holds no cell pin, and 0.65, 0.50 and 0.15 off Metal2 to Metal4;
+with 0.15 off Metal5 the repaired placement of run 39 left 35 to 58
+global cells over capacity at the mouths, and with 0.05 none (run 40).
 
 The own check ``make antenna-gds`` measures the antenna ratios on the
 filled GDS with the metal and gates inside the macros, a diode or driver

@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 source [file join [file dirname [info script]] rows.tcl]
+source [file join [file dirname [info script]] diodes.tcl]
 
 define_corners slow fast
 foreach library $slow_libraries {
@@ -52,10 +53,18 @@ while {[check_antennas]} {
     error "route: the antenna repair inserted no diode for the violations left"
   }
   legalize
+  # The legalization of the repair's diodes can move a cell that a port
+  # drives away from its diode: run 40 left delaybuf_1_llr_clk/A 22.5 um
+  # from the diode on llr_clk, against the reach of 15 um, and the final
+  # stage stopped on it. Such a pin gets a diode of its own (diodes.tcl).
+  add_macro_diodes
   fill_free_rows
   detailed_route {*}$detailed_arguments
 }
 puts "route: $antenna_passes antenna repair passes"
+if {[report_macro_diodes $reports/route_macro_diodes.rpt]} {
+  error "route: macro inputs, input ports or their cells without a diode beside them"
+}
 
 # ============================================================================
 # Reports

@@ -139,7 +139,7 @@ $(FLOW_BUILD)/decap.odb: $(STAMPS)/decap.hash
 	@cat $(FLOW_BUILD)/reports/decap_summary.rpt
 
 $(STAMPS)/droute.hash: $(FLOW_BUILD)/decap.odb flow_force
-	$(call content_stamp,$(STAMPS)/decap.hash $(FUNC_SDC) $(FLOW_DIR)/droute.tcl $(STAGE_TCL))
+	$(call content_stamp,$(STAMPS)/decap.hash $(FUNC_SDC) $(FLOW_DIR)/droute.tcl $(FLOW_DIR)/diodes.tcl $(STAGE_TCL))
 
 # Detailed routing takes most of an hour on eight threads
 $(FLOW_BUILD)/route.odb: $(STAMPS)/droute.hash
@@ -160,6 +160,10 @@ $(FLOW_BUILD)/eco.odb: $(STAMPS)/eco.hash
 	  || { tail -n 25 $(LOGS)/eco.log; echo "flow: eco failed, see $(LOGS)/eco.log"; exit 1; }
 	@grep -E "^eco:" $(LOGS)/eco.log
 	@cat $(FLOW_BUILD)/reports/eco_modes.rpt
+	@# The stage copies the best round's database, date included, so it is
+	@# dated now, or make would run the stage again when the routed database
+	@# is the best
+	@touch $@
 
 $(STAMPS)/final.hash: $(FLOW_BUILD)/eco.odb flow_force
 	$(call content_stamp,$(STAMPS)/eco.hash $(FLOW_DIR)/final.tcl $(FLOW_DIR)/diodes.tcl $(STAGE_TCL))
