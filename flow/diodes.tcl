@@ -107,6 +107,42 @@ proc macro_diode_targets {} {
   return $targets
 }
 
+# The diodes beside the macro inputs and ports, and the cells that a port
+# drives, held LOCKED while a legalization places other cells, so that
+# neither moves away from the other. Returns the names of the cells held,
+# for release_pin_protection.
+proc hold_pin_protection {} {
+  set block [ord::get_db_block]
+  set held  {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"
+        && [odb::dbStringProperty_find $inst protects] ne "NULL"} {
+      lappend held [$inst getName]
+    }
+  }
+  foreach target [macro_diode_targets] {
+    lassign $target kind term
+    if {$kind ne "cell"} continue
+    set inst [$term getInst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend held [$inst getName]
+    }
+  }
+  set held [lsort -unique $held]
+  foreach name $held {
+    [$block findInst $name] setPlacementStatus LOCKED
+  }
+  return $held
+}
+
+proc release_pin_protection {held} {
+  set block [ord::get_db_block]
+  foreach name $held {
+    [$block findInst $name] setPlacementStatus PLACED
+  }
+}
+
 proc diode_term_name {term} {
   if {[string match *dbBTerm* $term]} {
     return "port [$term getName]"

@@ -52,12 +52,14 @@ while {[check_antennas]} {
     fill_free_rows
     error "route: the antenna repair inserted no diode for the violations left"
   }
+  # The legalization of the repair's diodes moved a cell that a port drives
+  # away from its diode (run 40: delaybuf_1_llr_clk/A 22.5 um from the
+  # diode on llr_clk, against the reach of 15 um), so the diodes at the
+  # macro inputs and ports and the cells that a port drives are held in
+  # place while it runs (diodes.tcl)
+  set held [hold_pin_protection]
   legalize
-  # The legalization of the repair's diodes can move a cell that a port
-  # drives away from its diode: run 40 left delaybuf_1_llr_clk/A 22.5 um
-  # from the diode on llr_clk, against the reach of 15 um, and the final
-  # stage stopped on it. Such a pin gets a diode of its own (diodes.tcl).
-  add_macro_diodes
+  release_pin_protection $held
   fill_free_rows
   detailed_route {*}$detailed_arguments
 }

@@ -104,7 +104,84 @@ dummy loads drive nothing by design; a first version that looked at every
 cell named 566 cells in its first pass, the tree's ``clkload`` cells among
 them, and was not kept.
 
-5. Build
-========
+5. Build of commit 878c9dd
+==========================
 
-RESULTS
+``make all`` in the session's build folder ran commit 878c9dd's flow from
+the placement stage on (floorplan and power grid from 1ae0d0e, whose
+inputs to them are equal), every stage on 7 threads:
+
+.. code-block:: text
+
+   groute: 0 global cells over capacity on the first routes
+   diodes: 1124 diodes connected again to the nets of the pins they stand beside
+   diodes: 47 buffers left without a load removed, with 0 diodes
+   diodes: 83 diodes added, 49 on empty sites, 34 on sites whose cells were legalized around them, 0 beyond the reach
+   diodes: 3730 macro inputs (worst 63.96 um), 131 input ports (worst 29.88 um) and 133 inputs on their nets (worst 14.75 um), 0 without a diode within reach
+   groute: 0 global cells over capacity after the repair
+   route: 3 antenna repair passes
+   route: 0 routing violations
+
+The routed database, in the flow's timing views on its extracted
+parasitics, missed setup by 0.248 ns at slow (6 endpoints) and hold by
+0.201 ns at slow and 0.104 ns at fast, with 8 slew and 11 load pins over
+at slow (penalty 0.707). The first ECO round put 23 guard buffers at macro
+pins; six of them, at W1's ``A_BIST_DIN[12]`` to ``[14]``, ``A_DIN[9]``
+and ``A_DIN[11]`` and W0's ``A_DOUT[10]``, found no legal site within
+the reach in the W0 to W1 channel's rows and were placed 160 to 215 µm
+away, in the west stripe. The round's penalty was 2.371, with setup at
+slow 1.723 ns short on 80 endpoints, the worst from
+``core.decode.read_path.branch_first`` to
+``core.decode.forward_acs.metrics[39]``; the cause of that path's loss
+was not traced. The stage kept the routed database as its ECO database,
+and the final stage stopped:
+
+.. code-block:: text
+
+   diodes: 3730 macro inputs (worst 63.96 um), 131 input ports (worst 29.88 um) and 133 inputs on their nets (worst 22.54 um), 1 without a diode within reach
+   Error: final.tcl, 31 final: macro inputs, input ports or their cells without a diode beside them
+
+The pin was ``delaybuf_1_llr_clk/A`` on ``llr_clk``, 12.84 µm from its
+diode after global routing and 22.54 µm after the detailed-route stage,
+whose legalization of the antenna repair's diodes had moved it.
+
+Commit 44ffec7 gave such a pin a new diode on an empty site after that
+legalization. Its detailed-route stage added one diode there and stopped
+when the filler placement that followed in the same session put two
+filler cells over it:
+
+.. code-block:: text
+
+   diodes: 1 diodes added, 1 on empty sites, 0 on sites whose cells were legalized around them, 0 beyond the reach
+   [WARNING DPL-0005] Overlap check failed (2).
+    FILLER_246_43 (sg13g2_fill_2) overlaps ANTENNA_MACRO_1590 (sg13g2_antennanp)
+   Error: droute.tcl, 63 DPL-0033
+
+The stage now holds the diodes at the macro inputs and ports and the
+cells that a port drives LOCKED while it legalizes the antenna repair's
+diodes (168 cells on this build's database), and it stops on a pin left
+without a diode within reach.
+
+6. The GDS of the routed database
+=================================
+
+The antenna check was run on a GDS of that routed database, made in a
+copy of the checkout at 878c9dd with a copy of the build folder, whose
+only change turns the final stage's stop on a pin without a diode into a
+line of its report. ``make gds`` there wrote the final database and the
+filled GDS (sha256 666e1a0096ccc14c…), and ``scripts/antenna_gds.sh`` on it,
+on 4 threads, gave:
+
+.. code-block:: text
+
+   antenna-gds: deck ran for 894 s, exit 0
+   antenna-gds: 31 rules, 0 markers
+   antenna-gds: PASS
+
+No net is over the limit on this layout, the nets of the four SRAM inputs that
+releases 1.1 and 1.2 broke the rule on among them. The layout carries the timing misses of
+Section 5 and the one port cell 22.54 µm from its diode; it is not a
+release, and its files were not kept in the project.
+
+The routed layout of that copy, drawn by ``make layout_image``, is
+``runs/tdec_routed_40.png``.

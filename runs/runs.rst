@@ -396,6 +396,16 @@ recorded.
      - \-
      - \-
      - \-
+   * - `40 Global-route capacity at the W0 to W1 channel and the build with diodes <40_channel_capacity.rst>`_
+     - 878c9dd from the placement stage on; the ECO round kept the routed database and the final stage stopped on one port cell without a diode within reach; GDS of the routed database in a copy of the flow: antenna check 0 markers
+     - ECO; GDS in a copy
+     - -0.248
+     - -0.646
+     - -0.201
+     - 0
+     - 0
+     - \-
+     - \-
 
 The cell area of a synthesis row is the area without buffers, and its cell
 count covers all cells. The cell area of a placement row is that of the

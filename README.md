@@ -8,7 +8,7 @@ The picture shows the routed block of run 36 (commit 9bce962, build B), release 
 
 ## Status
 
-At the head the flow puts an antenna diode beside every SRAM input, every input port and every cell input on a port's net (`flow/diodes.tcl`; Faille-TDEC Specification, Section 11.2), and `make antenna-gds` measures the filled GDS with the metal and gates inside the SRAMs, which the sign-off command's antenna check does not see. Measured so outside the project, the layouts of releases 1.1 and 1.2 (the builds of commit 3ccfef9) break the antenna rule on four SRAM input nets (O0 `B_ADDR[9]` 263 and `A_BIST_ADDR[0]` 241 on Metal3, B1 `A_BIST_ADDR[7]` 230 and B0 `A_BIST_ADDR[6]` 224 on Metal4, against 200). The head's build with the diodes stops in global routing, 58 global cells over capacity at the mouths of the W0 to W1 channel against the stage's limit of 20, so no layout with the diodes exists yet (runs/39_macro_diodes.rst). Every other figure below comes from the release builds, without the diodes, as each row names.
+At the head the flow puts an antenna diode beside every SRAM input, every input port and every cell input on a port's net (`flow/diodes.tcl`; Faille-TDEC Specification, Section 11.2), and `make antenna-gds` measures the filled GDS with the metal and gates inside the SRAMs, which the sign-off command's antenna check does not see. Measured so outside the project, the layouts of releases 1.1 and 1.2 (the builds of commit 3ccfef9) break the antenna rule on four SRAM input nets (O0 `B_ADDR[9]` 263 and `A_BIST_ADDR[0]` 241 on Metal3, B1 `A_BIST_ADDR[7]` 230 and B0 `A_BIST_ADDR[6]` 224 on Metal4, against 200). The head's build with the diodes now passes global routing, with none of its global cells over capacity on either route, and detailed routing with 0 violations, since the global router takes 0.05 of Metal5's capacity off in place of 0.15 (runs/40_channel_capacity.rst). A GDS of that routed database, streamed and filled in a copy of the flow whose final stage reports a pin without a diode instead of stopping, passed `make antenna-gds`'s check: 31 rules, 0 markers (run 40, Section 6). That layout is not finished, and the head gives no signed-off layout yet: its one ECO round came out worse than the routed database (setup 1.723 ns short at slow against 0.248 ns), so the routed database, with setup 0.248 ns and hold 0.201 ns short, stayed the ECO database, and the final stage stopped on one port cell 22.54 µm from its diode, which the detailed-route stage's legalization had moved; that stage now holds the diodes and port cells in place while it legalizes (run 40, Section 5), and no build of that change had finished when this was written. Every other figure below comes from the release builds, without the diodes, as each row names.
 
 Release 1.2 sends the cause of a dropped block on the error beat, as a metal-only ECO of release 1.1 on its spare cells (doc/release.rst, Section 1; Faille-TDEC Specification, Section 16). It is commit 57a1240 as run 37 built it, and the release 1.2 figures below come from that run. Run 37 rebuilt release 1.1 with `make NUM_CORES=7` in a fresh clone from an empty build folder (its 23 release files equal release 1.1's list) and built release 1.2 on that database with `eco/eco.mk`: 19 spare cells of 10 groups wired in metal, 0 cells added, removed, moved or resized, 50 nets routed again, of which 10 untouched nets were released from the held wiring. The sign-off of `signoff/tdec_eco.toml` gave **SIGNOFF PASS, 30 checks passed**, with `frozen` (0 cells added, removed, moved or resized), `equiv` and `rtl` passing, and every own check of the ECO build passed; the ECO stage run twice from one release 1.1 database gave the same sha256 in all 23 release files, and release 1.1's configuration on the rebuilt database gave SIGNOFF PASS with 31 passed (runs/37_cause_eco.rst). Its files are listed in `release/1.2/tdec.sha256` and its abstracts committed in `release/1.2/abstracts/`. No `make signoff` ran from an empty build folder at the release 1.2 commit, so that step of the release stays open; the two misses below stay listed.
 
@@ -34,7 +34,7 @@ The targets are listed below with their measured results for release 1.1 (run 36
 | Clock slew and port skew | 150 ps at typical; port registers within 0.5 ns | worst 88.5 ps, 0 of 5,601 clock pins over; port skew 0.393 ns for `clk` at slow | pass | sign-off clocks, run 36 |
 | Static IR drop | at most 1.6% at the workload's power | 0.691% VSS (8.29 mV), 0.582% VDD (6.98 mV) at 67.58 mW | pass | sign-off ir, run 36 |
 | Idle power | at most 15% of full load | 4.93% (2.33 mW against 47.22 mW, standard cells) | pass | `make idle-final`, run 36 |
-| Antenna, LVS | zero violations, clean | antenna 0 nets in sign-off; on the GDS with the SRAMs' own metal and gates, 4 SRAM input nets over 200 (224 to 263) in the layouts of releases 1.1 and 1.2; LVS 13 of 13 items | antenna: miss at releases 1.1 and 1.2, open at the head; LVS pass | sign-off, run 36; GDS figures measured outside the project, run 39 |
+| Antenna, LVS | zero violations, clean | antenna 0 nets in sign-off; on the GDS with the SRAMs' own metal and gates, 4 SRAM input nets over 200 (224 to 263) in the layouts of releases 1.1 and 1.2; 0 markers on the GDS of the head's routed database with the diodes (not a finished layout); LVS 13 of 13 items | antenna: miss at releases 1.1 and 1.2, open at the head; LVS pass | sign-off, run 36; GDS figures of the releases measured outside the project, run 39; `make antenna-gds` on the head's routed database, run 40 |
 | DRC and fill density | clean on the filled GDS | clean: 862 rules of the kit's deck, density included | pass | sign-off drc, run 36 |
 | Spare cells | about 1.5%, every cell within 120 µm | 1.50% of the final logic, 126 groups of 96.16 µm², worst 112.7 µm | pass | `make spares-check`, run 36 |
 | Scan, reset, BIST | chains shift; no unknown control output; BIST fault seen | 8 of 8 chains (716 × 4, 717 × 3, 460); pass; all 13 macros fail BIST under a fault on the final netlist | pass | own checks, run 36 |
@@ -48,7 +48,7 @@ The targets are listed below with their measured results for release 1.1 (run 36
 
 Open items:
 
-- Antenna: the layouts of releases 1.1 and 1.2 break the antenna rule on four SRAM input nets when the GDS is measured with the SRAMs' own metal and gates (above); a metal-only ECO cannot add the diodes. The head's flow adds them, but its build stops in the global-route stage: with every macro input, input port and port cell protected, the route after the repair left 58 global cells over capacity at the two mouths of the W0 to W1 channel, against the limit of 20, so `make` does not build the layout at the head (run 39). The releases are rebuilt from their own commits. `make antenna-gds` has run only on its three small cases (`make antenna-gds-cases`, in `ci`), not on a layout with the diodes. The diodes on the clock pins of the macros and the clock ports are added after the clock tree, since the tree's latency balancing stopped on a diode on a clock net; the first global route is held to 40 global cells over capacity and the route after the repair to 20.
+- Antenna: the layouts of releases 1.1 and 1.2 break the antenna rule on four SRAM input nets when the GDS is measured with the SRAMs' own metal and gates (above); a metal-only ECO cannot add the diodes, and the releases are rebuilt from their own commits. The head's flow adds them and routes (run 40), and the GDS of its routed database passed `make antenna-gds`'s check with 0 markers, but the head has no finished layout: its first ECO round lost 1.7 ns of setup on `core.decode` paths, whose cause was not traced, while six guard buffers of W0's and W1's pins found no room in the W0 to W1 channel's rows and were placed 160 to 215 µm away; the routed database kept setup 0.248 ns and hold 0.201 ns short at slow, with 8 slew and 11 load pins over. No sign-off, view, release 1.2 ECO build or `make antenna-gds` of a finished layout with the diodes has run, and the release lists and abstracts are release 1.1's and 1.2's, so a sign-off of the head's build would fail the rebuilt check too. The diodes on the clock pins of the macros and the clock ports are added after the clock tree, since the tree's latency balancing stopped on a diode on a clock net. The diodes on cell inputs that an SRAM output drives were left out on reasoning (the LEF gives each output pin its driver's diffusion on Metal2); the GDS check of run 40 found no marker without them.
 - Release 1.2: no `make signoff` ran to its end from an empty build folder at a release 1.2 commit; release 1.1 was rebuilt from empty and the ECO was built and signed off on that build (run 37). Run 38, `make signoff NUM_CORES=7` of 29ebc6a in a fresh clone from an empty folder, wrote every file through the views equal to run 36's (release 1.1's list 23 of 23) and was stopped during release 1.1's sign-off, before the ECO build, because the flow ran at about half of run 36's speed (5 h 23 min to the views). 10 untouched nets, one of them a clock leaf, were released from the held wiring and routed again; unpatched paths lost 6 ps of setup at slow and 3 ps of hold at fast; the 19 patch cells are outside the scan chains.
 
 - Repeatable build: three builds of 9bce962 were equal in every file they wrote (run 36): A and B were restarted at the ECO stage after running the stages before it at 019cce7, by equal stage inputs, and C ran wholly from an empty folder. Builds at other thread counts were not compared. Build D, `make signoff NUM_CORES=7` of the release commit bee31b6 wholly from an empty folder, wrote the same 45 files and gave SIGNOFF PASS with 31 passed, the rebuilt and record checks included, and every own check passed (runs/36_release_build.rst, Section 9). Every legalization runs in a fresh session of one thread, since the detailed placer gave two placements of identical databases inside a session (runs/32_repeatable_eco.rst), and every SPEF has a fixed date line. Release 1.0's own build is not repeatable (run 31).
@@ -64,7 +64,7 @@ The record check compares a run's figures with `runs/signoff.csv`. That file is 
 
 ## Runs
 
-The runs that decided something are listed in `runs/runs.rst`, each with a short record. Run 13 is the last whole sign-off of the frozen RTL. Run 14 correlates the flow's timing with the sign-off command's on run 13's database, and run 16 records the repair stages that followed from it (every repair reads the SDC on its own parasitics, corner capacitance scaled as sign-off reads it, ECO rounds that keep the best database). Run 18 is the first build of the new RTL, stopped in global routing by congestion, which the lower placement density of commit aa5a053 removes. Run 19 is the build of commit aa5a053 through the sign-off command. Run 20 traces run 19's clock-slew, port-skew and setup misses to the tree builder's placement of buffers around the macros and to checks that the repair stages did not time, and run 21 is the clean `make signoff` of the fixes. Run 22 traces run 21's misses, adds guard buffers at macro pins, hold padding in the later ECO rounds and a full global route of the repaired placement, and is the clean `make signoff` of them. Run 23 legalizes the ECO's cells with their neighbours free to shift, which removed run 22's clock and capacitance misses, and run 24 adds driver buffers on long routed nets, which removed run 23's slew misses. Run 25 guards macro outputs within the repair's margin of their load limits, which removed run 24's capacitance miss, and changes the rule that keeps an ECO round; run 26 is a clean build with those changes, whose second ECO round moved misses to BIST address pins that the repair had buffered again; run 27 holds such nets during the repair and lets a round that trades misses start the next one, and leaves one load pin at W1's capture clock gate; run 28 adds a clock buffer beside that gate and passes sign-off on run 26's routed database. Run 29 is the clean, uninterrupted `make signoff` of commit 631baaa, which reads bracketed instance names as the database holds them, and passes sign-off. Run 30 corrects the miter of the mutant proofs, which had ignored every output bit where the RTL gave 0, and runs every proof and check again: mutant 4 is now proved at unit level. Run 31 repeats run 29 as a plain `make signoff` of a fresh clone and passes sign-off and the record check with another ECO outcome. Run 32 finds where two builds of one commit part: the detailed placer's rip-up and replace in the ECO's legalization gives different placements of identical databases inside a session and one in a fresh session. Run 33 judges capture-group placement, the configuration copy and a second electrical repair at global route. Run 34 builds the head of that work twice side by side: every database is equal in both builds through the first ECO round, and both stop in the final stage. Run 35 traces run 34's 0.443 pF net to a shifted neighbour whose long net was routed again, keeps such neighbours in place and resized capture registers at their pins, and builds the head twice: both builds are equal through every view, and the sign-off fails on the clock port skew and one clock pin's slew. Run 36 gives registers with slow clock edges a clock buffer of their own, takes buffer removal out of the ECO's setup repair after it stopped the first round with GRT-0703, and builds the release commit 9bce962 twice: both builds are equal in every file through the views, and the sign-off passes; release 1.1 is made from it. Run 39 puts antenna diodes at the macro inputs and input ports and records the trials of where to place them.
+The runs that decided something are listed in `runs/runs.rst`, each with a short record. Run 13 is the last whole sign-off of the frozen RTL. Run 14 correlates the flow's timing with the sign-off command's on run 13's database, and run 16 records the repair stages that followed from it (every repair reads the SDC on its own parasitics, corner capacitance scaled as sign-off reads it, ECO rounds that keep the best database). Run 18 is the first build of the new RTL, stopped in global routing by congestion, which the lower placement density of commit aa5a053 removes. Run 19 is the build of commit aa5a053 through the sign-off command. Run 20 traces run 19's clock-slew, port-skew and setup misses to the tree builder's placement of buffers around the macros and to checks that the repair stages did not time, and run 21 is the clean `make signoff` of the fixes. Run 22 traces run 21's misses, adds guard buffers at macro pins, hold padding in the later ECO rounds and a full global route of the repaired placement, and is the clean `make signoff` of them. Run 23 legalizes the ECO's cells with their neighbours free to shift, which removed run 22's clock and capacitance misses, and run 24 adds driver buffers on long routed nets, which removed run 23's slew misses. Run 25 guards macro outputs within the repair's margin of their load limits, which removed run 24's capacitance miss, and changes the rule that keeps an ECO round; run 26 is a clean build with those changes, whose second ECO round moved misses to BIST address pins that the repair had buffered again; run 27 holds such nets during the repair and lets a round that trades misses start the next one, and leaves one load pin at W1's capture clock gate; run 28 adds a clock buffer beside that gate and passes sign-off on run 26's routed database. Run 29 is the clean, uninterrupted `make signoff` of commit 631baaa, which reads bracketed instance names as the database holds them, and passes sign-off. Run 30 corrects the miter of the mutant proofs, which had ignored every output bit where the RTL gave 0, and runs every proof and check again: mutant 4 is now proved at unit level. Run 31 repeats run 29 as a plain `make signoff` of a fresh clone and passes sign-off and the record check with another ECO outcome. Run 32 finds where two builds of one commit part: the detailed placer's rip-up and replace in the ECO's legalization gives different placements of identical databases inside a session and one in a fresh session. Run 33 judges capture-group placement, the configuration copy and a second electrical repair at global route. Run 34 builds the head of that work twice side by side: every database is equal in both builds through the first ECO round, and both stop in the final stage. Run 35 traces run 34's 0.443 pF net to a shifted neighbour whose long net was routed again, keeps such neighbours in place and resized capture registers at their pins, and builds the head twice: both builds are equal through every view, and the sign-off fails on the clock port skew and one clock pin's slew. Run 36 gives registers with slow clock edges a clock buffer of their own, takes buffer removal out of the ECO's setup repair after it stopped the first round with GRT-0703, and builds the release commit 9bce962 twice: both builds are equal in every file through the views, and the sign-off passes; release 1.1 is made from it. Run 39 puts antenna diodes at the macro inputs and input ports and records the trials of where to place them. Run 40 gives the global router more of Metal5 so that the W0 to W1 channel routes with the diodes, counts each global route's overflow from a fresh report, removes buffers that the diodes left driving nothing, and measures the GDS of the routed database with 0 antenna markers; its ECO round and final stage did not finish the layout.
 
 ## Tools
 
