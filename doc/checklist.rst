@@ -186,7 +186,10 @@ The physical targets are listed below with the figures of run 29.
        (measured outside the project; ``runs/39_macro_diodes.rst``,
        Section 1). Run 29's GDS was not measured so.
      - miss at releases 1.1 and 1.2; the flow now adds diodes at the
-       macro inputs and input ports (Section 1)
+       macro inputs and input ports (Section 1), and the GDS of the head's
+       routed database with them had 0 markers (``make antenna-gds``,
+       ``runs/40_channel_capacity.rst``), a layout whose ECO round and
+       final stage had not finished
    * - Routing
      - No violations
      - 0 violations, no open of 46,451 signal nets and no short (sign-off

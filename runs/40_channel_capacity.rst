@@ -185,3 +185,16 @@ release, and its files were not kept in the project.
 
 The routed layout of that copy, drawn by ``make layout_image``, is
 ``runs/tdec_routed_40.png``.
+
+7. Not run
+==========
+
+No sign-off, hand-off view, own check other than the antenna check, or
+release 1.2 ECO build ran on a layout with the diodes, and no layout with
+them is finished: the ECO round of Section 5 was not traced further, and
+the W0 to W1 channel's rows had no room for six of its guard buffers. The
+release lists and abstracts are still release 1.1's and 1.2's, so a
+sign-off of the head's build would also fail the rebuilt check until a
+release is made from it. The antenna check ran on the GDS of Section 6
+only, not on the ECO build's GDS. ``make ci`` was not run at this
+record's commits.
