@@ -196,5 +196,6 @@ the W0 to W1 channel's rows had no room for six of its guard buffers. The
 release lists and abstracts are still release 1.1's and 1.2's, so a
 sign-off of the head's build would also fail the rebuilt check until a
 release is made from it. The antenna check ran on the GDS of Section 6
-only, not on the ECO build's GDS. ``make ci`` was not run at this
-record's commits.
+only, not on the ECO build's GDS. A local ``.ci/run`` with an empty HOME
+in a fresh clone of 5b76192 passed with exit status 0, the antenna cases
+included.

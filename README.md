@@ -76,7 +76,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make -j2 ci NUM_CORES=8
 
-It runs the lock, design and bench checks, the mutants, the coverage, the four-state reset check, the flow through placement, the early sign-off on the placed database, the floorplan check and the GDS antenna check's cases, with the functional checks beside the flow; a local run of `.ci/run` with an empty HOME in a fresh clone of 6db4c99 passed in 19 min. The lock check compares the locked limits in `signoff/` with the specification's copy where the sign-off command finds one. `make signoff` of release 1.0's commit took a little over two hours on 14 threads (`NUM_CORES=14`, run 29). At the head every flow stage runs on `FLOW_THREADS` = 7 threads whatever `NUM_CORES` says, since a repeatable build was shown at that count only (run 34); `NUM_CORES` sets the sign-off command's and the own checks' jobs. In run 35 the flow took 2 h 53 min from the start to the views on 7 threads, its stop and restart at the ECO stage included, with two builds side by side (10 min synthesis, 49 detailed route, 84 the two ECO rounds, by build A's files), and the sign-off command another 41 min beside the own checks. In run 36, build A took 58 min from the start to the routed database, 72 min for the two ECO rounds after its restart at the ECO stage, 9 min for the GDS, fill and views and 34 min for the sign-off command beside the own checks. Other targets:
+It runs the lock, design and bench checks, the mutants, the coverage, the four-state reset check, the flow through placement, the early sign-off on the placed database, the floorplan check and the GDS antenna check's cases, with the functional checks beside the flow; a local run of `.ci/run` with an empty HOME in a fresh clone of 5b76192 passed (exit status 0) in 18 min, beside a flow build. The lock check compares the locked limits in `signoff/` with the specification's copy where the sign-off command finds one. `make signoff` of release 1.0's commit took a little over two hours on 14 threads (`NUM_CORES=14`, run 29). At the head every flow stage runs on `FLOW_THREADS` = 7 threads whatever `NUM_CORES` says, since a repeatable build was shown at that count only (run 34); `NUM_CORES` sets the sign-off command's and the own checks' jobs. In run 35 the flow took 2 h 53 min from the start to the views on 7 threads, its stop and restart at the ECO stage included, with two builds side by side (10 min synthesis, 49 detailed route, 84 the two ECO rounds, by build A's files), and the sign-off command another 41 min beside the own checks. In run 36, build A took 58 min from the start to the routed database, 72 min for the two ECO rounds after its restart at the ECO stage, 9 min for the GDS, fill and views and 34 min for the sign-off command beside the own checks. Other targets:
 
 | Target | What it does |
 |---|---|
