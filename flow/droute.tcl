@@ -47,17 +47,19 @@ while {[check_antennas]} {
   if {[incr antenna_passes] > 3} {
     error "route: antenna violations remain after three repairs"
   }
+  # The antenna repair places its diodes and the legalization after it
+  # places them again. In run 40 one of them moved the diode beside
+  # delaybuf_1_llr_clk/A from 12.8 um to 22.5 um of it, against the reach
+  # of 15 um, while the legalization moved no cell, so the diodes at the
+  # macro inputs and ports and the cells that a port drives are held in
+  # place through both (diodes.tcl).
   remove_fillers
+  set held [hold_pin_protection]
   if {![repair_antennas $diode_cell -iterations $antenna_iterations]} {
+    release_pin_protection $held
     fill_free_rows
     error "route: the antenna repair inserted no diode for the violations left"
   }
-  # The legalization of the repair's diodes moved a cell that a port drives
-  # away from its diode (run 40: delaybuf_1_llr_clk/A 22.5 um from the
-  # diode on llr_clk, against the reach of 15 um), so the diodes at the
-  # macro inputs and ports and the cells that a port drives are held in
-  # place while it runs (diodes.tcl)
-  set held [hold_pin_protection]
   legalize
   release_pin_protection $held
   fill_free_rows

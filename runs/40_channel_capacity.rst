@@ -157,10 +157,27 @@ filler cells over it:
     FILLER_246_43 (sg13g2_fill_2) overlaps ANTENNA_MACRO_1590 (sg13g2_antennanp)
    Error: droute.tcl, 63 DPL-0033
 
-The stage now holds the diodes at the macro inputs and ports and the
-cells that a port drives LOCKED while it legalizes the antenna repair's
-diodes (168 cells on this build's database), and it stops on a pin left
-without a diode within reach.
+Commit 9fa05df held the diodes at the macro inputs and ports and the
+cells that a port drives LOCKED while the stage legalized the antenna
+repair's diodes (168 cells on this build's database). Its build from the
+placement stage on gave the same global routes, and the detailed-route
+stage then stopped on its own check, with the same pin at the same
+distance:
+
+.. code-block:: text
+
+   route: 3 antenna repair passes
+   diodes: 3730 macro inputs (worst 63.96 um), 131 input ports (worst 29.88 um) and 133 inputs on their nets (worst 22.54 um), 1 without a diode within reach
+   Error: droute.tcl, 69 route: macro inputs, input ports or their cells without a diode beside them
+
+Each of its three legalizations moved no cell, and the buffer
+(``sg13g2_buf_16``) stood at (31.68, 963.90) µm after global routing with
+its diode ``ANTENNA_MACRO_1527`` at (26.88, 956.34) µm, so the diode was
+moved within the antenna repair itself, which places its own diodes;
+that was reasoned from the logs, not seen in a database, since the stage
+wrote none. The stage now holds those cells from before the antenna
+repair until after the legalization. A build of that change was started
+at the end of the session; its result is not in this record.
 
 6. The GDS of the routed database
 =================================

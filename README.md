@@ -8,7 +8,7 @@ The picture shows the routed block of run 36 (commit 9bce962, build B), release 
 
 ## Status
 
-At the head the flow puts an antenna diode beside every SRAM input, every input port and every cell input on a port's net (`flow/diodes.tcl`; Faille-TDEC Specification, Section 11.2), and `make antenna-gds` measures the filled GDS with the metal and gates inside the SRAMs, which the sign-off command's antenna check does not see. Measured so outside the project, the layouts of releases 1.1 and 1.2 (the builds of commit 3ccfef9) break the antenna rule on four SRAM input nets (O0 `B_ADDR[9]` 263 and `A_BIST_ADDR[0]` 241 on Metal3, B1 `A_BIST_ADDR[7]` 230 and B0 `A_BIST_ADDR[6]` 224 on Metal4, against 200). The head's build with the diodes now passes global routing, with none of its global cells over capacity on either route, and detailed routing with 0 violations, since the global router takes 0.05 of Metal5's capacity off in place of 0.15 (runs/40_channel_capacity.rst). A GDS of that routed database, streamed and filled in a copy of the flow whose final stage reports a pin without a diode instead of stopping, passed `make antenna-gds`'s check: 31 rules, 0 markers (run 40, Section 6). That layout is not finished, and the head gives no signed-off layout yet: its one ECO round came out worse than the routed database (setup 1.723 ns short at slow against 0.248 ns), so the routed database, with setup 0.248 ns and hold 0.201 ns short, stayed the ECO database, and the final stage stopped on one port cell 22.54 µm from its diode, which the detailed-route stage's legalization had moved; that stage now holds the diodes and port cells in place while it legalizes (run 40, Section 5), and no build of that change had finished when this was written. Every other figure below comes from the release builds, without the diodes, as each row names.
+At the head the flow puts an antenna diode beside every SRAM input, every input port and every cell input on a port's net (`flow/diodes.tcl`; Faille-TDEC Specification, Section 11.2), and `make antenna-gds` measures the filled GDS with the metal and gates inside the SRAMs, which the sign-off command's antenna check does not see. Measured so outside the project, the layouts of releases 1.1 and 1.2 (the builds of commit 3ccfef9) break the antenna rule on four SRAM input nets (O0 `B_ADDR[9]` 263 and `A_BIST_ADDR[0]` 241 on Metal3, B1 `A_BIST_ADDR[7]` 230 and B0 `A_BIST_ADDR[6]` 224 on Metal4, against 200). The head's build with the diodes now passes global routing, with none of its global cells over capacity on either route, and detailed routing with 0 violations, since the global router takes 0.05 of Metal5's capacity off in place of 0.15 (runs/40_channel_capacity.rst). A GDS of that routed database, streamed and filled in a copy of the flow whose final stage reports a pin without a diode instead of stopping, passed `make antenna-gds`'s check: 31 rules, 0 markers (run 40, Section 6). That layout is not finished, and the head gives no signed-off layout yet: its one ECO round came out worse than the routed database (setup 1.723 ns short at slow against 0.248 ns), so the routed database, with setup 0.248 ns and hold 0.201 ns short, stayed the ECO database, and the final stage stopped on one port cell 22.54 µm from its diode, whose diode the detailed-route stage's antenna repair had moved; holding the diodes and port cells through that stage's legalization alone left the same pin at the same distance, and the stage now holds them from before the antenna repair (run 40, Section 5). No build of that last change has finished, so `make` at the head is not shown to give a layout. Every other figure below comes from the release builds, without the diodes, as each row names.
 
 Release 1.2 sends the cause of a dropped block on the error beat, as a metal-only ECO of release 1.1 on its spare cells (doc/release.rst, Section 1; Faille-TDEC Specification, Section 16). It is commit 57a1240 as run 37 built it, and the release 1.2 figures below come from that run. Run 37 rebuilt release 1.1 with `make NUM_CORES=7` in a fresh clone from an empty build folder (its 23 release files equal release 1.1's list) and built release 1.2 on that database with `eco/eco.mk`: 19 spare cells of 10 groups wired in metal, 0 cells added, removed, moved or resized, 50 nets routed again, of which 10 untouched nets were released from the held wiring. The sign-off of `signoff/tdec_eco.toml` gave **SIGNOFF PASS, 30 checks passed**, with `frozen` (0 cells added, removed, moved or resized), `equiv` and `rtl` passing, and every own check of the ECO build passed; the ECO stage run twice from one release 1.1 database gave the same sha256 in all 23 release files, and release 1.1's configuration on the rebuilt database gave SIGNOFF PASS with 31 passed (runs/37_cause_eco.rst). Its files are listed in `release/1.2/tdec.sha256` and its abstracts committed in `release/1.2/abstracts/`. No `make signoff` ran from an empty build folder at the release 1.2 commit, so that step of the release stays open; the two misses below stay listed.
 
